@@ -1,0 +1,545 @@
+bentonite-xc specification
+==========================
+
+bentonite-xc is the 600G cross-connect of the metro-aggregation switch. It
+switches 66-bit blocks between six 100G MTN ports, each carrying a calendar of
+20 slots of 5G, through a time-space-time Clos network. A port partition
+(``xc_port``) holds the two time stages of one port and is placed six times.
+The top (``xc_top``) holds three 6x6 space planes, the middle-slot assigner,
+the register port, the round timer and the reset synchronizers.
+
+The core clock ``clk`` runs at 1.09375 GHz, the 100GBASE-R block rate times
+0.7, and is constrained at 914 ps. One round of 20 calendar slots takes 14
+cycles on every link. Each plane gives every port one middle slot per cycle,
+so a port has 3 x 14 = 42 middle slots per round against its 20 calendar
+slots. A new connection finds at most 19 busy middle slots at its ingress port
+and 19 at its egress port, so at least 4 of the 42 are free at both ends, and
+the assigner never moves a live connection.
+
+The port names, registers and the outcome of every conflict seen at the ports
+are in the interface description. This document gives the behaviour behind
+them, the sizes and margins, and the floorplan. The reference model follows
+this document cycle for cycle.
+
+Blocks and classes
+------------------
+
+A block is 66 bits: the sync header in bits 1:0 (2'b01 data, 2'b10 control)
+and the 64-bit payload in bits 65:2. In a control block the block type field
+is payload bits 7:0 (block bits 9:2). On a link of two lanes, lane 0 is in
+bits 65:0 and lane 1 in bits 131:66. Block types follow IEEE 802.3 Clause 82.
+
+.. list-table:: Blocks the design makes or recognizes
+   :header-rows: 1
+
+   * - block
+     - header
+     - payload
+   * - idle
+     - 2'b10
+     - type 8'h1E, eight 7-bit control codes 7'h00
+   * - error
+     - 2'b10
+     - type 8'h1E, eight 7-bit control codes 7'h1E
+   * - ordered set
+     - 2'b10
+     - type 8'h4B, D1 to D3 in payload bits 31:8, O code in bits 35:32
+   * - terminate
+     - 2'b10
+     - type 8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1 or 8'hFF
+
+The egress classifier gives every block two class bits:
+
+- *deletable*: the block is an idle block, exactly as in the table.
+- *gap*: the block is deletable, an ordered set, or a terminate block. An idle
+  may be inserted after such a block.
+
+The late change adds one case to *deletable* in its own revision: an ordered
+set with O code 4'h0 (sequence), D1 = 8'h00, D2 = 8'h00 and D3 = 8'h01 (local
+fault) or 8'h02 (remote fault). Everything else stays as above.
+
+Sizing parameter
+----------------
+
+``ROUNDS`` is the number of rounds that each interchanger holds. It is a
+package constant (``xc_pkg``), and elaboration stops with an error for any
+value other than 3 or 4. It was set from the first synthesis of each level;
+the chosen value and the cell counts are in the section on sizes. Where a
+figure below depends on it, both values are given.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 914 ps
+     - planes, assigner, round timer, partitions, the core half of the
+       register port
+   * - ``reg_clk``
+     - 5 ns, asynchronous to ``clk``
+     - the register port's pins and its front end
+   * - shift (both clocks)
+     - 10 ns
+     - scan shift with ``scan_en`` = 1
+
+Each raw reset (``rst_n``, ``reg_rst_n``) enters a two-stage synchronizer in
+its own domain at the top. The synchronizer's flip-flops sample the pin, so a
+reset acts at clock edges. Registers in the logic use synchronous reset.
+Datapath registers have no reset. In the following, edge A is the first
+rising edge of the domain's clock at which the first synchronizer stage
+captures the pin low, and edge R the first at which it captures it high
+again.
+
+``clk`` domain. The synchronizer's second stage feeds a top reset register.
+The top's own control registers therefore take their reset value at edge A+3
+and are held until edge R+3, at which they first leave it. A second top
+register per partition drives the partition's ``rst_n`` pin, and the partition
+registers it once more. Partition control registers take their reset value at
+edge A+5 and first leave it at edge R+5.
+
+.. list-table:: Core reset as seen at the ports
+   :header-rows: 1
+
+   * - item
+     - edges after A or R
+   * - ``tx<k>_valid`` low
+     - from edge A+5 (the value after that edge) until the first transfer is
+       issued after R+5
+   * - inbound transfers ignored
+     - every transfer sampled at edges A+4 to R+3 inclusive
+   * - first fabric round after reset
+     - its ingress read of middle cycle 0 is at edge R+16
+   * - register requests not acknowledged
+     - while the core is in reset (below)
+
+``reg_clk`` domain. The second synchronizer stage is the reset of the front
+end. ``reg_ack`` is a register with reset, low from edge A+3 of ``reg_clk``
+until a request is acknowledged after edge R+3. The core's reset state (the
+top reset register) passes to ``reg_clk`` through two stages and holds
+``reg_ack`` low while the core is in reset.
+
+Minimum reset lengths, which cover the synchronizers, the reset pipeline and
+the register handshake:
+
+- ``rst_n``: 16 ``clk`` cycles low. The partition needs A+5 to clear, the
+  register handshake needs the core's reset state to reach ``reg_clk`` (two
+  ``reg_clk`` cycles, 11 ``clk`` cycles) before the request is taken up again.
+- ``reg_rst_n``: 4 ``reg_clk`` cycles low. The core half of the handshake
+  sees the request fall within 3 ``clk`` cycles and drops its acknowledge.
+
+Both resets may be asserted together, in any order, and from any state. A
+register request in progress when the core enters reset is carried out after
+the core leaves reset. A request in progress when ``reg_rst_n`` falls is
+abandoned by the front end; the core half completes its own side of the
+handshake, so a write may or may not have taken effect.
+
+Fabric timing
+-------------
+
+All partitions and the planes run on one fabric time. Edge numbers below count
+``clk`` rising edges, with fabric round F starting at edge E(F) = R + 16 + 14F
+after the last core reset. Middle cycle t (0 to 13) of round F is edge
+E(F) + t.
+
+.. list-table:: Plane path of middle slot (p, t) of round F
+   :header-rows: 1
+
+   * - edge
+     - level
+     - stage
+   * - E(F) + t
+     - partition
+     - ingress SRAM captures the read address
+   * - + 1
+     - partition
+     - ``fab_out`` register, after the parity-bank select and header merge
+   * - + 2
+     - top
+     - plane input register, beside the source partition
+   * - + 3
+     - top
+     - column selection register
+   * - + 4
+     - top
+     - plane output register, beside the destination partition
+   * - + 5
+     - partition
+     - ``fab_in`` register
+   * - + 6
+     - partition
+     - egress SRAM write, header and class flops written at the same address
+
+The write edge of middle slot (p, t) of round F is therefore
+W(F, t) = E(F) + t + 6. A middle slot is numbered m = 14p + t.
+
+``fab_round`` and ``fab_swap`` leave the round timer through the same number of
+registers for every partition. Each stage applies a map swap at the round
+boundary as it sees it: the ingress read map at E(Fs), the plane maps for the
+data of round Fs at the selection stage, and the egress adaptation at E(Fs)
+(below), where Fs is the first round under the new maps.
+
+Ingress interchanger
+--------------------
+
+Inbound link. A transfer is a cycle with ``rx_valid`` high. It carries
+calendar slots 2j (lane 0) and 2j+1 (lane 1), j = 0 to 9, and ``rx_round``
+marks j = 0. The partition registers the pins at the north edge at edge S and
+writes the transfer into the ingress SRAMs at edge S+1.
+
+Inbound round tracking. A transfer with ``rx_round`` starts inbound round r+1
+(r counts modulo 16) and sets j = 0. Each later transfer increments j. The
+round is written to ring round r mod ``ROUNDS`` at word
+(r mod ``ROUNDS``) x 10 + j: lane 0 into the even bank and lane 1 into the odd
+bank of all three copies, the payload in the macro and the header in the
+bank's header flops. With the transfer j = 0 the ring round records r and
+clears its complete flag; with j = 9 it sets the flag. A transfer with j of 10
+or more is not written and clears the complete flag. Transfers before the
+first ``rx_round`` after reset are not written.
+
+Ring. The word holds (r mod ``ROUNDS``) x 10 + slot / 2: 30 of 64 words at 3
+rounds, 40 at 4.
+
+Alignment. After reset and after every slip the port is unaligned. The next
+inbound round start S aligns it: the read boundary is the first fabric round
+start E(F) with E(F) >= S + M, and fabric round F reads that inbound round.
+Each later fabric round reads the next inbound round number.
+
+.. list-table:: Read window (cycles from S to the read boundary)
+   :header-rows: 1
+
+   * - ``ROUNDS``
+     - legal window
+     - M
+     - chosen boundary
+     - jitter limit J
+   * - 3
+     - 15 to 29
+     - 15
+     - 15 to 28
+     - 0
+   * - 4
+     - 15 to 43
+     - 22
+     - 22 to 35
+     - 7
+
+The window follows from the write and read edges. The last transfer of a round
+(j = 9, at most 13 cycles after S) is written at S+14 at the latest, and a read
+must capture its address after that edge, so E(F) >= S + 15. The next write of
+the first word of that ring round is at S + 14 x ``ROUNDS`` + 1, and the last
+read of the round is at E(F) + 13, so E(F) <= S + 14 x ``ROUNDS`` - 13. M puts
+the chosen boundaries in the middle of that window. The shim must keep each
+round marker within J cycles of a grid of 14 cycles and deliver the ten
+transfers of a round within 14 cycles of its marker. At 3 rounds the marker
+must be exactly 14 cycles apart.
+
+Reading. At each read boundary the port checks the ring round of the expected
+inbound round e, as it stands after edge E(F) - 1: it must record e and be
+complete. Then in middle cycle t plane p reads copy p at the calendar slot s of
+ingress map entry m = 14p + t: bank s mod 2, word (e mod ``ROUNDS``) x 10 +
+s / 2. ``fab_out`` of plane p carries that block. An entry that is unused sends
+an idle block.
+
+Slip. If the check fails, or while the port is unaligned, the fabric round
+sends the error block in every used middle slot of the port, counts one slip
+(saturating 16-bit count) and leaves the port unaligned. A stopped inbound link
+therefore never replays a ring round.
+
+Plane path
+----------
+
+Plane p has, for every output port o, a map of 14 entries (source port and
+valid), with active and shadow copies. The column selection register of plane
+p, output o, captures in cycle t the plane input of the source port of entry t.
+An unused entry passes an idle block. The plane maps switch for the data of
+round Fs, that is at the selection edge E(Fs) + 3.
+
+Egress write
+------------
+
+Each plane's block from ``fab_in`` is written at W(F, t) into both copies of
+plane p (one per outbound lane) at word (F mod ``ROUNDS``) x 14 + t: 42 of 64
+words at 3 rounds, 56 at 4. The classifier of plane p (its own module) takes
+the ``fab_in`` register and writes the header and the two class bits into the
+plane's flops at the same word and edge. Every middle slot is written every
+round, used or not.
+
+Egress adaptation
+-----------------
+
+Outbound calendar. Transfer j (0 to 9) of the outbound link carries calendar
+slots 2j (lane 0) and 2j+1 (lane 1), and ``tx_round`` marks j = 0. The
+adaptation issues at most one transfer per cycle, in calendar order, and j
+starts at 0 after reset.
+
+Clients. The client table maps each outbound calendar slot to one of 20
+clients or to none. A client's stream is, for each fabric round F, the blocks
+of its calendar slots in ascending slot order. The block of slot s in round F
+is the one written at W(F, t), where (p, t) is the middle slot that the egress
+map gives slot s.
+
+State. Each client has a head (the next unconsumed block of its stream, as a
+round F and a slot), a lag, an in-gap flag and its counters. The lag is the
+decision edge minus E(F) of the head's round, so it grows by one each cycle and
+falls by 14 each time the head moves into the next round. It is the client's
+fill: how long its blocks have waited, in cycles, independent of its number of
+slots.
+
+Availability. A block written at W is available to a decision registered at
+edge x when x >= W + 3. Per block this is lag >= t + 9 for a head in its own
+round. A decision never takes a block that has not been written, whatever the
+order in which a client's blocks of one round were written.
+
+Decision. The transfer decided in the cycle that ends at edge x is issued at x,
+where the egress SRAMs capture its read addresses. Lane 0 is decided first and
+lane 1 with the state that lane 0 left, so two slots of one client in one
+transfer are handled in order. For each lane, with client c of the slot:
+
+1. The slot has no client, or its egress map entry is unused: send the error
+   block. A client's stream holds only its slots that have a middle slot.
+2. The lag is at least DROP: the client drops the rest of its head round, its
+   head moves to the first slot of the next round, it counts an overflow, and
+   the slot sends the error block.
+3. The head is not available: if the client is in gap, send an idle block and
+   count an insertion; otherwise send the error block and count an underflow.
+4. The lag is above HIGH, the head is deletable and the block after it is
+   available: the head is deleted (a deletion is counted) and the block after
+   it is sent. At most one block is deleted per slot.
+5. The lag is below LOW and the client is in gap: send an idle block and count
+   an insertion.
+6. Otherwise send the head.
+
+A sent block sets the in-gap flag to its gap class. An inserted idle leaves it
+set, and an error block leaves it as it was. Every sent client block is taken
+from the egress SRAM of its plane and lane at its word, with its header from
+the header flops.
+
+.. list-table:: Band constants (lag in cycles)
+   :header-rows: 1
+
+   * - ``ROUNDS``
+     - LOW
+     - HIGH
+     - DROP
+     - LIMIT
+   * - 3
+     - 24
+     - 40
+     - 47
+     - 61
+   * - 4
+     - 28
+     - 48
+     - 61
+     - 75
+
+Derivation. A block of slot t is available from lag t + 9 (22 at t = 13), and
+the first word of the head round written again at lag 14 x ``ROUNDS`` + 6, so a
+read at lag DROP - 1 = 14 x ``ROUNDS`` + 4 still captures its address one edge
+before the next write of the earliest block of that round (case of a two-slot
+client whose later block sits in an earlier middle cycle). Within one outbound
+round a client's lag rises by up to 13 cycles from its first slot to its last,
+so a client whose lag reaches HIGH + 1 at its last slot is still at least
+HIGH - 12 >= LOW at its first. HIGH - LOW >= 14 also keeps a one-slot client,
+whose lag moves by a whole round at each insertion or deletion, from inserting
+and deleting in turn, and HIGH + 1 stays below DROP. LOW leaves 2 cycles over the latest
+availability for the drift during a packet, which is under 0.2 cycles for a
+9,600-byte frame at 100 ppm.
+
+Restart. A client restarts when its slots change at a swap (below) and when
+its lag reaches LIMIT, which only happens while no transfer is issued for a
+long time. A restart sets the head to the first slot of the client in round
+F1, the first fabric round that starts after the restart, sets the lag to
+x - E(F1) (negative) and sets in-gap. A restart by LIMIT counts an overflow.
+The first blocks of F1 become available at least nine cycles later, which hides
+the refill of the client's prefetched locations.
+
+The lag is defined at every edge, whether a transfer is decided there or not.
+When a client's lag at edge x is at least LIMIT, it restarts at x in place of
+any decision for it: a slot of it in that transfer sends the error block, and
+one overflow is counted.
+
+Swap. At a swap the client table and the egress map take their shadow copies
+at edge E(Fs). The transfer decided at E(Fs) still uses the old tables, and a
+restart at E(Fs) replaces whatever that decision would have left in the
+client's state (its counts still count). Every client that owned, before or after the swap, a calendar
+slot whose client-table or egress-map entry was written since the previous
+swap restarts then with F1 = Fs. Its old unread blocks are discarded and its
+slots send idles until the first block of round Fs is in band. Other clients
+keep their heads.
+
+Output buffer. The payload of an issued transfer is registered at x+1 into the
+output FIFO, which drives ``tx_data``, ``tx_valid`` and ``tx_round`` from
+registers. ``tx_ready`` pops it: a transfer happens at an edge with both
+``tx_valid`` and ``tx_ready`` high. The FIFO holds four transfers. The
+adaptation issues only against a credit count that starts at 4, falls with each
+issue and rises with each pop; a decision at edge x is issued if the count
+before x is positive. A transfer holds its credit for 3 cycles at full rate
+(issue, write, pop), so 4 credits sustain one transfer per cycle.
+
+Overflow and the faulted client. A client in local fault sends only ordered
+sets, which the base revision never deletes. At a slow egress line its lag
+grows until it reaches DROP at one of its slots; it then drops one round and
+counts an overflow. The read at lag DROP - 1 is the last that is safe for every
+block of the round, so no word is read in the cycle it is written or after. The
+late change makes such ordered sets deletable, and the client then adapts.
+
+Configuration
+-------------
+
+Each partition holds the ingress map (42 entries: calendar slot or unused), the
+egress map (20 entries, one per outbound calendar slot: middle slot or unused),
+and the client table (20 entries: client or none), each with an active and a
+shadow copy. The assigner writes both maps through the ``cfg`` bus; the client
+table is written through the register port. Each partition also holds per
+client the insertion, deletion, underflow and overflow counts, and the slip
+count and alignment of its port.
+
+Top
+---
+
+Round timer. A counter of 14 cycles gives the fabric time and sends
+``fab_round`` (cycle 0) and ``fab_swap`` (first round under new maps) to every
+partition through the same number of registers.
+
+Assigner. For each port and side the assigner keeps a 42-bit busy map of middle
+slots and an owner table of calendar slots. A connect names an ingress port and
+slot and an egress port and slot. It is refused, with a status code and no
+change, if either calendar slot is in use. Otherwise it takes the lowest m =
+14p + t free at both ends, and writes the ingress map entry, the plane map entry
+and the egress map entry into their shadow copies. A disconnect names an egress
+port and slot, and is refused if that slot is unused. The register port handles
+one request at a time, so a command never meets another command or a register
+write.
+
+Commit. A commit first checks the order of every client: for each egress port,
+the connected slots of one client (by the shadow client table) must come from
+one ingress port, in ascending ingress slot order. The check takes one cycle per
+egress calendar slot (120 cycles). A failed check refuses the commit with a
+status code and no swap. Otherwise the swap round Fs is the first round with
+E(Fs) at least 8 cycles after the check ends, and the commit is acknowledged at
+edge E(Fs) + 28, when every stage has taken the new maps and all restarts are
+done. Since the register port handles one request at a time, a command or write
+can never find a swap pending.
+
+Register port. The front end in ``reg_clk`` registers ``reg_req`` and passes it
+to ``clk`` through two stages. The core half captures ``reg_addr``,
+``reg_write`` and ``reg_wdata`` (held stable by the four-phase handshake while
+the request is high), performs the access, and raises its acknowledge with the
+read data held. The acknowledge passes to ``reg_clk`` through two stages and
+sets ``reg_ack``. When the host drops ``reg_req``, the falling request passes
+the same way and ``reg_ack`` falls. The access times in ``clk`` cycles, from the
+synchronized request to the core acknowledge, are fixed: 2 for a top register,
+8 for a partition register, 16 for a connect or disconnect, and as above for a
+commit.
+
+Timing budgets and margins
+--------------------------
+
+At SS (0.63 V, 100 C) the core clock leaves about 914 - 30 (uncertainty) - 46
+(5% derate on a full path) = 838 ps per stage before clock-to-output and setup.
+
+- Egress adaptation. The decision is a one-cycle loop with no multicycle
+  exception. It reads only the prefetched locations of the two clients of the
+  transfer, their class bits and their lag, never the maps or the SRAM. The
+  payload is read one cycle after the decision.
+- Plane buses. The 198-bit buses cross the top in the three top stages. Each
+  column of the spine holds the input and output registers of its two
+  partitions; the selection stage takes the other columns' buses as registered
+  horizontal buses.
+- Shim lanes: 365 ps input and output delay at the top, 410 ps for ready.
+  ``tx_ready`` only pops the output FIFO and returns credits, so it never enters
+  the loop.
+- Register port: 2.5 ns input and output delay in ``reg_clk``.
+
+Transit
+-------
+
+The requirement's transit is read as the time a block spends in each
+interchanger, at most ``ROUNDS`` rounds. End to end, from the pins of the
+inbound transfer to the pins of the outbound transfer, a block takes at most:
+
+- ingress: 1 (input register) + up to 28 + 13 = 41 cycles (``ROUNDS`` = 3) or
+  35 + 13 = 48 cycles (``ROUNDS`` = 4) from the round start to its read,
+- plane path: 6 cycles,
+- egress: lag at most DROP - 1 at its read, less the 6 + t already counted, so
+  at most DROP - 7 cycles,
+- output: one cycle to the FIFO and up to 4 transfers queued at 10 in 14
+  cycles, 7 cycles.
+
+At 3 rounds that is 41 + 6 + 40 + 7 = 94 cycles (86 ns); at 4 rounds 48 + 6 +
+54 + 7 = 115 cycles (105 ns). The testbench records the largest transit of
+every block and compares it with these bounds.
+
+Floorplan
+---------
+
+Partition. A 1:2 rectangle of about 150 x 75 um at 54% utilization, measured on
+the routed partition (standard cells, buffers, taps and macros over the core;
+fill and decap left out). At 19,000 synthesized cells (about 2,700 um2) and
+2,809 um2 of macros, with the 8 to 24% that scan, the tree and repair add, that
+gives 150 x 75 um. The outline is corrected from the first routed partition
+before RTL freeze.
+
+- The twelve macros stand in one row across the middle in three plane groups of
+  four, R0 and MY only. In each group the two ingress banks face each other
+  across one pin channel and the two egress copies across another. The macros
+  take 100 um of the width; six channels of about 7 um take most of the rest.
+- Plane p's ``fab_out`` and ``fab_in`` pins are on the south edge under group p,
+  so the ingress read mux and the egress write stay local.
+- The north band holds the inbound registers, the adaptation loop with its class
+  and header flops, the output FIFO and the outbound registers. The class and
+  header flops are written straight from the ``fab_in`` registers, in the cycle
+  of the SRAM write.
+- Shim pins are on the north edge, fabric, ``cfg``, reset and scan pins on the
+  south edge, ``clk`` at its middle. M1 to M6 are used; supply pins are on M6.
+
+Top. Two rows of three partitions around a spine that holds the planes. The
+north row (``u_port0`` to ``u_port2``) is placed R0 and the south row
+(``u_port3`` to ``u_port5``) MX, so every fabric edge faces the spine. Channels
+between partitions and to the die edges are at most 12 um. Each column cut of
+the spine carries up to 1,188 plane wires, plus the ``cfg`` bus (79 wires),
+round, swap, reset and scan wires, on M4 (48 nm pitch) and M6 (64 nm pitch). At
+about 70% use of those tracks after straps that needs about 85 um, so the die is
+about 470 x 250 um; the first global route of the top corrects it. The register
+port, ``clk`` and ``reg_clk`` are on the west edge at the spine, with the
+register port and the assigner at the spine's west end. The top uses M1 to M7.
+
+Clock and power
+---------------
+
+- The top's ``clk`` trunk runs along the spine and branches to the three
+  columns, each feeding two partition clock pins and the spine's leaves. Budgets:
+  280 ps from the top pin to a partition pin, 320 ps inside a partition (600 ps
+  in all, at most 350 ps inside), 100 ps skew across the hierarchy, 80 ps inside
+  a partition. Port registers sit within 30 ps of their clock's mean arrival.
+- The fakeregfile inputs need about 50 ps of hold, so the macros are clocked
+  about 40 ps ahead of the registers that drive them, within the skew limit,
+  with room in the channels for one delay cell per input where that is not
+  enough.
+- Static IR drop: 1% in the partition and 2% in the top, per rail, with 1.5 mW
+  per macro and the power taken at the slow corner. The top's M7 straps cross
+  the partitions' M6 straps.
+- SLVT is at most 32% of cells: synthesis maps to RVT and LVT, repair may use
+  SLVT.
+
+Test
+----
+
+Every flip-flop is replaced by a scan flip-flop after synthesis. Each partition
+has 8 chains and the top 16, with lockup latches where a chain changes clock or
+crosses a level. Clock gates are ICG cells with ``scan_en`` on their test
+enable. In ``func`` mode ``scan_en`` and ``scan_mode`` are 0; in ``shift`` mode
+``scan_en`` is 1 and every clock runs at 10 ns.
+
+Sizes
+-----
+
+The planned sizes are 19,000 cells per partition and 18,000 in the top, 132,000
+in all, with 72 macros. The counts at first synthesis and the value of
+``ROUNDS`` chosen from them are recorded here once synthesis has run.
