@@ -160,11 +160,11 @@ time, in order. A request is acknowledged only while both domains are out of
 reset; a request made in the first ``reg_clk`` cycle after ``reg_rst_n`` is
 released is handled normally.
 
-Latency from ``reg_req`` sampled high to ``reg_ack`` high is 1 (input register)
-+ 2 (synchronizer) ``reg_clk`` edges to reach the core, the access time in
-``clk`` cycles (2 for a top register, 8 for a partition register, 16 for a
-command, up to the swap for a commit), then 2 (synchronizer) + 1 (output
-register) ``reg_clk`` edges back. ``reg_ack`` falls the same way after
+Latency from ``reg_req`` sampled high to ``reg_ack`` high is one ``reg_clk``
+edge (input register) and two ``clk`` edges (synchronizer) to reach the core,
+the access time in ``clk`` cycles (2 for a top register, 8 for a partition
+register, 16 for a command, up to the swap for a commit), then two ``reg_clk``
+edges (synchronizer) and the output register back. ``reg_ack`` falls the same way after
 ``reg_req`` falls.
 
 Registers

@@ -129,8 +129,11 @@ the register handshake:
 - ``rst_n``: 16 ``clk`` cycles low. The partition needs A+5 to clear, the
   register handshake needs the core's reset state to reach ``reg_clk`` (two
   ``reg_clk`` cycles, 11 ``clk`` cycles) before the request is taken up again.
-- ``reg_rst_n``: 4 ``reg_clk`` cycles low. The core half of the handshake
-  sees the request fall within 3 ``clk`` cycles and drops its acknowledge.
+- ``reg_rst_n``: 40 ``reg_clk`` cycles low. The core half of the handshake
+  sees the request fall within 3 ``clk`` cycles, but it finishes the access in
+  progress first, and a commit can take about 170 ``clk`` cycles (155 ns). A
+  new request made before that acknowledge has fallen would take it for its
+  own.
 
 Both resets may be asserted together, in any order, and from any state. A
 register request in progress when the core enters reset is carried out after
@@ -192,7 +195,8 @@ marks j = 0. The partition registers the pins at the north edge at edge S and
 writes the transfer into the ingress SRAMs at edge S+1.
 
 Inbound round tracking. A transfer with ``rx_round`` starts inbound round r+1
-(r counts modulo 16) and sets j = 0. Each later transfer increments j. The
+(r counts modulo 4 x ``ROUNDS``, so that r mod ``ROUNDS`` steps through the ring
+without a jump at the wrap) and sets j = 0. Each later transfer increments j. The
 round is written to ring round r mod ``ROUNDS`` at word
 (r mod ``ROUNDS``) x 10 + j: lane 0 into the even bank and lane 1 into the odd
 bank of all three copies, the payload in the macro and the header in the
@@ -205,9 +209,13 @@ Ring. The word holds (r mod ``ROUNDS``) x 10 + slot / 2: 30 of 64 words at 3
 rounds, 40 at 4.
 
 Alignment. After reset and after every slip the port is unaligned. The next
-inbound round start S aligns it: the read boundary is the first fabric round
+inbound round start S (the edge at which the input register captures the
+marked transfer) aligns it from edge S+1: the read boundary is the first fabric round
 start E(F) with E(F) >= S + M, and fabric round F reads that inbound round.
-Each later fabric round reads the next inbound round number.
+Each later fabric round reads the next inbound round number. Fabric rounds
+that start after S+1 and before the chosen boundary send error blocks without
+counting a slip. A marker captured at E(F)-1 of a fabric round whose check
+fails does not align the port; the next marker does.
 
 .. list-table:: Read window (cycles from S to the read boundary)
    :header-rows: 1
@@ -302,9 +310,10 @@ transfer are handled in order. For each lane, with client c of the slot:
 
 1. The slot has no client, or its egress map entry is unused: send the error
    block. A client's stream holds only its slots that have a middle slot.
-2. The lag is at least DROP: the client drops the rest of its head round, its
-   head moves to the first slot of the next round, it counts an overflow, and
-   the slot sends the error block.
+2. The lag is at least DROP: the client drops the rest of its head round and
+   the whole round after it, its head moves to the first slot of round F + 2,
+   it counts an overflow, and the slot sends the error block. Dropping two
+   rounds for one slot gives even a one-slot client a round of relief.
 3. The head is not available: if the client is in gap, send an idle block and
    count an insertion; otherwise send the error block and count an underflow.
 4. The lag is above HIGH, the head is deletable and the block after it is
@@ -434,9 +443,13 @@ the request is high), performs the access, and raises its acknowledge with the
 read data held. The acknowledge passes to ``reg_clk`` through two stages and
 sets ``reg_ack``. When the host drops ``reg_req``, the falling request passes
 the same way and ``reg_ack`` falls. The access times in ``clk`` cycles, from the
-synchronized request to the core acknowledge, are fixed: 2 for a top register,
-8 for a partition register, 16 for a connect or disconnect, and as above for a
-commit.
+edge s at which the second request synchronizer stage first captures 1 to the
+edge that raises the core acknowledge, are fixed: 2 for a top register, 8 for a
+partition register, 16 for a connect or disconnect, and as above for a commit
+(a refused commit is acknowledged at s+120). A partition register is written at
+edge s+4, and a read returns its value after edge s+4 (the partition captures
+``cfg_req`` at s+3). The core acknowledge falls at the first edge after the
+synchronized request is seen low.
 
 Timing budgets and margins
 --------------------------
