@@ -241,8 +241,8 @@ The window follows from the write and read edges. The last transfer of a round
 must capture its address after that edge, so E(F) >= S + 15. The next write of
 the first word of that ring round is at S + 14 x ``ROUNDS`` + 1, and the last
 read of the round is at E(F) + 13, so E(F) <= S + 14 x ``ROUNDS`` - 13. M puts
-the chosen boundaries in the middle of that window. The shim must keep each
-round marker within J cycles of a grid of 14 cycles and deliver the ten
+the chosen boundaries in the middle of that window. The shim must keep the
+round markers within a band J cycles wide about a grid of 14 cycles and deliver the ten
 transfers of a round within 14 cycles of its marker. At 3 rounds the marker
 must be exactly 14 cycles apart.
 
@@ -252,6 +252,9 @@ complete. Then in middle cycle t plane p reads copy p at the calendar slot s of
 ingress map entry m = 14p + t: bank s mod 2, word (e mod ``ROUNDS``) x 10 +
 s / 2. ``fab_out`` of plane p carries that block. An entry that is unused sends
 an idle block.
+
+The aligned bit of the port's status is set at edge S+1 of the aligning
+marker and cleared by a slip.
 
 Slip. If the check fails, or while the port is unaligned, the fabric round
 sends the error block in every used middle slot of the port, counts one slip
@@ -437,7 +440,9 @@ done. Since the register port handles one request at a time, a command or write
 can never find a swap pending.
 
 Register port. The front end in ``reg_clk`` registers ``reg_req`` and passes it
-to ``clk`` through two stages. The core half captures ``reg_addr``,
+to ``clk`` through two stages, which are reset with the top's control registers
+(from A+3 to R+2), so a request held across a core reset is seen again two
+edges after the core leaves reset. The core half captures ``reg_addr``,
 ``reg_write`` and ``reg_wdata`` (held stable by the four-phase handshake while
 the request is high), performs the access, and raises its acknowledge with the
 read data held. The acknowledge passes to ``reg_clk`` through two stages and

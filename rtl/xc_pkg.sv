@@ -17,6 +17,9 @@ package xc_pkg;
   localparam int LAG_DROP = 14 * ROUNDS + 5;
   localparam int LAG_LIMIT = 14 * ROUNDS + 19;
 
+  // INGRESS ALIGNMENT
+  localparam int ALIGN_OFFSET = (ROUNDS == 3) ? 15 : 22;   // least cycles from a round start to its read
+
   // BLOCKS
   localparam logic [1:0] HEADER_DATA = 2'b01;
   localparam logic [1:0] HEADER_CONTROL = 2'b10;

@@ -1,0 +1,32 @@
+include = "signoff/xc_top.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/xc_top/results/asap7/xc_top/base/1_2_yosys.v"
+odb = "build/xc_top/results/asap7/xc_top/base/6_final.odb"
+gds = "build/xc_top/results/asap7/xc_top/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "xc_port"
+lef = "build/xc_port/abstract/xc_port.lef"
+gds = "build/xc_port/results/asap7/xc_port/base/6_final.gds"
+lib = { slow = "build/xc_port/abstract/xc_port_slow.lib", fast = "build/xc_port/abstract/xc_port_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xc_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops, lockup latches and chains are inserted after synthesis"

@@ -1,0 +1,1357 @@
+#!/usr/bin/env python3
+import argparse
+import filecmp
+import os
+import random
+import re
+import shutil
+import sys
+import tempfile
+from collections import deque
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+GENERATOR = "tests/gen_cases.py"
+
+# CLOCKS (ps)
+CLK_PERIOD = 914
+CLK_FIRST = 457
+REG_PERIOD = 5000
+REG_FIRST = 1234
+
+PORTS = 6
+SLOTS = 20
+CYCLES = 14
+
+# REGISTER MAP
+REG_ID = 0x000
+REG_CONFIG = 0x001
+REG_COMMAND = 0x002
+REG_COMMIT = 0x003
+REG_STATUS = 0x004
+CLIENT_SHADOW = 0x000
+CLIENT_ACTIVE = 0x020
+INGRESS_MAP_SHADOW = 0x040
+INGRESS_MAP_ACTIVE = 0x080
+EGRESS_MAP_SHADOW = 0x0C0
+EGRESS_MAP_ACTIVE = 0x0E0
+CLIENT_ADAPT = 0x100
+CLIENT_FAULT = 0x120
+PORT_STATUS = 0x140
+
+OP_CONNECT = 1
+OP_DISCONNECT = 2
+
+
+def port_base(port):
+    return 0x200 * (port + 1)
+
+
+# BLOCKS
+HEADER_DATA = 0b01
+HEADER_CONTROL = 0b10
+TYPE_IDLE = 0x1E
+TYPE_START = 0x78
+TYPE_ORDERED_SET = 0x4B
+TERMINATE_TYPES = (0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF)
+DATA_MARK = 0xD5
+
+
+def control(block_type, rest=0):
+    return HEADER_CONTROL | block_type << 2 | rest << 10
+
+
+IDLE = control(TYPE_IDLE)
+ERROR = control(TYPE_IDLE, sum(0x1E << (7 * i) for i in range(8)))
+LOCAL_FAULT = control(TYPE_ORDERED_SET, 0x01 << 16)
+REMOTE_FAULT = control(TYPE_ORDERED_SET, 0x02 << 16)
+
+# Inbound lanes while rx_valid is low; the design must never store them.
+JUNK_LANE = (0x5A << 56 | 0xC3C3C3C3C3C3C3) << 2 | 0b11
+JUNK = JUNK_LANE | JUNK_LANE << 66
+
+
+def mix(port, slot, seq):
+    value = (port * 0x9E3779B1 ^ slot * 0x85EBCA77 ^ seq * 0xC2B2AE3D) & 0xFFFFFFFF
+    value ^= value >> 15
+    value = (value * 0x2C1B3C6D) & 0xFFFFFFFF
+    value ^= value >> 12
+    return value | 0x80000080
+
+
+def tag(port, slot, seq):
+    return port << 53 | slot << 48 | (seq & 0xFFFF) << 32 | mix(port, slot, seq)
+
+
+def tagged_data(port, slot, seq):
+    return HEADER_DATA | (DATA_MARK << 56 | tag(port, slot, seq)) << 2
+
+
+def tagged_control(block_type, port, slot, seq):
+    block = control(block_type, tag(port, slot, seq))
+    assert block != ERROR
+    return block
+
+
+# STREAMS
+
+class Stream:
+    """Blocks of one client at its source, handed out in the client's order."""
+
+    def __init__(self, rng, kind="frames", frame=(2, 8), gap=(1, 3)):
+        self.rng = rng
+        self.kind = kind
+        self.frame = frame
+        self.gap = gap
+        self.left = 0
+        self.idles = rng.randint(0, 2)
+
+    def block(self, port, slot, seq):
+        if self.kind == "idle":
+            return IDLE
+        if self.kind == "fault":
+            return LOCAL_FAULT
+        if self.kind == "remote":
+            return REMOTE_FAULT
+        rng = self.rng
+        if self.kind == "gaps":
+            # only gap-class blocks, so any split of its slots between clients stays a valid stream
+            choice = rng.random()
+            if choice < 0.3:
+                return IDLE
+            if choice < 0.6:
+                return tagged_control(TYPE_ORDERED_SET, port, slot, seq)
+            return tagged_control(rng.choice(TERMINATE_TYPES), port, slot, seq)
+        if self.left == 0:
+            if self.idles > 0:
+                self.idles -= 1
+                if rng.random() < 0.12:
+                    return tagged_control(TYPE_ORDERED_SET, port, slot, seq)
+                return IDLE
+            self.left = rng.randint(*self.frame)
+            return tagged_control(TYPE_START, port, slot, seq)
+        self.left -= 1
+        if self.left == 0:
+            self.idles = rng.randint(*self.gap)
+            return tagged_control(rng.choice(TERMINATE_TYPES), port, slot, seq)
+        if rng.random() < 0.05:
+            return tagged_control(TYPE_IDLE, port, slot, seq)
+        return tagged_data(port, slot, seq)
+
+
+class Source:
+    """Inbound shim of one port: round markers, transfer spacing and stops."""
+
+    def __init__(self, sim, port):
+        self.sim = sim
+        self.port = port
+        self.rng = random.Random(sim.seed * 31 + port)
+        self.streams = [Stream(self.rng, "idle") for _ in range(SLOTS)]
+        self.running = False
+        self.base = 0
+        self.round_index = 0
+        self.deviation = [0]
+        self.spacing = "even"
+        self.schedule = {}
+        self.seq = 0
+        self.j = None
+        self.stop_at = None
+        self.extra = False
+        self.short = False
+        self.lead = 0
+
+    def group(self, slots, stream):
+        for slot in slots:
+            self.streams[slot] = stream
+
+    def start(self, cycle, phase, deviation=(0,), spacing="even", lead=0):
+        first = cycle + (phase - cycle) % CYCLES
+        self.running = True
+        self.base = first
+        self.round_index = 0
+        self.deviation = list(deviation)
+        self.spacing = spacing
+        self.schedule = {}
+        self.stop_at = None
+        self.lead = lead
+        for i in range(lead):
+            self.schedule[first - lead + i] = ("lead", i)
+        self._plan_round()
+
+    def stop(self, cycle):
+        self.stop_at = cycle
+
+    def _marker(self, index):
+        return self.base + CYCLES * index + self.deviation[index % len(self.deviation)]
+
+    def _plan_round(self):
+        start = self._marker(self.round_index)
+        length = min(CYCLES, self._marker(self.round_index + 1) - start)
+        count = 10
+        if self.short:
+            count = 9
+            self.short = False
+        if self.spacing == "even" and length == CYCLES:
+            offsets = [0, 1, 3, 4, 6, 7, 9, 10, 12, 13][:count]
+        elif self.spacing == "random":
+            offsets = [0] + sorted(self.rng.sample(range(1, length), count - 1))
+        else:
+            offsets = list(range(count))
+        if self.extra:
+            self.extra = False
+            spare = [t for t in range(length) if t not in offsets]
+            if spare:
+                offsets = sorted(offsets + [spare[-1]])
+        for j, offset in enumerate(offsets):
+            self.schedule[start + offset] = ("slot", j)
+        self.round_index += 1
+        self.next_plan = self._marker(self.round_index)
+
+    def step(self, n):
+        if not self.running:
+            return (0, 0, JUNK)
+        if self.stop_at is not None and n >= self.stop_at:
+            self.running = False
+            self.schedule = {}
+            return (0, 0, JUNK)
+        if n == self.next_plan:
+            self._plan_round()
+        entry = self.schedule.pop(n, None)
+        if entry is None:
+            return (0, 0, JUNK)
+        marker = int(entry == ("slot", 0))
+        # Slots follow the design's count: a transfer without a marker continues the open round.
+        if marker:
+            self.seq = (self.seq + 1) & 0xFFFF
+            self.j = 0
+        elif self.j is not None:
+            self.j += 1
+        if self.j is None or self.j >= SLOTS // 2:
+            lane = tagged_data(self.port, 30, self.seq)
+            return (1, marker, lane | lane << 66)
+        lane0 = self.streams[2 * self.j].block(self.port, 2 * self.j, self.seq)
+        lane1 = self.streams[2 * self.j + 1].block(self.port, 2 * self.j + 1, self.seq)
+        return (1, marker, lane0 | lane1 << 66)
+
+
+class Line:
+    """Outbound shim ready: 10 of 14 cycles at the egress line's offset, plus stalls."""
+
+    def __init__(self, ppm=0, phase=0):
+        self.set(ppm, phase)
+        self.stalls = []
+        self.mode = "line"
+
+    def set(self, ppm=0, phase=0):
+        self.step_size = 10 * (1_000_000 + ppm)
+        self.modulus = 14 * 1_000_000
+        self.level = (phase * self.modulus) // CYCLES
+        self.mode = "line"
+
+    def step(self, n):
+        if self.mode == "off":
+            return 0
+        if self.mode == "on":
+            return 1
+        if any(a <= n < b for a, b in self.stalls):
+            return 0
+        self.level += self.step_size
+        if self.level >= self.modulus:
+            self.level -= self.modulus
+            return 1
+        return 0
+
+
+# REGISTER HOST
+
+class Access:
+    def __init__(self, write, addr, data, note=""):
+        self.write = write
+        self.addr = addr
+        self.data = data
+        self.note = note
+        self.done = False
+        self.acked = False
+        self.abandoned = False
+        self.rdata = None
+        self.index = None
+        self.start_clk = None
+        self.ack_clk = None
+
+
+class Host:
+    """Four-phase register host, reacting to reg_ack as the model drives it."""
+
+    def __init__(self, sim):
+        self.sim = sim
+        self.rng = random.Random(sim.seed * 17 + 5)
+        self.queue = deque()
+        self.current = None
+        self.state = "idle"
+        self.req = 0
+        self.write = 0
+        self.addr = 0
+        self.wdata = 0
+        self.waited = 0
+
+    def submit(self, access):
+        self.queue.append(access)
+        return access
+
+    def busy(self):
+        return self.current is not None or bool(self.queue)
+
+    def _scramble(self):
+        self.write = self.rng.getrandbits(1)
+        self.addr = self.rng.getrandbits(12)
+        self.wdata = self.rng.getrandbits(32)
+
+    def decide(self, reg_rst_n, ack, rdata):
+        if not reg_rst_n:
+            if self.current is not None:
+                self.current.abandoned = True
+                self.current.done = True
+                self.current = None
+            self.state = "idle"
+            self.req = 0
+            return
+        if self.state == "ack" and ack:
+            self.current.rdata = rdata
+            self.current.acked = True
+            self.current.ack_clk = self.sim.n
+            self.current.index = self.sim.ack_count
+            self.req = 0
+            self._scramble()
+            self.state = "low"
+        elif self.state == "low" and not ack:
+            self.current.done = True
+            self.current = None
+            self.state = "idle"
+        if self.state == "idle" and self.queue:
+            self.current = self.queue.popleft()
+            self.current.start_clk = self.sim.n
+            self.req = 1
+            self.write = int(self.current.write)
+            self.addr = self.current.addr
+            self.wdata = self.current.data if self.current.write else self.rng.getrandbits(32)
+            self.state = "ack"
+            self.waited = 0
+        if self.state != "idle":
+            self.waited += 1
+            if self.waited > 4000:
+                raise RuntimeError(f"{self.sim.name}: register access {self.current.note} "
+                                   f"at 0x{self.current.addr:03x} never completed")
+
+
+# CONFIGURATION AS THE SPECIFICATION DEFINES IT
+
+class Config:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.client = [[None] * SLOTS for _ in range(PORTS)]
+        self.active_client = [[None] * SLOTS for _ in range(PORTS)]
+        self.ingress_owner = [[None] * SLOTS for _ in range(PORTS)]
+        self.egress_owner = [[None] * SLOTS for _ in range(PORTS)]
+        self.egress_middle = [[None] * SLOTS for _ in range(PORTS)]
+        self.ingress_busy = [set() for _ in range(PORTS)]
+        self.egress_busy = [set() for _ in range(PORTS)]
+        self.active_owner = [[None] * SLOTS for _ in range(PORTS)]
+        self.active_middle = [[None] * SLOTS for _ in range(PORTS)]
+        self.commits = 0
+        self.last_middle = 0
+
+    def connect(self, ip, islot, ep, es):
+        if ip > 5 or ep > 5 or islot > 19 or es > 19:
+            return 4, None
+        if self.ingress_owner[ip][islot] is not None:
+            return 1, None
+        if self.egress_owner[ep][es] is not None:
+            return 2, None
+        middle = min(m for m in range(42) if m not in self.ingress_busy[ip] and m not in self.egress_busy[ep])
+        self.ingress_owner[ip][islot] = (ep, es)
+        self.egress_owner[ep][es] = (ip, islot)
+        self.egress_middle[ep][es] = middle
+        self.ingress_busy[ip].add(middle)
+        self.egress_busy[ep].add(middle)
+        self.last_middle = middle
+        return 0, middle
+
+    def disconnect(self, ep, es):
+        if ep > 5 or es > 19:
+            return 4
+        owner = self.egress_owner[ep][es]
+        if owner is None:
+            return 3
+        ip, islot = owner
+        middle = self.egress_middle[ep][es]
+        self.ingress_owner[ip][islot] = None
+        self.egress_owner[ep][es] = None
+        self.egress_middle[ep][es] = None
+        self.ingress_busy[ip].discard(middle)
+        self.egress_busy[ep].discard(middle)
+        return 0
+
+    def order_ok(self):
+        for ep in range(PORTS):
+            last = {}
+            for es in range(SLOTS):
+                client = self.client[ep][es]
+                owner = self.egress_owner[ep][es]
+                if client is None or owner is None:
+                    continue
+                if client in last:
+                    ip, islot = last[client]
+                    if owner[0] != ip or owner[1] <= islot:
+                        return False
+                last[client] = owner
+        return True
+
+    def commit(self):
+        if not self.order_ok():
+            return 5
+        self.active_client = [row[:] for row in self.client]
+        self.active_owner = [row[:] for row in self.egress_owner]
+        self.active_middle = [row[:] for row in self.egress_middle]
+        self.commits = (self.commits + 1) & 0xFFFF
+        return 0
+
+    def egress_map(self, ep, es, active=False):
+        middle = (self.active_middle if active else self.egress_middle)[ep][es]
+        return 0 if middle is None else 0x100 | middle
+
+    def ingress_map(self, ip, middle, active=False):
+        owners = self.active_owner if active else self.egress_owner
+        middles = self.active_middle if active else self.egress_middle
+        for ep in range(PORTS):
+            for es in range(SLOTS):
+                if owners[ep][es] is not None and owners[ep][es][0] == ip and middles[ep][es] == middle:
+                    return 0x100 | owners[ep][es][1]
+        return 0
+
+    def table(self):
+        rows = []
+        for ep in range(PORTS):
+            for es in range(SLOTS):
+                client = self.active_client[ep][es]
+                owner = self.active_owner[ep][es]
+                rows.append((ep, es, client, owner))
+        return rows
+
+
+# SIMULATION
+
+class Sim:
+    def __init__(self, name, seed, rounds, model_class):
+        self.name = name
+        self.seed = seed
+        self.rounds = rounds
+        self.model = model_class(rounds=rounds)
+        self.rng = random.Random(seed)
+        self.n = 0
+        self.m = 0
+        self.rst_n = 0
+        self.reg_rst_n = 0
+        self.sources = [Source(self, k) for k in range(PORTS)]
+        self.lines = [Line() for _ in range(PORTS)]
+        for line in self.lines:
+            line.mode = "off"
+        self.host = Host(self)
+        self.config = Config()
+        self.clean = set()
+        self.fault = set()
+        self.warnings = []
+        self.clk_records = []
+        self.reg_records = []
+        self.rx = [[] for _ in range(PORTS)]
+        self.tx = [[] for _ in range(PORTS)]
+        self.plan = []
+        self.expects = []
+        self.clk_check = False
+        self.reg_check = False
+        self.clk_reset_edge = None
+        self.reg_reset_edge = None
+        self.core_low = 0
+        self.reg_low = 0
+        self.previous_tx = [(0, 0, None)] * PORTS
+        self.previous_ack = 0
+        self.reg_out = (0, None)
+        self.ack_count = 0
+
+    # edges
+
+    def clk_edge(self):
+        n = self.n
+        rx = [source.step(n) for source in self.sources]
+        ready = [line.step(n) for line in self.lines]
+        if self.rst_n == 0:
+            self.core_low += 1
+            if self.clk_reset_edge is None:
+                self.clk_reset_edge = n
+        else:
+            self.core_low = 0
+        out = self.model.clk_edge({"rst_n": self.rst_n, "rx": rx, "tx_ready": ready})["tx"]
+        if not self.clk_check and self.clk_reset_edge is not None and n >= self.clk_reset_edge + 5:
+            self.clk_check = True
+        word = self.rst_n << 47 | int(self.clk_check) << 46
+        for k in range(PORTS):
+            valid, marker, data = rx[k]
+            word |= valid << (40 + k) | marker << (34 + k) | ready[k] << (28 + k)
+            if valid:
+                self.rx[k].append(data)
+            exp_valid, exp_round, exp_data = out[k]
+            exp_valid = int(exp_valid or 0)
+            new = 0
+            if self.clk_check:
+                old_valid, old_round, old_data = self.previous_tx[k]
+                if exp_valid:
+                    if exp_data is None:
+                        raise RuntimeError(f"{self.name}: model gives no tx{k}_data at edge {n}")
+                    moved = old_valid and ready[k]
+                    if not old_valid or moved or exp_data != old_data:
+                        new = 1
+                        self.tx[k].append(exp_data)
+                    if old_valid and not moved and (exp_data != old_data or exp_round != old_round) \
+                            and self.core_low == 0:
+                        self.warn(f"model changes tx{k} without a transfer at edge {n}")
+                self.previous_tx[k] = (exp_valid, exp_round, exp_data)
+                word |= exp_valid << (22 + k) | new << (10 + k)
+                if exp_round is not None:
+                    word |= int(exp_round) << (16 + k) | 1 << (4 + k)
+        self.clk_records.append(word)
+        self.n += 1
+
+    def reg_edge(self):
+        if self.reg_rst_n == 0:
+            self.reg_low += 1
+            if self.reg_reset_edge is None:
+                self.reg_reset_edge = self.m
+        else:
+            self.reg_low = 0
+        ack, rdata = self.reg_out
+        self.host.decide(self.reg_rst_n, ack, rdata)
+        host = self.host
+        out = self.model.reg_edge({"reg_rst_n": self.reg_rst_n, "reg_req": host.req, "reg_write": host.write,
+                                   "reg_addr": host.addr, "reg_wdata": host.wdata})
+        ack = int(out["reg_ack"] or 0)
+        rdata = out["reg_rdata"]
+        if not self.reg_check and self.reg_reset_edge is not None and self.m >= self.reg_reset_edge + 3:
+            self.reg_check = True
+        if self.reg_check and ack and not self.previous_ack:
+            self.ack_count += 1
+        self.previous_ack = ack if self.reg_check else 0
+        self.reg_out = (ack, rdata)
+        word = self.reg_rst_n << 111 | host.req << 110 | host.write << 109 | int(self.reg_check) << 108
+        word |= host.addr << 64 | host.wdata << 32
+        if self.reg_check:
+            word |= ack << 107
+            if ack and rdata is not None:
+                word |= 1 << 106 | rdata
+        self.reg_records.append(word)
+        self.m += 1
+
+    def step(self):
+        clk_time = CLK_FIRST + CLK_PERIOD * self.n
+        reg_time = REG_FIRST + REG_PERIOD * self.m
+        if clk_time < reg_time:
+            self.clk_edge()
+        else:
+            self.reg_edge()
+
+    def run(self, scenario):
+        flow = scenario(self)
+        wait = next(flow)
+        while True:
+            while wait():
+                try:
+                    wait = flow.send(None)
+                except StopIteration:
+                    return
+            self.step()
+
+    def warn(self, text):
+        if len(self.warnings) < 50:
+            self.warnings.append(f"{self.name}: {text}")
+
+    # waiting
+
+    def cycles(self, count):
+        end = self.n + count
+        yield lambda: self.n >= end
+
+    def until(self, cycle):
+        yield lambda: self.n >= cycle
+
+    def reg_cycles(self, count):
+        end = self.m + count
+        yield lambda: self.m >= end
+
+    def idle(self):
+        yield lambda: not self.host.busy()
+
+    # register accesses
+
+    def access(self, write, addr, data=0, note=""):
+        op = self.host.submit(Access(write, addr, data, note))
+        yield lambda: op.done
+        return op
+
+    def read(self, addr, note=""):
+        return (yield from self.access(False, addr, 0, note))
+
+    def write(self, addr, data, note=""):
+        return (yield from self.access(True, addr, data, note))
+
+    def expect(self, op, value, mask=0xFFFFFFFF, kind="equal"):
+        if op.abandoned or op.index is None:
+            return
+        self.expects.append((op.index, mask, value & mask, kind))
+        got = op.rdata
+        if got is None:
+            self.warn(f"model gives no read data for {op.note} (read {op.index})")
+        elif kind == "equal" and got & mask != value & mask:
+            self.warn(f"{op.note}: model reads 0x{got & mask:08x}, specification gives 0x{value & mask:08x}")
+        elif kind == "nonzero" and got & mask == 0:
+            self.warn(f"{op.note}: model reads zero under mask 0x{mask:08x}")
+
+    def check_status(self, code, note=""):
+        op = yield from self.read(REG_STATUS, f"status after {note}")
+        self.expect(op, code, 0xF)
+        self.expect(op, self.config.last_middle << 8, 0x3F00)
+        return op
+
+    def connect(self, ip, islot, ep, es, client=None, status=True):
+        code, middle = self.config.connect(ip, islot, ep, es)
+        word = OP_CONNECT << 30 | ip << 24 | islot << 16 | ep << 8 | es
+        yield from self.write(REG_COMMAND, word, f"connect {ip}.{islot} to {ep}.{es}")
+        if status:
+            yield from self.check_status(code, f"connect {ip}.{islot} to {ep}.{es}")
+        if client is not None:
+            yield from self.set_client(ep, es, client)
+        return code, middle
+
+    def disconnect(self, ep, es, status=True):
+        code = self.config.disconnect(ep, es)
+        yield from self.write(REG_COMMAND, OP_DISCONNECT << 30 | ep << 8 | es, f"disconnect {ep}.{es}")
+        if status:
+            yield from self.check_status(code, f"disconnect {ep}.{es}")
+        return code
+
+    def set_client(self, ep, es, client):
+        value = 0 if client is None else 0x100 | client
+        self.config.client[ep][es] = client
+        yield from self.write(port_base(ep) + CLIENT_SHADOW + es, value, f"client of {ep}.{es}")
+
+    def commit(self, status=True):
+        code = self.config.commit()
+        op = yield from self.write(REG_COMMIT, 0, "commit")
+        if code == 0 and not op.abandoned:
+            self.epoch(op.start_clk, op.ack_clk)
+        if status:
+            st = yield from self.check_status(code, "commit")
+            self.expect(st, self.config.commits << 16, 0xFFFF0000)
+        return code
+
+    def epoch(self, start, end):
+        self.plan.append(("epoch", start, end, self.config.table(), set(self.clean), set(self.fault)))
+
+    # resets
+
+    def edge(self):
+        count = self.n + self.m
+        yield lambda: self.n + self.m > count
+
+    def resets(self, core=None, reg=None, after=None):
+        """core, reg: (delay, length) in cycles of their own clock. after: accesses submitted as the last
+        reset is released, so that the host raises the request in the first cycle after it."""
+        pending = []
+        if core is not None:
+            pending.append(["core", self.n + core[0], self.n + core[0] + core[1], False])
+        if reg is not None:
+            pending.append(["reg", self.m + reg[0], self.m + reg[0] + reg[1], False])
+        ops = []
+        while pending:
+            for item in list(pending):
+                kind, start, end, asserted = item
+                now = self.n if kind == "core" else self.m
+                if now >= end:
+                    if kind == "core":
+                        self.rst_n = 1
+                    else:
+                        self.reg_rst_n = 1
+                    pending.remove(item)
+                    if not pending and after:
+                        ops = [self.host.submit(Access(*access)) for access in after]
+                elif now >= start and not asserted:
+                    item[3] = True
+                    if kind == "core":
+                        self.rst_n = 0
+                        self.config.reset()
+                        self.plan.append(("epoch", self.n, end + 40, self.config.table(), set(), set()))
+                    else:
+                        self.reg_rst_n = 0
+            if pending:
+                yield from self.edge()
+        return ops
+
+    def core_reset(self, length=16, after=None):
+        return (yield from self.resets(core=(0, length), after=after))
+
+    def reg_reset(self, length=4, after=None):
+        return (yield from self.resets(reg=(0, length), after=after))
+
+    def power_up(self, clk_length=40, reg_length=8):
+        self.rst_n = 0
+        self.reg_rst_n = 0
+        yield from self.reg_cycles(reg_length)
+        self.reg_rst_n = 1
+        yield lambda: self.n >= clk_length
+        self.rst_n = 1
+        yield from self.cycles(30)
+
+    # traffic
+
+    def client_streams(self, clients, kind="frames", **options):
+        """clients: (ingress port, [ingress slots]) lists; one stream each."""
+        for ip, slots in clients:
+            self.sources[ip].group(slots, Stream(self.sources[ip].rng, kind, **options))
+
+    def exempt(self, start, end):
+        self.plan.append(("exempt", start, end))
+
+    def measure(self, start, end):
+        self.plan.append(("measure", start, end))
+
+    # output
+
+    def files(self):
+        files = {}
+        files["clk.hex"] = (64, rle(self.clk_records, 48))
+        files["reg.hex"] = (128, rle(self.reg_records, 112))
+        for k in range(PORTS):
+            files[f"rx{k}.hex"] = (132, self.rx[k])
+            files[f"tx{k}.hex"] = (132, self.tx[k])
+        files["plan.hex"] = (128, self.plan_words(len(files["clk.hex"][1]), len(files["reg.hex"][1])))
+        return files
+
+    def plan_words(self, clk_count, reg_count):
+        words = [1 << 124 | self.rounds << 96 | clk_count << 64 | reg_count << 32 | self.n]
+        for k in range(PORTS):
+            words.append(2 << 124 | k << 96 | len(self.rx[k]) << 32 | len(self.tx[k]))
+        entries = sorted(self.plan, key=lambda entry: entry[1])
+        for entry in entries:
+            if entry[0] == "epoch":
+                _, start, end, rows, clean, fault = entry
+                words.append(3 << 124 | start << 32 | end)
+                for ep, es, client, owner in rows:
+                    valid = int(client is not None and owner is not None)
+                    ip, islot = owner if owner is not None else (0, 0)
+                    client = client or 0
+                    flags = int((ep, client) in clean) | int((ep, client) in fault) << 1
+                    words.append(4 << 124 | ep << 56 | es << 48 | valid << 44 | flags << 40
+                                 | client << 32 | ip << 24 | islot << 16)
+            elif entry[0] == "exempt":
+                words.append(5 << 124 | entry[1] << 32 | entry[2])
+            elif entry[0] == "measure":
+                words.append(6 << 124 | entry[1] << 32 | entry[2])
+        for index, mask, value, kind in self.expects:
+            code = {"equal": 0, "nonzero": 1}[kind]
+            words.append(7 << 124 | code << 120 | index << 64 | mask << 32 | value)
+        return words
+
+
+def rle(records, shift):
+    out = []
+    for word in records:
+        if out and out[-1] & ((1 << shift) - 1) == word and out[-1] >> shift < 0xFFFF:
+            out[-1] += 1 << shift
+        else:
+            out.append(1 << shift | word)
+    return out
+
+
+def write_files(folder, name, files):
+    folder.mkdir(parents=True, exist_ok=True)
+    for file_name, (width, words) in files.items():
+        digits = (width + 3) // 4
+        with open(folder / file_name, "w") as handle:
+            handle.write(f"// {name} {file_name}, generated by {GENERATOR}\n")
+            for word in words:
+                handle.write(f"{word:0{digits}x}\n")
+
+
+# SCENARIO HELPERS
+
+def start_links(sim, phases, deviations=None, spacings=None, ppm=None, line_phases=None):
+    for k in range(PORTS):
+        deviation = deviations[k] if deviations else (0,)
+        spacing = spacings[k] if spacings else "even"
+        sim.sources[k].start(sim.n + 2, phases[k], deviation, spacing)
+        sim.lines[k].set(ppm[k] if ppm else 0, line_phases[k] if line_phases else 3 * k)
+
+
+def add_clients(sim, clients, kind="frames", clean=True, **options):
+    """clients: (ingress port, [ingress slots], egress port, [egress slots], client)."""
+    for ip, islots, ep, eslots, client in clients:
+        sim.client_streams([(ip, islots)], kind, **options)
+        for islot, es in zip(islots, eslots):
+            yield from sim.connect(ip, islot, ep, es, client, status=False)
+        if clean:
+            sim.clean.add((ep, client))
+        if kind in ("fault", "remote"):
+            sim.fault.add((ep, client))
+
+
+def clear_slips(sim, ports=range(PORTS)):
+    for k in ports:
+        yield from sim.write(port_base(k) + PORT_STATUS, 0, f"clear slips of port {k}")
+
+
+def expect_no_slips(sim, ports=range(PORTS)):
+    for k in ports:
+        op = yield from sim.read(port_base(k) + PORT_STATUS, f"slips of port {k}")
+        sim.expect(op, 1 << 16, 0x1FFFF)
+
+
+def expect_fault_counts(sim, ep, client, overflow=None, underflow=None, note=""):
+    op = yield from sim.read(port_base(ep) + CLIENT_FAULT + client, f"fault counts of {ep}.{client} {note}")
+    if overflow == "some":
+        sim.expect(op, 0, 0xFF00, "nonzero")
+    elif overflow is not None:
+        sim.expect(op, overflow << 8, 0xFF00)
+    if underflow is not None:
+        sim.expect(op, underflow, 0xFF)
+    return op
+
+
+def expect_adapt(sim, ep, client, inserted=False, deleted=False):
+    op = yield from sim.read(port_base(ep) + CLIENT_ADAPT + client, f"adapt counts of {ep}.{client}")
+    if inserted:
+        sim.expect(op, 0, 0xFFFF, "nonzero")
+    if deleted:
+        sim.expect(op, 0, 0xFFFF0000, "nonzero")
+    return op
+
+
+def late_pair(sim, ip, islots, ep, eslots, client, fillers):
+    """Connect a two-slot client whose first slot lands on middle slot 13 and its second on 14.
+
+    Thirteen filler connections hold middle slots 0 to 12 at the egress port while the
+    client is connected, and are disconnected again before the commit."""
+    for fip, fislot, fes in fillers:
+        yield from sim.connect(fip, fislot, ep, fes, status=False)
+    first = yield from sim.connect(ip, islots[0], ep, eslots[0], client)
+    second = yield from sim.connect(ip, islots[1], ep, eslots[1], client)
+    if (first[1], second[1]) != (13, 14):
+        sim.warn(f"late pair at {ep}.{eslots} got middle slots {first[1]} and {second[1]}")
+    for fip, fislot, fes in fillers:
+        yield from sim.disconnect(ep, fes, status=False)
+
+
+# RUNS
+
+def run_workload(sim):
+    """All 120 slots connected, ready at 10 of 14, blocks_per_cycle measured."""
+    yield from sim.power_up()
+    sizes = [[5], [2, 3], [1, 2, 2], [1, 1, 1, 2]]
+    clients = []
+    for ep in range(PORTS):
+        index = 0
+        for group in range(4):
+            ip = (ep + group + 1) % PORTS
+            block = 5 * ((group + 2) % 4)
+            first = 5 * group
+            for size in sizes[(group + ep) % 4]:
+                eslots = list(range(first, first + size))
+                islots = [block + es % 5 for es in eslots]
+                clients.append((ip, islots, ep, eslots, (7 * index + ep) % SLOTS))
+                index += 1
+                first += size
+    count = 0
+    for ip, islots, ep, eslots, client in clients:
+        sim.client_streams([(ip, islots)], "frames", frame=(2, 10), gap=(1, 3))
+        for islot, es in zip(islots, eslots):
+            yield from sim.connect(ip, islot, ep, es, status=count % 17 == 0)
+            count += 1
+        sim.clean.add((ep, client))
+    for ip, islots, ep, eslots, client in clients:
+        for es in eslots:
+            yield from sim.set_client(ep, es, client)
+
+    start_links(sim, phases=[0, 5, 9, 13, 2, 7],
+                deviations=[(0,), (0, 1), (0, 3, 6, 7, 4, 1), (0,), (1, 0), (0, 2, 5, 7, 3)],
+                spacings=["even", "random", "burst", "even", "random", "even"],
+                ppm=[0, 0, 0, 0, 100, -100], line_phases=[0, 3, 7, 11, 5, 9])
+    yield from sim.cycles(100)
+    yield from clear_slips(sim)
+    yield from sim.commit(status=False)
+    start = sim.n + 420
+    sim.measure(start, start + 2800)
+    yield from sim.until(start + 2800 + 200)
+    yield from expect_no_slips(sim)
+    yield from sim.check_status(0, "workload")
+    for ep, client in [(0, 0), (3, 10), (5, 5)]:
+        yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0)
+    yield from sim.cycles(40)
+
+
+def run_rates(sim):
+    """Egress lines off the fabric rate: insertion, deletion and the one-slot band."""
+    yield from sim.power_up(clk_length=16, reg_length=4)
+    start_links(sim, phases=[3, 8, 1, 12, 6, 10], ppm=[10000, -10000, 30000, -30000, 100, -100],
+                spacings=["random", "even", "burst", "even", "random", "even"],
+                line_phases=[1, 4, 9, 13, 2, 6])
+    # R13: slots 0 and 1 of ingress 5 on middle slots 13 and 14 at egress 4
+    fillers = [(0, 12 + i, 2 + i) for i in range(8)] + [(1, 12 + i, 10 + i) for i in range(5)]
+    sim.client_streams([(5, [0, 1])], "frames", frame=(2, 6))
+    yield from late_pair(sim, 5, [0, 1], 4, [0, 1], 17, fillers)
+    sim.clean.add((4, 17))
+    yield from add_clients(sim, [
+        (1, [4], 0, [3], 2),                         # one slot, fast line
+        (2, [8, 9, 10, 11], 0, [10, 11, 12, 13], 5),
+        (3, [0, 1], 0, [6, 7], 8),                   # paired slots 2j, 2j+1
+        (2, [5], 1, [9], 4),                         # one slot, slow line
+        (0, [10, 11], 1, [4, 5], 6),                 # paired slots deleting in lane 0
+        (4, [2, 3, 4], 1, [14, 15, 16], 9),
+        (3, [6], 2, [0], 1),
+        (5, [14, 15, 16, 17, 18, 19], 3, [0, 1, 2, 3, 4, 5], 12),
+        (4, [9], 3, [19], 3),
+        (1, [0, 1, 2, 3, 5], 5, [5, 6, 7, 8, 9], 15),
+    ], frame=(2, 6), gap=(1, 3))
+    # R6: a long-frame client at the fast line drains to its newest block
+    yield from add_clients(sim, [(0, [0, 1, 2], 2, [5, 6, 7], 11)], frame=(30, 60), gap=(1, 1), clean=False)
+    yield from sim.commit()
+    yield from sim.cycles(3600)
+    yield from expect_adapt(sim, 0, 2, inserted=True)
+    yield from expect_adapt(sim, 1, 4, deleted=True)
+    yield from expect_adapt(sim, 1, 6, deleted=True)
+    yield from expect_adapt(sim, 2, 1, inserted=True)
+    yield from expect_adapt(sim, 3, 12, deleted=True)
+    for ep, client in [(0, 2), (1, 4), (1, 6), (4, 17), (3, 12)]:
+        yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0)
+    yield from expect_fault_counts(sim, 2, 11)
+    yield from sim.cycles(40)
+
+
+def run_fault(sim):
+    """Clients in fault at a slow line overflow and drop, and a stalled line restarts its clients."""
+    yield from sim.power_up()
+    start_links(sim, phases=[11, 4, 7, 0, 9, 2], ppm=[0, 0, -30000, -30000, 0, 0],
+                line_phases=[2, 5, 8, 11, 0, 3])
+    fillers = [(0, 10 + i, 4 + i) for i in range(10)] + [(1, 16 + i, 14 + i) for i in range(3)]
+    sim.client_streams([(4, [6, 7])], "remote")
+    yield from late_pair(sim, 4, [6, 7], 2, [1, 2], 14, fillers)
+    sim.fault.add((2, 14))
+    yield from add_clients(sim, [(5, [3], 3, [8], 9)], kind="fault", clean=False)
+    yield from add_clients(sim, [
+        (1, [0, 1, 2], 3, [2, 3, 4], 0),
+        (2, [7], 3, [11], 16),
+        (0, [1, 2], 2, [10, 11], 4),
+        (3, [4, 5, 6, 7], 5, [0, 1, 2, 3], 7),
+        (2, [12, 13], 5, [15, 16], 8),
+        (5, [10, 11], 0, [0, 1], 1),
+    ])
+    yield from sim.commit()
+    yield from sim.cycles(900)
+    # a stalled egress line drives its clients to the restart limit
+    stall = sim.n + 10
+    sim.lines[5].stalls.append((stall, stall + 130))
+    sim.exempt(stall, stall + 260)
+    sim.clean.discard((5, 7))
+    sim.clean.discard((5, 8))
+    yield from sim.cycles(1600)
+    yield from expect_fault_counts(sim, 3, 9, overflow="some", note="one slot")
+    yield from expect_fault_counts(sim, 2, 14, overflow="some", note="two slots")
+    yield from expect_fault_counts(sim, 5, 7, overflow="some", note="stalled line")
+    for ep, client in [(3, 0), (3, 16), (2, 4), (0, 1)]:
+        yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0)
+    yield from sim.cycles(40)
+
+
+def run_inbound(sim):
+    """Inbound phase sweep over all 14 phases with jitter, stopped links and late rounds."""
+    yield from sim.power_up()
+    for ip in range(PORTS):
+        sim.client_streams([(ip, [0, 1])], "frames")
+        sim.client_streams([(ip, [18, 19])], "frames")
+    deviations = [(0,), (0, 1), (0, 3, 6, 7, 4, 1), (0,), (1, 0), (0, 2, 5, 7, 3)]
+    start_links(sim, phases=[0, 1, 2, 3, 4, 5], deviations=deviations,
+                spacings=["even", "random", "random", "burst", "even", "random"])
+    for ip in range(PORTS):
+        ep = (ip + 1) % PORTS
+        yield from sim.connect(ip, 0, ep, 2 * ip, 2 * ip, status=False)
+        yield from sim.connect(ip, 1, ep, 2 * ip + 1, 2 * ip, status=False)
+        yield from sim.connect(ip, 18, ep, 18, 19, status=False)
+        yield from sim.connect(ip, 19, ep, 19, 19, status=ip == 5)
+    yield from sim.commit()
+
+    segments = [
+        ([6, 7, 8, 9, 10, 11], [(0, 1), (0,), (0, 4, 7, 3), (1, 0), (0,), (0, 2, 5, 7, 3)]),
+        ([12, 13, 12, 13, 12, 13], [(0,), (0, 3, 6, 7, 4, 1), (0, 1), (0, 4, 7, 3), (0,), (1, 0)]),
+    ]
+    for round_number in range(3):
+        yield from sim.cycles(150)
+        yield from clear_slips(sim)
+        yield from sim.cycles(60 * CYCLES)
+        yield from expect_no_slips(sim)
+        if round_number == 2:
+            break
+        if round_number == 1:
+            # an eleventh transfer, a nine-transfer round and transfers ahead of a marker
+            sim.sources[0].extra = True
+            sim.sources[1].short = True
+            yield from sim.cycles(60)
+            for k in (0, 1):
+                op = yield from sim.read(port_base(k) + PORT_STATUS, f"slips of port {k} after a bad round")
+                sim.expect(op, 0, 0xFFFF, "nonzero")
+        phases, deviation = segments[round_number]
+        for k in range(PORTS):
+            sim.sources[k].stop(sim.n + 3 + 5 * k)
+        yield from sim.cycles(10 * CYCLES + 30)
+        for k in range(PORTS):
+            sim.sources[k].start(sim.n + 2 * k, phases[k], deviation[k], ["even", "random", "burst"][k % 3],
+                                 lead=3 if k == 2 else 0)
+    yield from sim.cycles(40)
+
+
+def check_maps(sim, ep, es, active=False):
+    offset = EGRESS_MAP_ACTIVE if active else EGRESS_MAP_SHADOW
+    op = yield from sim.read(port_base(ep) + offset + es, f"egress map {ep}.{es}")
+    sim.expect(op, sim.config.egress_map(ep, es, active))
+    middle = (sim.config.active_middle if active else sim.config.egress_middle)[ep][es]
+    owner = (sim.config.active_owner if active else sim.config.egress_owner)[ep][es]
+    if middle is not None:
+        offset = INGRESS_MAP_ACTIVE if active else INGRESS_MAP_SHADOW
+        op = yield from sim.read(port_base(owner[0]) + offset + middle, f"ingress map {owner[0]}.{middle}")
+        sim.expect(op, sim.config.ingress_map(owner[0], middle, active))
+
+
+def run_connect(sim):
+    """Register map, refused commands, map swaps beside live clients and the commit order check."""
+    yield from sim.power_up()
+    start_links(sim, phases=[2, 9, 4, 11, 6, 13], spacings=["random", "even", "burst", "even", "random", "even"],
+                line_phases=[4, 8, 12, 2, 6, 10])
+
+    # register map
+    op = yield from sim.read(REG_ID, "ID")
+    sim.expect(op, 0x58430001)
+    op = yield from sim.read(REG_CONFIG, "CONFIG")
+    sim.expect(op, sim.rounds | PORTS << 8)
+    yield from sim.check_status(0, "reset")
+    yield from sim.write(REG_ID, 0xFFFFFFFF, "ID write")
+    op = yield from sim.read(REG_ID, "ID after a write")
+    sim.expect(op, 0x58430001)
+    for addr in (0x1FF, 0x005, port_base(2) + 0x1F0, port_base(5) + 0x141):
+        op = yield from sim.read(addr, "unmapped")
+        sim.expect(op, 0)
+    yield from sim.write(port_base(3) + CLIENT_SHADOW + 5, 0xFFFFFF0A, "client shadow")
+    op = yield from sim.read(port_base(3) + CLIENT_SHADOW + 5, "client shadow")
+    sim.expect(op, 0x10A, 0x11F)
+    yield from sim.write(port_base(3) + CLIENT_SHADOW + 5, 0, "client shadow")
+    yield from sim.write(port_base(3) + CLIENT_ACTIVE + 5, 0x105, "client active")
+    yield from sim.write(port_base(3) + INGRESS_MAP_SHADOW + 7, 0x103, "ingress map")
+    yield from sim.write(port_base(3) + EGRESS_MAP_SHADOW + 5, 0x107, "egress map")
+    for offset in (CLIENT_ACTIVE + 5, INGRESS_MAP_SHADOW + 7, EGRESS_MAP_SHADOW + 5, CLIENT_SHADOW + 5):
+        op = yield from sim.read(port_base(3) + offset, "read-only register after a write")
+        sim.expect(op, 0)
+
+    # live clients; X sits on middle slots 0 and 1 of egress port 0
+    sim.client_streams([(5, [10]), (1, [11]), (3, [8, 9]), (0, [14]), (2, [14])], "frames")
+    yield from add_clients(sim, [
+        (3, [2, 3], 0, [4, 5], 9),
+        (1, [10], 0, [12], 1),
+        (0, [0, 1, 2, 3], 1, [0, 1, 2, 3], 3),
+        (2, [5, 6], 1, [8, 9], 7),
+        (5, [7], 3, [7], 2),
+    ])
+    yield from add_clients(sim, [(4, [0, 1], 2, [0, 1], 5), (4, [2, 3], 2, [2, 3], 6)], kind="gaps")
+    yield from sim.commit()
+    yield from sim.cycles(200)
+
+    # R7: refused commands change nothing
+    yield from sim.connect(0, 0, 4, 0)
+    yield from sim.connect(1, 0, 1, 2)
+    yield from sim.connect(5, 7, 3, 7)
+    yield from sim.disconnect(4, 19)
+    for word in (OP_CONNECT << 30 | 6 << 24 | 1 << 16 | 4 << 8 | 1, OP_CONNECT << 30 | 1 << 24 | 20 << 16 | 4 << 8,
+                 OP_CONNECT << 30 | 1 << 24 | 1 << 16 | 4 << 8 | 20, OP_DISCONNECT << 30 | 6 << 8,
+                 0 << 30 | 1 << 24 | 1 << 16 | 4 << 8 | 1, 3 << 30 | 1 << 24 | 1 << 16 | 4 << 8 | 1):
+        yield from sim.write(REG_COMMAND, word, "bad command")
+        yield from sim.check_status(4, "bad command")
+    yield from check_maps(sim, 1, 2)
+    yield from check_maps(sim, 3, 7)
+    yield from check_maps(sim, 4, 0)
+
+    # connect and disconnect of one slot before a commit
+    yield from sim.connect(5, 12, 3, 12)
+    yield from sim.disconnect(3, 12)
+    yield from check_maps(sim, 3, 12)
+
+    # random commands away from the live clients
+    for _ in range(14):
+        if sim.rng.random() < 0.6:
+            yield from sim.connect(sim.rng.randrange(PORTS), sim.rng.randrange(16, 20), 4 + sim.rng.randrange(2),
+                                   sim.rng.randrange(10, 20))
+        else:
+            yield from sim.disconnect(4 + sim.rng.randrange(2), sim.rng.randrange(10, 20))
+
+    # one commit drops X and gives its freed middle slots to Y and Z
+    yield from sim.disconnect(0, 4)
+    yield from sim.disconnect(0, 5)
+    yield from sim.set_client(0, 5, None)
+    yield from sim.connect(5, 10, 0, 6, 11)
+    yield from sim.connect(1, 11, 0, 4, 12)
+    sim.clean.update({(0, 11), (0, 12)})
+    sim.clean.discard((0, 9))
+    yield from sim.commit(status=False)
+
+    # commands right after the commit find every stage swapped
+    yield from sim.connect(2, 15, 4, 9)
+    yield from check_maps(sim, 4, 9)
+    yield from check_maps(sim, 4, 9, active=True)
+    yield from check_maps(sim, 0, 6, active=True)
+    yield from check_maps(sim, 0, 4, active=True)
+    yield from sim.check_status(0, "commit")
+    yield from sim.cycles(150)
+
+    # R12: slot 2 of egress 2 moves from client 6 to client 5
+    yield from sim.set_client(2, 2, 5)
+    op = yield from sim.read(port_base(2) + CLIENT_ACTIVE + 2, "client active before the swap")
+    sim.expect(op, 0x106)
+    yield from sim.commit()
+    op = yield from sim.read(port_base(2) + CLIENT_ACTIVE + 2, "client active after the swap")
+    sim.expect(op, 0x105)
+    yield from sim.cycles(150)
+
+    # refused commits: slots paired out of order, and a client from two ingress ports
+    yield from sim.connect(3, 9, 5, 2, 4)
+    yield from sim.connect(3, 8, 5, 3, 4)
+    yield from sim.commit()
+    yield from check_maps(sim, 5, 2, active=True)
+    yield from sim.disconnect(5, 2)
+    yield from sim.disconnect(5, 3)
+    yield from sim.connect(3, 8, 5, 2)
+    yield from sim.connect(3, 9, 5, 3)
+    yield from sim.connect(0, 14, 5, 6, 8)
+    yield from sim.connect(2, 14, 5, 7, 8)
+    yield from sim.commit()
+    yield from sim.set_client(5, 7, 10)
+    sim.clean.update({(5, 4), (5, 8), (5, 10)})
+    yield from sim.commit()
+    yield from check_maps(sim, 5, 2, active=True)
+    yield from sim.cycles(300)
+
+    # counters clear on a write
+    yield from sim.write(port_base(0) + CLIENT_ADAPT + 11, 0, "clear adapt counts")
+    op = yield from sim.read(port_base(0) + CLIENT_ADAPT + 11, "adapt counts after a clear")
+    sim.expect(op, 0)
+    yield from sim.write(port_base(2) + CLIENT_FAULT + 5, 0, "clear fault counts")
+    op = yield from sim.read(port_base(2) + CLIENT_FAULT + 5, "fault counts after a clear")
+    sim.expect(op, 0, 0xFFFF)
+    yield from clear_slips(sim, [3])
+    yield from expect_no_slips(sim, [3])
+    yield from sim.cycles(40)
+
+
+RESET_CLIENTS = [(0, [0, 1], 2, [3, 4], 2), (3, [5], 0, [9], 7), (5, [10, 11], 4, [0, 1], 0)]
+
+
+def reconnect(sim, clients=RESET_CLIENTS):
+    for ip, islots, ep, eslots, client in clients:
+        for islot, es in zip(islots, eslots):
+            yield from sim.connect(ip, islot, ep, es, client, status=False)
+        sim.clean.add((ep, client))
+    yield from sim.commit(status=False)
+
+
+def run_reset_core(sim):
+    """Each reset alone in mid-traffic and both together, each followed by an access in its first cycle."""
+    yield from sim.power_up(clk_length=16, reg_length=4)
+    start_links(sim, phases=[5, 1, 8, 12, 3, 10])
+    for ip, islots, ep, eslots, client in RESET_CLIENTS:
+        sim.client_streams([(ip, islots)], "frames")
+    yield from reconnect(sim)
+    yield from sim.cycles(300)
+
+    # register reset alone: traffic runs on
+    ops = yield from sim.reg_reset(4, after=[(False, REG_ID, 0, "ID after reg reset")])
+    yield from sim.idle()
+    sim.expect(ops[0], 0x58430001)
+    op = sim.host.submit(Access(True, port_base(5) + CLIENT_SHADOW + 19, 0x103, "write cut by reg reset"))
+    yield from sim.reg_cycles(6)
+    yield from sim.reg_reset(4, after=[(False, port_base(2) + CLIENT_SHADOW + 3, 0, "client after reg reset")])
+    yield from sim.idle()
+    yield from sim.cycles(200)
+
+    # core reset alone at its minimum length
+    ops = yield from sim.core_reset(16, after=[(False, port_base(2) + CLIENT_SHADOW + 3, 0, "client after core reset"),
+                                               (False, REG_STATUS, 0, "status after core reset")])
+    yield from sim.idle()
+    sim.expect(ops[0], 0)
+    sim.expect(ops[1], 0)
+    sim.clean.clear()
+    yield from reconnect(sim)
+    yield from sim.cycles(250)
+
+    # core reset while a request is held: it is carried out after the reset
+    op = sim.host.submit(Access(True, port_base(4) + CLIENT_SHADOW + 7, 0x10C, "write across core reset"))
+    yield from sim.reg_cycles(2)
+    yield from sim.core_reset(60)
+    yield from sim.idle()
+    op = yield from sim.read(port_base(4) + CLIENT_SHADOW + 7, "client written across core reset")
+    sim.expect(op, 0x10C)
+    yield from sim.write(port_base(4) + CLIENT_SHADOW + 7, 0, "client cleared")
+    sim.clean.clear()
+    yield from reconnect(sim)
+    yield from sim.cycles(250)
+
+    # both together, then in either order
+    for core, reg in (((0, 16), (0, 4)), ((9, 16), (0, 4)), ((0, 30), (2, 4))):
+        yield from sim.cycles(sim.rng.randrange(14))
+        ops = yield from sim.resets(core=core, reg=reg, after=[(False, REG_ID, 0, "ID after both resets")])
+        yield from sim.idle()
+        sim.expect(ops[0], 0x58430001)
+        sim.clean.clear()
+        yield from reconnect(sim)
+        yield from sim.cycles(250)
+    yield from sim.cycles(40)
+
+
+def run_reset_transfer(sim):
+    """Resets of either domain, and both, asserted in each cycle of a register transfer."""
+    yield from sim.power_up(clk_length=16, reg_length=4)
+    accesses = [
+        (True, port_base(1) + CLIENT_SHADOW + 6, "partition write"),
+        (False, REG_ID, "top read"),
+        (True, REG_COMMAND, "refused command"),
+    ]
+    value = 0x100
+    for offset in range(16):
+        for kind in ("core", "reg", "both"):
+            write, addr, note = accesses[(offset + len(kind)) % len(accesses)]
+            value = 0x100 | (value + 7) % SLOTS
+            data = value if addr != REG_COMMAND else OP_DISCONNECT << 30 | 3 << 8 | 17
+            sim.host.submit(Access(write, addr, data, f"{note} cut at reg cycle {offset}"))
+            yield from sim.reg_cycles(1 + offset)
+            after = [(False, REG_STATUS if addr == REG_COMMAND else addr, 0, "access after reset")]
+            yield from sim.resets(core=(0, 16) if kind != "reg" else None,
+                                  reg=(0, 4) if kind != "core" else None, after=after)
+            yield from sim.idle()
+            yield from sim.reg_cycles(sim.rng.randrange(3))
+    op = yield from sim.read(REG_ID, "ID at the end")
+    sim.expect(op, 0x58430001)
+    yield from sim.cycles(40)
+
+
+def run_reset_random(sim):
+    """Both resets from a random start, then together from random points of traffic and transfers."""
+    start_links(sim, phases=[7, 2, 11, 0, 5, 9])
+    yield from sim.resets(core=(0, 16), reg=(0, 4))
+    for ip, islots, ep, eslots, client in RESET_CLIENTS:
+        sim.client_streams([(ip, islots)], "frames")
+    yield from reconnect(sim)
+    yield from sim.cycles(200)
+    for _ in range(3):
+        sim.host.submit(Access(False, port_base(sim.rng.randrange(PORTS)) + PORT_STATUS, 0, "read cut by resets"))
+        yield from sim.reg_cycles(sim.rng.randrange(1, 14))
+        yield from sim.cycles(sim.rng.randrange(5))
+        first = sim.rng.choice(["core", "reg", "both"])
+        core = (0 if first != "reg" else 5, 16 + sim.rng.randrange(20))
+        reg = (0 if first != "core" else 2, 4 + sim.rng.randrange(3))
+        ops = yield from sim.resets(core=core, reg=reg, after=[(False, REG_ID, 0, "ID after resets")])
+        yield from sim.idle()
+        sim.expect(ops[0], 0x58430001)
+        sim.clean.clear()
+        yield from reconnect(sim)
+        yield from sim.cycles(200)
+    yield from sim.cycles(40)
+
+
+RUNS = {
+    "workload": (run_workload, 1),
+    "rates": (run_rates, 2),
+    "fault": (run_fault, 3),
+    "inbound": (run_inbound, 4),
+    "connect": (run_connect, 5),
+    "reset_core": (run_reset_core, 6),
+    "reset_transfer": (run_reset_transfer, 7),
+    "reset_random": (run_reset_random, 8),
+}
+
+
+def package_rounds():
+    text = (ROOT / "rtl" / "xc_pkg.sv").read_text()
+    return int(re.search(r"localparam\s+int\s+ROUNDS\s*=\s*(\d+)", text).group(1))
+
+
+def generate(names, out, model_class, rounds):
+    warnings = []
+    for name in names:
+        scenario, seed = RUNS[name]
+        sim = Sim(name, seed, rounds, model_class)
+        sim.run(scenario)
+        write_files(out / name, name, sim.files())
+        warnings += sim.warnings
+        warnings += [f"{name}: model reports {text}" for text in getattr(sim.model, "errors", [])[:20]]
+        print(f"{name}: {sim.n} clk cycles, {sim.m} reg_clk cycles", flush=True)
+    return warnings
+
+
+def compare(left, right):
+    differences = []
+    comparison = filecmp.dircmp(left, right)
+    stack = [comparison]
+    while stack:
+        entry = stack.pop()
+        differences += [f"only in {entry.left}: {name}" for name in entry.left_only]
+        differences += [f"only in {entry.right}: {name}" for name in entry.right_only]
+        for name in entry.common_files:
+            if not filecmp.cmp(Path(entry.left) / name, Path(entry.right) / name, shallow=False):
+                differences.append(f"differs: {Path(entry.right) / name}")
+        stack += entry.subdirs.values()
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench's vector files from the reference model.")
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
+    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--model", type=Path, default=ROOT / "model", help="folder of xc_model.py")
+    args = parser.parse_args()
+
+    sys.path.insert(0, str(args.model))
+    from xc_model import XcTopModel
+
+    names = args.runs or list(RUNS)
+    rounds = package_rounds()
+    if args.check:
+        with tempfile.TemporaryDirectory() as folder:
+            fresh = Path(folder)
+            generate(names, fresh, XcTopModel, rounds)
+            differences = []
+            for name in names:
+                if not (args.out / name).is_dir():
+                    differences.append(f"missing: {args.out / name}")
+                    continue
+                differences += compare(fresh / name, args.out / name)
+            for line in differences:
+                print(line)
+            if differences:
+                print("CHECK FAIL: tests/cases differs from the model's vectors")
+                return 1
+            print("CHECK PASS")
+            return 0
+    for name in names:
+        if (args.out / name).is_dir():
+            shutil.rmtree(args.out / name)
+    warnings = generate(names, args.out, XcTopModel, rounds)
+    for line in warnings:
+        print("warning:", line)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
