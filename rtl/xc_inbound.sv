@@ -17,7 +17,7 @@ module xc_inbound
   output logic         round_pass,         // boundary check, in the cycle ending at E(F)
   output logic         round_ok,           // current fabric round reads its inbound round
   output logic [15:0]  slip_count,
-  output logic         aligned
+  output logic         aligned             // from the aligning marker until a slip
 );
 
   localparam int RING_LAST = ROUNDS - 1;
@@ -35,7 +35,8 @@ module xc_inbound
   logic [3:0] transfer_index;             // j of the last transfer, held at 10
   logic [3:0] ring_tag [ROUNDS];
   logic       ring_complete [ROUNDS];
-  logic       pending;
+  logic       reading;                    // last boundary check passed
+  logic       pending;                    // aligned, waiting for the chosen boundary
   logic [4:0] since_start;
   logic [3:0] expect_round;
 
@@ -128,15 +129,15 @@ module xc_inbound
   // BOUNDARY CHECK
   assign boundary = fabric_run & (fabric_cycle == 4'd0);
   assign due = pending & (since_start >= 5'(ALIGN_OFFSET - 1));
-  assign round_pass = boundary & (aligned | due) & ring_complete[expect_ring] & (ring_tag[expect_ring] == expect_round);
+  assign round_pass = boundary & (reading | due) & ring_complete[expect_ring] & (ring_tag[expect_ring] == expect_round);
   // A marker captured at E(F) - 1 of a round whose check fails is processed while the port is still aligned, so
   // it does not align the port. The boundary of an unaligned port has no check and does not hold a marker back.
-  assign capture = round_start & ~aligned & ~pending;
+  assign capture = round_start & ~reading & ~pending;
 
   // ALIGNMENT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      aligned <= 1'b0;
+      reading <= 1'b0;
       pending <= 1'b0;
       round_ok <= 1'b0;
       since_start <= '0;
@@ -149,7 +150,7 @@ module xc_inbound
 
       if (boundary) begin
         round_ok <= round_pass;
-        aligned <= round_pass;
+        reading <= round_pass;
         if (due) begin
           pending <= 1'b0;
         end
@@ -167,6 +168,9 @@ module xc_inbound
       end
     end
   end
+
+  // The status bit is set by the aligning marker at S+1, ahead of the boundary that first reads.
+  assign aligned = reading | pending;
 
   // SLIP COUNT
   // Rounds that start while an alignment waits for its boundary send error blocks but are not counted.
