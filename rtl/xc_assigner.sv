@@ -140,7 +140,10 @@ module xc_assigner
   logic [2:0]        check_in_port;
   logic [4:0]        check_in_slot;
   logic [31:0]       check_client_hot;     // valid client id, one-hot
+  logic              check_conflict;
+  logic              check_end;
   logic              check_fail;
+  logic              check_refused;
   logic [31:0]       client_seen;          // per client id, within one egress port
   logic [2:0]        client_last_port [32];
   logic [4:0]        client_last_slot [32];
@@ -552,15 +555,24 @@ module xc_assigner
     end
   end
 
+  // COMMIT CHECK, VERDICT STAGE
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      check_conflict <= 1'b0;
+      check_end <= 1'b0;
       check_fail <= 1'b0;
-    end else if (start && commit) begin
-      check_fail <= 1'b0;
-    end else if (check_valid && conflict) begin
-      check_fail <= 1'b1;
+    end else begin
+      check_conflict <= check_valid && conflict;
+      check_end <= check_last;
+      if (start && commit) begin
+        check_fail <= 1'b0;
+      end else if (check_conflict) begin
+        check_fail <= 1'b1;
+      end
     end
   end
+
+  assign check_refused = check_end && (check_fail || check_conflict);
 
   // COMMIT SEQUENCE
   // A commit that passes asks the round timer for a swap, waits for the swap
@@ -572,7 +584,7 @@ module xc_assigner
       swap_count <= 1'b0;
     end else begin
       swap_request <= 1'b0;
-      if (check_last && !check_fail && !conflict) begin
+      if (check_end && !check_refused) begin
         swap_request <= 1'b1;
         swap_wait <= 1'b1;
       end
@@ -600,7 +612,7 @@ module xc_assigner
       if (command_active && count == 5'(COMMAND_CYCLES - 3)) begin
         done <= 1'b1;
       end
-      if (check_last && (check_fail || conflict)) begin
+      if (check_refused) begin
         done <= 1'b1;
       end
       if (swap_count && count == 5'(COMMIT_TAIL - 2)) begin
@@ -622,7 +634,7 @@ module xc_assigner
           status_middle <= middle2;
         end
       end
-      if (check_last && (check_fail || conflict)) begin
+      if (check_refused) begin
         status_code <= CODE_ORDER;
       end
       if (swap_count && count == 5'(COMMIT_TAIL - 2)) begin
