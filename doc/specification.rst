@@ -431,18 +431,19 @@ write.
 
 Commit. A commit first checks the order of every client: for each egress port,
 the connected slots of one client (by the shadow client table) must come from
-one ingress port, in ascending ingress slot order. The check takes one cycle per
-egress calendar slot (120 cycles). A failed check refuses the commit with a
-status code and no swap. Otherwise the swap round Fs is the first round with
-E(Fs) at least 8 cycles after the check ends, and the commit is acknowledged at
+one ingress port, in ascending ingress slot order. The check reads one egress
+calendar slot per cycle (120 cycles) and registers its verdict at edge s+125
+(s as in the register port below). A failed check refuses the commit with a
+status code and no swap, acknowledged at s+126. Otherwise the swap round Fs is
+the first round with E(Fs) at least s+133, and the commit is acknowledged at
 edge E(Fs) + 28, when every stage has taken the new maps and all restarts are
 done. Since the register port handles one request at a time, a command or write
 can never find a swap pending.
 
 Register port. The front end in ``reg_clk`` registers ``reg_req`` and passes it
-to ``clk`` through two stages, which are reset with the top's control registers
-(from A+3 to R+2), so a request held across a core reset is seen again two
-edges after the core leaves reset. The core half captures ``reg_addr``,
+to ``clk`` through two stages. The stages have no reset, so a request held
+across a core reset is taken up at R+3, the first edge out of reset, as if s
+were R+2. The core half captures ``reg_addr``,
 ``reg_write`` and ``reg_wdata`` (held stable by the four-phase handshake while
 the request is high), performs the access, and raises its acknowledge with the
 read data held. The acknowledge passes to ``reg_clk`` through two stages and
@@ -451,7 +452,7 @@ the same way and ``reg_ack`` falls. The access times in ``clk`` cycles, from the
 edge s at which the second request synchronizer stage first captures 1 to the
 edge that raises the core acknowledge, are fixed: 2 for a top register, 8 for a
 partition register, 16 for a connect or disconnect, and as above for a commit
-(a refused commit is acknowledged at s+120). A partition register is written at
+(a refused commit is acknowledged at s+126). A partition register is written at
 edge s+4, and a read returns its value after edge s+4 (the partition captures
 ``cfg_req`` at s+3). The core acknowledge falls at the first edge after the
 synchronized request is seen low.

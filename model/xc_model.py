@@ -16,7 +16,7 @@ FIRST_ROUND = 16
 ACCESS_TOP = 2
 ACCESS_PARTITION = 8
 ACCESS_COMMAND = 16
-COMMIT_CHECK = 120
+COMMIT_CHECK = 125
 COMMIT_MARGIN = 8
 COMMIT_ACKNOWLEDGE = 28
 
@@ -97,7 +97,8 @@ class XcTopModel:
         self.plane_swap_edge = None
 
         # core half of the register port
-        self.request_sync = [0, 0]
+        if not hasattr(self, 'request_sync'):
+            self.request_sync = [0, 0]
         self.core_state = 'idle'
         self.core_ack = 0
         self.core_rdata = 0
@@ -181,6 +182,8 @@ class XcTopModel:
             if not self.top_in_reset:
                 self.top_in_reset = True
                 self.enter_top_reset(x)
+            # The request synchronizer has no reset, so a held request is seen at R+3.
+            self.request_sync = [self.request_reg if self.front_known else 0, self.request_sync[0]]
 
         # reset synchronizer and pipeline
         pin = inp.get('rst_n', 1)
@@ -336,7 +339,7 @@ class XcTopModel:
     def start_commit(self, request_edge):
         check_end = request_edge + COMMIT_CHECK
         if not self.client_order_ok():
-            self.ack_edge = check_end
+            self.ack_edge = check_end + 1
             self.access_status = self.refuse_commit
             return
         earliest = check_end + COMMIT_MARGIN

@@ -54,6 +54,8 @@ module xc_egress_adapt
     logic       low0;                   // lag below LOW
     logic       high1;                  // the same one round later
     logic       low1;
+    logic       high2;                  // and two rounds later
+    logic       low2;
   } band_t;
 
   typedef struct packed {
@@ -66,7 +68,7 @@ module xc_egress_adapt
     logic [1:0]      ring;              // ring round of the head
     lag_t            lag;
     position_t [3:0] window;            // head and the blocks after it
-    position_t [1:0] fresh;             // first blocks of the next round
+    position_t [1:0] fresh;             // first blocks of the round after the next
   } operand_t;
 
   localparam int KIND_ERROR = 0;
@@ -93,6 +95,8 @@ module xc_egress_adapt
     band.low0 = lag < lag_t'(LAG_LOW);
     band.high1 = lag > lag_t'(LAG_HIGH + CYCLES);
     band.low1 = lag < lag_t'(LAG_LOW + CYCLES);
+    band.high2 = lag > lag_t'(LAG_HIGH + 2 * CYCLES);
+    band.low2 = lag < lag_t'(LAG_LOW + 2 * CYCLES);
     return band;
   endfunction
 
@@ -117,7 +121,7 @@ module xc_egress_adapt
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      table_used[s] <= client_valid[s] & egress_valid[s];
+      table_used[s] <= client_valid[s] & egress_valid[s] & (client_id[s] < 5'(CLIENTS));
       table_client[s] <= client_id[s];
       if (egress_middle[s] >= 6'(2 * CYCLES)) begin
         table_plane[s] <= 2'd2;
@@ -307,7 +311,7 @@ module xc_egress_adapt
       logic [4:0] fresh_slot;
       slot = next_slot[l];
       client = client_id[slot];
-      prefetch[l].enable = client_valid[slot] & egress_valid[slot];
+      prefetch[l].enable = client_valid[slot] & egress_valid[slot] & (client < 5'(CLIENTS));
       prefetch[l].client = client;
       prefetch[l].stale = changed_any & (~prefetch[l].enable | restart[client]);
       prefetch[l].reload = base_reload[client];
@@ -323,8 +327,8 @@ module xc_egress_adapt
       prefetch[l].window[3] = position_of(next3_slot[base_head[client]], 3'(next3_wrap[base_head[client]]),
                                           base_ring[client], base_lag[client]);
       fresh_slot = first_slot[client];
-      prefetch[l].fresh[0] = position_of(fresh_slot, 3'd1, base_ring[client], base_lag[client]);
-      prefetch[l].fresh[1] = position_of(next1_slot[fresh_slot], 3'd1 + 3'(next1_wrap[fresh_slot]),
+      prefetch[l].fresh[0] = position_of(fresh_slot, 3'd2, base_ring[client], base_lag[client]);
+      prefetch[l].fresh[1] = position_of(next1_slot[fresh_slot], 3'd2 + 3'(next1_wrap[fresh_slot]),
                                          base_ring[client], base_lag[client]);
     end
   end
@@ -370,7 +374,8 @@ module xc_egress_adapt
 
     for (int l = 0; l < 2; l++) begin
       if (operand[l].stale) begin
-        lane_enable[l] = client_valid[lane_slot[l]] & egress_valid[lane_slot[l]];
+        lane_enable[l] = client_valid[lane_slot[l]] & egress_valid[lane_slot[l]]
+                        & (client_id[lane_slot[l]] < 5'(CLIENTS));
         lane_client[l] = client_id[lane_slot[l]];
       end else begin
         lane_enable[l] = operand[l].enable;
@@ -409,8 +414,20 @@ module xc_egress_adapt
         head_position = op.window[taken];
         next_position = op.window[taken + 3'd1];
       end
-      high = (head_position.offset != 3'd0) ? op.band.high1 : op.band.high0;
-      low = (head_position.offset != 3'd0) ? op.band.low1 : op.band.low0;
+      case (head_position.offset)
+        3'd0: begin
+          high = op.band.high0;
+          low = op.band.low0;
+        end
+        3'd1: begin
+          high = op.band.high1;
+          low = op.band.low1;
+        end
+        default: begin
+          high = op.band.high2;
+          low = op.band.low2;
+        end
+      endcase
 
       if (!lane_enable[l]) begin
         lane_kind[l] = 2'(KIND_ERROR);
@@ -547,10 +564,10 @@ module xc_egress_adapt
         forward[l].fresh[0] = ahead_fresh[0];
         forward[l].fresh[1] = ahead_fresh[1];
       end else begin
-        forward[l].fresh[0] = position_of(op.fresh[0].slot, base_offset + 3'd1, op.ring, lag_next);
+        forward[l].fresh[0] = position_of(op.fresh[0].slot, base_offset + 3'd2, op.ring, lag_next);
         forward[l].fresh[1] = position_of(op.fresh[1].slot, base_offset + op.fresh[1].offset, op.ring, lag_next);
       end
-      forward[l].fresh[0].offset = 3'd1;
+      forward[l].fresh[0].offset = 3'd2;
       forward[l].fresh[1].offset = op.fresh[1].offset;
       forward[l].ring = ring_add(op.ring, base_offset);
       forward[l].lag = lag_next - lag_t'(14 * base_offset);
