@@ -35,7 +35,7 @@ top-level testbench (``tb/xc_top_tb.sv``, listed in ``design.json``).
      - Each client keeps the locations of its next blocks in flops, refilled
        outside the loop; the loop reads only those and the class bits.
      - trial synthesis of the adaptation unit at SS (runs/); the paired-slot
-       deletion case in run ``adapt``
+       deletion case in run ``rates``
    * - R3
      - At 2 rounds the ingress window is one cycle wide; at 3 a marker 13 then
        15 cycles apart slips.
@@ -57,7 +57,7 @@ top-level testbench (``tb/xc_top_tb.sv``, listed in ``design.json``).
      - serious
      - A client whose lag reaches DROP drops one round and counts an
        overflow, in both revisions.
-     - run ``overflow``: fault-only client at a slow line beside clean clients
+     - run ``fault``: fault-only client at a slow line beside clean clients
    * - R6
      - Class flops written a cycle after the SRAM let a drained client delete
        a data block as idle.
@@ -65,14 +65,14 @@ top-level testbench (``tb/xc_top_tb.sv``, listed in ``design.json``).
      - Class and header flops are written from the ``fab_in`` register at the
        SRAM's address and edge; a block is available from 3 cycles after its
        write.
-     - model check of reads against writes; run ``adapt``
+     - model check of reads against writes; run ``rates``
    * - R7
      - A connect onto a live egress slot is accepted, and repeated commands
        push a port past 19 busy middle slots.
      - moderate
      - Owner tables per calendar slot and side; a connect to a used slot or a
        disconnect of an unused one is refused with a status code.
-     - run ``config``: connects onto used slots, repeated connect, random
+     - run ``connect``: connects onto used slots, repeated connect, random
        connect and disconnect
    * - R8
      - End-to-end transit is about 4.3 rounds at 3 rounds, above the stated
@@ -99,21 +99,21 @@ top-level testbench (``tb/xc_top_tb.sv``, listed in ``design.json``).
      - moderate
      - Assertion and release latencies are stated per clock; "in reset" is
        defined by them; minimum lengths cover them.
-     - run ``resets``: each reset alone, at minimum length, in each cycle of
+     - runs ``reset_core`` and ``reset_transfer``: each reset alone, at minimum length, in each cycle of
        a transfer, and an access in the first cycle after release
    * - R12
      - The client table had no shadow copy, so a slot moved between clients
        would not switch with the maps.
      - moderate
      - The client table has active and shadow copies and swaps with the maps.
-     - run ``config``: a slot moved between two live clients
+     - run ``connect``: a slot moved between two live clients
    * - R13
      - A client's blocks of one round are written in middle-slot order, so a
        count can take in its second block before its first is written.
      - serious
      - Availability is judged per block from its own write edge (lag at least
        t + 9); no count covers an unwritten block.
-     - run ``adapt``: the connect order of the finding with a fast line
+     - run ``rates``: the connect order of the finding with a fast line
    * - S1
      - One commit disconnects two clients and gives the freed middle slot to a
        new source; the new client's refills point at old rounds that hold the
@@ -123,7 +123,7 @@ top-level testbench (``tb/xc_top_tb.sv``, listed in ``design.json``).
        written since the previous swap restarts at the swap round; old unread
        blocks are discarded and its slots send idles until round Fs is in
        band.
-     - run ``config``: the reuse case of the finding
+     - run ``connect``: the reuse case of the finding
    * - S2
      - The overflow check guarded the oldest block, but a later block of the
        same round in an earlier middle cycle is overwritten first.
@@ -131,7 +131,7 @@ top-level testbench (``tb/xc_top_tb.sv``, listed in ``design.json``).
      - The drop is judged on the lag of the head's round against the first
        write of that round (middle cycle 0), so every block of the round is
        read before any is written again.
-     - run ``overflow``: two-slot fault-only client with its first block at
+     - run ``fault``: two-slot fault-only client with its first block at
        t = 13 and its second at t = 0
    * - S3
      - At 3 rounds, counting a round's blocks only after its last write leaves
@@ -139,7 +139,7 @@ top-level testbench (``tb/xc_top_tb.sv``, listed in ``design.json``).
      - serious
      - Each block counts from its own write; the band is on the lag, the same
        for every client, with constants derived for a one-slot client.
-     - run ``adapt``: one-slot clients at a slow and a fast line
+     - run ``rates``: one-slot clients at a slow and a fast line
    * - S4
      - A command that waited for a swap could clear a shadow entry before
        every stage had taken the swap.
@@ -147,11 +147,11 @@ top-level testbench (``tb/xc_top_tb.sv``, listed in ``design.json``).
      - The commit is acknowledged only when every stage has taken the swap
        (E(Fs) + 28), and requests are handled one at a time, so no command
        meets a pending swap.
-     - run ``config``: commands issued right after a commit
+     - run ``connect``: commands issued right after a commit
    * - S5
      - A client paired out of order (ingress 2 to egress 5, 7 to 3) is
        accepted and every frame is reordered.
      - serious
      - The commit checks that each client's slots come from one ingress port
        in ascending order, and refuses the commit with code 5 otherwise.
-     - run ``config``: the pairing of the finding is refused
+     - run ``connect``: the pairing of the finding is refused

@@ -560,5 +560,13 @@ Sizes
 -----
 
 The planned sizes are 19,000 cells per partition and 18,000 in the top, 132,000
-in all, with 72 macros. The counts at first synthesis and the value of
-``ROUNDS`` chosen from them are recorded here once synthesis has run.
+in all, with 72 macros. The first synthesis of the full RTL (``ROUNDS`` = 4) gave
+74,549 cells per partition, 56,718 of them in the egress adaptation unit, and
+40,211 in the top (assigner 13,830, each plane about 8,340), about 487,000 in
+all. The adaptation unit is far above its share because each candidate head
+position of the loop has its own table lookups; it is being restructured, and
+``ROUNDS`` is chosen between 3 and 4 from the counts after that. Until then the
+partition is placed in a trial outline of 220 x 110 um (1:2, 51% after
+placement) and the top in a die of 680 x 320 um with the planned channels and
+spine. The planned 150 x 75 um outline holds the present logic at 104% before
+scan.

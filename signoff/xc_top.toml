@@ -15,7 +15,7 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 name = "xc_port"
 lef = "build/xc_port/abstract/xc_port.lef"
 gds = "build/xc_port/results/asap7/xc_port/base/6_final.gds"
-lib = { slow = "build/xc_port/abstract/xc_port_slow.lib", fast = "build/xc_port/abstract/xc_port_fast.lib" }
+lib = { slow = "build/xc_port/abstract/xc_port_slow.lib", fast = "build/xc_port/abstract/xc_port_fast.lib", typical = "build/xc_port/abstract/xc_port_typical.lib" }
 
 [[mode]]
 name = "func"
@@ -30,3 +30,15 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, lockup latches and chains are inserted after synthesis"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The requirements give scan ports no budget in func mode, where scan_en is 0.
+[[timing.port]]
+name = ["scan_in*", "scan_en", "scan_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.200]

@@ -1,0 +1,120 @@
+ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   ?= 4
+PYTHON      ?= python3
+VARIANT     ?= base
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command line.
+# DFFHQx4 has no scan twin. SLVT is kept out of synthesis and left to repair.
+DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+DONT_USE_SYNTH = $(DONT_USE) *_ASAP7_75t_SL
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(ROOT)/build/$(1) \
+	FLOW_VARIANT=$(VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(2)"
+
+results = $(ROOT)/build/$(1)/results/asap7/$(1)/$(VARIANT)
+
+LEVELS = xc_port xc_top
+
+.PHONY: all ci flow-ci signoff abstract-xc_port check-floorplan clean image-xc_port image-xc_top \
+	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) route-$(level) final-$(level) clean-$(level))
+
+all: place-xc_top
+
+# STAGES
+$(foreach level,$(LEVELS),synth-$(level)): synth-%:
+	$(call orfs,$*,$(DONT_USE_SYNTH)) synth
+	grep -A5 "design hierarchy" $(ROOT)/build/$*/reports/asap7/$*/$(VARIANT)/synth_stat.txt | tail -1
+
+$(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%: synth-%
+	$(call orfs,$*,$(DONT_USE)) floorplan
+
+$(foreach level,$(LEVELS),place-$(level)): place-%: floorplan-%
+	$(call orfs,$*,$(DONT_USE)) place place_repair_timing
+	$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/report_place.tcl run
+
+$(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
+	$(call orfs,$*,$(DONT_USE)) cts
+
+$(foreach level,$(LEVELS),route-$(level)): route-%: cts-%
+	$(call orfs,$*,$(DONT_USE)) route
+
+$(foreach level,$(LEVELS),final-$(level)): final-%: route-%
+	$(call orfs,$*,$(DONT_USE)) finish
+
+# The top needs the partition's abstract: one LEF and one Liberty view per corner,
+# the typical one for sign-off's power and typical-corner runs.
+place-xc_top floorplan-xc_top synth-xc_top: abstract-xc_port
+
+abstract-xc_port: place-xc_port
+	for corner in slow fast typical; do \
+		XC_CORNER=$$corner XC_ABSTRACT=1 $(call orfs,xc_port,$(DONT_USE)) \
+			RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl run || exit 1; \
+	done
+
+# PICTURES
+$(foreach level,$(LEVELS),image-$(level)): image-%:
+	mkdir -p $(ROOT)/runs
+	QT_QPA_PLATFORM=offscreen XC_IMAGE=$(ROOT)/runs/$*_place.png $(call orfs,$*,$(DONT_USE)) \
+		OPENROAD_EXE="$$(command -v openroad) -gui" RUN_SCRIPT=$(ROOT)/flow/save_image.tcl run
+
+# CI
+# xc_port through global placement, then the flow's own checks and the early sign-off.
+flow-ci:
+	$(MAKE) synth-xc_port
+	$(call orfs,xc_port,$(DONT_USE)) floorplan 3_3_place_gp
+	for mode in func shift; do \
+		XC_MODE=$$mode XC_RESULTS=$(call results,xc_port) XC_STAGE=3_3_place_gp \
+			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/ci_checks.tcl run || exit 1; \
+	done
+	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --level xc_port \
+		--def $(call results,xc_port)/3_3_place_gp.def --config $(ROOT)/flow/xc_port/config.mk \
+		--chains $(call results,xc_port)/scan_chains.txt
+	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --self-test
+	# A constraint that matches nothing must stop the checks.
+	mkdir -p $(ROOT)/build/xc_port/ci_selftest
+	( cat $(ROOT)/constraints/xc_port.func.sdc; echo 'set_false_path -from [get_ports no_such_port]' ) \
+		> $(ROOT)/build/xc_port/ci_selftest/unmatched.sdc
+	if XC_MODE=func XC_SDC=$(ROOT)/build/xc_port/ci_selftest/unmatched.sdc XC_RESULTS=$(call results,xc_port) \
+		XC_STAGE=3_3_place_gp $(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/ci_checks.tcl run \
+		> $(ROOT)/build/xc_port/ci_selftest/unmatched.log 2>&1; then \
+		echo "CI checks passed an unmatched constraint"; exit 1; fi
+	grep "CI FAIL: get_ports no_such_port matches nothing" $(ROOT)/build/xc_port/ci_selftest/unmatched.log
+	signoff run signoff/xc_port.toml --early $(call results,xc_port)/3_3_place_gp.odb
+
+# The test command of the README: model, vectors, bench at both levels, the partition
+# through global placement, and the early sign-off of both levels. The top's early
+# run needs its synthesized netlist, and its synthesis needs the partition's abstract,
+# which CI writes from the globally placed partition.
+ci:
+	$(PYTHON) $(ROOT)/model/selftest.py
+	$(PYTHON) $(ROOT)/tests/gen_cases.py --check
+	signoff run signoff/xc_top.toml --only lock,design,bench --out build/ci/xc_top
+	signoff run signoff/xc_port.toml --only lock,design,bench --out build/ci/xc_port
+	$(MAKE) flow-ci
+	for corner in slow fast typical; do \
+		XC_STAGE=3_3_place_gp XC_CORNER=$$corner XC_ABSTRACT=1 $(call orfs,xc_port,$(DONT_USE)) \
+			RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl run || exit 1; \
+	done
+	$(call orfs,xc_top,$(DONT_USE_SYNTH)) synth
+	signoff run signoff/xc_top.toml --early $(call results,xc_top)/1_2_yosys.v --out build/ci/xc_top_early
+
+check-floorplan:
+	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --self-test
+
+# SIGN-OFF
+# Both levels to GDS, then the sign-off command on each.
+signoff:
+	$(MAKE) final-xc_port
+	$(MAKE) final-xc_top
+	signoff run signoff/xc_port.toml
+	signoff run signoff/xc_top.toml
+
+$(foreach level,$(LEVELS),clean-$(level)): clean-%:
+	rm -rf $(ROOT)/build/$*
+
+clean: $(foreach level,$(LEVELS),clean-$(level))

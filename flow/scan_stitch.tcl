@@ -1,0 +1,243 @@
+# SCAN CHAINS
+# Chains are stitched by placement after global placement. The flops are cut into
+# XC_SCAN_CHAINS slices by x, and each slice runs north along its west half and back
+# south along its east half. A chain that changes clock, or leaves the level, passes
+# a lockup latch clocked by the clock it leaves. The order goes to scan_chains.txt for
+# the shift simulation.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(XC_SCAN_CHAINS)
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+
+proc xc_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# Clock port behind a register's clock pin, through buffers, inverters and clock gates.
+proc xc_clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set next [$inst findITerm $input]
+    if {$next eq "NULL"} {
+      break
+    }
+    set net [$next getNet]
+  }
+  utl::error FLW 920 "no clock port behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Frees a pin from its tie cell or constant, returning the net it was on.
+proc xc_release {term} {
+  set net [$term getNet]
+  $term disconnect
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+    foreach iterm [$net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# Returns elements ordered north on the west half of the slice and south on the east half.
+proc xc_u_order {elements} {
+  set ordered [lsort -integer -index 1 $elements]
+  set middle [lindex [lsort -integer [lmap element $elements {lindex $element 0}]] [expr {[llength $elements] / 2}]]
+  set west {}
+  set east {}
+  foreach element $ordered {
+    if {[lindex $element 0] < $middle} {
+      lappend west $element
+    } else {
+      lappend east $element
+    }
+  }
+  return [concat $west [lreverse $east]]
+}
+
+# ELEMENTS
+# {x y kind object clock}: a scan flop, or a chain of a hardened block.
+set flops {}
+set blocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match SDFH* [$master getName]]} {
+    lassign [xc_location [$inst findITerm SI]] x y
+    lappend flops [list $x $y flop $inst [xc_clock_root [$inst findITerm CLK]]]
+  } elseif {[$master isBlock] && [$master findMTerm {scan_in[0]}] ne "NULL"} {
+    for {set j 0} {[$master findMTerm "scan_in\[$j\]"] ne "NULL"} {incr j} {
+      lassign [xc_location [$inst findITerm "scan_in\[$j\]"]] x y
+      lappend blocks [list $x $y block [list $inst $j] [xc_clock_root [$inst findITerm clk]]]
+    }
+  }
+}
+
+# SLICES
+set flops [lsort -integer -index 0 $flops]
+set blocks [lsort -integer -index 0 $blocks]
+set chains {}
+for {set c 0} {$c < $chain_count} {incr c} {
+  set first [expr {$c * [llength $flops] / $chain_count}]
+  set last [expr {($c + 1) * [llength $flops] / $chain_count - 1}]
+  set slice [lrange $flops $first $last]
+  set first [expr {$c * [llength $blocks] / $chain_count}]
+  set last [expr {($c + 1) * [llength $blocks] / $chain_count - 1}]
+  set block_slice [lrange $blocks $first $last]
+
+  # A hardened block's chains come first, straight from scan_in, then the flops, those
+  # of the less common clocks ahead of the main clock's, so that the chain ends on a
+  # flop of this level near the scan_out pins.
+  set clocks {}
+  foreach element $slice {
+    dict incr clocks [lindex $element 4]
+  }
+  set order {}
+  foreach {clock count} [lsort -stride 2 -index 1 -integer $clocks] {
+    set order [concat $order [xc_u_order [lsearch -all -inline -index 4 -exact $slice $clock]]]
+  }
+  set chain [concat [xc_u_order $block_slice] $order]
+
+  # No chain may end on a synchronizer's first stage: such a flop moves to the front.
+  while {[llength $chain] > 1 && [lindex $chain end 2] eq "flop" &&
+         [string match *stage_meta* [[lindex $chain end 3] getName]]} {
+    set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+  }
+  lappend chains $chain
+}
+
+# STITCH
+set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $record "# written by flow/scan_stitch.tcl: chain, then one element a line (position, kind, name, inverts)"
+set lockups 0
+for {set c 0} {$c < $chain_count} {incr c} {
+  set scan_in [$block findBTerm "scan_in\[$c\]"]
+  set scan_out [$block findBTerm "scan_out\[$c\]"]
+  xc_release $scan_in
+  xc_release $scan_out
+  set net [odb::dbNet_create $block "scan_chain_${c}_in"]
+  $scan_in connect $net
+
+  set elements [lindex $chains $c]
+  puts $record "chain $c scan_in\[$c\] scan_out\[$c\] elements [llength $elements]"
+  set position 0
+  set previous_clock ""
+  set previous_location {}
+  foreach element $elements {
+    lassign $element x y kind object clock
+
+    # A lockup latch goes in where the clock changes and ahead of a hardened block.
+    # A block's own chains end on a lockup latch, so the flops after it need none.
+    if {$previous_clock ne "" && ($clock ne $previous_clock || $kind eq "block")} {
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${c}_$position"]
+      $latch setLocation {*}$previous_location
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$block findBTerm $previous_clock] getNet]
+      set net [odb::dbNet_create $block "scan_chain_${c}_lockup_$position"]
+      [$latch findITerm Q] connect $net
+      puts $record "$position lockup [$latch getName] 0"
+      incr position
+      incr lockups
+    }
+
+    if {$kind eq "flop"} {
+      [$object findITerm SI] connect $net
+      set net [[$object findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_chain_${c}_$position"]
+        [$object findITerm QN] connect $net
+      }
+      puts $record "$position flop [$object getName] 1"
+      set previous_clock $clock
+    } else {
+      lassign $object inst j
+      set input [$inst findITerm "scan_in\[$j\]"]
+      xc_release $input
+      $input connect $net
+      set output [$inst findITerm "scan_out\[$j\]"]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_chain_${c}_$position"]
+        $output connect $net
+      }
+      puts $record "$position block [$inst getName]/scan_in\[$j\] 0"
+      # The block's own chain ends on its lockup latch.
+      set previous_clock ""
+    }
+    set previous_location [list $x $y]
+    incr position
+  }
+
+  # A hardened block's chains leave the level at scan_out, through a last lockup latch.
+  if {$previous_clock ne "" && $::env(XC_SCAN_EXIT_LOCKUP)} {
+    set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${c}_$position"]
+    $latch setLocation {*}$previous_location
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect $net
+    [$latch findITerm CLK] connect [[$block findBTerm $previous_clock] getNet]
+    set net [odb::dbNet_create $block "scan_chain_${c}_out"]
+    [$latch findITerm Q] connect $net
+    puts $record "$position lockup [$latch getName] 0"
+    incr lockups
+  }
+  $scan_out connect $net
+}
+close $record
+
+# BLOCK PINS
+# The resizer leaves a net alone that has a hardened block's pin on it, so every
+# chain pin of a block gets a buffer of its own beside it. The long wire then runs
+# between standard cells, where repair buffers it.
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set buffers 0
+foreach element $blocks {
+  lassign $element x y kind object
+  lassign $object inst j
+  foreach {pin direction} [list "scan_in\[$j\]" input "scan_out\[$j\]" output] {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [xc_location $iterm] pin_x pin_y
+    set buffer [odb::dbInst_create $block $buffer_master "scan_buffer_$buffers"]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set local [odb::dbNet_create $block "scan_buffer_${buffers}_net"]
+    $iterm disconnect
+    $iterm connect $local
+    if {$direction eq "input"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $local
+    } else {
+      [$buffer findITerm A] connect $local
+      [$buffer findITerm Y] connect $net
+    }
+    incr buffers
+  }
+}
+
+utl::info FLW 921 "scan: $chain_count chains over [llength $flops] flops and [llength $blocks] block chains, $lockups lockup latches, $buffers block pin buffers"

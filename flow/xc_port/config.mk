@@ -1,0 +1,60 @@
+export XC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# DESIGN
+export PLATFORM         = asap7
+export DESIGN_NAME      = xc_port
+export DESIGN_NICKNAME  = xc_port
+# The RTL file list is the one that sign-off reads; XC_RTL_LIST may name another.
+export VERILOG_FILES    = $(if $(XC_RTL_LIST),$(shell cat $(XC_RTL_LIST)),$(shell python3 $(XC_ROOT)/flow/rtl_files.py designs/xc_port.json))
+export SDC_FILE         = $(XC_ROOT)/constraints/xc_port.func.sdc
+export XC_FLOW          = 1
+
+# SRAM MACRO
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY  = fake.*
+
+# CORNERS
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Typical view for the abstract only; the flow repairs at the slow and fast corners.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_SCRIPT            = $(XC_ROOT)/flow/synth.tcl
+export XC_CLOCK_GATE_MIN_FLOPS = 8
+export ADDER_MAP_FILE          :=
+export SYNTH_ARGS              = -noabc
+
+# FLOORPLAN
+# Trial outline of 220 x 110 um (1:2) for the present logic, which does not fit the
+# planned 150 x 75 um; core 1.08 um inside it on the site grid
+export DIE_AREA         = 0 0 220.104 110.16
+export CORE_AREA        = 1.08 1.08 219.024 109.08
+export FOOTPRINT_TCL    = $(XC_ROOT)/flow/xc_port/pins.tcl
+export POST_FLOORPLAN_TCL  = $(XC_ROOT)/flow/scan_swap.tcl
+export XC_MACRO_ORIENTATIONS = R0 MY
+export MACRO_PLACEMENT_TCL = $(XC_ROOT)/flow/xc_port/macros.tcl
+export TAPCELL_TCL      = $(XC_ROOT)/flow/tapcell.tcl
+export PDN_TCL          = $(XC_ROOT)/flow/xc_port/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY    = 0.62
+export POST_GLOBAL_PLACE_TCL = $(XC_ROOT)/flow/post_global_place.tcl
+export XC_SCAN_EXIT_LOCKUP = 1
+export XC_SCAN_CHAINS   = 8
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT  = 100
+
+# CLOCK TREE
+export XC_SDC_FILE      = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL     = $(XC_ROOT)/flow/post_cts.tcl

@@ -1,0 +1,60 @@
+export XC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export XC_ABSTRACT_DIR = $(XC_ROOT)/build/xc_port/abstract
+
+# DESIGN
+export PLATFORM         = asap7
+export DESIGN_NAME      = xc_top
+export DESIGN_NICKNAME  = xc_top
+# The RTL file list is the one that sign-off reads; XC_RTL_LIST may name another.
+export VERILOG_FILES    = $(if $(XC_RTL_LIST),$(shell cat $(XC_RTL_LIST)),$(shell python3 $(XC_ROOT)/flow/rtl_files.py design.json))
+export SDC_FILE         = $(XC_ROOT)/constraints/xc_top.func.sdc
+export XC_FLOW          = 1
+
+# HARDENED PARTITION
+# The placed partition's abstract; its Liberty also makes xc_port a black box in synthesis.
+export ADDITIONAL_LEFS  = $(XC_ABSTRACT_DIR)/xc_port.lef
+# The SRAM's Liberty only keeps the partition's own RTL, which synthesis drops, elaborating.
+export ADDITIONAL_LIBS  = $(XC_ABSTRACT_DIR)/xc_port_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# CORNERS
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(XC_ABSTRACT_DIR)/xc_port_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(XC_ABSTRACT_DIR)/xc_port_fast.lib
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_SCRIPT            = $(XC_ROOT)/flow/synth.tcl
+export XC_CLOCK_GATE_MIN_FLOPS = 8
+export ADDER_MAP_FILE          :=
+export SYNTH_ARGS              = -noabc
+
+# FLOORPLAN
+# Two rows of three trial partitions (220 x 110 um) around an 85 um spine, with
+# channels of 12 um; core 1.08 um in
+export DIE_AREA         = 0 0 680.4 320.49
+export CORE_AREA        = 1.08 1.08 679.32 319.41
+export FOOTPRINT_TCL    = $(XC_ROOT)/flow/xc_top/pins.tcl
+export POST_FLOORPLAN_TCL  = $(XC_ROOT)/flow/scan_swap.tcl
+export XC_MACRO_ORIENTATIONS = R0 MX
+export MACRO_PLACEMENT_TCL = $(XC_ROOT)/flow/xc_top/macros.tcl
+export TAPCELL_TCL      = $(XC_ROOT)/flow/tapcell.tcl
+export PDN_TCL          = $(XC_ROOT)/flow/xc_top/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY    = 0.60
+export POST_GLOBAL_PLACE_TCL = $(XC_ROOT)/flow/post_global_place.tcl
+export XC_SCAN_EXIT_LOCKUP = 0
+export XC_SCAN_CHAINS   = 16
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT  = 100
+
+# CLOCK TREE
+export XC_SDC_FILE      = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL     = $(XC_ROOT)/flow/post_cts.tcl

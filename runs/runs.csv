@@ -1,0 +1,6 @@
+run,level,outline_um,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,utilization_pct,cells,note
+xc_port_place_trial,xc_port,220.1x110.2,3_6 place repair,-236.1,-159381.3,-0.2,0,,9198+2809,51.0,79437,egress adaptation loop 33 levels deep; outline enlarged for the trial
+xc_port_planned_outline,xc_port,150.1x75.1,2_2 macro placement (failed),,,,,,8291+2809,104,76096,MPL-0065: the cells do not fit the planned outline
+xc_top_place_trial_1,xc_top,680.4x320.5,3_6 place repair,-902.7,-3979.1,0.0,0,,6859+145480,70.6,39824,chains ended on partition scan_out; unbuffered 500 um wire to the west edge
+xc_top_place_trial_2,xc_top,680.4x320.5,3_6 place repair,-454.4,-1353.8,0.0,0,,6886+145480,70.6,39666,chains start on partition chains; scan_in port wire to partition pin left unbuffered
+xc_top_place_trial_3,xc_top,680.4x320.5,3_6 place repair,8.8,0.0,0.0,0,,6918+145480,70.6,39796,buffer beside every partition chain pin; setup met at ideal clocks
