@@ -1,4 +1,4 @@
-// Egress adaptation: per-client lag, insert, delete and drop decisions, and the outbound link.
+// Egress adaptation: per-client insert, delete and drop decisions, and the outbound link.
 module xc_egress_adapt
   import xc_pkg::*;
 (
@@ -34,104 +34,153 @@ module xc_egress_adapt
   input  logic                              tx_ready
 );
 
-  typedef logic signed [7:0] lag_t;
+  // A client's head is kept as its slot and its age, the number of fabric rounds
+  // between the head round and the current one, so lag = 14 x age + fabric cycle.
+  typedef logic signed [3:0] age_t;
+  typedef logic signed [5:0] span_t;
 
   typedef struct packed {
     logic [4:0] slot;
-    logic [2:0] offset;                 // rounds after the head round
+    logic [3:0] offset;                 // rounds after the head round
+  } place_t;
+
+  typedef struct packed {
+    logic [4:0] slot;
+    logic [3:0] offset;
     logic [3:0] cycle;
     logic [1:0] plane;
     logic [5:0] word;
     logic       avail;
     logic       deletable;
     logic       gap;
-  } position_t;
+  } block_t;
 
   typedef struct packed {
     logic       limit;
     logic       drop;
-    logic       high0;                  // lag above HIGH
-    logic       low0;                   // lag below LOW
-    logic       high1;                  // the same one round later
-    logic       low1;
-    logic       high2;                  // and two rounds later
-    logic       low2;
+    logic [2:0] high;                   // lag above HIGH, by head offset
+    logic [2:0] low;                    // lag below LOW, by head offset
   } band_t;
 
   typedef struct packed {
-    logic            enable;            // slot of a client stream
-    logic [4:0]      client;
-    logic            stale;             // slot changed at the last swap edge
-    logic            reload;
-    band_t           band;
-    logic            in_gap;
-    logic [1:0]      ring;              // ring round of the head
-    lag_t            lag;
-    position_t [3:0] window;            // head and the blocks after it
-    position_t [1:0] fresh;             // first blocks of the round after the next
+    logic         enable;
+    logic         stale;                // client identity read before a swap
+    logic [4:0]   client;
+    logic         reload;               // window rebuilt from the first slot
+    age_t         age;
+    age_t         age_next;             // age at the edge after the decision
+    logic         in_gap;
+    band_t        band;
+    block_t [3:0] window;               // head and the next three blocks
+    place_t [3:0] tail;                 // blocks 4 to 7
+    block_t       first;                // first block of the round two rounds on
+    place_t [3:0] start;                // blocks 1 to 4 of a round, offset = wrap
   } operand_t;
+
+  typedef struct packed {
+    logic         enable;
+    logic         stale;
+    logic [4:0]   client;
+    logic         reload;
+    age_t         age;
+    logic         in_gap;
+    place_t [3:0] window;
+    logic [3:0][SLOTS-1:0] window_hot;  // one-hot copies of the window slots
+    logic [4:0]   first;
+    logic [SLOTS-1:0] first_hot;
+    place_t [3:0] start;
+  } pending_t;
+
+  typedef struct packed {
+    logic       enable;
+    logic       stale;
+    logic [4:0] client;
+    logic [4:0] first;
+  } slot_info_t;
 
   localparam int KIND_ERROR = 0;
   localparam int KIND_IDLE = 1;
   localparam int KIND_BLOCK = 2;
 
-  // RING AND BAND HELPERS
-  function automatic logic [1:0] ring_add(input logic [1:0] ring, input logic [2:0] offset);
+  // FABRIC TIME
+  logic [3:0] cycle_next;               // fabric cycle at the next edge
+  logic [3:0] cycle_after;              // and at the edge after it
+  logic [1:0] ring_next;
+  logic       round_next;               // the next edge starts a fabric round
+  logic       round_after;
+  logic [5:0] class_word;
+
+  assign cycle_next = (fabric_cycle == 4'(CYCLES - 1)) ? 4'd0 : fabric_cycle + 4'd1;
+  assign cycle_after = (cycle_next == 4'(CYCLES - 1)) ? 4'd0 : cycle_next + 4'd1;
+  assign round_next = cycle_next == 4'd0;
+  assign round_after = cycle_after == 4'd0;
+  assign ring_next = !round_next ? fabric_ring : (fabric_ring == 2'(ROUNDS - 1)) ? 2'd0 : fabric_ring + 2'd1;
+  assign class_word = 6'(class_ring * CYCLES) + 6'(class_cycle);
+
+  // HELPERS
+  function automatic age_t age_step(input age_t age, input logic step);
+    return (step && age != 4'sd7) ? age + 4'sd1 : age;
+  endfunction
+
+  function automatic band_t band_of(input age_t age, input logic [3:0] cycle);
+    band_t band;
+    logic signed [8:0] lag;
+    lag = 9'(age) * 9'sd14 + 9'(cycle);
+    band.limit = lag >= 9'(LAG_LIMIT);
+    band.drop = lag >= 9'(LAG_DROP);
+    for (int m = 0; m < 3; m++) begin
+      band.high[m] = lag - 9'(14 * m) > 9'(LAG_HIGH);
+      band.low[m] = lag - 9'(14 * m) < 9'(LAG_LOW);
+    end
+    return band;
+  endfunction
+
+  // A block of a round dp rounds before the current one is written at cycle t + 6.
+  function automatic logic avail_of(input span_t dp, input logic [3:0] block_cycle, input logic [3:0] cycle);
+    if (dp >= 6'sd2) return 1'b1;
+    if (dp == 6'sd1) return 5'(cycle) + 5'd5 >= 5'(block_cycle);
+    if (dp == 6'sd0) return 5'(cycle) >= 5'(block_cycle) + 5'd9;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [1:0] ring_back(input logic [1:0] ring, input span_t dp);
+    logic [3:0] back;
     logic [3:0] sum;
-    sum = 4'(ring) + 4'(offset);
-    for (int k = 0; k < 3; k++) begin
-      if (sum >= 4'(ROUNDS)) begin
-        sum = sum - 4'(ROUNDS);
-      end
+    back = (dp < 6'sd0) ? 4'd0 : (dp > 6'(ROUNDS)) ? 4'(ROUNDS) : 4'(dp);
+    sum = 4'(ring) + 4'(ROUNDS) - back;
+    if (sum >= 4'(ROUNDS)) begin
+      sum = sum - 4'(ROUNDS);
     end
     return sum[1:0];
   endfunction
 
-  function automatic band_t band_of(input lag_t lag);
-    band_t band;
-    band.limit = lag >= lag_t'(LAG_LIMIT);
-    band.drop = lag >= lag_t'(LAG_DROP);
-    band.high0 = lag > lag_t'(LAG_HIGH);
-    band.low0 = lag < lag_t'(LAG_LOW);
-    band.high1 = lag > lag_t'(LAG_HIGH + CYCLES);
-    band.low1 = lag < lag_t'(LAG_LOW + CYCLES);
-    band.high2 = lag > lag_t'(LAG_HIGH + 2 * CYCLES);
-    band.low2 = lag < lag_t'(LAG_LOW + 2 * CYCLES);
-    return band;
-  endfunction
-
   // SLOT TABLES
   // Derived from the active tables a few cycles late. Only clients that restart at a
-  // swap see a changed entry, and they take no block for nine cycles.
-  logic [SLOTS-1:0]           table_used;
-  logic [SLOTS-1:0][4:0]      table_client;
-  logic [SLOTS-1:0][1:0]      table_plane;
-  logic [SLOTS-1:0][3:0]      table_cycle;
+  // swap see a changed entry, and they insert idles while their windows refill.
+  logic [SLOTS-1:0]            table_used;
+  logic [SLOTS-1:0][4:0]       table_client;
+  logic [SLOTS-1:0][1:0]       slot_plane;
+  logic [SLOTS-1:0][3:0]       slot_cycle;
   logic [SLOTS-1:0][SLOTS-1:0] same_client;
-  logic [SLOTS-1:0][4:0]      next1_slot;
-  logic [SLOTS-1:0]           next1_wrap;
-  logic [SLOTS-1:0][4:0]      next2_slot;
-  logic [SLOTS-1:0][1:0]      next2_wrap;
-  logic [SLOTS-1:0][4:0]      next3_slot;
-  logic [SLOTS-1:0][1:0]      next3_wrap;
-  logic [SLOTS-1:0][4:0]      next4_slot;
-  logic [SLOTS-1:0][2:0]      next4_wrap;
-  logic [CLIENTS-1:0][4:0]    first_slot;
-  logic [CLIENTS-1:0]         client_used;
+  place_t [3:0][SLOTS-1:0]     next_place;       // k + 1 blocks on, offset = rounds wrapped
+  place_t [SLOTS-1:0]          next_one;
+  place_t [2:0][SLOTS-1:0]     next_more;
+  logic [CLIENTS-1:0][4:0]     first_slot;
+  logic [CLIENTS-1:0]          client_used;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       table_used[s] <= client_valid[s] & egress_valid[s] & (client_id[s] < 5'(CLIENTS));
       table_client[s] <= client_id[s];
       if (egress_middle[s] >= 6'(2 * CYCLES)) begin
-        table_plane[s] <= 2'd2;
-        table_cycle[s] <= 4'(egress_middle[s] - 6'(2 * CYCLES));
+        slot_plane[s] <= 2'd2;
+        slot_cycle[s] <= 4'(egress_middle[s] - 6'(2 * CYCLES));
       end else if (egress_middle[s] >= 6'(CYCLES)) begin
-        table_plane[s] <= 2'd1;
-        table_cycle[s] <= 4'(egress_middle[s] - 6'(CYCLES));
+        slot_plane[s] <= 2'd1;
+        slot_cycle[s] <= 4'(egress_middle[s] - 6'(CYCLES));
       end else begin
-        table_plane[s] <= 2'd0;
-        table_cycle[s] <= 4'(egress_middle[s]);
+        slot_plane[s] <= 2'd0;
+        slot_cycle[s] <= 4'(egress_middle[s]);
       end
     end
   end
@@ -148,31 +197,58 @@ module xc_egress_adapt
     for (int s = 0; s < SLOTS; s++) begin
       logic found;
       found = 1'b0;
-      next1_slot[s] <= 5'(s);
-      next1_wrap[s] <= 1'b1;
+      next_one[s].slot <= 5'(s);
       for (int n = SLOTS - 1; n >= 0; n--) begin
         if (n <= s && same_client[s][n]) begin
-          next1_slot[s] <= 5'(n);
+          next_one[s].slot <= 5'(n);
         end
       end
       for (int n = SLOTS - 1; n >= 0; n--) begin
         if (n > s && same_client[s][n]) begin
-          next1_slot[s] <= 5'(n);
+          next_one[s].slot <= 5'(n);
           found = 1'b1;
         end
       end
-      next1_wrap[s] <= ~found;
+      next_one[s].offset <= found ? 4'd0 : 4'd1;
+    end
+  end
+
+  assign next_place = {next_more, next_one};
+
+  function automatic place_t chain(input place_t first_step, input place_t [SLOTS-1:0] table_step);
+    place_t place;
+    place = table_step[first_step.slot];
+    place.offset = place.offset + first_step.offset;
+    return place;
+  endfunction
+
+  // The places two to four blocks on are built for two slots a cycle, one table step
+  // per stage, so a swap reaches every slot within 16 cycles. Restarted clients insert
+  // idles until their lag reaches LOW, well after that.
+  logic [3:0]              sweep;
+  logic [1:0][2:0][4:0]    sweep_slot;
+  place_t [1:0][2:0]       sweep_place;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || sweep >= 4'd9) begin
+      sweep <= '0;
+    end else begin
+      sweep <= sweep + 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      next2_slot[s] <= next1_slot[next1_slot[s]];
-      next2_wrap[s] <= 2'(next1_wrap[s]) + 2'(next1_wrap[next1_slot[s]]);
-      next3_slot[s] <= next1_slot[next2_slot[s]];
-      next3_wrap[s] <= next2_wrap[s] + 2'(next1_wrap[next2_slot[s]]);
-      next4_slot[s] <= next1_slot[next3_slot[s]];
-      next4_wrap[s] <= 3'(next3_wrap[s]) + 3'(next1_wrap[next3_slot[s]]);
+    for (int e = 0; e < 2; e++) begin
+      sweep_slot[e][0] <= 5'(sweep) + 5'(10 * e);
+      sweep_place[e][0] <= next_one[5'(sweep) + 5'(10 * e)];
+      for (int k = 1; k < 3; k++) begin
+        sweep_slot[e][k] <= sweep_slot[e][k-1];
+        sweep_place[e][k] <= chain(sweep_place[e][k-1], next_one);
+      end
+      for (int k = 1; k < 3; k++) begin
+        next_more[k-1][sweep_slot[e][k]] <= sweep_place[e][k];
+      end
+      next_more[2][sweep_slot[e][2]] <= chain(sweep_place[e][2], next_one);
     end
   end
 
@@ -191,151 +267,227 @@ module xc_egress_adapt
     end
   end
 
-  // POSITION LOOKUP
-  // The block of a slot in the round offset rounds after the head, with its read word,
-  // class bits and whether a decision at the edge of the given lag may take it. Class
-  // bits written at this edge are taken from the classifiers, so a position carried
-  // from one operand to the next keeps correct class bits without a new lookup.
-  function automatic position_t position_update(input position_t position, input logic [1:0] head_ring,
-                                                input lag_t lag);
-    position_t updated;
-    logic [1:0] ring;
-    logic signed [8:0] age;
-    logic signed [8:0] need;
-    updated = position;
-    ring = ring_add(head_ring, position.offset);
-    age = 9'(lag) - 9'(14 * position.offset);
-    need = 9'(position.cycle) + 9'd9;
-    updated.word = 6'(ring * CYCLES) + 6'(position.cycle);
-    updated.avail = age >= need;
-    if (class_write && class_cycle == position.cycle && class_ring == ring) begin
-      updated.deletable = class_deletable[position.plane];
-      updated.gap = class_gap[position.plane];
-    end
-    return updated;
+  function automatic place_t step(input place_t place, input int k);
+    place_t result;
+    result = next_place[k][place.slot];
+    result.offset = result.offset + place.offset;
+    return result;
   endfunction
 
-  function automatic position_t position_of(input logic [4:0] slot, input logic [2:0] offset,
-                                            input logic [1:0] head_ring, input lag_t lag);
-    position_t position;
+  // BLOCK LOOKUP
+  // Class bits written at this edge come from the classifiers, so a block carried from
+  // one operand to the next keeps correct class bits.
+  function automatic block_t resolve(input place_t place, input age_t age);
+    block_t block;
+    span_t dp;
     logic [1:0] ring;
-    ring = ring_add(head_ring, offset);
-    position.slot = slot;
-    position.offset = offset;
-    position.cycle = table_cycle[slot];
-    position.plane = table_plane[slot];
-    position.word = '0;
-    position.avail = 1'b0;
-    position.deletable = slot_deletable[ring][slot];
-    position.gap = slot_gap[ring][slot];
-    return position_update(position, head_ring, lag);
+    dp = span_t'(age) - span_t'({2'b00, place.offset});
+    ring = ring_back(ring_next, dp);
+    block.slot = place.slot;
+    block.offset = place.offset;
+    block.cycle = slot_cycle[place.slot];
+    block.plane = slot_plane[place.slot];
+    block.word = 6'(ring * CYCLES) + 6'(block.cycle);
+    block.avail = avail_of(dp, block.cycle, cycle_next);
+    if (class_write && class_word == block.word) begin
+      block.deletable = class_deletable[block.plane];
+      block.gap = class_gap[block.plane];
+    end else begin
+      block.deletable = slot_deletable[ring][place.slot];
+      block.gap = slot_gap[ring][place.slot];
+    end
+    return block;
+  endfunction
+
+  // The same lookups with a one-hot slot, which keeps the fanout of each flop small.
+  function automatic block_t resolve_hot(input place_t place, input logic [SLOTS-1:0] hot, input age_t age);
+    block_t block;
+    span_t dp;
+    logic [1:0] ring;
+    logic [ROUNDS-1:0] deletable;
+    logic [ROUNDS-1:0] gap;
+    dp = span_t'(age) - span_t'({2'b00, place.offset});
+    ring = ring_back(ring_next, dp);
+    block.slot = place.slot;
+    block.offset = place.offset;
+    block.cycle = '0;
+    block.plane = '0;
+    deletable = '0;
+    gap = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      block.cycle = block.cycle | ({4{hot[s]}} & slot_cycle[s]);
+      block.plane = block.plane | ({2{hot[s]}} & slot_plane[s]);
+      for (int r = 0; r < ROUNDS; r++) begin
+        deletable[r] = deletable[r] | (hot[s] & slot_deletable[r][s]);
+        gap[r] = gap[r] | (hot[s] & slot_gap[r][s]);
+      end
+    end
+    block.word = 6'(ring * CYCLES) + 6'(block.cycle);
+    block.avail = avail_of(dp, block.cycle, cycle_next);
+    if (class_write && class_word == block.word) begin
+      block.deletable = class_deletable[block.plane];
+      block.gap = class_gap[block.plane];
+    end else begin
+      block.deletable = deletable[ring];
+      block.gap = gap[ring];
+    end
+    return block;
+  endfunction
+
+  function automatic place_t step_hot(input place_t place, input logic [SLOTS-1:0] hot, input int k);
+    place_t result;
+    result = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      result = result | ({$bits(place_t){hot[s]}} & next_place[k][s]);
+    end
+    result.offset = result.offset + place.offset;
+    return result;
+  endfunction
+
+  function automatic block_t refresh(input block_t block, input age_t age);
+    block_t result;
+    result = block;
+    result.avail = avail_of(span_t'(age) - span_t'({2'b00, block.offset}), block.cycle, cycle_next);
+    if (class_write && class_word == block.word) begin
+      result.deletable = class_deletable[block.plane];
+      result.gap = class_gap[block.plane];
+    end
+    return result;
+  endfunction
+
+  function automatic block_t rebase(input block_t block, input logic [3:0] base);
+    block_t result;
+    result = block;
+    result.offset = block.offset - base;
+    return result;
+  endfunction
+
+  function automatic place_t rebase_place(input place_t place, input logic [3:0] base);
+    place_t result;
+    result = place;
+    result.offset = place.offset - base;
+    return result;
   endfunction
 
   // TRANSFER SEQUENCE
-  logic        credit;
-  logic        issue;
-  logic [3:0]  transfer;
-  logic [3:0]  transfer_next;
-  logic [1:0][4:0] lane_slot;
-  logic [1:0][4:0] next_slot;
+  logic       credit;
+  logic       issue;
+  logic [3:0] transfer;
 
   assign issue = credit & rst_n;
 
-  always_comb begin
-    transfer_next = transfer;
-    if (issue) begin
-      transfer_next = (transfer == 4'd9) ? 4'd0 : transfer + 4'd1;
-    end
-    for (int l = 0; l < 2; l++) begin
-      lane_slot[l] = 5'(2 * transfer + l);
-      next_slot[l] = 5'(2 * transfer_next + l);
-    end
-  end
+  function automatic logic [3:0] transfer_add(input logic [3:0] base, input int k);
+    logic [4:0] sum;
+    sum = 5'(base) + 5'(k);
+    return (sum >= 5'd10) ? 4'(sum - 5'd10) : 4'(sum);
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       transfer <= '0;
-    end else begin
-      transfer <= transfer_next;
+    end else if (issue) begin
+      transfer <= transfer_add(transfer, 1);
     end
   end
 
+  function automatic logic slot_enable(input logic [4:0] slot);
+    return client_valid[slot] & egress_valid[slot] & (client_id[slot] < 5'(CLIENTS));
+  endfunction
+
   // CLIENT STATE
   logic [CLIENTS-1:0][4:0] head;
-  logic [CLIENTS-1:0][1:0] head_ring;
-  lag_t [CLIENTS-1:0]      lag;
+  age_t [CLIENTS-1:0]      age;         // age at the next edge
   logic [CLIENTS-1:0]      in_gap;
   logic [CLIENTS-1:0]      reload;
   logic [CLIENTS-1:0]      limit;
   logic [CLIENTS-1:0]      restart_any;
-  logic [CLIENTS-1:0][4:0] base_head;
-  logic [CLIENTS-1:0][1:0] base_ring;
-  lag_t [CLIENTS-1:0]      base_lag;
-  logic [CLIENTS-1:0]      base_gap;
-  logic [CLIENTS-1:0]      base_reload;
+  logic                    changed_any;
 
-  // Restart at a swap (F1 = Fs) or by LIMIT (F1 = the next round). Either one reloads the
-  // head from the first slot for a few cycles, long enough for the slot tables to settle.
+  assign changed_any = |restart;
+
+  // A swap restart gives F1 = Fs, a LIMIT restart the next fabric round.
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
-      limit[c] = client_used[c] & (lag[c] >= lag_t'(LAG_LIMIT));
+      band_t band;
+      band = band_of(age[c], fabric_cycle);
+      limit[c] = client_used[c] & band.limit;
       restart_any[c] = restart[c] | limit[c];
-      if (restart_any[c]) begin
-        base_head[c] = first_slot[c];
-        base_ring[c] = restart[c] ? fabric_ring : ring_add(fabric_ring, 3'd1);
-        base_lag[c] = restart[c] ? lag_t'(1) : lag_t'(fabric_cycle) - lag_t'(CYCLES - 1);
-        base_gap[c] = 1'b1;
-        base_reload[c] = 1'b1;
+    end
+  end
+
+  function automatic age_t restart_age_of(input logic swap);
+    return (swap || round_next) ? 4'sd0 : -4'sd1;
+  endfunction
+
+  // SLOT INFO OF THE NEXT TRANSFERS
+  slot_info_t [1:0] info_one;           // transfer + 1
+  slot_info_t [1:0] info_two;           // transfer + 2
+
+  function automatic slot_info_t info_of(input logic [3:0] index, input int lane);
+    slot_info_t info;
+    logic [4:0] slot;
+    slot = 5'(2 * index + lane);
+    info.enable = slot_enable(slot);
+    info.client = client_id[slot];
+    info.first = first_slot[client_id[slot]];
+    info.stale = changed_any & (~info.enable | restart[info.client]);
+    return info;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      info_one[l] <= info_of(transfer_add(transfer, issue ? 2 : 1), l);
+      info_two[l] <= info_of(transfer_add(transfer, issue ? 3 : 2), l);
+    end
+  end
+
+  // PENDING OPERANDS
+  // Raw window of the transfer after the next one, from the client state before this
+  // edge. A client decided at this edge or the next is taken from the forwarded state.
+  pending_t [1:0] pending;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      slot_info_t info;
+      logic [4:0] client;
+      logic [4:0] slot;
+      age_t age_one;
+      logic reload_one;
+      info = issue ? info_two[l] : info_one[l];
+      client = info.client;
+      if (info.enable && restart_any[client]) begin
+        slot = first_slot[client];
+        age_one = restart_age_of(restart[client]);
+        pending[l].in_gap <= 1'b1;
+        reload_one = 1'b1;
       end else begin
-        base_head[c] = reload[c] ? first_slot[c] : head[c];
-        base_ring[c] = head_ring[c];
-        base_lag[c] = (lag[c] < lag_t'(LAG_LIMIT)) ? lag[c] + lag_t'(1) : lag[c];
-        base_gap[c] = in_gap[c];
-        base_reload[c] = reload[c] & (lag[c] < lag_t'(6));
+        slot = head[client];
+        age_one = age_step(age[client], round_next);
+        pending[l].in_gap <= in_gap[client];
+        reload_one = reload[client];
+      end
+      pending[l].enable <= info.enable;
+      pending[l].stale <= info.stale | (changed_any & (~info.enable | restart[client]));
+      pending[l].client <= client;
+      pending[l].age <= age_step(age_one, round_after);
+      pending[l].reload <= reload_one & band_of(age_step(age_one, round_after), cycle_after).low[0];
+      pending[l].window[0] <= '{slot: slot, offset: 4'd0};
+      pending[l].window_hot[0] <= SLOTS'(1) << slot;
+      for (int k = 1; k < 4; k++) begin
+        pending[l].window[k] <= next_place[k-1][slot];
+        pending[l].window_hot[k] <= SLOTS'(1) << next_place[k-1][slot].slot;
+      end
+      pending[l].first <= info.first;
+      pending[l].first_hot <= SLOTS'(1) << info.first;
+      for (int k = 0; k < 4; k++) begin
+        pending[l].start[k] <= next_place[k][info.first];
       end
     end
   end
 
-  // PREFETCH
-  // Operands of the next transfer from the client state as it stands after this edge,
-  // for clients that this edge does not decide.
-  operand_t [1:0] prefetch;
-  logic            changed_any;
-
-  assign changed_any = |restart;
-
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      logic [4:0] slot;
-      logic [4:0] client;
-      logic [4:0] fresh_slot;
-      slot = next_slot[l];
-      client = client_id[slot];
-      prefetch[l].enable = client_valid[slot] & egress_valid[slot] & (client < 5'(CLIENTS));
-      prefetch[l].client = client;
-      prefetch[l].stale = changed_any & (~prefetch[l].enable | restart[client]);
-      prefetch[l].reload = base_reload[client];
-      prefetch[l].in_gap = base_gap[client];
-      prefetch[l].ring = base_ring[client];
-      prefetch[l].lag = base_lag[client];
-      prefetch[l].band = band_of(base_lag[client]);
-      prefetch[l].window[0] = position_of(base_head[client], 3'd0, base_ring[client], base_lag[client]);
-      prefetch[l].window[1] = position_of(next1_slot[base_head[client]], 3'(next1_wrap[base_head[client]]),
-                                          base_ring[client], base_lag[client]);
-      prefetch[l].window[2] = position_of(next2_slot[base_head[client]], 3'(next2_wrap[base_head[client]]),
-                                          base_ring[client], base_lag[client]);
-      prefetch[l].window[3] = position_of(next3_slot[base_head[client]], 3'(next3_wrap[base_head[client]]),
-                                          base_ring[client], base_lag[client]);
-      fresh_slot = first_slot[client];
-      prefetch[l].fresh[0] = position_of(fresh_slot, 3'd2, base_ring[client], base_lag[client]);
-      prefetch[l].fresh[1] = position_of(next1_slot[fresh_slot], 3'd2 + 3'(next1_wrap[fresh_slot]),
-                                         base_ring[client], base_lag[client]);
-    end
-  end
-
   // DECISION
-  operand_t [1:0] operand;
-  logic            same;                // both lanes belong to one client
+  operand_t [1:0]  operand;
+  logic            same;
   logic [1:0]      lane_enable;
   logic [1:0][4:0] lane_client;
   logic [1:0][1:0] lane_kind;
@@ -345,21 +497,95 @@ module xc_egress_adapt
   logic [1:0]      lane_delete;
   logic [1:0]      lane_underflow;
   logic [1:0]      lane_overflow;
-  logic [1:0]      lane_normal;         // the lane's client takes a new state from this decision
-  logic [1:0]      result_dropped;
-  logic [1:0][2:0] result_advance;
+  logic [1:0]      lane_normal;         // the lane's client takes its state from this decision
+  logic [1:0][2:0] advance;             // blocks taken from the window, by operand
+  logic [1:0]      dropped;
   logic [1:0]      result_gap;
 
+  typedef struct packed {
+    logic [1:0] kind;
+    logic       insert;
+    logic       deletion;
+    logic       underflow;
+    logic [1:0] taken;
+    logic       gap;
+    logic       second;                 // the block after the head is sent
+  } step_t;
+
+  // Steps 3 to 6 for one head.
+  function automatic step_t decide(input block_t head_block, input block_t next_block, input logic high,
+                                   input logic low, input logic gap);
+    step_t result;
+    result = '0;
+    result.gap = gap;
+    if (!head_block.avail) begin
+      if (gap) begin
+        result.kind = 2'(KIND_IDLE);
+        result.insert = 1'b1;
+      end else begin
+        result.kind = 2'(KIND_ERROR);
+        result.underflow = 1'b1;
+      end
+    end else if (high && head_block.deletable && next_block.avail) begin
+      result.kind = 2'(KIND_BLOCK);
+      result.deletion = 1'b1;
+      result.taken = 2'd2;
+      result.gap = next_block.gap;
+      result.second = 1'b1;
+    end else if (low && gap) begin
+      result.kind = 2'(KIND_IDLE);
+      result.insert = 1'b1;
+    end else begin
+      result.kind = 2'(KIND_BLOCK);
+      result.taken = 2'd1;
+      result.gap = head_block.gap;
+    end
+    return result;
+  endfunction
+
+  function automatic logic band_high(input band_t band, input logic [3:0] offset);
+    return (offset == 4'd0) ? band.high[0] : (offset == 4'd1) ? band.high[1] : band.high[2];
+  endfunction
+
+  function automatic logic band_low(input band_t band, input logic [3:0] offset);
+    return (offset == 4'd0) ? band.low[0] : (offset == 4'd1) ? band.low[1] : band.low[2];
+  endfunction
+
   always_comb begin
-    logic dropped;
-    logic [2:0] taken;
-    logic gap_now;
-    /* verilator lint_off UNUSEDSIGNAL */
-    position_t head_position;
-    position_t next_position;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic high;
-    logic low;
+    step_t [1:0] first_step;
+    step_t [3:0] second_step;           // lane 1 of a shared client after 0, 1 or 2 blocks or a drop
+    step_t chosen;
+    block_t [1:0] sent;
+    block_t second_sent;
+
+    for (int l = 0; l < 2; l++) begin
+      logic [4:0] slot;
+      slot = 5'(2 * transfer + l);
+      lane_enable[l] = operand[l].stale ? slot_enable(slot) : operand[l].enable;
+      lane_client[l] = operand[l].stale ? client_id[slot] : operand[l].client;
+    end
+    same = operand[0].enable & operand[1].enable & ~operand[0].stale & ~operand[1].stale
+           & (operand[0].client == operand[1].client);
+    for (int l = 0; l < 2; l++) begin
+      lane_normal[l] = issue & lane_enable[l] & ~operand[l].stale & ~restart_any[operand[l].client];
+    end
+    lane_normal[1] = lane_normal[1] & ~same;
+
+    for (int l = 0; l < 2; l++) begin
+      first_step[l] = decide(operand[l].window[0], operand[l].window[1], operand[l].band.high[0],
+                             operand[l].band.low[0], operand[l].in_gap);
+      sent[l] = first_step[l].second ? operand[l].window[1] : operand[l].window[0];
+    end
+    second_step[0] = decide(operand[0].window[0], operand[0].window[1], operand[0].band.high[0],
+                            operand[0].band.low[0], operand[0].in_gap);
+    second_step[1] = decide(operand[0].window[1], operand[0].window[2],
+                            band_high(operand[0].band, operand[0].window[1].offset),
+                            band_low(operand[0].band, operand[0].window[1].offset), operand[0].window[0].gap);
+    second_step[2] = decide(operand[0].window[2], operand[0].window[3],
+                            band_high(operand[0].band, operand[0].window[2].offset),
+                            band_low(operand[0].band, operand[0].window[2].offset), operand[0].window[1].gap);
+    // After a drop the lag at the new head is below HIGH, so nothing is deleted.
+    second_step[3] = decide(operand[0].first, operand[0].first, 1'b0, operand[0].band.low[2], operand[0].in_gap);
 
     lane_kind = '0;
     lane_plane = '0;
@@ -368,112 +594,59 @@ module xc_egress_adapt
     lane_delete = '0;
     lane_underflow = '0;
     lane_overflow = '0;
-    result_dropped = '0;
-    result_advance = '0;
-    result_gap = '0;
+    advance = '0;
+    dropped = '0;
+    result_gap[0] = operand[0].in_gap;
+    result_gap[1] = operand[1].in_gap;
+    chosen = '0;
+    second_sent = '0;
 
     for (int l = 0; l < 2; l++) begin
-      if (operand[l].stale) begin
-        lane_enable[l] = client_valid[lane_slot[l]] & egress_valid[lane_slot[l]]
-                        & (client_id[lane_slot[l]] < 5'(CLIENTS));
-        lane_client[l] = client_id[lane_slot[l]];
-      end else begin
-        lane_enable[l] = operand[l].enable;
-        lane_client[l] = operand[l].client;
-      end
-    end
-    same = lane_enable[0] & lane_enable[1] & ~operand[0].stale & ~operand[1].stale
-           & (operand[0].client == operand[1].client);
-
-    for (int l = 0; l < 2; l++) begin
-      lane_normal[l] = lane_enable[l] & ~operand[l].stale & ~operand[l].reload & ~operand[l].band.limit
-                       & ~restart[operand[l].client];
-    end
-    lane_normal[1] = lane_normal[1] & ~same;
-
-    // Lane 0, then lane 1 on the state that lane 0 left when both lanes share a client.
-    dropped = 1'b0;
-    taken = '0;
-    gap_now = operand[0].in_gap;
-    for (int l = 0; l < 2; l++) begin
-      /* verilator lint_off UNUSEDSIGNAL */
-      operand_t op;
-      /* verilator lint_on UNUSEDSIGNAL */
-      logic first_lane;
-      first_lane = (l == 0) | ~same;
-      op = (l == 1 && same) ? operand[0] : operand[l];
-      if (first_lane) begin
-        dropped = 1'b0;
-        taken = '0;
-        gap_now = op.in_gap;
-      end
-      if (dropped) begin
-        head_position = op.fresh[0];
-        next_position = op.fresh[1];
-      end else begin
-        head_position = op.window[taken];
-        next_position = op.window[taken + 3'd1];
-      end
-      case (head_position.offset)
-        3'd0: begin
-          high = op.band.high0;
-          low = op.band.low0;
-        end
-        3'd1: begin
-          high = op.band.high1;
-          low = op.band.low1;
-        end
-        default: begin
-          high = op.band.high2;
-          low = op.band.low2;
-        end
-      endcase
-
       if (!lane_enable[l]) begin
         lane_kind[l] = 2'(KIND_ERROR);
-      end else if (op.stale) begin
+      end else if (operand[l].stale) begin
         lane_kind[l] = 2'(KIND_IDLE);
         lane_insert[l] = 1'b1;
-      end else if (op.band.limit) begin
+      end else if (operand[l].band.limit) begin
         lane_kind[l] = 2'(KIND_ERROR);
-      end else if (first_lane && op.band.drop) begin
+      end else if (l == 1 && same) begin
+        if (dropped[0]) begin
+          chosen = second_step[3];
+          second_sent = operand[0].first;
+        end else begin
+          case (advance[0])
+            3'd0: chosen = second_step[0];
+            3'd1: chosen = second_step[1];
+            default: chosen = second_step[2];
+          endcase
+          case ({advance[0], chosen.second})
+            {3'd0, 1'b0}: second_sent = operand[0].window[0];
+            {3'd0, 1'b1}, {3'd1, 1'b0}: second_sent = operand[0].window[1];
+            {3'd1, 1'b1}, {3'd2, 1'b0}: second_sent = operand[0].window[2];
+            default: second_sent = operand[0].window[3];
+          endcase
+        end
+        lane_kind[l] = chosen.kind;
+        lane_insert[l] = chosen.insert;
+        lane_delete[l] = chosen.deletion;
+        lane_underflow[l] = chosen.underflow;
+        lane_plane[l][second_sent.plane] = chosen.kind == 2'(KIND_BLOCK);
+        lane_word[l] = second_sent.word;
+        advance[0] = advance[0] + 3'(chosen.taken);
+        result_gap[0] = chosen.gap;
+      end else if (operand[l].band.drop) begin
         lane_kind[l] = 2'(KIND_ERROR);
         lane_overflow[l] = 1'b1;
-        dropped = 1'b1;
-      end else if (!head_position.avail) begin
-        if (gap_now) begin
-          lane_kind[l] = 2'(KIND_IDLE);
-          lane_insert[l] = 1'b1;
-        end else begin
-          lane_kind[l] = 2'(KIND_ERROR);
-          lane_underflow[l] = 1'b1;
-        end
-      end else if (high && head_position.deletable && next_position.avail) begin
-        lane_kind[l] = 2'(KIND_BLOCK);
-        lane_plane[l][next_position.plane] = 1'b1;
-        lane_word[l] = next_position.word;
-        lane_delete[l] = 1'b1;
-        gap_now = next_position.gap;
-        taken = taken + 3'd2;
-      end else if (low && gap_now) begin
-        lane_kind[l] = 2'(KIND_IDLE);
-        lane_insert[l] = 1'b1;
+        dropped[l] = 1'b1;
       end else begin
-        lane_kind[l] = 2'(KIND_BLOCK);
-        lane_plane[l][head_position.plane] = 1'b1;
-        lane_word[l] = head_position.word;
-        gap_now = head_position.gap;
-        taken = taken + 3'd1;
-      end
-
-      if (l == 0 || !same) begin
-        result_dropped[l] = dropped;
-        result_advance[l] = taken;
-        result_gap[l] = gap_now;
-      end else begin
-        result_dropped[0] = dropped;
-        result_advance[0] = taken;
-        result_gap[0] = gap_now;
+        lane_kind[l] = first_step[l].kind;
+        lane_insert[l] = first_step[l].insert;
+        lane_delete[l] = first_step[l].deletion;
+        lane_underflow[l] = first_step[l].underflow;
+        lane_plane[l][sent[l].plane] = first_step[l].kind == 2'(KIND_BLOCK);
+        lane_word[l] = sent[l].word;
+        advance[l] = 3'(first_step[l].taken);
+        result_gap[l] = first_step[l].gap;
       end
     end
 
@@ -484,7 +657,10 @@ module xc_egress_adapt
       lane_delete = '0;
       lane_underflow = '0;
       lane_overflow = '0;
-      lane_normal = '0;
+      advance = '0;
+      dropped = '0;
+      result_gap[0] = operand[0].in_gap;
+      result_gap[1] = operand[1].in_gap;
     end
   end
 
@@ -492,101 +668,210 @@ module xc_egress_adapt
   assign read_address = lane_word;
 
   // FORWARDING
-  // The next operands of a client decided at this edge, for every place its head can
-  // move to, built from the current operand and the slot tables. The decision picks one.
+  // Every place the head can move to is prepared from the registered operand, and the
+  // decision only picks one. Blocks 4 to 7 are looked up here, one table level from the
+  // operand, and the places after them are carried raw.
   operand_t [1:0] forward;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       operand_t op;
-      lag_t lag_next;
-      position_t [7:0] ahead;
-      position_t [5:0] ahead_fresh;
-      logic [4:0] slot_q3;
-      logic [2:0] offset_q3;
-      logic [4:0] slot_f1;
-      logic [2:0] offset_f1;
-      logic [2:0] base_offset;
+      age_t age_one;
+      block_t [7:0] blocks;             // window blocks 0 to 7, or drop blocks 0 to 4
+      place_t [7:0] places;             // raw places 4 to 11, or drop places 4 to 8
+      place_t [3:0] lookup_source;
+      place_t lookup_base;
+      block_t first_block;
+      logic [4:0] first_place;
+      place_t [3:0] start_places;
+      logic [3:0] base;
       logic [2:0] pick;
+      logic drop_mode;
+      logic reload_mode;
 
       op = operand[l];
-      lag_next = op.lag + lag_t'(1);
+      age_one = op.age_next;
+      drop_mode = op.band.drop & ~op.reload;
+      reload_mode = op.reload;
+
+      // Sources of the four lookups of this cycle
+      for (int k = 0; k < 4; k++) begin
+        if (reload_mode) begin
+          lookup_source[k] = (k == 0) ? '{slot: op.first.slot, offset: 4'd0} : op.start[k-1];
+        end else if (drop_mode) begin
+          lookup_source[k] = '{slot: op.start[k].slot, offset: op.start[k].offset + 4'd2};
+        end else begin
+          lookup_source[k] = op.tail[k];
+        end
+      end
+      if (reload_mode) begin
+        lookup_base = op.start[3];
+      end else if (drop_mode) begin
+        lookup_base = '{slot: op.start[3].slot, offset: op.start[3].offset + 4'd2};
+      end else begin
+        lookup_base = op.tail[3];
+      end
 
       for (int k = 0; k < 4; k++) begin
-        ahead[k] = position_update(op.window[k], op.ring, lag_next);
+        blocks[k] = refresh(op.window[k], age_one);
+        blocks[k+4] = resolve(lookup_source[k], age_one);
+        places[k] = op.tail[k];
+        places[k+4] = step(lookup_base, k);
       end
-      slot_q3 = op.window[3].slot;
-      offset_q3 = op.window[3].offset;
-      ahead[4] = position_of(next1_slot[slot_q3], offset_q3 + 3'(next1_wrap[slot_q3]), op.ring, lag_next);
-      ahead[5] = position_of(next2_slot[slot_q3], offset_q3 + 3'(next2_wrap[slot_q3]), op.ring, lag_next);
-      ahead[6] = position_of(next3_slot[slot_q3], offset_q3 + 3'(next3_wrap[slot_q3]), op.ring, lag_next);
-      ahead[7] = position_of(next4_slot[slot_q3], offset_q3 + next4_wrap[slot_q3], op.ring, lag_next);
+      first_block = resolve('{slot: op.first.slot, offset: 4'd2}, age_one);
 
-      // Only lane 0 can carry two lanes of one client, so lane 1 never looks past four blocks ahead.
-      if (l == 1) begin
-        ahead[6] = ahead[5];
-        ahead[7] = ahead[5];
+      // In drop mode the window is the round two rounds on: the first block, then
+      // blocks 1 to 4 looked up above.
+      if (drop_mode && dropped[l]) begin
+        blocks[0] = first_block;
+        for (int k = 0; k < 3; k++) begin
+          blocks[k+1] = blocks[k+4];
+        end
+        blocks[4] = blocks[7];
+        places[0] = lookup_base;
+        for (int k = 0; k < 4; k++) begin
+          places[k+1] = places[k+4];
+        end
+      end
+      if (reload_mode) begin
+        for (int k = 0; k < 4; k++) begin
+          blocks[k] = blocks[k+4];
+        end
+        places[0] = lookup_base;
+        for (int k = 0; k < 3; k++) begin
+          places[k+1] = places[k+4];
+        end
       end
 
-      for (int k = 0; k < 2; k++) begin
-        ahead_fresh[k] = position_update(op.fresh[k], op.ring, lag_next);
-      end
-      slot_f1 = op.fresh[1].slot;
-      offset_f1 = op.fresh[1].offset;
-      ahead_fresh[2] = position_of(next1_slot[slot_f1], offset_f1 + 3'(next1_wrap[slot_f1]), op.ring, lag_next);
-      ahead_fresh[3] = position_of(next2_slot[slot_f1], offset_f1 + 3'(next2_wrap[slot_f1]), op.ring, lag_next);
-      ahead_fresh[4] = position_of(next3_slot[slot_f1], offset_f1 + 3'(next3_wrap[slot_f1]), op.ring, lag_next);
-      ahead_fresh[5] = position_of(next4_slot[slot_f1], offset_f1 + next4_wrap[slot_f1], op.ring, lag_next);
-      if (l == 1) begin
-        ahead_fresh[4] = ahead_fresh[3];
-        ahead_fresh[5] = ahead_fresh[3];
+      // Refresh of the first slot and its round while the window is rebuilt from it
+      first_place = op.first.slot;
+      start_places = op.start;
+      if (reload_mode) begin
+        first_place = first_slot[op.client];
+        for (int k = 0; k < 4; k++) begin
+          start_places[k] = next_place[k][first_slot[op.client]];
+        end
       end
 
-      pick = result_advance[l];
+      pick = (l == 0) ? advance[0] : advance[1];
+      if (reload_mode) begin
+        pick = '0;
+      end
+      base = blocks[pick].offset;
+
       forward[l] = op;
       forward[l].in_gap = result_gap[l];
-      forward[l].reload = 1'b0;
-      if (result_dropped[l]) begin
-        base_offset = ahead_fresh[pick].offset;
-        for (int k = 0; k < 4; k++) begin
-          forward[l].window[k] = ahead_fresh[pick + 3'(k)];
-        end
-      end else begin
-        base_offset = ahead[pick].offset;
-        for (int k = 0; k < 4; k++) begin
-          forward[l].window[k] = ahead[pick + 3'(k)];
-        end
-      end
       for (int k = 0; k < 4; k++) begin
-        forward[l].window[k].offset = forward[l].window[k].offset - base_offset;
+        forward[l].window[k] = rebase(blocks[3'(pick) + 3'(k)], base);
+        forward[l].tail[k] = rebase_place(places[3'(pick) + 3'(k)], base);
       end
-      if (base_offset == 3'd0) begin
-        forward[l].fresh[0] = ahead_fresh[0];
-        forward[l].fresh[1] = ahead_fresh[1];
-      end else begin
-        forward[l].fresh[0] = position_of(op.fresh[0].slot, base_offset + 3'd2, op.ring, lag_next);
-        forward[l].fresh[1] = position_of(op.fresh[1].slot, base_offset + op.fresh[1].offset, op.ring, lag_next);
-      end
-      forward[l].fresh[0].offset = 3'd2;
-      forward[l].fresh[1].offset = op.fresh[1].offset;
-      forward[l].ring = ring_add(op.ring, base_offset);
-      forward[l].lag = lag_next - lag_t'(14 * base_offset);
-      forward[l].band = band_of(forward[l].lag);
+      forward[l].age = age_one - age_t'(base);
+      forward[l].age_next = age_step(age_one, round_after) - age_t'(base);
+      forward[l].band = band_of(forward[l].age, cycle_next);
+      forward[l].reload = reload_mode & forward[l].band.low[0];
+      forward[l].first = first_block;
+      forward[l].first.slot = first_place;
+      forward[l].start = start_places;
     end
   end
+
+  // FORWARDED STATE OF THE LAST DECISION
+  operand_t [1:0] carried;
+  logic [1:0]     carried_valid;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      carried[l] <= forward[l];
+      carried_valid[l] <= lane_normal[l] & rst_n;
+    end
+  end
+
+  function automatic operand_t age_operand(input operand_t op);
+    operand_t result;
+    result = op;
+    result.age = op.age_next;
+    result.age_next = age_step(op.age_next, round_after);
+    for (int k = 0; k < 4; k++) begin
+      result.window[k] = refresh(op.window[k], result.age);
+    end
+    result.first = refresh(op.first, result.age);
+    result.band = band_of(result.age, cycle_next);
+    result.reload = op.reload & result.band.low[0];
+    return result;
+  endfunction
+
+  function automatic operand_t operand_of(input pending_t entry);
+    operand_t result;
+    result.enable = entry.enable;
+    result.stale = entry.stale;
+    result.client = entry.client;
+    result.reload = entry.reload;
+    result.age = entry.age;
+    result.age_next = age_step(entry.age, round_after);
+    result.in_gap = entry.in_gap;
+    result.band = band_of(entry.age, cycle_next);
+    for (int k = 0; k < 4; k++) begin
+      result.window[k] = resolve_hot(entry.window[k], entry.window_hot[k], entry.age);
+      result.tail[k] = step_hot(entry.window[3], entry.window_hot[3], k);
+    end
+    result.first = resolve_hot('{slot: entry.first, offset: 4'd2}, entry.first_hot, entry.age);
+    result.start = entry.start;
+    return result;
+  endfunction
 
   // NEXT OPERANDS
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      operand[l] <= prefetch[l];
-      for (int s = 0; s < 2; s++) begin
-        if (lane_normal[s] && prefetch[l].enable && prefetch[l].client == operand[s].client) begin
-          operand[l] <= forward[s];
-          operand[l].enable <= prefetch[l].enable;
-          operand[l].client <= prefetch[l].client;
-          operand[l].stale <= prefetch[l].stale;
+      operand_t next;
+      logic [4:0] client;
+      logic [4:0] slot;
+      if (!issue) begin
+        next = forward[l];
+        if (operand[l].stale) begin
+          // The client of a slot changed at the swap, so it restarted and its window is rebuilt.
+          slot = 5'(2 * transfer + l);
+          next.enable = slot_enable(slot);
+          next.client = client_id[slot];
+          next.stale = 1'b0;
+          next.age = age_step(age[client_id[slot]], round_next);
+          next.age_next = age_step(next.age, round_after);
+          next.in_gap = 1'b1;
+          next.reload = 1'b1;
+          next.band = band_of(next.age, cycle_next);
         end
+        next.stale = next.stale | (changed_any & (~next.enable | restart[next.client]));
+      end else begin
+        client = pending[l].client;
+        next = operand_of(pending[l]);
+        if (carried_valid[0] && carried[0].client == client) begin
+          next = age_operand(carried[0]);
+        end else if (carried_valid[1] && carried[1].client == client) begin
+          next = age_operand(carried[1]);
+        end
+        if (lane_normal[0] && operand[0].client == client) begin
+          next = forward[0];
+        end else if (lane_normal[1] && operand[1].client == client) begin
+          next = forward[1];
+        end
+        if (pending[l].reload) begin
+          next = operand_of(pending[l]);
+        end
+        next.enable = pending[l].enable;
+        next.stale = pending[l].stale | (changed_any & (~pending[l].enable | restart[client]));
+        next.client = client;
       end
+      if (next.enable && restart_any[next.client]) begin
+        next.age = restart_age_of(restart[next.client]);
+        next.age_next = age_step(next.age, round_after);
+        next.in_gap = 1'b1;
+        next.reload = 1'b1;
+        next.band = band_of(next.age, cycle_next);
+      end
+      if (!rst_n) begin
+        next.enable = 1'b0;
+        next.stale = 1'b0;
+      end
+      operand[l] <= next;
     end
   end
 
@@ -595,24 +880,29 @@ module xc_egress_adapt
     for (int c = 0; c < CLIENTS; c++) begin
       if (!rst_n) begin
         head[c] <= '0;
-        head_ring[c] <= '0;
-        lag[c] <= '0;
+        age[c] <= '0;
         in_gap[c] <= 1'b0;
         reload[c] <= 1'b0;
+      end else if (restart_any[c]) begin
+        head[c] <= first_slot[c];
+        age[c] <= restart_age_of(restart[c]);
+        in_gap[c] <= 1'b1;
+        reload[c] <= 1'b1;
+      end else if (lane_normal[0] && operand[0].client == 5'(c)) begin
+        head[c] <= forward[0].window[0].slot;
+        age[c] <= forward[0].age;
+        in_gap[c] <= forward[0].in_gap;
+        reload[c] <= forward[0].reload;
+      end else if (lane_normal[1] && operand[1].client == 5'(c)) begin
+        head[c] <= forward[1].window[0].slot;
+        age[c] <= forward[1].age;
+        in_gap[c] <= forward[1].in_gap;
+        reload[c] <= forward[1].reload;
       end else begin
-        head[c] <= base_head[c];
-        head_ring[c] <= base_ring[c];
-        lag[c] <= base_lag[c];
-        in_gap[c] <= base_gap[c];
-        reload[c] <= base_reload[c];
-        for (int s = 0; s < 2; s++) begin
-          if (lane_normal[s] && operand[s].client == 5'(c)) begin
-            head[c] <= forward[s].window[0].slot;
-            head_ring[c] <= forward[s].ring;
-            lag[c] <= forward[s].lag;
-            in_gap[c] <= forward[s].in_gap;
-            reload[c] <= 1'b0;
-          end
+        age[c] <= age_step(age[c], round_next);
+        reload[c] <= reload[c] & band_of(age_step(age[c], round_next), cycle_next).low[0];
+        if (reload[c]) begin
+          head[c] <= first_slot[c];
         end
       end
     end
