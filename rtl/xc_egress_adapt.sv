@@ -117,7 +117,7 @@ module xc_egress_adapt
   assign ring_next = !round_next ? fabric_ring : (fabric_ring == 2'(ROUNDS - 1)) ? 2'd0 : fabric_ring + 2'd1;
   assign class_word = 6'(class_ring * CYCLES) + 6'(class_cycle);
 
-  // HELPERS
+  // LOOKUP FUNCTIONS
   function automatic age_t age_step(input age_t age, input logic step);
     return (step && age != 4'sd7) ? age + 4'sd1 : age;
   endfunction

@@ -782,7 +782,7 @@ def write_files(folder, name, files):
                 handle.write(f"{word:0{digits}x}\n")
 
 
-# SCENARIO HELPERS
+# SCENARIO STEPS
 
 def start_links(sim, phases, deviations=None, spacings=None, ppm=None, line_phases=None):
     for k in range(PORTS):
