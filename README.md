@@ -16,7 +16,7 @@ is `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. This revision is the trial netlist: full RTL
+The design is **not signed off**. The flow places the partition in a 220 x 110 um trial outline, since the present logic does not fit the planned one. This revision is the trial netlist: full RTL
 of both levels, a reference model, a self-checking top-level testbench that
 passes all its runs on the RTL, constraints by mode and level, and a flow
 through placement at both levels. Routing, the clock trees, GDS and the full
@@ -25,11 +25,12 @@ through placement at both levels. Routing, the clock trees, GDS and the full
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
 | throughput, sustained workload | 8.57 blocks per cycle (locked goal 8.55) | 8.571 | `signoff run signoff/xc_top.toml --only lock,design,bench`, run `workload`, commit 5b50538 | met at RTL |
-| testbench runs on the RTL | all pass | 8 of 8 | `.ci/run` bench step, commit aeb3845 | met at RTL |
-| core clock, setup at SS after placement | WNS no worse than -46 ps (5% of 914) | xc_port -236 ps, xc_top -454 ps | `runs/xc_port_place_trial.rst`, `runs/xc_top_place_trial.rst` (RTL before commit 5b50538) | open: egress adaptation loop too deep |
-| partition size | 19,000 cells planned; locked 38,000 x 1.5 | 74,549 to 76,096 cells at synthesis (egress adaptation 56,718) | same runs | open: adaptation unit being restructured |
+| testbench runs on the RTL | all pass | 8 of 8 | `.ci/run` at commit d448ea1 (`signoff run --only lock,design,bench`, both levels); 8 of 8 again on commit f67e941 | met at RTL |
+| core clock, setup at SS after placement | WNS no worse than -46 ps (5% of 914) | xc_port -236 ps; xc_top +8.8 ps on that partition's abstract | `runs/xc_port_place_trial.rst`, `runs/xc_top_place_trial.rst` (RTL before commit 5b50538) | open: egress adaptation loop too deep (-261 ps at synthesis of the unit alone, commit f67e941) |
+| partition size | 19,000 cells planned; locked 38,000 x 1.5 | 74,549 to 76,096 cells at synthesis (egress adaptation 56,718) | same runs | open: the restructured loop of commit f67e941 is 48,626 cells alone (`runs/egress_adapt_trial_synthesis.rst`), still far above its share |
 | top size | 18,000 cells planned; locked 36,000 x 1.5 | 40,211 cells at synthesis | `runs/xc_top_place_trial.rst` | open |
 | partition outline | 1:2, 54% routed, about 150 x 75 um | 150 x 75 um does not fit the present logic (104% before scan); trial at 220 x 110 um placed at 51% | `runs/xc_port_planned_outline.rst` | open |
+| mutants | 85% of 30, 70% of 20 in control | 63% and 60% | `runs/mutants_first.rst`, commit aeb3845 | open: 16 survivors need better tests; not yet in CI |
 | hold at FF, insertion delay, skew | 8 ps uncertainty; 600/350 ps; 100/80 ps | not measured (no clock tree yet) | | open |
 | SLVT share | at most 32% of cells | 9.8% after placement repair (xc_port) | `runs/xc_port_place_trial.rst` | met at placement |
 | static IR drop | 1% partition, 2% top | not measured | | open |
