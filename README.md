@@ -25,7 +25,7 @@ through placement at both levels. Routing, the clock trees, GDS and the full
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
 | throughput, sustained workload | 8.57 blocks per cycle (locked goal 8.55) | 8.571 | `signoff run signoff/xc_top.toml --only lock,design,bench`, run `workload`, commit 5b50538 | met at RTL |
-| testbench runs on the RTL | all pass | 8 of 8 | `.ci/run` at commit d448ea1 (`signoff run --only lock,design,bench`, both levels); 8 of 8 again on commit f67e941 | met at RTL |
+| testbench runs on the RTL | all pass | 8 of 8 | `.ci/run` in a clean clone at commits d448ea1 and f67e941 (`signoff run --only lock,design,bench`, both levels) | met at RTL |
 | core clock, setup at SS after placement | WNS no worse than -46 ps (5% of 914) | xc_port -236 ps; xc_top +8.8 ps on that partition's abstract | `runs/xc_port_place_trial.rst`, `runs/xc_top_place_trial.rst` (RTL before commit 5b50538) | open: egress adaptation loop too deep (-261 ps at synthesis of the unit alone, commit f67e941) |
 | partition size | 19,000 cells planned; locked 38,000 x 1.5 | 74,549 to 76,096 cells at synthesis (egress adaptation 56,718) | same runs | open: the restructured loop of commit f67e941 is 48,626 cells alone (`runs/egress_adapt_trial_synthesis.rst`), still far above its share |
 | top size | 18,000 cells planned; locked 36,000 x 1.5 | 40,211 cells at synthesis | `runs/xc_top_place_trial.rst` | open |
