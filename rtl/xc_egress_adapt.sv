@@ -5,6 +5,7 @@ module xc_egress_adapt
   input  logic                              clk,
   input  logic                              rst_n,              // registered partition reset
   input  logic [3:0]                        fabric_cycle,
+  input  logic [3:0]                        fabric_cycle_next,  // fabric_cycle after the next edge
   input  logic [1:0]                        fabric_ring,
   input  logic [SLOTS-1:0]                  client_valid,       // active client table
   input  logic [SLOTS-1:0][4:0]             client_id,
@@ -110,36 +111,90 @@ module xc_egress_adapt
   logic       round_after;
   logic [5:0] class_word;
 
-  assign cycle_next = (fabric_cycle == 4'(CYCLES - 1)) ? 4'd0 : fabric_cycle + 4'd1;
-  assign cycle_after = (cycle_next == 4'(CYCLES - 1)) ? 4'd0 : cycle_next + 4'd1;
+  function automatic logic [3:0] cycle_step(input logic [3:0] cycle);
+    return (cycle == 4'(CYCLES - 1)) ? 4'd0 : cycle + 4'd1;
+  endfunction
+
+  assign cycle_next = cycle_step(fabric_cycle);
+  assign cycle_after = cycle_step(cycle_next);
   assign round_next = cycle_next == 4'd0;
   assign round_after = cycle_after == 4'd0;
   assign ring_next = !round_next ? fabric_ring : (fabric_ring == 2'(ROUNDS - 1)) ? 2'd0 : fabric_ring + 2'd1;
   assign class_word = 6'(class_ring * CYCLES) + 6'(class_cycle);
+
+  // BAND THRESHOLDS
+  // Each band bound on the lag 14 x age + cycle becomes a least age for the cycle, so
+  // the loop compares ages only. The thresholds of the present, next and following
+  // cycles are registered from the timer's next cycle.
+  typedef struct packed {
+    age_t       limit;
+    age_t       drop;
+    age_t [2:0] high;
+    age_t [2:0] low;
+  } threshold_t;
+
+  function automatic age_t least_age(input int bound, input logic [3:0] cycle);
+    age_t result;
+    result = 4'sd7;
+    for (int a = 7; a >= -8; a--) begin
+      if (14 * a + int'(cycle) >= bound) begin
+        result = 4'(a);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic threshold_t thresholds_of(input logic [3:0] cycle);
+    threshold_t result;
+    result.limit = least_age(LAG_LIMIT, cycle);
+    result.drop = least_age(LAG_DROP, cycle);
+    for (int m = 0; m < 3; m++) begin
+      result.high[m] = least_age(LAG_HIGH + 14 * m + 1, cycle);
+      result.low[m] = least_age(LAG_LOW + 14 * m, cycle);
+    end
+    return result;
+  endfunction
+
+  threshold_t threshold_now;            // for fabric_cycle
+  threshold_t threshold_next;           // for cycle_next
+  age_t       threshold_after_low;      // LOW alone for cycle_after
+  logic       avail_late_all;           // every t of the round before is available
+  logic [3:0] avail_late;               // latest t available one round back
+  logic [3:0] avail_early;              // latest t available in the present round
+  logic       avail_none;               // no t is available in the present round
+
+  always_ff @(posedge clk) begin
+    threshold_now <= thresholds_of(fabric_cycle_next);
+    threshold_next <= thresholds_of(cycle_step(fabric_cycle_next));
+    threshold_after_low <= least_age(LAG_LOW, cycle_step(cycle_step(fabric_cycle_next)));
+    avail_late_all <= cycle_step(fabric_cycle_next) >= 4'(CYCLES - 1 - 5);
+    avail_late <= cycle_step(fabric_cycle_next) + 4'd5;
+    avail_early <= 4'(cycle_step(fabric_cycle_next) - 4'd9);
+    avail_none <= cycle_step(fabric_cycle_next) < 4'd9;
+  end
 
   // LOOKUP FUNCTIONS
   function automatic age_t age_step(input age_t age, input logic step);
     return (step && age != 4'sd7) ? age + 4'sd1 : age;
   endfunction
 
-  function automatic band_t band_of(input age_t age, input logic [3:0] cycle);
+  function automatic band_t band_of(input age_t age, input threshold_t threshold);
     band_t band;
-    logic signed [8:0] lag;
-    lag = 9'(age) * 9'sd14 + 9'(cycle);
-    band.limit = lag >= 9'(LAG_LIMIT);
-    band.drop = lag >= 9'(LAG_DROP);
+    band.limit = age >= threshold.limit;
+    band.drop = age >= threshold.drop;
     for (int m = 0; m < 3; m++) begin
-      band.high[m] = lag - 9'(14 * m) > 9'(LAG_HIGH);
-      band.low[m] = lag - 9'(14 * m) < 9'(LAG_LOW);
+      band.high[m] = age >= threshold.high[m];
+      band.low[m] = age < threshold.low[m];
     end
     return band;
   endfunction
 
-  // A block of a round dp rounds before the current one is written at cycle t + 6.
-  function automatic logic avail_of(input span_t dp, input logic [3:0] block_cycle, input logic [3:0] cycle);
+  // A block of a round dp rounds before the current one is written at cycle t + 6
+  // and read from t + 9 on.
+  function automatic logic avail_of(input span_t dp, input logic [3:0] block_cycle);
     if (dp >= 6'sd2) return 1'b1;
-    if (dp == 6'sd1) return 5'(cycle) + 5'd5 >= 5'(block_cycle);
-    if (dp == 6'sd0) return 5'(cycle) >= 5'(block_cycle) + 5'd9;
+    if (dp == 6'sd1) return avail_late_all || (block_cycle <= avail_late);
+    if (dp == 6'sd0) return !avail_none && (block_cycle <= avail_early);
     return 1'b0;
   endfunction
 
@@ -288,7 +343,7 @@ module xc_egress_adapt
     block.cycle = slot_cycle[place.slot];
     block.plane = slot_plane[place.slot];
     block.word = 6'(ring * CYCLES) + 6'(block.cycle);
-    block.avail = avail_of(dp, block.cycle, cycle_next);
+    block.avail = avail_of(dp, block.cycle);
     if (class_write && class_word == block.word) begin
       block.deletable = class_deletable[block.plane];
       block.gap = class_gap[block.plane];
@@ -323,7 +378,7 @@ module xc_egress_adapt
       end
     end
     block.word = 6'(ring * CYCLES) + 6'(block.cycle);
-    block.avail = avail_of(dp, block.cycle, cycle_next);
+    block.avail = avail_of(dp, block.cycle);
     if (class_write && class_word == block.word) begin
       block.deletable = class_deletable[block.plane];
       block.gap = class_gap[block.plane];
@@ -347,7 +402,7 @@ module xc_egress_adapt
   function automatic block_t refresh(input block_t block, input age_t age);
     block_t result;
     result = block;
-    result.avail = avail_of(span_t'(age) - span_t'({2'b00, block.offset}), block.cycle, cycle_next);
+    result.avail = avail_of(span_t'(age) - span_t'({2'b00, block.offset}), block.cycle);
     if (class_write && class_word == block.word) begin
       result.deletable = class_deletable[block.plane];
       result.gap = class_gap[block.plane];
@@ -409,7 +464,7 @@ module xc_egress_adapt
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
       band_t band;
-      band = band_of(age[c], fabric_cycle);
+      band = band_of(age[c], threshold_now);
       limit[c] = client_used[c] & band.limit;
       restart_any[c] = restart[c] | limit[c];
     end
@@ -470,7 +525,7 @@ module xc_egress_adapt
       pending[l].stale <= info.stale | (changed_any & (~info.enable | restart[client]));
       pending[l].client <= client;
       pending[l].age <= age_step(age_one, round_after);
-      pending[l].reload <= reload_one & band_of(age_step(age_one, round_after), cycle_after).low[0];
+      pending[l].reload <= reload_one & (age_step(age_one, round_after) < threshold_after_low);
       pending[l].window[0] <= '{slot: slot, offset: 4'd0};
       pending[l].window_hot[0] <= SLOTS'(1) << slot;
       for (int k = 1; k < 4; k++) begin
@@ -767,7 +822,7 @@ module xc_egress_adapt
       end
       forward[l].age = age_one - age_t'(base);
       forward[l].age_next = age_step(age_one, round_after) - age_t'(base);
-      forward[l].band = band_of(forward[l].age, cycle_next);
+      forward[l].band = band_of(forward[l].age, threshold_next);
       forward[l].reload = reload_mode & forward[l].band.low[0];
       forward[l].first = first_block;
       forward[l].first.slot = first_place;
@@ -795,7 +850,7 @@ module xc_egress_adapt
       result.window[k] = refresh(op.window[k], result.age);
     end
     result.first = refresh(op.first, result.age);
-    result.band = band_of(result.age, cycle_next);
+    result.band = band_of(result.age, threshold_next);
     result.reload = op.reload & result.band.low[0];
     return result;
   endfunction
@@ -809,7 +864,7 @@ module xc_egress_adapt
     result.age = entry.age;
     result.age_next = age_step(entry.age, round_after);
     result.in_gap = entry.in_gap;
-    result.band = band_of(entry.age, cycle_next);
+    result.band = band_of(entry.age, threshold_next);
     for (int k = 0; k < 4; k++) begin
       result.window[k] = resolve_hot(entry.window[k], entry.window_hot[k], entry.age);
       result.tail[k] = step_hot(entry.window[3], entry.window_hot[3], k);
@@ -837,7 +892,7 @@ module xc_egress_adapt
           next.age_next = age_step(next.age, round_after);
           next.in_gap = 1'b1;
           next.reload = 1'b1;
-          next.band = band_of(next.age, cycle_next);
+          next.band = band_of(next.age, threshold_next);
         end
         next.stale = next.stale | (changed_any & (~next.enable | restart[next.client]));
       end else begin
@@ -865,7 +920,7 @@ module xc_egress_adapt
         next.age_next = age_step(next.age, round_after);
         next.in_gap = 1'b1;
         next.reload = 1'b1;
-        next.band = band_of(next.age, cycle_next);
+        next.band = band_of(next.age, threshold_next);
       end
       if (!rst_n) begin
         next.enable = 1'b0;
@@ -900,7 +955,7 @@ module xc_egress_adapt
         reload[c] <= forward[1].reload;
       end else begin
         age[c] <= age_step(age[c], round_next);
-        reload[c] <= reload[c] & band_of(age_step(age[c], round_next), cycle_next).low[0];
+        reload[c] <= reload[c] & (age_step(age[c], round_next) < threshold_next.low[0]);
         if (reload[c]) begin
           head[c] <= first_slot[c];
         end
@@ -910,6 +965,18 @@ module xc_egress_adapt
 
   // COUNTERS
   // A register write clears a count in the cycle that it takes effect, and the clear wins.
+  function automatic logic [15:0] count_wide(input logic [15:0] count, input logic [1:0] step);
+    logic [16:0] sum;
+    sum = 17'(count) + 17'(step);
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  function automatic logic [7:0] count_narrow(input logic [7:0] count, input logic [1:0] step);
+    logic [8:0] sum;
+    sum = 9'(count) + 9'(step);
+    return sum[8] ? 8'hFF : sum[7:0];
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLIENTS; c++) begin
       logic [1:0] inserts;
@@ -932,15 +999,15 @@ module xc_egress_adapt
         count_insert[c] <= '0;
         count_delete[c] <= '0;
       end else begin
-        count_insert[c] <= (count_insert[c] > 16'hFFFF - 16'(inserts)) ? 16'hFFFF : count_insert[c] + 16'(inserts);
-        count_delete[c] <= (count_delete[c] > 16'hFFFF - 16'(deletes)) ? 16'hFFFF : count_delete[c] + 16'(deletes);
+        count_insert[c] <= count_wide(count_insert[c], inserts);
+        count_delete[c] <= count_wide(count_delete[c], deletes);
       end
       if (!rst_n || clear_fault[c]) begin
         count_underflow[c] <= '0;
         count_overflow[c] <= '0;
       end else begin
-        count_underflow[c] <= (count_underflow[c] > 8'hFF - 8'(underflows)) ? 8'hFF : count_underflow[c] + 8'(underflows);
-        count_overflow[c] <= (count_overflow[c] > 8'hFF - 8'(overflows)) ? 8'hFF : count_overflow[c] + 8'(overflows);
+        count_underflow[c] <= count_narrow(count_underflow[c], underflows);
+        count_overflow[c] <= count_narrow(count_overflow[c], overflows);
       end
     end
   end

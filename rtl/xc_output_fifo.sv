@@ -63,14 +63,20 @@ module xc_output_fifo (
   end
 
   // CREDITS
+  // The credit flag is a flop of its own, because the issue decision fans out to
+  // the whole adaptation loop.
+  logic [2:0] credit_following;
+
+  assign credit_following = credit_count - 3'(issue) + 3'(pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_count <= 3'(DEPTH);
+      credit <= 1'b1;
     end else begin
-      credit_count <= credit_count - 3'(issue) + 3'(pop);
+      credit_count <= credit_following;
+      credit <= credit_following != 3'd0;
     end
   end
-
-  assign credit = credit_count != 3'd0;
 
 endmodule

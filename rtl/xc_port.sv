@@ -40,6 +40,7 @@ module xc_port
   logic test_enable;
 
   logic [3:0]                fabric_cycle;
+  logic [3:0]                fabric_cycle_next;
   logic                      fabric_run;
   logic                      swap_next;
   logic                      swap_now;
@@ -94,6 +95,7 @@ module xc_port
     .fab_round   (fab_round),
     .fab_swap    (fab_swap),
     .fabric_cycle(fabric_cycle),
+    .fabric_cycle_next(fabric_cycle_next),
     .fabric_run  (fabric_run),
     .swap_next   (swap_next),
     .swap_now    (swap_now)
@@ -193,6 +195,7 @@ module xc_port
     .clk            (clk),
     .rst_n          (reset_n),
     .fabric_cycle   (fabric_cycle),
+    .fabric_cycle_next(fabric_cycle_next),
     .fabric_ring    (fabric_ring),
     .client_valid   (client_valid),
     .client_id      (client_id),

@@ -5,6 +5,7 @@ module xc_port_timer (
   input  logic       fab_round,
   input  logic       fab_swap,
   output logic [3:0] fabric_cycle,       // t of the cycle ending at E(F) + t
+  output logic [3:0] fabric_cycle_next,  // fabric_cycle after the next edge
   output logic       fabric_run,
   output logic       swap_next,          // high in the cycle ending at E(Fs) - 1
   output logic       swap_now            // high in the cycle ending at E(Fs)
@@ -27,20 +28,23 @@ module xc_port_timer (
   assign swap_next = swap_marker;
 
   // CYCLE COUNT
+  always_comb begin
+    if (!rst_n || round_marker || fabric_cycle == 4'(xc_pkg::CYCLES - 1)) begin
+      fabric_cycle_next = '0;
+    end else begin
+      fabric_cycle_next = fabric_cycle + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
+    fabric_cycle <= fabric_cycle_next;
     if (!rst_n) begin
-      fabric_cycle <= '0;
       fabric_run <= 1'b0;
       swap_now <= 1'b0;
     end else begin
       swap_now <= swap_marker;
       if (round_marker) begin
-        fabric_cycle <= '0;
         fabric_run <= 1'b1;
-      end else if (fabric_cycle == 4'(xc_pkg::CYCLES - 1)) begin
-        fabric_cycle <= '0;
-      end else begin
-        fabric_cycle <= fabric_cycle + 4'd1;
       end
     end
   end
