@@ -329,26 +329,6 @@ module xc_egress_adapt
     return result;
   endfunction
 
-  // CLASS BITS AFTER THIS EDGE
-  // The class flops with this edge's write merged in, so that a lookup needs no
-  // address compare of its own.
-  logic [ROUNDS-1:0][SLOTS-1:0] merged_deletable;
-  logic [ROUNDS-1:0][SLOTS-1:0] merged_gap;
-
-  always_comb begin
-    for (int r = 0; r < ROUNDS; r++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (class_write && class_ring == 2'(r) && slot_cycle[s] == class_cycle) begin
-          merged_deletable[r][s] = class_deletable[slot_plane[s]];
-          merged_gap[r][s] = class_gap[slot_plane[s]];
-        end else begin
-          merged_deletable[r][s] = slot_deletable[r][s];
-          merged_gap[r][s] = slot_gap[r][s];
-        end
-      end
-    end
-  end
-
   // BLOCK LOOKUP
   // Class bits written at this edge come from the classifiers, so a block carried from
   // one operand to the next keeps correct class bits.
@@ -364,8 +344,13 @@ module xc_egress_adapt
     block.plane = slot_plane[place.slot];
     block.word = 6'(ring * CYCLES) + 6'(block.cycle);
     block.avail = avail_of(dp, block.cycle);
-    block.deletable = merged_deletable[ring][place.slot];
-    block.gap = merged_gap[ring][place.slot];
+    if (class_write && class_word == block.word) begin
+      block.deletable = class_deletable[block.plane];
+      block.gap = class_gap[block.plane];
+    end else begin
+      block.deletable = slot_deletable[ring][place.slot];
+      block.gap = slot_gap[ring][place.slot];
+    end
     return block;
   endfunction
 
@@ -388,14 +373,19 @@ module xc_egress_adapt
       block.cycle = block.cycle | ({4{hot[s]}} & slot_cycle[s]);
       block.plane = block.plane | ({2{hot[s]}} & slot_plane[s]);
       for (int r = 0; r < ROUNDS; r++) begin
-        deletable[r] = deletable[r] | (hot[s] & merged_deletable[r][s]);
-        gap[r] = gap[r] | (hot[s] & merged_gap[r][s]);
+        deletable[r] = deletable[r] | (hot[s] & slot_deletable[r][s]);
+        gap[r] = gap[r] | (hot[s] & slot_gap[r][s]);
       end
     end
     block.word = 6'(ring * CYCLES) + 6'(block.cycle);
     block.avail = avail_of(dp, block.cycle);
-    block.deletable = deletable[ring];
-    block.gap = gap[ring];
+    if (class_write && class_word == block.word) begin
+      block.deletable = class_deletable[block.plane];
+      block.gap = class_gap[block.plane];
+    end else begin
+      block.deletable = deletable[ring];
+      block.gap = gap[ring];
+    end
     return block;
   endfunction
 
