@@ -559,14 +559,22 @@ enable. In ``func`` mode ``scan_en`` and ``scan_mode`` are 0; in ``shift`` mode
 Sizes
 -----
 
-The planned sizes are 19,000 cells per partition and 18,000 in the top, 132,000
-in all, with 72 macros. The first synthesis of the full RTL (``ROUNDS`` = 4) gave
-74,549 cells per partition, 56,718 of them in the egress adaptation unit, and
-40,211 in the top (assigner 13,830, each plane about 8,340), about 487,000 in
-all. The adaptation unit is far above its share because each candidate head
-position of the loop has its own table lookups; it is being restructured, and
-``ROUNDS`` is chosen between 3 and 4 from the counts after that. Until then the
-partition is placed in a trial outline of 220 x 110 um (1:2, 51% after
-placement) and the top in a die of 680 x 320 um with the planned channels and
+The planned sizes were 19,000 cells per partition and 18,000 in the top,
+132,000 in all, with 72 macros. Synthesis of the full RTL gives about 69,000
+cells per partition at either value of ``ROUNDS`` (69,660 at 4 and 68,737 at 3,
+same RTL), and about 40,000 in the top. The egress adaptation unit is about
+51,000 of the partition's cells: per lane and cycle the loop resolves eight
+block positions and their successors through 20-way slot lookups (about 8,800
+cells for the operand build alone), and the per-client counters take about
+4,700. Neither value of ``ROUNDS`` comes near the plan, so the plan is
+corrected to about 70,000 cells per partition and 40,000 in the top, about
+460,000 in all.
+
+``ROUNDS`` is 4. The 923 cells that 3 would save are 1.3% of the partition,
+while 4 leaves the shim 7 cycles of round-marker jitter at every phase and 3
+leaves none.
+
+The partition is placed in a trial outline of 220 x 110 um (1:2, 50.5% after
+placement), and the top in a die of 680 x 320 um with the planned channels and
 spine. The planned 150 x 75 um outline holds the present logic at 104% before
-scan.
+scan. The outline is set from the first routed partition at RTL freeze.

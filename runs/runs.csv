@@ -4,3 +4,6 @@ xc_port_planned_outline,xc_port,150.1x75.1,2_2 macro placement (failed),,,,,,829
 xc_top_place_trial_1,xc_top,680.4x320.5,3_6 place repair,-902.7,-3979.1,0.0,0,,6859+145480,70.6,39824,chains ended on partition scan_out; unbuffered 500 um wire to the west edge
 xc_top_place_trial_2,xc_top,680.4x320.5,3_6 place repair,-454.4,-1353.8,0.0,0,,6886+145480,70.6,39666,chains start on partition chains; scan_in port wire to partition pin left unbuffered
 xc_top_place_trial_3,xc_top,680.4x320.5,3_6 place repair,8.8,0.0,0.0,0,,6918+145480,70.6,39796,buffer beside every partition chain pin; setup met at ideal clocks
+xc_port_place_second_1,xc_port,220.1x110.2,3_6 place repair,-97.7,-69121.5,-0.2,0,,9117+2809,50.4,74912,RTL of f67e941: band multiply-adds and credit compare in the loop
+xc_port_place_second_2,xc_port,220.1x110.2,3_6 place repair,-9.6,-338.7,-0.2,0,,9078+2809,50.5,74200,commit 607926a: registered band bounds and credit flag
+xc_port_place_second_3,xc_port,220.1x110.2,3_6 place repair,-68.2,-38203.9,-0.2,0,,9122+2809,50.7,74491,commit c496cbf: merged class bits; reverted in 35f78ac
