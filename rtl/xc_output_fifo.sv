@@ -15,50 +15,38 @@ module xc_output_fifo (
 
   localparam int DEPTH = 4;
 
-  logic [DEPTH-1:0]         entry_valid;
   logic [DEPTH-1:0]         entry_round;
   logic [DEPTH-1:0][131:0]  entry_data;
+  logic [1:0]               write_pointer;
+  logic [1:0]               read_pointer;
+  logic [2:0]               fill;
   logic                     pop;
-  logic [DEPTH-1:0]         shifted_valid;
-  logic [DEPTH-1:0]         load;
   logic [2:0]               credit_count;
 
-  assign pop = entry_valid[0] & tx_ready;
-  assign tx_valid = entry_valid[0];
-  assign tx_round = entry_round[0];
-  assign tx_data = entry_data[0];
+  assign tx_valid = fill != 3'd0;
+  assign tx_round = entry_round[read_pointer];
+  assign tx_data = entry_data[read_pointer];
+  assign pop = tx_valid & tx_ready;
 
-  // SHIFT AND LOAD
-  // Entry 0 drives the pins. A pop shifts every entry down, and a push fills the
-  // lowest entry that is free after the shift.
-  always_comb begin
-    shifted_valid = pop ? {1'b0, entry_valid[DEPTH-1:1]} : entry_valid;
-    for (int e = 0; e < DEPTH; e++) begin
-      if (e == 0) begin
-        load[e] = push & ~shifted_valid[0];
-      end else begin
-        load[e] = push & shifted_valid[e-1] & ~shifted_valid[e];
-      end
+  // RING OF ENTRIES
+  // A push writes one entry and a pop only moves the read pointer, so the entries'
+  // enables do not wait for the shim's late ready.
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_data[write_pointer] <= push_data;
+      entry_round[write_pointer] <= push_round;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fill <= '0;
     end else begin
-      entry_valid <= shifted_valid | load;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (load[e]) begin
-        entry_data[e] <= push_data;
-        entry_round[e] <= push_round;
-      end else if (pop && e < DEPTH - 1) begin
-        entry_data[e] <= entry_data[e+1];
-        entry_round[e] <= entry_round[e+1];
-      end
+      write_pointer <= write_pointer + 2'(push);
+      read_pointer <= read_pointer + 2'(pop);
+      fill <= fill + 3'(push) - 3'(pop);
     end
   end
 
