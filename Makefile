@@ -21,7 +21,7 @@ results = $(ROOT)/build/$(1)/results/asap7/$(1)/$(VARIANT)
 LEVELS = xc_port xc_top
 
 .PHONY: all ci flow-ci signoff abstract-xc_port check-floorplan clean image-xc_port image-xc_top \
-	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) route-$(level) final-$(level) clean-$(level))
+	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) final-$(level) clean-$(level))
 
 all: place-xc_top
 
@@ -33,12 +33,17 @@ $(foreach level,$(LEVELS),synth-$(level)): synth-%:
 $(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%: synth-%
 	$(call orfs,$*,$(DONT_USE)) floorplan
 
+# The clock tree starts from 3_place.odb, so the repaired placement takes its place.
 $(foreach level,$(LEVELS),place-$(level)): place-%: floorplan-%
 	$(call orfs,$*,$(DONT_USE)) place place_repair_timing
+	cp $(call results,$*)/3_6_place_repair_timing.odb $(call results,$*)/3_place.odb
 	$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/report_place.tcl run
 
 $(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
 	$(call orfs,$*,$(DONT_USE)) cts
+
+$(foreach level,$(LEVELS),grt-$(level)): grt-%: cts-%
+	$(call orfs,$*,$(DONT_USE)) grt
 
 $(foreach level,$(LEVELS),route-$(level)): route-%: cts-%
 	$(call orfs,$*,$(DONT_USE)) route
@@ -46,13 +51,13 @@ $(foreach level,$(LEVELS),route-$(level)): route-%: cts-%
 $(foreach level,$(LEVELS),final-$(level)): final-%: route-%
 	$(call orfs,$*,$(DONT_USE)) finish
 
-# The top needs the partition's abstract: one LEF and one Liberty view per corner,
-# the typical one for sign-off's power and typical-corner runs.
+# The top needs the routed partition's abstract: one LEF and one Liberty view per
+# corner, each written in a session of its own, the typical one for sign-off's power.
 place-xc_top floorplan-xc_top synth-xc_top: abstract-xc_port
 
-abstract-xc_port: place-xc_port
+abstract-xc_port: final-xc_port
 	for corner in slow fast typical; do \
-		XC_CORNER=$$corner XC_ABSTRACT=1 $(call orfs,xc_port,$(DONT_USE)) \
+		XC_STAGE=6_final XC_CORNER=$$corner XC_ABSTRACT=1 $(call orfs,xc_port,$(DONT_USE)) \
 			RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl run || exit 1; \
 	done
 
@@ -107,14 +112,61 @@ check-floorplan:
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --self-test
 
 # SIGN-OFF
-# Both levels to GDS, then the sign-off command on each.
+# Both levels to GDS, the sign-off command on each, then the project's own checks.
+# A failing sign-off stops nothing here, so that every report is written.
 signoff:
 	$(MAKE) final-xc_port
 	$(MAKE) final-xc_top
-	signoff run signoff/xc_port.toml
-	signoff run signoff/xc_top.toml
+	status=0; \
+	signoff run signoff/xc_port.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/xc_top.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 $(foreach level,$(LEVELS),clean-$(level)): clean-%:
 	rm -rf $(ROOT)/build/$*
 
 clean: $(foreach level,$(LEVELS),clean-$(level))
+
+# PROJECT CHECKS
+# The project's own checks beside sign-off, each on the latest database of its level.
+# Before routing, timing and clock figures rest on placement parasitics and are
+# printed as estimates.
+check_odb = $(or $(firstword $(wildcard $(addprefix $(call results,$(1))/,6_final.odb 4_cts.odb 3_6_place_repair_timing.odb 3_place.odb 3_3_place_gp.odb))),$(call results,$(1))/6_final.odb)
+check_spef = $(if $(filter %/6_final.odb,$(2)),--$(1)-spef $(dir $(2))6_final.spef)
+CHECK_PORT_ODB = $(call check_odb,xc_port)
+CHECK_TOP_ODB = $(call check_odb,xc_top)
+CHECK_SPEF = $(call check_spef,port,$(CHECK_PORT_ODB)) $(call check_spef,top,$(CHECK_TOP_ODB))
+CHECK_THREADS = taskset -c 0
+
+.PHONY: checks check-scan-xc_port check-scan-xc_top check-reset-x check-flat-timing check-figures check-self-tests
+
+checks: check-scan-xc_port check-scan-xc_top check-reset-x check-flat-timing check-figures check-self-tests
+
+check-scan-xc_port:
+	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/scan_flush.py --level xc_port --odb $(CHECK_PORT_ODB)
+
+check-scan-xc_top:
+	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/scan_flush.py --level xc_top --odb $(CHECK_TOP_ODB) \
+		--partition-odb $(CHECK_PORT_ODB)
+
+# Icarus reads the RTL first; the synthesized netlists stand in only where it can't.
+check-reset-x:
+	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/reset_x.py --label rtl
+	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/reset_x.py --label netlist \
+		--top-netlist $(call results,xc_top)/1_2_yosys.v --partition-netlist $(call results,xc_port)/1_2_yosys.v
+
+check-flat-timing:
+	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/flat_timing.py --top-odb $(CHECK_TOP_ODB) --port-odb $(CHECK_PORT_ODB) $(CHECK_SPEF)
+
+check-figures:
+	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/design_figures.py --port-odb $(CHECK_PORT_ODB) --top-odb $(CHECK_TOP_ODB) $(CHECK_SPEF)
+
+check-self-tests:
+	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/scan_flush.py --level xc_port --odb $(CHECK_PORT_ODB) --self-test
+	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/reset_x.py --self-test \
+		--top-netlist $(call results,xc_top)/1_2_yosys.v --partition-netlist $(call results,xc_port)/1_2_yosys.v
+	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/flat_timing.py --self-test --top-odb $(CHECK_TOP_ODB) \
+		--port-odb $(CHECK_PORT_ODB) $(CHECK_SPEF)
+	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/design_figures.py --self-test --port-odb $(CHECK_PORT_ODB) \
+		--top-odb $(CHECK_TOP_ODB)

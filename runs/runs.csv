@@ -7,3 +7,6 @@ xc_top_place_trial_3,xc_top,680.4x320.5,3_6 place repair,8.8,0.0,0.0,0,,6918+145
 xc_port_place_second_1,xc_port,220.1x110.2,3_6 place repair,-97.7,-69121.5,-0.2,0,,9117+2809,50.4,74912,RTL of f67e941: band multiply-adds and credit compare in the loop
 xc_port_place_second_2,xc_port,220.1x110.2,3_6 place repair,-9.6,-338.7,-0.2,0,,9078+2809,50.5,74200,commit 607926a: registered band bounds and credit flag
 xc_port_place_second_3,xc_port,220.1x110.2,3_6 place repair,-68.2,-38203.9,-0.2,0,,9122+2809,50.7,74491,commit c496cbf: merged class bits; reverted in 35f78ac
+xc_port_place_third,xc_port,220.1x110.2,3_6 place repair,-27.9,-4187.2,-0.2,0,,9110+2809,50.6,74930,commit 3bc3fb5: output FIFO as a ring; taken on to the clock tree
+xc_port_cts_trial_cts,xc_port,220.1x110.2,4_1 clock tree,-130.2,-86900.0,9.2,,,9739+2809,53.3,80082,netlist of f67e941; BUFx16f tree; register latency 294 to 370 ps at SS; tx_ready into the output FIFO clock gates
+xc_port_cts_trial_grt,xc_port,220.1x110.2,5_1 global route,-137.7,-107038.8,0.4,0,,9803+2809,53.6,80783,netlist of f67e941; global-route parasitics; register latency 305 to 414 ps at SS; detailed route not run

@@ -75,6 +75,15 @@ the class bits ahead of the lookups (+13 ps in the unit's synthesis). Its repair
 ended at -64.7 ps (-68.2 ps in the report, TNS -38.2 ns), so the change was
 reverted in commit 35f78ac, and the partition goes on from the second run.
 
+The clock tree of the second run's database then started its timing repair at
+-352 ps on the enable of a clock gate of the output FIFO: the shifting FIFO
+loaded its entries on pop, so each entry's enable waited for ``tx_ready``
+(430 ps into the cycle) while the gate's clock arrives ahead of the leaves.
+That run was stopped. Commit 3bc3fb5 makes the FIFO a ring with read and write
+pointers, whose entries load only on push; the ports behave as before and the
+bench passes. Its placement (fourth run) ended at -27.9 ps (TNS -4.2 ns,
+50.6%, 74,930 cells, SLVT 5.6%), and that database goes on to the clock tree.
+
 Not checked in this run: hold with a real clock tree, routing, and the
 partition's size against the specification's plan (see the specification's
 section on sizes).

@@ -55,6 +55,19 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT  = 100
 
 # CLOCK TREE
+# LVT BUFx16f throughout, clock wires estimated on M5. At the slow corner BUFx16f
+# gave 330 ps of mean register latency where BUFx12 gave 352. The SRAMs join the
+# register tree after it is built, about 40 ps ahead of the registers that drive them.
 export XC_SDC_FILE      = $(SDC_FILE)
+export CTS_BUF_LIST     = BUFx16f_ASAP7_75t_L
+export PRE_CTS_TCL      = $(XC_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(XC_ROOT)/flow/post_cts.tcl
+
+# ROUTING
+# The technology LEF has no antenna rules and the kit no diode, so the router's
+# antenna repair rounds would find nothing to do.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(XC_ROOT)/flow/pre_final_report.tcl
