@@ -46,8 +46,6 @@ module xc_reg_core
   logic [2:0]       partition;
   logic [8:0]       offset;
   logic             partition_access;
-  logic             map_access;
-  logic             forward;
   logic             assigner_access;
   logic             top_access;
   logic             finish;
@@ -59,13 +57,23 @@ module xc_reg_core
   logic [31:0]      rdata_any;
   logic             return_ack;
   logic [31:0]      return_data;
+  logic             return_early;
+  logic [31:0]      return_early_data;
+  logic             starting;           // a new access is captured at this edge
+  logic [2:0]       start_partition;
+  logic             start_forward;
 
   // ADDRESS DECODE
+  // The held request is decoded once more at the capture edge, so that a partition
+  // access leaves on the cfg bus at that edge and the partition takes it at s+3.
+  assign starting = !busy && !acknowledge && request_sync;
+  assign start_partition = held_addr[11:9] - 3'd1;
+  assign start_forward = held_addr[11:9] != 3'd0 && held_addr[11:9] != 3'd7
+                         && !(held_write && held_addr[8:6] != 3'd0 && held_addr[8] == 1'b0);
+
   assign partition = address[11:9] - 3'd1;
   assign offset = address[8:0];
   assign partition_access = address[11:9] != 3'd0 && address[11:9] != 3'd7;
-  assign map_access = offset[8:6] != 3'd0 && offset[8] == 1'b0;
-  assign forward = partition_access && !(write && map_access);
   assign assigner_access = write && (address == 12'h002 || address == 12'h003);
   assign top_access = !partition_access && !assigner_access;
 
@@ -153,11 +161,11 @@ module xc_reg_core
       master_wdata <= '0;
     end else begin
       master_select <= '0;
-      if (first && forward) begin
-        master_select[partition] <= 1'b1;
-        master_write <= write;
-        master_addr <= address;
-        master_wdata <= wdata;
+      if (starting && start_forward) begin
+        master_select[start_partition] <= 1'b1;
+        master_write <= held_write;
+        master_addr <= held_addr;
+        master_wdata <= held_wdata;
       end else if (assign_cfg_valid) begin
         master_select[assign_cfg_port] <= 1'b1;
         master_write <= 1'b1;
@@ -186,7 +194,8 @@ module xc_reg_core
 
   // CFG RETURN
   // Only the addressed partition drives a nonzero read data, and only in its
-  // acknowledge cycle, so the six returns are ORed.
+  // acknowledge cycle, so the six returns are ORed. The return is registered twice,
+  // which keeps a partition access's acknowledge at s+8.
   always_comb begin
     rdata_any = '0;
     for (int port = 0; port < PORTS; port++) begin
@@ -196,11 +205,15 @@ module xc_reg_core
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      return_early <= 1'b0;
+      return_early_data <= '0;
       return_ack <= 1'b0;
       return_data <= '0;
     end else begin
-      return_ack <= |cfg_ack;
-      return_data <= rdata_any;
+      return_early <= |cfg_ack;
+      return_early_data <= rdata_any;
+      return_ack <= return_early;
+      return_data <= return_early_data;
     end
   end
 
