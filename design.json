@@ -66,7 +66,8 @@
       "+test=connect",
       "+test=reset_core",
       "+test=reset_transfer",
-      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=assign"
     ],
     "timescale": "1ns/1ps"
   },

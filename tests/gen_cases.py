@@ -23,6 +23,7 @@ REG_FIRST = 1234
 PORTS = 6
 SLOTS = 20
 CYCLES = 14
+CLIENT_IDS = 20
 
 # REGISTER MAP
 REG_ID = 0x000
@@ -55,6 +56,8 @@ TYPE_IDLE = 0x1E
 TYPE_START = 0x78
 TYPE_ORDERED_SET = 0x4B
 TERMINATE_TYPES = (0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF)
+# control blocks of neither class: after one of them no idle may be inserted
+OTHER_TYPES = (0x1E, 0x2D, 0x33, 0x55, 0x66, 0x78, 0x00, 0x4A, 0x4C, 0x0B, 0xCB)
 DATA_MARK = 0xD5
 
 
@@ -123,6 +126,10 @@ class Stream:
             if choice < 0.6:
                 return tagged_control(TYPE_ORDERED_SET, port, slot, seq)
             return tagged_control(rng.choice(TERMINATE_TYPES), port, slot, seq)
+        if self.kind == "controls" and self.left > 1 and rng.random() < 0.6:
+            # frame bodies mostly of control blocks outside both classes
+            self.left -= 1
+            return tagged_control(rng.choice(OTHER_TYPES), port, slot, seq)
         if self.left == 0:
             if self.idles > 0:
                 self.idles -= 1
@@ -932,6 +939,11 @@ def run_rates(sim):
     for ep, client in [(0, 2), (1, 4), (1, 6), (4, 17), (3, 12)]:
         yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0)
     yield from expect_fault_counts(sim, 2, 11)
+
+    # counts of every client id on the adapting ports, so that a count kept for the wrong client shows
+    for ep in range(4):
+        for client in range(CLIENT_IDS):
+            yield from sim.read(port_base(ep) + CLIENT_ADAPT + client, f"adapt counts of {ep}.{client}")
     yield from sim.cycles(40)
 
 
@@ -1269,6 +1281,174 @@ def run_reset_random(sim):
     yield from sim.cycles(40)
 
 
+# Middle slots follow from the order of the connects. Ingress 0, 2, 3 and 4 first take 0 to 13
+# on their own egress ports, egress 1 then collects 14 to 27 from three of them, and the last
+# six connects from ingress 2 to egress 1 find 28 to 33 free at both ends, on plane 2. No
+# connect can take 39 or above: each end holds at most 19 other middle slots.
+PLANE_TWO = [
+    (0, range(0, 14), 2, range(0, 14)),
+    (2, range(0, 14), 4, range(0, 14)),
+    (3, range(0, 14), 5, range(0, 14)),
+    (4, range(0, 14), 0, range(0, 14)),
+    (0, range(14, 20), 1, range(0, 6)),
+    (3, range(14, 20), 1, range(6, 12)),
+    (4, range(14, 16), 1, range(12, 14)),
+    (2, range(14, 20), 1, range(14, 20)),
+    (1, range(0, 6), 0, range(14, 20)),
+    (5, range(0, 6), 2, range(14, 20)),
+    (1, range(6, 12), 4, range(14, 20)),
+    (5, range(6, 12), 5, range(14, 20)),
+    (4, range(16, 20), 3, range(0, 4)),
+    (1, range(12, 20), 3, range(4, 12)),
+    (5, range(12, 20), 3, range(12, 20)),
+]
+
+
+def split_clients(groups, sizes=(1, 2, 3, 4)):
+    """Cut each connect group into clients of a few slots, with ids distinct on every egress port."""
+    clients = []
+    count = [0] * PORTS
+    for ip, islots, ep, eslots in groups:
+        islots = list(islots)
+        eslots = list(eslots)
+        first = 0
+        while first < len(eslots):
+            size = sizes[count[ep] % len(sizes)]
+            client = (7 * count[ep] + 3 * ep) % SLOTS
+            clients.append((ip, islots[first:first + size], ep, eslots[first:first + size], client))
+            count[ep] += 1
+            first += size
+    return clients
+
+
+def run_assign(sim):
+    """Assigner tables: plane-2 middle slots, slots in use, a disconnected slot, and the client copy after a reset."""
+    yield from sim.power_up(clk_length=16, reg_length=4)
+    start_links(sim, phases=[4, 11, 2, 9, 6, 13], spacings=["even", "random", "even", "burst", "random", "even"],
+                ppm=[30000, -30000, -80000, 30000, 30000, -80000], line_phases=[3, 7, 11, 1, 5, 9])
+
+    # Every calendar slot is connected, and egress 1 reads plane 2. Ingress 4 to egress 3 and
+    # ingress 0 to egress 1 carry only gap-class blocks, because some of their slots later move
+    # to other clients and any part of such a stream is still a valid stream.
+    clients = split_clients(PLANE_TWO)
+    for ip, islots, ep, eslots, client in clients:
+        kind = "gaps" if (ip, ep) in ((4, 3), (0, 1)) else "controls" if client % 2 else "frames"
+        sim.client_streams([(ip, islots)], kind, gap=(1, 8))
+        for index, (islot, es) in enumerate(zip(islots, eslots)):
+            yield from sim.connect(ip, islot, ep, es, status=index == 0 or ep == 1)
+    for ip, islots, ep, eslots, client in clients:
+        for es in eslots:
+            yield from sim.set_client(ep, es, client)
+        # egress 2 and 5 run 8% slow, more than deletions can absorb, so their clients drop rounds
+        if ep not in (2, 5):
+            sim.clean.add((ep, client))
+    yield from sim.commit()
+    yield from sim.cycles(500)
+
+    # one egress slot and its ingress slot are freed, every other slot stays in use
+    free_ip, free_islot = sim.config.egress_owner[4][19]
+    yield from sim.disconnect(4, 19)
+    for ip in range(PORTS):
+        for islot in range(SLOTS):
+            if (ip, islot) != (free_ip, free_islot):
+                yield from sim.connect(ip, islot, 4, 19, status=False)
+    yield from sim.check_status(1, "connects from slots in use")
+    for ep in (0, 1):
+        for es in range(SLOTS):
+            yield from sim.connect(free_ip, free_islot, ep, es, status=False)
+    yield from sim.check_status(2, "connects onto slots in use")
+
+    # Middle slots 34 and 35 at egress 1. Each time one slot of egress 1 and one connect of
+    # ingress 4 whose middle slot egress 1 already holds are released, so the two cover 0 to 33
+    # (then 34) between them. Plane 2 of egress 1 then has sources 2 and 4 in its map.
+    for es, ep_other, es_other, islot in ((0, 3, 3, 19), (1, 3, 2, 18)):
+        yield from sim.disconnect(1, es, status=False)
+        yield from sim.disconnect(ep_other, es_other, status=False)
+        sim.clean.discard((ep_other, sim.config.client[ep_other][es_other]))
+        yield from sim.connect(4, islot, 1, es)
+    used = {sim.config.client[1][es] for es in range(SLOTS)}
+    spare = min(set(range(CLIENT_IDS)) - used)
+    yield from sim.set_client(1, 1, spare)
+    sim.clean.add((1, spare))
+
+    # Ingress 3 keeps middle slot 23 to egress 1 while egress 2 frees slot 0, so the connect
+    # between them must pass over 23 on the ingress side alone.
+    sim.clean.discard((1, sim.config.client[1][11]))
+    yield from sim.disconnect(1, 11, status=False)
+    yield from sim.disconnect(2, 0, status=False)
+    yield from sim.connect(3, 19, 2, 0)
+
+    # the freed slot keeps its client and sends the error block
+    yield from check_maps(sim, 4, 19)
+    sim.clean.discard((4, sim.config.client[4][19]))
+    yield from sim.commit()
+    yield from check_maps(sim, 4, 19, active=True)
+    yield from sim.cycles(300)
+
+    # counts of every client id, so that a count kept for the wrong client shows
+    for ep in range(PORTS):
+        for client in range(CLIENT_IDS):
+            yield from sim.read(port_base(ep) + CLIENT_ADAPT + client, f"adapt counts of {ep}.{client}")
+    for ep in (2, 5):
+        for client in range(CLIENT_IDS):
+            yield from sim.read(port_base(ep) + CLIENT_FAULT + client, f"fault counts of {ep}.{client}")
+
+    # The core reset must clear the assigner's copy of the client table. Every slot holds
+    # client 7 before it, and after it slot 0 of every port is client 7 from ingress slot 19
+    # ahead of lower ingress slots, which a stale copy refuses.
+    for ep in range(PORTS):
+        for es in range(SLOTS):
+            yield from sim.set_client(ep, es, 7)
+    yield from sim.core_reset(16)
+    sim.clean.clear()
+
+    # every line turns to the other side of the fabric rate
+    for k, ppm in enumerate([-30000, 30000, 30000, -30000, -30000, 30000]):
+        sim.lines[k].set(ppm, 2 * k + 1)
+    for ep in range(PORTS):
+        ip = (ep + 1) % PORTS
+        yield from sim.connect(ip, 19, ep, 0)
+        for es in range(1, 19):
+            yield from sim.connect(ip, es - 1, ep, es, status=False)
+        # slot 19 comes from another ingress port, unused so far for egress 0 to 4, so its
+        # middle slot shows the egress busy map
+        yield from sim.connect((ep + 2) % PORTS, 18, ep, 19)
+    for ep in range(PORTS):
+        sim.client_streams([((ep + 1) % PORTS, [19])], "frames")
+        yield from sim.set_client(ep, 0, 7)
+        sim.clean.add((ep, 7))
+    yield from sim.commit()
+
+    # Clients spread over the calendar, each slot 1 to 18 of a port from the same ingress port.
+    # They take the ids that the port had no client for before the reset, so that every id
+    # adapts on every port in this run. The first holds slots 1 and 12 alone, so its blocks
+    # step over ten slots of other clients and back.
+    for ep in range(PORTS):
+        ip = (ep + 1) % PORTS
+        before = {client for _, _, port, _, client in clients if port == ep}
+        ids = [c for c in range(CLIENT_IDS) if c not in before | {7, 9}]
+        sim.rng.shuffle(ids)
+        slots = [es for es in range(1, 19) if es not in (1, 12)]
+        sim.rng.shuffle(slots)
+        cuts = sorted(sim.rng.sample(range(1, 16), len(ids) - 2))
+        groups = [[1, 12]] + [slots[first:last] for first, last in zip([0] + cuts, cuts + [16])]
+        for client, members in zip(ids, groups):
+            members = sorted(members)
+            sim.client_streams([(ip, [es - 1 for es in members])], "controls" if client % 2 else "frames",
+                               gap=(1, 8))
+            for es in members:
+                yield from sim.set_client(ep, es, client)
+            sim.clean.add((ep, client))
+        sim.client_streams([((ep + 2) % PORTS, [18])], "frames")
+        yield from sim.set_client(ep, 19, 9)
+        sim.clean.add((ep, 9))
+    yield from sim.commit()
+    yield from sim.cycles(800)
+    for ep in range(PORTS):
+        for client in range(CLIENT_IDS):
+            yield from sim.read(port_base(ep) + CLIENT_ADAPT + client, f"adapt counts of {ep}.{client}")
+
+
 RUNS = {
     "workload": (run_workload, 1),
     "rates": (run_rates, 2),
@@ -1278,6 +1458,7 @@ RUNS = {
     "reset_core": (run_reset_core, 6),
     "reset_transfer": (run_reset_transfer, 7),
     "reset_random": (run_reset_random, 8),
+    "assign": (run_assign, 9),
 }
 
 
