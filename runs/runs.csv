@@ -10,3 +10,5 @@ xc_port_place_second_3,xc_port,220.1x110.2,3_6 place repair,-68.2,-38203.9,-0.2,
 xc_port_place_third,xc_port,220.1x110.2,3_6 place repair,-27.9,-4187.2,-0.2,0,,9110+2809,50.6,74930,commit 3bc3fb5: output FIFO as a ring; taken on to the clock tree
 xc_port_cts_trial_cts,xc_port,220.1x110.2,4_1 clock tree,-130.2,-86900.0,9.2,,,9739+2809,53.3,80082,netlist of f67e941; BUFx16f tree; register latency 294 to 370 ps at SS; tx_ready into the output FIFO clock gates
 xc_port_cts_trial_grt,xc_port,220.1x110.2,5_1 global route,-137.7,-107038.8,0.4,0,,9803+2809,53.6,80783,netlist of f67e941; global-route parasitics; register latency 305 to 414 ps at SS; detailed route not run
+xc_port_cts_second_cts,xc_port,220.1x110.2,4_1 clock tree,-55.0,-33109.1,10.0,,,,,,commit 3bc3fb5; repair log figures on placement parasitics; repair began at -285 ps from the unrepaired placement
+xc_port_cts_second_grt,xc_port,220.1x110.2,5_1 global route,-160.5,-90391.4,-16.5,0,,9729+2809,53.3,80360,commit 3bc3fb5; global-route parasitics; register latency 311 to 425 ps at SS; detailed route not started

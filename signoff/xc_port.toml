@@ -2,10 +2,14 @@ include = "signoff/xc_port.limits.toml"
 design = "designs/xc_port.json"
 patience = 4
 
+# The flow's build folder of the partition; -D build=FOLDER judges another one.
+[vars]
+build = "build/xc_port"
+
 [files]
-synth = "build/xc_port/results/asap7/xc_port/base/1_2_yosys.v"
-odb = "build/xc_port/results/asap7/xc_port/base/6_final.odb"
-gds = "build/xc_port/results/asap7/xc_port/base/6_final.gds"
+synth = "$build/results/asap7/xc_port/base/1_2_yosys.v"
+odb = "$build/results/asap7/xc_port/base/6_final.odb"
+gds = "$build/results/asap7/xc_port/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
