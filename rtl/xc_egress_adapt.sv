@@ -4,6 +4,7 @@ module xc_egress_adapt
 (
   input  logic                              clk,
   input  logic                              rst_n,              // registered partition reset
+  input  logic                              rst_pin_n,          // partition reset ahead of its register
   input  logic [3:0]                        fabric_cycle,
   input  logic [3:0]                        fabric_cycle_next,  // fabric_cycle after the next edge
   input  logic [1:0]                        fabric_ring,
@@ -425,11 +426,9 @@ module xc_egress_adapt
   endfunction
 
   // TRANSFER SEQUENCE
-  logic       credit;
   logic       issue;
   logic [3:0] transfer;
 
-  assign issue = credit & rst_n;
 
   function automatic logic [3:0] transfer_add(input logic [3:0] base, input int k);
     logic [4:0] sum;
@@ -1051,11 +1050,11 @@ module xc_egress_adapt
   xc_output_fifo u_output_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .rst_pin_n (rst_pin_n),
     .push      (issued),
     .push_round(issued_round),
     .push_data (payload),
-    .credit    (credit),
-    .issue     (issue),
+    .issue_allowed(issue),
     .tx_data   (tx_data),
     .tx_valid  (tx_valid),
     .tx_round  (tx_round),

@@ -2,11 +2,11 @@
 module xc_output_fifo (
   input  logic         clk,
   input  logic         rst_n,              // registered partition reset
+  input  logic         rst_pin_n,          // partition reset ahead of its register
   input  logic         push,
   input  logic         push_round,
   input  logic [131:0] push_data,
-  output logic         credit,             // a transfer may be issued at the next edge
-  input  logic         issue,
+  output logic         issue_allowed,      // credit left and out of reset: a transfer is issued
   output logic [131:0] tx_data,
   output logic         tx_valid,
   output logic         tx_round,
@@ -51,20 +51,22 @@ module xc_output_fifo (
   end
 
   // CREDITS
-  // The credit flag is a flop of its own, because the issue decision fans out to
-  // the whole adaptation loop.
+  // The issue permission is a flop of its own, taken from the reset pin rather than
+  // the reset register, because it fans out to the whole adaptation loop.
   logic [2:0] credit_following;
 
-  assign credit_following = credit_count - 3'(issue) + 3'(pop);
+  assign credit_following = credit_count - 3'(issue_allowed) + 3'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_count <= 3'(DEPTH);
-      credit <= 1'b1;
     end else begin
       credit_count <= credit_following;
-      credit <= credit_following != 3'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_allowed <= rst_pin_n & (!rst_n | (credit_following != 3'd0));
   end
 
 endmodule

@@ -194,6 +194,7 @@ module xc_port
   xc_egress_adapt u_egress_adapt (
     .clk            (clk),
     .rst_n          (reset_n),
+    .rst_pin_n      (rst_n),
     .fabric_cycle   (fabric_cycle),
     .fabric_cycle_next(fabric_cycle_next),
     .fabric_ring    (fabric_ring),
