@@ -34,6 +34,14 @@ module xc_output_fifo (
   always_ff @(posedge clk) begin
     if (push) begin
       entry_data[write_pointer] <= push_data;
+    end
+  end
+
+  // The round marks are reset, so that tx_round is known from reset on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_round <= '0;
+    end else if (push) begin
       entry_round[write_pointer] <= push_round;
     end
   end
