@@ -91,15 +91,15 @@ flow-ci:
 	grep "CI FAIL: get_ports no_such_port matches nothing" $(ROOT)/build/xc_port/ci_selftest/unmatched.log
 	signoff run signoff/xc_port.toml --early $(call results,xc_port)/3_3_place_gp.odb
 
-# The test command of the README: model, vectors, bench at both levels, the partition
+# The test command of the README: model, vectors, bench and mutants at both levels, the partition
 # through global placement, and the early sign-off of both levels. The top's early
 # run needs its synthesized netlist, and its synthesis needs the partition's abstract,
 # which CI writes from the globally placed partition.
 ci:
 	$(PYTHON) $(ROOT)/model/selftest.py
 	$(PYTHON) $(ROOT)/tests/gen_cases.py --check
-	signoff run signoff/xc_top.toml --only lock,design,bench --out build/ci/xc_top
-	signoff run signoff/xc_port.toml --only lock,design,bench --out build/ci/xc_port
+	signoff run signoff/xc_top.toml --only lock,design,bench,mutants -j 6 --out build/ci/xc_top
+	signoff run signoff/xc_port.toml --only lock,design,bench,mutants -j 6 --out build/ci/xc_port
 	$(MAKE) flow-ci
 	for corner in slow fast typical; do \
 		XC_STAGE=3_3_place_gp XC_CORNER=$$corner XC_ABSTRACT=1 $(call orfs,xc_port,$(DONT_USE)) \
@@ -137,7 +137,7 @@ check_spef = $(if $(filter %/6_final.odb,$(2)),--$(1)-spef $(dir $(2))6_final.sp
 CHECK_PORT_ODB = $(call check_odb,xc_port)
 CHECK_TOP_ODB = $(call check_odb,xc_top)
 CHECK_SPEF = $(call check_spef,port,$(CHECK_PORT_ODB)) $(call check_spef,top,$(CHECK_TOP_ODB))
-CHECK_THREADS = taskset -c 0
+CHECK_THREADS ?= taskset -c 0
 
 .PHONY: checks check-scan-xc_port check-scan-xc_top check-reset-x check-flat-timing check-figures check-self-tests
 
@@ -150,11 +150,12 @@ check-scan-xc_top:
 	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/scan_flush.py --level xc_top --odb $(CHECK_TOP_ODB) \
 		--partition-odb $(CHECK_PORT_ODB)
 
-# Icarus reads the RTL first; the synthesized netlists stand in only where it can't.
+# The synthesized netlists stand in where the RTL fails, and the target still fails.
 check-reset-x:
-	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/reset_x.py --label rtl
-	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/reset_x.py --label netlist \
-		--top-netlist $(call results,xc_top)/1_2_yosys.v --partition-netlist $(call results,xc_port)/1_2_yosys.v
+	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/reset_x.py --label rtl || { \
+		$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/reset_x.py --label netlist \
+			--top-netlist $(call results,xc_top)/1_2_yosys.v --partition-netlist $(call results,xc_port)/1_2_yosys.v; \
+		exit 1; }
 
 check-flat-timing:
 	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/flat_timing.py --top-odb $(CHECK_TOP_ODB) --port-odb $(CHECK_PORT_ODB) $(CHECK_SPEF)
