@@ -128,19 +128,42 @@ own build on the final vectors, counting only errors before the failing read bel
 that way, the final vectors would catch 27 of 30 in the general draw and 17 of 20 in control
 logic. These are not figures of a draw.
 
-Open items
-----------
+The failing read, and the third draw
+------------------------------------
 
-The final ``assign`` run fails on the RTL at one register read::
+The final ``assign`` run failed on the RTL at one register read::
 
     ERROR test=assign reg cycle 12446 reg_rdata: expected 0000002f, got 00000030
 
-This read is ``CLIENT_ADAPT[1]`` of port 5. Client 1 inserts an idle at edge s+5 of the
-read. The reference model returns the count after edge s+4, as the specification's register
-port section gives it, and the RTL returns the count with that insertion.
-Only this read of all the runs falls in that one-edge window. Because a run now fails with no
-mutant on, no draw was made on the final vectors, and the coverage check stops with an error
-on them as well.
+This read is ``CLIENT_ADAPT[1]`` of port 5, and client 1 inserts an idle at edge s+5 of
+the read. The reference model returns the count after edge s+4, as the specification's
+register port section gives it; the RTL returned the count with that insertion. The
+register port put a partition access on the cfg bus one edge after the capture edge,
+so the partition took the request at s+4 and read after s+5. Commit 6033843 launches the
+access at the capture edge and registers the return once more, so that the acknowledge
+stays at s+8; all nine runs then pass.
+
+``signoff run signoff/xc_top.toml --only lock,design,bench,mutants,coverage -j 3`` on
+that RTL (the run started at fa48b3d; commit 8221be5, an equivalent change of the
+output FIFO's issue flag, landed while it ran)::
+
+    PASS  mutants      2 of 2 items passed, 1693 s
+    PASS  coverage     3 of 3 items passed, 301 s
+
+The general draw caught 86.7% (26 of 30) and the control draw 85% (17 of 20). Its
+survivors are the own-round availability of the forwarded operand and a next-slot table
+bit of the adaptation loop, the head reload of port 2, the clock gate's test enable, bit
+14 of the commit count, the held register address and the order check's slot store.
+
+The partition's configuration draws over its own modules (``signoff/xc_port.toml``,
+same command at 8221be5): 76.7% (23 of 30) in the general draw, which fails, and a
+passing control draw (85%, 17 of 20). Its survivors are a header flop of the egress write, the
+first-slot table and an availability bound of the adaptation loop, and the restart
+mask of the configuration. They stand in ``signoff/pending`` until tests answer them.
+
+On the same runs coverage is 99.723% of lines (1442 of 1446) and 99.174% of branches
+(480 of 484) at the top, and 99.677% and 99.286% in the partition's own modules, with
+nothing excluded; every miss is in the adaptation loop.
 
 An earlier attempt at this draw started on c496cbf, and 35f78ac reverted part of the
 adaptation loop while it ran, so its result was set aside.
