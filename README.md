@@ -8,7 +8,7 @@ interchangers of one port with twelve 64x64 SRAM macros; the top (`xc_top`)
 holds three 6x6 space planes, the middle-slot assigner, the register port and
 the round timer.
 
-![xc_port, first placement](runs/xc_port_place_trial.png)
+![xc_port after global routing](runs/xc_port_grt.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review with the test covering each finding
@@ -16,42 +16,53 @@ is `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The flow places the partition in a 220 x 110 um trial outline, since the present logic does not fit the planned one. This revision is the trial netlist: full RTL
-of both levels, a reference model, a self-checking top-level testbench that
-passes all its runs on the RTL, constraints by mode and level, and a flow
-through placement at both levels. Routing, the clock trees, GDS and the full
-`signoff run` are not done yet. `ROUNDS` is 4.
+The design is **not signed off**, and neither level has reached GDS. The RTL of
+both levels passes all nine runs of the top-level testbench. The partition
+(commit 3bc3fb5) has been placed, given its clock tree and globally routed in a
+220 x 110 um trial outline; it stays 160 ps short of the clock at global route,
+so detailed routing was not started. The top has been placed and its clock tree
+built on an abstract of an earlier partition placement. `ROUNDS` is 4. RTL
+freeze is not declared: the partition's timing still calls for RTL changes, and
+its size is 3.6 times the plan (`signoff/pending`).
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput, sustained workload | 8.57 blocks per cycle (locked goal 8.55) | 8.571 | `signoff run signoff/xc_top.toml --only lock,design,bench`, run `workload`, commit 5b50538 | met at RTL |
-| testbench runs on the RTL | all pass | 8 of 8 | `.ci/run` in a clean clone at commits d448ea1 and f67e941 (`signoff run --only lock,design,bench`, both levels) | met at RTL |
-| core clock, setup at SS after placement | WNS no worse than -46 ps (5% of 914) | xc_port -236 ps; xc_top +8.8 ps on that partition's abstract | `runs/xc_port_place_trial.rst`, `runs/xc_top_place_trial.rst` (RTL before commit 5b50538) | open: egress adaptation loop too deep (-261 ps at synthesis of the unit alone, commit f67e941) |
-| partition size | 19,000 cells planned; locked 38,000 x 1.5 | 74,549 to 76,096 cells at synthesis (egress adaptation 56,718) | same runs | open: the restructured loop of commit f67e941 is 48,626 cells alone (`runs/egress_adapt_trial_synthesis.rst`), still far above its share |
-| top size | 18,000 cells planned; locked 36,000 x 1.5 | 40,211 cells at synthesis | `runs/xc_top_place_trial.rst` | open |
-| partition outline | 1:2, 54% routed, about 150 x 75 um | 150 x 75 um does not fit the present logic (104% before scan); trial at 220 x 110 um placed at 51% | `runs/xc_port_planned_outline.rst` | open |
-| mutants | 85% of 30, 70% of 20 in control | 63% and 60% | `runs/mutants_first.rst`, commit aeb3845 | open: 16 survivors need better tests; not yet in CI |
-| hold at FF, insertion delay, skew | 8 ps uncertainty; 600/350 ps; 100/80 ps | not measured (no clock tree yet) | | open |
-| SLVT share | at most 32% of cells | 9.8% after placement repair (xc_port) | `runs/xc_port_place_trial.rst` | met at placement |
+| throughput, sustained workload | 8.57 blocks per cycle (locked goal 8.55) | 8.571 | `signoff run signoff/xc_top.toml --only lock,design,bench,mutants,coverage`, run `workload`, commit fa48b3d with 6033843 | met at RTL |
+| testbench runs on the RTL | all pass | 9 of 9 | same run | met at RTL |
+| coverage | 90% of lines and branches | top 99.723% and 99.174%; partition 99.677% and 99.286% | same run, and `signoff/xc_port.toml` at 8221be5 | met, nothing excluded |
+| mutants | 85% of 30, 70% of 20 in control | top 86.7% and 85%; partition 76.7% and 85% | same runs (`runs/mutants_second.rst`) | top met; partition open |
+| setup at SS, placed (ideal clocks) | WNS no worse than -46 ps | xc_port -27.9 ps | `runs/xc_port_place_second.rst`, fourth run, commit 3bc3fb5 | met at placement |
+| setup at SS, clock tree and global route | WNS 0 | xc_port -55.0 ps after the tree's repair, -160.5 ps on global-route parasitics | `runs/xc_port_cts_second.rst`, commit 3bc3fb5 | open: issue path of the adaptation loop, clock skew, long wires |
+| hold at FF | 8 ps uncertainty, WNS 0 | xc_port -16.5 ps at global route | `runs/xc_port_cts_second.rst` | open |
+| insertion delay in the partition | 350 ps (320 budgeted) | 311 to 425 ps at SS on global-route parasitics | `runs/xc_port_cts_second.rst` | open |
+| skew in the partition | 80 ps | 115 ps between registers | same run | open |
+| insertion and skew across the hierarchy | 600 ps, 100 ps | 785.1 ps and 346.4 ps (estimate, both levels at their clock trees) | `make check-figures` (`scripts/design_figures.py`), databases of f67e941's partition and the top's trial | open |
+| partition size | 19,000 cells planned; locked 38,000 x 1.5 | 69,494 cells at synthesis (ROUNDS = 3 gives 68,737) | `runs/xc_port_rounds.rst`, commit 3bc3fb5 | open: plan corrected in the specification, locked limit missed |
+| top size | 18,000 cells planned; locked 36,000 x 1.5 | 40,004 cells at synthesis | `runs/xc_top_route_trial.rst` | within the locked limit |
+| partition outline | 1:2, 54% routed | 220 x 110 um trial, 53.3% at global route | `runs/xc_port_cts_second.rst` | open: not routed |
+| SLVT share | at most 32% of cells | xc_port 5.4% at global route; top 6.4% at its clock tree | same runs, `make check-figures` | met before routing |
+| scan chains | 8 per partition, 16 in the top, every chain shifts | all 24 shift a pattern through in Icarus | `make check-scan-xc_port`, `make check-scan-xc_top` on the clock tree databases | met before routing |
+| no control output unknown after reset | none | 0 unknown samples of 1,703 at each of three reg_clk phases | `scripts/reset_x.py` on the synthesized netlists (partition at commit 8750815, top at its trial synthesis) | met on netlists; open on the RTL, which Icarus cannot read |
 | static IR drop | 1% partition, 2% top | not measured | | open |
 | DRC, LVS, antenna | clean | not run | | open |
 
-Figures from placement rest on ideal clocks and, at the top, on an abstract of
-the placed partition, and every figure through the SRAM rests on its
-typical-only timing model: they are estimates.
+Every figure through an SRAM rests on its typical-only timing model, figures
+before extraction rest on estimated parasitics, and the top's rest on an
+abstract of the partition: all of them are estimates. Every open item stands
+in `signoff/pending` with its figure.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `xc_pkg.sv` holds `ROUNDS` and the band constants |
-| `tb/` | the top-level testbench and the simulation models of the SRAM macro and the clock gate cell |
+| `tb/` | the top-level testbench, the four-state reset bench and the simulation models of the SRAM macro and the clock gate cell |
 | `model/` | the reference model (Python), cycle-exact at the top's ports, and its self-check |
 | `tests/` | `gen_cases.py`, which writes the testbench's vectors in `tests/cases/` from the model |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | OpenROAD-flow-scripts configuration and hook scripts per level |
-| `scripts/` | the project's own checks (floorplan and scan rules) |
-| `signoff/` | sign-off configurations; the `*.limits.toml` files are locked |
+| `flow/` | OpenROAD-flow-scripts configuration and hook scripts per level and stage |
+| `scripts/` | the project's own checks: floorplan and scan rules, scan flush, four-state reset, flat timing, design figures |
+| `signoff/` | sign-off configurations, the open items (`pending`); the `*.limits.toml` files are locked |
 | `runs/` | run table, run records and layout pictures |
 | `doc/` | specification, interface, design review |
 
@@ -59,17 +70,20 @@ typical-only timing model: they are estimates.
 
 The project needs the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
-platform at `$FLOW_HOME`, Yosys with `read_slang`, Verilator, OpenROAD and
-Python 3.11.
+platform at `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog,
+OpenROAD with `sta`, and Python 3.11.
 
 ## Testing
 
 The test command is `make ci` (run by `.ci/run`). It runs the model's
 self-check, checks that the committed vectors equal freshly generated ones,
-runs `signoff run --only lock,design,bench` at both levels, takes the partition
-through global placement, runs `signoff run --early` on both levels, and holds
-the placed partition to the floorplan and scan rules.
+runs `signoff run --only lock,design,bench,mutants` at both levels, takes the
+partition through global placement with the flow's own checks, runs
+`signoff run --early` on both levels, and holds the placed partition to the
+floorplan and scan rules. A check whose miss stands in `signoff/pending`
+leaves the run open rather than failed.
 
-`make place-xc_port`, `make place-xc_top` and the other stage targets build the
-layout; `make signoff` is meant to rebuild every level to GDS and run the
-sign-off, and does not reach GDS yet.
+`make place-xc_port`, `make cts-xc_port`, `make grt-xc_port` and the other
+stage targets build the layout; `make checks` runs the project's own checks on
+the latest database of each level; `make signoff` rebuilds both levels to GDS,
+runs `signoff run` on both configurations and then the own checks.
