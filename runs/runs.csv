@@ -12,3 +12,8 @@ xc_port_cts_trial_cts,xc_port,220.1x110.2,4_1 clock tree,-130.2,-86900.0,9.2,,,9
 xc_port_cts_trial_grt,xc_port,220.1x110.2,5_1 global route,-137.7,-107038.8,0.4,0,,9803+2809,53.6,80783,netlist of f67e941; global-route parasitics; register latency 305 to 414 ps at SS; detailed route not run
 xc_port_cts_second_cts,xc_port,220.1x110.2,4_1 clock tree,-55.0,-33109.1,10.0,,,,,,commit 3bc3fb5; repair log figures on placement parasitics; repair began at -285 ps from the unrepaired placement
 xc_port_cts_second_grt,xc_port,220.1x110.2,5_1 global route,-160.5,-90391.4,-16.5,0,,9729+2809,53.3,80360,commit 3bc3fb5; global-route parasitics; register latency 311 to 425 ps at SS; detailed route not started
+xc_top_route_trial_place,xc_top,680.4x320.5,3_6 place repair,9.7,0.0,0.0,0,,6919+145480,70.6,39795,abstract of the placed partition without a tree; figures are estimates
+xc_top_route_trial_cts_1,xc_top,680.4x320.5,4_1 cts (stopped),-13545.4,-14392835.0,,,,,,,stock tree: 2940 delay buffers (13.8 ns) against a 2883 fF partition clock pin
+xc_top_route_trial_cts_2,xc_top,680.4x320.5,4_1 cts (stopped),,,,,,,,,partition pins from the nearest tree net: 129 to 517 ps; tree absent from the east spine
+xc_top_route_trial_cts_3,xc_top,680.4x320.5,4_1 cts,-358.4,-7206.2,-77.8,,,7288+145480,70.8,54137,clock pin 5 fF in run-time views; pins 534 to 573 ps; registers 482 to 616 ps; cells with taps
+xc_top_route_trial_grt,xc_top,680.4x320.5,5_1 global route,-308.9,-4119.6,-32.3,0,,7838+145480,71.0,61736,scan chains between partitions fail setup in func mode; flow-mode figures; cells with taps

@@ -20,8 +20,19 @@ export ADDITIONAL_LIBS  = $(XC_ABSTRACT_DIR)/xc_port_slow.lib $(PLATFORM_DIR)/li
 export ASAP7_USE_VT     = LVT RVT SLVT
 export CORNER           = WC
 export CORNERS          = slow fast
-export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(XC_ABSTRACT_DIR)/xc_port_slow.lib
-export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(XC_ABSTRACT_DIR)/xc_port_fast.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(XC_VIEW_DIR)/xc_port_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(XC_VIEW_DIR)/xc_port_fast.lib
+
+# An abstract written before the partition's own tree gives its clock pin the whole
+# clock net (2.9 pF at the slow corner) and, as the clock-tree-path arcs, the spread
+# of wire delay across that net (0 to 1,522 ps), not an insertion. The tree builder
+# then delayed the register tree by 2,940 buffers (13.8 ns) to match. From the clock
+# tree on, the flow reads run-time copies of the corner views in which such a pin
+# (over 100 fF) is 5 fF, a BUFx16f input and its wire, with no internal insertion.
+# A view written after the partition's tree is copied unchanged. Sign-off reads the
+# abstract itself.
+XC_VIEW_DIR := $(XC_ROOT)/build/xc_top/views
+$(shell python3 $(XC_ROOT)/flow/xc_top/clock_pin_view.py $(XC_ABSTRACT_DIR) $(XC_VIEW_DIR))
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND      = slang
@@ -55,6 +66,24 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT  = 100
 
 # CLOCK TREE
+# LVT buffers for the trunk along the spine. The tree builder puts the partitions on
+# a macro tree of its own and delays the register tree by the partition's insertion,
+# which it reads from the views' clock-tree-path arcs.
+export PRE_CTS_TCL      = $(XC_ROOT)/flow/xc_top/pre_cts.tcl
+export CTS_BUF_LIST     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export XC_SDC_FILE      = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL     = $(XC_ROOT)/flow/post_cts.tcl
+export POST_CTS_TCL     = $(XC_ROOT)/flow/xc_top/post_cts.tcl
+
+# ROUTING
+# The technology LEF has no antenna rules, so both repairs find nothing to do here.
+# They stay on for a kit view that has them.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISH
+# The routed partition's layout goes into the top's GDS, and its SRAMs have none.
+# Until the partition is routed, its cell stays empty in the top's GDS.
+XC_PARTITION_GDS       := $(wildcard $(XC_ROOT)/build/xc_port/results/asap7/xc_port/base/6_final.gds)
+export ADDITIONAL_GDS   = $(XC_PARTITION_GDS)
+export GDS_ALLOW_EMPTY  = $(if $(XC_PARTITION_GDS),fake.*,fake.*|xc_port)

@@ -1,0 +1,11 @@
+# ROUTED LAYOUT PICTURE
+# Signal and clock wires by layer over the placed cells, supply straps hidden.
+# Needs openroad -gui.
+set stage [expr {[info exists ::env(XC_STAGE)] ? $::env(XC_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Module view" visible false
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+save_image -area $area -width 1000 $::env(XC_IMAGE)
