@@ -17,3 +17,5 @@ xc_top_route_trial_cts_1,xc_top,680.4x320.5,4_1 cts (stopped),-13545.4,-14392835
 xc_top_route_trial_cts_2,xc_top,680.4x320.5,4_1 cts (stopped),,,,,,,,,partition pins from the nearest tree net: 129 to 517 ps; tree absent from the east spine
 xc_top_route_trial_cts_3,xc_top,680.4x320.5,4_1 cts,-358.4,-7206.2,-77.8,,,7288+145480,70.8,54137,clock pin 5 fF in run-time views; pins 534 to 573 ps; registers 482 to 616 ps; cells with taps
 xc_top_route_trial_grt,xc_top,680.4x320.5,5_1 global route,-308.9,-4119.6,-32.3,0,,7838+145480,71.0,61736,scan chains between partitions fail setup in func mode; flow-mode figures; cells with taps
+xc_port_cts_second_d_place,xc_port,220.1x110.2,3_6 place repair,-82.6,-52295.4,,0,,,,,commit 8221be5 (issue flop); flow's repair log figure
+xc_port_cts_second_d_grt,xc_port,220.1x110.2,5_1 global route,-141.2,-88149.2,-10.7,0,,9677+2809,53.0,79850,commit 8221be5; global-route parasitics; register latency 310 to 386 ps at SS; carried to operand path with 60 ps of skew

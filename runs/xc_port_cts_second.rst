@@ -77,6 +77,24 @@ register; keep the adaptation loop in a region of its own near the output pins;
 and bring the register latency spread back under 80 ps (the inbound lane
 registers and the reset register are the latest).
 
+A second netlist, commit 8221be5 with the issue permission as one flop, went the
+same way (its clock tree now started from the repaired placement). Its placement
+repair ended at -82.6 ps in the flow's log, the clock tree's at -87.0 ps, and global
+route reads -141.2 ps (TNS -88.1 ns), with register latency 310 to 386 ps at SS and
+hold -10.7 ps at FF. The worst path no longer starts at the reset register; it runs
+from the state carried from the decision two edges back into the operand, with 60 ps
+of clock skew against it and a 170 ps wire behind a fanout of 47::
+
+    365.3  365.3   clock network delay (propagated)
+      4    6.8   29.4   52.2  417.5 v u_egress_adapt/forward[428]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+      1    0.8   26.4  170.2  985.5 v u_egress_adapt/_59329_/Y (OA211x2_ASAP7_75t_R)
+    305.6 1219.6   clock network delay (propagated)
+    -141.2   slack (VIOLATED)
+
+The placements of the same logic vary by 50 ps and more from run to run, so no
+single RTL change reads clearly at placement; the loop's registers need a region of
+their own and a tree that clocks them within a few ps of each other.
+
 Not done: detailed routing, extraction, the partition's sign-off run, and the
 hold repair at global route (hold is -16.5 ps at FF on global-route
 parasitics).
