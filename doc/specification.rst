@@ -498,12 +498,14 @@ every block and compares it with these bounds.
 Floorplan
 ---------
 
-Partition. A 1:2 rectangle of about 150 x 75 um at 54% utilization, measured on
-the routed partition (standard cells, buffers, taps and macros over the core;
-fill and decap left out). At 19,000 synthesized cells (about 2,700 um2) and
-2,809 um2 of macros, with the 8 to 24% that scan, the tree and repair add, that
-gives 150 x 75 um. The outline is corrected from the first routed partition
-before RTL freeze.
+Partition. A 1:2 rectangle at 54% utilization, measured on the routed
+partition (standard cells, buffers, taps and macros over the core; fill and
+decap left out). The plan's 19,000 synthesized cells (about 2,700 um2) and
+2,809 um2 of macros, with the 8 to 24% that scan, the tree and repair add, gave
+150 x 75 um. At the corrected size (section on sizes) the partition is placed
+in a trial outline of 220 x 110 um, which reaches 53% after the clock tree and
+global routing; the outline is set from the first routed partition at RTL
+freeze.
 
 - The twelve macros stand in one row across the middle in three plane groups of
   four, R0 and MY only. In each group the two ingress banks face each other
