@@ -155,3 +155,113 @@ top-level testbench (``tb/xc_top_tb.sv``, listed in ``design.json``).
      - The commit checks that each client's slots come from one ingress port
        in ascending order, and refuses the commit with code 5 otherwise.
      - run ``connect``: the pairing of the finding is refused
+
+Review of the corrected sizes
+-----------------------------
+
+The corrected plan puts about 70,000 cells in each partition, places the
+partition in a trial outline of 220 x 110 um and the top in a die of 680 x 320
+um, and keeps ``ROUNDS`` at 4. A review of that plan found five more cases (S6
+to S10). Its wire and clock figures are hand estimates from the ASAP7 SS
+Liberty tables (0.63 V, 100 C) and the kit's layer RC, and its cell areas
+follow from the trial placement's 50.5% (0.135 um2 per synthesized cell), so
+all of them are estimates. No flow was run for it. The plane path across the
+wider die, the spine's tracks, the channel widths, the edge pin counts and the
+output FIFO's credits were worked through and gave no case. The static IR drop
+shares (1% and 2%) add up to the 3% allowed, and the plan gives no strap pitch
+from which more could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S6
+     - The specification (section Sizes) corrects the partition to about 70,000
+       cells, but the specification's size limit for the partition is 1.5 x
+       38,000 = 57,000 synthesized cells. At ``ROUNDS`` = 4 the 69,660 cells
+       are 12,660 (22%) over it and at 3 the 68,737 are 11,737 over, so the
+       partition fails sign-off at either value. The top's 40,000 cells are
+       within its 54,000.
+     - serious
+     - None is known that is shown to fit. The adaptation unit must come down
+       from about 51,000 to about 38,200 cells (57,000 less the other 18,660
+       and the 150 of the late change). A first candidate is the structure that
+       section Timing budgets and margins describes, with positions and
+       successors resolved at refill outside the loop, in place of the eight
+       20-way slot lookups per lane and cycle that section Sizes describes
+       (about 8,800 cells). Trial synthesis decides it, and the outline and die
+       are then derived again (about 200 x 100 um at 54%).
+     - check ``size`` of the partition's sign-off; trial synthesis of the
+       restructured unit (runs/)
+   * - S7
+     - The macro row (8.36 x 28 um macros) across the middle of 220 x 110 um
+       leaves two bands of 220 x 41 um (9,020 um2 each). The north band must
+       hold the adaptation unit, about 51,000 cells or 6,900 um2, which is 76%
+       of the band and 80% with the FIFO and port registers (64% even with both
+       free ends of the macro row). The other 18,660 cells leave the south band
+       at most 28% full. Placement evens out the density, so the unit spills
+       through the 7 um channels into the south band and the loop crosses the
+       macro row.
+     - moderate
+     - Set the macro row's height from the cell area of each band, not the
+       middle. At the present size a north band of about 62 um and a south band
+       of about 20 um put them near 53% and 51%. Derive it again after S6 and
+       check each band's density at global placement.
+     - trial placement of the partition (runs/); floorplan check in CI
+   * - S8
+     - The top's ``clk`` pin is on the west edge at the spine, and the clock
+       pins of ``u_port2`` and ``u_port5`` are about 565 um east along the
+       spine and 42 um across it. M6 is the top's highest horizontal layer, and
+       its best repeated single-width wire at SS is 0.42 to 0.47 ps/um (INVx13
+       to BUFx12f). The bare route then takes 240 to 265 ps, and 283 to 308 ps
+       with the pin's driving cell (about 25 ps) and the leg across the spine,
+       against 280 ps from the top pin to a partition pin and before any
+       branching. The partitions are left less than their 320 ps of the 600 ps.
+       In the earlier die of 470 x 250 um the same route was about 210 ps.
+     - serious
+     - Put ``clk`` on the north edge over the middle of ``u_port1``, take it
+       down on M7 (which the partitions leave free) to the middle of the spine
+       and branch east and west on M6. The farthest partition pin is then about
+       430 um away (about 210 ps), with the first buffer in the north channel
+       since no repeater can stand over ``u_port1``. A double-width trunk from
+       the west pin gives about 250 ps and leaves only 30 ps for branching. The
+       six partition pins must match within 20 ps, because each copy may spread
+       its sinks over 80 of the 100 ps allowed across the hierarchy.
+     - top clock tree run: insertion at every partition ``clk`` pin against 280
+       ps and their spread against 20 ps (runs/); flat insertion against 600 ps
+   * - S9
+     - The loop's budget (838 ps before clock-to-output and setup) leaves out
+       the partition's skew limit (80 ps), the derate on the unshared clock
+       branches (about 20 ps) and wire. At 6,900 um2 in a 41 um band the unit
+       is 170 to 220 um long, so a path from one client's state through both
+       lanes' decisions to another client's state at the far end runs 170 to
+       300 um, or 70 to 210 ps at 0.42 ps/um (M6) to 0.70 ps/um (the kit's mean
+       signal RC). With a scan flop's 115 ps clock-to-output and 30 ps setup at
+       SS, the logic gets 380 to 520 ps, or 9 to 13 levels at the 40 ps a level
+       of R2. Paths into the egress read addresses also lose the 40 ps by which
+       the macros are clocked early and the macro's 50 ps setup (an estimate on
+       the typical-only model). The plan gives no level count for the
+       restructured loop.
+     - moderate
+     - State the loop's budget with these terms and its level count. Keep the
+       loop compact, with the client state and both lanes' decisions in the
+       middle of the north band and the six egress copies in the middle of the
+       macro row. The egress write from ``fab_in`` keeps over 500 ps of slack
+       when it crosses the row.
+     - trial placement of the partition: the loop's worst path at SS with its
+       levels, wire length and slack (runs/); setup at SS in sign-off
+   * - S10
+     - The specification (section Floorplan) still gives a die of about 470 x
+       250 um, which cannot hold three partitions 220 um wide (660 um), and at
+       220 um its macro row of 100 um and six 7 um channels leaves 78 um
+       unplaced. Section Sizes gives 680 x 320 um.
+     - minor
+     - Derive the die in section Floorplan from the corrected outline (3 x 220
+       um and four 5 um channels, 2 x 110 um with the 85 um spine and two 7.5
+       um channels) and place the macro groups along the wider row.
+     - floorplan check in CI
