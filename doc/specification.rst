@@ -526,8 +526,10 @@ north row (``u_port0`` to ``u_port2``) is placed R0 and the south row
 between partitions and to the die edges are at most 12 um. Each column cut of
 the spine carries up to 1,188 plane wires, plus the ``cfg`` bus (79 wires),
 round, swap, reset and scan wires, on M4 (48 nm pitch) and M6 (64 nm pitch). At
-about 70% use of those tracks after straps that needs about 85 um, so the die is
-about 470 x 250 um; the first global route of the top corrects it. The register
+about 70% use of those tracks after straps that needs about 85 um. With the
+planned outline that gave a die of about 470 x 250 um; with the trial outline
+of 220 x 110 um it is 680 x 320 um, and the first global route of the top
+corrects it. The register
 port, ``clk`` and ``reg_clk`` are on the west edge at the spine, with the
 register port and the assigner at the spine's west end. The top uses M1 to M7.
 
