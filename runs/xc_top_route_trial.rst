@@ -134,8 +134,9 @@ global routing found nothing::
     [INFO ANT-0002] Found 0 net violations.
     [INFO ANT-0001] Found 0 pin violations.
 
-Detailed routing was started at 23:45 on four threads and was still running when
-this record was written. Its first pass left 18,308 violations after 41 minutes
+Detailed routing was started at 23:45 on four threads. The process ended during
+its third pass at about 01:20, killed before it finished, and was not restarted,
+since setup at global route was 309 ps short. Its first pass left 18,308 violations after 41 minutes
 (peak 16 GB), most of them end-of-line keep-out, shorts and spacing on M2 and M3.
 The second pass took 46 minutes and left 2,416, with M1 and M3 spacing the largest
 group::
