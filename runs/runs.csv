@@ -19,3 +19,4 @@ xc_top_route_trial_cts_3,xc_top,680.4x320.5,4_1 cts,-358.4,-7206.2,-77.8,,,7288+
 xc_top_route_trial_grt,xc_top,680.4x320.5,5_1 global route,-308.9,-4119.6,-32.3,0,,7838+145480,71.0,61736,scan chains between partitions fail setup in func mode; flow-mode figures; cells with taps
 xc_port_cts_second_d_place,xc_port,220.1x110.2,3_6 place repair,-82.6,-52295.4,,0,,,,,commit 8221be5 (issue flop); flow's repair log figure
 xc_port_cts_second_d_grt,xc_port,220.1x110.2,5_1 global route,-141.2,-88149.2,-10.7,0,,9677+2809,53.0,79850,commit 8221be5; global-route parasitics; register latency 310 to 386 ps at SS; carried to operand path with 60 ps of skew
+xc_port_cts_second_f_grt,xc_port,220.1x110.2,5_1 global route,-56.2,-14547.0,-16.8,0,,9440+2809,52.0,77299,commit 8750815 with placement density 0.75; register latency 294 to 360 ps at SS

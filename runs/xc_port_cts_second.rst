@@ -95,6 +95,40 @@ The placements of the same logic vary by 50 ps and more from run to run, so no
 single RTL change reads clearly at placement; the loop's registers need a region of
 their own and a tree that clocks them within a few ps of each other.
 
+A third run took the RTL of commit 8750815 with one change in the flow, a
+placement density of 0.75 in place of 0.62, to test the long-wire cause directly.
+Placement repair ended at -2.0 ps, the clock tree's at -0.2 ps, and global route
+reads -56.2 ps at SS (TNS -14.5 ns) with no overflow, register latency 294 to
+360 ps at SS (67 ps of spread), hold -16.8 ps at FF, 77,299 cells at 52.0%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - 3bc3fb5, 0.62
+     - 8221be5, 0.62
+     - 8750815, 0.75
+   * - setup WNS, TNS at SS
+     - -160.5 ps, -90.4 ns
+     - -141.2 ps, -88.1 ns
+     - -56.2 ps, -14.5 ns
+   * - hold WNS at FF
+     - -16.5 ps
+     - -10.7 ps
+     - -16.8 ps
+   * - register latency at SS, late
+     - 311 to 425 ps
+     - 310 to 386 ps
+     - 294 to 360 ps
+   * - cells, utilization
+     - 80,360, 53.3%
+     - 79,850, 53.0%
+     - 77,299, 52.0%
+
+The density is now 0.75 in the partition's settings. Setup is still 10 ps beyond
+the 5% at which detailed routing is started, so that is the next run's first
+step, after another look at the worst paths.
+
 Not done: detailed routing, extraction, the partition's sign-off run, and the
 hold repair at global route (hold is -16.5 ps at FF on global-route
 parasitics).

@@ -46,7 +46,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
-export PLACE_DENSITY    = 0.62
+# A denser placement keeps the adaptation loop's wires short: at 0.62 the loop
+# spread over the north band and global route read -141 ps at SS, at 0.75 -56 ps.
+export PLACE_DENSITY    = 0.75
 export POST_GLOBAL_PLACE_TCL = $(XC_ROOT)/flow/post_global_place.tcl
 export XC_SCAN_EXIT_LOCKUP = 1
 export XC_SCAN_CHAINS   = 8

@@ -18,9 +18,9 @@ is `doc/design_review.rst`.
 
 The design is **not signed off**, and neither level has reached GDS. The RTL of
 both levels passes all nine runs of the top-level testbench. The partition
-(commit 3bc3fb5) has been placed, given its clock tree and globally routed in a
-220 x 110 um trial outline; it stays 160 ps short of the clock at global route,
-so detailed routing was not started. The top has been placed, given its clock
+(commits 3bc3fb5 to 8750815) has been placed, given its clock tree and globally routed in a
+220 x 110 um trial outline; with a denser placement it is 56 ps short of the
+clock at global route (commit 8750815), so detailed routing was not started. The top has been placed, given its clock
 tree and globally routed on an abstract of an earlier partition placement, and
 its detailed routing had not finished when this revision was written. `ROUNDS` is 4. RTL
 freeze is not declared: the partition's timing still calls for RTL changes, and
@@ -33,16 +33,16 @@ its size is 3.6 times the plan (`signoff/pending`).
 | coverage | 90% of lines and branches | top 99.723% and 99.174%; partition 99.677% and 99.286% | same run, and `signoff/xc_port.toml` at 8221be5 | met, nothing excluded |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7% and 85%; partition 76.7% and 85% | same runs (`runs/mutants_second.rst`) | top met; partition open |
 | setup at SS, placed (ideal clocks) | WNS no worse than -46 ps | xc_port -27.9 ps; xc_top +9.7 ps on the abstract of f67e941's placed partition | `runs/xc_port_place_second.rst` (fourth run, commit 3bc3fb5), `runs/xc_top_route_trial.rst` | met at placement |
-| setup at SS, clock tree and global route | WNS 0 | xc_port -55.0 ps after the tree's repair, -160.5 ps on global-route parasitics; xc_top -358.4 ps after the tree, -308.9 ps at global route | `runs/xc_port_cts_second.rst` (commit 3bc3fb5), `runs/xc_top_route_trial.rst` | open: the loop's issue path, clock skew and long wires in the partition; scan paths between partitions in half a cycle at the top |
-| hold at FF | 8 ps uncertainty, WNS 0 | xc_port -16.5 ps at global route; xc_top -77.8 ps after the tree | `runs/xc_port_cts_second.rst`, `runs/xc_top_route_trial.rst` | open |
-| insertion delay in the partition | 350 ps (320 budgeted) | 311 to 425 ps at SS on global-route parasitics | `runs/xc_port_cts_second.rst` | open |
-| skew in the partition | 80 ps | 115 ps between registers | same run | open |
+| setup at SS, clock tree and global route | WNS 0 | xc_port -56.2 ps on global-route parasitics with placement density 0.75 (-160.5 ps at 0.62); xc_top -358.4 ps after the tree, -308.9 ps at global route | `runs/xc_port_cts_second.rst` (third run, commit 8750815), `runs/xc_top_route_trial.rst` | open: the loop's carried-state path in the partition; scan paths between partitions in half a cycle at the top |
+| hold at FF | 8 ps uncertainty, WNS 0 | xc_port -16.8 ps at global route; xc_top -77.8 ps after the tree | `runs/xc_port_cts_second.rst`, `runs/xc_top_route_trial.rst` | open |
+| insertion delay in the partition | 350 ps (320 budgeted) | 294 to 360 ps at SS on global-route parasitics | `runs/xc_port_cts_second.rst`, third run | open |
+| skew in the partition | 80 ps | 67 ps between registers (estimate) | same run | met at global route |
 | top clock: pin to partition clock pins, skew of top registers | 280 ps, 100 ps | 534 to 573 ps; 134 ps (estimate on an abstract without a tree) | `runs/xc_top_route_trial.rst` | open |
 | insertion and skew across the hierarchy | 600 ps, 100 ps | 785.1 ps and 346.4 ps (estimate, both levels at their clock trees) | `make check-figures` (`scripts/design_figures.py`), databases of f67e941's partition and the top's trial | open |
 | partition size | 19,000 cells planned; locked 38,000 x 1.5 | 69,494 cells at synthesis (ROUNDS = 3 gives 68,737) | `runs/xc_port_rounds.rst`, commit 3bc3fb5 | open: plan corrected in the specification, locked limit missed |
 | top size | 18,000 cells planned; locked 36,000 x 1.5 | 40,004 cells at synthesis | `runs/xc_top_route_trial.rst` | within the locked limit |
-| partition outline | 1:2, 54% routed | 220 x 110 um trial, 53.3% at global route | `runs/xc_port_cts_second.rst` | open: not routed |
-| SLVT share | at most 32% of cells | xc_port 5.4% at global route; top 6.4% at its clock tree | same runs, `make check-figures` | met before routing |
+| partition outline | 1:2, 54% routed | 220 x 110 um trial, 52.0% at global route | `runs/xc_port_cts_second.rst` | open: not routed |
+| SLVT share | at most 32% of cells | xc_port 5.2% at global route; top 6.4% at its clock tree | same runs, `make check-figures` | met before routing |
 | scan chains | 8 per partition, 16 in the top, every chain shifts | all 24 shift a pattern through in Icarus | `make check-scan-xc_port`, `make check-scan-xc_top` on the clock tree databases | met before routing |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 at each of three reg_clk phases | `scripts/reset_x.py` on the synthesized netlists (partition at commit 8750815, top at its trial synthesis) | met on netlists; open on the RTL, which Icarus cannot read |
 | static IR drop | 1% partition, 2% top | not measured | | open |
