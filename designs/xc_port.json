@@ -56,7 +56,8 @@
       "+test=reset_core",
       "+test=reset_transfer",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=assign"
+      "+test=assign",
+      "+test=tables"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0"

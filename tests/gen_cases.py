@@ -1449,6 +1449,90 @@ def run_assign(sim):
             yield from sim.read(port_base(ep) + CLIENT_ADAPT + client, f"adapt counts of {ep}.{client}")
 
 
+# Egress 0 takes all 20 slots from ingress 1, slot for slot, so its middle slots equal its
+# calendar slots. Client 9 wraps from slot 10 back to slot 0, client 2 starts at slot 4,
+# and slots 11 and 12 later leave clients 7 and 4 for client 15.
+TABLE_CLIENTS = [
+    ([0, 10], 9, "frames"),
+    ([1, 2, 3], 5, "frames"),
+    ([4, 5], 2, "frames"),
+    ([6, 7, 8, 9], 6, "frames"),
+    ([11, 13], 7, "gaps"),
+    ([12, 14], 4, "gaps"),
+    ([15, 16], 8, "frames"),
+    ([17, 18, 19], 10, "frames"),
+]
+
+
+def run_tables(sim):
+    """Slot tables and restarts: first and wrapped slots, clients losing or gaining a slot, limit, drain, reset."""
+    yield from sim.power_up(clk_length=16, reg_length=4)
+    start_links(sim, phases=[6, 1, 10, 3, 12, 8], spacings=["even", "random", "even", "burst", "even", "random"],
+                ppm=[0, 0, 0, 80000, 0, 0], line_phases=[2, 6, 10, 0, 4, 8])
+
+    for slots, client, kind in TABLE_CLIENTS:
+        yield from add_clients(sim, [(1, slots, 0, slots, client)], kind=kind)
+
+    # client 4 of egress 1 later gains slot 10 from ingress slot 2 of the same stream
+    sim.client_streams([(5, [0, 1, 2])], "gaps")
+    for islot, es in ((0, 2), (1, 3)):
+        yield from sim.connect(5, islot, 1, es, 4, status=False)
+    sim.clean.add((1, 4))
+    yield from add_clients(sim, [(5, [5, 6], 1, [5, 6], 11)])
+
+    # Ingress 2 first takes middle slots 0 to 9 to egress 2, so the drain client of egress 3
+    # gets 10 to 12, whose blocks are available only from lag 19 to 21. Client 3 holds no
+    # slot below 7.
+    yield from add_clients(sim, [
+        (2, [0, 1], 2, [1, 2], 13),
+        (2, [3, 4, 5], 2, [8, 9, 16], 3),
+        (2, [6, 7, 8, 9, 13], 2, [10, 11, 12, 13, 14], 14),
+    ])
+    # The line runs 8% fast, so long frames drain the client below its band and it underflows.
+    yield from add_clients(sim, [(2, [10, 11, 12], 3, [0, 1, 2], 12)], frame=(30, 60), gap=(1, 1), clean=False)
+    yield from sim.commit()
+    yield from sim.cycles(1000)
+    yield from expect_adapt(sim, 3, 12, inserted=True)
+    op = yield from sim.read(port_base(3) + CLIENT_FAULT + 12, "fault counts of 3.12 after the drain")
+    sim.expect(op, 0, 0xFF, "nonzero")
+
+    # Slots 11 and 12 move to client 15, so clients 7 and 4 restart through their old slots,
+    # and client 4 of egress 1 restarts through its new slot alone.
+    yield from sim.set_client(0, 11, 15)
+    yield from sim.set_client(0, 12, 15)
+    sim.clean.add((0, 15))
+    yield from sim.connect(5, 2, 1, 10, 4)
+    yield from sim.commit()
+    yield from sim.cycles(400)
+    for ep, client in [(0, 7), (0, 4), (0, 15), (1, 4)]:
+        yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0)
+
+    # a stalled egress line drives its clients to the restart limit
+    stall = sim.n + 10
+    sim.lines[2].stalls.append((stall, stall + 130))
+    sim.exempt(stall, stall + 260)
+    for client in (13, 3, 14):
+        sim.clean.discard((2, client))
+    yield from sim.cycles(350)
+    for client in (13, 3, 14):
+        yield from expect_fault_counts(sim, 2, client, overflow="some", underflow=0, note="stalled line")
+
+    # Every entry written before a core reset reads 0 after it. Each shadow entry has its own
+    # clock gate, and the active copies load the shadow copies during the reset.
+    ops = yield from sim.core_reset(16, after=[(False, port_base(0) + EGRESS_MAP_ACTIVE + 14, 0,
+                                                "egress map after core reset")])
+    yield from sim.idle()
+    sim.expect(ops[0], 0)
+    sim.clean.clear()
+    entries = [(0, CLIENT_SHADOW + es) for es in range(SLOTS)] + [(0, EGRESS_MAP_SHADOW + es) for es in range(SLOTS)]
+    entries += [(1, INGRESS_MAP_SHADOW + middle) for middle in range(SLOTS)]
+    entries += [(0, CLIENT_ACTIVE + 14), (1, INGRESS_MAP_ACTIVE + 14)]
+    for port, offset in entries:
+        op = yield from sim.read(port_base(port) + offset, f"entry 0x{offset:03x} of port {port} after core reset")
+        sim.expect(op, 0)
+    yield from sim.cycles(40)
+
+
 RUNS = {
     "workload": (run_workload, 1),
     "rates": (run_rates, 2),
@@ -1459,6 +1543,7 @@ RUNS = {
     "reset_transfer": (run_reset_transfer, 7),
     "reset_random": (run_reset_random, 8),
     "assign": (run_assign, 9),
+    "tables": (run_tables, 10),
 }
 
 
