@@ -21,7 +21,7 @@ results = $(ROOT)/build/$(1)/results/asap7/$(1)/$(VARIANT)
 LEVELS = xc_port xc_top
 
 .PHONY: all ci flow-ci signoff abstract-xc_port check-floorplan clean image-xc_port image-xc_top \
-	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) final-$(level) clean-$(level))
+	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) eco-$(level) final-$(level) clean-$(level))
 
 all: place-xc_top
 
@@ -48,7 +48,13 @@ $(foreach level,$(LEVELS),grt-$(level)): grt-%: cts-%
 $(foreach level,$(LEVELS),route-$(level)): route-%: cts-%
 	$(call orfs,$*,$(DONT_USE)) route
 
-$(foreach level,$(LEVELS),final-$(level)): final-%: route-%
+# The last setup and hold misses are repaired on the routed database with extracted
+# parasitics (flow/eco.tcl), and its result takes the place of 5_route.odb.
+$(foreach level,$(LEVELS),eco-$(level)): eco-%: route-%
+	$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco.tcl run
+	cp $(call results,$*)/5_4_eco.odb $(call results,$*)/5_route.odb
+
+$(foreach level,$(LEVELS),final-$(level)): final-%: eco-%
 	$(call orfs,$*,$(DONT_USE)) finish
 
 # The top needs the routed partition's abstract: one LEF and one Liberty view per

@@ -1,7 +1,8 @@
 # SCAN CHAINS
 # Chains are stitched by placement after global placement. The flops are cut into
-# XC_SCAN_CHAINS slices by x, and each slice runs north along its west half and back
-# south along its east half. A chain that changes clock, or leaves the level, passes
+# XC_SCAN_CHAINS slices by x. Without hardened blocks each slice runs north along its
+# west half and back south along its east half; with them, each block's chain is
+# followed by the flops nearest to its exit (see ORDER). A chain that changes clock, or leaves the level, passes
 # a lockup latch clocked by the clock it leaves. The order goes to scan_chains.txt for
 # the shift simulation.
 set block [ord::get_db_block]
@@ -107,18 +108,60 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set last [expr {($c + 1) * [llength $blocks] / $chain_count - 1}]
   set block_slice [lrange $blocks $first $last]
 
-  # A hardened block's chains come first, straight from scan_in, then the flops, those
-  # of the less common clocks ahead of the main clock's, so that the chain ends on a
-  # flop of this level near the scan_out pins.
+  # ORDER
+  # Each hardened block's chain is followed by the main clock's flops nearest to its
+  # scan_out pin, so that it leaves into a flop of this level beside it rather than
+  # into the next block across the die: a block's chain ends on its exit lockup
+  # latch, which leaves only half a cycle for the wire that follows. The flops of the
+  # less common clocks follow the first block's flops, or lead where there is no
+  # block.
   set clocks {}
   foreach element $slice {
     dict incr clocks [lindex $element 4]
   }
-  set order {}
-  foreach {clock count} [lsort -stride 2 -index 1 -integer $clocks] {
-    set order [concat $order [xc_u_order [lsearch -all -inline -index 4 -exact $slice $clock]]]
+  set clock_order [dict keys [lsort -stride 2 -index 1 -integer $clocks]]
+  set main_clock [lindex $clock_order end]
+  set others {}
+  foreach clock [lrange $clock_order 0 end-1] {
+    set others [concat $others [xc_u_order [lsearch -all -inline -index 4 -exact $slice $clock]]]
   }
-  set chain [concat [xc_u_order $block_slice] $order]
+  set remaining [lsearch -all -inline -index 4 -exact $slice $main_clock]
+  if {$main_clock eq ""} {
+    set remaining {}
+  }
+  set block_order [xc_u_order $block_slice]
+  set chain {}
+  if {[llength $block_order] == 0} {
+    set chain [concat $others [xc_u_order $remaining]]
+  }
+  set group_size [expr {[llength $block_order] ? [llength $remaining] / [llength $block_order] : 0}]
+  foreach element $block_order {
+    lappend chain $element
+    lassign [lindex $element 3] inst j
+    lassign [xc_location [$inst findITerm "scan_out\[$j\]"]] x y
+    set count [expr {$element eq [lindex $block_order end] ? [llength $remaining] : $group_size}]
+    for {set k 0} {$k < $count} {incr k} {
+      # Nearest flop to the last one taken.
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach flop $remaining {
+        set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set flop [lindex $remaining $best]
+      set remaining [lreplace $remaining $best $best]
+      lappend chain $flop
+      lassign $flop x y
+    }
+    if {$element eq [lindex $block_order 0]} {
+      set chain [concat $chain $others]
+    }
+  }
 
   # No chain may end on a synchronizer's first stage: such a flop moves to the front.
   while {[llength $chain] > 1 && [lindex $chain end 2] eq "flop" &&
@@ -129,6 +172,11 @@ for {set c 0} {$c < $chain_count} {incr c} {
 }
 
 # STITCH
+set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+proc xc_bterm_location {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $record "# written by flow/scan_stitch.tcl: chain, then one element a line (position, kind, name, inverts)"
 set lockups 0
@@ -137,8 +185,16 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set scan_out [$block findBTerm "scan_out\[$c\]"]
   xc_release $scan_in
   xc_release $scan_out
+  # Each scan port meets a buffer beside its pin. The first net keeps the port's
+  # name, which the netlist writer needs for an input.
+  set port_net [odb::dbNet_create $block "scan_in\[$c\]"]
+  $scan_in connect $port_net
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$c"]
+  $buffer setLocation {*}[xc_bterm_location $scan_in]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $port_net
   set net [odb::dbNet_create $block "scan_chain_${c}_in"]
-  $scan_in connect $net
+  [$buffer findITerm Y] connect $net
 
   set elements [lindex $chains $c]
   puts $record "chain $c scan_in\[$c\] scan_out\[$c\] elements [llength $elements]"
@@ -151,8 +207,14 @@ for {set c 0} {$c < $chain_count} {incr c} {
     # A lockup latch goes in where the clock changes and ahead of a hardened block.
     # A block's own chains end on a lockup latch, so the flops after it need none.
     if {$previous_clock ne "" && ($clock ne $previous_clock || $kind eq "block")} {
+      # Ahead of a block the latch stands beside the block's pin, so that the wire
+      # before it may borrow into the low phase and the path after it is short.
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${c}_$position"]
-      $latch setLocation {*}$previous_location
+      if {$kind eq "block"} {
+        $latch setLocation $x $y
+      } else {
+        $latch setLocation {*}$previous_location
+      }
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$block findBTerm $previous_clock] getNet]
@@ -203,6 +265,12 @@ for {set c 0} {$c < $chain_count} {incr c} {
     puts $record "$position lockup [$latch getName] 0"
     incr lockups
   }
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$c"]
+  $buffer setLocation {*}[xc_bterm_location $scan_out]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_chain_${c}_port"]
+  [$buffer findITerm Y] connect $net
   $scan_out connect $net
 }
 close $record

@@ -66,14 +66,17 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT  = 100
 
 # CLOCK TREE
-# LVT buffers for the trunk along the spine. The tree builder puts the partitions on
-# a macro tree of its own and delays the register tree by the partition's insertion,
-# which it reads from the views' clock-tree-path arcs.
+# The builder clocks the top's registers and clock gates. The partitions' clock pins
+# leave the clock net before it and get their own LVT trunk along the spine after it,
+# and the earlier of the two trees is delayed at its root to balance their means.
 export PRE_CTS_TCL      = $(XC_ROOT)/flow/xc_top/pre_cts.tcl
 export CTS_BUF_LIST     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export XC_SDC_FILE      = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(XC_ROOT)/flow/xc_top/post_cts.tcl
+# Buffer removal during the repair after the tree left long scan wires at 724 ps of
+# slew; the slew repair runs first and its buffers stay.
+export SKIP_BUFFER_REMOVAL = 1
 
 # ROUTING
 # The technology LEF has no antenna rules, so both repairs find nothing to do here.
@@ -82,6 +85,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISH
+export PRE_FINAL_REPORT_TCL = $(XC_ROOT)/flow/pre_final_report.tcl
 # The routed partition's layout goes into the top's GDS, and its SRAMs have none.
 # Until the partition is routed, its cell stays empty in the top's GDS.
 XC_PARTITION_GDS       := $(wildcard $(XC_ROOT)/build/xc_port/results/asap7/xc_port/base/6_final.gds)

@@ -1,10 +1,198 @@
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# PARTITION CLOCK TRUNK
+# From a buffer beside the west clk pin along the middle of the spine to the die
+# centre, then west, east and (through two local stages, for equal depth) to the
+# middle column, each column tap feeding a buffer beside the clock pin of the
+# partition above and below it. LVT BUFx16f stages about 110 um apart.
+source $::env(XC_ROOT)/flow/xc_top/plan.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::xc_trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set port_net [[$block findBTerm clk] getNet]
+
+proc xc_clock_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block $::xc_trunk_master $name]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+lassign [xc_spine] spine_bottom spine_top
+set middle_y [expr {($spine_bottom + $spine_top) / 2}]
+set centre_x [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
+set net [xc_clock_buffer clock_trunk_0 4.0 $middle_y $port_net]
+set x 4.0
+set stage 1
+while {$centre_x - $x > 120.0} {
+  set x [expr {$x + ($centre_x - 4.0) / 3}]
+  set net [xc_clock_buffer clock_trunk_$stage $x $middle_y $net]
+  incr stage
+}
+set centre_net [xc_clock_buffer clock_trunk_centre $centre_x $middle_y $net]
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "xc_port"} {
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    dict lappend partitions [expr {round([ord::dbu_to_microns $pin_x])}] [list $inst [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+  }
+}
+set column 0
+foreach tap_x [lsort -real [dict keys $partitions]] {
+  set net $centre_net
+  set step [expr {($tap_x - $centre_x) / 2}]
+  for {set k 1} {$k <= 2} {incr k} {
+    set net [xc_clock_buffer clock_branch_${column}_$k [expr {$centre_x + $k * $step}] $middle_y $net]
+  }
+  foreach entry [dict get $partitions $tap_x] {
+    lassign $entry inst pin_x pin_y
+    set offset [expr {$pin_y > $middle_y ? -2.0 : 2.0}]
+    set leaf [xc_clock_buffer clock_leaf_[$inst getName] $pin_x [expr {$pin_y + $offset}] $net]
+    [$inst findITerm clk] connect $leaf
+  }
+  incr column
+}
+set_dont_touch [get_cells {clock_trunk_* clock_branch_* clock_leaf_*}]
+estimate_parasitics -placement
+
+# HIERARCHY BALANCE
+# The partitions' registers follow their pin by the abstract's own insertion; the
+# mean of its min and max arcs at the slow corner stands for them. The earlier of
+# the two trees, registers or partitions, is delayed at its root by a chain of
+# buffers, to bring the means within one buffer of each other.
+proc xc_late_arrival {pin} {
+  sta::find_timing
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [$path arrival]
+}
+set library [lsearch -inline -glob $::env(SLOW_LIB_FILES) */xc_port_slow.lib]
+set text [read [set channel [open $library]]]
+close $channel
+set internal 0
+foreach side {min max} {
+  set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.e]+)"\)}]
+  if {![regexp $pattern $text -> value]} {
+    utl::error FLW 950 "$library has no ${side}_clock_tree_path arc"
+  }
+  set internal [expr {$internal + 0.5e-12 * $value}]
+}
+proc xc_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc xc_means {} {
+  upvar internal internal
+  set partition_arrivals {}
+  foreach pin [get_pins u_port*/clk] {
+    lappend partition_arrivals [expr {[xc_late_arrival $pin] + $internal}]
+  }
+  set register_arrivals {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set arrival [xc_late_arrival $pin]
+    if {$arrival ne ""} {
+      lappend register_arrivals $arrival
+    }
+  }
+  return [list [xc_mean $partition_arrivals] [xc_mean $register_arrivals]]
+}
+
+lassign [xc_means] partition_mean register_mean
+utl::info FLW 951 [format "clock means before balance: partitions %.1f ps, registers %.1f ps" \
+  [expr {1e12 * $partition_mean}] [expr {1e12 * $register_mean}]]
+
+# The delay chain goes between the port net and the earlier tree's first buffer,
+# spread along the wire towards it. A first chain at a nominal 25 ps a stage gives
+# each stage's real delay, from which the second chain is sized.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set early_loads {}
+foreach iterm [$port_net getITerms] {
+  set name [[$iterm getInst] getName]
+  if {($partition_mean < $register_mean) == ($name eq "clock_trunk_0")} {
+    lappend early_loads $iterm
+  }
+}
+lassign [[lindex $early_loads 0] getAvgXY] found end_x end_y
+set start [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set start_x [$start xMax]
+set start_y [expr {([$start yMin] + [$start yMax]) / 2}]
+
+proc xc_balance_chain {count} {
+  upvar block block port_net port_net delay_master delay_master early_loads early_loads
+  upvar start_x start_x start_y start_y end_x end_x end_y end_y
+  set net $port_net
+  for {set k 1} {$k <= $count} {incr k} {
+    set buffer [odb::dbInst_create $block $delay_master clock_balance_$k]
+    set fraction [expr {double($k) / ($count + 1)}]
+    $buffer setLocation [expr {round($start_x + $fraction * ($end_x - $start_x))}] \
+      [expr {round($start_y + $fraction * ($end_y - $start_y))}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_balance_${k}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  foreach iterm $early_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc xc_remove_chain {count} {
+  upvar block block port_net port_net early_loads early_loads
+  foreach iterm $early_loads {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  for {set k 1} {$k <= $count} {incr k} {
+    odb::dbInst_destroy [$block findInst clock_balance_$k]
+    odb::dbNet_destroy [$block findNet clock_balance_${k}_net]
+  }
+}
+
+
+set gap [expr {abs($partition_mean - $register_mean)}]
+set count [expr {int(round($gap / 25e-12))}]
+if {$count > 0} {
+  xc_balance_chain $count
+  estimate_parasitics -placement
+  lassign [xc_means] partition_trial register_trial
+  set stage_delay [expr {abs(($partition_trial - $register_trial) - ($partition_mean - $register_mean)) / $count}]
+  xc_remove_chain $count
+  set count [expr {int(round($gap / $stage_delay))}]
+  utl::info FLW 954 [format "clock balance: %.1f ps a stage" [expr {1e12 * $stage_delay}]]
+  xc_balance_chain $count
+}
+if {$count > 0} {
+  set_dont_touch [get_cells clock_balance_*]
+}
+estimate_parasitics -placement
+utl::info FLW 952 [format "clock balance: %d buffers ahead of the %s" $count \
+  [expr {$partition_mean < $register_mean ? "partition trunk" : "register tree"}]]
+detailed_placement
+estimate_parasitics -placement
+lassign [xc_means] partition_mean register_mean
+utl::info FLW 953 [format "clock means after balance: partitions %.1f ps, registers %.1f ps" \
+  [expr {1e12 * $partition_mean}] [expr {1e12 * $register_mean}]]
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which exists only once the tree is
 # built, so the constraints are read again before timing repair. SDC_FILE is unset
 # by this stage, hence the flow's own name for it.
-set ::clock_tree_built 1
 read_sdc $::env(XC_SDC_FILE)
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
