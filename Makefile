@@ -20,7 +20,7 @@ results = $(ROOT)/build/$(1)/results/asap7/$(1)/$(VARIANT)
 
 LEVELS = xc_port xc_top
 
-.PHONY: all ci flow-ci signoff abstract-xc_port check-floorplan clean image-xc_port image-xc_top \
+.PHONY: all ci lint flow-ci signoff abstract-xc_port check-floorplan clean image-xc_port image-xc_top \
 	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) eco-$(level) final-$(level) clean-$(level))
 
 all: place-xc_top
@@ -101,7 +101,7 @@ flow-ci:
 # through global placement, and the early sign-off of both levels. The top's early
 # run needs its synthesized netlist, and its synthesis needs the partition's abstract,
 # which CI writes from the globally placed partition.
-ci:
+ci: lint
 	$(PYTHON) $(ROOT)/model/selftest.py
 	$(PYTHON) $(ROOT)/tests/gen_cases.py --check
 	signoff run signoff/xc_top.toml --only lock,design,bench,mutants -j 6 --out build/ci/xc_top
@@ -113,6 +113,13 @@ ci:
 	done
 	$(call orfs,xc_top,$(DONT_USE_SYNTH)) synth
 	signoff run signoff/xc_top.toml --early $(call results,xc_top)/1_2_yosys.v --out build/ci/xc_top_early
+
+# Verilator's default warnings, which the bench builds turn off, stop the lint; a
+# port left unconnected (PINMISSING) hid an RTL fault from every bench run.
+lint:
+	verilator --lint-only --top-module xc_top \
+		$$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+		$(ROOT)/tb/macros/*.sv
 
 check-floorplan:
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --self-test

@@ -78,6 +78,11 @@ module xc_port
   logic [1:0][1:0]                egress_read_header;
   logic [ROUNDS-1:0][SLOTS-1:0]   slot_deletable;
   logic [ROUNDS-1:0][SLOTS-1:0]   slot_gap;
+  logic                           class_write;
+  logic [3:0]                     class_cycle;
+  logic [1:0]                     class_ring;
+  logic [PLANES-1:0]              class_deletable;
+  logic [PLANES-1:0]              class_gap;
 
   // RESET AND TEST
   // The partition registers its reset pin once, so control registers leave reset at R+5.
@@ -188,7 +193,12 @@ module xc_port
     .read_data     (egress_read_data),
     .read_header   (egress_read_header),
     .slot_deletable(slot_deletable),
-    .slot_gap      (slot_gap)
+    .slot_gap      (slot_gap),
+    .class_write   (class_write),
+    .class_cycle   (class_cycle),
+    .class_ring    (class_ring),
+    .class_deletable(class_deletable),
+    .class_gap     (class_gap)
   );
 
   xc_egress_adapt u_egress_adapt (
@@ -211,6 +221,11 @@ module xc_port
     .count_overflow (count_overflow),
     .slot_deletable (slot_deletable),
     .slot_gap       (slot_gap),
+    .class_write    (class_write),
+    .class_cycle    (class_cycle),
+    .class_ring     (class_ring),
+    .class_deletable(class_deletable),
+    .class_gap      (class_gap),
     .read_enable    (egress_read_enable),
     .read_address   (egress_read_address),
     .read_data      (egress_read_data),
