@@ -15,6 +15,17 @@ gds = "$build/results/asap7/xc_port/base/6_final.gds"
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, where a chain changes clock and at each chain's exit from the partition"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[9]", "cfg_addr[10]", "cfg_addr[11]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the shared cfg bus carries the top's 12 address and 32 data bits; the partition decodes 9 address bits, and its registers use data bits 8 and 5 to 0"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xc_port.func.sdc"]

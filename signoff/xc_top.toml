@@ -17,6 +17,12 @@ lef = "build/xc_port/abstract/xc_port.lef"
 gds = "build/xc_port/results/asap7/xc_port/base/6_final.gds"
 lib = { slow = "build/xc_port/abstract/xc_port_slow.lib", fast = "build/xc_port/abstract/xc_port_fast.lib", typical = "build/xc_port/abstract/xc_port_typical.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, where a chain changes clock and ahead of each partition's chain"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xc_top.func.sdc"]
