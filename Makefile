@@ -48,13 +48,14 @@ $(foreach level,$(LEVELS),grt-$(level)): grt-%: cts-%
 $(foreach level,$(LEVELS),route-$(level)): route-%: cts-%
 	$(call orfs,$*,$(DONT_USE)) route
 
-# The last setup and hold misses are repaired on the routed database with extracted
-# parasitics (flow/eco.tcl), and its result takes the place of 5_route.odb.
+# The last setup misses are repaired on the routed database with extracted parasitics
+# (flow/eco.tcl), and its result takes the place of 5_route.odb: 'make eco-LEVEL
+# final-LEVEL'. Its detailed route needs as much memory as the first one.
 $(foreach level,$(LEVELS),eco-$(level)): eco-%: route-%
 	$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco.tcl run
 	cp $(call results,$*)/5_4_eco.odb $(call results,$*)/5_route.odb
 
-$(foreach level,$(LEVELS),final-$(level)): final-%: eco-%
+$(foreach level,$(LEVELS),final-$(level)): final-%: route-%
 	$(call orfs,$*,$(DONT_USE)) finish
 
 # The top needs the routed partition's abstract: one LEF and one Liberty view per

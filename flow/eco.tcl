@@ -32,12 +32,15 @@ xc_report
 # left to the flow's repair before routing. The incremental global route must be
 # open while cells change master, or the router's callback crashes.
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_last_gasp
 detailed_placement
 check_placement
-global_route -end_incremental
+# Only the resized cells' nets are routed again, against the routed wires of every
+# other net, so the global router reports congestion that the detailed router clears.
+global_route -end_incremental -allow_congestion
 
 # ROUTE
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1

@@ -13,6 +13,7 @@ proc ::read_spef {args} {
 # Buffers created by the flow's own scripts (SRAM clocks, the top's trunk) are
 # dont_touch, and global_connect left their supply pins open. They are tied here.
 set block [ord::get_db_block]
+global_connect
 set tied 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -24,7 +25,10 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
       utl::error FLW 960 "no supply net for [$inst getName]/[[$iterm getMTerm] getName]"
     }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch false
     $iterm connect $net
+    $inst setDoNotTouch $held
     incr tied
   }
 }

@@ -20,3 +20,7 @@ xc_top_route_trial_grt,xc_top,680.4x320.5,5_1 global route,-308.9,-4119.6,-32.3,
 xc_port_cts_second_d_place,xc_port,220.1x110.2,3_6 place repair,-82.6,-52295.4,,0,,,,,commit 8221be5 (issue flop); flow's repair log figure
 xc_port_cts_second_d_grt,xc_port,220.1x110.2,5_1 global route,-141.2,-88149.2,-10.7,0,,9677+2809,53.0,79850,commit 8221be5; global-route parasitics; register latency 310 to 386 ps at SS; carried to operand path with 60 ps of skew
 xc_port_cts_second_f_grt,xc_port,220.1x110.2,5_1 global route,-56.2,-14547.0,-16.8,0,,9440+2809,52.0,77299,commit 8750815 with placement density 0.75; register latency 294 to 360 ps at SS
+xc_port_route_f,xc_port,220.1x110.2,6 final (routed),-86.2,-19566.0,-13.1,0,0,9350+2809,52.0,77299,commit 8750815 (class-merge ports unconnected; fixed in f03140e); sign-off's figures at SS and FF on extracted parasitics; 8 router passes in 2 hours
+xc_top_trunk_g,xc_top,680.4x320.5,5_1 global route,-247.9,-3878.2,,0,,,71,,abstract of the partition's clock tree; stock builder: 108 delay buffers; partition pins 607 ps; registers 770 ps; estimates
+xc_top_trunk_h,xc_top,680.4x320.5,5_1 global route,-197.0,-25254.1,-139.0,0,,,71,,own partition trunk and root delay; pins 385 to 512 ps; register skew 282 ps; sign-off's func mode on global-route parasitics; estimates
+xc_top_fence_j,xc_top,680.4x320.5,3_5 detailed placement (failed),,,,,,,,,column fences: DPL-0036 after 31 minutes; withdrawn
