@@ -582,3 +582,16 @@ The partition is placed in a trial outline of 220 x 110 um (1:2, 50.5% after
 placement), and the top in a die of 680 x 320 um with the planned channels and
 spine. The planned 150 x 75 um outline holds the present logic at 104% before
 scan. The outline is set from the first routed partition at RTL freeze.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f03140e (``ROUNDS`` = 4), which connects the
+class-merge ports between the egress write and the adaptation loop. Synthesis
+gives 68,164 cells per partition and 40,059 in the top besides the partitions,
+449,043 in all with the six copies. The first routed partition (RTL of the
+commit before the fix, with the same cell count) holds 12,249 um2 of cells and
+macros in its 23,538 um2 core (52.0%). At the 54% target that logic needs a core
+of about 22,700 um2, a 1:2 core of about 213 x 106.5 um, and the 220 x 110 um
+outline is kept until the partition's timing is closed. From here on an RTL
+change needs a reason from a report, a review or a failing test.

@@ -8,7 +8,7 @@ interchangers of one port with twelve 64x64 SRAM macros; the top (`xc_top`)
 holds three 6x6 space planes, the middle-slot assigner, the register port and
 the round timer.
 
-![xc_port after global routing](runs/xc_port_grt.png)
+![xc_port routed](runs/xc_port_final.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review with the test covering each finding
@@ -16,42 +16,49 @@ is `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**, and neither level has reached GDS. The RTL of
-both levels passes all nine runs of the top-level testbench. The partition
-(commits 3bc3fb5 to 8750815) has been placed, given its clock tree and globally routed in a
-220 x 110 um trial outline; with a denser placement it is 56 ps short of the
-clock at global route (commit 8750815), so detailed routing was not started. The top has been placed, given its clock
-tree and globally routed on an abstract of an earlier partition placement, and
-its detailed routing had not finished when this revision was written. `ROUNDS` is 4. RTL
-freeze is not declared: the partition's timing still calls for RTL changes, and
-its size is 3.6 times the plan (`signoff/pending`).
+The design is **not signed off**. The partition has reached GDS and one full
+sign-off run, whose verdict is FAIL. The top's detailed routing was running
+when this revision was written (below).
+
+The RTL is frozen at commit f03140e, `ROUNDS` = 4: 68,164 synthesized cells per
+partition, 40,059 in the top besides the partitions, 449,043 in all. The routed
+partition holds 12,249 um2 of cells and macros in a 23,538 um2 core (52.0%),
+so a 1:2 core of about 213 x 106.5 um reaches the 54% target; the 220 x 110 um
+outline stays until the partition's timing is closed. The fix of f03140e
+connects the class-merge ports between the egress write and the adaptation loop,
+which sign-off's gate-level simulation and RTL comparison found unconnected. The
+routed partition is of commit 8750815, before that fix, so its timing leaves out
+the paths that the fix adds, and the partition must be built again.
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput, sustained workload | 8.57 blocks per cycle (locked goal 8.55) | 8.571 | `signoff run signoff/xc_top.toml --only lock,design,bench,mutants,coverage`, run `workload`, commit fa48b3d with 6033843 | met at RTL |
-| testbench runs on the RTL | all pass | 9 of 9 | same run | met at RTL |
-| coverage | 90% of lines and branches | top 99.723% and 99.174%; partition 99.677% and 99.286% | same run, and `signoff/xc_port.toml` at 8221be5 | met, nothing excluded |
-| mutants | 85% of 30, 70% of 20 in control | top 86.7% and 85%; partition 76.7% and 85% | same runs (`runs/mutants_second.rst`) | top met; partition open |
-| setup at SS, placed (ideal clocks) | WNS no worse than -46 ps | xc_port -27.9 ps; xc_top +9.7 ps on the abstract of f67e941's placed partition | `runs/xc_port_place_second.rst` (fourth run, commit 3bc3fb5), `runs/xc_top_route_trial.rst` | met at placement |
-| setup at SS, clock tree and global route | WNS 0 | xc_port -56.2 ps on global-route parasitics with placement density 0.75 (-160.5 ps at 0.62); xc_top -358.4 ps after the tree, -308.9 ps at global route | `runs/xc_port_cts_second.rst` (third run, commit 8750815), `runs/xc_top_route_trial.rst` | open: the loop's carried-state path in the partition; scan paths between partitions in half a cycle at the top |
-| hold at FF | 8 ps uncertainty, WNS 0 | xc_port -16.8 ps at global route; xc_top -77.8 ps after the tree | `runs/xc_port_cts_second.rst`, `runs/xc_top_route_trial.rst` | open |
-| insertion delay in the partition | 350 ps (320 budgeted) | 294 to 360 ps at SS on global-route parasitics | `runs/xc_port_cts_second.rst`, third run | open |
-| skew in the partition | 80 ps | 67 ps between registers (estimate) | same run | met at global route |
-| top clock: pin to partition clock pins, skew of top registers | 280 ps, 100 ps | 534 to 573 ps; 134 ps (estimate on an abstract without a tree) | `runs/xc_top_route_trial.rst` | open |
-| insertion and skew across the hierarchy | 600 ps, 100 ps | 785.1 ps and 346.4 ps (estimate, both levels at their clock trees) | `make check-figures` (`scripts/design_figures.py`), databases of f67e941's partition and the top's trial | open |
-| partition size | 19,000 cells planned; locked 38,000 x 1.5 | 69,494 cells at synthesis (ROUNDS = 3 gives 68,737) | `runs/xc_port_rounds.rst`, commit 3bc3fb5 | open: plan corrected in the specification, locked limit missed |
-| top size | 18,000 cells planned; locked 36,000 x 1.5 | 40,004 cells at synthesis | `runs/xc_top_route_trial.rst` | within the locked limit |
-| partition outline | 1:2, 54% routed | 220 x 110 um trial, 52.0% at global route | `runs/xc_port_cts_second.rst` | open: not routed |
-| SLVT share | at most 32% of cells | xc_port 5.2% at global route; top 6.4% at its clock tree | same runs, `make check-figures` | met before routing |
-| scan chains | 8 per partition, 16 in the top, every chain shifts | all 24 shift a pattern through in Icarus | `make check-scan-xc_port`, `make check-scan-xc_top` on the clock tree databases | met before routing |
-| no control output unknown after reset | none | 0 unknown samples of 1,703 at each of three reg_clk phases | `scripts/reset_x.py` on the synthesized netlists (partition at commit 8750815, top at its trial synthesis) | met on netlists; open on the RTL, which Icarus cannot read |
-| static IR drop | 1% partition, 2% top | not measured | | open |
-| DRC, LVS, antenna | clean | not run | | open |
+| throughput, sustained workload | 8.57 blocks per cycle (locked goal 8.55) | 8.571 | `signoff run signoff/xc_top.toml --only design,bench`, run `workload`, commit f03140e | met at RTL |
+| testbench runs on the RTL | all pass | 10 of 10 | same run | met at RTL |
+| coverage | 90% of lines and branches | partition 99.68% and 99.29% | `signoff run signoff/xc_port.toml` at 8750815 with `tables` (`runs/xc_port_route.rst`) | met, nothing excluded |
+| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95%; top 86.7% and 85% | partition at 6d7b539 (`runs/mutants_partition.rst`), top at fa48b3d (`runs/mutants_second.rst`) | met |
+| gate-level simulation | every run from three random starts and all ones | partition: `assign` fails from 3 starts, `rates` from 1 | partition sign-off run, layout of 8750815 | open: fixed in the RTL (f03140e), layout not rebuilt |
+| RTL against final netlist | every register | partition: 35 registers differ (loop class fields) | same run | open: same cause |
+| setup at SS, routed, extracted | WNS 0 | xc_port -86.2 ps, 1,037 endpoints | same run (`runs/xc_port_route.rst`) | open: issue permission fan-out into the loop; a sizing ECO reached -0.003 ps on its own estimate but was not routed |
+| hold at FF, routed | WNS 0 | xc_port -13.1 ps, 15 endpoints | same run | open |
+| setup at SS, top | WNS 0 | -197.0 ps at global route (estimate) | `runs/xc_top_clock_trunk.rst`, run h | open: scan wire from a partition exit |
+| insertion delay in the partition | 320 ps (350 at most) | 281 ps mean at SS | partition sign-off run | met |
+| skew in the partition | 80 ps | 62 ps | same run | met |
+| top clock: pin to partition clock pins | 280 ps | 385 to 512 ps (estimate) | `runs/xc_top_clock_trunk.rst`, run h | open (review row S8) |
+| insertion and skew across the hierarchy | 600 ps, 100 ps | 595 to 949 ps, 354 ps (estimate) | same run | open: the top's register tree spreads over 282 ps |
+| partition size | locked 38,000 x 1.5 | 68,152 synthesized, 61,097 without buffers and ties | partition sign-off run | open: plan corrected in the specification |
+| top size | locked 36,000 x 1.5 | 40,059 synthesized | top synthesis, run h | within the locked limit |
+| partition outline | 1:2, 54% routed | 220 x 110 um, 52.0% routed | `runs/xc_port_route.rst` | open |
+| SLVT share | at most 32% of cells | xc_port 5.2% at global route | `runs/xc_port_cts_second.rst` | met before routing |
+| scan chains | 8 per partition, 16 in the top, every chain shifts | partition: all 8 shift on the placed database of the current stitching script | `scripts/scan_flush.py` | met on the partition; top not yet run on the current script (the run stopped at its 40-minute limit) |
+| no control output unknown after reset | none | 0 unknown samples of 1,703 at each of three reg_clk phases | `scripts/reset_x.py` on the synthesized netlists | met on netlists; open on the RTL, which Icarus cannot read |
+| static IR drop | 1% partition, 2% top | see the partition's second sign-off run | | open |
+| DRC, LVS | clean | partition: DRC clean on 56 of 276 windows, LVS pass | partition sign-off run | met on the partition |
+| power | | partition 107.5 mW at TT, 90.2 mW of it in the SRAM models | partition sign-off run | estimate |
 
-Every figure through an SRAM rests on its typical-only timing model, figures
-before extraction rest on estimated parasitics, and the top's rest on an
-abstract of the partition: all of them are estimates. Every open item stands
-in `signoff/pending` with its figure.
+Every figure through an SRAM rests on its typical-only timing model, and the
+top's rest on an abstract of the partition: all of them are estimates. Every
+open item stands in `signoff/pending` with its figure. A check that the
+signoff command makes is not repeated by the project's scripts.
 
 ## Layout of the repository
 
@@ -77,8 +84,8 @@ OpenROAD with `sta`, and Python 3.11.
 
 ## Testing
 
-The test command is `make ci` (run by `.ci/run`). It runs the model's
-self-check, checks that the committed vectors equal freshly generated ones,
+The test command is `make ci` (run by `.ci/run`). It runs Verilator's lint on
+the RTL (`make lint`), the model's self-check, checks that the committed vectors equal freshly generated ones,
 runs `signoff run --only lock,design,bench,mutants` at both levels, takes the
 partition through global placement with the flow's own checks, runs
 `signoff run --early` on both levels, and holds the placed partition to the
@@ -88,4 +95,9 @@ leaves the run open rather than failed.
 `make place-xc_port`, `make cts-xc_port`, `make grt-xc_port` and the other
 stage targets build the layout; `make checks` runs the project's own checks on
 the latest database of each level; `make signoff` rebuilds both levels to GDS,
-runs `signoff run` on both configurations and then the own checks.
+runs `signoff run` on both configurations and then the own checks. The routed
+ECO (`flow/eco.tcl`) is a separate step, `make eco-LEVEL final-LEVEL`: its
+sizing was seen to work on the partition, but its detailed route has not yet
+finished a run (it was killed for memory beside the top's router). The top's
+stages after global routing were run with ORFS's `do-` targets, since the RTL
+of the partition changed after the top's synthesis.
