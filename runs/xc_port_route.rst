@@ -111,3 +111,16 @@ did not include the paths that the fix adds into the loop.
 
 The final stage was run again with the supply and net-name fixes: 12 SRAM clock
 buffers' supply pins tied and the eight scan input nets renamed.
+
+Second sign-off run
+-------------------
+
+``signoff run signoff/xc_port.toml -j 4`` on the final stage run again, with the
+lockup latches and unread ``cfg`` bits listed. Its output, without notes, is in
+``xc_port_signoff.txt``. The grid and supply faults are gone; the undriven pins left
+are the 13 class-merge inputs. The verdict was FAIL, with gate-level simulation,
+RTL comparison, structure, IR drop, slack, electrical and record failing, since
+``signoff/pending`` did not list them yet. The IR check now runs: the VSS drop is
+1.022% against 1%, at an SRAM clock buffer beside the macro row. Clock insertion at
+SS is 281 ps (mean) with 62 ps of skew, and the DRC deck, run on 56 of the die's
+276 windows, found no violation outside the rules that stock blocks break.
