@@ -17,6 +17,32 @@ lef = "build/xc_port/abstract/xc_port.lef"
 gds = "build/xc_port/results/asap7/xc_port/base/6_final.gds"
 lib = { slow = "build/xc_port/abstract/xc_port_slow.lib", fast = "build/xc_port/abstract/xc_port_fast.lib", typical = "build/xc_port/abstract/xc_port_typical.lib" }
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.u_core.acknowledge", "u_reg_port.u_front.request"]
+reason = "register port handshake: the request enters the clk domain and the acknowledge the reg_clk domain, each through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n", "rst_n", "core_reset_n"]
+reason = "each reset is released through a two-stage synchroniser of its own domain; core_reset_n also tells the register port's reg_clk side that the core is out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.u_front.held_addr", "u_reg_port.u_front.held_write", "u_reg_port.u_front.held_wdata"]
+reason = "the request's address, direction and data are held in reg_clk from the request until the acknowledge, and the clk side takes them after its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.u_core.read_data"]
+reason = "read data changes only as the acknowledge rises and is stable while it is high, and the reg_clk side takes it after its synchronised acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_lockup_*"]
+reason = "a scan lockup latch between chains of reg_clk and clk reaches only scan inputs, which scan_en deselects in functional mode; chains shift with both clocks in step"
+
 # STRUCTURE
 [[allow]]
 what = "latch"

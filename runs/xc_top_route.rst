@@ -1,0 +1,86 @@
+xc_top: detailed routing and final stage of run h
+=================================================
+
+Run h of ``xc_top_clock_trunk.rst`` (own partition trunk, root delay, placement on
+the partition's ``4_cts`` abstract) was routed and finished to GDS. The final stage
+read the abstract written from the routed partition (``6_final`` of commit 8750815),
+and the GDS holds that partition's layout six times.
+
+Routing
+-------
+
+The first detailed route, on four threads beside the partition's ECO, was killed by
+the kernel for memory during its second pass. The second ran alone on eight threads
+with its passes limited to five (``DETAILED_ROUTE_END_ITERATION=5``), to reach GDS
+in the time left, and took 69 minutes at 18.4 GB::
+
+    [INFO DRT-0199]   Number of violations = 17124.
+    [INFO DRT-0199]   Number of violations = 2328.
+    [INFO DRT-0199]   Number of violations = 1838.
+    [INFO DRT-0199]   Number of violations = 57.
+    [INFO DRT-0199]   Number of violations = 6.
+
+Six violations are left in the routed top. The partition's RTL had changed since the
+top's synthesis (commit f03140e), and make would have started the top again from
+synthesis, so the routing and final stages were run with ORFS's ``do-`` targets,
+which skip that dependency. The top's own netlist does not change with that fix.
+
+Figures after routing
+---------------------
+
+From ``flow/xc_top/report_clock.tcl`` on ``6_final`` with extracted parasitics, in
+sign-off's functional mode, with the routed partition's abstract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - SS
+     - FF
+   * - top pin to partition clock pin
+     - 280 ps
+     - 282 (middle column) to 341 ps
+     - 189 to 240 ps
+   * - partition's own insertion (abstract arcs)
+     - 320 ps
+     - 202 to 284 ps
+     - 125 to 184 ps
+   * - top registers, mean (min, max)
+     -
+     - 650.4 ps (608.9, 751.5)
+     - 401.1 ps (361.9, 446.0)
+   * - top register skew
+     - 100 ps
+     - 142.6 ps
+     - 84.1 ps
+   * - hierarchy, min to max sink
+     - 600 ps, 100 ps skew
+     - 483.9 to 751.5 ps (267.6 ps)
+     - 313.9 to 446.0 ps (132.1 ps)
+   * - port registers from the mean
+     - 30 ps
+     - 28.8 ps
+     - 27.1 ps
+   * - setup WNS, TNS
+     -
+     - -103.8 ps, -1.05 ns
+     -
+   * - hold WNS
+     -
+     - 7.6 ps
+     - -38.1 ps
+
+Global-route parasitics had overstated the trunk's wire delay: the partition pins
+came out 100 to 170 ps earlier than at global route. The worst setup path is again
+a scan path from a partition chain's exit lockup latch, launched on the falling
+edge, into the plane register nearest the chain's exit in a spine column with few
+registers of its own (-103.8 ps). The cell area is 153,155 um2 with the six
+partitions, 71% of the core.
+
+Not done
+--------
+
+- The ECO stage was not run on the top.
+- The top's scan flush on the current stitching script, and a flat timing run on
+  the routed databases, are listed under the project's own checks.

@@ -49,7 +49,7 @@ the paths that the fix adds, and the partition must be built again.
 | top size | locked 36,000 x 1.5 | 40,059 synthesized | top synthesis, run h | within the locked limit |
 | partition outline | 1:2, 54% routed | 220 x 110 um, 52.0% routed | `runs/xc_port_route.rst` | open |
 | SLVT share | at most 32% of cells | xc_port 5.2% at global route | `runs/xc_port_cts_second.rst` | met before routing |
-| scan chains | 8 per partition, 16 in the top, every chain shifts | partition: all 8 shift on the placed database of the current stitching script | `scripts/scan_flush.py` | met on the partition; top not yet run on the current script (the run stopped at its 40-minute limit) |
+| scan chains | 8 per partition, 16 in the top, every chain shifts | partition: all 8 shift a pattern through on the routed database | `make check-scan-xc_port` (`scripts/scan_flush.py`) on `6_final` of 8750815 | met on the partition; the top's current stitching script not yet flushed (a trial stopped at its 40-minute limit) |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 at each of three reg_clk phases | `scripts/reset_x.py` on the synthesized netlists | met on netlists; open on the RTL, which Icarus cannot read |
 | static IR drop | 1% partition, 2% top | see the partition's second sign-off run | | open |
 | DRC, LVS | clean | partition: DRC clean on 56 of 276 windows, LVS pass | partition sign-off run | met on the partition |
