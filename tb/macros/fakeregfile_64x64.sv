@@ -33,8 +33,15 @@ module fakeregfile_64x64 (
   end
 
   // COLLISION CHECK
+  // Armed at the first edge with both enables low, so that a start from any state is
+  // not judged before the reset has reached the enables.
+  logic armed = 1'b0;
+
   always @(posedge rclk) begin
-    assert (!(ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in))
+    if (ren_in === 1'b0 && wen_in === 1'b0) begin
+      armed <= 1'b1;
+    end
+    assert (!(armed && ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in))
       else $error("fakeregfile_64x64: read and write of word %0d at one edge", raddr_in);
   end
 

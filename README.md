@@ -16,9 +16,12 @@ is `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The partition has reached GDS and one full
-sign-off run, whose verdict is FAIL. The top's detailed routing was running
-when this revision was written (below).
+The design is **not signed off**. Both levels have reached GDS. The partition
+has had two full sign-off runs (verdict FAIL, `runs/xc_port_signoff.txt`); the
+top's full run had reported the checks in `runs/xc_top_route.rst` and was still
+running its layout checks when this revision was written.
+
+![xc_top routed](runs/xc_top_final.png)
 
 The RTL is frozen at commit f03140e, `ROUNDS` = 4: 68,164 synthesized cells per
 partition, 40,059 in the top besides the partitions, 449,043 in all. The routed
@@ -35,24 +38,25 @@ the paths that the fix adds, and the partition must be built again.
 | throughput, sustained workload | 8.57 blocks per cycle (locked goal 8.55) | 8.571 | `signoff run signoff/xc_top.toml --only design,bench`, run `workload`, commit f03140e | met at RTL |
 | testbench runs on the RTL | all pass | 10 of 10 | same run | met at RTL |
 | coverage | 90% of lines and branches | partition 99.68% and 99.29% | `signoff run signoff/xc_port.toml` at 8750815 with `tables` (`runs/xc_port_route.rst`) | met, nothing excluded |
-| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95%; top 86.7% and 85% | partition at 6d7b539 (`runs/mutants_partition.rst`), top at fa48b3d (`runs/mutants_second.rst`) | met |
-| gate-level simulation | every run from three random starts and all ones | partition: `assign` fails from 3 starts, `rates` from 1 | partition sign-off run, layout of 8750815 | open: fixed in the RTL (f03140e), layout not rebuilt |
+| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95% (6d7b539, `runs/mutants_partition.rst`); both levels pass again at cdc45de, after the RTL fix | `signoff run --only mutants` in a clean-clone run of `.ci/run` at cdc45de (46 min, passed) | met |
+| gate-level simulation | every run from three random starts and all ones | partition: `assign` fails from 3 starts, `rates` from 1; top: all 20 pass once the SRAM model's collision check waits for the reset | partition sign-off run (layout of 8750815); `signoff run signoff/xc_top.toml --only gatesim` on run h | partition open: fixed in the RTL (f03140e), layout not rebuilt |
 | RTL against final netlist | every register | partition: 35 registers differ (loop class fields) | same run | open: same cause |
 | setup at SS, routed, extracted | WNS 0 | xc_port -86.2 ps, 1,037 endpoints | same run (`runs/xc_port_route.rst`) | open: issue permission fan-out into the loop; a sizing ECO reached -0.003 ps on its own estimate but was not routed |
 | hold at FF, routed | WNS 0 | xc_port -13.1 ps, 15 endpoints | same run | open |
-| setup at SS, top | WNS 0 | -197.0 ps at global route (estimate) | `runs/xc_top_clock_trunk.rst`, run h | open: scan wire from a partition exit |
-| insertion delay in the partition | 320 ps (350 at most) | 281 ps mean at SS | partition sign-off run | met |
-| skew in the partition | 80 ps | 62 ps | same run | met |
-| top clock: pin to partition clock pins | 280 ps | 385 to 512 ps (estimate) | `runs/xc_top_clock_trunk.rst`, run h | open (review row S8) |
-| insertion and skew across the hierarchy | 600 ps, 100 ps | 595 to 949 ps, 354 ps (estimate) | same run | open: the top's register tree spreads over 282 ps |
+| setup at SS, top | WNS 0 | -103.8 ps routed, 35 endpoints (scan inputs after a partition exit) | top sign-off run on run h (`runs/xc_top_route.rst`) | open |
+| insertion delay in the partition | 320 ps (350 at most) | 281 ps mean (sign-off), 317.7 ps to the latest sink (`make check-figures`) | partition sign-off run; routed database | met |
+| skew in the partition | 80 ps | 62 ps (sign-off), 71.4 ps (`make check-figures`) | same | met |
+| top clock: pin to partition clock pins | 280 ps | 282 to 341 ps at SS, routed | `flow/xc_top/report_clock.tcl` on run h's `6_final` | open (review row S8) |
+| insertion and skew across the hierarchy | 600 ps, 100 ps | 696.0 ps, 213.4 ps at SS, routed | `make check-figures` on both routed databases | open: outer-column partitions and the top's register tree |
 | partition size | locked 38,000 x 1.5 | 68,152 synthesized, 61,097 without buffers and ties | partition sign-off run | open: plan corrected in the specification |
 | top size | locked 36,000 x 1.5 | 40,059 synthesized | top synthesis, run h | within the locked limit |
 | partition outline | 1:2, 54% routed | 220 x 110 um, 52.0% routed | `runs/xc_port_route.rst` | open |
-| SLVT share | at most 32% of cells | xc_port 5.2% at global route | `runs/xc_port_cts_second.rst` | met before routing |
+| SLVT share | at most 32% of cells | 5.2% in the partition, 4.8% with the top | `make check-figures` on the routed databases | met |
 | scan chains | 8 per partition, 16 in the top, every chain shifts | partition: all 8 shift a pattern through on the routed database | `make check-scan-xc_port` (`scripts/scan_flush.py`) on `6_final` of 8750815 | met on the partition; the top's current stitching script not yet flushed (a trial stopped at its 40-minute limit) |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 at each of three reg_clk phases | `scripts/reset_x.py` on the synthesized netlists | met on netlists; open on the RTL, which Icarus cannot read |
-| static IR drop | 1% partition, 2% top | see the partition's second sign-off run | | open |
-| DRC, LVS | clean | partition: DRC clean on 56 of 276 windows, LVS pass | partition sign-off run | met on the partition |
+| static IR drop | 1% partition, 2% top | partition VSS 1.022% | partition sign-off run | open in the partition |
+| DRC, LVS | clean | partition: DRC clean on 56 of 276 windows, LVS pass; top: 6 router violations left after five passes | partition sign-off run, `runs/xc_top_route.rst` | open at the top |
+| flat timing across the hierarchy | met | func setup -93.9 ps (scan inputs), hold -55.1 ps at FF on shim inputs | `make check-flat-timing` on both routed databases | open |
 | power | | partition 107.5 mW at TT, 90.2 mW of it in the SRAM models | partition sign-off run | estimate |
 
 Every figure through an SRAM rests on its typical-only timing model, and the
