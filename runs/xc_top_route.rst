@@ -84,3 +84,28 @@ Not done
 - The ECO stage was not run on the top.
 - The top's scan flush on the current stitching script, and a flat timing run on
   the routed databases, are listed under the project's own checks.
+
+Sign-off
+--------
+
+``signoff run signoff/xc_top.toml -j 8`` on this database reported the checks up to
+coverage (``xc_top_signoff.txt``) and was then killed by the kernel for memory at
+14 GB, while the flat timing of the project's own checks and a gate-level run shared
+the machine. Its results:
+
+- pass: size, structure, placement, design, grid, parasitics, corners, macros, bench,
+  power, coverage;
+- crossings: 464 crossings without an entry. The register port's handshake, resets,
+  held data and scan lockup latches are now listed, and the check passes when run
+  alone;
+- gate-level simulation: every run stopped from the all-ones start on the SRAM
+  model's collision assertion at cycle 0, before the reset had reached the enables.
+  The model now arms the check at the first edge with both enables low, and the
+  check then passes 20 of 20 when run alone;
+- electrical: 268 pins over the 320 ps slew limit at SS, worst 614 ps at a scan
+  input of the assigner, and 4 scan ports without a buffer;
+- slack: setup -103.8 ps at SS, hold -12.1 ps at FF, and in shift mode -548.1 ps of
+  hold on the register port's request into its clk synchroniser.
+
+DRC, LVS, equivalence, the RTL comparison, IR drop, clocks, the SDC checks, routing
+and mutants were not reported by this run.
