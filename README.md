@@ -18,8 +18,9 @@ is `doc/design_review.rst`.
 
 The design is **not signed off**. Both levels have reached GDS. The partition
 has had two full sign-off runs (verdict FAIL, `runs/xc_port_signoff.txt`); the
-top's full run had reported the checks in `runs/xc_top_route.rst` and was still
-running its layout checks when this revision was written.
+top's full run reported the checks up to coverage and was then killed for memory
+(`runs/xc_top_route.rst`); its layout and equivalence checks were run again on
+their own at the end of the session, as far as the record says.
 
 ![xc_top routed](runs/xc_top_final.png)
 
