@@ -108,4 +108,15 @@ the machine. Its results:
   hold on the register port's request into its clk synchroniser.
 
 DRC, LVS, equivalence, the RTL comparison, IR drop, clocks, the SDC checks, routing
-and mutants were not reported by this run.
+and mutants were not reported by this run. All but DRC, routing and mutants were
+then run alone (``--only``, eight threads):
+
+- pass: clocks (16 of 16), SDC, exceptions, constrained, LVS;
+- equivalence: 48 partition scan inputs differ from the synthesized netlist, because
+  the stitching script rewires them; ``[[inserted]]`` now names them, not yet run;
+- RTL comparison: 1,290 of 10,047 registers differ, led by the assigner's
+  ``client_last_port`` and ``client_last_slot``; not yet examined;
+- IR drop: 4.57% on VDD and 4.58% on VSS against 2%.
+
+DRC and routing had not reported when the session ended; the top's mutants passed in
+the clean-clone CI run. The top's scan flush on this database was still simulating.
