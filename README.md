@@ -41,7 +41,7 @@ the paths that the fix adds, and the partition must be built again.
 | coverage | 90% of lines and branches | partition 99.68% and 99.29% | `signoff run signoff/xc_port.toml` at 8750815 with `tables` (`runs/xc_port_route.rst`) | met, nothing excluded |
 | mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95% (6d7b539, `runs/mutants_partition.rst`); both levels pass again at cdc45de, after the RTL fix | `signoff run --only mutants` in a clean-clone run of `.ci/run` at cdc45de (46 min, passed) | met |
 | gate-level simulation | every run from three random starts and all ones | partition: `assign` fails from 3 starts, `rates` from 1; top: all 20 pass once the SRAM model's collision check waits for the reset | partition sign-off run (layout of 8750815); `signoff run signoff/xc_top.toml --only gatesim` on run h | partition open: fixed in the RTL (f03140e), layout not rebuilt |
-| RTL against final netlist | every register | partition: 35 registers differ (loop class fields) | same run | open: same cause |
+| RTL against final netlist | every register | partition: 35 registers differ (loop class fields); top: 1,290 differ (assigner), not yet examined | sign-off runs of both levels | open |
 | setup at SS, routed, extracted | WNS 0 | xc_port -86.2 ps, 1,037 endpoints | same run (`runs/xc_port_route.rst`) | open: issue permission fan-out into the loop; a sizing ECO reached -0.003 ps on its own estimate but was not routed |
 | hold at FF, routed | WNS 0 | xc_port -13.1 ps, 15 endpoints | same run | open |
 | setup at SS, top | WNS 0 | -103.8 ps routed, 35 endpoints (scan inputs after a partition exit) | top sign-off run on run h (`runs/xc_top_route.rst`) | open |
@@ -55,8 +55,8 @@ the paths that the fix adds, and the partition must be built again.
 | SLVT share | at most 32% of cells | 5.2% in the partition, 4.8% with the top | `make check-figures` on the routed databases | met |
 | scan chains | 8 per partition, 16 in the top, every chain shifts | partition: all 8 shift a pattern through on the routed database | `make check-scan-xc_port` (`scripts/scan_flush.py`) on `6_final` of 8750815 | met on the partition; the top's current stitching script not yet flushed (a trial stopped at its 40-minute limit) |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 at each of three reg_clk phases | `scripts/reset_x.py` on the synthesized netlists | met on netlists; open on the RTL, which Icarus cannot read |
-| static IR drop | 1% partition, 2% top | partition VSS 1.022% | partition sign-off run | open in the partition |
-| DRC, LVS | clean | partition: DRC clean on 56 of 276 windows, LVS pass; top: 6 router violations left after five passes | partition sign-off run, `runs/xc_top_route.rst` | open at the top |
+| static IR drop | 1% partition, 2% top | partition VSS 1.022%; top 4.57% VDD, 4.58% VSS | sign-off runs of both levels | open |
+| DRC, LVS | clean | partition: DRC clean on 56 of 276 windows, LVS pass; top: LVS pass, DRC not run, 6 router violations left after five passes | sign-off runs, `runs/xc_top_route.rst` | open at the top |
 | flat timing across the hierarchy | met | func setup -93.9 ps (scan inputs), hold -55.1 ps at FF on shim inputs | `make check-flat-timing` on both routed databases | open |
 | power | | partition 107.5 mW at TT, 90.2 mW of it in the SRAM models | partition sign-off run | estimate |
 
