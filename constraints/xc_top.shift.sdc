@@ -38,3 +38,20 @@ set_output_delay {*}$core -max 2500 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 set_output_delay {*}$register -max 2500 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
+
+# RESETS
+# As in functional mode, both resets are asynchronous at the pins and enter a
+# two-stage synchronizer in their own domain; the tester holds them inactive
+# through shift, so they keep no hold check.
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# REGISTER PORT CROSSINGS
+# In shift mode every scan flop takes its scan input, so the functional crossings
+# from the register port's request and held address, write flag and data (reg_clk)
+# into the core's synchroniser and registers (clk) capture nothing, and their hold
+# checks are dropped, as in functional mode. The two clock trees differ by about
+# 500 ps of insertion, which the tester's common edge cannot remove. These flops'
+# scan outputs reach clk only through a lockup latch of their own clock, whose
+# paths start at the latch and stay timed. (A drop through every D pin served as
+# well but slowed the sign-off timer's path listing by over an hour.)
+set_false_path -hold -from [get_cells {u_reg_port.u_front.request* u_reg_port.u_front.held_*}] -to [get_clocks clk]

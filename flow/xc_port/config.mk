@@ -52,8 +52,11 @@ export PLACE_DENSITY    = 0.75
 export POST_GLOBAL_PLACE_TCL = $(XC_ROOT)/flow/post_global_place.tcl
 export XC_SCAN_EXIT_LOCKUP = 1
 export XC_SCAN_CHAINS   = 8
-export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
+# Margins: the routed partition of 8750815 lost 30 ps of setup from global route to
+# extracted parasitics (-56.2 to -86.2 ps) and missed hold by 13.1 ps at FF with a
+# 10 ps margin (runs: detailed routing record of the partition).
+export HOLD_SLACK_MARGIN  = 20
+export SETUP_SLACK_MARGIN = 20
 export TNS_END_PERCENT  = 100
 
 # CLOCK TREE

@@ -62,6 +62,8 @@ foreach tap_x [lsort -real [dict keys $partitions]] {
   incr column
 }
 set_dont_touch [get_cells {clock_trunk_* clock_branch_* clock_leaf_*}]
+source $::env(XC_ROOT)/flow/xc_top/lockup_clock.tcl
+xc_reclock_entry_lockups
 estimate_parasitics -placement
 
 # HIERARCHY BALANCE
