@@ -49,11 +49,13 @@ $(foreach level,$(LEVELS),route-$(level)): route-%: cts-%
 	$(call orfs,$*,$(DONT_USE)) route
 
 # The last setup misses are repaired on the routed database with extracted parasitics
-# (flow/eco.tcl), and its result takes the place of 5_route.odb: 'make eco-LEVEL
-# final-LEVEL'. Its detailed route needs as much memory as the first one.
+# by threshold-voltage swaps, which need no routing (flow/eco_vt.tcl), and its result
+# takes the place of 5_route.odb: 'make eco-LEVEL final-LEVEL'. flow/eco.tcl, which
+# resizes and routes again, is not used: its detailed route reads the routed database
+# as a whole route's violations (runs/xc_top_eco.rst).
 $(foreach level,$(LEVELS),eco-$(level)): eco-%: route-%
-	$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco.tcl run
-	cp $(call results,$*)/5_4_eco.odb $(call results,$*)/5_route.odb
+	$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt.tcl run
+	cp $(call results,$*)/5_4_eco_vt.odb $(call results,$*)/5_route.odb
 
 $(foreach level,$(LEVELS),final-$(level)): final-%: route-%
 	$(call orfs,$*,$(DONT_USE)) finish

@@ -1,4 +1,6 @@
-# ROUTED ECO
+# ROUTED ECO (not used by the Makefile: its detailed route on the routed top read
+# the database as a whole route's violations and was stopped, runs/xc_top_eco.rst;
+# 'make eco-LEVEL' runs flow/eco_vt.tcl)
 # Makes the level's own edits (XC_ECO_EDIT_TCL, if the level has any), repairs the
 # setup misses left after detailed routing on extracted parasitics, then routes the
 # changed pins again. Writes 5_4_eco.odb, which the Makefile copies over

@@ -1,0 +1,70 @@
+# ROUTED THRESHOLD-VOLTAGE ECO
+# Repairs the setup misses left after detailed routing, on extracted parasitics, by
+# threshold-voltage swaps alone: an ASAP7 cell's LVT, RVT and SLVT flavours share
+# their outline, pins and metal, so a swap leaves every wire and via valid and needs
+# no routing. Writes 5_4_eco_vt.odb, which the Makefile copies over 5_route.odb
+# ahead of the final stage.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(XC_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# EXTRACTED PARASITICS
+# One rule set serves every corner, read once for each.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/5_route_eco_vt.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+proc xc_report {} {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+xc_report
+
+# Cells of the clock tree keep their flavour, so that insertion delay and skew
+# stay as built.
+set block [ord::get_db_block]
+set masters {}
+set footprints {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set masters [$inst getName] [$master getName]
+  dict set footprints [$master getName] [list [$master getWidth] [$master getHeight]]
+}
+set_dont_touch [get_cells -quiet {clkbuf_* clkload* clock_* delaybuf_* sram_clock_*}]
+
+# The global router's callback on a master swap needs its incremental mode open,
+# or it crashes (signal 11 in GlobalRouter::addDirtyNet). It refreshes only the
+# guides of the swapped cells' nets; the routed wires stay as they are.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp
+global_route -end_incremental -allow_congestion
+
+# Every change must be a swap between flavours of one cell: same outline, and the
+# name the same but for its flavour suffix.
+set swapped 0
+foreach inst [$block getInsts] {
+  set before [dict get $masters [$inst getName]]
+  set master [$inst getMaster]
+  set after [$master getName]
+  if {$before eq $after} {
+    continue
+  }
+  regsub {_ASAP7_75t_(R|L|SL)$} $before {} base_before
+  regsub {_ASAP7_75t_(R|L|SL)$} $after {} base_after
+  if {$base_before ne $base_after ||
+      [dict get $footprints $before] ne [list [$master getWidth] [$master getHeight]]} {
+    utl::error FLW 970 "[$inst getName]: $before became $after, which is not a flavour swap"
+  }
+  incr swapped
+}
+utl::info FLW 971 "threshold-voltage ECO: $swapped cells swapped"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_vt.odb
+xc_report
