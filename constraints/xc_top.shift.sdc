@@ -42,7 +42,8 @@ set_output_delay {*}$register -min 0 $register_outputs
 # RESETS
 # As in functional mode, both resets are asynchronous at the pins and enter a
 # two-stage synchronizer in their own domain; the tester holds them inactive
-# through shift, so they keep no hold check.
+# through shift, so they keep no hold check, and a bound of one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # REGISTER PORT CROSSINGS
