@@ -55,6 +55,7 @@ $(foreach level,$(LEVELS),route-$(level)): route-%: cts-%
 # as a whole route's violations (runs/xc_top_eco.rst).
 $(foreach level,$(LEVELS),eco-$(level)): eco-%: route-%
 	$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt.tcl run
+	$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt_apply.tcl run
 	cp $(call results,$*)/5_4_eco_vt.odb $(call results,$*)/5_route.odb
 
 $(foreach level,$(LEVELS),final-$(level)): final-%: route-%

@@ -592,6 +592,8 @@ gives 68,164 cells per partition and 40,059 in the top besides the partitions,
 449,043 in all with the six copies. The first routed partition (RTL of the
 commit before the fix, with the same cell count) holds 12,249 um2 of cells and
 macros in its 23,538 um2 core (52.0%). At the 54% target that logic needs a core
-of about 22,700 um2, a 1:2 core of about 213 x 106.5 um, and the 220 x 110 um
-outline is kept until the partition's timing is closed. From here on an RTL
-change needs a reason from a report, a review or a failing test.
+of about 22,700 um2, a 1:2 core of about 213 x 106.5 um. The partition of the
+frozen RTL, built again on the 220 x 110 um outline with 20 ps repair margins and
+a routed threshold-voltage ECO, holds 12,631 um2 in the same core (53.7%), so the
+220 x 110 um outline (core 217.9 x 108.0 um) is the corrected one and stays. From
+here on an RTL change needs a reason from a report, a review or a failing test.

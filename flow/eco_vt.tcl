@@ -2,8 +2,11 @@
 # Repairs the setup misses left after detailed routing, on extracted parasitics, by
 # threshold-voltage swaps alone: an ASAP7 cell's LVT, RVT and SLVT flavours share
 # their outline, pins and metal, so a swap leaves every wire and via valid and needs
-# no routing. Writes 5_4_eco_vt.odb, which the Makefile copies over 5_route.odb
-# ahead of the final stage.
+# no routing. This session chooses the swaps and writes them to eco_vt_swaps.txt;
+# flow/eco_vt_apply.tcl makes them on 5_route.odb in a session without the global
+# router and writes 5_4_eco_vt.odb, which the Makefile copies over 5_route.odb ahead
+# of the final stage. (Here the router's incremental mode, which the swaps need in
+# this session, removed the routed wires of 5,349 nets on the partition.)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
@@ -50,6 +53,7 @@ global_route -end_incremental -allow_congestion
 # Every change must be a swap between flavours of one cell: same outline, and the
 # name the same but for its flavour suffix.
 set swapped 0
+set list [open $::env(RESULTS_DIR)/eco_vt_swaps.txt w]
 foreach inst [$block getInsts] {
   set before [dict get $masters [$inst getName]]
   set master [$inst getMaster]
@@ -63,8 +67,9 @@ foreach inst [$block getInsts] {
       [dict get $footprints $before] ne [list [$master getWidth] [$master getHeight]]} {
     utl::error FLW 970 "[$inst getName]: $before became $after, which is not a flavour swap"
   }
+  puts $list [list [$inst getName] $before $after]
   incr swapped
 }
-utl::info FLW 971 "threshold-voltage ECO: $swapped cells swapped"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_vt.odb
+close $list
+utl::info FLW 971 "threshold-voltage ECO: $swapped cells to swap"
 xc_report

@@ -24,3 +24,7 @@ xc_port_route_f,xc_port,220.1x110.2,6 final (routed),-86.2,-19566.0,-13.1,0,0,93
 xc_top_trunk_g,xc_top,680.4x320.5,5_1 global route,-247.9,-3878.2,,0,,,71,,abstract of the partition's clock tree; stock builder: 108 delay buffers; partition pins 607 ps; registers 770 ps; estimates
 xc_top_trunk_h,xc_top,680.4x320.5,5_1 global route,-197.0,-25254.1,-139.0,0,,,71,,own partition trunk and root delay; pins 385 to 512 ps; register skew 282 ps; sign-off's func mode on global-route parasitics; estimates
 xc_top_fence_j,xc_top,680.4x320.5,3_5 detailed placement (failed),,,,,,,,,column fences: DPL-0036 after 31 minutes; withdrawn
+xc_port_freeze_grt,xc_port,220.1x110.2,5_1 global route,-112.7,-39118.0,11.6,0,,,,,frozen RTL f03140e with 20 ps margins (31a383d); worst path a configuration clock gate's enable; register latency 250 to 355 ps at SS
+xc_port_freeze_route,xc_port,220.1x110.2,5_2 detailed route,-111.7,-42750.4,8.7,0,0,,,,10 router passes in 2 h 13 min at 28.6 GB; extracted parasitics
+xc_port_freeze_eco,xc_port,220.1x110.2,6 final after threshold-voltage ECO,-34.2,-956.2,met,0,0,12631,53.7,,1959 cells swapped without routing; sign-off's figures at SS (setup) and every corner (hold met); SLVT 10.1%
+xc_top_k,xc_top,680.4x320.5,6 final (run h routing) after threshold-voltage ECO,-92.6,-1269.0,-13.5,0,6,,,,run h's routing on the partition of f03140e; 3 cells swapped; sign-off's figures; hold at FF

@@ -59,7 +59,7 @@ sdc = ["constraints/xc_top.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, lockup latches and chains are inserted after synthesis"
 

@@ -16,49 +16,50 @@ is `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. Both levels have reached GDS. The partition
-has had two full sign-off runs (verdict FAIL, `runs/xc_port_signoff.txt`); the
-top's full run reported the checks up to coverage and was then killed for memory
-(`runs/xc_top_route.rst`); its layout and equivalence checks were run again on
-their own at the end of the session, as far as the record says.
+The design is **not signed off**. Both levels are routed to GDS on the frozen
+RTL. The partition of commit f03140e was built again (flow of 31a383d), routed
+clean in ten router passes and repaired by a routed threshold-voltage ECO
+(`runs/xc_port_route_freeze.rst`); its full sign-off run (`runs/xc_port_signoff.txt`)
+passes 20 checks, LVS and DRC among them, and misses setup (-34.2 ps), slew and
+size; it also failed four pending rows that no longer miss, which are removed. The top keeps the routing
+of run h, takes the new partition's abstract and GDS and the same ECO (run k,
+`runs/xc_top_eco.rst`); its sign-off ran without `drc`, `routing`, `rtl`,
+`gatesim`, `bench`, `coverage` and `mutants` (`runs/xc_top_signoff.txt`).
 
 ![xc_top routed](runs/xc_top_final.png)
 
 The RTL is frozen at commit f03140e, `ROUNDS` = 4: 68,164 synthesized cells per
 partition, 40,059 in the top besides the partitions, 449,043 in all. The routed
-partition holds 12,249 um2 of cells and macros in a 23,538 um2 core (52.0%),
-so a 1:2 core of about 213 x 106.5 um reaches the 54% target; the 220 x 110 um
-outline stays until the partition's timing is closed. The fix of f03140e
-connects the class-merge ports between the egress write and the adaptation loop,
-which sign-off's gate-level simulation and RTL comparison found unconnected. The
-routed partition is of commit 8750815, before that fix, so its timing leaves out
-the paths that the fix adds, and the partition must be built again.
+partition of the frozen RTL holds 12,631 um2 of cells and macros in its
+23,538 um2 core (53.7%, 54% as the flow reports it); the 220 x 110 um outline
+therefore stays.
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
 | throughput, sustained workload | 8.57 blocks per cycle (locked goal 8.55) | 8.571 | `signoff run signoff/xc_top.toml --only design,bench`, run `workload`, commit f03140e | met at RTL |
 | testbench runs on the RTL | all pass | 10 of 10 | same run | met at RTL |
-| coverage | 90% of lines and branches | partition 99.68% and 99.29% | `signoff run signoff/xc_port.toml` at 8750815 with `tables` (`runs/xc_port_route.rst`) | met, nothing excluded |
-| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95% (6d7b539, `runs/mutants_partition.rst`); both levels pass again at cdc45de, after the RTL fix | `signoff run --only mutants` in a clean-clone run of `.ci/run` at cdc45de (46 min, passed) | met |
-| gate-level simulation | every run from three random starts and all ones | partition: `assign` fails from 3 starts, `rates` from 1; top: all 20 pass once the SRAM model's collision check waits for the reset | partition sign-off run (layout of 8750815); `signoff run signoff/xc_top.toml --only gatesim` on run h | partition open: fixed in the RTL (f03140e), layout not rebuilt |
-| RTL against final netlist | every register | partition: 35 registers differ (loop class fields); top: 1,290 differ (assigner), not yet examined | sign-off runs of both levels | open |
-| setup at SS, routed, extracted | WNS 0 | xc_port -86.2 ps, 1,037 endpoints | same run (`runs/xc_port_route.rst`) | open: issue permission fan-out into the loop; a sizing ECO reached -0.003 ps on its own estimate but was not routed |
-| hold at FF, routed | WNS 0 | xc_port -13.1 ps, 15 endpoints | same run | open |
-| setup at SS, top | WNS 0 | -103.8 ps routed, 35 endpoints (scan inputs after a partition exit) | top sign-off run on run h (`runs/xc_top_route.rst`) | open |
-| insertion delay in the partition | 320 ps (350 at most) | 281 ps mean (sign-off), 317.7 ps to the latest sink (`make check-figures`) | partition sign-off run; routed database | met |
-| skew in the partition | 80 ps | 62 ps (sign-off), 71.4 ps (`make check-figures`) | same | met |
+| coverage | 90% of lines and branches | partition 100% of lines, 99.65% of branches | partition sign-off run, layout of f03140e (`runs/xc_port_signoff.txt`) | met, nothing excluded |
+| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95% (6d7b539, `runs/mutants_partition.rst`); both levels pass in a clean-clone run of `.ci/run` at dc6817e | `signoff run --only mutants` in `.ci/run` | met |
+| gate-level simulation | every run from three random starts and all ones | partition: every run passes from zero, three random starts and all ones (layout of f03140e); top: all 20 pass (run h, before the partition was rebuilt) | partition sign-off run; `signoff run signoff/xc_top.toml --only gatesim` on run h | met on the partition |
+| RTL against final netlist | every register | partition: every register matches (78 of 21,895 points rest on random cycles, layout of f03140e); top: 1,290 differ (assigner and planes), under examination | sign-off runs of both levels | open at the top |
+| setup at SS, routed, extracted | WNS 0 | xc_port -34.2 ps, 89 endpoints (issue permission into the loop's pending logic), -9.6 ps at tx_data[89]; before the ECO -111.7 ps | partition sign-off run, layout of f03140e | open |
+| hold, routed | WNS 0 | xc_port met at SS, TT and FF | same run | met in the partition |
+| setup at SS, top | WNS 0 | -92.6 ps, 35 endpoints (scan inputs after a partition exit lockup, a 200 um wire) | top sign-off run on run k | open |
+| hold at FF, top | WNS 0 | -13.5 ps, 49 endpoints (partition fab_out into plane registers); shift hold at SS -6.9 ps (was -548.1 ps before the shift SDC's crossing exceptions) | same run | open |
+| insertion delay in the partition | 320 ps (350 at most) | 286.4 ps mean at SS (sign-off); 315.3 ps to the latest sink (`make check-figures`) | partition sign-off run; routed database | met |
+| skew in the partition | 80 ps | 56.8 ps (sign-off); 103.1 ps from the earliest sink (212.1 ps) to the latest (`make check-figures`) | same | met at sign-off; the own check counts from the clock gates and SRAMs (212.1 ps) and misses |
 | top clock: pin to partition clock pins | 280 ps | 282 to 341 ps at SS, routed | `flow/xc_top/report_clock.tcl` on run h's `6_final` | open (review row S8) |
-| insertion and skew across the hierarchy | 600 ps, 100 ps | 696.0 ps, 213.4 ps at SS, routed | `make check-figures` on both routed databases | open: outer-column partitions and the top's register tree |
-| partition size | locked 38,000 x 1.5 | 68,152 synthesized, 61,097 without buffers and ties | partition sign-off run | open: plan corrected in the specification |
+| insertion and skew across the hierarchy | 600 ps, 100 ps | 696.0 ps, 250.9 ps at SS, routed; outer-column partitions 604 to 616 ps | `make check-figures` on both routed databases (partition of f03140e, top run k) | open |
+| partition size | locked 38,000 x 1.5 | 61,097 without buffers and ties (68,164 synthesized) | partition sign-off run | open: plan corrected in the specification |
 | top size | locked 36,000 x 1.5 | 40,059 synthesized | top synthesis, run h | within the locked limit |
-| partition outline | 1:2, 54% routed | 220 x 110 um, 52.0% routed | `runs/xc_port_route.rst` | open |
-| SLVT share | at most 32% of cells | 5.2% in the partition, 4.8% with the top | `make check-figures` on the routed databases | met |
-| scan chains | 8 per partition, 16 in the top, every chain shifts | partition: all 8 shift a pattern through on the routed database | `make check-scan-xc_port` (`scripts/scan_flush.py`) on `6_final` of 8750815 | met on the partition; the top's current stitching script not yet flushed (a trial stopped at its 40-minute limit) |
+| partition outline | 1:2, 54% routed | 220 x 110 um, 53.7% routed | `make check-figures`, layout of f03140e | met |
+| SLVT share | at most 32% of cells | 10.1% in the partition after the ECO, 9.2% with the top | `make check-figures` on the routed databases | met |
+| scan chains | 8 per partition, 16 in the top, every chain shifts | partition: all 8 shift a pattern through, 0 wrong and 0 unknown bits | `make check-scan-xc_port` on `6_final` of f03140e | met on the partition; the top's flush on its routed database has not finished a run |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 at each of three reg_clk phases | `scripts/reset_x.py` on the synthesized netlists | met on netlists; open on the RTL, which Icarus cannot read |
-| static IR drop | 1% partition, 2% top | partition VSS 1.022%; top 4.57% VDD, 4.58% VSS | sign-off runs of both levels | open |
-| DRC, LVS | clean | partition: DRC clean on 56 of 276 windows, LVS pass; top: LVS pass, DRC not run, 6 router violations left after five passes | sign-off runs, `runs/xc_top_route.rst` | open at the top |
-| flat timing across the hierarchy | met | func setup -93.9 ps (scan inputs), hold -55.1 ps at FF on shim inputs | `make check-flat-timing` on both routed databases | open |
-| power | | partition 107.5 mW at TT, 90.2 mW of it in the SRAM models | partition sign-off run | estimate |
+| static IR drop | 1% partition, 2% top | partition 0.925% (6.5 mV, layout of f03140e); top VDD 4.56%, VSS within 2% (run k) | sign-off runs of both levels | met in the partition; open at the top (runs/xc_top_eco.rst) |
+| DRC, LVS | clean | partition: DRC pass on 56 of 276 windows, 0 router violations; partition LVS pass; top: LVS pass (run k), DRC not run, 6 router violations left after five passes (run h) | sign-off runs | open |
+| flat timing across the hierarchy | met | func hold at FF -49.9 ps (tx3_ready into the output FIFO, fab_out into planes), run k with the partition of f03140e; its other corners and modes not finished | `make check-flat-timing` on both routed databases | open |
+| power | | partition 107.9 mW at TT, 90.2 mW of it in the SRAM models | partition sign-off run | estimate |
 
 Every figure through an SRAM rests on its typical-only timing model, and the
 top's rest on an abstract of the partition: all of them are estimates. Every
@@ -101,8 +102,9 @@ leaves the run open rather than failed.
 stage targets build the layout; `make checks` runs the project's own checks on
 the latest database of each level; `make signoff` rebuilds both levels to GDS,
 runs `signoff run` on both configurations and then the own checks. The routed
-ECO (`flow/eco.tcl`) is a separate step, `make eco-LEVEL final-LEVEL`: its
-sizing was seen to work on the partition, but its detailed route has not yet
-finished a run (it was killed for memory beside the top's router). The top's
+ECO is a separate step, `make eco-LEVEL final-LEVEL`: threshold-voltage swaps
+chosen on extracted parasitics (`flow/eco_vt.tcl`) and made without routing
+(`flow/eco_vt_apply.tcl`). The ECO that resizes and routes again (`flow/eco.tcl`)
+is not used, since its detailed route re-routed the whole design. The top's
 stages after global routing were run with ORFS's `do-` targets, since the RTL
 of the partition changed after the top's synthesis.
