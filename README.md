@@ -21,10 +21,11 @@ RTL. The partition of commit f03140e was built again (flow of 31a383d), routed
 clean in ten router passes and repaired by a routed threshold-voltage ECO
 (`runs/xc_port_route_freeze.rst`); its full sign-off run (`runs/xc_port_signoff.txt`)
 passes 20 checks, LVS and DRC among them, and misses setup (-34.2 ps), slew and
-size; it also failed four pending rows that no longer miss, which are removed. The top keeps the routing
-of run h, takes the new partition's abstract and GDS and the same ECO (run k,
-`runs/xc_top_eco.rst`); its sign-off ran without `drc`, `routing`, `rtl`,
-`gatesim`, `bench`, `coverage` and `mutants` (`runs/xc_top_signoff.txt`).
+size; it also failed four pending rows that no longer miss, which are removed.
+The ECO's scripts are those of commit 33a1b78. The top keeps the routing of run h,
+takes the new partition's abstract and GDS and the same ECO (run k,
+`runs/xc_top_eco.rst`); its sign-off ran without `drc`, `routing`, `gatesim`,
+`bench`, `coverage` and `mutants` (`runs/xc_top_signoff.txt`).
 
 ![xc_top routed](runs/xc_top_final.png)
 
