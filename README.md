@@ -42,7 +42,7 @@ therefore stays.
 | coverage | 90% of lines and branches | partition 100% of lines, 99.65% of branches | partition sign-off run, layout of f03140e (`runs/xc_port_signoff.txt`) | met, nothing excluded |
 | mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95% (6d7b539, `runs/mutants_partition.rst`); both levels pass in a clean-clone run of `.ci/run` at dc6817e | `signoff run --only mutants` in `.ci/run` | met |
 | gate-level simulation | every run from three random starts and all ones | partition: every run passes from zero, three random starts and all ones (layout of f03140e); top: all 20 pass (run h, before the partition was rebuilt) | partition sign-off run; `signoff run signoff/xc_top.toml --only gatesim` on run h | met on the partition |
-| RTL against final netlist | every register | partition: every register matches (78 of 21,895 points rest on random cycles, layout of f03140e); top: 1,290 differ (assigner and planes), under examination | sign-off runs of both levels | open at the top |
+| RTL against final netlist | every register | partition: every register matches (78 of 21,895 points rest on random cycles, layout of f03140e); top: 1,290 not proved, from synthesis naming and merging registers (`runs/xc_top_rtl_check.rst`) | sign-off runs of both levels | open at the top |
 | setup at SS, routed, extracted | WNS 0 | xc_port -34.2 ps, 89 endpoints (issue permission into the loop's pending logic), -9.6 ps at tx_data[89]; before the ECO -111.7 ps | partition sign-off run, layout of f03140e | open |
 | hold, routed | WNS 0 | xc_port met at SS, TT and FF | same run | met in the partition |
 | setup at SS, top | WNS 0 | -92.6 ps, 35 endpoints (scan inputs after a partition exit lockup, a 200 um wire) | top sign-off run on run k | open |
