@@ -39,6 +39,8 @@ export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_SCRIPT            = $(XC_ROOT)/flow/synth.tcl
 export XC_CLOCK_GATE_MIN_FLOPS = 8
+# Register arrays keep one named register per element (flow/synth.tcl).
+export XC_SYNTH_WORD_REGISTERS = 1
 export ADDER_MAP_FILE          :=
 export SYNTH_ARGS              = -noabc
 
