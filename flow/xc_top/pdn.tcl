@@ -7,12 +7,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, straps on M5, M6 and M7. The M7 straps run across the whole
 # die, over the partitions too, and are the top's supply pins.
+#
+# M7 PITCH
+# Each partition's supply pins are M6 stripes across its width, and a partition's
+# current enters the top's grid along them. The partition columns stand 225.12 um
+# apart, 21 times 10.72 um, so at a pitch of 10.72 um one pair of M7 straps (VSS
+# 0.336 um west of a pin stripe's middle, VDD 0.336 um east of it) crosses the
+# middle of every partition's pins: VSS centres lie at 1.08 + 6.476 + k * 10.72 um
+# and VDD centres 0.672 um further east. At 10.8 um the nearest strap was up to
+# 4.34 um along the 0.288 um stripe from the middle, about 26 mV of drop in that
+# stripe (the routed top of run h).
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.72 -offset 6.476
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
