@@ -96,6 +96,42 @@ foreach inst [$block getInsts] {
   }
 }
 
+# EXIT FLOPS
+# A block's chain ends on its exit lockup latch, which leaves only half a cycle for
+# the wire to the next flop. Each block chain is therefore followed by the flop of
+# the level's main clock nearest to its scan_out pin, taken from all the level's
+# flops before they are cut into slices; the rest of its group follows from the
+# slice. Chosen within the slice alone, that flop was up to 200 um from the pin
+# (routed top of run k: -92.6 ps at SS). Synchronizers' first stages are left out.
+set flop_count [llength $flops]
+set clock_counts {}
+foreach element $flops {
+  dict incr clock_counts [lindex $element 4]
+}
+set level_clock [lindex [lsort -stride 2 -index 1 -integer $clock_counts] end-1]
+set exit_flops {}
+foreach element $blocks {
+  lassign [lindex $element 3] inst j
+  lassign [xc_location [$inst findITerm "scan_out\[$j\]"]] x y
+  set best -1
+  set best_distance -1
+  set index 0
+  foreach flop $flops {
+    if {[lindex $flop 4] eq $level_clock && ![string match *stage_meta* [[lindex $flop 3] getName]]} {
+      set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best >= 0} {
+    dict set exit_flops [lindex $element 3] [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+  }
+}
+
 # SLICES
 set flops [lsort -integer -index 0 $flops]
 set blocks [lsort -integer -index 0 $blocks]
@@ -139,6 +175,11 @@ for {set c 0} {$c < $chain_count} {incr c} {
     lappend chain $element
     lassign [lindex $element 3] inst j
     lassign [xc_location [$inst findITerm "scan_out\[$j\]"]] x y
+    if {[dict exists $exit_flops [lindex $element 3]]} {
+      set flop [dict get $exit_flops [lindex $element 3]]
+      lappend chain $flop
+      lassign $flop x y
+    }
     set count [expr {$element eq [lindex $block_order end] ? [llength $remaining] : $group_size}]
     for {set k 0} {$k < $count} {incr k} {
       # Nearest flop to the last one taken.
@@ -308,4 +349,4 @@ foreach element $blocks {
   }
 }
 
-utl::info FLW 921 "scan: $chain_count chains over [llength $flops] flops and [llength $blocks] block chains, $lockups lockup latches, $buffers block pin buffers"
+utl::info FLW 921 "scan: $chain_count chains over $flop_count flops and [llength $blocks] block chains, $lockups lockup latches, $buffers block pin buffers"
