@@ -193,6 +193,63 @@ utl::info FLW 953 [format "clock means after balance: partitions %.1f ps, regist
 # built, so the constraints are read again before timing repair. SDC_FILE is unset
 # by this stage, hence the flow's own name for it.
 read_sdc $::env(XC_SDC_FILE)
+
+# BOUNDARY HOLD MARGIN (flow only)
+# A partition view holds one clock-to-output table per corner, lying between the
+# routed partition's early and late arrivals: at FF, fab_out[44] reads 224 ps in the
+# view against 208 ps early and 242 ps late in the partition itself (5 fF load). Flat
+# timing of the routed top of run k found hold 36 to 44 ps worse than sign-off's
+# timing on the views, on partition outputs into top registers (fab_out into plane
+# input registers, cfg_rdata into the register port) and on a top input into a
+# partition (tx3_ready). Here, in the flow only, the top registers that capture a
+# partition output and the partitions' own clock pins get 40 ps more hold
+# uncertainty, so that hold repair covers what the view hides. Sign-off reads the
+# project's SDC, which has none of this.
+# The capturing registers are found in the database: from each partition output
+# through combinational cells to the first cell with a clock pin.
+set boundary_clock_pins [get_pins u_port*/clk]
+set frontier {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "xc_port"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+}
+set seen {}
+while {[llength $frontier]} {
+  set net [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  if {[dict exists $seen $net]} {
+    continue
+  }
+  dict set seen $net 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getName] eq "xc_port"} {
+      continue
+    }
+    if {[$master findMTerm CLK] ne "NULL"} {
+      lappend boundary_clock_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend frontier [$output getNet]
+      }
+    }
+  }
+}
+set boundary_clock_pins [lsort -unique $boundary_clock_pins]
+set_clock_uncertainty -hold 48 $boundary_clock_pins
+utl::info FLW 955 "boundary hold margin: 40 ps more hold uncertainty at [llength $boundary_clock_pins] clock pins"
+
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
