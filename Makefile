@@ -33,10 +33,11 @@ $(foreach level,$(LEVELS),synth-$(level)): synth-%:
 $(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%: synth-%
 	$(call orfs,$*,$(DONT_USE)) floorplan
 
-# The clock tree starts from 3_place.odb, so the repaired placement takes its place.
+# The clock tree starts from 3_place.odb, so the repaired placement takes its place,
+# with the repair's date (cp -p): a later call then leaves the clock tree standing.
 $(foreach level,$(LEVELS),place-$(level)): place-%: floorplan-%
 	$(call orfs,$*,$(DONT_USE)) place place_repair_timing
-	cp $(call results,$*)/3_6_place_repair_timing.odb $(call results,$*)/3_place.odb
+	cp -p $(call results,$*)/3_6_place_repair_timing.odb $(call results,$*)/3_place.odb
 	$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/report_place.tcl run
 
 $(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
@@ -52,13 +53,19 @@ $(foreach level,$(LEVELS),route-$(level)): route-%: cts-%
 # by threshold-voltage swaps, which need no routing (flow/eco_vt.tcl), and its result
 # takes the place of 5_route.odb: 'make eco-LEVEL final-LEVEL'. flow/eco.tcl, which
 # resizes and routes again, is not used: its detailed route reads the routed database
-# as a whole route's violations (runs/xc_top_eco.rst).
+# as a whole route's violations (runs/xc_top_eco.rst). The ECO runs once per routing:
+# it is skipped while its result is newer than the routed database (5_3_fillcell.odb),
+# so that the final stage never swaps twice.
 $(foreach level,$(LEVELS),eco-$(level)): eco-%: route-%
-	$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt.tcl run
-	$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt_apply.tcl run
-	cp $(call results,$*)/5_4_eco_vt.odb $(call results,$*)/5_route.odb
+	if [ $(call results,$*)/5_4_eco_vt.odb -nt $(call results,$*)/5_3_fillcell.odb ]; then \
+		echo "threshold-voltage ECO of $* is newer than its routing: kept"; \
+	else \
+		$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt.tcl run && \
+		$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt_apply.tcl run && \
+		cp $(call results,$*)/5_4_eco_vt.odb $(call results,$*)/5_route.odb; \
+	fi
 
-$(foreach level,$(LEVELS),final-$(level)): final-%: route-%
+$(foreach level,$(LEVELS),final-$(level)): final-%: eco-%
 	$(call orfs,$*,$(DONT_USE)) finish
 
 # The top needs the routed partition's abstract: one LEF and one Liberty view per
