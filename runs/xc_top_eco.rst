@@ -93,3 +93,67 @@ the current leaves the pins where the model puts it. The core grid's 10.8 um pit
 cannot meet all three partition columns (their middles are 225.12 um apart), so
 this needs straps in the ``partition`` macro grid of ``flow/xc_top/pdn.tcl``. It
 needs the top's grid and routing built again and is not yet done.
+
+Full sign-off run and flat timing on run k
+------------------------------------------
+
+``signoff run signoff/xc_top.toml -j 4`` on run k, with the synthesized netlist of
+run h in place, ran every check. Its report folder and the flat-timing log were on
+the build machine, which was replaced before they were copied; the figures below
+were read off the report as the checks ended, and ``drc`` and ``mutants`` had not
+ended when the machine went. A top built again on the flow of this record's
+fixes gives the next full report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - verdict
+     - checks
+   * - pass
+     - lock, size, design, structure, grid, placement, parasitics, corners,
+       crossings, bench (14 of 14 items), power, clocks, exceptions, constrained,
+       sdc, lvs, coverage, macros, gatesim (20 of 20 runs)
+   * - open
+     - electrical, slack (as above), equiv (5 of 6: partition scan inputs), ir
+       (VDD 4.56%, VSS 4.60%), rtl (4 of 6: ``xc_top_rtl_check.rst``)
+   * - fail
+     - routing: the six violations that run h's five router passes left (an M2
+       end-of-line space at ``u_assigner``, M3 spacing to VSS)
+   * - not ended
+     - drc, mutants
+
+``make check-flat-timing`` (both routed netlists, each level's extracted SPEF,
+partition of f03140e), all four sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - worst slack
+     - where
+   * - func, SS, setup
+     - -110.0 ps
+     - a top entry lockup latch into a partition chain's scan input; off scan
+       paths -24.9 ps (``u_port3`` read pointer to ``tx3_data[89]``)
+   * - func, SS, hold
+     - -51.1 ps
+     - partition boundary
+   * - func, FF, hold
+     - -49.9 ps
+     - ``tx3_ready`` into the output FIFO; ``fab_out`` into plane registers -40 ps
+   * - shift, SS, setup
+     - met (+4,433 ps)
+     -
+   * - shift, SS, hold
+     - -51.1 ps
+     - as in func
+   * - shift, FF, hold
+     - -40.5 ps
+     - as in func
+
+The hold figures are 36 to 44 ps worse than sign-off's on the partition views
+(-13.5 ps at FF), on paths that cross a partition's boundary. A view holds one
+clock-to-output figure per corner, between the partition's early and late
+arrivals (``fab_out[44]`` at FF: 224 ps in the view, 208 ps early and 242 ps late
+in the partition), which is why. The top's flow now repairs hold at those
+boundary registers with 40 ps more uncertainty (``flow/xc_top/post_cts.tcl``).
