@@ -202,17 +202,51 @@ read_sdc $::env(XC_SDC_FILE)
 # timing on the views, on partition outputs into top registers (fab_out into plane
 # input registers, cfg_rdata into the register port) and on a top input into a
 # partition (tx3_ready). Here, in the flow only, the top registers that capture a
-# partition output and the partitions' own clock pins get 40 ps more hold
-# uncertainty, so that hold repair covers what the view hides. Sign-off reads the
-# project's SDC, which has none of this.
+# partition's functional output get 40 ps more hold uncertainty, so that hold
+# repair covers what the view hides. Sign-off reads the project's SDC, which has
+# none of this.
 # The capturing registers are found in the database: from each partition output
-# through combinational cells to the first cell with a clock pin.
-set boundary_clock_pins [get_pins u_port*/clk]
+# other than scan_out, through combinational cells, to the first cell with a clock
+# pin. Left out:
+# - the partitions' own clock pins: with them, every top input into a partition
+#   (rx_data above all, 5,263 endpoints from -86.8 ps) took hold buffers until the
+#   repair stopped at its buffer limit (10,560 buffers, RSZ-0060), so the top inputs
+#   into partitions keep the plain margin and their flat figure stays open;
+# - registers whose scan input a partition's scan_out drives (the chains' exit
+#   flops): their scan path holds half a cycle of setup, and in the same trial the
+#   repair could not add delay there (stuck at -20.9 ps).
+set boundary_clock_pins {}
 set frontier {}
+set exit_flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "xc_port"} {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[string match scan_out* [[$iterm getMTerm] getName]]} {
+        # Through the chain pin's buffers to the first cell with a clock pin.
+        set nets [list [$iterm getNet]]
+        while {[llength $nets]} {
+          set net [lindex $nets end]
+          set nets [lrange $nets 0 end-1]
+          foreach sink [$net getITerms] {
+            set cell [$sink getInst]
+            if {![$sink isInputSignal] || [[$cell getMaster] getName] eq "xc_port"} {
+              continue
+            }
+            if {[[$cell getMaster] findMTerm CLK] ne "NULL"} {
+              dict set exit_flops [$cell getName] 1
+            } else {
+              foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                  lappend nets [$output getNet]
+                }
+              }
+            }
+          }
+        }
+      } else {
         lappend frontier [$iterm getNet]
       }
     }
@@ -232,7 +266,7 @@ while {[llength $frontier]} {
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[$master getName] eq "xc_port"} {
+    if {[$master getName] eq "xc_port" || [dict exists $exit_flops [$inst getName]]} {
       continue
     }
     if {[$master findMTerm CLK] ne "NULL"} {
@@ -248,7 +282,7 @@ while {[llength $frontier]} {
 }
 set boundary_clock_pins [lsort -unique $boundary_clock_pins]
 set_clock_uncertainty -hold 48 $boundary_clock_pins
-utl::info FLW 955 "boundary hold margin: 40 ps more hold uncertainty at [llength $boundary_clock_pins] clock pins"
+utl::info FLW 955 "boundary hold margin: 40 ps more hold uncertainty at [llength $boundary_clock_pins] clock pins ([dict size $exit_flops] chain exit cells left out)"
 
 estimate_parasitics -placement
 repair_design_helper
