@@ -1,0 +1,52 @@
+xc_port: the frozen RTL built again on a new machine
+====================================================
+
+The partition of the frozen RTL (commit f03140e, ``ROUNDS`` = 4) was built again
+from synthesis, because the build machine that held the routed partition of
+``xc_port_route_freeze.rst`` was replaced and no database survived it. The flow is
+that of this record's commit; of its changes since the earlier build, only the
+Makefile's (dates kept on the repaired placement, the ECO run once per routing)
+touch the partition, and neither changes a database. Eight threads to the clock
+tree, twelve for routing, eight for the ECO and the final stage. The SRAM has a
+typical view only, so every timing figure through it is an estimate.
+
+The earlier build did not repeat exactly: synthesis gave the same 68,164 cells, but
+placement repair ended at -56.5 ps against -61.5 ps, and the later stages differ
+with it. The cause (machine, tool build or thread scheduling) was not looked into.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS
+     - TNS
+     - note
+   * - synthesis
+     -
+     -
+     - 68,164 cells, 4 min 36 s
+   * - placement repair (placement RC)
+     - -56.5 ps
+     - -20.4 ns, 1,219 endpoints
+     - 9 min; earlier build -61.5 ps
+   * - clock tree repair (placement RC)
+     - -39.0 ps
+     - -27.1 ns, 1,133 endpoints
+     - 34 min; hold repair added 5,523 buffers (+4.8% area) to the 20 ps margin;
+       earlier build -46.8 ps and 5,095 buffers
+   * - global route with repair (global-route RC)
+     - -39.5 ps
+     - -25.7 ns, 527 endpoints
+     - no overflow; the stage took about 75 minutes, most of it in repair on
+       total slack while the worst endpoint stayed at -47.4 ps
+
+The worst endpoints at every stage lie in the egress adaptation loop
+(``u_egress_adapt/pending`` and ``operand`` registers), as in the earlier build.
+
+Detailed route, ECO, final stage and sign-off
+---------------------------------------------
+
+Not reached when this was written.

@@ -102,10 +102,17 @@ leaves the run open rather than failed.
 `make place-xc_port`, `make cts-xc_port`, `make grt-xc_port` and the other
 stage targets build the layout; `make checks` runs the project's own checks on
 the latest database of each level; `make signoff` rebuilds both levels to GDS,
-runs `signoff run` on both configurations and then the own checks. The routed
-ECO is a separate step, `make eco-LEVEL final-LEVEL`: threshold-voltage swaps
-chosen on extracted parasitics (`flow/eco_vt.tcl`) and made without routing
-(`flow/eco_vt_apply.tcl`). The ECO that resizes and routes again (`flow/eco.tcl`)
-is not used, since its detailed route re-routed the whole design. The top's
-stages after global routing were run with ORFS's `do-` targets, since the RTL
-of the partition changed after the top's synthesis.
+runs `signoff run` on both configurations and then the own checks. The final
+stage (`make final-LEVEL`) starts with the routed ECO (`make eco-LEVEL`, run once
+per routing): threshold-voltage swaps chosen on extracted parasitics
+(`flow/eco_vt.tcl`) and made without routing (`flow/eco_vt_apply.tcl`). The ECO
+that resizes and routes again (`flow/eco.tcl`) is not used, since its detailed
+route re-routed the whole design.
+
+ORFS rebuilds a stage when a file it reads is newer, and the partition's abstract
+is one of the top's synthesis inputs. So `make final-xc_top` after the partition's
+abstract is written again starts the top from synthesis. Run n of the top
+(`runs/xc_top_route_n.rst`) was instead synthesized on an abstract of the placed
+partition and taken on with ORFS's `do-` targets on the abstract of the
+partition's clock tree (`XC_ABSTRACT_DIR`), which skip that dependency; its final
+stage reads the routed partition's abstract.
