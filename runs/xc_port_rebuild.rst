@@ -28,25 +28,38 @@ Stages
      -
      -
      - 68,164 cells, 4 min 36 s
-   * - placement repair (placement RC)
+   * - placement repair (placement RC, repair log)
      - -56.5 ps
      - -20.4 ns, 1,219 endpoints
      - 9 min; earlier build -61.5 ps
-   * - clock tree repair (placement RC)
+   * - clock tree repair (placement RC, repair log)
      - -39.0 ps
      - -27.1 ns, 1,133 endpoints
      - 34 min; hold repair added 5,523 buffers (+4.8% area) to the 20 ps margin;
        earlier build -46.8 ps and 5,095 buffers
    * - global route with repair (global-route RC)
-     - -39.5 ps
-     - -25.7 ns, 527 endpoints
-     - no overflow; the stage took about 75 minutes, most of it in repair on
-       total slack while the worst endpoint stayed at -47.4 ps
+     - -50.7 ps
+     - -5.3 ns
+     - stage report after the hold repair (481 buffers) and the incremental
+       route; the setup repair itself ended at -39.5 ps. No overflow. The stage
+       took about 75 minutes, most of it in setup repair on total slack while
+       the worst endpoint stayed at -47.4 ps
 
 The worst endpoints at every stage lie in the egress adaptation loop
 (``u_egress_adapt/pending`` and ``operand`` registers), as in the earlier build.
 
+The worst path at global route is the one of the earlier build: from the output
+FIFO's ``issue_allowed`` register (fan-out through an inverter and buffer tree to
+41 loads) through about 25 levels of the loop's pending logic into
+``u_egress_adapt/pending[86]``, with its launch clock 42 ps later than the capture
+clock. Replicating ``issue_allowed`` per consumer group, or taking the pending
+update apart, is an RTL change that this build does not make.
+
 Detailed route, ECO, final stage and sign-off
 ---------------------------------------------
 
-Not reached when this was written.
+Detailed routing on twelve threads took 26 minutes for its first pass (42,067
+violations) and 43 minutes for its second (9,995; the earlier build: 40,704 and
+9,412, ten passes in 2 h 13 min on eight threads), at up to 30 GB. It had not
+finished when this was written, and the ECO, the final stage and the sign-off run
+wait for it.

@@ -84,6 +84,18 @@ scan pins lie at the east end of its spine edge, while the plane registers sit i
 the spine's columns. Moving the partition's scan pins to the middle of that edge
 needs the partition built again; it is not done.
 
+Layout after the clock tree
+---------------------------
+
+.. image:: xc_top_cts_n.png
+
+Cells coloured by module (``make image-xc_top`` with ``XC_STAGE=4_cts``). The
+planes, the assigner and the register port lie in the western two thirds of the
+spine, and its eastern third is nearly empty. The wires from the eastern
+partitions (``u_port2``, ``u_port5``) into the planes are therefore the longest,
+as on the worst path above (``u_port5``). Plane registers fenced per spine column
+were tried in runs i and j (DPL-0036, ``xc_top_clock_trunk.rst``) and withdrawn.
+
 Detailed route, ECO and final stage
 -----------------------------------
 

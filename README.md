@@ -16,16 +16,27 @@ is `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS on the frozen
-RTL. The partition of commit f03140e was built again (flow of 31a383d), routed
-clean in ten router passes and repaired by a routed threshold-voltage ECO
-(`runs/xc_port_route_freeze.rst`); its full sign-off run (`runs/xc_port_signoff.txt`)
+The design is **not signed off**. Both levels were routed to GDS on the frozen
+RTL. The partition of commit f03140e (flow of 31a383d) was routed clean in ten
+router passes and repaired by a routed threshold-voltage ECO
+(`runs/xc_port_route_freeze.rst`). Its full sign-off run (`runs/xc_port_signoff.txt`)
 passes 20 checks, LVS and DRC among them, and misses setup (-34.2 ps), slew and
-size; it also failed four pending rows that no longer miss, which are removed.
-The ECO's scripts are those of commit 33a1b78. The top keeps the routing of run h,
-takes the new partition's abstract and GDS and the same ECO (run k,
-`runs/xc_top_eco.rst`); its sign-off ran without `drc`, `routing`, `gatesim`,
-`bench`, `coverage` and `mutants` (`runs/xc_top_signoff.txt`).
+size. The top kept the routing of run h and took the new partition's abstract and
+GDS and the same ECO (run k, `runs/xc_top_eco.rst`). Its full sign-off run fails
+`routing` on run h's six router violations and leaves `slack`, `ir`, `rtl`,
+`equiv` and `electrical` open; its `drc` and `mutants` had not ended when that
+build machine was replaced, and its report was lost with it
+(`runs/xc_top_eco.rst`, last section).
+
+The replaced machine held every database, so both levels are being built again.
+The partition (`runs/xc_port_rebuild.rst`) reached global route at -39.5 ps
+with no overflow; its detailed route had not finished when this was written.
+The top's run n (`runs/xc_top_route_n.rst`) carries the fixes since run k. These
+are the M7 straps over the partitions' supply pins (IR), one named register per
+array element (RTL comparison), the nearest flop after each partition chain
+(scan exit), and hold margin at the registers that capture partition outputs
+(flat hold). Run n reached global route with no overflow. None of these fixes
+is yet measured by sign-off: the figures below for the top are those of run k.
 
 ![xc_top routed](runs/xc_top_final.png)
 
@@ -58,9 +69,16 @@ therefore stays.
 | scan chains | 8 per partition, 16 in the top, every chain shifts | partition: all 8 shift a pattern through, 0 wrong and 0 unknown bits | `make check-scan-xc_port` on `6_final` of f03140e | met on the partition; the top's flush on its routed database has not finished a run |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 at each of three reg_clk phases | `scripts/reset_x.py` on the synthesized netlists | met on netlists; open on the RTL, which Icarus cannot read |
 | static IR drop | 1% partition, 2% top | partition 0.925% (6.5 mV, layout of f03140e); top VDD 4.56%, VSS within 2% (run k) | sign-off runs of both levels | met in the partition; open at the top (runs/xc_top_eco.rst) |
-| DRC, LVS | clean | partition: DRC pass on 56 of 276 windows, 0 router violations; partition LVS pass; top: LVS pass (run k), DRC not run, 6 router violations left after five passes (run h) | sign-off runs | open |
-| flat timing across the hierarchy | met | func hold at FF -49.9 ps (tx3_ready into the output FIFO, fab_out into planes), run k with the partition of f03140e; its other corners and modes not finished | `make check-flat-timing` on both routed databases | open |
+| DRC, LVS | clean | partition: DRC pass on 56 of 276 windows, 0 router violations; partition LVS pass; top: LVS pass, `routing` fails on 6 router violations left after five passes (run k on run h's routing), DRC not ended | sign-off runs | open |
+| flat timing across the hierarchy | met | func setup at SS -110.0 ps (a scan entry path; -24.9 ps off scan paths), func hold -51.1 ps at SS and -49.9 ps at FF (tx3_ready into the output FIFO, fab_out into planes), shift setup met, shift hold -51.1 ps at SS and -40.5 ps at FF; all on run k with the partition of f03140e | `make check-flat-timing` on both routed databases (log lost with the build machine, `runs/xc_top_eco.rst`) | open |
 | power | | partition 107.9 mW at TT, 90.2 mW of it in the SRAM models | partition sign-off run | estimate |
+
+One open item is the sign-off command's own limit, in a `signoff/pending` row whose
+reason starts with 'tool:'. In `equiv`, `[[inserted]]` names ports only, while
+scan stitching rewires the partitions' `scan_in` pins, which are macro pins, after
+synthesis. Those 48 pins therefore cannot be excepted and are compared with the
+synthesized netlist. The project's scan flush of the top (`make check-scan-xc_top`)
+stands in for them; it has not yet finished a run on a routed top.
 
 Every figure through an SRAM rests on its typical-only timing model, and the
 top's rest on an abstract of the partition: all of them are estimates. Every
