@@ -29,7 +29,7 @@ build machine was replaced, and its report was lost with it
 (`runs/xc_top_eco.rst`, last section).
 
 The replaced machine held every database, so both levels are being built again.
-The partition (`runs/xc_port_rebuild.rst`) reached global route at -39.5 ps
+The partition (`runs/xc_port_rebuild.rst`) reached global route at -50.7 ps
 with no overflow; its detailed route had not finished when this was written.
 The top's run n (`runs/xc_top_route_n.rst`) carries the fixes since run k. These
 are the M7 straps over the partitions' supply pins (IR), one named register per
