@@ -30,8 +30,8 @@ xc_port_freeze_eco,xc_port,220.1x110.2,6 final after threshold-voltage ECO,-34.2
 xc_top_k,xc_top,680.4x320.5,6 final (run h routing) after threshold-voltage ECO,-92.6,-1269.0,-13.5,0,6,,,,run h's routing on the partition of f03140e; 3 cells swapped; sign-off's figures; hold at FF
 xc_port_rebuild_place,xc_port,220.1x110.2,3_6 place repair,-56.5,-20381.9,,,,,,,frozen RTL f03140e built again on a new machine; flow's repair log figure; earlier build -61.5
 xc_port_rebuild_cts,xc_port,220.1x110.2,4_1 clock tree,-39.0,-27113.2,20.0,,,,,,repair log figures on placement parasitics; 5523 hold buffers to the 20 ps margin
-xc_port_rebuild_grt,xc_port,220.1x110.2,5_1 global route,-50.7,-5321.9,20.0,0,,,,,stage report on global-route parasitics after 481 hold buffers; setup repair ended at -39.5; detailed route not finished in its session
+xc_port_rebuild_grt,xc_port,220.1x110.2,5_1 global route,-50.7,-5321.9,20.0,0,,,,,stage report on global-route parasitics after 481 hold buffers; setup repair ended at -39.5; detailed route not finished when recorded
 xc_top_n_place,xc_top,680.4x320.5,3_6 place repair,-14.0,-315.9,0.1,,,6888+145480,70.6,38518,flow of a2533b7; abstract of the partition's clock tree; func mode at ideal clocks (flow/report_place.tcl); tx_data outputs; estimates
 xc_top_n_cts_1,xc_top,680.4x320.5,4_1 cts (failed),,,-20.9,,,,,,hold margin also on partition clock pins: RSZ-0060 after 10560 hold buffers
 xc_top_n_cts_2,xc_top,680.4x320.5,4_1 cts,-264.8,-2291.2,10.0,,,,,,flow of 60b35f8; flow mode (scan controls free); 9401 hold buffers; estimates
-xc_top_n_grt,xc_top,680.4x320.5,5_1 global route,-203.6,-9045.8,10.0,0,,,,,flow mode; partition chain exit into the spine; estimates; detailed route not started in its session
+xc_top_n_grt,xc_top,680.4x320.5,5_1 global route,-203.6,-9045.8,10.0,0,,,,,flow mode; partition chain exit into the spine; estimates; detailed route not started when recorded
