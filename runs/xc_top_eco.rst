@@ -115,7 +115,7 @@ fixes gives the next full report.
        sdc, lvs, coverage, macros, gatesim (20 of 20 runs)
    * - open
      - electrical, slack (as above), equiv (5 of 6: partition scan inputs), ir
-       (VDD 4.56%, VSS 4.60%), rtl (4 of 6: ``xc_top_rtl_check.rst``)
+       (VDD 4.56%), rtl (4 of 6: ``xc_top_rtl_check.rst``)
    * - fail
      - routing: the six violations that run h's five router passes left (an M2
        end-of-line space at ``u_assigner``, M3 spacing to VSS)
