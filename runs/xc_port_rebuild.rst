@@ -58,8 +58,13 @@ update apart, is an RTL change that this build does not make.
 Detailed route, ECO, final stage and sign-off
 ---------------------------------------------
 
-Detailed routing on twelve threads took 26 minutes for its first pass (42,067
-violations) and 43 minutes for its second (9,995; the earlier build: 40,704 and
-9,412, ten passes in 2 h 13 min on eight threads), at up to 30 GB. It had not
-finished when this was written, and the ECO, the final stage and the sign-off run
-wait for it.
+Detailed routing on twelve threads, at up to 30.9 GB::
+
+    [INFO DRT-0199]   Number of violations = 42067.    (26 min)
+    [INFO DRT-0199]   Number of violations = 9995.     (43 min)
+    [INFO DRT-0199]   Number of violations = 8236.     (41 min)
+
+The earlier build's first three passes left 40,704, 9,412 and 8,549 violations,
+and its ten passes took 2 h 13 min on eight threads on the replaced machine; here
+a pass takes two to three times as long. The route had not finished when this was
+written, and the ECO, the final stage and the sign-off run wait for it.
