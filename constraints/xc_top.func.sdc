@@ -78,3 +78,14 @@ set_input_delay {*}$core -max 200 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 200 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# PARTITION CHAIN EXITS
+# Each partition's chains leave it through a lockup latch that opens on the falling
+# edge, so a path from a partition's scan_out into the scan input of the top's next
+# flip-flop has half a cycle here. Functional mode never uses it: scan_en is 0, every
+# scan flip-flop selects D, and the value at its scan input is not captured.
+# Sign-off's equiv proves every top register's next state equal to that of the
+# synthesized netlist, which has no scan, with scan_en held at 0. Shift mode
+# (the shift constraints, 10 ns) times these paths in full, and their hold check
+# stays here.
+set_false_path -setup -through [get_pins {u_port*/scan_out[*]}]
