@@ -174,9 +174,12 @@ check-scan-xc_top:
 	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/scan_flush.py --level xc_top --odb $(CHECK_TOP_ODB) \
 		--partition-odb $(CHECK_PORT_ODB)
 
-# The synthesized netlists stand in where the RTL fails, and the target still fails.
+# Icarus cannot read the RTL itself, so the RTL as Yosys elaborates it is tried first.
+# Where that fails, the RTL and then the synthesized netlists are run to show the cause,
+# and the target still fails.
 check-reset-x:
-	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/reset_x.py --label rtl || { \
+	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/reset_x.py --label elaborated || { \
+		$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/reset_x.py --label rtl || \
 		$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/reset_x.py --label netlist \
 			--top-netlist $(call results,xc_top)/1_2_yosys.v --partition-netlist $(call results,xc_port)/1_2_yosys.v; \
 		exit 1; }
@@ -191,6 +194,7 @@ check-self-tests:
 	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/scan_flush.py --level xc_port --odb $(CHECK_PORT_ODB) --self-test
 	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/reset_x.py --self-test \
 		--top-netlist $(call results,xc_top)/1_2_yosys.v --partition-netlist $(call results,xc_port)/1_2_yosys.v
+	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/reset_x.py --self-test --label elaborated
 	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/flat_timing.py --self-test --top-odb $(CHECK_TOP_ODB) \
 		--port-odb $(CHECK_PORT_ODB) $(CHECK_SPEF)
 	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/design_figures.py --self-test --port-odb $(CHECK_PORT_ODB) \

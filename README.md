@@ -67,7 +67,7 @@ therefore stays.
 | partition outline | 1:2, 54% routed | 220 x 110 um, 53.7% routed | `make check-figures`, layout of f03140e | met |
 | SLVT share | at most 32% of cells | 10.1% in the partition after the ECO, 9.2% with the top | `make check-figures` on the routed databases | met |
 | scan chains | 8 per partition, 16 in the top, every chain shifts | partition: all 8 shift a pattern through, 0 wrong and 0 unknown bits | `make check-scan-xc_port` on `6_final` of f03140e | met on the partition; the top's flush on its routed database has not finished a run |
-| no control output unknown after reset | none | 0 unknown samples of 1,703 at each of three reg_clk phases | `scripts/reset_x.py` on the synthesized netlists | met on netlists; open on the RTL, which Icarus cannot read |
+| no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit of this row | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
 | static IR drop | 1% partition, 2% top | partition 0.925% (6.5 mV, layout of f03140e); top VDD 4.56%, VSS within 2% (run k) | sign-off runs of both levels | met in the partition; open at the top: run n's M7 straps over the partition pins are not yet measured, since `ir` needs a routed top (runs/xc_top_eco.rst) |
 | DRC, LVS | clean | partition: DRC pass on 56 of 276 windows, 0 router violations; partition LVS pass; top: LVS pass, `routing` fails on 6 router violations left after five passes (run k on run h's routing), DRC not ended | sign-off runs | open |
 | flat timing across the hierarchy | met | func setup at SS -110.0 ps (a scan entry path; -24.9 ps off scan paths), func hold -51.1 ps at SS and -49.9 ps at FF (tx3_ready into the output FIFO, fab_out into planes), shift setup met, shift hold -51.1 ps at SS and -40.5 ps at FF; all on run k with the partition of f03140e | `make check-flat-timing` on both routed databases (log lost with the build machine, `runs/xc_top_eco.rst`) | open |
