@@ -58,10 +58,10 @@ name = "shift"
 sdc = ["constraints/xc_top.shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_port*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops, lockup latches and chains are inserted after synthesis"
+reason = "scan flip-flops, lockup latches and chains are inserted after synthesis; stitching drives each partition's scan_in from a top chain, and a partition reads scan_in only with scan_en at 1, as the partition's own equiv proves"
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # The requirements give scan ports no budget in func mode, where scan_en is 0.

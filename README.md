@@ -73,12 +73,14 @@ therefore stays.
 | flat timing across the hierarchy | met | func setup at SS -110.0 ps (a scan entry path; -24.9 ps off scan paths), func hold -51.1 ps at SS and -49.9 ps at FF (tx3_ready into the output FIFO, fab_out into planes), shift setup met, shift hold -51.1 ps at SS and -40.5 ps at FF; all on run k with the partition of f03140e | `make check-flat-timing` on both routed databases (log lost with the build machine, `runs/xc_top_eco.rst`) | open |
 | power | | partition 107.9 mW at TT, 90.2 mW of it in the SRAM models | partition sign-off run | estimate |
 
-One open item is the sign-off command's own limit, in a `signoff/pending` row whose
-reason starts with 'tool:'. In `equiv`, `[[inserted]]` names ports only, while
-scan stitching rewires the partitions' `scan_in` pins, which are macro pins, after
-synthesis. Those 48 pins therefore cannot be excepted and are compared with the
-synthesized netlist. The project's scan flush of the top (`make check-scan-xc_top`)
-stands in for them; it has not yet finished a run on a routed top.
+No open item rests on the sign-off command itself. An earlier 'tool:' row held that
+`[[inserted]]` in `equiv` names ports only, so that the partitions' `scan_in` pins,
+which scan stitching rewires after synthesis, could not be excepted. Its `hold`
+takes instance pins too: `signoff/xc_top.toml` holds `u_port*/scan_in` at 0, since a
+partition reads that pin only with `scan_en` at 1, as the partition's own `equiv`
+proves. With that entry, `signoff run --only equiv` passes on the stitched, globally
+placed top of run o (`3_3_place_gp`, commit of the configuration change); the full
+run on the routed top is listed below.
 
 Every figure through an SRAM rests on its typical-only timing model, and the
 top's rest on an abstract of the partition: all of them are estimates. Every
