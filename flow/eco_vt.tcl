@@ -48,6 +48,41 @@ set_dont_touch [get_cells -quiet {clkbuf_* clkload* clock_* delaybuf_* sram_cloc
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp
+
+# SLEW
+# Extraction puts pins over the 320 ps slew limit that the estimates before routing
+# kept under it. Each such pin's driver takes the SLVT flavour of its cell, which
+# drives harder in the same outline. SRAM outputs and the clock tree are left alone.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_pins 0
+set slew_swaps 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name]} {
+    continue
+  }
+  incr slew_pins
+  set iterm [$block findITerm [string map {\\ ""} $name]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[$inst isDoNotTouch] ||
+      ![regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} faster]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster $faster]
+  if {$master ne "NULL" && [$inst getMaster] ne $master} {
+    $inst swapMaster $master
+    incr slew_swaps
+  }
+}
+utl::info FLW 975 "threshold-voltage ECO: $slew_pins pins over the slew limit, $slew_swaps drivers made SLVT"
 global_route -end_incremental -allow_congestion
 
 # Every change must be a swap between flavours of one cell: same outline, and the
