@@ -66,5 +66,16 @@ Detailed routing on twelve threads, at up to 30.9 GB::
 
 The earlier build's first three passes left 40,704, 9,412 and 8,549 violations,
 and its ten passes took 2 h 13 min on eight threads on the replaced machine; here
-a pass takes two to three times as long. The route had not finished when this was
-written, and the ECO, the final stage and the sign-off run wait for it.
+a pass takes two to three times as long. The route had not finished when that
+machine was replaced in turn.
+
+Third build
+-----------
+
+The next machine again started without databases, and the partition was built a
+third time from the same commits, on twelve threads to global route. This time every
+figure repeated the second build: 68,164 cells, placement repair -56.548 ps with
+TNS -20.4 ns, clock tree -39.017 ps with 5,523 hold buffers, and global route
+-50.65 ps, TNS -5.32 ns, 481 hold buffers, no overflow. Stage times were
+synthesis 3 min, global placement 7 min, placement repair 5 min, clock tree 19 min
+and global route 46 min.

@@ -1,0 +1,39 @@
+xc_top: run o, the top on the scan-exit exception and a slew margin
+==================================================================
+
+Run o builds the top again on a new machine, which started without databases, from
+the flow of run n (``xc_top_route_n.rst``) with two changes. The functional
+constraints no longer check setup through a partition's ``scan_out`` (commit
+c851598), and every repair of the top aims 20% under the slew limit (commit
+f2fc796). Synthesis read an abstract of the globally placed partition (third build
+of ``xc_port_rebuild.rst``); floorplan to global route read the abstract of that
+partition's clock tree, one corner a session. Four threads to global route, three
+after it. Every figure here rests on that abstract and on the SRAM's typical-only
+model, so all are estimates, in the flow's mode (scan controls free).
+
+First try, without the slew margin
+----------------------------------
+
+Synthesis (39,861 cells), placement repair (-13.9 ps, ``tx0_data[66]``) and the
+clock tree (9,401 hold buffers, clock means 624.5 ps at the partitions and 631.8 ps
+at the registers after balance) repeated run n exactly. With the scan exits out of
+the setup check, the worst path at global route is now a partition output to its
+shim port::
+
+    423.90 ^ u_port5/clk (xc_port)
+   1228.26 v u_port5/tx_data[66] (xc_port)
+   1250.03 v tx5_data[66] (out)
+    -74.91   slack (VIOLATED)
+
+Global route had no overflow, setup WNS -74.91 ps and TNS -9.33 ns on 376
+endpoints (run n: -203.6 ps and -9.0 ns). The partition's clock-to-output in the
+clock-tree view is 804 ps, which the routed view is expected to shorten.
+
+The repair at global route found 353 slew violations and left 235 over the
+320 ps limit, all of them plane cell outputs::
+
+    u_plane1/_07134_/Y                    320.00  370.58  -50.58 (VIOLATED)
+
+The four looked at are INVx2 cells driving a fabric input of a partition across the
+spine. The detailed route of this try was stopped, and the top placed again from
+its floorplan with ``SLEW_MARGIN`` = 20.
