@@ -37,3 +37,36 @@ The repair at global route found 353 slew violations and left 235 over the
 The four looked at are INVx2 cells driving a fabric input of a partition across the
 spine. The detailed route of this try was stopped, and the top placed again from
 its floorplan with ``SLEW_MARGIN`` = 20.
+
+Second try, with the slew margin
+--------------------------------
+
+The margin took the placement repair from 160 to 555 slew violations to mend (224
+buffers in 155 nets); its setup figure stayed at -13.8 ps (``tx4_data[66]``). The
+tree needed 9,386 hold buffers (clock means 624.5 ps at the partitions, 632.3 ps at
+the registers). Global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - overflow
+     - setup WNS at SS
+     - TNS
+     - failing endpoints
+     - slew over 320 ps
+   * - first
+     - 0
+     - -74.91 ps
+     - -9.33 ns
+     - 376
+     - 235
+   * - second (``SLEW_MARGIN`` = 20)
+     - 0
+     - -70.43 ps
+     - -5.36 ns
+     - 233
+     - 0
+
+The worst path is still ``u_port5`` to ``tx5_data[66]``. Detailed route started on
+three threads beside the partition's.
