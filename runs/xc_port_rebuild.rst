@@ -79,3 +79,38 @@ TNS -20.4 ns, clock tree -39.017 ps with 5,523 hold buffers, and global route
 -50.65 ps, TNS -5.32 ns, 481 hold buffers, no overflow. Stage times were
 synthesis 3 min, global placement 7 min, placement repair 5 min, clock tree 19 min
 and global route 46 min.
+
+Detailed routing on twelve threads ended clean after eight passes in 1 h 30 min, at
+up to 31.2 GB::
+
+    [INFO DRT-0199]   Number of violations = 42067.
+    [INFO DRT-0199]   Number of violations = 9995.
+    [INFO DRT-0199]   Number of violations = 8236.
+    [INFO DRT-0199]   Number of violations = 395.
+    [INFO DRT-0199]   Number of violations = 20.
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The routed ECO (``flow/eco_vt.tcl``, eight threads) read extracted parasitics and
+swapped flavours only, so no wire changed::
+
+    worst slack max -76.30
+    tns max -8063.75
+    [INFO RSZ-0051] Resized 810 instances: 0 up, 0 up match, 0 down, 810 VT
+    [INFO FLW-0975] threshold-voltage ECO: 15 pins over the slew limit, 4 drivers made SLVT
+    worst slack max -47.45
+    tns max -2142.33
+    [INFO FLW-0974] threshold-voltage ECO: 814 cells swapped; 0 signal nets without wires before and after
+
+Of the 15 slew misses, 11 got no swap. The script skips SRAM outputs, dont_touch
+cells and cells already SLVT, and counts a driver of several such pins once; which
+of these applied was not looked into. The final stage's report
+reads -47.45 ps, TNS -2.14 ns. The earlier routed partition (``xc_port_route_freeze.rst``)
+went from -111.7 ps to -34.2 ps by the same ECO, so this build is 13 ps worse after
+it despite starting 35 ps better.
+
+.. image:: xc_port_final.png
+
+Signal and clock wires by layer over the placed cells (``flow/xc_top/save_route_image.tcl``
+on ``6_final``).
