@@ -35,3 +35,5 @@ xc_top_n_place,xc_top,680.4x320.5,3_6 place repair,-14.0,-315.9,0.1,,,6888+14548
 xc_top_n_cts_1,xc_top,680.4x320.5,4_1 cts (failed),,,-20.9,,,,,,hold margin also on partition clock pins: RSZ-0060 after 10560 hold buffers
 xc_top_n_cts_2,xc_top,680.4x320.5,4_1 cts,-264.8,-2291.2,10.0,,,,,,flow of 60b35f8; flow mode (scan controls free); 9401 hold buffers; estimates
 xc_top_n_grt,xc_top,680.4x320.5,5_1 global route,-203.6,-9045.8,10.0,0,,,,,flow mode; partition chain exit into the spine; estimates; detailed route not started when recorded
+xc_port_third_route,xc_port,220.1x110.2,5_2 detailed route,-76.3,-8063.8,6.4,0,0,,,,third build on the next machine; 8 router passes in 1 h 30 min at 31.2 GB; extracted parasitics in the ECO session
+xc_port_third_final,xc_port,220.1x110.2,6 final after threshold-voltage ECO,-47.5,-2141.0,10.7,0,0,9812.5,,61097,814 flavour swaps (4 for slew); sign-off's figures at SS; hold met at every corner; IR VSS 1.005%; slew 2 pins at SS
