@@ -70,3 +70,39 @@ the registers). Global route:
 
 The worst path is still ``u_port5`` to ``tx5_data[66]``. Detailed route started on
 three threads beside the partition's.
+
+Detailed route, ECO and final stage
+-----------------------------------
+
+The first start of the detailed route, on three threads beside the partition's, was
+stopped in its first pass once the partition had finished, and the route was
+started again on eleven threads. It ended clean after eight passes in 1 h 02 min,
+at up to 19.4 GB::
+
+    [INFO DRT-0199]   Number of violations = 16920.
+    [INFO DRT-0199]   Number of violations = 2256.
+    [INFO DRT-0199]   Number of violations = 1588.
+    [INFO DRT-0199]   Number of violations = 38.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The routed ECO read the routed partition's views (third build of
+``xc_port_rebuild.rst``) and extracted parasitics::
+
+    worst slack max -2.86
+    worst slack min -4.18
+    [INFO FLW-0975] threshold-voltage ECO: 91 pins over the slew limit, 83 drivers made SLVT
+    [INFO FLW-0974] threshold-voltage ECO: 84 cells swapped; 0 signal nets without wires before and after
+    worst slack max 0.00
+    worst slack min -4.18
+
+The final stage's own report shows -46.17 ps at ``tx3_data[38]``, because it times
+the output budget from the written-out constraints of the clock-tree stage, whose
+reference clock pin is no longer the registers' mean. Sign-off reads the
+constraints afresh.
+
+.. image:: xc_top_final.png
+
+Signal and clock wires by layer (``flow/xc_top/save_route_image.tcl`` on
+``6_final``).

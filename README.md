@@ -50,12 +50,12 @@ therefore stays.
 |---|---|---|---|---|
 | throughput, sustained workload | 8.57 blocks per cycle (locked goal 8.55) | 8.571 | `signoff run signoff/xc_top.toml --only design,bench`, run `workload`, commit f03140e | met at RTL |
 | testbench runs on the RTL | all pass | 10 of 10 | same run | met at RTL |
-| coverage | 90% of lines and branches | partition 100% of lines, 99.65% of branches | partition sign-off run, layout of f03140e (`runs/xc_port_signoff.txt`) | met, nothing excluded |
-| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95% (6d7b539, `runs/mutants_partition.rst`); both levels pass in a clean-clone run of `.ci/run` at dc6817e | `signoff run --only mutants` in `.ci/run` | met |
+| coverage | 90% of lines and branches | partition 100% of lines (934), 99.65% of branches (282 of 283) | partition sign-off run, third build of f03140e (`runs/xc_port_signoff.txt`) | met, nothing excluded |
+| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95% | partition sign-off run, third build of f03140e | met |
 | gate-level simulation | every run from three random starts and all ones | partition: every run passes from zero, three random starts and all ones (layout of f03140e); top: all 20 pass (run h, before the partition was rebuilt) | partition sign-off run; `signoff run signoff/xc_top.toml --only gatesim` on run h | met on the partition |
 | RTL against final netlist | every register | partition: every register matches (78 of 21,895 points rest on random cycles, layout of f03140e); top: 1,290 not proved on run k, from synthesis naming and merging registers (`runs/xc_top_rtl_check.rst`); synthesis now keeps one named register per array element (commit f570853), not yet measured on a routed top | sign-off runs of both levels | open at the top |
-| setup at SS, routed, extracted | WNS 0 | xc_port -34.2 ps, 89 endpoints (issue permission into the loop's pending logic), -9.6 ps at tx_data[89]; before the ECO -111.7 ps | partition sign-off run, layout of f03140e | open |
-| hold, routed | WNS 0 | xc_port met at SS, TT and FF | same run | met in the partition |
+| setup at SS, routed, extracted | WNS 0 | xc_port -47.45 ps, 111 endpoints, 2.14 ns in all (issue permission into the loop's pending logic); before the ECO -76.3 ps; output setup met | partition sign-off run, third build of f03140e (`runs/xc_port_rebuild.rst`) | open |
+| hold, routed | WNS 0 | xc_port met at SS, TT and FF (10.7 ps) | same run | met in the partition |
 | setup at SS, top | WNS 0 | -92.6 ps, 35 endpoints (scan inputs after a partition exit lockup, a 200 um wire); run n, which follows each chain with its nearest flop, still shows -203.6 ps there in the flow's mode at global route (`runs/xc_top_route_n.rst`) | top sign-off run on run k | open |
 | hold at FF, top | WNS 0 | -13.5 ps, 49 endpoints (partition fab_out into plane registers); shift hold at SS -6.9 ps (was -548.1 ps before the shift SDC's crossing exceptions) | same run | open |
 | insertion delay in the partition | 320 ps (350 at most) | 286.4 ps mean at SS (sign-off); 315.3 ps to the latest sink (`make check-figures`) | partition sign-off run; routed database | met |
@@ -68,10 +68,10 @@ therefore stays.
 | SLVT share | at most 32% of cells | 10.1% in the partition after the ECO, 9.2% with the top | `make check-figures` on the routed databases | met |
 | scan chains | 8 per partition, 16 in the top, every chain shifts | partition: all 8 shift a pattern through, 0 wrong and 0 unknown bits | `make check-scan-xc_port` on `6_final` of f03140e | met on the partition; the top's flush on its routed database has not finished a run |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit of this row | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
-| static IR drop | 1% partition, 2% top | partition 0.925% (6.5 mV, layout of f03140e); top VDD 4.56%, VSS within 2% (run k) | sign-off runs of both levels | met in the partition; open at the top: run n's M7 straps over the partition pins are not yet measured, since `ir` needs a routed top (runs/xc_top_eco.rst) |
+| static IR drop | 1% partition, 2% top | partition VSS 1.005% (7.03 mV), VDD 0.87% on the third build (the earlier build read 0.925%); top: TOPIR | sign-off runs of both levels | open |
 | DRC, LVS | clean | partition: DRC pass on 56 of 276 windows, 0 router violations; partition LVS pass; top: LVS pass, `routing` fails on 6 router violations left after five passes (run k on run h's routing), DRC not ended | sign-off runs | open |
 | flat timing across the hierarchy | met | func setup at SS -110.0 ps (a scan entry path; -24.9 ps off scan paths), func hold -51.1 ps at SS and -49.9 ps at FF (tx3_ready into the output FIFO, fab_out into planes), shift setup met, shift hold -51.1 ps at SS and -40.5 ps at FF; all on run k with the partition of f03140e | `make check-flat-timing` on both routed databases (log lost with the build machine, `runs/xc_top_eco.rst`) | open |
-| power | | partition 107.9 mW at TT, 90.2 mW of it in the SRAM models | partition sign-off run | estimate |
+| power | | partition 108.0 mW at TT on the workload, 82.2 mW of it internal power | partition sign-off run, third build | estimate |
 
 No open item rests on the sign-off command itself. An earlier 'tool:' row held that
 `[[inserted]]` in `equiv` names ports only, so that the partitions' `scan_in` pins,
