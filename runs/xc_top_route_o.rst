@@ -97,9 +97,10 @@ The routed ECO read the routed partition's views (third build of
     worst slack max 0.00
     worst slack min -4.18
 
-The final stage's own report shows -46.17 ps at ``tx3_data[38]``, because it times
-the output budget from the written-out constraints of the clock-tree stage, whose
-reference clock pin is no longer the registers' mean. Sign-off reads the
+The final stage's own report shows -46.17 ps at ``tx3_data[38]``. It reads the
+constraints as the flow wrote them out, where the output budget's reference pin is
+the one chosen under ideal clocks (``u_plane2/g_column[2].output_block[1][3]``),
+not a register at the tree's mean arrival. The ECO session and sign-off read the
 constraints afresh.
 
 .. image:: xc_top_final.png
