@@ -16,27 +16,25 @@ is `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. Both levels were routed to GDS on the frozen
-RTL. The partition of commit f03140e (flow of 31a383d) was routed clean in ten
-router passes and repaired by a routed threshold-voltage ECO
-(`runs/xc_port_route_freeze.rst`). Its full sign-off run (`runs/xc_port_signoff.txt`)
-passes 20 checks, LVS and DRC among them, and misses setup (-34.2 ps), slew and
-size. The top kept the routing of run h and took the new partition's abstract and
-GDS and the same ECO (run k, `runs/xc_top_eco.rst`). Its full sign-off run fails
-`routing` on run h's six router violations and leaves `slack`, `ir`, `rtl`,
-`equiv` and `electrical` open; its `drc` and `mutants` had not ended when that
-build machine was replaced, and its report was lost with it
-(`runs/xc_top_eco.rst`, last section).
+The design is **not signed off**. Both levels were built again from committed
+files on a new machine, routed clean to GDS on the frozen RTL and signed off in
+full runs.
 
-The replaced machine held every database, so both levels are being built again.
-The partition (`runs/xc_port_rebuild.rst`) reached global route at -50.7 ps
-with no overflow; its detailed route had not finished when this was written.
-The top's run n (`runs/xc_top_route_n.rst`) carries the fixes since run k. These
-are the M7 straps over the partitions' supply pins (IR), one named register per
-array element (RTL comparison), the nearest flop after each partition chain
-(scan exit), and hold margin at the registers that capture partition outputs
-(flat hold). Run n reached global route with no overflow. None of these fixes
-is yet measured by sign-off: the figures below for the top are those of run k.
+- The partition (third build of commit f03140e, `runs/xc_port_rebuild.rst`)
+  routed clean in eight passes, and the routed threshold-voltage ECO took setup
+  from -76.3 ps to -47.45 ps. Its full, recorded sign-off run
+  (`runs/xc_port_signoff.txt`, commit d5b4d92) passes 23 checks, LVS, DRC,
+  routing, equiv, rtl, gatesim, coverage and mutants among them. It misses setup
+  (-47.45 ps, the `issue_allowed` path), slew on 2 pins, IR on VSS (1.005%
+  against 1%) and size.
+- The top (run o, `runs/xc_top_route_o.rst`) was synthesized on an abstract of
+  the placed partition, built to detailed route on the abstract of its clock tree,
+  and finished on the routed partition's views. It routed clean in eight passes.
+  Its full sign-off run (`runs/xc_top_signoff.txt`) passes routing, LVS, equiv,
+  rtl, gatesim, bench and coverage. It misses output setup (-46.5 ps), hold at
+  the partition inputs (-15.5 ps at FF) and one shift crossing (-222.6 ps), IR
+  (4.53%), clock-pin slew at 32 lockup latches, one unlisted crossing, and the
+  partition LEF it was built with.
 
 ![xc_top routed](runs/xc_top_final.png)
 
@@ -52,23 +50,23 @@ therefore stays.
 | testbench runs on the RTL | all pass | 10 of 10 | same run | met at RTL |
 | coverage | 90% of lines and branches | partition 100% of lines (934), 99.65% of branches (282 of 283) | partition sign-off run, third build of f03140e (`runs/xc_port_signoff.txt`) | met, nothing excluded |
 | mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95% | partition sign-off run, third build of f03140e | met |
-| gate-level simulation | every run from three random starts and all ones | partition: every run passes from zero, three random starts and all ones (layout of f03140e); top: all 20 pass (run h, before the partition was rebuilt) | partition sign-off run; `signoff run signoff/xc_top.toml --only gatesim` on run h | met on the partition |
-| RTL against final netlist | every register | partition: every register matches (78 of 21,895 points rest on random cycles, layout of f03140e); top: 1,290 not proved on run k, from synthesis naming and merging registers (`runs/xc_top_rtl_check.rst`); synthesis now keeps one named register per array element (commit f570853), not yet measured on a routed top | sign-off runs of both levels | open at the top |
+| gate-level simulation | every run from three random starts and all ones | partition and top: all 20 pass | sign-off runs, third partition build and top run o | met |
+| RTL against final netlist | every register | both levels: every register matches (`rtl` passes; at the top since one named register per array element, commit f570853) | sign-off runs, third partition build and top run o | met |
 | setup at SS, routed, extracted | WNS 0 | xc_port -47.45 ps, 111 endpoints, 2.14 ns in all (issue permission into the loop's pending logic); before the ECO -76.3 ps; output setup met | partition sign-off run, third build of f03140e (`runs/xc_port_rebuild.rst`) | open |
 | hold, routed | WNS 0 | xc_port met at SS, TT and FF (10.7 ps) | same run | met in the partition |
-| setup at SS, top | WNS 0 | -92.6 ps, 35 endpoints (scan inputs after a partition exit lockup, a 200 um wire); run n, which follows each chain with its nearest flop, still shows -203.6 ps there in the flow's mode at global route (`runs/xc_top_route_n.rst`) | top sign-off run on run k | open |
-| hold at FF, top | WNS 0 | -13.5 ps, 49 endpoints (partition fab_out into plane registers); shift hold at SS -6.9 ps (was -548.1 ps before the shift SDC's crossing exceptions) | same run | open |
-| insertion delay in the partition | 320 ps (350 at most) | 286.4 ps mean at SS (sign-off); 315.3 ps to the latest sink (`make check-figures`) | partition sign-off run; routed database | met |
-| skew in the partition | 80 ps | 56.8 ps (sign-off); 103.1 ps from the earliest sink (212.1 ps) to the latest (`make check-figures`) | same | met at sign-off; the own check counts from the clock gates and SRAMs (212.1 ps) and misses |
-| top clock: pin to partition clock pins | 280 ps | 282 to 341 ps at SS, routed | `flow/xc_top/report_clock.tcl` on run h's `6_final` | open (review row S8) |
-| insertion and skew across the hierarchy | 600 ps, 100 ps | 696.0 ps, 250.9 ps at SS, routed; outer-column partitions 604 to 616 ps | `make check-figures` on both routed databases (partition of f03140e, top run k) | open |
+| setup at SS, top | WNS 0 | inside the top met in both modes; output setup -46.5 ps on 285 of 853 outputs (`u_port3/tx_data[38]` to `tx3_data[38]`) | top sign-off run, run o | open |
+| hold at FF, top | WNS 0 | func -15.5 ps at FF on 188 endpoints (shim inputs into partition pins); shift -222.6 ps at SS on one reg_clk to clk lockup latch, 189 endpoints at FF | same run | open |
+| insertion delay in the partition | 320 ps (350 at most) | 302.4 ps mean at SS (sign-off); 339.9 ps to the latest sink (`make check-figures`) | partition sign-off run and routed database, third build | met at sign-off; the latest sink is within 350 ps |
+| skew in the partition | 80 ps | 79.9 ps (sign-off); 96.7 ps from the earliest sink (243.2 ps) to the latest (`make check-figures`) | same | met at sign-off; the own check counts from the clock gates and SRAMs and misses |
+| top clock: pin to partition clock pins | 280 ps | 282 to 341 ps at SS on run h; not measured on run o (the flow's final report reads 358 ps at `u_port3`) | `flow/xc_top/report_clock.tcl` on run h's `6_final` | open (review row S8) |
+| insertion and skew across the hierarchy | 600 ps, 100 ps | 638.0 ps, 312.2 ps at SS, routed (top registers from 325.9 ps); partitions 592 to 638 ps | `make check-figures` on both routed databases (third partition build, top run o) | open |
 | partition size | locked 38,000 x 1.5 | 61,097 without buffers and ties (68,164 synthesized) | partition sign-off run | open: plan corrected in the specification |
-| top size | locked 36,000 x 1.5 | 40,059 synthesized | top synthesis, run h | within the locked limit |
-| partition outline | 1:2, 54% routed | 220 x 110 um, 53.7% routed | `make check-figures`, layout of f03140e | met |
-| SLVT share | at most 32% of cells | 10.1% in the partition after the ECO, 9.2% with the top | `make check-figures` on the routed databases | met |
+| top size | locked 36,000 x 1.5 | 39,861 synthesized | top sign-off run, run o (`size` passes) | met |
+| partition outline | 1:2, 54% routed | 220 x 110 um, 54.0% routed (12,712 of 23,538 um2) | `make check-figures`, third build | met |
+| SLVT share | at most 32% of cells | 11.4% in the partition after the ECO, 10.4% with the top | `make check-figures`, third build and run o | met |
 | scan chains | 8 per partition, 16 in the top, every chain shifts | partition: all 8 shift a pattern through, 0 wrong and 0 unknown bits | `make check-scan-xc_port` on `6_final` of f03140e | met on the partition; the top's flush on its routed database has not finished a run |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit of this row | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
-| static IR drop | 1% partition, 2% top | partition VSS 1.005% (7.03 mV), VDD 0.87% on the third build (the earlier build read 0.925%); top: TOPIR | sign-off runs of both levels | open |
+| static IR drop | 1% partition, 2% top | partition VSS 1.005% (7.03 mV), VDD 0.87% on the third build (the earlier build read 0.925%); top VDD 4.53%, VSS 4.25%, worst in the spine next to the partitions (run o) | sign-off runs of both levels | open |
 | DRC, LVS | clean | partition: DRC pass on 56 of 276 windows, 0 router violations; partition LVS pass; top: LVS pass, `routing` fails on 6 router violations left after five passes (run k on run h's routing), DRC not ended | sign-off runs | open |
 | flat timing across the hierarchy | met | func setup at SS -110.0 ps (a scan entry path; -24.9 ps off scan paths), func hold -51.1 ps at SS and -49.9 ps at FF (tx3_ready into the output FIFO, fab_out into planes), shift setup met, shift hold -51.1 ps at SS and -40.5 ps at FF; all on run k with the partition of f03140e | `make check-flat-timing` on both routed databases (log lost with the build machine, `runs/xc_top_eco.rst`) | open |
 | power | | partition 108.0 mW at TT on the workload, 82.2 mW of it internal power | partition sign-off run, third build | estimate |
