@@ -37,3 +37,6 @@ xc_top_n_cts_2,xc_top,680.4x320.5,4_1 cts,-264.8,-2291.2,10.0,,,,,,flow of 60b35
 xc_top_n_grt,xc_top,680.4x320.5,5_1 global route,-203.6,-9045.8,10.0,0,,,,,flow mode; partition chain exit into the spine; estimates; detailed route not started when recorded
 xc_port_third_route,xc_port,220.1x110.2,5_2 detailed route,-76.3,-8063.8,6.4,0,0,,,,third build on the next machine; 8 router passes in 1 h 30 min at 31.2 GB; extracted parasitics in the ECO session
 xc_port_third_final,xc_port,220.1x110.2,6 final after threshold-voltage ECO,-47.5,-2141.0,10.7,0,0,9812.5,,61097,814 flavour swaps (4 for slew); sign-off's figures at SS; hold met at every corner; IR VSS 1.005%; slew 2 pins at SS
+xc_top_o_grt_1,xc_top,680.4x320.5,5_1 global route,-74.9,-9332.6,10.0,0,,,,,flow of c851598 (no setup through partition scan_out); abstract of the partition's clock tree; 235 slew misses; stopped; estimates
+xc_top_o_grt_2,xc_top,680.4x320.5,5_1 global route,-70.4,-5360.1,10.0,0,,,,,SLEW_MARGIN 20 (f2fc796); no slew miss; 9386 hold buffers after the tree; estimates
+xc_top_o_final,xc_top,680.4x320.5,6 final after threshold-voltage ECO,-46.5,-6078.0,-15.5,0,0,153488,71,,8 router passes in 1 h 02 min on 11 threads; sign-off's figures: output setup at SS, hold at FF; setup inside the top met; routed partition views
