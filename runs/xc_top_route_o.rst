@@ -107,3 +107,46 @@ constraints afresh.
 
 Signal and clock wires by layer (``flow/xc_top/save_route_image.tcl`` on
 ``6_final``).
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/xc_top.toml -j 8 --record`` on run o (``xc_top_signoff.txt``)
+passes routing, LVS, equiv (with the partitions' ``scan_in`` pins held at 0), rtl,
+gatesim, bench, coverage and mutants. Setup inside the top is met in both modes,
+so the scan-exit exception and the exit flops closed run k's worst path. The misses
+are listed in ``signoff/pending``. The largest is output setup at the shim ports
+(-46.5 ps on 285 of 853 outputs), where a partition's registers launch later than
+the top registers that set the budget's reference. The rest are hold at the shim
+inputs into partitions (-15.5 ps at FF), one reg_clk chain that leaves through a
+clk lockup latch (-222.6 ps in shift), and IR (4.53% on VDD, worst in the spine).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run k
+     - run o
+   * - setup at SS, worst
+     - -92.6 ps (scan exit)
+     - -46.5 ps (output port)
+   * - hold at FF
+     - -13.5 ps
+     - -15.5 ps
+   * - slew over 320 ps at SS
+     - 265 pins
+     - 11 pins
+   * - router violations
+     - 6
+     - 0
+   * - registers not proved by rtl
+     - 1,290
+     - 0
+   * - IR drop, VDD
+     - 4.56%
+     - 4.53%
+
+``make check-scan-xc_top`` passes: all 16 chains of 3,073 to 3,076 flops shift a
+pattern through the top and the partitions, with 0 wrong and 0 unknown bits.
+``make check-flat-timing`` and ``make check-figures`` results are in the README's
+table.

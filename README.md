@@ -30,8 +30,8 @@ full runs.
 - The top (run o, `runs/xc_top_route_o.rst`) was synthesized on an abstract of
   the placed partition, built to detailed route on the abstract of its clock tree,
   and finished on the routed partition's views. It routed clean in eight passes.
-  Its full sign-off run (`runs/xc_top_signoff.txt`) passes routing, LVS, equiv,
-  rtl, gatesim, bench and coverage. It misses output setup (-46.5 ps), hold at
+  Its full, recorded sign-off run (`runs/xc_top_signoff.txt`) passes DRC, routing,
+  LVS, equiv, rtl, gatesim, bench, coverage and mutants. It misses output setup (-46.5 ps), hold at
   the partition inputs (-15.5 ps at FF) and one shift crossing (-222.6 ps), IR
   (4.53%), clock-pin slew at 32 lockup latches, one unlisted crossing, and the
   partition LEF it was built with.
@@ -64,11 +64,11 @@ therefore stays.
 | top size | locked 36,000 x 1.5 | 39,861 synthesized | top sign-off run, run o (`size` passes) | met |
 | partition outline | 1:2, 54% routed | 220 x 110 um, 54.0% routed (12,712 of 23,538 um2) | `make check-figures`, third build | met |
 | SLVT share | at most 32% of cells | 11.4% in the partition after the ECO, 10.4% with the top | `make check-figures`, third build and run o | met |
-| scan chains | 8 per partition, 16 in the top, every chain shifts | partition: all 8 shift a pattern through, 0 wrong and 0 unknown bits | `make check-scan-xc_port` on `6_final` of f03140e | met on the partition; the top's flush on its routed database has not finished a run |
-| no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit of this row | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
+| scan chains | 8 per partition, 16 in the top, every chain shifts | partition: all 8 shift a pattern through; top: all 16 chains of 3,073 to 3,076 flops, through the partitions, shift a pattern through; 0 wrong and 0 unknown bits at both levels | `make check-scan-xc_port`, `make check-scan-xc_top` on `6_final` of the third partition build and top run o | met |
+| no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit 1acaa6b | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
 | static IR drop | 1% partition, 2% top | partition VSS 1.005% (7.03 mV), VDD 0.87% on the third build (the earlier build read 0.925%); top VDD 4.53%, VSS 4.25%, worst in the spine next to the partitions (run o) | sign-off runs of both levels | open |
-| DRC, LVS | clean | partition: DRC pass on 56 of 276 windows, 0 router violations; partition LVS pass; top: LVS pass, `routing` fails on 6 router violations left after five passes (run k on run h's routing), DRC not ended | sign-off runs | open |
-| flat timing across the hierarchy | met | func setup at SS -110.0 ps (a scan entry path; -24.9 ps off scan paths), func hold -51.1 ps at SS and -49.9 ps at FF (tx3_ready into the output FIFO, fab_out into planes), shift setup met, shift hold -51.1 ps at SS and -40.5 ps at FF; all on run k with the partition of f03140e | `make check-flat-timing` on both routed databases (log lost with the build machine, `runs/xc_top_eco.rst`) | open |
+| DRC, LVS | clean | partition: DRC pass on 56 of 276 windows, routing pass (0 router violations), LVS pass; top: DRC pass on 456 of 2,277 windows, routing pass (0 router violations), LVS pass | sign-off runs, third partition build and top run o | met on the windows drawn |
+| flat timing across the hierarchy | met | func setup at SS -47.5 ps (inside the partition; -12.4 ps across the boundary, `u_port0` read pointer to `tx0_data[21]`), func hold met at SS, -10.7 ps at FF (`cfg_req` into a partition's configuration port, plane outputs into `block_in`); shift setup met, shift hold -214.8 ps at SS and -190.0 ps at FF, inside the top, where sign-off names the reg_clk to clk lockup latch at -222.6 ps | `make check-flat-timing` on the third partition build and top run o | open |
 | power | | partition 108.0 mW at TT on the workload, 82.2 mW of it internal power | partition sign-off run, third build | estimate |
 
 No open item rests on the sign-off command itself. An earlier 'tool:' row held that
@@ -77,8 +77,8 @@ which scan stitching rewires after synthesis, could not be excepted. Its `hold`
 takes instance pins too: `signoff/xc_top.toml` holds `u_port*/scan_in` at 0, since a
 partition reads that pin only with `scan_en` at 1, as the partition's own `equiv`
 proves. With that entry, `signoff run --only equiv` passes on the stitched, globally
-placed top of run o (`3_3_place_gp`, commit of the configuration change); the full
-run on the routed top is listed below.
+placed top of run o (`3_3_place_gp`, commit fdf88b4); the full
+run on the routed top passes `equiv` too.
 
 Every figure through an SRAM rests on its typical-only timing model, and the
 top's rest on an abstract of the partition: all of them are estimates. Every
