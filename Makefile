@@ -109,9 +109,11 @@ flow-ci:
 	signoff run signoff/xc_port.toml --early $(call results,xc_port)/3_3_place_gp.odb
 
 # The test command of the README: model, vectors, bench and mutants at both levels, the partition
-# through global placement, and the early sign-off of both levels. The top's early
-# run needs its synthesized netlist, and its synthesis needs the partition's abstract,
-# which CI writes from the globally placed partition.
+# through global placement, and the early sign-off of both levels. The top's synthesis
+# needs the partition's abstract, which CI writes from the globally placed partition.
+# The top's early run reads its globally placed database: scan stitching comes after
+# global placement, and before it the partitions' scan_out pins drive nothing, so the
+# func SDC's exception through them would match no path.
 ci: lint
 	$(PYTHON) $(ROOT)/model/selftest.py
 	$(PYTHON) $(ROOT)/tests/gen_cases.py --check
@@ -123,7 +125,8 @@ ci: lint
 			RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl run || exit 1; \
 	done
 	$(call orfs,xc_top,$(DONT_USE_SYNTH)) synth
-	signoff run signoff/xc_top.toml --early $(call results,xc_top)/1_2_yosys.v --out build/ci/xc_top_early
+	$(call orfs,xc_top,$(DONT_USE)) floorplan 3_3_place_gp
+	signoff run signoff/xc_top.toml --early $(call results,xc_top)/3_3_place_gp.odb --out build/ci/xc_top_early
 
 # Verilator's default warnings, which the bench builds turn off, stop the lint; a
 # port left unconnected (PINMISSING) hid an RTL fault from every bench run.
