@@ -31,6 +31,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # PARTITION GRID
 # The partitions' M6 straps are their supply pins; the top's M7 straps cross them.
+# Rows end 1 um from a partition, and the core straps end at this halo. At 1 um in y
+# the M5 straps stopped 0.055 um beyond the last rail under a north partition (and
+# over a south one), too short for the via stack, so that rail had vias only in the
+# channels: 31.7 mV on VDD and 29.8 mV on VSS in those rows (routed top of run o).
+# A halo of 0.5 um in y carries the straps over that rail.
 define_pdn_grid -name partition -macro -cells xc_port -voltage_domains CORE \
-  -orient {R0 MX} -halo {1.0 1.0 1.0 1.0} -grid_over_pg_pins
+  -orient {R0 MX} -halo {1.0 0.5 1.0 0.5} -grid_over_pg_pins
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
