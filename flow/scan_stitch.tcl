@@ -149,8 +149,11 @@ for {set c 0} {$c < $chain_count} {incr c} {
   # scan_out pin, so that it leaves into a flop of this level beside it rather than
   # into the next block across the die: a block's chain ends on its exit lockup
   # latch, which leaves only half a cycle for the wire that follows. The flops of the
-  # less common clocks follow the first block's flops, or lead where there is no
-  # block.
+  # less common clocks follow the first block's exit flop, and the main clock's flops
+  # follow them, so that every block is entered from a flop of the main clock; they
+  # lead where there is no block. The entry lockup ahead of a block is later clocked
+  # from that block's clock pin, so a chain of another clock must never reach it
+  # (routed top of run o: a reg_clk chain into u_port0 missed shift hold by 222.6 ps).
   set clocks {}
   foreach element $slice {
     dict incr clocks [lindex $element 4]
@@ -180,6 +183,10 @@ for {set c 0} {$c < $chain_count} {incr c} {
       lappend chain $flop
       lassign $flop x y
     }
+    if {$element eq [lindex $block_order 0] && [llength $others]} {
+      set chain [concat $chain $others]
+      lassign [lindex $others end] x y
+    }
     set count [expr {$element eq [lindex $block_order end] ? [llength $remaining] : $group_size}]
     for {set k 0} {$k < $count} {incr k} {
       # Nearest flop to the last one taken.
@@ -198,9 +205,6 @@ for {set c 0} {$c < $chain_count} {incr c} {
       set remaining [lreplace $remaining $best $best]
       lappend chain $flop
       lassign $flop x y
-    }
-    if {$element eq [lindex $block_order 0]} {
-      set chain [concat $chain $others]
     }
   }
 
@@ -244,6 +248,10 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set previous_location {}
   foreach element $elements {
     lassign $element x y kind object clock
+
+    if {$kind eq "block" && $previous_clock ne "" && $clock ne $previous_clock} {
+      utl::error FLW 922 "chain $c enters [[lindex $object 0] getName] from a flop of $previous_clock"
+    }
 
     # A lockup latch goes in where the clock changes and ahead of a hardened block.
     # A block's own chains end on a lockup latch, so the flops after it need none.
