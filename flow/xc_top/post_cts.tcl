@@ -64,13 +64,18 @@ foreach tap_x [lsort -real [dict keys $partitions]] {
 set_dont_touch [get_cells {clock_trunk_* clock_branch_* clock_leaf_*}]
 source $::env(XC_ROOT)/flow/xc_top/lockup_clock.tcl
 xc_reclock_entry_lockups
+set_dont_touch [get_cells clock_lockup_*]
 estimate_parasitics -placement
 
 # HIERARCHY BALANCE
-# The partitions' registers follow their pin by the abstract's own insertion; the
-# mean of its min and max arcs at the slow corner stands for them. The earlier of
-# the two trees, registers or partitions, is delayed at its root by a chain of
-# buffers, to bring the means within one buffer of each other.
+# The partitions' registers follow their pin by the abstract's own insertion; its
+# max arc at the slow corner stands for them. The min arc is the earliest sink: the
+# routed partition's arcs read 201.6 and 304.1 ps, and its registers' mean at
+# sign-off 302.4 ps. The mean of the two arcs put the partitions 50 ps early, so on
+# the routed top of run o they launched 71 ps after the top registers' mean, and the
+# shim outputs, budgeted from that mean, missed by 46.5 ps.
+# The earlier of the two trees, registers or partitions, is delayed at its root by
+# a chain of buffers, to bring the means within one buffer of each other.
 proc xc_late_arrival {pin} {
   sta::find_timing
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
@@ -82,14 +87,11 @@ proc xc_late_arrival {pin} {
 set library [lsearch -inline -glob $::env(SLOW_LIB_FILES) */xc_port_slow.lib]
 set text [read [set channel [open $library]]]
 close $channel
-set internal 0
-foreach side {min max} {
-  set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.e]+)"\)}]
-  if {![regexp $pattern $text -> value]} {
-    utl::error FLW 950 "$library has no ${side}_clock_tree_path arc"
-  }
-  set internal [expr {$internal + 0.5e-12 * $value}]
+set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.e]+)"\)}
+if {![regexp $pattern $text -> value]} {
+  utl::error FLW 950 "$library has no max_clock_tree_path arc"
 }
+set internal [expr {1e-12 * $value}]
 proc xc_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
