@@ -427,6 +427,7 @@ module xc_egress_adapt
 
   // TRANSFER SEQUENCE
   logic       issue;
+  logic       issue_next;               // issue in the cycle after this edge
   logic [3:0] transfer;
 
 
@@ -473,9 +474,12 @@ module xc_egress_adapt
     return (swap || round_next) ? 4'sd0 : -4'sd1;
   endfunction
 
-  // SLOT INFO OF THE NEXT TRANSFERS
-  slot_info_t [1:0] info_one;           // transfer + 1
-  slot_info_t [1:0] info_two;           // transfer + 2
+  // SLOT INFO OF THE TRANSFER AFTER THE NEXT ONE
+  // In the cycle after this edge the transfer after the next one is
+  // transfer + 1 + issue + issue_next, counted from this cycle's transfer. The three
+  // candidates are looked up in full and the issue permissions only pick one, so the
+  // pending update below starts from a register rather than from the permission flop.
+  slot_info_t [1:0] info_after;
 
   function automatic slot_info_t info_of(input logic [3:0] index, input int lane);
     slot_info_t info;
@@ -490,8 +494,11 @@ module xc_egress_adapt
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      info_one[l] <= info_of(transfer_add(transfer, issue ? 2 : 1), l);
-      info_two[l] <= info_of(transfer_add(transfer, issue ? 3 : 2), l);
+      slot_info_t [2:0] candidate;
+      for (int k = 0; k < 3; k++) begin
+        candidate[k] = info_of(transfer_add(transfer, k + 1), l);
+      end
+      info_after[l] <= candidate[2'(issue) + 2'(issue_next)];
     end
   end
 
@@ -507,7 +514,7 @@ module xc_egress_adapt
       logic [4:0] slot;
       age_t age_one;
       logic reload_one;
-      info = issue ? info_two[l] : info_one[l];
+      info = info_after[l];
       client = info.client;
       if (info.enable && restart_any[client]) begin
         slot = first_slot[client];
@@ -1055,6 +1062,7 @@ module xc_egress_adapt
     .push_round(issued_round),
     .push_data (payload),
     .issue_allowed(issue),
+    .issue_next(issue_next),
     .tx_data   (tx_data),
     .tx_valid  (tx_valid),
     .tx_round  (tx_round),

@@ -7,6 +7,7 @@ module xc_output_fifo (
   input  logic         push_round,
   input  logic [131:0] push_data,
   output logic         issue_allowed,      // credit left and out of reset: a transfer is issued
+  output logic         issue_next,         // issue_allowed at the next edge
   output logic [131:0] tx_data,
   output logic         tx_valid,
   output logic         tx_round,
@@ -73,8 +74,11 @@ module xc_output_fifo (
     end
   end
 
+  // The loop selects its next slot information by this value one edge ahead of it.
+  assign issue_next = rst_pin_n & (!rst_n | (credit_following != 3'd0));
+
   always_ff @(posedge clk) begin
-    issue_allowed <= rst_pin_n & (!rst_n | (credit_following != 3'd0));
+    issue_allowed <= issue_next;
   end
 
 endmodule
