@@ -597,3 +597,14 @@ frozen RTL, built again on the 220 x 110 um outline with 20 ps repair margins an
 a routed threshold-voltage ECO, holds 12,631 um2 in the same core (53.7%), so the
 220 x 110 um outline (core 217.9 x 108.0 um) is the corrected one and stays. From
 here on an RTL change needs a reason from a report, a review or a failing test.
+
+Changes after freeze:
+
+- Commit 020ee42 moves the egress loop's selection of its next slot information
+  one edge earlier. The pending operands took it through the output FIFO's issue
+  permission, whose flop fanned out to the loop and led the partition's worst path
+  (-47.45 ps at SS after the routed ECO of the frozen RTL). The three candidate
+  lookups are now registered behind the permission's next value, and the loop
+  reads one register. Ports and registers behave exactly as before. Synthesis
+  gives 69,078 cells per partition (914 more), and placement repair ends at
+  -4.7 ps against -57.9 ps on the frozen RTL.
