@@ -40,3 +40,5 @@ xc_port_third_final,xc_port,220.1x110.2,6 final after threshold-voltage ECO,-47.
 xc_top_o_grt_1,xc_top,680.4x320.5,5_1 global route,-74.9,-9332.6,10.0,0,,,,,flow of c851598 (no setup through partition scan_out); abstract of the partition's clock tree; 235 slew misses; stopped; estimates
 xc_top_o_grt_2,xc_top,680.4x320.5,5_1 global route,-70.4,-5360.1,10.0,0,,,,,SLEW_MARGIN 20 (f2fc796); no slew miss; 9386 hold buffers after the tree; estimates
 xc_top_o_final,xc_top,680.4x320.5,6 final after threshold-voltage ECO,-46.5,-6078.0,-15.5,0,0,153488,71,,8 router passes in 1 h 02 min on 11 threads; sign-off's figures: output setup at SS, hold at FF; setup inside the top met; routed partition views
+xc_port_lookahead_p,xc_port,220.1x110.2,3_6 place repair,-4.7,-54.9,-0.4,,,8977+2809,50.1,73860,commit 020ee42 (info_after one edge ahead of the issue permission); flow's placement report at SS; synthesis 69078 cells
+xc_port_lookahead_q,xc_port,220.1x110.2,3_6 place repair,-38.4,-6257.7,-0.3,,,9006+2809,50.2,74440,trial: info_after with registered round flags and split counter adders; not taken
