@@ -261,6 +261,7 @@ def self_test(port_odb, top_odb):
     if os.path.exists(top_odb):
         moved = edited(top_odb, "selftest_moved.odb",
                        "set inst [$block findInst u_port1]\nlassign [$inst getLocation] x y\n"
+                       "$inst setPlacementStatus PLACED\n"
                        "$inst setLocation [expr {$x + 20 * [$block getDbUnitsPerMicron]}] $y")
         cases.append(("u_port1 moved 20 um east", lambda: top(moved, None), "channel"))
 
