@@ -42,3 +42,10 @@ xc_top_o_grt_2,xc_top,680.4x320.5,5_1 global route,-70.4,-5360.1,10.0,0,,,,,SLEW
 xc_top_o_final,xc_top,680.4x320.5,6 final after threshold-voltage ECO,-46.5,-6078.0,-15.5,0,0,153488,71,,8 router passes in 1 h 02 min on 11 threads; sign-off's figures: output setup at SS, hold at FF; setup inside the top met; routed partition views
 xc_port_lookahead_p,xc_port,220.1x110.2,3_6 place repair,-4.7,-54.9,-0.4,,,8977+2809,50.1,73860,commit 020ee42 (info_after one edge ahead of the issue permission); flow's placement report at SS; synthesis 69078 cells
 xc_port_lookahead_q,xc_port,220.1x110.2,3_6 place repair,-38.4,-6257.7,-0.3,,,9006+2809,50.2,74440,trial: info_after with registered round flags and split counter adders; not taken
+xc_top_p_place,xc_top,680.4x320.5,3_6 place repair,14.4,0.0,0.0,,,6893+145480,70.6,38477,flow of a3fbbbe; routed partition views (third build) from synthesis on; flow's placement report
+xc_top_p_grt,xc_top,680.4x320.5,5_1 global route,-3.3,,4.5,0,,,,,repair log figures; 9826 hold buffers after the tree and 603 at global route; estimates
+xc_top_p_route,xc_top,680.4x320.5,5_2 detailed route,-14.0,-815.7,-5.3,0,0,,,,7 router passes in 1 h 24 min on 8 threads at 17.9 GB; extracted parasitics in the ECO session before its 98 swaps (TNS -640.3 after)
+xc_port_p_grt,xc_port,220.1x110.2,5_1 global route,-4.0,-9.2,20.0,0,,,,,commit 020ee42; stage report on global-route parasitics; 6170 hold buffers after the tree and 582 at global route
+xc_port_p_route,xc_port,220.1x110.2,5_2 detailed route,-9.0,-308.2,8.4,0,0,,,,commit 020ee42; 8 router passes in 2 h 03 min on 12 threads at 30.2 GB; extracted parasitics in the ECO session
+xc_port_p_final,xc_port,220.1x110.2,6 final after threshold-voltage ECO,met,0.0,met,0,0,,,61819,12 flavour swaps; sign-off --only: slack passes at SS TT FF; IR VSS 0.99%; slew 4 pins at SS 23 at FF
+xc_top_p_final,xc_top,680.4x320.5,6 final after threshold-voltage ECO,-22.8,-1439.0,-10.4,0,0,,,,sign-off --only on run p: output setup at SS and hold at FF; IR 1.68%; crossings clocks macros pass; third partition build

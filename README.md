@@ -16,33 +16,41 @@ is `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. Both levels were built again from committed
-files on a new machine, routed clean to GDS on the frozen RTL and signed off in
-full runs.
+The design is **not signed off**.
 
-- The partition (third build of commit f03140e, `runs/xc_port_rebuild.rst`)
-  routed clean in eight passes, and the routed threshold-voltage ECO took setup
-  from -76.3 ps to -47.45 ps. Its full, recorded sign-off run
-  (`runs/xc_port_signoff.txt`, commit d5b4d92) passes 23 checks, LVS, DRC,
-  routing, equiv, rtl, gatesim, coverage and mutants among them. It misses setup
-  (-47.45 ps, the `issue_allowed` path), slew on 2 pins, IR on VSS (1.005%
-  against 1%) and size.
-- The top (run o, `runs/xc_top_route_o.rst`) was synthesized on an abstract of
-  the placed partition, built to detailed route on the abstract of its clock tree,
-  and finished on the routed partition's views. It routed clean in eight passes.
-  Its full, recorded sign-off run (`runs/xc_top_signoff.txt`) passes DRC, routing,
-  LVS, equiv, rtl, gatesim, bench, coverage and mutants. It misses output setup (-46.5 ps), hold at
-  the partition inputs (-15.5 ps at FF) and one shift crossing (-222.6 ps), IR
-  (4.53%), clock-pin slew at 32 lockup latches, one unlisted crossing, and the
-  partition LEF it was built with.
+- The partition's worst path, from the output FIFO's issue permission into the
+  adaptation loop, is answered in the RTL (commit 020ee42, the one change after
+  freeze): the loop registers its next slot information one edge ahead. Placement
+  repair now ends at -4.7 ps against -57.9 ps, and global route at -3.99 ps
+  against -50.65 ps (`runs/xc_port_lookahead.rst`, `runs/xc_port_p_route.rst`).
+  Build p of that RTL routed clean, and its routed ECO ended at +0.52 ps in the
+  flow's view. Sign-off's `slack` passes on it (a run of some checks only,
+  `signoff run --only slack,clocks,electrical,ir,size`); slew and size miss. It has
+  no whole sign-off run yet, and the top has not been built on it.
+- The partition with a whole sign-off run is still the third build of the frozen RTL
+  (`runs/xc_port_rebuild.rst`, `runs/xc_port_signoff.txt`). It misses setup
+  (-47.45 ps), slew on 2 pins, IR on VSS (1.005% against 1%) and size.
+- The top (run p, `runs/xc_top_route_p.rst`) was built from synthesis to GDS on
+  that partition's routed views, with fixes for four of run o's misses: the grid
+  halo beside the partitions (IR), the stitching order (an unlisted crossing and
+  shift hold), a clock buffer for the entry lockups (clock-pin slew) and the
+  hierarchy balance (output setup). It routed clean in seven passes.
+  Sign-off's checks of those items were run on it alone (`--only
+  slack,clocks,electrical,ir,macros,crossings,structure`): IR (1.68% at worst),
+  crossings, clocks and macros now pass, output setup misses by -22.8 ps
+  (run o -46.5 ps), hold by -10.4 ps at FF and -1.9 ps at SS, and slew on 11 pins.
+  The whole sign-off run of run p did not complete; the last whole run of the top is
+  run o's (`runs/xc_top_signoff.txt`).
 
-![xc_top routed](runs/xc_top_final.png)
+![xc_top routed](runs/xc_top_route_p.png)
 
 The RTL is frozen at commit f03140e, `ROUNDS` = 4: 68,164 synthesized cells per
 partition, 40,059 in the top besides the partitions, 449,043 in all. The routed
 partition of the frozen RTL holds 12,631 um2 of cells and macros in its
 23,538 um2 core (53.7%, 54% as the flow reports it); the 220 x 110 um outline
-therefore stays.
+therefore stays. One change followed freeze, for the partition's setup report:
+commit 020ee42, 69,078 synthesized cells per partition (454,527 in all with the
+same top). The specification lists it under RTL freeze.
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
@@ -52,21 +60,21 @@ therefore stays.
 | mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95% | partition sign-off run, third build of f03140e | met |
 | gate-level simulation | every run from three random starts and all ones | partition and top: all 20 pass | sign-off runs, third partition build and top run o | met |
 | RTL against final netlist | every register | both levels: every register matches (`rtl` passes; at the top since one named register per array element, commit f570853) | sign-off runs, third partition build and top run o | met |
-| setup at SS, routed, extracted | WNS 0 | xc_port -47.45 ps, 111 endpoints, 2.14 ns in all (issue permission into the loop's pending logic); before the ECO -76.3 ps; output setup met | partition sign-off run, third build of f03140e (`runs/xc_port_rebuild.rst`) | open |
-| hold, routed | WNS 0 | xc_port met at SS, TT and FF (10.7 ps) | same run | met in the partition |
-| setup at SS, top | WNS 0 | inside the top met in both modes; output setup -46.5 ps on 285 of 853 outputs (`u_port3/tx_data[38]` to `tx3_data[38]`) | top sign-off run, run o | open |
-| hold at FF, top | WNS 0 | func -15.5 ps at FF on 188 endpoints (shim inputs into partition pins); shift -222.6 ps at SS on one reg_clk to clk lockup latch, 189 endpoints at FF | same run | open |
+| setup at SS, routed, extracted | WNS 0 | xc_port build p (RTL of 020ee42): met at SS, TT and FF in both modes (sign-off `slack` passes every item); the routed ECO took the flow's figure from -9.04 ps to +0.52 ps with 12 swaps. Third build of the frozen RTL: -47.45 ps on 111 endpoints | `signoff run signoff/xc_port.toml -D build=build/xc_port_p --only slack,clocks,electrical,ir,size` on build p (`runs/xc_port_p_route.rst`); full run on the third build | met on build p (partial run) |
+| hold, routed | WNS 0 | xc_port met at SS, TT and FF on build p and on the third build | same runs | met in the partition |
+| setup at SS, top | WNS 0 | run p: inside the top met in both modes; output setup -22.8 ps on 107 of 853 outputs (`u_port0/tx_data[21]` to `tx0_data[21]`); run o -46.5 ps on 285 | `signoff run signoff/xc_top.toml --only slack,clocks,electrical,ir,macros,crossings,structure` on run p (`runs/xc_top_route_p.rst`) | open |
+| hold at FF, top | WNS 0 | run p: -10.4 ps at FF on 170 endpoints (shim inputs such as `tx3_ready` into partition pins) and -1.9 ps at SS on 2, in both modes; run o's shift hold miss of -222.6 ps is gone | same run | open |
 | insertion delay in the partition | 320 ps (350 at most) | 302.4 ps mean at SS (sign-off); 339.9 ps to the latest sink (`make check-figures`) | partition sign-off run and routed database, third build | met at sign-off; the latest sink is within 350 ps |
 | skew in the partition | 80 ps | 79.9 ps (sign-off); 96.7 ps from the earliest sink (243.2 ps) to the latest (`make check-figures`) | same | met at sign-off; the own check counts from the clock gates and SRAMs and misses |
 | top clock: pin to partition clock pins | 280 ps | 282 to 341 ps at SS on run h; not measured on run o (the flow's final report reads 358 ps at `u_port3`) | `flow/xc_top/report_clock.tcl` on run h's `6_final` | open (review row S8) |
 | insertion and skew across the hierarchy | 600 ps, 100 ps | 638.0 ps, 312.2 ps at SS, routed (top registers from 325.9 ps); partitions 592 to 638 ps | `make check-figures` on both routed databases (third partition build, top run o) | open |
-| partition size | locked 38,000 x 1.5 | 61,097 without buffers and ties (68,164 synthesized) | partition sign-off run | open: plan corrected in the specification |
+| partition size | locked 38,000 x 1.5 | build p: 61,819 without buffers and ties (69,078 synthesized); third build 61,097 (68,164) | `--only` run on build p; full run on the third build | open: plan corrected in the specification |
 | top size | locked 36,000 x 1.5 | 39,861 synthesized | top sign-off run, run o (`size` passes) | met |
 | partition outline | 1:2, 54% routed | 220 x 110 um, 54.0% routed (12,712 of 23,538 um2) | `make check-figures`, third build | met |
 | SLVT share | at most 32% of cells | 11.4% in the partition after the ECO, 10.4% with the top | `make check-figures`, third build and run o | met |
-| scan chains | 8 per partition, 16 in the top, every chain shifts | partition: all 8 shift a pattern through; top: all 16 chains of 3,073 to 3,076 flops, through the partitions, shift a pattern through; 0 wrong and 0 unknown bits at both levels | `make check-scan-xc_port`, `make check-scan-xc_top` on `6_final` of the third partition build and top run o | met |
+| scan chains | 8 per partition, 16 in the top, every chain shifts | partition build p: all 8 chains of 810 to 811 flops shift a pattern through; top run p: all 16 chains of 3,073 to 3,076 flops, through the partitions (third build), shift a pattern through; 0 wrong and 0 unknown bits at both levels | `scripts/scan_flush.py` on `6_final` of build p; `make check-scan-xc_top` on run p | met |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit 1acaa6b | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
-| static IR drop | 1% partition, 2% top | partition VSS 1.005% (7.03 mV), VDD 0.87% on the third build (the earlier build read 0.925%); top VDD 4.53%, VSS 4.25%, worst in the spine next to the partitions (run o) | sign-off runs of both levels | open |
+| static IR drop | 1% partition, 2% top | top run p: within 2%, worst 1.68% (11.8 mV), against 4.53% on run o; partition: VSS 1.005% (7.03 mV) on the third build; build p: VSS 0.99% (6.92 mV), VDD 0.91% | top and partition `--only` runs on run p and build p; full run on the third build | met on run p and build p (partial runs) |
 | DRC, LVS | clean | partition: DRC pass on 56 of 276 windows, routing pass (0 router violations), LVS pass; top: DRC pass on 456 of 2,277 windows, routing pass (0 router violations), LVS pass | sign-off runs, third partition build and top run o | met on the windows drawn |
 | flat timing across the hierarchy | met | func setup at SS -47.5 ps (inside the partition; -12.4 ps across the boundary, `u_port0` read pointer to `tx0_data[21]`), func hold met at SS, -10.7 ps at FF (`cfg_req` into a partition's configuration port, plane outputs into `block_in`); shift setup met, shift hold -214.8 ps at SS and -190.0 ps at FF, inside the top, where sign-off names the reg_clk to clk lockup latch at -222.6 ps | `make check-flat-timing` on the third partition build and top run o | open |
 | power | | partition 108.0 mW at TT on the workload, 82.2 mW of it internal power | partition sign-off run, third build | estimate |
