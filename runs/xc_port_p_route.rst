@@ -79,3 +79,6 @@ change bears on were run with
 
 ``scripts/scan_flush.py --level xc_port`` on build p's ``6_final`` passes: all 8
 chains of 810 to 811 flops, 0 wrong and 0 unknown bits.
+- ``clocks`` misses one item: the exit lockup latch ``scan_lockup_6_810``, a port
+  register, is clocked at 351 ps against the mean of 303.2 ps at SS, 47.8 ps off
+  against 45.7 ps. The clock mean is 303.2 ps at SS and clock-pin slew 44.1 ps.
