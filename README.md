@@ -67,7 +67,7 @@ same top). The specification lists it under RTL freeze.
 | insertion delay in the partition | 320 ps (350 at most) | 302.4 ps mean at SS (sign-off); 339.9 ps to the latest sink (`make check-figures`) | partition sign-off run and routed database, third build | met at sign-off; the latest sink is within 350 ps |
 | skew in the partition | 80 ps | 79.9 ps (sign-off); 96.7 ps from the earliest sink (243.2 ps) to the latest (`make check-figures`) | same | met at sign-off; the own check counts from the clock gates and SRAMs and misses |
 | top clock: pin to partition clock pins | 280 ps | 282 to 341 ps at SS on run h; not measured on run o (the flow's final report reads 358 ps at `u_port3`) | `flow/xc_top/report_clock.tcl` on run h's `6_final` | open (review row S8) |
-| insertion and skew across the hierarchy | 600 ps, 100 ps | 638.0 ps, 312.2 ps at SS, routed (top registers from 325.9 ps); partitions 592 to 638 ps | `make check-figures` on both routed databases (third partition build, top run o) | open |
+| insertion and skew across the hierarchy | 600 ps, 100 ps | 638.0 ps, 312.2 ps at SS, routed (top registers from 325.9 ps); partitions 592 to 638 ps | `make check-figures` on both routed databases (third partition build, top run o) | open; not measured on run p |
 | partition size | locked 38,000 x 1.5 | build p: 61,819 without buffers and ties (69,078 synthesized); third build 61,097 (68,164) | `--only` run on build p; full run on the third build | open: plan corrected in the specification |
 | top size | locked 36,000 x 1.5 | 39,861 synthesized | top sign-off run, run o (`size` passes) | met |
 | partition outline | 1:2, 54% routed | 220 x 110 um, 54.0% routed (12,712 of 23,538 um2) | `make check-figures`, third build | met |
@@ -76,7 +76,7 @@ same top). The specification lists it under RTL freeze.
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit 1acaa6b | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
 | static IR drop | 1% partition, 2% top | top run p: within 2%, worst 1.68% (11.8 mV), against 4.53% on run o; partition: VSS 1.005% (7.03 mV) on the third build; build p: VSS 0.99% (6.92 mV), VDD 0.91% | top and partition `--only` runs on run p and build p; full run on the third build | met on run p and build p (partial runs) |
 | DRC, LVS | clean | partition: DRC pass on 56 of 276 windows, routing pass (0 router violations), LVS pass; top: DRC pass on 456 of 2,277 windows, routing pass (0 router violations), LVS pass | sign-off runs, third partition build and top run o | met on the windows drawn |
-| flat timing across the hierarchy | met | func setup at SS -47.5 ps (inside the partition; -12.4 ps across the boundary, `u_port0` read pointer to `tx0_data[21]`), func hold met at SS, -10.7 ps at FF (`cfg_req` into a partition's configuration port, plane outputs into `block_in`); shift setup met, shift hold -214.8 ps at SS and -190.0 ps at FF, inside the top, where sign-off names the reg_clk to clk lockup latch at -222.6 ps | `make check-flat-timing` on the third partition build and top run o | open |
+| flat timing across the hierarchy | met | top run p with the third partition build: func setup at SS -47.5 ps (inside the partition of the frozen RTL), +4.0 ps at worst across the boundary (`u_port3` read pointer to `tx3_data[67]`, where sign-off's Liberty view of the partition reads -22.8 ps); func hold -1.9 ps at SS and -47.1 ps at FF (`tx0_ready` into `u_port0`'s output FIFO, where the Liberty view reads -10.4 ps); the shift sessions had not ended when this was recorded. Run o: shift hold -214.8 ps | `make check-flat-timing` on run p and the third partition build | open |
 | power | | partition 108.0 mW at TT on the workload, 82.2 mW of it internal power | partition sign-off run, third build | estimate |
 
 No open item rests on the sign-off command itself. An earlier 'tool:' row held that
@@ -120,8 +120,8 @@ OpenROAD with `sta`, and Python 3.11.
 The test command is `make ci` (run by `.ci/run`). It runs Verilator's lint on
 the RTL (`make lint`), the model's self-check, checks that the committed vectors equal freshly generated ones,
 runs `signoff run --only lock,design,bench,mutants` at both levels, takes the
-partition through global placement with the flow's own checks, runs
-`signoff run --early` on both levels, and holds the placed partition to the
+partition and the top through global placement with the flow's own checks, runs
+`signoff run --early` on both levels (each on its globally placed database, after scan stitching), and holds the placed partition to the
 floorplan and scan rules. A check whose miss stands in `signoff/pending`
 leaves the run open rather than failed.
 
