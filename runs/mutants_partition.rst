@@ -78,7 +78,7 @@ Survivors without a test
   block read of plane 2 at those cycles, no egress map entry above 38 once out of reset)
   passed all ten runs, and so did the hand-made mutant. The tool's proof found no difference
   within 6 frames and ended without a verdict.
-- ``xc_egress_adapt.sv:601``, ``offset == 4'd1`` stuck at 0 in the second lane's band test.
+- ``xc_egress_adapt.sv:608`` (601 before commit 020ee42), ``offset == 4'd1`` stuck at 0 in the second lane's band test.
   The test is used only when lane 0 has just taken a block of the same client, so lane 0's
   lag is below DROP (61 at 4 rounds). A deletion one round on needs a lag of at least HIGH +
   15 (63), and two rounds on HIGH + 29 (77), so both bits are 0 there and the mutant changes
