@@ -76,7 +76,7 @@ same top). The specification lists it under RTL freeze.
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit 1acaa6b | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
 | static IR drop | 1% partition, 2% top | top run p: within 2%, worst 1.68% (11.8 mV), against 4.53% on run o; partition: VSS 1.005% (7.03 mV) on the third build; build p: VSS 0.99% (6.92 mV), VDD 0.91% | top and partition `--only` runs on run p and build p; full run on the third build | met on run p and build p (partial runs) |
 | DRC, LVS | clean | partition: DRC pass on 56 of 276 windows, routing pass (0 router violations), LVS pass; top: DRC pass on 456 of 2,277 windows, routing pass (0 router violations), LVS pass | sign-off runs, third partition build and top run o | met on the windows drawn |
-| flat timing across the hierarchy | met | top run p with the third partition build: func setup at SS -47.5 ps (inside the partition of the frozen RTL), +4.0 ps at worst across the boundary (`u_port3` read pointer to `tx3_data[67]`, where sign-off's Liberty view of the partition reads -22.8 ps); func hold -1.9 ps at SS and -47.1 ps at FF (`tx0_ready` into `u_port0`'s output FIFO, where the Liberty view reads -10.4 ps); the shift sessions had not ended when this was recorded. Run o: shift hold -214.8 ps | `make check-flat-timing` on run p and the third partition build | open |
+| flat timing across the hierarchy | met | top run p with the third partition build: func setup at SS -47.5 ps (inside the partition of the frozen RTL), +4.0 ps at worst across the boundary (`u_port3` read pointer to `tx3_data[67]`, where sign-off's Liberty view of the partition reads -22.8 ps); func hold -1.9 ps at SS and -47.1 ps at FF (`tx0_ready` into `u_port0`'s output FIFO, where the Liberty view reads -10.4 ps); shift setup met and shift hold +2.8 ps at SS; the shift session at FF had not ended when this was recorded. Run o: shift hold -214.8 ps | `make check-flat-timing` on run p and the third partition build | open |
 | power | | partition 108.0 mW at TT on the workload, 82.2 mW of it internal power | partition sign-off run, third build | estimate |
 
 No open item rests on the sign-off command itself. An earlier 'tool:' row held that
