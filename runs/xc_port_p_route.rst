@@ -64,7 +64,7 @@ The third build of the frozen RTL went from -76.3 ps to -47.45 ps by 814 swaps.
 Sign-off
 --------
 
-A whole sign-off run of build p did not fit in the time left. The checks that the
+No whole sign-off run of build p has been made. The checks that the
 change bears on were run with
 ``signoff run signoff/xc_port.toml -D build=build/xc_port_p --only slack,clocks,electrical,ir,size -j 4``:
 

@@ -95,10 +95,9 @@ checks were run after it.
 Sign-off
 --------
 
-The whole sign-off run did not complete on this database in the time left: two
-attempts were killed for memory while the partition of build p was routed
-(``xc_port_p_route.rst``), and a third would have ended after the records were
-due. The checks that the fixes aim at were run instead, with
+The whole sign-off run did not complete on this database: two attempts were
+killed for memory while the partition of build p was routed
+(``xc_port_p_route.rst``), and a third was not started. The checks that the fixes aim at were run instead, with
 ``signoff run signoff/xc_top.toml --only slack,clocks,electrical,ir,macros,crossings,structure -j 6``
 after the partition's detailed route had ended; DRC, LVS, equiv, gatesim, power and
 the rest were not run on run p.
