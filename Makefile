@@ -155,6 +155,20 @@ $(foreach level,$(LEVELS),clean-$(level)): clean-%:
 
 clean: $(foreach level,$(LEVELS),clean-$(level))
 
+# ECO REVISION
+# The late change is a set of patches in eco/, applied here to a copy of the sources,
+# so that the frozen RTL, bench and scripts keep building the base revision.
+ECO_SOURCE = $(ROOT)/build/eco/source
+
+.PHONY: eco-source
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/tests $(ROOT)/model $(ECO_SOURCE)/
+	for patch in $(ROOT)/eco/*.patch; do \
+		patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+
 # PROJECT CHECKS
 # The project's own checks beside sign-off, each on the latest database of its level.
 # Before routing, timing and clock figures rest on placement parasitics and are

@@ -62,3 +62,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_blocks_per_cycle"
 min = 8.55
+
+[[goal]]
+figure = "die_area_um2"
+max = 218100
