@@ -216,3 +216,34 @@ check-self-tests:
 		--port-odb $(CHECK_PORT_ODB) $(CHECK_SPEF)
 	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/design_figures.py --self-test --port-odb $(CHECK_PORT_ODB) \
 		--top-odb $(CHECK_TOP_ODB)
+
+# FUNCTIONAL ECO
+# The fault-deletion revision of xc_port on the base revision's routed database
+# (make final-xc_port first). The patched RTL is synthesized as variant eco, the
+# classifier's instances are flattened into the egress write unit, so that unit is
+# the scope that flow/eco_patch.py compares, and flow/eco_fault.tcl makes its edits
+# on the routed database. The finish stage and the abstracts then run on the result.
+ECO_RTL_LIST = $(ROOT)/build/eco/rtl_files.txt
+ECO_BASE     = $(ROOT)/build/xc_port/results/asap7/xc_port/base
+ECO_LIBERTY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: eco-fault-xc_port
+eco-fault-xc_port: VARIANT = eco
+eco-fault-xc_port: eco-source
+	@test -f $(ECO_BASE)/6_final.odb || { echo "no routed base partition: make final-xc_port"; exit 1; }
+	$(PYTHON) -c "import json; print(' '.join('$(ECO_SOURCE)/' + name for name in json.load(open('$(ROOT)/designs/xc_port.json'))['files']))" \
+		> $(ECO_RTL_LIST)
+	$(call orfs,xc_port,$(DONT_USE_SYNTH)) XC_RTL_LIST=$(ECO_RTL_LIST) synth
+	$(PYTHON) $(ROOT)/flow/eco_patch.py --top xc_port --scope u_egress_write \
+		--routed $(ECO_BASE)/6_final.v --synth $(call results,xc_port)/1_2_yosys.v \
+		--liberty $(ECO_LIBERTY)/asap7sc7p5t_*_SS_nldm_2*.lib* $(ECO_LIBERTY)/fakeregfile_64x64.lib \
+		--plan $(call results,xc_port)/eco_fault_patch.txt
+	XC_ECO_START=../base/6_final.odb XC_ECO_START_SDC=../base/6_final.sdc \
+		XC_ECO_PATCH=$(call results,xc_port)/eco_fault_patch.txt \
+		$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault.tcl run
+	cp $(ECO_BASE)/6_final.sdc $(call results,xc_port)/5_route.sdc
+	$(call orfs,xc_port,$(DONT_USE)) do-finish do-gds
+	for corner in slow fast typical; do \
+		XC_STAGE=6_final XC_CORNER=$$corner XC_ABSTRACT=1 XC_ABSTRACT_DIR=$(ROOT)/build/xc_port/eco_abstract \
+			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl run || exit 1; \
+	done
