@@ -247,3 +247,14 @@ eco-fault-xc_port: eco-source
 		XC_STAGE=6_final XC_CORNER=$$corner XC_ABSTRACT=1 XC_ABSTRACT_DIR=$(ROOT)/build/xc_port/eco_abstract \
 			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl run || exit 1; \
 	done
+
+# The top is not changed by the ECO. Its routed database is judged with the ECO
+# partition's views, and its GDS is merged again with the ECO partition's layout.
+.PHONY: eco-fault-xc_top
+eco-fault-xc_top: VARIANT = eco
+eco-fault-xc_top:
+	mkdir -p $(call results,xc_top)
+	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef; do \
+		cp -p $(ROOT)/build/xc_top/results/asap7/xc_top/base/$$file $(call results,xc_top)/ || exit 1; \
+	done
+	$(call orfs,xc_top,$(DONT_USE)) XC_PARTITION_GDS=$(ROOT)/build/xc_port/results/asap7/xc_port/eco/6_final.gds do-gds
