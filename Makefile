@@ -241,6 +241,8 @@ eco-fault-xc_port: eco-source
 	XC_ECO_START=../base/6_final.odb XC_ECO_START_SDC=../base/6_final.sdc \
 		XC_ECO_PATCH=$(call results,xc_port)/eco_fault_patch.txt \
 		$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault.tcl run
+	openroad -python -no_splash -exit $(ROOT)/flow/eco_fault_hold.py $(call results,xc_port)/5_eco_fault_placed.odb \
+		$(call results,xc_port)/5_eco_fault_held.odb $(call results,xc_port)/eco_fault_held.txt
 	$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_route.tcl run
 	cp $(ECO_BASE)/6_final.sdc $(call results,xc_port)/5_route.sdc
 	$(call orfs,xc_port,$(DONT_USE)) do-finish do-gds

@@ -2,7 +2,7 @@
 # Applies the patch that flow/eco_patch.py wrote (XC_ECO_PATCH) to the base
 # revision's routed database (XC_ECO_START, with XC_ECO_START_SDC), places the new
 # cells with every other cell locked and routes the changed nets globally.
-# flow/eco_fault_route.tcl routes them in detail.
+# flow/eco_fault_hold.py and flow/eco_fault_route.tcl route them in detail.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(XC_ECO_START) $::env(XC_ECO_START_SDC)
 set_thread_count $::env(NUM_CORES)
@@ -197,16 +197,4 @@ foreach net [lsort -unique $touched] {
 utl::info FLW 986 "ECO: nets rerouted [llength $reroute]"
 global_route -end_incremental -allow_congestion
 
-# Every net that keeps its wires loses its guides, so that the detailed router
-# routes the changed nets alone. With every guide kept it began a whole route, past
-# the memory that this stage may take.
-set kept 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [lsearch -exact $reroute $net] >= 0} {
-    continue
-  }
-  $net clearGuides
-  incr kept
-}
-utl::info FLW 987 "ECO: $kept nets keep their wires and lose their guides"
 write_db $::env(RESULTS_DIR)/5_eco_fault_placed.odb
