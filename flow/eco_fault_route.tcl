@@ -4,9 +4,9 @@
 # its memory down. The held nets then become ordinary again with their own wires.
 source $::env(SCRIPTS_DIR)/util.tcl
 
-# One thread and six passes: on two threads the router passed 6 GB in its second
-# pass, on one it passed 6 GB in its first stubborn-tiles pass (the seventh), and
-# from the fifth pass on it left the same 3 violations.
+# One thread, and no pass after the sixth: on two threads the router passed 6 GB in
+# its second pass, and on one in its first stubborn-tiles pass (the seventh). From
+# the fifth pass on it left the same 3 violations.
 set_thread_count 1
 read_db $::env(RESULTS_DIR)/5_eco_fault_held.odb
 set block [ord::get_db_block]
@@ -15,7 +15,7 @@ set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_fault_drc.rpt -droute_end_iter 6 -verbose 1 {*}$route_args
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_fault_drc.rpt -droute_end_iter 5 -verbose 1 {*}$route_args
 
 # RELEASE
 set source [open $::env(RESULTS_DIR)/eco_fault_held.txt]

@@ -1,0 +1,118 @@
+xc_port: fault-deletion ECO on the routed partition of build p
+==============================================================
+
+The ECO stage (``make eco-fault-xc_port``) was taken by hand, step by step, on a
+copy of build p's routed partition (RTL of commit 020ee42, ``xc_port_p_route.rst``).
+Synthesis and the patch ran on one core, placement and routing on one or two. The
+SRAM has a typical view only, so every timing figure through it is an estimate.
+
+Patched synthesis and the patch
+-------------------------------
+
+The patched RTL synthesized to 70,001 cells, against 69,054 in build p's netlist.
+The difference is not the classifier's: the adaptation unit, whose RTL is
+unchanged, came out 960 cells larger, and no cone of either netlist matches the
+other gate for gate. ``flow/eco_patch.py`` therefore compares functions. Inside
+the egress write unit it proves each register input, macro input and output net
+of the new netlist against the routed netlist with a SAT solver, on registers,
+ports, macros and the unit's input nets as shared cut points::
+
+    netlists: synthesized 70001 cells, routed 79978 cells
+    scope boundary: 727 nets, 727 of them in the routed netlist
+    points compared: 1651, changed: 15
+      changed net class_deletable\[0\]
+      changed net class_deletable\[1\]
+      changed net class_deletable\[2\]
+    copies of changed nets: 1; points still changed: 3
+      u_egress_write/_1306_ copies class_deletable\[1\]
+    patch: 55 cells added (13 nets reused), 19 removed, 5 pins moved
+
+The three ``class_deletable`` nets are the classifiers' outputs. They keep their
+names and sinks and get new drivers, so the slot class registers and the
+adaptation unit's class flops behind them stay as they are. Twelve slot class
+registers of one plane read a second copy of the old function (``_1306_``); its
+five sinks move to ``class_deletable[1]``, after which none of the 1,651 points
+differs. Before copies and buffered nets were told apart, a first version added
+132 cells, and one that compared every point on the unit's output nets as free
+variables reported 295 changed points.
+
+Edits and placement
+-------------------
+
+``flow/eco_fault.tcl`` made the edits on ``6_final.odb`` and legalized the new
+cells with every other cell locked::
+
+    [INFO FLW-0985] ECO: cells added 55, removed 19, moved 0; pins moved 5
+    [INFO FLW-0986] ECO: nets rerouted 208
+
+The largest displacement in legalization was 2.3 um, and HPWL did not change.
+
+Detailed routing
+----------------
+
+The incremental global route gave guides to the 208 changed nets. The detailed
+router then took four tries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - unchanged nets
+     - result
+   * - 1
+     - keep wires and guides
+     - track assignment of 375,180 vertical wires, a whole route; stopped at
+       7.9 GB in its first pass
+   * - 2
+     - keep wires, lose guides
+     - 6 GB two minutes into the first pass, no progress line; stopped
+   * - 3
+     - held as special nets (``flow/eco_fault_hold.py``), two threads
+     - 129, 38, 17, 5, 3, 3 violations; peak 6,051 MB in the second pass; stopped
+   * - 4
+     - held, one thread
+     - the same counts; stopped above 6 GB in the seventh pass (stubborn tiles)
+
+The held nets keep their own wires while the router sees their shapes as special
+wires, and become ordinary nets again after the route. The stage now stops the
+router after its sixth pass. That fifth try, on one thread, routed the changed nets
+in 14 min 18 s at up to 5,712 MB and ended with 3 violations::
+
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 3600 um.
+    Total number of vias = 3433.
+
+All three are M2 shorts between a changed net and a held one, one of them a
+clock leaf::
+
+    srcs: net:net18503 net:u_egress_write/eco_net48
+    srcs: net:u_egress_write/_0721_ net:clknet_leaf_18_clk_regs
+    srcs: net:u_ingress/net14982 net:u_egress_write/_0720_
+
+The router then crashed while it wrote its result to the database, so no routed
+database came out of it::
+
+    Signal 11 received
+     2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+
+What failed and what was not run
+--------------------------------
+
+- The ECO's detailed route: the crash above, after 3 shorts that six passes did
+  not clear. The router writes pin access points for every instance, and the held
+  nets' pins are a likely cause; this is not yet shown.
+- Because of it, the finish stage, the GDS, the abstracts and the flow's final
+  timing report were not run on the ECO, and there is no timing after the change
+  at either corner or in either mode. Before it, build p's final report reads
+  +0.52 ps of setup and +10.34 ps of hold (func, slow and fast corners in one
+  session).
+- ``signoff run signoff/xc_port_eco.toml --only frozen,equiv,slack`` was not run
+  on a routed ECO. ``--only frozen,equiv`` ran on the placed database before
+  detailed routing (below).
+- The top's configuration (``signoff/xc_top_eco.toml``) and ``make
+  eco-fault-xc_top`` were not run: no top is built in this build folder.
+- ``make eco-fault-xc_port`` was not run as one command. Its steps were run one
+  by one as above.
+
+SIGNOFF
