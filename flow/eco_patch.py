@@ -658,7 +658,10 @@ def main():
                 for output, net in routed.pins[instance].items():
                     if output in library[routed.masters[instance]]["outputs"]:
                         candidates.add(net)
+    # A copy of a changed net keeps its old driver until its sinks move, so it is no
+    # candidate either.
     candidates -= changed_roots
+    candidates -= set(aliases)
 
     # Candidates may not depend on a changed net, or the patch would close a loop.
     def depends_on_changed(net):

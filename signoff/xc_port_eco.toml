@@ -18,6 +18,24 @@ gds = "$build/results/asap7/xc_port/eco/6_final.gds"
 start = "$build/results/asap7/xc_port/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
+  "u_egress_write/_4314_",
+  "u_egress_write/_4315_",
+  "u_egress_write/_4316_",
+  "u_egress_write/_4317_",
+  "u_egress_write/_4318_",
+  "u_egress_write/_4319_",
+  "u_egress_write/_4320_",
+  "u_egress_write/_4321_",
+  "u_egress_write/_4322_",
+  "u_egress_write/_4323_",
+  "u_egress_write/_4324_",
+  "u_egress_write/_4325_",
+  "u_egress_write/_4326_",
+  "u_egress_write/_4327_",
+  "u_egress_write/_4328_",
+  "u_egress_write/_4329_",
+  "u_egress_write/_4330_",
+  "u_egress_write/_4331_",
   "u_egress_write/_4343_",
   "u_egress_write/_4344_",
   "u_egress_write/_4345_",
@@ -37,9 +55,8 @@ except = [
   "u_egress_write/_4362_",
   "u_egress_write/_4511_",
   "u_egress_write/_4514_",
-  "u_egress_write/eco_*",
 ]
-reason = "the classifier's deletable logic is replaced in the egress write unit: the listed gates computed the old class (idle only) and are removed, and the eco_* cells compute the new one (idle or fault ordered set); every other cell keeps its place"
+reason = "the classifier's deletable logic is replaced in the egress write unit: the listed gates computed the old class (idle only) and are removed, and new cells compute the new one (idle or fault ordered set); every other cell keeps its place"
 
 [[goal]]
 figure = "cells_added"
