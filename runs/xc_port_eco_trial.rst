@@ -25,16 +25,30 @@ ports, macros and the unit's input nets as shared cut points::
       changed net class_deletable\[2\]
     copies of changed nets: 1; points still changed: 3
       u_egress_write/_1306_ copies class_deletable\[1\]
-    patch: 55 cells added (13 nets reused), 19 removed, 5 pins moved
+    patch: 84 cells added (18 nets reused), 37 removed, 4 pins moved
 
 The three ``class_deletable`` nets are the classifiers' outputs. They keep their
 names and sinks and get new drivers, so the slot class registers and the
 adaptation unit's class flops behind them stay as they are. Twelve slot class
 registers of one plane read a second copy of the old function (``_1306_``); its
-five sinks move to ``class_deletable[1]``, after which none of the 1,651 points
-differs. Before copies and buffered nets were told apart, a first version added
-132 cells, and one that compared every point on the unit's output nets as free
-variables reported 295 changed points.
+four sinks move to ``class_deletable[1]``, after which none of the 1,651 points
+differs. The new cone reuses 18 nets of the old logic (the ordered-set and
+control decodes, for example).
+
+Earlier versions of the planner went wrong in three ways. One that compared every
+point on the unit's output nets as free variables reported 295 changed points.
+One that took buffered nets for copies added 132 cells. The next added 55 cells
+but reused the copy ``_1306_`` as the new function of ``class_deletable[1]``,
+although the copy kept its old driver. The script's own check passed it, since it
+read the copy with its new function; sign-off's ``equiv`` on the placed database
+did not::
+
+    FAIL  equiv        5 of 6 items passed, 103 s
+            fail registers: 195 of 6481 registers' next states differ from the
+            synthesised netlist: u_egress_adapt.carried[120], ...
+
+A copy is now no candidate for reuse. The routing tries below were made on that
+55-cell patch, the last route on the corrected one.
 
 Edits and placement
 -------------------
@@ -42,15 +56,23 @@ Edits and placement
 ``flow/eco_fault.tcl`` made the edits on ``6_final.odb`` and legalized the new
 cells with every other cell locked::
 
-    [INFO FLW-0985] ECO: cells added 55, removed 19, moved 0; pins moved 5
-    [INFO FLW-0986] ECO: nets rerouted 208
+    [INFO FLW-0985] ECO: cells added 84, removed 37, moved 0; pins moved 4
+    [INFO FLW-0986] ECO: nets rerouted 302
 
-The largest displacement in legalization was 2.3 um, and HPWL did not change.
+The largest displacement in legalization was 4.5 um. Sign-off on this placed
+database, before detailed routing (``signoff run signoff/xc_port_eco.toml -D
+build=... --only frozen,equiv``, the placed database in place of ``6_final.odb``)::
+
+    PASS  equiv        6 of 6 items passed, 62 s
+            note: compared only with scan_en = 0, scan_mode = 0
+    PASS  frozen       7 of 7 items passed, 90 s
+            note: placement: frozen.except allows 37 changes
 
 Detailed routing
 ----------------
 
-The incremental global route gave guides to the 208 changed nets. The detailed
+The incremental global route gave guides to the changed nets (208 of the 55-cell
+patch). The detailed
 router then took four tries:
 
 .. list-table::
@@ -76,7 +98,7 @@ router then took four tries:
 The held nets keep their own wires while the router sees their shapes as special
 wires, and become ordinary nets again after the route. The stage now stops the
 router after its sixth pass. That fifth try, on one thread, routed the changed nets
-in 14 min 18 s at up to 5,712 MB and ended with 3 violations::
+of the 55-cell patch in 14 min 18 s at up to 5,712 MB and ended with 3 violations::
 
     [INFO DRT-0199]   Number of violations = 3.
     [INFO DRT-0198] Complete detail routing.
@@ -100,8 +122,7 @@ What failed and what was not run
 --------------------------------
 
 - The ECO's detailed route: the crash above, after 3 shorts that six passes did
-  not clear. The router writes pin access points for every instance, and the held
-  nets' pins are a likely cause; this is not yet shown.
+  not clear. Its cause is not found.
 - Because of it, the finish stage, the GDS, the abstracts and the flow's final
   timing report were not run on the ECO, and there is no timing after the change
   at either corner or in either mode. Before it, build p's final report reads
@@ -109,10 +130,10 @@ What failed and what was not run
   session).
 - ``signoff run signoff/xc_port_eco.toml --only frozen,equiv,slack`` was not run
   on a routed ECO. ``--only frozen,equiv`` ran on the placed database before
-  detailed routing (below).
+  detailed routing (above), so ``cells_added`` and ``cells_moved`` were not
+  judged as goals either. The stage's own count is 84 added, 0 moved.
 - The top's configuration (``signoff/xc_top_eco.toml``) and ``make
   eco-fault-xc_top`` were not run: no top is built in this build folder.
 - ``make eco-fault-xc_port`` was not run as one command. Its steps were run one
   by one as above.
 
-SIGNOFF
