@@ -1,7 +1,3 @@
-"""Turns every routed signal net of the ECO's placed database into a special net
-whose wires are special wires, so that the detailed router takes them as fixed and
-routes the changed nets alone. The nets keep their own wires, which come back
-when flow/eco_fault_route.tcl makes them ordinary again after routing."""
 import sys
 
 import odb
@@ -11,6 +7,9 @@ db = odb.dbDatabase.create()
 odb.read_db(db, source)
 block = db.getChip().getBlock()
 
+# Each routed signal net becomes a special net with its shapes as special wires,
+# and without guides, so that the detailed router takes it as fixed. It keeps its own wires, which
+# come back when flow/eco_fault_route.tcl makes it ordinary again.
 held = []
 boxes = 0
 for net in block.getNets():
@@ -33,6 +32,7 @@ for net in block.getNets():
                 odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
                                   shape.xMax(), shape.yMax(), "NONE")
             boxes += 1
+    net.clearGuides()
     net.setSpecial()
     held.append(net.getName())
 

@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Functional patch of a routed netlist from a resynthesized one.
-
-Compares the two netlists point by point inside the changed scope, with
-registers, macros, ports and the scope's boundary nets as shared cut points, and
-writes the edits that make the routed netlist compute the new functions: new
-cells and nets, moved pins and the gates left dead.
-"""
 import argparse
 import gzip
 import random
@@ -437,7 +430,7 @@ class Side:
         return encoder.gate(kind, [self.build(encoder, tree[1], pins, memo), self.build(encoder, tree[2], pins, memo)])
 
 
-def differ(first, first_net, second, second_net, limit_keys=None):
+def differ(first, first_net, second, second_net):
     """True if the two nets can take different values for the same cut values."""
     encoder = Encoder()
     encoder.clauses.append([-encoder.key(("const", 0))])
@@ -749,8 +742,8 @@ def main():
         name, pin = new.driver[net]
         cell = library[new.masters[name]]
         counter[0] += 1
-        instance = "%s%s/%s%d" % ("", args.scope[0], args.prefix + "cell", counter[0])
-        output_net = "%s/%s%d" % (args.scope[0], args.prefix + "net", counter[0])
+        instance = "%s/%scell%d" % (args.scope[0], args.prefix, counter[0])
+        output_net = "%s/%snet%d" % (args.scope[0], args.prefix, counter[0])
         mapped[net] = output_net
         connections = {}
         for item in sorted(cell["inputs"]):
