@@ -536,15 +536,56 @@ register port and the assigner at the spine's west end. The top uses M1 to M7.
 Clock and power
 ---------------
 
-- The top's ``clk`` trunk runs along the spine and branches to the three
-  columns, each feeding two partition clock pins and the spine's leaves. Budgets:
-  280 ps from the top pin to a partition pin, 320 ps inside a partition (600 ps
-  in all, at most 350 ps inside), 100 ps skew across the hierarchy, 80 ps inside
-  a partition. Port registers sit within 30 ps of their clock's mean arrival.
-- The fakeregfile inputs need about 50 ps of hold, so the macros are clocked
-  about 40 ps ahead of the registers that drive them, within the skew limit,
-  with room in the channels for one delay cell per input where that is not
-  enough.
+Clock figures are taken at SS with extracted parasitics and without OCV derates.
+A sink is a register, latch or SRAM clock pin. A clock gate's clock pin is a
+node of the tree, not a sink. Insertion is the arrival at the latest sink, skew
+the spread of arrivals over the sinks of one scope.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+   * - top ``clk`` pin to a partition ``clk`` pin
+     - 250 ps, the six pins within 10 ps of each other
+   * - partition ``clk`` pin to its latest sink
+     - 340 ps (at most 350 ps)
+   * - top ``clk`` pin to the latest sink of the hierarchy
+     - 600 ps
+   * - skew inside a partition
+     - 80 ps
+   * - skew across the hierarchy (top and partition sinks)
+     - 100 ps
+   * - port register from its clock's mean arrival
+     - 30 ps
+
+Partition. The tree is built of LVT BUFx16f with its wires estimated on M5.
+The tree builder balances by wire length, which on build p left the gated
+``u_config`` registers 50 to 70 ps before the register mean and the north-east
+leaves 40 ps after it. After the tree is built:
+
+- Every group of registers on one driver that arrives more than 20 ps before
+  the register mean gets an LVT BUFx8 between the driver and the group, up to
+  four rounds. Late leaves are not moved, so insertion is set by the tree.
+- Each SRAM is clocked through an LVT BUFx12 beside its clock pins from the tree
+  net that gives the mean arrival of the registers driving its inputs. The
+  SRAM inputs' 50 ps of hold is met by delay cells in the pin channels, which
+  the placer may fill to 40% only. An SRAM clocked 40 ps early instead would
+  spend half of the skew limit on the offset.
+- Each chain's exit lockup latch, a port register, takes the leaf net within
+  40 um whose arrival is nearest the register mean.
+
+Top. The partitions' clock pins leave the tree builder's net. Their own trunk of
+LVT BUFx16f runs from the west pin along the middle of the spine, with a tap at
+each column, and each tap feeds one buffer beside the clock pin of the partition
+above and one beside the partition below. The east column is the farthest, so
+the west and middle taps get delay buffers, sized from measured arrivals, that
+bring all six pins within 10 ps of the east pins. The top's own registers and
+clock gates are clocked by the tree builder. The earlier of the two trees, the
+top's registers or the partitions' registers (pin arrival plus the partition
+view's insertion arc), is delayed at its root by a buffer chain until the two
+means agree within one buffer. Port budgets count from that common mean.
+
 - Static IR drop: 1% in the partition and 2% in the top, per rail, with 1.5 mW
   per macro and the power taken at the slow corner. The top's M7 straps cross
   the partitions' M6 straps.

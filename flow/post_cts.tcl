@@ -40,9 +40,11 @@ proc xc_distance {iterm x y} {
 
 # SRAM CLOCKS
 # Each macro gets an LVT buffer beside its clock pins, fed from the register tree
-# net that clocks the macro about 40 ps ahead of the registers that drive its inputs.
-# That covers most of the 50 ps hold of the macro inputs without delay cells.
-set lead 40e-12
+# net that clocks the macro at the mean arrival of the registers that drive its
+# inputs. The 50 ps hold of the macro inputs is met by delay cells in the pin
+# channels. Clocking the macros 40 ps early instead (builds to p) spent half of the
+# 80 ps skew limit on the offset.
+set lead 0.0
 set reach [expr {60 * $dbu}]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set sram_clocks {}
@@ -144,6 +146,9 @@ foreach round {1 2} {
   }
 }
 set_dont_touch [get_cells sram_clock_buffer_*]
+source $::env(XC_ROOT)/flow/clock_balance.tcl
+xc_balance_leaves
+xc_place_port_latches
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
@@ -152,6 +157,7 @@ detailed_placement
 # by this stage, hence the flow's own name for it.
 read_sdc $::env(XC_SDC_FILE)
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -1,7 +1,8 @@
 # CLOCK ARRIVALS
-# Arrival of the rising edge at every register, latch and macro clock pin, for the
-# whole design and for each partition instance. Skew is the spread of those arrivals
-# within the scope. Insertion delay and skew describe the tree itself, so the SDC's
+# Arrival of the rising edge at every sink, for the whole design and for each
+# partition instance. A sink is a register, latch or macro clock pin; a clock gate's
+# clock pin is a node of the tree and is left out. Skew is the spread of the sinks'
+# arrivals within the scope. Insertion delay and skew describe the tree itself, so the SDC's
 # OCV derates are taken off first, and the clock pins are driven ideally in place of
 # the SDC's driving cell.
 unset_timing_derate
@@ -13,6 +14,9 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   set scopes [dict create all {}]
   foreach pin [all_registers -clock_pins -clock $clock] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       continue

@@ -231,8 +231,9 @@ def ir_split(folder=os.path.join(ROOT, "signoff")):
 
 
 # SELF-TEST
-# A partition share of the IR drop raised to 1.5%, a square partition outline and a
-# partition moved 20 um east at the top must each fail.
+# A partition share of the IR drop raised to 1.5%, a square partition outline, one
+# partition register clocked through ten more buffers and a partition moved 20 um
+# east at the top must each fail.
 def edited(odb, name, commands):
     target = os.path.join(WORK, name)
     script = os.path.join(WORK, name + ".tcl")
@@ -258,6 +259,22 @@ def self_test(port_odb, top_odb):
                     "set die [$block getDieArea]\n"
                     "$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [$die dx]}]]")
     cases.append(("square partition outline", lambda: partition(square, None)[0], "is not 1:2"))
+    late = edited(port_odb, "selftest_late.odb",
+                  "foreach inst [$block getInsts] {\n"
+                  "  if {[string match SDF* [[$inst getMaster] getName]]} { set register $inst; break }\n"
+                  "}\n"
+                  "set clock [$register findITerm CLK]\nset net [$clock getNet]\n"
+                  "set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]\n"
+                  "lassign [$register getLocation] x y\n"
+                  "for {set k 0} {$k < 10} {incr k} {\n"
+                  "  set buffer [odb::dbInst_create $block $master selftest_delay_$k]\n"
+                  "  $buffer setLocation $x $y\n  $buffer setPlacementStatus PLACED\n"
+                  "  [$buffer findITerm A] connect $net\n"
+                  "  set net [odb::dbNet_create $block selftest_delay_${k}_net]\n"
+                  "  [$buffer findITerm Y] connect $net\n"
+                  "}\n"
+                  "$clock disconnect\n$clock connect $net")
+    cases.append(("one register clocked through ten more buffers", lambda: partition(late, None)[0], "skew"))
     if os.path.exists(top_odb):
         moved = edited(top_odb, "selftest_moved.odb",
                        "set inst [$block findInst u_port1]\nlassign [$inst getLocation] x y\n"

@@ -32,8 +32,8 @@ export ADDER_MAP_FILE          :=
 export SYNTH_ARGS              = -noabc
 
 # FLOORPLAN
-# Trial outline of 220 x 110 um (1:2) for the present logic, which does not fit the
-# planned 150 x 75 um; core 1.08 um inside it on the site grid
+# Outline of 220.104 x 110.16 um (1:2), frozen at RTL freeze; core 1.08 um inside
+# it on the site grid
 export DIE_AREA         = 0 0 220.104 110.16
 export CORE_AREA        = 1.08 1.08 219.024 109.08
 export FOOTPRINT_TCL    = $(XC_ROOT)/flow/xc_port/pins.tcl
@@ -58,6 +58,9 @@ export XC_SCAN_CHAINS   = 8
 export HOLD_SLACK_MARGIN  = 20
 export SETUP_SLACK_MARGIN = 20
 export TNS_END_PERCENT  = 100
+# Slew is repaired to 20% under the limit at every stage, as at the top. Without the
+# margin, build p kept 4 pins over 320 ps at SS and 23 at FF after routing.
+export SLEW_MARGIN      = 20
 
 # CLOCK TREE
 # LVT BUFx16f throughout, clock wires estimated on M5. At the slow corner BUFx16f

@@ -84,6 +84,98 @@ proc xc_late_arrival {pin} {
   }
   return [$path arrival]
 }
+# PARTITION PIN EQUALIZATION
+# The middle column's two branch stages stand at the centre with no wire, so on
+# run p its pins were clocked 42 to 64 ps before the outer columns' (299 against
+# 341 to 363 ps at SS, routed). A column earlier than the latest by more than 5 ps
+# gets LVT BUFx4 stages between its last branch buffer and its two leaf buffers,
+# sized from the measured delay of a stage.
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set columns [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clock_leaf_* [$inst getName]]} {
+    set tap [[$inst findITerm A] getNet]
+    set partition [string range [$inst getName] [string length clock_leaf_] end]
+    dict lappend columns [$tap getName] [list $inst [get_pins $partition/clk]]
+  }
+}
+
+proc xc_column_arrival {members} {
+  set arrivals {}
+  foreach member $members {
+    lappend arrivals [xc_late_arrival [lindex $member 1]]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc xc_set_pads {tap members count} {
+  upvar block block pad_master pad_master
+  set net [$block findNet $tap]
+  for {set k 1} {[set pad [$block findInst clock_pad_${tap}_$k]] ne "NULL"} {incr k} {
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy [$block findNet clock_pad_${tap}_${k}_net]
+  }
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  for {set k 1} {$k <= $count} {incr k} {
+    set pad [odb::dbInst_create $block $pad_master clock_pad_${tap}_$k]
+    $pad setLocation [expr {round($x)}] [expr {round($y + 1080 * $k)}]
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_pad_${tap}_${k}_net]
+    $net setSigType CLOCK
+    [$pad findITerm Y] connect $net
+  }
+  foreach member $members {
+    set input [[lindex $member 0] findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+}
+
+estimate_parasitics -placement
+set stage_delay 25e-12
+set pads [dict create]
+dict for {tap members} $columns {
+  dict set pads $tap 0
+}
+foreach round {1 2 3} {
+  set arrivals [dict create]
+  dict for {tap members} $columns {
+    dict set arrivals $tap [xc_column_arrival $members]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set changed 0
+  dict for {tap members} $columns {
+    set gap [expr {$latest - [dict get $arrivals $tap]}]
+    set count [expr {[dict get $pads $tap] + int(round($gap / $stage_delay))}]
+    if {$gap > 5e-12 && $count != [dict get $pads $tap]} {
+      xc_set_pads $tap $members $count
+      dict set pads $tap $count
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+  # The stage delay from the first padded column, for the next round.
+  dict for {tap members} $columns {
+    set count [dict get $pads $tap]
+    if {$round == 1 && $count > 0} {
+      set stage_delay [expr {([xc_column_arrival $members] - [dict get $arrivals $tap]) / $count}]
+      utl::info FLW 956 [format "pin equalization: %.1f ps a stage" [expr {1e12 * $stage_delay}]]
+      break
+    }
+  }
+}
+dict for {tap members} $columns {
+  utl::info FLW 957 [format "pin equalization: %s pins at %.1f ps after %d stages" $tap \
+    [expr {1e12 * [xc_column_arrival $members]}] [dict get $pads $tap]]
+}
+if {[llength [get_cells -quiet clock_pad_*]]} {
+  set_dont_touch [get_cells clock_pad_*]
+}
+
 set library [lsearch -inline -glob $::env(SLOW_LIB_FILES) */xc_port_slow.lib]
 set text [read [set channel [open $library]]]
 close $channel
