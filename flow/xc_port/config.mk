@@ -58,9 +58,10 @@ export XC_SCAN_CHAINS   = 8
 export HOLD_SLACK_MARGIN  = 20
 export SETUP_SLACK_MARGIN = 20
 export TNS_END_PERCENT  = 100
-# Slew is repaired to 20% under the limit at every stage, as at the top. Without the
-# margin, build p kept 4 pins over 320 ps at SS and 23 at FF after routing.
-export SLEW_MARGIN      = 20
+# Slew is repaired to 30% under the limit after the tree and after global route
+# (20% at placement). Build p, repaired to the limit itself, kept 4 pins over
+# 320 ps at SS and 23 at FF after routing, up to 353.6 ps.
+export SLEW_MARGIN      = 30
 
 # CLOCK TREE
 # LVT BUFx16f throughout, clock wires estimated on M5. At the slow corner BUFx16f

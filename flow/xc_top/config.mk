@@ -66,10 +66,11 @@ export XC_SCAN_CHAINS   = 16
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT  = 100
-# Slew is repaired to 20% under the limit at every stage. Without the margin, 235 plane
+# Slew is repaired to 35% under the limit at every stage. Without a margin, 235 plane
 # cell outputs were still over 320 ps after the repair at global route (run o), such
-# as INVx2 drivers of fabric inputs across the spine.
-export SLEW_MARGIN      = 20
+# as INVx2 drivers of fabric inputs across the spine. At 20% the routed top of run p
+# kept 11, BUFx2 drivers of u_port2's fab_in pins 190 um away, up to 365.1 ps.
+export SLEW_MARGIN      = 35
 
 # CLOCK TREE
 # The builder clocks the top's registers and clock gates. The partitions' clock pins
