@@ -265,3 +265,76 @@ from which more could be shown.
        um and four 5 um channels, 2 x 110 um with the 85 um spine and two 7.5
        um channels) and place the macro groups along the wider row.
      - floorplan check in CI
+
+Review of the clock plan
+------------------------
+
+The clock plan changed after the routed databases of build p and run p: sinks
+are defined, early partition registers are delayed after the tree, the SRAMs are
+clocked at the mean of their drivers, the exit lockups sit at the mean, and the
+top's pins are equalized. A review of that plan, given the requirements and the
+specification only, found five cases (C1 to C5). Its delay figures are hand
+estimates from the ASAP7 LVT Liberty tables at SS and FF and the platform's layer
+RC, with wire delay taken as equal at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With ``clk`` on the west edge the east pins are about 605 um of route
+       away and arrive at 315 to 325 ps at SS with the trunk on M7 (410 to 420
+       ps on M5), so with 340 ps inside a partition the hierarchy reaches 610 to
+       760 ps against 600 ps. The routed top of run p read 341 to 363 ps at the
+       outer pins.
+     - serious
+     - ``clk`` moves to the north edge above the middle column and the trunk
+       reaches each column in 225 um (estimated 246 ps on M7).
+     - ``make check-figures`` on the routed top: pin arrivals and insertion
+       across the hierarchy
+   * - C2
+     - The west and middle taps were to be matched to the east by delay cells,
+       whose delay at FF is 0.55 to 0.65 of that at SS, while the east path is
+       a third wire. Within 10 ps at SS, the west pins would be 14 to 34 ps early
+       at FF.
+     - moderate
+     - The columns are balanced by construction: the same two stages and 225
+       um of wire to each tap, the middle column's run out and back. Delay cells
+       only trim the few picoseconds left.
+     - top clock tree log (FLW-0957) at SS; pin arrivals at FF from the
+       routed top's clock report
+   * - C3
+     - Hold from a top plane register into ``fab_in`` at FF: about 27 ps of
+       margin at zero skew, less up to 45 ps of derate on two unshared clock
+       paths, 19 ps for a port register 30 ps off the mean and 7 to 27 ps of
+       column offset, so -18 to -64 ps before repair.
+     - moderate
+     - Hold on the fabric paths is repaired at the top, with 40 ps more hold
+       uncertainty at the registers that capture a partition output (flow only),
+       and the column offset is removed by C2. Clocking each column's plane
+       registers from its tap is not taken.
+     - sign-off hold at FF in both modes; flat timing at FF
+   * - C4
+     - An egress SRAM clocked at the mean of its drivers follows the 64
+       ``fab_in`` write-data registers, not the 7 read-address registers of the
+       loop. With ``fab_in`` 30 ps early the loop's read address loses about
+       27 ps at SS, and about 64 ps if the loop sits on late leaves.
+     - moderate
+     - After the tree every register group more than 20 ps before the mean is
+       delayed, so the write-data registers stand within about 20 ps of the
+       loop's. The remaining offset is left to timing repair.
+     - sign-off setup at SS into the SRAM read addresses
+   * - C5
+     - The hierarchy balance stopped "within one buffer" (about 30 ps). With
+       the top's mean 30 ps late and its tree spreading 40 ps on the late side,
+       the latest top sink reaches 620 ps, and no skew limit was set for the
+       top's register tree.
+     - minor
+     - The chain is sized to half a stage (about 12 ps), and the top's register
+       tree is given 80 ps of spread around its mean.
+     - top clock tree log (FLW-0953); ``make check-figures``

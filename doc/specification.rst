@@ -530,8 +530,9 @@ about 70% use of those tracks after straps that needs about 85 um. With the
 planned outline that gave a die of about 470 x 250 um; with the trial outline
 of 220 x 110 um it is 680 x 320 um, and the first global route of the top
 corrects it. The register
-port, ``clk`` and ``reg_clk`` are on the west edge at the spine, with the
-register port and the assigner at the spine's west end. The top uses M1 to M7.
+port and ``reg_clk`` are on the west edge at the spine, with the register port
+and the assigner at the spine's west end. ``clk`` is on the north edge above the
+middle column (section on clock and power). The top uses M1 to M7.
 
 Clock and power
 ---------------
@@ -575,16 +576,30 @@ leaves 40 ps after it. After the tree is built:
 - Each chain's exit lockup latch, a port register, takes the leaf net within
   40 um whose arrival is nearest the register mean.
 
-Top. The partitions' clock pins leave the tree builder's net. Their own trunk of
-LVT BUFx16f runs from the west pin along the middle of the spine, with a tap at
-each column, and each tap feeds one buffer beside the clock pin of the partition
-above and one beside the partition below. The east column is the farthest, so
-the west and middle taps get delay buffers, sized from measured arrivals, that
-bring all six pins within 10 ps of the east pins. The top's own registers and
-clock gates are clocked by the tree builder. The earlier of the two trees, the
-top's registers or the partitions' registers (pin arrival plus the partition
-view's insertion arc), is delayed at its root by a buffer chain until the two
-means agree within one buffer. Port budgets count from that common mean.
+Top. ``clk`` enters on the north die edge above the middle column, on M7 midway
+between two pairs of supply straps. From the west edge the east column was
+565 um of trunk away: the routed top of run p reached its pins at 341 to 363 ps
+and the middle column's at 299 ps, and no repeated wire on M5 to M7 reaches
+565 um in 250 ps. From the middle every column is 225 um of trunk away.
+
+- The partitions' clock pins leave the tree builder's net and get a trunk of
+  their own: an LVT BUFx16f under the pin in the north channel, one stage of
+  about 155 um on M7 over ``u_port1`` to a BUFx16f in the middle of the spine,
+  then two BUFx16f stages to each column tap. The outer columns' stages stand
+  halfway and at the tap. The middle column's run 112 um east and back, so that
+  every column has the same wire and the same cells at SS and at FF.
+- Each tap feeds a BUFx16f beside the clock pin of the partition above and of
+  the one below.
+- A column more than 5 ps before the latest gets LVT BUFx4 stages between its
+  tap and its two leaf buffers, sized from the measured delay of a stage. These
+  trim what the construction leaves and are few.
+- The top's own registers and clock gates are clocked by the tree builder from
+  the same pin. The earlier of the two trees, the top's registers or the
+  partitions' registers (pin arrival plus the partition view's insertion arc),
+  is delayed at its root by a chain of LVT BUFx4 until the two means agree within
+  half a stage (about 12 ps). The top's register tree may spread 80 ps around its
+  mean, so that the hierarchy's skew stays within 100 ps. Port budgets count
+  from that common mean.
 
 - Static IR drop: 1% in the partition and 2% in the top, per rail, with 1.5 mW
   per macro and the power taken at the slow corner. The top's M7 straps cross

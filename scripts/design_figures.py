@@ -159,7 +159,7 @@ def top(odb, partition_cells):
         sides[name] = (side, x)
         shim = re.match(r"(rx|tx)(\d)_", name)
         expected = ("north" if int(shim.group(2)) < 3 else "south") if shim else \
-            "west" if name in ("clk", "reg_clk") or name.startswith("reg_") else None
+            "north" if name == "clk" else "west" if name == "reg_clk" or name.startswith("reg_") else None
         if expected and side != expected:
             faults.append(f"xc_top pin {name} is on the {side} edge, expected {expected}")
         if shim:
@@ -259,7 +259,7 @@ def self_test(port_odb, top_odb):
                     "set die [$block getDieArea]\n"
                     "$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [$die dx]}]]")
     cases.append(("square partition outline", lambda: partition(square, None)[0], "is not 1:2"))
-    late = edited(port_odb, "selftest_late.odb",
+    late = edited(port_odb, "6_selftest_late.odb",
                   "foreach inst [$block getInsts] {\n"
                   "  if {[string match SDF* [[$inst getMaster] getName]]} { set register $inst; break }\n"
                   "}\n"

@@ -21,8 +21,17 @@ dict for {port place} [xc_partition_plan] {
   }
 }
 
+# CLOCK PIN
+# clk enters on the north edge above the middle column, on M7 midway between two
+# pairs of supply straps, so that its trunk reaches every column in the same 225 um.
+# From the west edge the east column was 565 um of trunk away, 341 to 363 ps at SS.
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set strap_gap [expr {6.476 + 0.544 + 0.128 + 0.544 + (10.72 - 2 * 0.544 - 0.128) / 2}]
+set clock_x [expr {$strap_gap + round(($die_width / 2 - $strap_gap) / 10.72) * 10.72}]
+place_pin -pin_name clk -layer M7 -location [list $clock_x $die_top] -pin_size {0.032 0.5} -force_to_die_boundary
+
 # WEST EDGE
-# Clocks in the middle of the spine, the register port above them and the resets
+# reg_clk in the middle of the spine, the register port above it and the resets
 # and scan below, on M4 tracks.
 lassign [xc_spine] spine_bottom spine_top
 proc xc_bus {name from to} {
@@ -33,7 +42,7 @@ proc xc_bus {name from to} {
   return $bits
 }
 set lower [concat [xc_bus scan_out 0 15] [xc_bus scan_in 0 15] {scan_mode scan_en rst_n reg_rst_n}]
-set clocks {clk reg_clk}
+set clocks {reg_clk}
 set upper [concat {reg_req reg_write} [xc_bus reg_addr 0 11] [xc_bus reg_wdata 0 31] {reg_ack} [xc_bus reg_rdata 0 31]]
 set pins [concat $lower $clocks $upper]
 set pitch [expr {($spine_top - $spine_bottom) / [llength $pins]}]

@@ -3,10 +3,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # PARTITION CLOCK TRUNK
-# From a buffer beside the west clk pin along the middle of the spine to the die
-# centre, then west, east and (through two local stages, for equal depth) to the
-# middle column, each column tap feeding a buffer beside the clock pin of the
-# partition above and below it. LVT BUFx16f stages about 110 um apart.
+# From a buffer under the clk pin on the north edge down over u_port1 to the middle
+# of the spine, then to each column in two stages: 225 um west and east to the outer
+# columns, and 112 um east and back for the middle column, so that every column
+# has the same wire and the same cells at every corner. Each column tap feeds a
+# buffer beside the clock pin of the partition above and below it. LVT BUFx16f.
 source $::env(XC_ROOT)/flow/xc_top/plan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,15 +29,12 @@ proc xc_clock_buffer {name x y input} {
 
 lassign [xc_spine] spine_bottom spine_top
 set middle_y [expr {($spine_bottom + $spine_top) / 2}]
-set centre_x [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
-set net [xc_clock_buffer clock_trunk_0 4.0 $middle_y $port_net]
-set x 4.0
-set stage 1
-while {$centre_x - $x > 120.0} {
-  set x [expr {$x + ($centre_x - 4.0) / 3}]
-  set net [xc_clock_buffer clock_trunk_$stage $x $middle_y $net]
-  incr stage
-}
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set centre_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+# No buffer can stand over u_port1, so the drop from the north channel to the spine
+# is one stage of about 155 um, routed on M7 above the partition.
+set y [expr {[ord::dbu_to_microns [$pin_box yMin]] - 4.0}]
+set net [xc_clock_buffer clock_trunk_0 $centre_x $y $port_net]
 set centre_net [xc_clock_buffer clock_trunk_centre $centre_x $middle_y $net]
 
 set partitions {}
@@ -48,11 +46,13 @@ foreach inst [$block getInsts] {
 }
 set column 0
 foreach tap_x [lsort -real [dict keys $partitions]] {
-  set net $centre_net
-  set step [expr {($tap_x - $centre_x) / 2}]
-  for {set k 1} {$k <= 2} {incr k} {
-    set net [xc_clock_buffer clock_branch_${column}_$k [expr {$centre_x + $k * $step}] $middle_y $net]
+  if {abs($tap_x - $centre_x) > 50.0} {
+    set first_x [expr {($centre_x + $tap_x) / 2}]
+  } else {
+    set first_x [expr {$tap_x + 112.0}]
   }
+  set net [xc_clock_buffer clock_branch_${column}_1 $first_x $middle_y $centre_net]
+  set net [xc_clock_buffer clock_branch_${column}_2 $tap_x $middle_y $net]
   foreach entry [dict get $partitions $tap_x] {
     lassign $entry inst pin_x pin_y
     set offset [expr {$pin_y > $middle_y ? -2.0 : 2.0}]
@@ -220,9 +220,10 @@ foreach iterm [$port_net getITerms] {
   }
 }
 lassign [[lindex $early_loads 0] getAvgXY] found end_x end_y
-set start [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set start_x [$start xMax]
-set start_y [expr {([$start yMin] + [$start yMax]) / 2}]
+# The chain starts at the spine's north edge below the clk pin, since no buffer can
+# stand over u_port1.
+set start_x [expr {round($centre_x * $dbu)}]
+set start_y [expr {round(($spine_top - 2.0) * $dbu)}]
 
 proc xc_balance_chain {count} {
   upvar block block port_net port_net delay_master delay_master early_loads early_loads
