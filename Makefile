@@ -139,8 +139,9 @@ check-floorplan:
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --self-test
 
 # SIGN-OFF
-# Both levels to GDS, the sign-off command on each, then the project's own checks.
-# A failing sign-off stops nothing here, so that every report is written.
+# Both levels to GDS, the sign-off command on each, the project's own checks and
+# the hand-off views. A failing step stops nothing here, so that every report is
+# written.
 signoff:
 	$(MAKE) final-xc_port
 	$(MAKE) final-xc_top
@@ -148,6 +149,7 @@ signoff:
 	signoff run signoff/xc_port.toml -j $(NUM_CORES) || status=1; \
 	signoff run signoff/xc_top.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 $(foreach level,$(LEVELS),clean-$(level)): clean-%:
@@ -168,6 +170,52 @@ eco-source:
 	for patch in $(ROOT)/eco/*.patch; do \
 		patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+
+# HAND-OFF VIEWS
+# GDS, LEF, netlist, SPEF and Liberty per corner and SDC per mode of every level, one
+# folder per revision under build/views, with a manifest. The partition's views are
+# written first, since the top's Liberty views read them.
+VIEW_REVISIONS = base eco
+VIEW_CORNERS   = ss tt ff
+VIEW_MODES     = func shift
+views_of       = $(ROOT)/build/views/$(VARIANT)/$(1)
+
+.PHONY: views views-revision $(addprefix views-,$(VIEW_REVISIONS))
+
+views: $(addprefix views-,$(VIEW_REVISIONS))
+
+$(addprefix views-,$(VIEW_REVISIONS)): views-%:
+	$(MAKE) --no-print-directory VARIANT=$* views-revision
+
+views-revision:
+	for level in $(LEVELS); do \
+		for file in 6_final.odb 6_final.gds; do \
+			if [ ! -f $(call results,$$level)/$$file ]; then \
+				echo "views: revision $(VARIANT) has no $$file of $$level in $(call results,$$level)"; exit 1; \
+			fi; \
+		done; \
+	done
+	rm -rf $(ROOT)/build/views/$(VARIANT)
+	for level in $(LEVELS); do \
+		mkdir -p $(call views_of,$$level) && \
+		cp $(call results,$$level)/6_final.gds $(call views_of,$$level)/$$level.gds || exit 1; \
+		partition=$$([ $$level = xc_top ] && echo XC_PARTITION_VIEWS=$(call views_of,xc_port)); \
+		env $$partition XC_VIEWS=$(call views_of,$$level) XC_VIEW=physical \
+			$(call orfs,$$level,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/write_views.tcl \
+			RUN_LOG_NAME_STEM=views_physical run || exit 1; \
+		for corner in $(VIEW_CORNERS); do \
+			env $$partition XC_VIEWS=$(call views_of,$$level) XC_VIEW=liberty XC_CORNER=$$corner XC_ABSTRACT=1 \
+				$(call orfs,$$level,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/write_views.tcl \
+				RUN_LOG_NAME_STEM=views_liberty_$$corner run || exit 1; \
+		done; \
+		for mode in $(VIEW_MODES); do \
+			env $$partition XC_VIEWS=$(call views_of,$$level) XC_VIEW=constraints XC_MODE=$$mode \
+				$(call orfs,$$level,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/write_views.tcl \
+				RUN_LOG_NAME_STEM=views_sdc_$$mode run || exit 1; \
+		done; \
+	done
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) $(ROOT)/scripts/views_manifest.py --root $(ROOT) --revision $(VARIANT) \
+		--views $(ROOT)/build/views/$(VARIANT) $(foreach level,$(LEVELS),--level $(level)=$(call results,$(level)))
 
 # PROJECT CHECKS
 # The project's own checks beside sign-off, each on the latest database of its level.
