@@ -106,7 +106,7 @@ signoff command makes is not repeated by the project's scripts.
 | `scripts/` | the project's own checks: floorplan and scan rules, scan flush, four-state reset, flat timing, design figures |
 | `signoff/` | sign-off configurations, the open items (`pending`); the `*.limits.toml` files are locked |
 | `runs/` | run table, run records and layout pictures |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 
 ## Tools
 
@@ -128,12 +128,18 @@ leaves the run open rather than failed.
 `make place-xc_port`, `make cts-xc_port`, `make grt-xc_port` and the other
 stage targets build the layout; `make checks` runs the project's own checks on
 the latest database of each level; `make signoff` rebuilds both levels to GDS,
-runs `signoff run` on both configurations and then the own checks. The final
+runs `signoff run` on both configurations, the own checks and `make views`. The final
 stage (`make final-LEVEL`) starts with the routed ECO (`make eco-LEVEL`, run once
 per routing): threshold-voltage swaps chosen on extracted parasitics
 (`flow/eco_vt.tcl`) and made without routing (`flow/eco_vt_apply.tcl`). The ECO
 that resizes and routes again (`flow/eco.tcl`) is not used, since its detailed
 route re-routed the whole design.
+
+`make views` writes the hand-off views of both revisions (`make views-base`, `make
+views-eco` for one) from the routed databases: per level the GDS, LEF, netlist, SPEF
+and Liberty at SS, TT and FF, and the SDC of each mode, in `build/views/REVISION`
+with a `manifest.csv` of sizes, SHA-256 sums and source databases. A revision whose
+databases are missing stops it.
 
 ORFS rebuilds a stage when a file it reads is newer, and the partition's abstract
 is one of the top's synthesis inputs. So `make final-xc_top` after the partition's
