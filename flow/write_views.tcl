@@ -1,6 +1,3 @@
-# HAND-OFF VIEWS OF ONE LEVEL
-# Each session writes one part: the physical views (netlist, LEF, SPEF), the Liberty
-# view of one corner, or the constraints of one mode.
 source $::env(SCRIPTS_DIR)/util.tcl
 set design $::env(DESIGN_NAME)
 set output $::env(XC_VIEWS)
@@ -62,7 +59,7 @@ switch $view {
     read_sdc $filtered
     read_spef $output/${design}_$corner.spef
 
-    # The integrator adds its own latency up to the clock pin.
+    # The chip adds its own latency up to the clock pin.
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name ${design}_$corner -cell_name $design $output/${design}_$corner.lib
   }
