@@ -317,9 +317,13 @@ cells and nets. On run p the block does not yet meet its own side:
   inputs must be at least 10.4 ps.
 
 Both figures come from sign-off's ``slack`` on run p (``xc_top_p_final``), which
-times the partitions by their Liberty views. The flat timing of run p with the
-third partition build (``make check-flat-timing``) reads +4.0 ps at worst on the
-outputs across the boundary and -47.1 ps of hold at FF on ``tx0_ready``.
+times the partitions by the Liberty views of the third build. The flat timing of
+run p with the third partition build (``make check-flat-timing``) reads +4.0 ps at
+worst on the outputs across the boundary and -47.1 ps of hold at FF on
+``tx0_ready``. With the views of partition build p, as the base views pair them,
+``tx1_ready`` and ``tx4_ready`` into the middle column miss setup by 47.9 ps at SS
+(read back in ``sta``, run p's views record), so the shim keeps about 362 ps there
+instead of 410 ps.
 
 The inbound shim must also keep its round markers within 7 cycles of a 14-cycle
 grid and deliver a round's ten transfers within 14 cycles of its marker

@@ -3,7 +3,8 @@ Hand-off views and clock report of top run p and partition build p
 
 The first ``make views-base`` ran on copies of the routed databases of partition
 build p (``xc_port_p_final``) and top run p (``xc_top_p_final``), laid out as the
-flow leaves them, on one thread. It took 10 min 19 s: per level one session for the
+flow leaves them, on one thread. It took 10 min 19 s, and 10 min 41 s when run
+again on the committed Makefile and scripts: per level one session for the
 netlist, LEF and extraction, one per corner for the Liberty views and one per mode
 for the SDC. Extraction of the partition reported::
 
@@ -63,11 +64,34 @@ These were seen to fail, each with its message:
   The views already written stayed in place.
 - A session with an unknown view stopped OpenROAD, and make with it::
 
-      Error: write_views.tcl, 83 unknown view bogus
+      Error: write_views.tcl, 80 unknown view bogus
 
 - The manifest over a copy of the views without ``xc_top_tt.lib`` exited 1::
 
       views: build/test_manifest/xc_top/xc_top_tt.lib was not written
+
+Read back
+---------
+
+The views were read back in ``sta`` at SS: Liberty of the kit and the SRAM, the
+netlist, the ``func`` SDC and the SS SPEF, with no warning beyond the kit's own
+Liberty notes. The partition's timing equals the flow's after its routed ECO::
+
+    u_egress_adapt/operand[341]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1188.21 1187.69    0.52 (MET)
+    worst slack min 43.36
+
+The top, with the partition's SS view of build p, reads::
+
+    u_port1/tx_ready (xc_port)           1069.43 1117.35  -47.92 (VIOLATED)
+    u_port4/tx_ready (xc_port)           1071.06 1117.61  -46.55 (VIOLATED)
+    wns max -47.92
+    tns max -194.57
+    worst slack min -1.94
+
+Sign-off timed run p with the third build's views, in which setup inside the top
+was met. Build p's ``tx_ready`` input needs more time than the third build's, so the
+top's ``tx<k>_ready`` into the middle column misses by 47.9 ps at SS with the views
+as handed over.
 
 Clock report
 ------------
@@ -92,8 +116,8 @@ Not checked
 -----------
 
 - No ECO revision exists yet, so ``make views`` as a whole fails at ``views-eco``.
-- The views were not read back by sign-off or by a flat timing run, and the top's
-  Liberty views were not compared with flat timing.
+- The views were not read by sign-off, the TT and FF views were not read back, and
+  the top's Liberty views were not compared with flat timing.
 - Without a partition abstract in ``build/xc_port/abstract``, every ORFS call on
   the top prints a Python traceback from ``flow/xc_top/clock_pin_view.py`` while
   make reads the top's configuration. The views do not read those files.
