@@ -140,7 +140,8 @@ build p (``xc_port_p_final``). Signal pins are 0.024 um wide on the die edge.
      - ``clk``, ``reg_clk``, resets, register port, scan (117)
      - at the spine: ``scan_out`` and ``scan_in`` from y = 118.1 um, then
        ``scan_mode``, ``scan_en``, ``rst_n``, ``reg_rst_n``, ``clk`` (y = 144.252
-       um), ``reg_clk`` (144.972 um), then the register port up to y = 202.4 um
+       um, moving to the north edge in the next build), ``reg_clk`` (144.972 um),
+       then the register port up to y = 202.4 um
    * - over the die
      - M7
      - ``VDD``, ``VSS``
@@ -217,9 +218,15 @@ Clocks
 ------
 
 ``clk`` (914 ps) and ``reg_clk`` (5 ns, asynchronous to ``clk``) enter on the west
-edge at the spine. The top's ``clk`` trunk runs along the spine to the die centre
-and branches to the three columns, each feeding the clock pins of two partitions
-and the spine's registers. ``reg_clk`` only clocks the register port's front end.
+edge at the spine in run p. The top's ``clk`` trunk runs along the spine to the die
+centre and branches to the three columns, each feeding the clock pins of two
+partitions and the spine's registers. ``reg_clk`` only clocks the register port's
+front end.
+
+The clock plan of the specification (section Clock and power) moves ``clk`` to the
+north edge above the middle column, on M7, so that every column is the same length
+of trunk away. No database with that entry has been built yet, so the figures
+below are those of the west entry.
 
 The block presents the following insertion, from the ``clk`` pin of ``xc_top``
 unless stated otherwise. The clock report of run p times the partitions' registers
@@ -235,7 +242,7 @@ partition of the third build, so its hierarchy figures are estimates.
      - FF
      - run
    * - to the partition clock pins
-     - 280 ps
+     - 250 ps, the six within 10 ps
      - 295.0 ps (``u_port1``) to 358.1 ps (``u_port3``)
      - 198.7 to 254.0 ps
      - run p, clock report
@@ -250,12 +257,12 @@ partition of the third build, so its hierarchy figures are estimates.
      - 274.4 to 410.7 ps
      - run p, clock report
    * - partition clock pin to its registers, mean
-     - 320 ps (350 at most)
+     -
      - 303.2 ps
      -
      - build p, sign-off ``clocks``
    * - partition clock pin to its registers, Liberty clock tree path
-     -
+     - 340 ps to the latest sink (350 at most)
      - 204.7 to 318.8 ps
      - 128.6 to 214.5 ps
      - build p, ``make views``
