@@ -173,20 +173,22 @@ proc xc_place_port_latches {} {
     if {![string match scan_lockup_* [$inst getName]]} {
       continue
     }
-    # The port may stand behind the flow's output buffer.
-    set output [[$inst findITerm Q] getNet]
+    # The port may stand behind repair buffers and the flow's output buffer.
+    set net [[$inst findITerm Q] getNet]
     set reaches_port 0
-    if {$output ne "NULL"} {
-      set reaches_port [llength [$output getBTerms]]
-      foreach iterm [$output getITerms] {
+    for {set depth 0} {$net ne "NULL" && $depth < 6} {incr depth} {
+      if {[llength [$net getBTerms]]} {
+        set reaches_port 1
+        break
+      }
+      set next NULL
+      foreach iterm [$net getITerms] {
         set load [$iterm getInst]
         if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$load getMaster] getName]]} {
           set next [[$load findITerm Y] getNet]
-          if {$next ne "NULL" && [llength [$next getBTerms]]} {
-            set reaches_port 1
-          }
         }
       }
+      set net $next
     }
     if {!$reaches_port} {
       continue
