@@ -20,7 +20,7 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 set source [open $::env(SDC_FILE)]
 set constraints [split [read $source] "\n"]
 close $source
-set filtered [file join $::env(OBJECTS_DIR) abstract_[file tail $::env(SDC_FILE)]]
+set filtered [file join $::env(OBJECTS_DIR) abstract_${corner}_[file tail $::env(SDC_FILE)]]
 set copy [open $filtered w]
 puts $copy [join [lsearch -all -inline -not -regexp $constraints {^\s*set_driving_cell\M}] "\n"]
 close $copy
