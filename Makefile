@@ -85,48 +85,100 @@ $(foreach level,$(LEVELS),image-$(level)): image-%:
 		OPENROAD_EXE="$$(command -v openroad) -gui" RUN_SCRIPT=$(ROOT)/flow/save_image.tcl run
 
 # CI
+# The test command of the README. Each step is a target of its own, and a second make
+# runs them side by side. --keep-going lets every step finish, and any step that fails
+# fails the run. Thread counts are fixed so that CI takes the same shape on every
+# machine, six cores in all: two for the flow's sessions and four for sign-off's
+# simulations. Make's job slots bound the flow's sessions that run at once, each of
+# about 1 GB. The simulations run at a lower priority, because the flow is the longest
+# chain and sets the run's length.
+CI_JOBS              = 4
+CI_FLOW_CORES        = 2
+CI_SIMULATION_CORES  = 4
+CI_EARLY_CORES       = 2
+CI_SIMULATION_NICE   = nice -n 10
+
+.PHONY: ci-steps ci-function ci-model ci-vectors ci-place-xc_port \
+	ci-checks-xc_port-func ci-checks-xc_port-shift ci-floorplan-xc_port ci-unmatched-xc_port \
+	ci-early-xc_port ci-abstract-xc_port-slow ci-abstract-xc_port-fast ci-abstract-xc_port-typical \
+	ci-place-xc_top ci-early-xc_top
+
+ci:
+	$(MAKE) --no-print-directory --jobs=$(CI_JOBS) --keep-going --output-sync=target \
+		NUM_CORES=$(CI_FLOW_CORES) ci-steps
+
+# The top's flow comes first, so that make starts the abstract ahead of the
+# partition's own checks.
+ci-steps: ci-early-xc_top ci-function flow-ci lint ci-model ci-vectors
+
+# RTL AND MODEL
+ci-model:
+	$(PYTHON) $(ROOT)/model/selftest.py
+
+ci-vectors:
+	$(PYTHON) $(ROOT)/tests/gen_cases.py --check
+
+# Bench, coverage and mutants from the sources, one level after the other: each run
+# compiles the whole bench three times at its start, with up to 3 GB in use.
+ci-function:
+	status=0; \
+	for level in xc_port xc_top; do \
+		$(CI_SIMULATION_NICE) signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
+			-j $(CI_SIMULATION_CORES) --out build/ci/$$level || status=1; \
+	done; \
+	exit $$status
+
+# PARTITION
 # xc_port through global placement, then the flow's own checks and the early sign-off.
-flow-ci:
-	$(MAKE) synth-xc_port
+flow-ci: ci-checks-xc_port-shift ci-floorplan-xc_port ci-unmatched-xc_port ci-early-xc_port
+
+ci-place-xc_port: synth-xc_port
 	$(call orfs,xc_port,$(DONT_USE)) floorplan 3_3_place_gp
-	for mode in func shift; do \
-		XC_MODE=$$mode XC_RESULTS=$(call results,xc_port) XC_STAGE=3_3_place_gp \
-			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/ci_checks.tcl run || exit 1; \
-	done
+
+# The sessions that read the placed partition run side by side, each with its own log.
+# The functional session also writes the DEF that the floorplan check reads.
+ci-checks-xc_port-func ci-checks-xc_port-shift: ci-checks-xc_port-%: ci-place-xc_port
+	XC_MODE=$* XC_RESULTS=$(call results,xc_port) XC_STAGE=3_3_place_gp \
+		$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$* run
+
+ci-floorplan-xc_port: ci-checks-xc_port-func
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --level xc_port \
 		--def $(call results,xc_port)/3_3_place_gp.def --config $(ROOT)/flow/xc_port/config.mk \
 		--chains $(call results,xc_port)/scan_chains.txt
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --self-test
-	# A constraint that matches nothing must stop the checks.
+
+# A constraint that matches nothing must stop the checks. This session writes the DEF
+# again, so it waits for the floorplan check, which reads it.
+ci-unmatched-xc_port: ci-floorplan-xc_port
 	mkdir -p $(ROOT)/build/xc_port/ci_selftest
 	( cat $(ROOT)/constraints/xc_port.func.sdc; echo 'set_false_path -from [get_ports no_such_port]' ) \
 		> $(ROOT)/build/xc_port/ci_selftest/unmatched.sdc
 	if XC_MODE=func XC_SDC=$(ROOT)/build/xc_port/ci_selftest/unmatched.sdc XC_RESULTS=$(call results,xc_port) \
-		XC_STAGE=3_3_place_gp $(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/ci_checks.tcl run \
-		> $(ROOT)/build/xc_port/ci_selftest/unmatched.log 2>&1; then \
+		XC_STAGE=3_3_place_gp $(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/ci_checks.tcl \
+		RUN_LOG_NAME_STEM=ci_checks_unmatched run > $(ROOT)/build/xc_port/ci_selftest/unmatched.log 2>&1; then \
 		echo "CI checks passed an unmatched constraint"; exit 1; fi
 	grep "CI FAIL: get_ports no_such_port matches nothing" $(ROOT)/build/xc_port/ci_selftest/unmatched.log
-	signoff run signoff/xc_port.toml --early $(call results,xc_port)/3_3_place_gp.odb
 
-# The test command of the README: model, vectors, bench and mutants at both levels, the partition
-# through global placement, and the early sign-off of both levels. The top's synthesis
-# needs the partition's abstract, which CI writes from the globally placed partition.
-# The top's early run reads its globally placed database: scan stitching comes after
-# global placement, and before it the partitions' scan_out pins drive nothing, so the
-# func SDC's exception through them would match no path.
-ci: lint
-	$(PYTHON) $(ROOT)/model/selftest.py
-	$(PYTHON) $(ROOT)/tests/gen_cases.py --check
-	signoff run signoff/xc_top.toml --only lock,design,bench,mutants -j 6 --out build/ci/xc_top
-	signoff run signoff/xc_port.toml --only lock,design,bench,mutants -j 6 --out build/ci/xc_port
-	$(MAKE) flow-ci
-	for corner in slow fast typical; do \
-		XC_STAGE=3_3_place_gp XC_CORNER=$$corner XC_ABSTRACT=1 $(call orfs,xc_port,$(DONT_USE)) \
-			RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl run || exit 1; \
-	done
+ci-early-xc_port: ci-place-xc_port
+	signoff run signoff/xc_port.toml --early $(call results,xc_port)/3_3_place_gp.odb \
+		-j $(CI_EARLY_CORES) --out build/ci/xc_port_early
+
+# TOP
+# The top's synthesis needs the partition's abstract, which CI writes from the globally
+# placed partition, one corner a session. The top's early run reads its globally placed
+# database: scan stitching comes after global placement, and before it the partitions'
+# scan_out pins drive nothing, so the func SDC's exception through them would match no path.
+ci-abstract-xc_port-slow ci-abstract-xc_port-fast ci-abstract-xc_port-typical: ci-abstract-xc_port-%: ci-place-xc_port
+	XC_STAGE=3_3_place_gp XC_CORNER=$* XC_ABSTRACT=1 $(call orfs,xc_port,$(DONT_USE)) \
+		RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* run
+
+ci-place-xc_top: ci-abstract-xc_port-slow ci-abstract-xc_port-fast ci-abstract-xc_port-typical
 	$(call orfs,xc_top,$(DONT_USE_SYNTH)) synth
 	$(call orfs,xc_top,$(DONT_USE)) floorplan 3_3_place_gp
-	signoff run signoff/xc_top.toml --early $(call results,xc_top)/3_3_place_gp.odb --out build/ci/xc_top_early
+
+ci-early-xc_top: ci-place-xc_top
+	signoff run signoff/xc_top.toml --early $(call results,xc_top)/3_3_place_gp.odb \
+		-j $(CI_EARLY_CORES) --out build/ci/xc_top_early
 
 # Verilator's default warnings, which the bench builds turn off, stop the lint; a
 # port left unconnected (PINMISSING) hid an RTL fault from every bench run.
