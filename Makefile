@@ -92,11 +92,12 @@ $(foreach level,$(LEVELS),image-$(level)): image-%:
 # simulations. Make's job slots bound the flow's sessions that run at once, each of
 # about 1 GB. The simulations run at a lower priority, because the flow is the longest
 # chain and sets the run's length.
-CI_JOBS              = 4
-CI_FLOW_CORES        = 2
-CI_SIMULATION_CORES  = 4
-CI_EARLY_CORES       = 2
-CI_SIMULATION_NICE   = nice -n 10
+CI_JOBS                = 4
+CI_FLOW_CORES          = 2
+CI_SIMULATION_CORES    = 4
+CI_EARLY_CORES_xc_port = 2
+CI_EARLY_CORES_xc_top  = 3
+CI_SIMULATION_NICE     = nice -n 10
 
 .PHONY: ci-steps ci-function ci-model ci-vectors ci-place-xc_port \
 	ci-checks-xc_port-func ci-checks-xc_port-shift ci-floorplan-xc_port ci-unmatched-xc_port \
@@ -161,7 +162,7 @@ ci-unmatched-xc_port: ci-floorplan-xc_port
 
 ci-early-xc_port: ci-place-xc_port
 	signoff run signoff/xc_port.toml --early $(call results,xc_port)/3_3_place_gp.odb \
-		-j $(CI_EARLY_CORES) --out build/ci/xc_port_early
+		-j $(CI_EARLY_CORES_xc_port) --out build/ci/xc_port_early
 
 # TOP
 # The top's synthesis needs the partition's abstract, which CI writes from the globally
@@ -178,7 +179,7 @@ ci-place-xc_top: ci-abstract-xc_port-slow ci-abstract-xc_port-fast ci-abstract-x
 
 ci-early-xc_top: ci-place-xc_top
 	signoff run signoff/xc_top.toml --early $(call results,xc_top)/3_3_place_gp.odb \
-		-j $(CI_EARLY_CORES) --out build/ci/xc_top_early
+		-j $(CI_EARLY_CORES_xc_top) --out build/ci/xc_top_early
 
 # Verilator's default warnings, which the bench builds turn off, stop the lint; a
 # port left unconnected (PINMISSING) hid an RTL fault from every bench run.
