@@ -9,7 +9,9 @@ VARIANT     ?= base
 DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 DONT_USE_SYNTH = $(DONT_USE) *_ASAP7_75t_SL
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS makes some files as a side product of a stage, without a rule of their own
+# (2_1_floorplan.sdc), so its make runs one job at a time, also under make -j.
+orfs = $(MAKE) --no-print-directory --jobs=1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(ROOT)/build/$(1) \
 	FLOW_VARIANT=$(VARIANT) \
@@ -119,11 +121,11 @@ ci-model:
 ci-vectors:
 	$(PYTHON) $(ROOT)/tests/gen_cases.py --check
 
-# Bench, coverage and mutants from the sources, one level after the other: each run
-# compiles the whole bench three times at its start, with up to 3 GB in use.
+# Bench, coverage and mutants from the sources, one level after the other, to bound the
+# memory: the top's mutant proofs hold about 5 GB each, two at a time.
 ci-function:
 	status=0; \
-	for level in xc_port xc_top; do \
+	for level in xc_top xc_port; do \
 		$(CI_SIMULATION_NICE) signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 			-j $(CI_SIMULATION_CORES) --out build/ci/$$level || status=1; \
 	done; \
