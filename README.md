@@ -118,12 +118,35 @@ OpenROAD with `sta`, and Python 3.11.
 ## Testing
 
 The test command is `make ci` (run by `.ci/run`). It runs Verilator's lint on
-the RTL (`make lint`), the model's self-check, checks that the committed vectors equal freshly generated ones,
-runs `signoff run --only lock,design,bench,mutants` at both levels, takes the
-partition and the top through global placement with the flow's own checks, runs
-`signoff run --early` on both levels (each on its globally placed database, after scan stitching), and holds the placed partition to the
-floorplan and scan rules. A check whose miss stands in `signoff/pending`
-leaves the run open rather than failed.
+the RTL (`make lint`), the model's self-check, checks that the committed vectors
+equal freshly generated ones, runs `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, takes the partition and the
+top through global placement with the flow's own checks, runs `signoff run
+--early` on both levels (each on its globally placed database, after scan
+stitching), and holds the placed partition to the floorplan and scan rules. A
+check whose miss stands in `signoff/pending` leaves the run open rather than
+failed.
+
+Each step is a make target, and `make ci` runs them side by side on six cores
+with `--keep-going`, so that every step ends and any failure fails the run. The
+thread counts are fixed in the Makefile (`CI_` settings). The flow steps follow
+one another: the partition's synthesis, floorplan and global placement, its
+abstract, then the top's synthesis, floorplan, global placement and early
+sign-off. The partition's own checks run beside the top's flow, and the sign-off
+runs of both levels, one after the other, beside the whole flow at a lower
+priority.
+
+| run | whole run | flow steps in sequence | sign-off runs | memory |
+|---|---|---|---|---|
+| `.ci/run`, clean clone, six cores shared with other jobs | 49.8 min, pass | 41.6 min | top 40.3 min, nearly all of it mutants, partition 9.5 min | 5.6 GB largest process, 12.9 GB all together |
+| earlier order, one step after another, without coverage (from its log) | 55 min | 29.8 min | top 18.1 min, partition 4.5 min | not measured |
+
+In the first run the machine had a load average of about 15 on its 15 cores.
+The flow steps, with two threads a session where the second run had four, took
+about 1.4 times as long as there, and the sign-off runs set the length. The flow
+steps that must follow one another took 29.8 minutes in the second run, so CI
+cannot take less than that while the flow stays as it is. Most of the memory is
+two of the top's mutant proofs, about 5 GB each, which run at the same time.
 
 `make place-xc_port`, `make cts-xc_port`, `make grt-xc_port` and the other
 stage targets build the layout; `make checks` runs the project's own checks on
