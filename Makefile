@@ -92,8 +92,8 @@ $(foreach level,$(LEVELS),image-$(level)): image-%:
 # fails the run. Thread counts are fixed so that CI takes the same shape on every
 # machine, six cores in all: two for the flow's sessions and four for sign-off's
 # simulations. Make's job slots bound the flow's sessions that run at once, each of
-# about 1 GB. The simulations run at a lower priority, because the flow is the longest
-# chain and sets the run's length.
+# about 1 GB. The simulations run at a lower priority, so that the flow, whose steps
+# must follow one another, keeps its cores.
 CI_JOBS                = 4
 CI_FLOW_CORES          = 2
 CI_SIMULATION_CORES    = 4
