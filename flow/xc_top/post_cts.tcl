@@ -220,10 +220,11 @@ foreach iterm [$port_net getITerms] {
   }
 }
 lassign [[lindex $early_loads 0] getAvgXY] found end_x end_y
-# The chain starts at the spine's north edge below the clk pin, since no buffer can
-# stand over u_port1.
+# The chain starts in the middle of the spine below the clk pin: no buffer can stand
+# over u_port1, and at the spine's north edge the chain took the sites of that
+# partition's fabric pin buffers, and global route overflowed there (run r).
 set start_x [expr {round($centre_x * $dbu)}]
-set start_y [expr {round(($spine_top - 2.0) * $dbu)}]
+set start_y [expr {round(($middle_y + 10.0) * $dbu)}]
 
 proc xc_balance_chain {count} {
   upvar block block port_net port_net delay_master delay_master early_loads early_loads
