@@ -70,6 +70,23 @@ ERROR = control(TYPE_IDLE, sum(0x1E << (7 * i) for i in range(8)))
 LOCAL_FAULT = control(TYPE_ORDERED_SET, 0x01 << 16)
 REMOTE_FAULT = control(TYPE_ORDERED_SET, 0x02 << 16)
 
+# Blocks one field away from a fault ordered set, as (block type, D1, D2, D3, O code).
+# Neither revision may delete them.
+NEAR_FAULTS = (
+    (TYPE_ORDERED_SET, 0x00, 0x00, 0x01, 0x1),
+    (TYPE_ORDERED_SET, 0x00, 0x00, 0x02, 0x8),
+    (TYPE_ORDERED_SET, 0x01, 0x00, 0x01, 0x0),
+    (TYPE_ORDERED_SET, 0x00, 0x80, 0x02, 0x0),
+    (TYPE_ORDERED_SET, 0x00, 0x00, 0x03, 0x0),
+    (TYPE_ORDERED_SET, 0x00, 0x00, 0x00, 0x0),
+    (TYPE_ORDERED_SET, 0x00, 0x00, 0x41, 0x0),
+    (TYPE_ORDERED_SET, 0x00, 0x00, 0x06, 0x0),
+    (TYPE_ORDERED_SET, 0x00, 0x10, 0x01, 0x0),
+    (TYPE_ORDERED_SET, 0x00, 0x00, 0x82, 0x0),
+    (0x4A, 0x00, 0x00, 0x01, 0x0),
+    (0xCB, 0x00, 0x00, 0x02, 0x0),
+)
+
 # Inbound lanes while rx_valid is low; the design must never store them.
 JUNK_LANE = (0x5A << 56 | 0xC3C3C3C3C3C3C3) << 2 | 0b11
 JUNK = JUNK_LANE | JUNK_LANE << 66
@@ -97,6 +114,20 @@ def tagged_control(block_type, port, slot, seq):
     return block
 
 
+# The tag takes payload bits 63:40, which an ordered set leaves zero, so its D1 to D3
+# and O code stay as given.
+def tagged_near_fault(entry, port, slot, seq):
+    block_type, d1, d2, d3, o_code = entry
+    return control(block_type, d1 | d2 << 8 | d3 << 16 | o_code << 24 | (tag(port, slot, seq) >> 32) << 32)
+
+
+# A data block whose low payload reads as a local fault set (type 8'h4B, D3 = 8'h01,
+# O code 0). The O code bits are the sequence number's low bits, so it is sent only in
+# rounds whose number is a multiple of 16.
+def data_near_fault(port, slot, seq):
+    return HEADER_DATA | (DATA_MARK << 56 | (tag(port, slot, seq) >> 32) << 32 | 0x01 << 24 | TYPE_ORDERED_SET) << 2
+
+
 # STREAMS
 
 class Stream:
@@ -109,6 +140,7 @@ class Stream:
         self.gap = gap
         self.left = 0
         self.idles = rng.randint(0, 2)
+        self.count = 0
 
     def block(self, port, slot, seq):
         if self.kind == "idle":
@@ -117,7 +149,19 @@ class Stream:
             return LOCAL_FAULT
         if self.kind == "remote":
             return REMOTE_FAULT
+        if self.kind == "faults":
+            # local fault, with remote fault in every other run of 64 rounds
+            return REMOTE_FAULT if seq // 64 % 2 else LOCAL_FAULT
+        if self.kind == "near":
+            if seq % 16 == 0:
+                return data_near_fault(port, slot, seq)
+            self.count += 1
+            return tagged_near_fault(NEAR_FAULTS[self.count % len(NEAR_FAULTS)], port, slot, seq)
         rng = self.rng
+        if self.kind == "fault_gaps" and self.left == 0 and self.idles > 0:
+            # gaps of idles and fault ordered sets
+            self.idles -= 1
+            return rng.choice((IDLE, LOCAL_FAULT, REMOTE_FAULT))
         if self.kind == "gaps":
             # only gap-class blocks, so any split of its slots between clients stays a valid stream
             choice = rng.random()
@@ -255,6 +299,10 @@ class Line:
         self.modulus = 14 * 1_000_000
         self.level = (phase * self.modulus) // CYCLES
         self.mode = "line"
+
+    def retune(self, ppm):
+        """A new offset from the same phase, as a line whose clock drifts."""
+        self.step_size = 10 * (1_000_000 + ppm)
 
     def step(self, n):
         if self.mode == "off":
@@ -451,11 +499,12 @@ class Config:
 # SIMULATION
 
 class Sim:
-    def __init__(self, name, seed, rounds, model_class):
+    def __init__(self, name, seed, rounds, model_class, eco=False):
         self.name = name
         self.seed = seed
         self.rounds = rounds
-        self.model = model_class(rounds=rounds)
+        self.eco = eco
+        self.model = model_class(rounds=rounds, eco=eco)
         self.rng = random.Random(seed)
         self.n = 0
         self.m = 0
@@ -744,7 +793,7 @@ class Sim:
         return files
 
     def plan_words(self, clk_count, reg_count):
-        words = [1 << 124 | self.rounds << 96 | clk_count << 64 | reg_count << 32 | self.n]
+        words = [1 << 124 | int(self.eco) << 104 | self.rounds << 96 | clk_count << 64 | reg_count << 32 | self.n]
         for k in range(PORTS):
             words.append(2 << 124 | k << 96 | len(self.rx[k]) << 32 | len(self.tx[k]))
         entries = sorted(self.plan, key=lambda entry: entry[1])
@@ -807,7 +856,7 @@ def add_clients(sim, clients, kind="frames", clean=True, **options):
             yield from sim.connect(ip, islot, ep, es, client, status=False)
         if clean:
             sim.clean.add((ep, client))
-        if kind in ("fault", "remote"):
+        if kind in ("fault", "remote", "faults", "fault_gaps"):
             sim.fault.add((ep, client))
 
 
@@ -948,7 +997,8 @@ def run_rates(sim):
 
 
 def run_fault(sim):
-    """Clients in fault at a slow line overflow and drop, and a stalled line restarts its clients."""
+    """Clients in fault at a slow line overflow and drop (the ECO revision deletes their fault
+    ordered sets instead), and a stalled line restarts its clients."""
     yield from sim.power_up()
     start_links(sim, phases=[11, 4, 7, 0, 9, 2], ppm=[0, 0, -30000, -30000, 0, 0],
                 line_phases=[2, 5, 8, 11, 0, 3])
@@ -956,7 +1006,9 @@ def run_fault(sim):
     sim.client_streams([(4, [6, 7])], "remote")
     yield from late_pair(sim, 4, [6, 7], 2, [1, 2], 14, fillers)
     sim.fault.add((2, 14))
-    yield from add_clients(sim, [(5, [3], 3, [8], 9)], kind="fault", clean=False)
+    if sim.eco:
+        sim.clean.add((2, 14))
+    yield from add_clients(sim, [(5, [3], 3, [8], 9)], kind="fault", clean=sim.eco)
     yield from add_clients(sim, [
         (1, [0, 1, 2], 3, [2, 3, 4], 0),
         (2, [7], 3, [11], 16),
@@ -974,10 +1026,74 @@ def run_fault(sim):
     sim.clean.discard((5, 7))
     sim.clean.discard((5, 8))
     yield from sim.cycles(1600)
-    yield from expect_fault_counts(sim, 3, 9, overflow="some", note="one slot")
-    yield from expect_fault_counts(sim, 2, 14, overflow="some", note="two slots")
+    if sim.eco:
+        for ep, client in [(3, 9), (2, 14)]:
+            yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0)
+            yield from expect_adapt(sim, ep, client, deleted=True)
+    else:
+        yield from expect_fault_counts(sim, 3, 9, overflow="some", note="one slot")
+        yield from expect_fault_counts(sim, 2, 14, overflow="some", note="two slots")
     yield from expect_fault_counts(sim, 5, 7, overflow="some", note="stalled line")
     for ep, client in [(3, 0), (3, 16), (2, 4), (0, 1)]:
+        yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0)
+    yield from sim.cycles(40)
+
+
+# Egress 2 carries a one-slot client in fault, frames whose gaps mix idles and fault
+# ordered sets, a clean neighbour and blocks one field away from a fault ordered set.
+# Egress 3 carries a three-slot client in fault, two of its slots in one transfer.
+FAULT_SET_CLIENTS = [
+    (0, [4], 2, [5], 3, "faults"),
+    (3, [2, 3], 2, [0, 17], 11, "fault_gaps"),
+    (4, [6, 7], 2, [2, 3], 1, "frames"),
+    (5, [12], 2, [11], 9, "near"),
+    (1, [8, 9, 10], 3, [8, 9, 14], 6, "faults"),
+    (2, [2, 3, 4], 3, [10, 11, 12], 8, "frames"),
+    (2, [0, 1], 0, [6, 7], 4, "frames"),
+]
+
+# A pause of ready, in cycles, lifts every client of the port by as many cycles of lag.
+# These lift each client in fault to one cycle below DROP at its highest slot, so that
+# the slow line's drift of 100 ppm reaches DROP within the run.
+FAULT_SET_PAUSES = {2: 20, 3: 27}
+
+
+def run_fault_sets(sim):
+    """Fault ordered sets at egress lines 100 ppm fast, then 100 ppm slow."""
+    yield from sim.power_up(clk_length=16, reg_length=4)
+    start_links(sim, phases=[9, 2, 12, 5, 0, 7], ppm=[0, 0, 100, 100, 0, 0], line_phases=[1, 5, 9, 13, 3, 7])
+    for ip, islots, ep, eslots, client, kind in FAULT_SET_CLIENTS:
+        yield from add_clients(sim, [(ip, islots, ep, eslots, client)], kind=kind, gap=(1, 4))
+    if not sim.eco:
+        sim.clean.discard((2, 3))
+        sim.clean.discard((3, 6))
+    yield from sim.commit()
+    yield from sim.cycles(2500)
+    for ep, client in [(2, 3), (3, 6), (2, 11)]:
+        yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0, note="fast line")
+        yield from expect_adapt(sim, ep, client, inserted=True)
+
+    for ep, length in FAULT_SET_PAUSES.items():
+        sim.lines[ep].retune(-100)
+        pause = sim.n + 10
+        sim.lines[ep].stalls.append((pause, pause + length))
+    yield from sim.cycles(600)
+    for ep, client in [(2, 3), (3, 6), (2, 9)]:
+        yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0, note="after the pause")
+    yield from sim.cycles(12000)
+    if sim.eco:
+        for ep, client in [(2, 3), (3, 6), (2, 11)]:
+            yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0, note="slow line")
+            yield from expect_adapt(sim, ep, client, deleted=True)
+    else:
+        for ep, client in [(2, 3), (3, 6)]:
+            yield from expect_fault_counts(sim, ep, client, overflow="some", underflow=0, note="slow line")
+            op = yield from sim.read(port_base(ep) + CLIENT_ADAPT + client, f"adapt counts of {ep}.{client}")
+            sim.expect(op, 0, 0xFFFF0000)
+        yield from expect_fault_counts(sim, 2, 11, overflow=0, underflow=0, note="slow line")
+    op = yield from sim.read(port_base(2) + CLIENT_ADAPT + 9, "adapt counts of 2.9")
+    sim.expect(op, 0, 0xFFFF0000)
+    for ep, client in [(2, 9), (2, 1), (3, 8), (0, 4)]:
         yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0)
     yield from sim.cycles(40)
 
@@ -1544,7 +1660,17 @@ RUNS = {
     "reset_random": (run_reset_random, 8),
     "assign": (run_assign, 9),
     "tables": (run_tables, 10),
+    "fault_sets": (run_fault_sets, 11),
 }
+
+# Runs whose outcome differs in the ECO revision, which deletes fault ordered sets. Each
+# has a second set of vectors, NAME_eco, from the model of that revision.
+ECO_RUNS = ("fault", "fault_sets")
+ECO_SUFFIX = "_eco"
+
+
+def all_runs():
+    return list(RUNS) + [name + ECO_SUFFIX for name in ECO_RUNS]
 
 
 def package_rounds():
@@ -1555,8 +1681,9 @@ def package_rounds():
 def generate(names, out, model_class, rounds):
     warnings = []
     for name in names:
-        scenario, seed = RUNS[name]
-        sim = Sim(name, seed, rounds, model_class)
+        eco = name.endswith(ECO_SUFFIX) and name[:-len(ECO_SUFFIX)] in ECO_RUNS
+        scenario, seed = RUNS[name[:-len(ECO_SUFFIX)] if eco else name]
+        sim = Sim(name, seed, rounds, model_class, eco)
         sim.run(scenario)
         write_files(out / name, name, sim.files())
         warnings += sim.warnings
@@ -1591,7 +1718,10 @@ def main():
     sys.path.insert(0, str(args.model))
     from xc_model import XcTopModel
 
-    names = args.runs or list(RUNS)
+    names = args.runs or all_runs()
+    unknown = [name for name in names if name not in all_runs()]
+    if unknown:
+        parser.error(f"unknown runs: {' '.join(unknown)}")
     rounds = package_rounds()
     if args.check:
         with tempfile.TemporaryDirectory() as folder:
