@@ -4,7 +4,8 @@ import sys
 import time
 
 import clock
-from blocks import (BLOCK_ERROR, BLOCK_IDLE, BLOCK_LOCAL_FAULT, GAP, TYPE_START, block_class, control_block, data_block)
+from blocks import (BLOCK_ERROR, BLOCK_IDLE, BLOCK_LOCAL_FAULT, BLOCK_REMOTE_FAULT, DELETABLE, GAP, TYPE_ORDERED_SET,
+                    TYPE_START, block_class, control_block, data_block, ordered_set)
 from host import RegisterHost
 from xc_model import XcTopModel
 
@@ -429,6 +430,25 @@ def case_fault(options):
             % (overflows, eco_deleted))
 
 
+def case_classes(options):
+    # fault ordered sets, with payload bits 63:36 set, which the rule does not examine
+    faults = [BLOCK_LOCAL_FAULT, BLOCK_REMOTE_FAULT, BLOCK_LOCAL_FAULT | 0xFFFFFFF << 38]
+    near = [ordered_set(0, 0, 0x01, 0x1), ordered_set(0, 0, 0x02, 0x8), ordered_set(0x01, 0, 0x01),
+            ordered_set(0, 0x80, 0x02), ordered_set(0, 0, 0x03), ordered_set(0, 0, 0x00), ordered_set(0, 0, 0x82),
+            control_block(0x4A, 0x01 << 16), control_block(0xCB, 0x02 << 16),
+            data_block(TYPE_ORDERED_SET | 0x01 << 24)]
+    for block in faults:
+        check(block_class(block) == GAP, 'base revision: fault set %017x is %d' % (block, block_class(block)))
+        check(block_class(block, eco=True) == DELETABLE | GAP,
+              'ECO revision: fault set %017x is %d' % (block, block_class(block, eco=True)))
+    for block in near:
+        for eco in (False, True):
+            check(not block_class(block, eco) & DELETABLE, 'block %017x deletable (eco %s)' % (block, eco))
+            check(block_class(block, eco) == block_class(block), 'block %017x changes class' % block)
+    check(block_class(BLOCK_IDLE) == block_class(BLOCK_IDLE, eco=True) == DELETABLE | GAP, 'idle class')
+    return '%d fault sets deletable in the ECO revision only, %d near blocks in neither' % (len(faults), len(near))
+
+
 def case_stalled(options):
     model = XcTopModel(rounds=options.rounds, band=options.band, strict=True)
     bench = Bench(model)
@@ -516,7 +536,7 @@ def case_speed(options):
 
 
 CASES = [('commands', case_commands), ('phases', case_phases), ('stopped link', case_stopped),
-         ('ready at +-1%', case_rates), ('faulted client', case_fault),
+         ('ready at +-1%', case_rates), ('faulted client', case_fault), ('fault classes', case_classes),
          ('stalled line', case_stalled), ('resets', case_resets), ('speed', case_speed)]
 
 
