@@ -169,6 +169,27 @@ eco-source:
 		patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 
+# The fault-set run on the base RTL with the ECO's bench. Its vectors are the base
+# revision's, in which a client in fault drops a round at overflow and no fault ordered
+# set is deleted.
+ECO_BASE_BENCH = $(ROOT)/build/eco/base_bench
+
+.PHONY: eco-bench-base eco-bench
+eco-bench-base: eco-source
+	rm -rf $(ECO_BASE_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+		--x-initial unique --x-assign unique --Mdir $(ECO_BASE_BENCH) --top-module xc_top_tb -o bench \
+		$$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+		$(ROOT)/tb/macros/*.sv $(ECO_SOURCE)/tb/xc_top_tb.sv > $(ECO_BASE_BENCH).build.log 2>&1
+	cd $(ROOT) && $(ECO_BASE_BENCH)/bench +test=fault_sets +period_ns=0.914 > $(ECO_BASE_BENCH)/fault_sets.log; \
+		grep -E "^(test=|FIGURE|ERROR|BENCH)" $(ECO_BASE_BENCH)/fault_sets.log; \
+		grep -qx "BENCH PASS" $(ECO_BASE_BENCH)/fault_sets.log && ! grep -q "BENCH FAIL" $(ECO_BASE_BENCH)/fault_sets.log
+
+# The bench of both ECO configurations, on the patched copies.
+eco-bench: eco-source
+	signoff run signoff/xc_port_eco.toml --only lock,design,bench --out build/signoff/xc_port_eco_bench
+	signoff run signoff/xc_top_eco.toml --only lock,design,bench --out build/signoff/xc_top_eco_bench
+
 # PROJECT CHECKS
 # The project's own checks beside sign-off, each on the latest database of its level.
 # Before routing, timing and clock figures rest on placement parasitics and are
