@@ -57,7 +57,10 @@ top-level testbench (``tb/xc_top_tb.sv``, listed in ``design.json``).
      - serious
      - A client whose lag reaches DROP drops one round and counts an
        overflow, in both revisions.
-     - run ``fault``: fault-only client at a slow line beside clean clients
+     - run ``fault``: fault-only client at a slow line beside clean clients;
+       ``fault_eco``, the same run on the ECO revision
+       (``designs/xc_top_eco.json``), shows deletions and no overflow;
+       ``fault_sets`` and ``fault_sets_eco`` at 100 ppm
    * - R6
      - Class flops written a cycle after the SRAM let a drained client delete
        a data block as idle.

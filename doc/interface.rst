@@ -148,7 +148,8 @@ the client streams track it within the band of the specification.
 Each outbound block is one of: a block of the client's stream in order, an idle
 block inserted in the client's gap, the error block (slot without a client or
 middle slot, an underflow inside a packet, an overflow drop). Deleted blocks are
-idle blocks (in the later revision also local or remote fault ordered sets).
+idle blocks, and in the ECO revision also local and remote fault ordered sets
+(below).
 
 Register access
 ---------------
@@ -306,6 +307,48 @@ Where requests meet
        again (the wrapper's model returns X for such a read)
    * - inbound transfer or register request while its domain is in reset
      - ignored; ``tx<k>_valid`` and ``reg_ack`` stay low
+
+ECO revision
+------------
+
+The ECO revision has the same ports, registers, addresses and reset values as
+the base revision, and ``ID`` and ``CONFIG`` read the same in both, so the
+revision cannot be told from a register. It differs only for a client whose
+stream holds local or remote fault ordered sets (the rule is in the
+specification), which in the ECO revision are deleted like idle blocks.
+
+.. list-table:: A client in fault, at an egress line slower than the fabric
+   :header-rows: 1
+
+   * - seen at
+     - base revision
+     - ECO revision
+   * - ``tx<k>_data``, the client's slots
+     - every fault ordered set in order; at each overflow the error block in
+       one slot, and the rest of the head round and the round after it are
+       missing
+     - the fault ordered sets in order, some deleted; no error block
+   * - ``CLIENT_ADAPT[c]`` 31:16, deleted
+     - only idles; stays 0 for a client that sends fault ordered sets alone
+     - idles and fault ordered sets
+   * - ``CLIENT_ADAPT[c]`` 15:0, inserted
+     - idles inserted after fault ordered sets below the band
+     - the same
+   * - ``CLIENT_FAULT[c]`` 15:8, overflows
+     - one more each time the client drops a round
+     - stays 0 (a restart by a stalled line still counts)
+   * - ``CLIENT_FAULT[c]`` 7:0, underflows
+     - stays 0, since an ordered set is a gap block
+     - the same
+   * - ``PORT_STATUS``
+     - not affected
+     - the same
+
+At an egress line faster than the fabric both revisions show the same. When a
+client's gaps hold idles as well, both keep it in the band with no overflow,
+but the ECO revision may delete a fault ordered set where the base revision
+waits for the next idle. Other clients of the port see no difference. Ordered
+sets other than local and remote fault are deleted in neither revision.
 
 Partition ports
 ---------------

@@ -54,9 +54,8 @@ The egress classifier gives every block two class bits:
 - *gap*: the block is deletable, an ordered set, or a terminate block. An idle
   may be inserted after such a block.
 
-The late change adds one case to *deletable* in its own revision: an ordered
-set with O code 4'h0 (sequence), D1 = 8'h00, D2 = 8'h00 and D3 = 8'h01 (local
-fault) or 8'h02 (remote fault). Everything else stays as above.
+The ECO revision also makes the local and remote fault ordered sets
+deletable (section ECO revision). Everything else stays as above.
 
 Sizing parameter
 ----------------
@@ -398,8 +397,8 @@ Overflow and the faulted client. A client in local fault sends only ordered
 sets, which the base revision never deletes. At a slow egress line its lag
 grows until it reaches DROP at one of its slots; it then drops one round and
 counts an overflow. The read at lag DROP - 1 is the last that is safe for every
-block of the round, so no word is read in the cycle it is written or after. The
-late change makes such ordered sets deletable, and the client then adapts.
+block of the round, so no word is read in the cycle it is written or after. In
+the ECO revision such ordered sets are deletable, and the client adapts.
 
 Configuration
 -------------
@@ -608,3 +607,120 @@ Changes after freeze:
   reads one register. Ports and registers behave exactly as before. Synthesis
   gives 69,078 cells per partition (914 more), and placement repair ends at
   -4.7 ps against -57.9 ps on the frozen RTL.
+
+ECO revision
+------------
+
+After netlist freeze the partition takes one functional change, which ships as
+a second revision beside the base revision. In the ECO revision a sequence
+ordered set that signals local or remote fault is deletable like an idle block,
+so that a client in fault keeps adapting to its egress line. The base revision
+deletes idle blocks only. It is the frozen RTL, and ``make`` builds it. The ECO
+revision is the same RTL with the patches of the ``eco`` folder applied to a
+copy (``make eco-source``).
+
+Rule. In the ECO revision the classifier also sets *deletable* for a block
+whose fields are exactly these. The fields and codes are those of the ordered
+set block of IEEE 802.3 Clause 82.
+
+.. list-table:: Fault ordered set
+   :header-rows: 1
+
+   * - field
+     - block bits
+     - value
+   * - sync header
+     - 1:0
+     - 2'b10 (control)
+   * - block type
+     - 9:2
+     - 8'h4B (ordered set)
+   * - D1
+     - 17:10
+     - 8'h00
+   * - D2
+     - 25:18
+     - 8'h00
+   * - D3
+     - 33:26
+     - 8'h01 (local fault) or 8'h02 (remote fault)
+   * - O code
+     - 37:34
+     - 4'h0 (sequence ordered set)
+
+Bits 65:38, which Clause 82 fills with zeros, are not examined. Every other
+block keeps its class from the base revision. An ordered set with another O
+code or other values of D1 to D3 is a gap block and is never deleted, and a
+block of another type is never deleted as a fault ordered set, whatever its
+payload. The gap class is the same in both revisions, since every ordered set
+was a gap block already.
+
+What differs. Only the classifier changes (three instances per partition). The
+class flops, the decision rules and the band constants stay as they are, and
+no port, register or timing changes. Rule 4 of the decision now also deletes a
+fault ordered set at the head, under the conditions of an idle: the lag above
+HIGH, the block after it available, and at most one deletion per slot. The
+change adds at most 150 cells and moves at most 400, with macros, clock tree,
+top and pins frozen.
+
+.. list-table:: A client whose stream holds only fault ordered sets
+   :header-rows: 1
+
+   * - egress line
+     - base revision
+     - ECO revision
+   * - faster than the fabric
+     - an idle inserted after an ordered set whenever the lag is below LOW
+     - the same
+   * - slower than the fabric
+     - the lag climbs to DROP, where the client drops a round, sends the error
+       block and counts an overflow, and then climbs again
+     - an ordered set deleted whenever the lag is above HIGH, so the lag stays
+       in the band, with no error block and no overflow
+
+A client whose gaps hold idles as well as fault ordered sets adapts in both
+revisions, and the ECO revision may delete either. A client whose stream has
+neither (other ordered sets only, for example) still drops rounds at DROP in
+the ECO revision. A restart at LIMIT, which takes a stalled line, is the same
+in both.
+
+Verification. The vectors of each revision come from the reference model with
+that revision's classifier. Two runs of the testbench give different vectors in
+the two revisions, so each has a second set with the suffix ``_eco``:
+
+- ``fault``: clients in fault at a line 3% slow. The base revision overflows
+  and the ECO revision deletes.
+- ``fault_sets``: egress 2 and 3 run 100 ppm fast and then 100 ppm slow. When
+  they turn slow, a pause of ``tx_ready`` lifts every client of the port by the
+  pause (20 and 27 cycles), so that a client with no deletable block reaches
+  DROP by the drift within the run.
+
+.. list-table:: Clients of the run ``fault_sets``
+   :header-rows: 1
+
+   * - egress port.client (slots)
+     - stream
+     - base revision
+     - ECO revision
+   * - 2.3 (5)
+     - local fault, and remote fault in every other run of 64 rounds
+     - overflows, no deletion
+     - deletes, no overflow or error block
+   * - 3.6 (8, 9, 14)
+     - the same, two slots in one transfer
+     - overflows, no deletion
+     - deletes, no overflow or error block
+   * - 2.11 (0, 17)
+     - frames whose gaps mix idles and fault ordered sets
+     - every fault ordered set sent, no overflow
+     - no overflow
+   * - 2.9 (11)
+     - blocks one field away from a fault ordered set: other O codes and D1 to
+       D3 values, block types 8'h4A and 8'hCB, and a data block whose low
+       payload reads as a fault ordered set
+     - above HIGH from the pause on, no deletion, no overflow
+     - the same
+
+In both revisions the clean clients beside them (2.1, 3.8 and 0.4) count no
+overflow or underflow, and every client's tagged blocks arrive once, unchanged
+and in order.
