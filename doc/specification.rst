@@ -657,10 +657,10 @@ was a gap block already.
 
 What differs. Only the classifier changes (three instances per partition). The
 class flops, the decision rules and the band constants stay as they are, and
-no port, register or timing changes. Rule 4 of the decision now also deletes a
+no port or register changes. Rule 4 of the decision now also deletes a
 fault ordered set at the head, under the conditions of an idle: the lag above
 HIGH, the block after it available, and at most one deletion per slot. The
-change adds at most 150 cells and moves at most 400, with macros, clock tree,
+change may add at most 150 cells and move at most 400, with macros, clock tree,
 top and pins frozen.
 
 .. list-table:: A client whose stream holds only fault ordered sets
