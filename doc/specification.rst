@@ -692,35 +692,40 @@ the two revisions, so each has a second set with the suffix ``_eco``:
   and the ECO revision deletes.
 - ``fault_sets``: egress 2 and 3 run 100 ppm fast and then 100 ppm slow. When
   they turn slow, a pause of ``tx_ready`` lifts every client of the port by the
-  pause (20 and 27 cycles), so that a client with no deletable block reaches
+  pause (21 and 28 cycles), so that a client with no deletable block reaches
   DROP by the drift within the run.
+
+Each plane has its own classifier, so the run places clients in fault and
+blocks one field away from a fault ordered set on every plane. Connections
+without a client, made before the clients, steer the assigner's lowest free
+middle slot (m, with plane m / 14).
 
 .. list-table:: Clients of the run ``fault_sets``
    :header-rows: 1
 
-   * - egress port.client (slots)
+   * - egress port.client: slots (m)
      - stream
      - base revision
      - ECO revision
-   * - 2.3 (5)
+   * - 2.3: 5 (28)
      - local fault, and remote fault in every other run of 64 rounds
      - overflows, no deletion
      - deletes, no overflow or error block
-   * - 3.6 (8, 9, 14)
+   * - 3.6: 8, 9, 14 (0, 14, 15)
      - the same, two slots in one transfer
      - overflows, no deletion
      - deletes, no overflow or error block
-   * - 2.11 (0, 17)
+   * - 2.11: 0, 17 (0, 1)
      - frames whose gaps mix idles and fault ordered sets
      - every fault ordered set sent, no overflow
      - no overflow
-   * - 2.9 (11)
+   * - 2.9: 11 (29), and 3.8: 10, 11, 12 (1, 16, 17)
      - blocks one field away from a fault ordered set: other O codes and D1 to
        D3 values, block types 8'h4A and 8'hCB, and a data block whose low
        payload reads as a fault ordered set
      - above HIGH from the pause on, no deletion, no overflow
      - the same
 
-In both revisions the clean clients beside them (2.1, 3.8 and 0.4) count no
-overflow or underflow, and every client's tagged blocks arrive once, unchanged
-and in order.
+In both revisions the clean clients beside them (2.1 and 0.4) count no overflow
+or underflow, and every client's tagged blocks arrive once, unchanged and in
+order.

@@ -1039,31 +1039,73 @@ def run_fault(sim):
     yield from sim.cycles(40)
 
 
-# Egress 2 carries a one-slot client in fault, frames whose gaps mix idles and fault
-# ordered sets, a clean neighbour and blocks one field away from a fault ordered set.
-# Egress 3 carries a three-slot client in fault, two of its slots in one transfer.
-FAULT_SET_CLIENTS = [
-    (0, [4], 2, [5], 3, "faults"),
-    (3, [2, 3], 2, [0, 17], 11, "fault_gaps"),
-    (4, [6, 7], 2, [2, 3], 1, "frames"),
-    (5, [12], 2, [11], 9, "near"),
-    (1, [8, 9, 10], 3, [8, 9, 14], 6, "faults"),
-    (2, [2, 3, 4], 3, [10, 11, 12], 8, "frames"),
-    (2, [0, 1], 0, [6, 7], 4, "frames"),
-]
-
 # A pause of ready, in cycles, lifts every client of the port by as many cycles of lag.
 # These lift each client in fault to one cycle below DROP at its highest slot, so that
 # the slow line's drift of 100 ppm reaches DROP within the run.
-FAULT_SET_PAUSES = {2: 20, 3: 27}
+FAULT_SET_PAUSES = {2: 21, 3: 28}
+
+
+def fillers(sim, ip, islots, ep, eslots):
+    for islot, es in zip(islots, eslots):
+        yield from sim.connect(ip, islot, ep, es, status=False)
+
+
+def drop_fillers(sim, ep, eslots):
+    for es in eslots:
+        yield from sim.disconnect(ep, es, status=False)
+
+
+def expect_middle(sim, ep, eslots, middles):
+    got = [sim.config.egress_middle[ep][es] for es in eslots]
+    if got != list(middles):
+        sim.warn(f"egress {ep} slots {eslots} got middle slots {got}, not {list(middles)}")
 
 
 def run_fault_sets(sim):
-    """Fault ordered sets at egress lines 100 ppm fast, then 100 ppm slow."""
+    """Fault ordered sets at egress lines 100 ppm fast, then 100 ppm slow, through all three planes."""
     yield from sim.power_up(clk_length=16, reg_length=4)
     start_links(sim, phases=[9, 2, 12, 5, 0, 7], ppm=[0, 0, 100, 100, 0, 0], line_phases=[1, 5, 9, 13, 3, 7])
-    for ip, islots, ep, eslots, client, kind in FAULT_SET_CLIENTS:
+
+    # Each plane has its own classifier, so clients in fault and blocks one field away
+    # from a fault ordered set are placed on every plane. Filler connections without a
+    # client steer the lowest free middle slot.
+
+    # Egress 3: client 6 in fault and client 8 with near blocks, each with its first slot
+    # on plane 0 and the others on plane 1 behind twelve fillers.
+    yield from add_clients(sim, [(1, [8], 3, [8], 6)], kind="faults")
+    yield from add_clients(sim, [(2, [2], 3, [10], 8)], kind="near")
+    yield from fillers(sim, 3, range(4, 16), 3, [0, 1, 2, 3, 4, 5, 6, 7, 13, 15, 16, 17])
+    yield from add_clients(sim, [(1, [9, 10], 3, [9, 14], 6)], kind="faults")
+    yield from add_clients(sim, [(2, [3, 4], 3, [11, 12], 8)], kind="near")
+    sim.client_streams([(1, [8, 9, 10])], "faults")
+    sim.client_streams([(2, [2, 3, 4])], "near")
+    expect_middle(sim, 3, [8, 9, 14, 10, 11, 12], [0, 14, 15, 1, 16, 17])
+
+    # Egress 2: client 3 in fault and client 9 with near blocks on plane 2 (middle slots 28
+    # and 29). Ingress 0 first holds 0 to 13 towards egress 1, and egress 2 holds 14 to 27:
+    # 14 to 19 from ingress 5 while ingress 5 itself holds 0 to 13 there, 20 to 25 from
+    # ingress 4 while ingress 4 holds 0 to 5 towards egress 4 and egress 2 holds 6 to 19,
+    # and 26 and 27 from ingress 0.
+    low = [10, 12, 13, 14, 15, 16, 0, 2, 3, 5, 11, 17, 18, 19]
+    yield from fillers(sim, 5, range(0, 14), 2, low)
+    yield from fillers(sim, 5, range(14, 20), 2, [1, 4, 6, 7, 8, 9])
+    yield from drop_fillers(sim, 2, low[:6])
+    yield from fillers(sim, 4, range(8, 14), 4, range(0, 6))
+    yield from fillers(sim, 4, range(14, 20), 2, low[:6])
+    yield from drop_fillers(sim, 2, low[6:])
+    yield from fillers(sim, 0, [0, 1, 2, 3, 5, 6, 7, 8, 9, 10, 11, 13, 14, 15], 1, range(0, 14))
+    yield from fillers(sim, 0, [16, 17], 2, [18, 19])
+    yield from add_clients(sim, [(0, [4], 2, [5], 3)], kind="faults")
+    yield from add_clients(sim, [(0, [12], 2, [11], 9)], kind="near")
+    expect_middle(sim, 2, [1, 10, 18, 5, 11], [14, 20, 26, 28, 29])
+
+    # plane 0: frames whose gaps mix idles and fault ordered sets, and clean neighbours
+    for ip, islots, ep, eslots, client, kind in [(3, [2, 3], 2, [0, 17], 11, "fault_gaps"),
+                                                 (4, [6, 7], 2, [2, 3], 1, "frames"),
+                                                 (2, [0, 1], 0, [6, 7], 4, "frames")]:
         yield from add_clients(sim, [(ip, islots, ep, eslots, client)], kind=kind, gap=(1, 4))
+    expect_middle(sim, 2, [0, 17, 2, 3], [0, 1, 6, 7])
+
     if not sim.eco:
         sim.clean.discard((2, 3))
         sim.clean.discard((3, 6))
@@ -1078,9 +1120,9 @@ def run_fault_sets(sim):
         pause = sim.n + 10
         sim.lines[ep].stalls.append((pause, pause + length))
     yield from sim.cycles(600)
-    for ep, client in [(2, 3), (3, 6), (2, 9)]:
+    for ep, client in [(2, 3), (3, 6), (2, 9), (3, 8)]:
         yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0, note="after the pause")
-    yield from sim.cycles(12000)
+    yield from sim.cycles(7800)
     if sim.eco:
         for ep, client in [(2, 3), (3, 6), (2, 11)]:
             yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0, note="slow line")
@@ -1091,9 +1133,12 @@ def run_fault_sets(sim):
             op = yield from sim.read(port_base(ep) + CLIENT_ADAPT + client, f"adapt counts of {ep}.{client}")
             sim.expect(op, 0, 0xFFFF0000)
         yield from expect_fault_counts(sim, 2, 11, overflow=0, underflow=0, note="slow line")
-    op = yield from sim.read(port_base(2) + CLIENT_ADAPT + 9, "adapt counts of 2.9")
-    sim.expect(op, 0, 0xFFFF0000)
-    for ep, client in [(2, 9), (2, 1), (3, 8), (0, 4)]:
+
+    # near blocks above the band from the pause on, deleted in neither revision
+    for ep, client in [(2, 9), (3, 8)]:
+        op = yield from sim.read(port_base(ep) + CLIENT_ADAPT + client, f"adapt counts of {ep}.{client}")
+        sim.expect(op, 0, 0xFFFF0000)
+    for ep, client in [(2, 9), (3, 8), (2, 1), (0, 4)]:
         yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0)
     yield from sim.cycles(40)
 
