@@ -656,9 +656,9 @@ payload. The gap class is the same in both revisions, since every ordered set
 was a gap block already.
 
 What differs. Only the classifier changes (three instances per partition). The
-class flops, the decision rules and the band constants stay as they are, and
-no port or register changes. Rule 4 of the decision now also deletes a
-fault ordered set at the head, under the conditions of an idle: the lag above
+class flops, the decision rules, the band constants, the ports and the
+registers stay as they are. Rule 4 of the decision now also deletes a fault
+ordered set at the head, under the conditions of an idle: the lag above
 HIGH, the block after it available, and at most one deletion per slot. The
 change may add at most 150 cells and move at most 400, with macros, clock tree,
 top and pins frozen.
@@ -673,8 +673,9 @@ top and pins frozen.
      - an idle inserted after an ordered set whenever the lag is below LOW
      - the same
    * - slower than the fabric
-     - the lag climbs to DROP, where the client drops a round, sends the error
-       block and counts an overflow, and then climbs again
+     - the lag climbs to DROP, where the client drops the rest of its head
+       round and the next round, sends the error block and counts an
+       overflow, and then climbs again
      - an ordered set deleted whenever the lag is above HIGH, so the lag stays
        in the band, with no error block and no overflow
 
