@@ -1128,8 +1128,9 @@ def run_fault_sets(sim):
             yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0, note="slow line")
             yield from expect_adapt(sim, ep, client, deleted=True)
     else:
+        # one drop each: the next would take another 14 cycles of drift
         for ep, client in [(2, 3), (3, 6)]:
-            yield from expect_fault_counts(sim, ep, client, overflow="some", underflow=0, note="slow line")
+            yield from expect_fault_counts(sim, ep, client, overflow=1, underflow=0, note="slow line")
             op = yield from sim.read(port_base(ep) + CLIENT_ADAPT + client, f"adapt counts of {ep}.{client}")
             sim.expect(op, 0, 0xFFFF0000)
         yield from expect_fault_counts(sim, 2, 11, overflow=0, underflow=0, note="slow line")
