@@ -324,9 +324,9 @@ specification), which in the ECO revision are deleted like idle blocks.
      - base revision
      - ECO revision
    * - ``tx<k>_data``, the client's slots
-     - every fault ordered set in order; at each overflow the error block in
-       one slot, and the rest of the head round and the round after it are
-       missing
+     - the fault ordered sets in order, none deleted; at each overflow the
+       error block in one slot, with the rest of the head round and the round
+       after it missing
      - the fault ordered sets in order, some deleted; no error block
    * - ``CLIENT_ADAPT[c]`` 31:16, deleted
      - only idles; stays 0 for a client that sends fault ordered sets alone
