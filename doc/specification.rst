@@ -699,7 +699,10 @@ the two revisions, so each has a second set with the suffix ``_eco``:
 Each plane has its own classifier, so the run places clients in fault and
 blocks one field away from a fault ordered set on every plane. Connections
 without a client, made before the clients, steer the assigner's lowest free
-middle slot (m, with plane m / 14).
+middle slot (m, with plane m / 14). Only egress 2 and 3 carry them, and only
+egress 2 on plane 2. The classifiers of the other ports, and plane 2 of egress
+3, see no fault ordered set in any run, because a middle slot of 28 or more
+needs about 70 steering connections for each port.
 
 .. list-table:: Clients of the run ``fault_sets``
    :header-rows: 1
