@@ -194,15 +194,60 @@ check-floorplan:
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --self-test
 
 # SIGN-OFF
-# Both levels to GDS, the sign-off command on each, the project's own checks and
-# the hand-off views. A failing step stops nothing here, so that every report is
-# written.
+# Both levels and both revisions to GDS, the sign-off command on every configuration,
+# the project's own checks and the hand-off views. The top is placed, clocked and
+# routed on the views of the partition's clock tree while the partition routes, and
+# its routed ECO and final stage read the routed partition's views. The two detailed
+# routes share the machine: 10 threads for the partition (about 30 GB at 12) and 4
+# for the top (about 18 GB at 8). A failing sign-off stops nothing here, so that
+# every report is written.
+SIGNOFF_PORT_CORES ?= 10
+SIGNOFF_TOP_CORES  ?= 4
+CTS_VIEWS = $(ROOT)/build/xc_port/abstract_cts
+
+.PHONY: abstract-cts-xc_port route-top-on-cts-views final-top-on-routed-views signoff-routes \
+	signoff-route-xc_port signoff-route-xc_top
+
+abstract-cts-xc_port:
+	for corner in slow fast typical; do \
+		XC_STAGE=4_cts XC_CORNER=$$corner XC_ABSTRACT=1 XC_ABSTRACT_DIR=$(CTS_VIEWS) \
+			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_cts_$$corner run || exit 1; \
+	done
+
+# Called directly, so that make's dependency on the routed partition stays out.
+route-top-on-cts-views:
+	$(call orfs,xc_top,$(DONT_USE_SYNTH)) XC_ABSTRACT_DIR=$(CTS_VIEWS) synth
+	$(call orfs,xc_top,$(DONT_USE)) XC_ABSTRACT_DIR=$(CTS_VIEWS) floorplan place place_repair_timing
+	cp -p $(call results,xc_top)/3_6_place_repair_timing.odb $(call results,xc_top)/3_place.odb
+	$(call orfs,xc_top,$(DONT_USE)) XC_ABSTRACT_DIR=$(CTS_VIEWS) RUN_SCRIPT=$(ROOT)/flow/report_place.tcl run
+	$(call orfs,xc_top,$(DONT_USE)) XC_ABSTRACT_DIR=$(CTS_VIEWS) cts route
+
+# The routed partition's views are newer than the top's synthesis, so make's own
+# targets would build the top again from synthesis: the do- targets run the stages
+# alone.
+final-top-on-routed-views:
+	$(call orfs,xc_top,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt.tcl run
+	$(call orfs,xc_top,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt_apply.tcl run
+	cp $(call results,xc_top)/5_4_eco_vt.odb $(call results,xc_top)/5_route.odb
+	$(call orfs,xc_top,$(DONT_USE)) do-finish do-gds
+
+signoff-route-xc_port:
+	$(MAKE) NUM_CORES=$(SIGNOFF_PORT_CORES) abstract-xc_port
+
+signoff-route-xc_top:
+	$(MAKE) NUM_CORES=$(SIGNOFF_TOP_CORES) route-top-on-cts-views
+
+signoff-routes: signoff-route-xc_port signoff-route-xc_top
+
 signoff:
-	$(MAKE) final-xc_port
-	$(MAKE) final-xc_top
+	$(MAKE) NUM_CORES=$(SIGNOFF_PORT_CORES) cts-xc_port
+	$(MAKE) NUM_CORES=$(SIGNOFF_PORT_CORES) abstract-cts-xc_port
+	$(MAKE) --jobs=2 signoff-routes
+	$(MAKE) NUM_CORES=$(SIGNOFF_PORT_CORES) final-top-on-routed-views
 	status=0; \
-	signoff run signoff/xc_port.toml -j $(NUM_CORES) || status=1; \
-	signoff run signoff/xc_top.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/xc_port.toml -j 6 || status=1; \
+	signoff run signoff/xc_top.toml -j 6 || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
