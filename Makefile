@@ -9,7 +9,9 @@ VARIANT     ?= base
 DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 DONT_USE_SYNTH = $(DONT_USE) *_ASAP7_75t_SL
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS makes some files as a side product of a stage, without a rule of their own
+# (2_1_floorplan.sdc), so its make runs one job at a time, also under make -j.
+orfs = $(MAKE) --no-print-directory --jobs=1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(ROOT)/build/$(1) \
 	FLOW_VARIANT=$(VARIANT) \
@@ -85,48 +87,101 @@ $(foreach level,$(LEVELS),image-$(level)): image-%:
 		OPENROAD_EXE="$$(command -v openroad) -gui" RUN_SCRIPT=$(ROOT)/flow/save_image.tcl run
 
 # CI
+# The test command of the README. Each step is a target of its own, and a second make
+# runs them side by side. --keep-going lets every step finish, and any step that fails
+# fails the run. Thread counts are fixed so that CI takes the same shape on every
+# machine, six cores in all: two for the flow's sessions and four for sign-off's
+# simulations. Make's job slots bound the flow's sessions that run at once, each of
+# about 1 GB. The simulations run at a lower priority, so that the flow, whose steps
+# must follow one another, keeps its cores.
+CI_JOBS                = 4
+CI_FLOW_CORES          = 2
+CI_SIMULATION_CORES    = 4
+CI_EARLY_CORES_xc_port = 2
+CI_EARLY_CORES_xc_top  = 3
+CI_SIMULATION_NICE     = nice -n 10
+
+.PHONY: ci-steps ci-function ci-model ci-vectors ci-place-xc_port \
+	ci-checks-xc_port-func ci-checks-xc_port-shift ci-floorplan-xc_port ci-unmatched-xc_port \
+	ci-early-xc_port ci-abstract-xc_port-slow ci-abstract-xc_port-fast ci-abstract-xc_port-typical \
+	ci-place-xc_top ci-early-xc_top
+
+ci:
+	$(MAKE) --no-print-directory --jobs=$(CI_JOBS) --keep-going --output-sync=target \
+		NUM_CORES=$(CI_FLOW_CORES) ci-steps
+
+# The top's flow comes first, so that make starts the abstract ahead of the
+# partition's own checks.
+ci-steps: ci-early-xc_top ci-function flow-ci lint ci-model ci-vectors
+
+# RTL AND MODEL
+ci-model:
+	$(PYTHON) $(ROOT)/model/selftest.py
+
+ci-vectors:
+	$(PYTHON) $(ROOT)/tests/gen_cases.py --check
+
+# Bench, coverage and mutants from the sources, one level after the other, to bound the
+# memory: the top's mutant proofs hold about 5 GB each, two at a time.
+ci-function:
+	status=0; \
+	for level in xc_top xc_port; do \
+		$(CI_SIMULATION_NICE) signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
+			-j $(CI_SIMULATION_CORES) --out build/ci/$$level || status=1; \
+	done; \
+	exit $$status
+
+# PARTITION
 # xc_port through global placement, then the flow's own checks and the early sign-off.
-flow-ci:
-	$(MAKE) synth-xc_port
+flow-ci: ci-checks-xc_port-shift ci-floorplan-xc_port ci-unmatched-xc_port ci-early-xc_port
+
+ci-place-xc_port: synth-xc_port
 	$(call orfs,xc_port,$(DONT_USE)) floorplan 3_3_place_gp
-	for mode in func shift; do \
-		XC_MODE=$$mode XC_RESULTS=$(call results,xc_port) XC_STAGE=3_3_place_gp \
-			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/ci_checks.tcl run || exit 1; \
-	done
+
+# The sessions that read the placed partition run side by side, each with its own log.
+# The functional session also writes the DEF that the floorplan check reads.
+ci-checks-xc_port-func ci-checks-xc_port-shift: ci-checks-xc_port-%: ci-place-xc_port
+	XC_MODE=$* XC_RESULTS=$(call results,xc_port) XC_STAGE=3_3_place_gp \
+		$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$* run
+
+ci-floorplan-xc_port: ci-checks-xc_port-func
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --level xc_port \
 		--def $(call results,xc_port)/3_3_place_gp.def --config $(ROOT)/flow/xc_port/config.mk \
 		--chains $(call results,xc_port)/scan_chains.txt
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --self-test
-	# A constraint that matches nothing must stop the checks.
+
+# A constraint that matches nothing must stop the checks. This session writes the DEF
+# again, so it waits for the floorplan check, which reads it.
+ci-unmatched-xc_port: ci-floorplan-xc_port
 	mkdir -p $(ROOT)/build/xc_port/ci_selftest
 	( cat $(ROOT)/constraints/xc_port.func.sdc; echo 'set_false_path -from [get_ports no_such_port]' ) \
 		> $(ROOT)/build/xc_port/ci_selftest/unmatched.sdc
 	if XC_MODE=func XC_SDC=$(ROOT)/build/xc_port/ci_selftest/unmatched.sdc XC_RESULTS=$(call results,xc_port) \
-		XC_STAGE=3_3_place_gp $(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/ci_checks.tcl run \
-		> $(ROOT)/build/xc_port/ci_selftest/unmatched.log 2>&1; then \
+		XC_STAGE=3_3_place_gp $(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/ci_checks.tcl \
+		RUN_LOG_NAME_STEM=ci_checks_unmatched run > $(ROOT)/build/xc_port/ci_selftest/unmatched.log 2>&1; then \
 		echo "CI checks passed an unmatched constraint"; exit 1; fi
 	grep "CI FAIL: get_ports no_such_port matches nothing" $(ROOT)/build/xc_port/ci_selftest/unmatched.log
-	signoff run signoff/xc_port.toml --early $(call results,xc_port)/3_3_place_gp.odb
 
-# The test command of the README: model, vectors, bench and mutants at both levels, the partition
-# through global placement, and the early sign-off of both levels. The top's synthesis
-# needs the partition's abstract, which CI writes from the globally placed partition.
-# The top's early run reads its globally placed database: scan stitching comes after
-# global placement, and before it the partitions' scan_out pins drive nothing, so the
-# func SDC's exception through them would match no path.
-ci: lint
-	$(PYTHON) $(ROOT)/model/selftest.py
-	$(PYTHON) $(ROOT)/tests/gen_cases.py --check
-	signoff run signoff/xc_top.toml --only lock,design,bench,mutants -j 6 --out build/ci/xc_top
-	signoff run signoff/xc_port.toml --only lock,design,bench,mutants -j 6 --out build/ci/xc_port
-	$(MAKE) flow-ci
-	for corner in slow fast typical; do \
-		XC_STAGE=3_3_place_gp XC_CORNER=$$corner XC_ABSTRACT=1 $(call orfs,xc_port,$(DONT_USE)) \
-			RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl run || exit 1; \
-	done
+ci-early-xc_port: ci-place-xc_port
+	signoff run signoff/xc_port.toml --early $(call results,xc_port)/3_3_place_gp.odb \
+		-j $(CI_EARLY_CORES_xc_port) --out build/ci/xc_port_early
+
+# TOP
+# The top's synthesis needs the partition's abstract, which CI writes from the globally
+# placed partition, one corner a session. The top's early run reads its globally placed
+# database: scan stitching comes after global placement, and before it the partitions'
+# scan_out pins drive nothing, so the func SDC's exception through them would match no path.
+ci-abstract-xc_port-slow ci-abstract-xc_port-fast ci-abstract-xc_port-typical: ci-abstract-xc_port-%: ci-place-xc_port
+	XC_STAGE=3_3_place_gp XC_CORNER=$* XC_ABSTRACT=1 $(call orfs,xc_port,$(DONT_USE)) \
+		RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* run
+
+ci-place-xc_top: ci-abstract-xc_port-slow ci-abstract-xc_port-fast ci-abstract-xc_port-typical
 	$(call orfs,xc_top,$(DONT_USE_SYNTH)) synth
 	$(call orfs,xc_top,$(DONT_USE)) floorplan 3_3_place_gp
-	signoff run signoff/xc_top.toml --early $(call results,xc_top)/3_3_place_gp.odb --out build/ci/xc_top_early
+
+ci-early-xc_top: ci-place-xc_top
+	signoff run signoff/xc_top.toml --early $(call results,xc_top)/3_3_place_gp.odb \
+		-j $(CI_EARLY_CORES_xc_top) --out build/ci/xc_top_early
 
 # Verilator's default warnings, which the bench builds turn off, stop the lint; a
 # port left unconnected (PINMISSING) hid an RTL fault from every bench run.
@@ -139,15 +194,62 @@ check-floorplan:
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --self-test
 
 # SIGN-OFF
-# Both levels to GDS, the sign-off command on each, then the project's own checks.
-# A failing sign-off stops nothing here, so that every report is written.
+# Both levels and both revisions to GDS, the sign-off command on every configuration,
+# the project's own checks and the hand-off views. The top is placed, clocked and
+# routed on the views of the partition's clock tree while the partition routes, and
+# its routed ECO and final stage read the routed partition's views. The two detailed
+# routes share the machine: 10 threads for the partition (about 30 GB at 12) and 4
+# for the top (about 18 GB at 8). A failing sign-off stops nothing here, so that
+# every report is written.
+SIGNOFF_PORT_CORES ?= 10
+SIGNOFF_TOP_CORES  ?= 4
+CTS_VIEWS = $(ROOT)/build/xc_port/abstract_cts
+
+.PHONY: abstract-cts-xc_port route-top-on-cts-views final-top-on-routed-views signoff-routes \
+	signoff-route-xc_port signoff-route-xc_top
+
+abstract-cts-xc_port:
+	for corner in slow fast typical; do \
+		XC_STAGE=4_cts XC_CORNER=$$corner XC_ABSTRACT=1 XC_ABSTRACT_DIR=$(CTS_VIEWS) \
+			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_cts_$$corner run || exit 1; \
+	done
+
+# Called directly, so that make's dependency on the routed partition stays out.
+route-top-on-cts-views:
+	$(call orfs,xc_top,$(DONT_USE_SYNTH)) XC_ABSTRACT_DIR=$(CTS_VIEWS) synth
+	$(call orfs,xc_top,$(DONT_USE)) XC_ABSTRACT_DIR=$(CTS_VIEWS) floorplan place place_repair_timing
+	cp -p $(call results,xc_top)/3_6_place_repair_timing.odb $(call results,xc_top)/3_place.odb
+	$(call orfs,xc_top,$(DONT_USE)) XC_ABSTRACT_DIR=$(CTS_VIEWS) RUN_SCRIPT=$(ROOT)/flow/report_place.tcl run
+	$(call orfs,xc_top,$(DONT_USE)) XC_ABSTRACT_DIR=$(CTS_VIEWS) cts route
+
+# The routed partition's views are newer than the top's synthesis, so make's own
+# targets would build the top again from synthesis: the do- targets run the stages
+# alone.
+final-top-on-routed-views:
+	$(call orfs,xc_top,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt.tcl run
+	$(call orfs,xc_top,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt_apply.tcl run
+	cp $(call results,xc_top)/5_4_eco_vt.odb $(call results,xc_top)/5_route.odb
+	$(call orfs,xc_top,$(DONT_USE)) do-finish do-gds
+
+signoff-route-xc_port:
+	$(MAKE) NUM_CORES=$(SIGNOFF_PORT_CORES) abstract-xc_port
+
+signoff-route-xc_top:
+	$(MAKE) NUM_CORES=$(SIGNOFF_TOP_CORES) route-top-on-cts-views
+
+signoff-routes: signoff-route-xc_port signoff-route-xc_top
+
 signoff:
-	$(MAKE) final-xc_port
-	$(MAKE) final-xc_top
+	$(MAKE) NUM_CORES=$(SIGNOFF_PORT_CORES) cts-xc_port
+	$(MAKE) NUM_CORES=$(SIGNOFF_PORT_CORES) abstract-cts-xc_port
+	$(MAKE) --jobs=2 signoff-routes
+	$(MAKE) NUM_CORES=$(SIGNOFF_PORT_CORES) final-top-on-routed-views
 	status=0; \
-	signoff run signoff/xc_port.toml -j $(NUM_CORES) || status=1; \
-	signoff run signoff/xc_top.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/xc_port.toml -j 6 || status=1; \
+	signoff run signoff/xc_top.toml -j 6 || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 $(foreach level,$(LEVELS),clean-$(level)): clean-%:
@@ -168,6 +270,73 @@ eco-source:
 	for patch in $(ROOT)/eco/*.patch; do \
 		patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+
+# The fault-set run on the base RTL with the ECO's bench. Its vectors are the base
+# revision's, in which a client in fault drops a round at overflow and no fault ordered
+# set is deleted.
+ECO_BASE_BENCH = $(ROOT)/build/eco/base_bench
+
+.PHONY: eco-bench-base eco-bench
+eco-bench-base: eco-source
+	rm -rf $(ECO_BASE_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+		--x-initial unique --x-assign unique --Mdir $(ECO_BASE_BENCH) --top-module xc_top_tb -o bench \
+		$$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+		$(ROOT)/tb/macros/*.sv $(ECO_SOURCE)/tb/xc_top_tb.sv > $(ECO_BASE_BENCH).build.log 2>&1
+	cd $(ROOT) && $(ECO_BASE_BENCH)/bench +test=fault_sets +period_ns=0.914 > $(ECO_BASE_BENCH)/fault_sets.log; \
+		grep -E "^(test=|FIGURE|ERROR|BENCH)" $(ECO_BASE_BENCH)/fault_sets.log; \
+		grep -qx "BENCH PASS" $(ECO_BASE_BENCH)/fault_sets.log && ! grep -q "BENCH FAIL" $(ECO_BASE_BENCH)/fault_sets.log
+
+# The bench of both ECO configurations, on the patched copies.
+eco-bench: eco-source
+	signoff run signoff/xc_port_eco.toml --only lock,design,bench --out build/signoff/xc_port_eco_bench
+	signoff run signoff/xc_top_eco.toml --only lock,design,bench --out build/signoff/xc_top_eco_bench
+
+# HAND-OFF VIEWS
+# GDS, LEF, netlist, SPEF and Liberty per corner and SDC per mode of every level, one
+# folder per revision under build/views, with a manifest. The partition's views are
+# written first, since the top's Liberty views read them.
+VIEW_REVISIONS = base eco
+VIEW_CORNERS   = ss tt ff
+VIEW_MODES     = func shift
+views_of       = $(ROOT)/build/views/$(VARIANT)/$(1)
+
+.PHONY: views views-revision $(addprefix views-,$(VIEW_REVISIONS))
+
+views: $(addprefix views-,$(VIEW_REVISIONS))
+
+$(addprefix views-,$(VIEW_REVISIONS)): views-%:
+	$(MAKE) --no-print-directory VARIANT=$* views-revision
+
+views-revision:
+	for level in $(LEVELS); do \
+		for file in 6_final.odb 6_final.gds; do \
+			if [ ! -f $(call results,$$level)/$$file ]; then \
+				echo "views: revision $(VARIANT) has no $$file of $$level in $(call results,$$level)"; exit 1; \
+			fi; \
+		done; \
+	done
+	rm -rf $(ROOT)/build/views/$(VARIANT)
+	for level in $(LEVELS); do \
+		mkdir -p $(call views_of,$$level) && \
+		cp $(call results,$$level)/6_final.gds $(call views_of,$$level)/$$level.gds || exit 1; \
+		partition=$$([ $$level = xc_top ] && echo XC_PARTITION_VIEWS=$(call views_of,xc_port)); \
+		env $$partition XC_VIEWS=$(call views_of,$$level) XC_VIEW=physical \
+			$(call orfs,$$level,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/write_views.tcl \
+			RUN_LOG_NAME_STEM=views_physical run || exit 1; \
+		for corner in $(VIEW_CORNERS); do \
+			env $$partition XC_VIEWS=$(call views_of,$$level) XC_VIEW=liberty XC_CORNER=$$corner XC_ABSTRACT=1 \
+				$(call orfs,$$level,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/write_views.tcl \
+				RUN_LOG_NAME_STEM=views_liberty_$$corner run || exit 1; \
+		done; \
+		for mode in $(VIEW_MODES); do \
+			env $$partition XC_VIEWS=$(call views_of,$$level) XC_VIEW=constraints XC_MODE=$$mode \
+				$(call orfs,$$level,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/write_views.tcl \
+				RUN_LOG_NAME_STEM=views_sdc_$$mode run || exit 1; \
+		done; \
+	done
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) $(ROOT)/scripts/views_manifest.py --root $(ROOT) --revision $(VARIANT) \
+		--views $(ROOT)/build/views/$(VARIANT) $(foreach level,$(LEVELS),--level $(level)=$(call results,$(level)))
 
 # PROJECT CHECKS
 # The project's own checks beside sign-off, each on the latest database of its level.

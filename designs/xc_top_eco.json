@@ -55,25 +55,26 @@
     ],
     "inc": [],
     "data": [
-      "build/eco/source/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=rates",
-      "+test=fault",
+      "+test=fault_eco",
       "+test=inbound",
       "+test=connect",
       "+test=reset_core",
       "+test=reset_transfer",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+11",
       "+test=assign",
-      "+test=tables"
+      "+test=tables",
+      "+test=fault_sets_eco"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/source/model/xc_model.py",
+  "model": "model/xc_model.py",
   "macros": [
     "xc_port",
     "fakeregfile_64x64"

@@ -3,10 +3,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # PARTITION CLOCK TRUNK
-# From a buffer beside the west clk pin along the middle of the spine to the die
-# centre, then west, east and (through two local stages, for equal depth) to the
-# middle column, each column tap feeding a buffer beside the clock pin of the
-# partition above and below it. LVT BUFx16f stages about 110 um apart.
+# From a buffer under the clk pin on the north edge down over u_port1 to the middle
+# of the spine, then to each column in two stages: 225 um west and east to the outer
+# columns, and 112 um east and back for the middle column, so that every column
+# has the same wire and the same cells at every corner. Each column tap feeds a
+# buffer beside the clock pin of the partition above and below it. LVT BUFx16f.
 source $::env(XC_ROOT)/flow/xc_top/plan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,15 +29,12 @@ proc xc_clock_buffer {name x y input} {
 
 lassign [xc_spine] spine_bottom spine_top
 set middle_y [expr {($spine_bottom + $spine_top) / 2}]
-set centre_x [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
-set net [xc_clock_buffer clock_trunk_0 4.0 $middle_y $port_net]
-set x 4.0
-set stage 1
-while {$centre_x - $x > 120.0} {
-  set x [expr {$x + ($centre_x - 4.0) / 3}]
-  set net [xc_clock_buffer clock_trunk_$stage $x $middle_y $net]
-  incr stage
-}
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set centre_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+# No buffer can stand over u_port1, so the drop from the north channel to the spine
+# is one stage of about 155 um, routed on M7 above the partition.
+set y [expr {[ord::dbu_to_microns [$pin_box yMin]] - 4.0}]
+set net [xc_clock_buffer clock_trunk_0 $centre_x $y $port_net]
 set centre_net [xc_clock_buffer clock_trunk_centre $centre_x $middle_y $net]
 
 set partitions {}
@@ -48,11 +46,13 @@ foreach inst [$block getInsts] {
 }
 set column 0
 foreach tap_x [lsort -real [dict keys $partitions]] {
-  set net $centre_net
-  set step [expr {($tap_x - $centre_x) / 2}]
-  for {set k 1} {$k <= 2} {incr k} {
-    set net [xc_clock_buffer clock_branch_${column}_$k [expr {$centre_x + $k * $step}] $middle_y $net]
+  if {abs($tap_x - $centre_x) > 50.0} {
+    set first_x [expr {($centre_x + $tap_x) / 2}]
+  } else {
+    set first_x [expr {$tap_x + 112.0}]
   }
+  set net [xc_clock_buffer clock_branch_${column}_1 $first_x $middle_y $centre_net]
+  set net [xc_clock_buffer clock_branch_${column}_2 $tap_x $middle_y $net]
   foreach entry [dict get $partitions $tap_x] {
     lassign $entry inst pin_x pin_y
     set offset [expr {$pin_y > $middle_y ? -2.0 : 2.0}]
@@ -84,6 +84,98 @@ proc xc_late_arrival {pin} {
   }
   return [$path arrival]
 }
+# PARTITION PIN EQUALIZATION
+# The middle column's two branch stages stand at the centre with no wire, so on
+# run p its pins were clocked 42 to 64 ps before the outer columns' (299 against
+# 341 to 363 ps at SS, routed). A column earlier than the latest by more than 5 ps
+# gets LVT BUFx4 stages between its last branch buffer and its two leaf buffers,
+# sized from the measured delay of a stage.
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set columns [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clock_leaf_* [$inst getName]]} {
+    set tap [[$inst findITerm A] getNet]
+    set partition [string range [$inst getName] [string length clock_leaf_] end]
+    dict lappend columns [$tap getName] [list $inst [get_pins $partition/clk]]
+  }
+}
+
+proc xc_column_arrival {members} {
+  set arrivals {}
+  foreach member $members {
+    lappend arrivals [xc_late_arrival [lindex $member 1]]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc xc_set_pads {tap members count} {
+  upvar block block pad_master pad_master
+  set net [$block findNet $tap]
+  for {set k 1} {[set pad [$block findInst clock_pad_${tap}_$k]] ne "NULL"} {incr k} {
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy [$block findNet clock_pad_${tap}_${k}_net]
+  }
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  for {set k 1} {$k <= $count} {incr k} {
+    set pad [odb::dbInst_create $block $pad_master clock_pad_${tap}_$k]
+    $pad setLocation [expr {round($x)}] [expr {round($y + 1080 * $k)}]
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_pad_${tap}_${k}_net]
+    $net setSigType CLOCK
+    [$pad findITerm Y] connect $net
+  }
+  foreach member $members {
+    set input [[lindex $member 0] findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+}
+
+estimate_parasitics -placement
+set stage_delay 25e-12
+set pads [dict create]
+dict for {tap members} $columns {
+  dict set pads $tap 0
+}
+foreach round {1 2 3} {
+  set arrivals [dict create]
+  dict for {tap members} $columns {
+    dict set arrivals $tap [xc_column_arrival $members]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set changed 0
+  dict for {tap members} $columns {
+    set gap [expr {$latest - [dict get $arrivals $tap]}]
+    set count [expr {[dict get $pads $tap] + int(round($gap / $stage_delay))}]
+    if {$gap > 5e-12 && $count != [dict get $pads $tap]} {
+      xc_set_pads $tap $members $count
+      dict set pads $tap $count
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+  # The stage delay from the first padded column, for the next round.
+  dict for {tap members} $columns {
+    set count [dict get $pads $tap]
+    if {$round == 1 && $count > 0} {
+      set stage_delay [expr {([xc_column_arrival $members] - [dict get $arrivals $tap]) / $count}]
+      utl::info FLW 956 [format "pin equalization: %.1f ps a stage" [expr {1e12 * $stage_delay}]]
+      break
+    }
+  }
+}
+dict for {tap members} $columns {
+  utl::info FLW 957 [format "pin equalization: %s pins at %.1f ps after %d stages" $tap \
+    [expr {1e12 * [xc_column_arrival $members]}] [dict get $pads $tap]]
+}
+if {[llength [get_cells -quiet clock_pad_*]]} {
+  set_dont_touch [get_cells clock_pad_*]
+}
+
 set library [lsearch -inline -glob $::env(SLOW_LIB_FILES) */xc_port_slow.lib]
 set text [read [set channel [open $library]]]
 close $channel
@@ -128,9 +220,11 @@ foreach iterm [$port_net getITerms] {
   }
 }
 lassign [[lindex $early_loads 0] getAvgXY] found end_x end_y
-set start [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set start_x [$start xMax]
-set start_y [expr {([$start yMin] + [$start yMax]) / 2}]
+# The chain starts in the middle of the spine below the clk pin: no buffer can stand
+# over u_port1, and at the spine's north edge the chain took the sites of that
+# partition's fabric pin buffers, and global route overflowed there (run r).
+set start_x [expr {round($centre_x * $dbu)}]
+set start_y [expr {round(($middle_y + 10.0) * $dbu)}]
 
 proc xc_balance_chain {count} {
   upvar block block port_net port_net delay_master delay_master early_loads early_loads

@@ -106,7 +106,7 @@ signoff command makes is not repeated by the project's scripts.
 | `scripts/` | the project's own checks: floorplan and scan rules, scan flush, four-state reset, flat timing, design figures |
 | `signoff/` | sign-off configurations, the open items (`pending`); the `*.limits.toml` files are locked |
 | `runs/` | run table, run records and layout pictures |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 
 ## Tools
 
@@ -118,22 +118,51 @@ OpenROAD with `sta`, and Python 3.11.
 ## Testing
 
 The test command is `make ci` (run by `.ci/run`). It runs Verilator's lint on
-the RTL (`make lint`), the model's self-check, checks that the committed vectors equal freshly generated ones,
-runs `signoff run --only lock,design,bench,mutants` at both levels, takes the
-partition and the top through global placement with the flow's own checks, runs
-`signoff run --early` on both levels (each on its globally placed database, after scan stitching), and holds the placed partition to the
-floorplan and scan rules. A check whose miss stands in `signoff/pending`
-leaves the run open rather than failed.
+the RTL (`make lint`), the model's self-check, checks that the committed vectors
+equal freshly generated ones, runs `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, takes the partition and the
+top through global placement with the flow's own checks, runs `signoff run
+--early` on both levels (each on its globally placed database, after scan
+stitching), and holds the placed partition to the floorplan and scan rules. A
+check whose miss stands in `signoff/pending` leaves the run open rather than
+failed.
+
+Each step is a make target, and `make ci` runs them side by side on six cores
+with `--keep-going`, so that every step ends and any failure fails the run. The
+thread counts are fixed in the Makefile (`CI_` settings). The flow steps follow
+one another: the partition's synthesis, floorplan and global placement, its
+abstract, then the top's synthesis, floorplan, global placement and early
+sign-off. The partition's own checks run beside the top's flow, and the sign-off
+runs of both levels, one after the other, beside the whole flow at a lower
+priority.
+
+| run | whole run | flow steps in sequence | sign-off runs | memory |
+|---|---|---|---|---|
+| `.ci/run`, clean clone, six cores shared with other jobs | 49.8 min, pass | 41.6 min | top 40.3 min, nearly all of it mutants, partition 9.5 min | 5.6 GB largest process, 12.9 GB all together |
+| earlier order, one step after another, without coverage (from its log) | 55 min | 29.8 min | top 18.1 min, partition 4.5 min | not measured |
+
+In the first run the machine had a load average of about 15 on its 15 cores.
+The flow steps, with two threads a session where the second run had four, took
+about 1.4 times as long as there, and the sign-off runs set the length. The flow
+steps that must follow one another took 29.8 minutes in the second run, so CI
+cannot take less than that while the flow stays as it is. Most of the memory is
+two of the top's mutant proofs, about 5 GB each, which run at the same time.
 
 `make place-xc_port`, `make cts-xc_port`, `make grt-xc_port` and the other
 stage targets build the layout; `make checks` runs the project's own checks on
 the latest database of each level; `make signoff` rebuilds both levels to GDS,
-runs `signoff run` on both configurations and then the own checks. The final
+runs `signoff run` on both configurations, the own checks and `make views`. The final
 stage (`make final-LEVEL`) starts with the routed ECO (`make eco-LEVEL`, run once
 per routing): threshold-voltage swaps chosen on extracted parasitics
 (`flow/eco_vt.tcl`) and made without routing (`flow/eco_vt_apply.tcl`). The ECO
 that resizes and routes again (`flow/eco.tcl`) is not used, since its detailed
 route re-routed the whole design.
+
+`make views` writes the hand-off views of both revisions (`make views-base`, `make
+views-eco` for one) from the routed databases: per level the GDS, LEF, netlist, SPEF
+and Liberty at SS, TT and FF, and the SDC of each mode, in `build/views/REVISION`
+with a `manifest.csv` of sizes, SHA-256 sums and source databases. A revision whose
+databases are missing stops it.
 
 ORFS rebuilds a stage when a file it reads is newer, and the partition's abstract
 is one of the top's synthesis inputs. So `make final-xc_top` after the partition's
@@ -142,3 +171,10 @@ abstract is written again starts the top from synthesis. Run n of the top
 partition and taken on with ORFS's `do-` targets on the abstract of the
 partition's clock tree (`XC_ABSTRACT_DIR`), which skip that dependency; its final
 stage reads the routed partition's abstract.
+
+The ECO revision, which also deletes local and remote fault ordered sets, is
+built from a patched copy of the sources (`make eco-source`, patches in `eco/`).
+`make eco-bench` runs the bench of its configurations (`signoff/xc_port_eco.toml`,
+`signoff/xc_top_eco.toml`), and `make eco-bench-base` runs the ECO's run
+`fault_sets` on the base RTL with the patched bench, where a client in fault
+drops rounds at overflow. CI does not run them yet.
