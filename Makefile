@@ -388,13 +388,21 @@ check-self-tests:
 
 # FUNCTIONAL ECO
 # The fault-deletion revision of xc_port on the base revision's routed database
-# (make final-xc_port first). The patched RTL is synthesized as variant eco, the
-# classifier's instances are flattened into the egress write unit, so that unit is
-# the scope that flow/eco_patch.py compares, and flow/eco_fault.tcl makes its edits
-# on the routed database. The finish stage and the abstracts then run on the result.
+# (make final-xc_port first, or ECO_BASE=FOLDER). The patched RTL is synthesized as
+# variant eco, the classifier's instances are flattened into the egress write unit,
+# so that unit is the scope that flow/eco_patch.py compares, and flow/eco_fault.tcl
+# makes its edits on the routed database. flow/eco_fault_route.py routes the changed
+# nets in detail in a session of its own, read from the DEF, and
+# flow/eco_fault_splice.py copies their wires into the patched database. A detailed
+# route that stops on DRT-1231 lists its nets, and the edits run again with those
+# nets unrouted too, at most three times. The finish stage and the abstracts then
+# run on the result.
 ECO_RTL_LIST = $(ROOT)/build/eco/rtl_files.txt
-ECO_BASE     = $(ROOT)/build/xc_port/results/asap7/xc_port/base
+ECO_BASE    ?= $(ROOT)/build/xc_port/results/asap7/xc_port/base
 ECO_LIBERTY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_TRIES    = 1 2 3
+# The flow reads its start database relative to the results folder.
+ECO_START    = $(shell realpath -m --relative-to=$(ROOT)/build/xc_port/results/asap7/xc_port/eco $(ECO_BASE))
 
 .PHONY: eco-fault-xc_port
 eco-fault-xc_port: VARIANT = eco
@@ -407,12 +415,24 @@ eco-fault-xc_port: eco-source
 		--routed $(ECO_BASE)/6_final.v --synth $(call results,xc_port)/1_2_yosys.v \
 		--liberty $(ECO_LIBERTY)/asap7sc7p5t_*_SS_nldm_2*.lib* $(ECO_LIBERTY)/fakeregfile_64x64.lib \
 		--plan $(call results,xc_port)/eco_fault_patch.txt
-	XC_ECO_START=../base/6_final.odb XC_ECO_START_SDC=../base/6_final.sdc \
-		XC_ECO_PATCH=$(call results,xc_port)/eco_fault_patch.txt \
-		$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault.tcl run
-	openroad -python -no_splash -exit $(ROOT)/flow/eco_fault_hold.py $(call results,xc_port)/5_eco_fault_placed.odb \
-		$(call results,xc_port)/5_eco_fault_held.odb $(call results,xc_port)/eco_fault_held.txt
-	$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_route.tcl run
+	rm -f $(call results,xc_port)/eco_fault_retry.txt
+	touch $(call results,xc_port)/eco_fault_retry.txt
+	for try in $(ECO_TRIES); do \
+		listed=$$(wc -l < $(call results,xc_port)/eco_fault_retry.txt); \
+		XC_ECO_START=$(ECO_START)/6_final.odb XC_ECO_START_SDC=$(ECO_START)/6_final.sdc \
+			XC_ECO_PATCH=$(call results,xc_port)/eco_fault_patch.txt \
+			XC_ECO_RETRY=$(call results,xc_port)/eco_fault_retry.txt \
+			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault.tcl RUN_LOG_NAME_STEM=5_eco_fault_$$try run || exit 1; \
+		XC_ECO_RETRY=$(call results,xc_port)/eco_fault_retry.txt \
+			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_route.py \
+			RUN_LOG_NAME_STEM=5_eco_fault_route_$$try run && break; \
+		[ $$(wc -l < $(call results,xc_port)/eco_fault_retry.txt) -gt $$listed ] || exit 1; \
+		[ $$try -lt $(lastword $(ECO_TRIES)) ] || exit 1; \
+	done
+	cd $(call results,xc_port) && openroad -python -no_splash -exit $(ROOT)/flow/eco_fault_splice.py \
+		--placed 5_eco_fault_placed.odb --routed 5_eco_fault_scratch.odb --start $(ECO_BASE)/6_final.odb \
+		--nets eco_fault_nets.txt --deleted eco_fault_nets_deleted.txt --output 5_eco_fault_routed.odb
+	$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_fill.tcl RUN_LOG_NAME_STEM=5_eco_fault_fill run
 	cp $(ECO_BASE)/6_final.sdc $(call results,xc_port)/5_route.sdc
 	$(call orfs,xc_port,$(DONT_USE)) do-finish do-gds
 	for corner in slow fast typical; do \

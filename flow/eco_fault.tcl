@@ -2,7 +2,7 @@
 # Applies the patch that flow/eco_patch.py wrote (XC_ECO_PATCH) to the base
 # revision's routed database (XC_ECO_START, with XC_ECO_START_SDC), places the new
 # cells with every other cell locked and routes the changed nets globally.
-# flow/eco_fault_hold.py and flow/eco_fault_route.tcl route them in detail.
+# flow/eco_fault_route.py routes them in detail from the DEF written here.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(XC_ECO_START) $::env(XC_ECO_START_SDC)
 set_thread_count $::env(NUM_CORES)
@@ -93,13 +93,16 @@ close $source
 
 # Nets left without pins by the removed cells are deleted.
 set kept {}
+set deleted [open $::env(RESULTS_DIR)/eco_fault_nets_deleted.txt w]
 foreach net [lsort -unique $touched] {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+    puts $deleted [$net getName]
     odb::dbNet_destroy $net
   } else {
     lappend kept $net
   }
 }
+close $deleted
 set touched $kept
 global_connect
 
@@ -182,7 +185,16 @@ utl::info FLW 985 "ECO: cells added [llength $added], removed $removed, moved $m
 
 # ROUTING
 # Only the nets whose pins changed lose their wires; every other net keeps its
-# routing, and the detailed router takes it as it is.
+# routing. Nets on which an earlier detailed route stopped with DRT-1231 (a pin
+# without access point) are listed in XC_ECO_RETRY and lose theirs too.
+if {[info exists ::env(XC_ECO_RETRY)] && [file exists $::env(XC_ECO_RETRY)]} {
+  set source [open $::env(XC_ECO_RETRY)]
+  foreach name [split [string trim [read $source]] "\n"] {
+    lappend touched [xc_find_net $block $name]
+  }
+  close $source
+}
+
 set reroute {}
 foreach net [lsort -unique $touched] {
   if {[$net isSpecial]} {
@@ -197,4 +209,24 @@ foreach net [lsort -unique $touched] {
 utl::info FLW 986 "ECO: nets rerouted [llength $reroute]"
 global_route -end_incremental -allow_congestion
 
+# HAND-OFF TO THE DETAILED ROUTE
+# The changed nets and their guides go to a file of their own, since the router
+# reads the design from the DEF.
 write_db $::env(RESULTS_DIR)/5_eco_fault_placed.odb
+write_def $::env(RESULTS_DIR)/5_eco_fault_placed.def
+set names [open $::env(RESULTS_DIR)/eco_fault_nets.txt w]
+set guides [open $::env(RESULTS_DIR)/eco_fault.guide w]
+foreach net $reroute {
+  puts $names [$net getName]
+  if {[llength [$net getGuides]] == 0} {
+    continue
+  }
+  puts $guides "[$net getName]\n("
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    puts $guides "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+  }
+  puts $guides ")"
+}
+close $names
+close $guides
