@@ -95,8 +95,8 @@ router then took four tries:
      - held, one thread
      - the same counts; stopped above 6 GB in the seventh pass (stubborn tiles)
 
-The held nets keep their own wires while the router sees their shapes as special
-wires, and become ordinary nets again after the route. The stage now stops the
+The held nets kept their own wires while the router saw their shapes as special
+wires, and became ordinary nets again after the route. The stage then stopped the
 router after its sixth pass. That fifth try, on one thread, routed the changed nets
 of the 55-cell patch in 14 min 18 s at up to 5,712 MB and ended with 3 violations::
 
@@ -118,11 +118,57 @@ database came out of it::
     Signal 11 received
      2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
 
+Route from the DEF
+------------------
+
+The backtrace points at the router's write-back of pin access into a database read
+from an .odb, and the sign-off command's closing notes (ECOs) report the same crash
+for held wires routed from an .odb. The stage no longer routes that database:
+
+- ``flow/eco_fault.tcl`` writes the patched database also as DEF, with the changed
+  nets and their global-route guides in files of their own.
+- ``flow/eco_fault_route.py`` reads LEF and DEF in a session of its own, makes every
+  other routed net a special net whose shapes are special wires, and routes the
+  changed nets alone. It has no pass limit.
+- ``flow/eco_fault_splice.py`` copies the changed nets' wires into the patched
+  database and stops if any unchanged net's wire differs from the base database.
+- A route that stops on DRT-1231 lists the pin's net, and the edits run again with
+  that net unrouted as well, up to three tries.
+- ``flow/eco_fault_fill.tcl`` checks antennas and places the fill. The technology
+  LEF has no antenna rules and the kit no diode, so there is no repair round.
+
+On ORFS's own gcd for ASAP7, a trial patch of three added gates on an existing net
+and one removed buffer routed with 0 violations, all 428 unchanged nets kept their
+wires exactly, and KLayout gave the same 41 markers as on the stock gcd.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (build p)
+     - ECO
+   * - cells added, removed, moved
+     -
+     - 84, 37, 0 (goals: at most 150 added, 400 moved)
+   * - nets routed again
+     -
+     - 302
+   * - setup, hold (flow's final report, func, slow and fast)
+     - +0.52 ps, +10.34 ps
+     - not measured
+   * - equiv, frozen (sign-off)
+     -
+     - pass on the placed database
+
 What failed and what was not run
 --------------------------------
 
-- The ECO's detailed route: the crash above, after 3 shorts that six passes did
-  not clear. Its cause is not found.
+- The ECO's detailed route on build p: the crash above, after 3 shorts that six
+  passes did not clear. Its cause is not found. The route from the DEF was not run
+  on build p.
 - Because of it, the finish stage, the GDS, the abstracts and the flow's final
   timing report were not run on the ECO, and there is no timing after the change
   at either corner or in either mode. Before it, build p's final report reads
