@@ -178,3 +178,13 @@ built from a patched copy of the sources (`make eco-source`, patches in `eco/`).
 `signoff/xc_top_eco.toml`), and `make eco-bench-base` runs the ECO's run
 `fault_sets` on the base RTL with the patched bench, where a client in fault
 drops rounds at overflow. CI does not run them yet.
+
+The ECO's layout is made on the base revision's routed partition by `make
+eco-fault-xc_port`. The patched RTL is synthesized, `flow/eco_patch.py` compares
+its cones with the routed netlist and writes the patch, and `flow/eco_fault.tcl`
+makes the edits and places the new cells with every other cell locked. The changed
+nets are routed in detail in a session read from the DEF, in which every other net
+is a special net (`flow/eco_fault_route.py`), and their wires are copied into the
+patched database (`flow/eco_fault_splice.py`), which stops if any other net's wire
+differs from the base. `make eco-fault-xc_top` merges the top's GDS again with the
+ECO partition.
