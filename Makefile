@@ -394,9 +394,9 @@ check-self-tests:
 # makes its edits on the routed database. flow/eco_fault_route.py routes the changed
 # nets in detail in a session of its own, read from the DEF, and
 # flow/eco_fault_splice.py copies their wires into the patched database. A detailed
-# route that stops on DRT-1231 lists its nets, and the edits run again with those
-# nets unrouted too, at most three times. The finish stage and the abstracts then
-# run on the result.
+# route that stops on DRT-1231, or leaves violations against held nets, lists those
+# nets, and the edits run again with them unrouted too, three tries at most. The
+# finish stage and the abstracts then run on the result.
 ECO_RTL_LIST = $(ROOT)/build/eco/rtl_files.txt
 ECO_BASE    ?= $(ROOT)/build/xc_port/results/asap7/xc_port/base
 ECO_LIBERTY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -419,15 +419,15 @@ eco-fault-xc_port: eco-source
 	touch $(call results,xc_port)/eco_fault_retry.txt
 	for try in $(ECO_TRIES); do \
 		listed=$$(wc -l < $(call results,xc_port)/eco_fault_retry.txt); \
+		last=$$([ $$try = $(lastword $(ECO_TRIES)) ] && echo 1 || echo 0); \
 		XC_ECO_START=$(ECO_START)/6_final.odb XC_ECO_START_SDC=$(ECO_START)/6_final.sdc \
 			XC_ECO_PATCH=$(call results,xc_port)/eco_fault_patch.txt \
 			XC_ECO_RETRY=$(call results,xc_port)/eco_fault_retry.txt \
 			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault.tcl RUN_LOG_NAME_STEM=5_eco_fault_$$try run || exit 1; \
-		XC_ECO_RETRY=$(call results,xc_port)/eco_fault_retry.txt \
+		XC_ECO_RETRY=$(call results,xc_port)/eco_fault_retry.txt XC_ECO_LAST_TRY=$$last \
 			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_route.py \
 			RUN_LOG_NAME_STEM=5_eco_fault_route_$$try run && break; \
 		[ $$(wc -l < $(call results,xc_port)/eco_fault_retry.txt) -gt $$listed ] || exit 1; \
-		[ $$try -lt $(lastword $(ECO_TRIES)) ] || exit 1; \
 	done
 	cd $(call results,xc_port) && openroad -python -no_splash -exit $(ROOT)/flow/eco_fault_splice.py \
 		--placed 5_eco_fault_placed.odb --routed 5_eco_fault_scratch.odb --start $(ECO_BASE)/6_final.odb \

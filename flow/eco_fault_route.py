@@ -8,6 +8,21 @@ import openroad
 results = os.environ["RESULTS_DIR"]
 reports = os.environ["REPORTS_DIR"]
 retry_list = os.environ["XC_ECO_RETRY"]
+last_try = os.environ.get("XC_ECO_LAST_TRY") == "1"
+
+
+def retry(names, reason):
+    retried = set()
+    if os.path.exists(retry_list):
+        with open(retry_list) as listed:
+            retried = set(listed.read().split())
+    new = sorted(set(names) - changed - retried)
+    if last_try or not new:
+        return
+    with open(retry_list, "a") as listed:
+        listed.write("".join(name + "\n" for name in new))
+    sys.exit("[ERROR FLW-0992] ECO: %s on %d nets, listed in %s for the next try" % (reason, len(new), retry_list))
+
 
 # SCRATCH DESIGN
 # The patched design is read again from LEF and DEF. Routed from the .odb, the
@@ -29,7 +44,7 @@ with open(os.path.join(results, "eco_fault_nets.txt")) as names:
 # Every other routed net becomes special, with its shapes as special wires and no
 # ordinary wire, so that the router sees it as fixed metal and routes the changed
 # nets alone.
-held = 0
+held = set()
 boxes = 0
 for net in block.getNets():
     wire = net.getWire()
@@ -53,20 +68,24 @@ for net in block.getNets():
             boxes += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
-    held += 1
-print("[INFO FLW-0990] ECO: held nets %d, special shapes %d, changed nets %d" % (held, boxes, len(changed)))
+    held.add(net.getName())
+print("[INFO FLW-0990] ECO: held nets %d, special shapes %d, changed nets %d" % (len(held), boxes, len(changed)))
 
 # DETAILED ROUTE
+# Every try but the last stops after eight passes, ahead of the first stubborn-tiles
+# pass: on the partition that pass took the router from 8.8 to 22 GB, and the shorts
+# left against held nets did not clear in the passes after it.
 design.evalTclString("source %s" % os.environ["FASTROUTE_TCL"])
 design.evalTclString("read_guides %s" % os.path.join(results, "eco_fault.guide"))
 drc_report = os.path.join(reports, "5_eco_fault_drc.rpt")
 arguments = ["-output_drc", drc_report, "-verbose", "1"]
 for variable, flag in (("dbProcessNode", "-db_process_node"),
                        ("VIA_IN_PIN_MIN_LAYER", "-via_in_pin_bottom_layer"),
-                       ("VIA_IN_PIN_MAX_LAYER", "-via_in_pin_top_layer"),
-                       ("DETAILED_ROUTE_END_ITERATION", "-droute_end_iter")):
+                       ("VIA_IN_PIN_MAX_LAYER", "-via_in_pin_top_layer")):
     if os.environ.get(variable):
         arguments += [flag, os.environ[variable]]
+if not last_try:
+    arguments += ["-droute_end_iter", "7"]
 status = design.evalTclString("catch {tee -variable route_log {detailed_route %s}}" % " ".join(arguments))
 
 # A pin without access point (DRT-1231) stops the router. The nets of such pins are
@@ -81,18 +100,22 @@ if status != "0":
             net = iterm.getNet() if iterm else block.findNet(token)
             if net:
                 stopped.add(net.getName())
-    retried = set()
-    if os.path.exists(retry_list):
-        with open(retry_list) as names:
-            retried = set(names.read().split())
-    new = sorted(stopped - changed - retried)
-    if not new:
-        sys.exit("[ERROR FLW-0991] ECO: detailed route failed, and no new net to take up")
-    with open(retry_list, "a") as names:
-        names.write("".join(name + "\n" for name in new))
-    sys.exit("[ERROR FLW-0992] ECO: DRT-1231 on %d nets, listed in %s for the next try" % (len(new), retry_list))
+    retry(stopped, "DRT-1231")
+    sys.exit("[ERROR FLW-0991] ECO: detailed route failed, and no new net to take up")
 
+# A held net cannot move, so a changed net that shorts to it stays in violation.
+# Held signal nets named in a violation are routed again in the next try. Clock
+# nets stay held, since the clock tree is frozen.
+violations = 0
+sources = set()
 with open(drc_report) as report:
-    violations = sum(1 for line in report if line.startswith("violation type"))
+    for line in report:
+        if line.startswith("violation type"):
+            violations += 1
+        elif line.strip().startswith("srcs:"):
+            sources.update(name[4:] for name in line.split() if name.startswith("net:"))
 print("[INFO FLW-0993] ECO: detailed route violations %d" % violations)
+if violations > 0:
+    retry([name for name in sources if name in held and block.findNet(name).getSigType() != "CLOCK"],
+          "violations against held nets")
 odb.write_db(openroad.get_db(), os.path.join(results, "5_eco_fault_scratch.odb"))
