@@ -49,3 +49,4 @@ xc_port_p_grt,xc_port,220.1x110.2,5_1 global route,-4.0,-9.2,20.0,0,,,,,commit 0
 xc_port_p_route,xc_port,220.1x110.2,5_2 detailed route,-9.0,-308.2,8.4,0,0,,,,commit 020ee42; 8 router passes in 2 h 03 min on 12 threads at 30.2 GB; extracted parasitics in the ECO session
 xc_port_p_final,xc_port,220.1x110.2,6 final after threshold-voltage ECO,met,0.0,met,0,0,,,61819,12 flavour swaps; sign-off --only: slack passes at SS TT FF; IR VSS 0.99%; slew 4 pins at SS 23 at FF
 xc_top_p_final,xc_top,680.4x320.5,6 final after threshold-voltage ECO,-22.8,-1439.0,-10.4,0,0,,,,sign-off --only on run p: output setup at SS and hold at FF; IR 1.68%; crossings clocks macros pass; third partition build
+xc_port_eco_release,xc_port,220.1x110.2,ECO route from the DEF and finish,-234.65,-12303.87,5.27,,0 router / 80 sign-off,,,,fault-deletion ECO on the release build; 82 cells added 43 removed 0 moved; 326 nets routed again in 2 tries; sign-off routing 80 corner and end-of-line violations against held nets
