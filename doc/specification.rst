@@ -502,9 +502,9 @@ partition (standard cells, buffers, taps and macros over the core; fill and
 decap left out). The plan's 19,000 synthesized cells (about 2,700 um2) and
 2,809 um2 of macros, with the 8 to 24% that scan, the tree and repair add, gave
 150 x 75 um. At the corrected size (section on sizes) the partition is placed
-in a trial outline of 220 x 110 um, which reaches 53% after the clock tree and
-global routing; the outline is set from the first routed partition at RTL
-freeze.
+in an outline of 220.104 x 110.16 um, which reaches 53% after the clock tree
+and global routing. That outline is frozen since RTL freeze (section on RTL
+freeze).
 
 - The twelve macros stand in one row across the middle in three plane groups of
   four, R0 and MY only. In each group the two ingress banks face each other
@@ -526,9 +526,8 @@ between partitions and to the die edges are at most 12 um. Each column cut of
 the spine carries up to 1,188 plane wires, plus the ``cfg`` bus (79 wires),
 round, swap, reset and scan wires, on M4 (48 nm pitch) and M6 (64 nm pitch). At
 about 70% use of those tracks after straps that needs about 85 um. With the
-planned outline that gave a die of about 470 x 250 um; with the trial outline
-of 220 x 110 um it is 680 x 320 um, and the first global route of the top
-corrects it. The register
+planned outline that gave a die of about 470 x 250 um. With the partition
+outline of 220 x 110 um it is 680.4 x 320.5 um, frozen since RTL freeze. The register
 port and ``reg_clk`` are on the west edge at the spine, with the register port
 and the assigner at the spine's west end. ``clk`` is on the north edge above the
 middle column (section on clock and power). The top uses M1 to M7.
@@ -633,10 +632,10 @@ corrected to about 70,000 cells per partition and 40,000 in the top, about
 while 4 leaves the shim 7 cycles of round-marker jitter at every phase and 3
 leaves none.
 
-The partition is placed in a trial outline of 220 x 110 um (1:2, 50.5% after
-placement), and the top in a die of 680 x 320 um with the planned channels and
-spine. The planned 150 x 75 um outline holds the present logic at 104% before
-scan. The outline is set from the first routed partition at RTL freeze.
+The partition is placed in an outline of 220 x 110 um (1:2, 50.5% after
+placement), and the top in a die of 680.4 x 320.5 um with the planned channels
+and spine. The planned 150 x 75 um outline holds the present logic at 104%
+before scan. Both outlines are frozen since RTL freeze.
 
 RTL freeze
 ----------

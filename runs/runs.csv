@@ -49,3 +49,5 @@ xc_port_p_grt,xc_port,220.1x110.2,5_1 global route,-4.0,-9.2,20.0,0,,,,,commit 0
 xc_port_p_route,xc_port,220.1x110.2,5_2 detailed route,-9.0,-308.2,8.4,0,0,,,,commit 020ee42; 8 router passes in 2 h 03 min on 12 threads at 30.2 GB; extracted parasitics in the ECO session
 xc_port_p_final,xc_port,220.1x110.2,6 final after threshold-voltage ECO,met,0.0,met,0,0,,,61819,12 flavour swaps; sign-off --only: slack passes at SS TT FF; IR VSS 0.99%; slew 4 pins at SS 23 at FF
 xc_top_p_final,xc_top,680.4x320.5,6 final after threshold-voltage ECO,-22.8,-1439.0,-10.4,0,0,,,,sign-off --only on run p: output setup at SS and hold at FF; IR 1.68%; crossings clocks macros pass; third partition build
+xc_port_r_grt,xc_port,220.1x110.2,5_1 global route,-15.2,,,0,,,,,flow of 6c76ccb (clock plan with balance buffers and SRAM taps); tree stage -22.1 ps TNS -92 ps with 7941 hold buffers; detailed route ended when the machine was replaced
+xc_top_r_grt,xc_top,680.4x320.5,5_1 global route (overflow),,,,23,,,,,clk on the north edge (34b95fd) on build p's views; placement +59.5 ps; partition pins 353 to 355 ps with derates; balance chain at the spine's north edge took u_port1's pin access (fix db2f98e not yet routed)

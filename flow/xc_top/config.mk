@@ -45,8 +45,8 @@ export ADDER_MAP_FILE          :=
 export SYNTH_ARGS              = -noabc
 
 # FLOORPLAN
-# Two rows of three trial partitions (220 x 110 um) around an 85 um spine, with
-# channels of 12 um; core 1.08 um in
+# Two rows of three partitions (220 x 110 um) around an 85 um spine, with
+# channels of 12 um; outline frozen at RTL freeze, core 1.08 um in
 export DIE_AREA         = 0 0 680.4 320.49
 export CORE_AREA        = 1.08 1.08 679.32 319.41
 export FOOTPRINT_TCL    = $(XC_ROOT)/flow/xc_top/pins.tcl
