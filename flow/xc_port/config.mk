@@ -66,7 +66,7 @@ export SLEW_MARGIN      = 30
 # CLOCK TREE
 # LVT BUFx16f throughout, clock wires estimated on M5. At the slow corner BUFx16f
 # gave 330 ps of mean register latency where BUFx12 gave 352. The SRAMs join the
-# register tree after it is built, about 40 ps ahead of the registers that drive them.
+# register tree after it is built, at the mean arrival of the registers that drive them.
 export XC_SDC_FILE      = $(SDC_FILE)
 export CTS_BUF_LIST     = BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL      = $(XC_ROOT)/flow/pre_cts.tcl
