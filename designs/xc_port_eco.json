@@ -58,7 +58,8 @@
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+11",
       "+test=assign",
       "+test=tables",
-      "+test=fault_sets_eco"
+      "+test=fault_sets_eco",
+      "+test=fault_plane2_eco"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0"

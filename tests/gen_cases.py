@@ -153,10 +153,12 @@ class Stream:
             # local fault, with remote fault in every other run of 64 rounds
             return REMOTE_FAULT if seq // 64 % 2 else LOCAL_FAULT
         if self.kind == "near":
-            if seq % 16 == 0:
-                return data_near_fault(port, slot, seq)
-            self.count += 1
-            return tagged_near_fault(NEAR_FAULTS[self.count % len(NEAR_FAULTS)], port, slot, seq)
+            return self.near_block(port, slot, seq)
+        if self.kind == "fault_near":
+            # a fault ordered set in every fourth round, blocks one field away in the others
+            if seq % 4 == 3:
+                return REMOTE_FAULT if seq // 64 % 2 else LOCAL_FAULT
+            return self.near_block(port, slot, seq)
         rng = self.rng
         if self.kind == "fault_gaps" and self.left == 0 and self.idles > 0:
             # gaps of idles and fault ordered sets
@@ -189,6 +191,12 @@ class Stream:
         if rng.random() < 0.05:
             return tagged_control(TYPE_IDLE, port, slot, seq)
         return tagged_data(port, slot, seq)
+
+    def near_block(self, port, slot, seq):
+        if seq % 16 == 0:
+            return data_near_fault(port, slot, seq)
+        self.count += 1
+        return tagged_near_fault(NEAR_FAULTS[self.count % len(NEAR_FAULTS)], port, slot, seq)
 
 
 class Source:
@@ -856,7 +864,7 @@ def add_clients(sim, clients, kind="frames", clean=True, **options):
             yield from sim.connect(ip, islot, ep, es, client, status=False)
         if clean:
             sim.clean.add((ep, client))
-        if kind in ("fault", "remote", "faults", "fault_gaps"):
+        if kind in ("fault", "remote", "faults", "fault_gaps", "fault_near"):
             sim.fault.add((ep, client))
 
 
@@ -1141,6 +1149,90 @@ def run_fault_sets(sim):
         sim.expect(op, 0, 0xFFFF0000)
     for ep, client in [(2, 9), (3, 8), (2, 1), (0, 4)]:
         yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0)
+    yield from sim.cycles(40)
+
+
+def steer(sim, ip, ep, count, first):
+    """Connections without a client between the lowest free calendar slots, expected on
+    middle slots first to first + count - 1."""
+    made = []
+    middles = []
+    for _ in range(count):
+        islot = sim.config.ingress_owner[ip].index(None)
+        es = sim.config.egress_owner[ep].index(None)
+        _, middle = yield from sim.connect(ip, islot, ep, es, status=False)
+        made.append((ep, es))
+        middles.append(middle)
+    if middles != list(range(first, first + count)):
+        sim.warn(f"steering {ip} to {ep} got middle slots {middles}, not {first} to {first + count - 1}")
+    return made
+
+
+def release(sim, made):
+    for ep, es in made:
+        yield from sim.disconnect(ep, es, status=False)
+
+
+def plane2_client(sim, ip, ep, client, middle):
+    islot = sim.config.ingress_owner[ip].index(None)
+    es = sim.config.egress_owner[ep].index(None)
+    yield from add_clients(sim, [(ip, [islot], ep, [es], client)], kind="fault_near", clean=sim.eco)
+    if sim.config.egress_middle[ep][es] != middle:
+        sim.warn(f"client {ep}.{client} got middle slot {sim.config.egress_middle[ep][es]}, not {middle}")
+
+
+def run_fault_plane2(sim):
+    """Fault ordered sets and blocks one field away through plane 2 of every egress port, at slow lines."""
+    yield from sim.power_up(clk_length=16, reg_length=4)
+
+    # A one-slot client lands on plane 2 when middle slots 0 to 27 are busy at one of
+    # its two ports. Steering connections without a client make egress port E busy on
+    # 0 to 4 (from ingress 1), 14 to 19 (from ingress 0, busy on 0 to 13 towards egress
+    # 0) and 20 to 27 (from the client's ingress, busy on 5 to 13 towards egress 1), and
+    # are disconnected once the client is placed. Egress 0 and 1 come last, after those
+    # holdings have moved to other egress ports.
+    cover = yield from steer(sim, 0, 0, 14, 0)
+    yield from steer(sim, 2, 1, 5, 0)
+    client_cover = yield from steer(sim, 3, 1, 9, 5)
+    for ep, ip, middle in [(2, 3, 28), (3, 3, 29), (4, 3, 30), (5, 4, 28)]:
+        if ip == 4:
+            yield from release(sim, client_cover)
+            client_cover = yield from steer(sim, 4, 1, 9, 5)
+        low = yield from steer(sim, 1, ep, 5, 0)
+        upper = yield from steer(sim, 0, ep, 6, 14)
+        top = yield from steer(sim, ip, ep, 8, 20)
+        yield from plane2_client(sim, ip, ep, 2 * ep + 1, middle)
+        yield from release(sim, low + upper + top)
+
+    # egress 0, with ingress 0 busy on 0 to 13 towards egress 2
+    yield from release(sim, cover)
+    yield from steer(sim, 0, 2, 14, 0)
+    yield from steer(sim, 1, 0, 5, 0)
+    upper = yield from steer(sim, 0, 0, 6, 14)
+    top = yield from steer(sim, 4, 0, 8, 20)
+    yield from plane2_client(sim, 4, 0, 1, 29)
+    yield from release(sim, upper + top)
+
+    # egress 1, with ingress 5 busy on 5 to 13 towards egress 0
+    yield from steer(sim, 5, 0, 9, 5)
+    yield from release(sim, client_cover)
+    yield from steer(sim, 0, 1, 6, 14)
+    yield from steer(sim, 5, 1, 8, 20)
+    yield from plane2_client(sim, 5, 1, 3, 28)
+
+    start_links(sim, phases=[4, 11, 1, 8, 13, 6], ppm=[-30000] * PORTS, line_phases=[2, 6, 10, 0, 4, 8])
+    yield from sim.cycles(100)
+    yield from sim.commit()
+    yield from sim.cycles(4500)
+    for ep in range(PORTS):
+        client = 2 * ep + 1
+        if sim.eco:
+            yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0, note="slow line")
+            yield from expect_adapt(sim, ep, client, deleted=True)
+        else:
+            yield from expect_fault_counts(sim, ep, client, overflow="some", underflow=0, note="slow line")
+            op = yield from sim.read(port_base(ep) + CLIENT_ADAPT + client, f"adapt counts of {ep}.{client}")
+            sim.expect(op, 0, 0xFFFF0000)
     yield from sim.cycles(40)
 
 
@@ -1707,11 +1799,12 @@ RUNS = {
     "assign": (run_assign, 9),
     "tables": (run_tables, 10),
     "fault_sets": (run_fault_sets, 11),
+    "fault_plane2": (run_fault_plane2, 12),
 }
 
 # Runs whose outcome differs in the ECO revision, which deletes fault ordered sets. Each
 # has a second set of vectors, NAME_eco, from the model of that revision.
-ECO_RUNS = ("fault", "fault_sets")
+ECO_RUNS = ("fault", "fault_sets", "fault_plane2")
 ECO_SUFFIX = "_eco"
 
 
