@@ -226,10 +226,11 @@ eco-source:
 		patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 
-# The fault-set run on the base RTL with the ECO's bench. Its vectors are the base
+# The fault-set runs on the base RTL with the ECO's bench. Their vectors are the base
 # revision's, in which a client in fault drops a round at overflow and no fault ordered
 # set is deleted.
 ECO_BASE_BENCH = $(ROOT)/build/eco/base_bench
+ECO_BASE_RUNS  = fault_sets fault_plane2
 
 .PHONY: eco-bench-base eco-bench
 eco-bench-base: eco-source
@@ -238,9 +239,11 @@ eco-bench-base: eco-source
 		--x-initial unique --x-assign unique --Mdir $(ECO_BASE_BENCH) --top-module xc_top_tb -o bench \
 		$$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
 		$(ROOT)/tb/macros/*.sv $(ECO_SOURCE)/tb/xc_top_tb.sv > $(ECO_BASE_BENCH).build.log 2>&1
-	cd $(ROOT) && $(ECO_BASE_BENCH)/bench +test=fault_sets +period_ns=0.914 > $(ECO_BASE_BENCH)/fault_sets.log; \
-		grep -E "^(test=|FIGURE|ERROR|BENCH)" $(ECO_BASE_BENCH)/fault_sets.log; \
-		grep -qx "BENCH PASS" $(ECO_BASE_BENCH)/fault_sets.log && ! grep -q "BENCH FAIL" $(ECO_BASE_BENCH)/fault_sets.log
+	cd $(ROOT) && status=0 && for run in $(ECO_BASE_RUNS); do \
+		$(ECO_BASE_BENCH)/bench +test=$$run +period_ns=0.914 > $(ECO_BASE_BENCH)/$$run.log; \
+		grep -E "^(test=|FIGURE|ERROR|BENCH)" $(ECO_BASE_BENCH)/$$run.log; \
+		grep -qx "BENCH PASS" $(ECO_BASE_BENCH)/$$run.log && ! grep -q "BENCH FAIL" $(ECO_BASE_BENCH)/$$run.log || status=1; \
+	done; exit $$status
 
 # The bench of both ECO configurations, on the patched copies.
 eco-bench: eco-source

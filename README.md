@@ -175,6 +175,6 @@ stage reads the routed partition's abstract.
 The ECO revision, which also deletes local and remote fault ordered sets, is
 built from a patched copy of the sources (`make eco-source`, patches in `eco/`).
 `make eco-bench` runs the bench of its configurations (`signoff/xc_port_eco.toml`,
-`signoff/xc_top_eco.toml`), and `make eco-bench-base` runs the ECO's run
-`fault_sets` on the base RTL with the patched bench, where a client in fault
-drops rounds at overflow. CI does not run them yet.
+`signoff/xc_top_eco.toml`), and `make eco-bench-base` runs the ECO's runs
+`fault_sets` and `fault_plane2` on the base RTL with the patched bench, where a
+client in fault drops rounds at overflow. CI does not run them yet.
