@@ -60,7 +60,8 @@ top-level testbench (``tb/xc_top_tb.sv``, listed in ``design.json``).
      - run ``fault``: fault-only client at a slow line beside clean clients;
        ``fault_eco``, the same run on the ECO revision
        (``designs/xc_top_eco.json``), shows deletions and no overflow;
-       ``fault_sets`` and ``fault_sets_eco`` at 100 ppm
+       ``fault_sets`` and ``fault_sets_eco`` at 100 ppm; ``fault_plane2`` and
+       ``fault_plane2_eco`` on plane 2 of every egress port
    * - R6
      - Class flops written a cycle after the SRAM let a drained client delete
        a data block as idle.

@@ -742,7 +742,7 @@ the ECO revision. A restart at LIMIT, which takes a stalled line, is the same
 in both.
 
 Verification. The vectors of each revision come from the reference model with
-that revision's classifier. Two runs of the testbench give different vectors in
+that revision's classifier. Three runs of the testbench give different vectors in
 the two revisions, so each has a second set with the suffix ``_eco``:
 
 - ``fault``: clients in fault at a line 3% slow. The base revision overflows
@@ -751,14 +751,17 @@ the two revisions, so each has a second set with the suffix ``_eco``:
   they turn slow, a pause of ``tx_ready`` lifts every client of the port by the
   pause (21 and 28 cycles), so that a client with no deletable block reaches
   DROP by the drift within the run.
+- ``fault_plane2``: every egress line runs 3% slow, and each egress port has
+  one client on plane 2. The base revision overflows and the ECO revision
+  deletes.
 
-Each plane has its own classifier, so the run places clients in fault and
-blocks one field away from a fault ordered set on every plane. Connections
-without a client, made before the clients, steer the assigner's lowest free
-middle slot (m, with plane m / 14). Only egress 2 and 3 carry them, and only
-egress 2 on plane 2. The classifiers of the other ports, and plane 2 of egress
-3, see no fault ordered set in any run, because a middle slot of 28 or more
-needs about 70 steering connections for each port.
+Each plane of each port has its own classifier. Connections without a client,
+made before the clients, steer the assigner's lowest free middle slot (m, with
+plane m / 14), so that fault ordered sets and blocks one field away from them
+reach every plane. ``fault_sets`` covers planes 0 and 1 of egress 3 and planes
+0 and 2 of egress 2, and ``fault_plane2`` covers plane 2 of every egress port.
+Planes 0 and 1 of egress 0, 1, 4 and 5, and plane 1 of egress 2, see no fault
+ordered set in any run.
 
 .. list-table:: Clients of the run ``fault_sets``
    :header-rows: 1
@@ -789,3 +792,27 @@ needs about 70 steering connections for each port.
 In both revisions the clean clients beside them (2.1 and 0.4) count no overflow
 or underflow, and every client's tagged blocks arrive once, unchanged and in
 order.
+
+A one-slot client lands on plane 2 only when middle slots 0 to 27 are each busy
+at its ingress port or at its egress port, while a port side holds at most 20
+connections. Before each client of ``fault_plane2``, steering connections make
+the egress port busy on 0 to 4, 14 to 19 and 20 to 27, and the client's ingress
+port busy on 5 to 13. The connections on 14 to 27 come from ingress ports that
+are themselves busy on 0 to 13 or 5 to 13 towards another egress port. They are
+disconnected once the client is placed, and the next port reuses the ingress
+ports' holdings. The run makes 175 connects and 122 disconnects, which take
+about 20,000 cycles before the commit.
+
+.. list-table:: Clients of the run ``fault_plane2``
+   :header-rows: 1
+
+   * - egress port.client: slot (m)
+     - stream
+     - base revision
+     - ECO revision
+   * - 0.1: 19 (29), 1.3: 19 (28), 2.5: 19 (28), 3.7: 19 (29), 4.9: 19 (30),
+       5.11: 19 (28)
+     - a local or remote fault ordered set in every fourth round, and in the
+       others the blocks one field away that ``fault_sets`` sends
+     - overflows, no deletion
+     - deletes, no overflow or error block
