@@ -177,4 +177,7 @@ built from a patched copy of the sources (`make eco-source`, patches in `eco/`).
 `make eco-bench` runs the bench of its configurations (`signoff/xc_port_eco.toml`,
 `signoff/xc_top_eco.toml`), and `make eco-bench-base` runs the ECO's runs
 `fault_sets` and `fault_plane2` on the base RTL with the patched bench, where a
-client in fault drops rounds at overflow. CI does not run them yet.
+client in fault drops rounds at overflow. CI does not run them yet. The ECO
+top's mutant draw catches 26 of 30 (86.7%) and 18 of 20 in control logic
+(`signoff run signoff/xc_top_eco.toml --only mutants` at commit 3877fde,
+`runs/mutants_eco_top.rst`).
