@@ -101,7 +101,7 @@ CI_EARLY_CORES_xc_port = 2
 CI_EARLY_CORES_xc_top  = 3
 CI_SIMULATION_NICE     = nice -n 10
 
-.PHONY: ci-steps ci-function ci-model ci-vectors ci-place-xc_port \
+.PHONY: ci-steps ci-function ci-eco ci-model ci-vectors ci-place-xc_port \
 	ci-checks-xc_port-func ci-checks-xc_port-shift ci-floorplan-xc_port ci-unmatched-xc_port \
 	ci-early-xc_port ci-abstract-xc_port-slow ci-abstract-xc_port-fast ci-abstract-xc_port-typical \
 	ci-place-xc_top ci-early-xc_top
@@ -112,7 +112,7 @@ ci:
 
 # The top's flow comes first, so that make starts the abstract ahead of the
 # partition's own checks.
-ci-steps: ci-early-xc_top ci-function flow-ci lint ci-model ci-vectors
+ci-steps: ci-early-xc_top ci-function flow-ci lint ci-model ci-vectors ci-eco
 
 # RTL AND MODEL
 ci-model:
@@ -128,6 +128,19 @@ ci-function:
 	for level in xc_top xc_port; do \
 		$(CI_SIMULATION_NICE) signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 			-j $(CI_SIMULATION_CORES) --out build/ci/$$level || status=1; \
+	done; \
+	exit $$status
+
+# The ECO revision's bench in its own configurations, and its fault-set runs on the
+# base RTL.
+CI_ECO_CORES = 2
+
+ci-eco:
+	$(MAKE) --no-print-directory eco-bench-base
+	status=0; \
+	for level in xc_port xc_top; do \
+		$(CI_SIMULATION_NICE) signoff run signoff/$${level}_eco.toml --only lock,design,bench \
+			-j $(CI_ECO_CORES) --out build/ci/$${level}_eco || status=1; \
 	done; \
 	exit $$status
 

@@ -120,7 +120,9 @@ OpenROAD with `sta`, and Python 3.11.
 The test command is `make ci` (run by `.ci/run`). It runs Verilator's lint on
 the RTL (`make lint`), the model's self-check, checks that the committed vectors
 equal freshly generated ones, runs `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, takes the partition and the
+lock,design,bench,coverage,mutants` at both levels and `signoff run --only
+lock,design,bench` on the ECO revision's configurations, with the ECO's fault-set
+runs on the base RTL (`make eco-bench-base`), takes the partition and the
 top through global placement with the flow's own checks, runs `signoff run
 --early` on both levels (each on its globally placed database, after scan
 stitching), and holds the placed partition to the floorplan and scan rules. A
@@ -177,7 +179,7 @@ built from a patched copy of the sources (`make eco-source`, patches in `eco/`).
 `make eco-bench` runs the bench of its configurations (`signoff/xc_port_eco.toml`,
 `signoff/xc_top_eco.toml`), and `make eco-bench-base` runs the ECO's runs
 `fault_sets` and `fault_plane2` on the base RTL with the patched bench, where a
-client in fault drops rounds at overflow. CI does not run them yet. The ECO
+client in fault drops rounds at overflow. CI runs both (`make ci-eco`). The ECO
 top's mutant draw catches 26 of 30 (86.7%) and 18 of 20 in control logic
 (`signoff run signoff/xc_top_eco.toml --only mutants` at commit 3877fde,
 `runs/mutants_eco_top.rst`).
