@@ -401,3 +401,68 @@ check-self-tests:
 		--port-odb $(CHECK_PORT_ODB) $(CHECK_SPEF)
 	$(CHECK_THREADS) $(PYTHON) $(ROOT)/scripts/design_figures.py --self-test --port-odb $(CHECK_PORT_ODB) \
 		--top-odb $(CHECK_TOP_ODB)
+
+# FUNCTIONAL ECO
+# The fault-deletion revision of xc_port on the base revision's routed database
+# (make final-xc_port first, or ECO_BASE=FOLDER). The patched RTL is synthesized as
+# variant eco, the classifier's instances are flattened into the egress write unit,
+# so that unit is the scope that flow/eco_patch.py compares, and flow/eco_fault.tcl
+# makes its edits on the routed database. flow/eco_fault_route.py routes the changed
+# nets in detail in a session of its own, read from the DEF, and
+# flow/eco_fault_splice.py copies their wires into the patched database. A detailed
+# route that stops on DRT-1231 lists its nets, and the edits run again with those
+# nets unrouted too, at most three times. The finish stage and the abstracts then
+# run on the result.
+ECO_RTL_LIST = $(ROOT)/build/eco/rtl_files.txt
+ECO_BASE    ?= $(ROOT)/build/xc_port/results/asap7/xc_port/base
+ECO_LIBERTY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_TRIES    = 1 2 3
+# The flow reads its start database relative to the results folder.
+ECO_START    = $(shell realpath -m --relative-to=$(ROOT)/build/xc_port/results/asap7/xc_port/eco $(ECO_BASE))
+
+.PHONY: eco-fault-xc_port
+eco-fault-xc_port: VARIANT = eco
+eco-fault-xc_port: eco-source
+	@test -f $(ECO_BASE)/6_final.odb || { echo "no routed base partition: make final-xc_port"; exit 1; }
+	$(PYTHON) -c "import json; print(' '.join('$(ECO_SOURCE)/' + name for name in json.load(open('$(ROOT)/designs/xc_port.json'))['files']))" \
+		> $(ECO_RTL_LIST)
+	$(call orfs,xc_port,$(DONT_USE_SYNTH)) XC_RTL_LIST=$(ECO_RTL_LIST) synth
+	$(PYTHON) $(ROOT)/flow/eco_patch.py --top xc_port --scope u_egress_write \
+		--routed $(ECO_BASE)/6_final.v --synth $(call results,xc_port)/1_2_yosys.v \
+		--liberty $(ECO_LIBERTY)/asap7sc7p5t_*_SS_nldm_2*.lib* $(ECO_LIBERTY)/fakeregfile_64x64.lib \
+		--plan $(call results,xc_port)/eco_fault_patch.txt
+	rm -f $(call results,xc_port)/eco_fault_retry.txt
+	touch $(call results,xc_port)/eco_fault_retry.txt
+	for try in $(ECO_TRIES); do \
+		listed=$$(wc -l < $(call results,xc_port)/eco_fault_retry.txt); \
+		XC_ECO_START=$(ECO_START)/6_final.odb XC_ECO_START_SDC=$(ECO_START)/6_final.sdc \
+			XC_ECO_PATCH=$(call results,xc_port)/eco_fault_patch.txt \
+			XC_ECO_RETRY=$(call results,xc_port)/eco_fault_retry.txt \
+			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault.tcl RUN_LOG_NAME_STEM=5_eco_fault_$$try run || exit 1; \
+		XC_ECO_RETRY=$(call results,xc_port)/eco_fault_retry.txt \
+			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_route.py \
+			RUN_LOG_NAME_STEM=5_eco_fault_route_$$try run && break; \
+		[ $$(wc -l < $(call results,xc_port)/eco_fault_retry.txt) -gt $$listed ] || exit 1; \
+		[ $$try -lt $(lastword $(ECO_TRIES)) ] || exit 1; \
+	done
+	cd $(call results,xc_port) && openroad -python -no_splash -exit $(ROOT)/flow/eco_fault_splice.py \
+		--placed 5_eco_fault_placed.odb --routed 5_eco_fault_scratch.odb --start $(ECO_BASE)/6_final.odb \
+		--nets eco_fault_nets.txt --deleted eco_fault_nets_deleted.txt --output 5_eco_fault_routed.odb
+	$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_fill.tcl RUN_LOG_NAME_STEM=5_eco_fault_fill run
+	cp $(ECO_BASE)/6_final.sdc $(call results,xc_port)/5_route.sdc
+	$(call orfs,xc_port,$(DONT_USE)) do-finish do-gds
+	for corner in slow fast typical; do \
+		XC_STAGE=6_final XC_CORNER=$$corner XC_ABSTRACT=1 XC_ABSTRACT_DIR=$(ROOT)/build/xc_port/eco_abstract \
+			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl run || exit 1; \
+	done
+
+# The top is not changed by the ECO. Its routed database is judged with the ECO
+# partition's views, and its GDS is merged again with the ECO partition's layout.
+.PHONY: eco-fault-xc_top
+eco-fault-xc_top: VARIANT = eco
+eco-fault-xc_top:
+	mkdir -p $(call results,xc_top)
+	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef; do \
+		cp -p $(ROOT)/build/xc_top/results/asap7/xc_top/base/$$file $(call results,xc_top)/ || exit 1; \
+	done
+	$(call orfs,xc_top,$(DONT_USE)) XC_PARTITION_GDS=$(ROOT)/build/xc_port/results/asap7/xc_port/eco/6_final.gds do-gds

@@ -6,10 +6,65 @@ patience = 4
 [vars]
 build = "build/xc_port"
 
+# The fault-deletion revision: the patched RTL resynthesized, and the routed base
+# database with the functional ECO (make eco-fault-xc_port).
 [files]
 synth = "$build/results/asap7/xc_port/eco/1_2_yosys.v"
 odb = "$build/results/asap7/xc_port/eco/6_final.odb"
 gds = "$build/results/asap7/xc_port/eco/6_final.gds"
+
+# The base revision's routed partition, against which the ECO is held.
+[frozen]
+start = "$build/results/asap7/xc_port/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  "u_egress_write/_4314_",
+  "u_egress_write/_4315_",
+  "u_egress_write/_4316_",
+  "u_egress_write/_4317_",
+  "u_egress_write/_4318_",
+  "u_egress_write/_4319_",
+  "u_egress_write/_4320_",
+  "u_egress_write/_4321_",
+  "u_egress_write/_4322_",
+  "u_egress_write/_4323_",
+  "u_egress_write/_4324_",
+  "u_egress_write/_4325_",
+  "u_egress_write/_4326_",
+  "u_egress_write/_4327_",
+  "u_egress_write/_4328_",
+  "u_egress_write/_4329_",
+  "u_egress_write/_4330_",
+  "u_egress_write/_4331_",
+  "u_egress_write/_4343_",
+  "u_egress_write/_4344_",
+  "u_egress_write/_4345_",
+  "u_egress_write/_4346_",
+  "u_egress_write/_4349_",
+  "u_egress_write/_4350_",
+  "u_egress_write/_4351_",
+  "u_egress_write/_4352_",
+  "u_egress_write/_4353_",
+  "u_egress_write/_4354_",
+  "u_egress_write/_4355_",
+  "u_egress_write/_4356_",
+  "u_egress_write/_4357_",
+  "u_egress_write/_4359_",
+  "u_egress_write/_4360_",
+  "u_egress_write/_4361_",
+  "u_egress_write/_4362_",
+  "u_egress_write/_4511_",
+  "u_egress_write/_4514_",
+]
+reason = "the classifier's deletable logic is replaced in the egress write unit: the listed gates computed the old class (idle only) and are removed, and new cells compute the new one (idle or fault ordered set); every other cell keeps its place"
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 400
 
 [[macro]]
 name = "fakeregfile_64x64"

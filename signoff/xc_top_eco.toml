@@ -2,10 +2,18 @@ include = "signoff/xc_top.limits.toml"
 design = "designs/xc_top_eco.json"
 patience = 6
 
+# The top of the fault-deletion revision is the base top, unchanged, with the ECO
+# partition's views; its GDS is merged again with the ECO partition's layout
+# (make eco-fault-xc_top).
 [files]
-synth = "build/xc_top/results/asap7/xc_top/eco/1_2_yosys.v"
-odb = "build/xc_top/results/asap7/xc_top/eco/6_final.odb"
+synth = "build/xc_top/results/asap7/xc_top/base/1_2_yosys.v"
+odb = "build/xc_top/results/asap7/xc_top/base/6_final.odb"
 gds = "build/xc_top/results/asap7/xc_top/eco/6_final.gds"
+
+[frozen]
+start = "build/xc_top/results/asap7/xc_top/base/6_final.odb"
+keep = ["netlist", "placement", "clock_tree", "pins", "outline"]
+reason = "the ECO changes the partition alone"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -13,9 +21,9 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "xc_port"
-lef = "build/xc_port/abstract/xc_port.lef"
+lef = "build/xc_port/eco_abstract/xc_port.lef"
 gds = "build/xc_port/results/asap7/xc_port/eco/6_final.gds"
-lib = { slow = "build/xc_port/abstract/xc_port_slow.lib", fast = "build/xc_port/abstract/xc_port_fast.lib", typical = "build/xc_port/abstract/xc_port_typical.lib" }
+lib = { slow = "build/xc_port/eco_abstract/xc_port_slow.lib", fast = "build/xc_port/eco_abstract/xc_port_fast.lib", typical = "build/xc_port/eco_abstract/xc_port_typical.lib" }
 
 # CROSSINGS
 [[crossing]]

@@ -183,3 +183,13 @@ client in fault drops rounds at overflow. CI runs both (`make ci-eco`). The ECO
 top's mutant draw catches 26 of 30 (86.7%) and 18 of 20 in control logic
 (`signoff run signoff/xc_top_eco.toml --only mutants` at commit 3877fde,
 `runs/mutants_eco_top.rst`).
+
+The ECO's layout is made on the base revision's routed partition by `make
+eco-fault-xc_port`. The patched RTL is synthesized, `flow/eco_patch.py` compares
+its cones with the routed netlist and writes the patch, and `flow/eco_fault.tcl`
+makes the edits and places the new cells with every other cell locked. The changed
+nets are routed in detail in a session read from the DEF, in which every other net
+is a special net (`flow/eco_fault_route.py`), and their wires are copied into the
+patched database (`flow/eco_fault_splice.py`), which stops if any other net's wire
+differs from the base. `make eco-fault-xc_top` merges the top's GDS again with the
+ECO partition.
