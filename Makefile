@@ -208,18 +208,29 @@ check-floorplan:
 
 # SIGN-OFF
 # Both levels and both revisions to GDS, the sign-off command on every configuration,
-# the project's own checks and the hand-off views. The top is placed, clocked and
-# routed on the views of the partition's clock tree while the partition routes, and
-# its routed ECO and final stage read the routed partition's views. The two detailed
-# routes share the machine: 10 threads for the partition (about 30 GB at 12) and 4
-# for the top (about 18 GB at 8). A failing sign-off stops nothing here, so that
-# every report is written.
+# the project's own checks and the hand-off views. The steps form one graph that a
+# second make runs side by side. The top is placed, clocked and routed on the views of
+# the partition's clock tree while the partition routes, and its routed ECO and final
+# stage read the routed partition's views. The partition's sign-off and its functional
+# ECO run while the top routes. The two detailed routes share the machine: 10 threads
+# for the partition (about 30 GB at 12) and 4 for the top (about 18 GB at 8).
+# --keep-going lets every step that can run finish, so that every report is written,
+# and any failed step fails the target.
 SIGNOFF_PORT_CORES ?= 10
 SIGNOFF_TOP_CORES  ?= 4
+SIGNOFF_ECO_CORES  ?= 2
+SIGNOFF_RUN_JOBS   ?= 4
 CTS_VIEWS = $(ROOT)/build/xc_port/abstract_cts
 
-.PHONY: abstract-cts-xc_port route-top-on-cts-views final-top-on-routed-views signoff-routes \
-	signoff-route-xc_port signoff-route-xc_top
+SIGNOFF_STEPS = signoff-port-cts signoff-port-final signoff-top-route signoff-top-final \
+	signoff-eco-port signoff-eco-top signoff-checks signoff-views \
+	$(addprefix signoff-run-,xc_port xc_top xc_port_eco xc_top_eco)
+
+.PHONY: signoff abstract-cts-xc_port route-top-on-cts-views final-top-on-routed-views $(SIGNOFF_STEPS)
+
+signoff:
+	$(MAKE) --no-print-directory --jobs=6 --keep-going signoff-run-xc_port signoff-run-xc_top \
+		signoff-run-xc_port_eco signoff-run-xc_top_eco signoff-checks signoff-views
 
 abstract-cts-xc_port:
 	for corner in slow fast typical; do \
@@ -245,28 +256,37 @@ final-top-on-routed-views:
 	cp $(call results,xc_top)/5_4_eco_vt.odb $(call results,xc_top)/5_route.odb
 	$(call orfs,xc_top,$(DONT_USE)) do-finish do-gds
 
-signoff-route-xc_port:
-	$(MAKE) NUM_CORES=$(SIGNOFF_PORT_CORES) abstract-xc_port
+signoff-port-cts:
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_PORT_CORES) cts-xc_port
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_PORT_CORES) abstract-cts-xc_port
 
-signoff-route-xc_top:
-	$(MAKE) NUM_CORES=$(SIGNOFF_TOP_CORES) route-top-on-cts-views
+signoff-port-final: signoff-port-cts
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_PORT_CORES) abstract-xc_port
 
-signoff-routes: signoff-route-xc_port signoff-route-xc_top
+signoff-top-route: signoff-port-cts
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_TOP_CORES) route-top-on-cts-views
 
-signoff:
-	$(MAKE) NUM_CORES=$(SIGNOFF_PORT_CORES) cts-xc_port
-	$(MAKE) NUM_CORES=$(SIGNOFF_PORT_CORES) abstract-cts-xc_port
-	$(MAKE) --jobs=2 signoff-routes
-	$(MAKE) NUM_CORES=$(SIGNOFF_PORT_CORES) final-top-on-routed-views
-	status=0; \
-	signoff run signoff/xc_port.toml -j 6 || status=1; \
-	signoff run signoff/xc_top.toml -j 6 || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) views || status=1; \
-	exit $$status
+signoff-top-final: signoff-port-final signoff-top-route
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_PORT_CORES) final-top-on-routed-views
 
-$(foreach level,$(LEVELS),clean-$(level)): clean-%:
-	rm -rf $(ROOT)/build/$*
+signoff-eco-port: signoff-port-final
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_ECO_CORES) eco-fault-xc_port
+
+signoff-eco-top: signoff-eco-port signoff-top-final
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_ECO_CORES) eco-fault-xc_top
+
+signoff-run-xc_port: signoff-port-final
+signoff-run-xc_top: signoff-top-final
+signoff-run-xc_port_eco: signoff-eco-port
+signoff-run-xc_top_eco: signoff-eco-top
+$(addprefix signoff-run-,xc_port xc_top xc_port_eco xc_top_eco): signoff-run-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_JOBS)
+
+signoff-checks: signoff-top-final
+	$(MAKE) --no-print-directory checks
+
+signoff-views: signoff-top-final signoff-eco-top
+	$(MAKE) --no-print-directory views
 
 clean: $(foreach level,$(LEVELS),clean-$(level))
 

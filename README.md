@@ -152,8 +152,12 @@ two of the top's mutant proofs, about 5 GB each, which run at the same time.
 
 `make place-xc_port`, `make cts-xc_port`, `make grt-xc_port` and the other
 stage targets build the layout; `make checks` runs the project's own checks on
-the latest database of each level; `make signoff` rebuilds both levels to GDS,
-runs `signoff run` on both configurations, the own checks and `make views`. The final
+the latest database of each level; `make signoff` rebuilds both levels and both
+revisions to GDS, runs `signoff run` on all four configurations, the own checks
+and `make views`. Its steps form one make graph: the top is placed, clocked and
+routed on the views of the partition's clock tree while the partition routes, the
+partition's sign-off and functional ECO run while the top routes, and the top's
+final stage reads the routed partition's views. The final
 stage (`make final-LEVEL`) starts with the routed ECO (`make eco-LEVEL`, run once
 per routing): threshold-voltage swaps chosen on extracted parasitics
 (`flow/eco_vt.tcl`) and made without routing (`flow/eco_vt_apply.tcl`). The ECO
