@@ -558,7 +558,9 @@ the spread of arrivals over the sinks of one scope.
    * - port register from its clock's mean arrival
      - 30 ps
 
-Partition. The tree is built of LVT BUFx16f with its wires estimated on M5.
+Partition. The tree is built of SLVT BUFx16f with its wires estimated on M5.
+With LVT buffers the partition's registers sat about 46 ps later at SS, and
+the hierarchy's latest sink near 650 ps.
 The tree builder balances by wire length, which on build p left the gated
 ``u_config`` registers 50 to 70 ps before the register mean and the north-east
 leaves 40 ps after it. After the tree is built:
@@ -581,9 +583,9 @@ and the middle column's at 299 ps, and no repeated wire on M5 to M7 reaches
 565 um in 250 ps. From the middle every column is 225 um of trunk away.
 
 - The partitions' clock pins leave the tree builder's net and get a trunk of
-  their own: an LVT BUFx16f under the pin in the north channel, one stage of
+  their own: an SLVT BUFx16f under the pin in the north channel, one stage of
   about 155 um on M7 over ``u_port1`` to a BUFx16f in the middle of the spine,
-  then two BUFx16f stages to each column tap. The outer columns' stages stand
+  then two BUFx16f stages to each column tap, all SLVT. The outer columns' stages stand
   halfway and at the tap. The middle column's run 112 um east and back, so that
   every column has the same wire and the same cells at SS and at FF.
 - Each tap feeds a BUFx16f beside the clock pin of the partition above and of
@@ -603,7 +605,7 @@ and the middle column's at 299 ps, and no repeated wire on M5 to M7 reaches
   per macro and the power taken at the slow corner. The top's M7 straps cross
   the partitions' M6 straps.
 - SLVT is at most 32% of cells: synthesis maps to RVT and LVT, repair may use
-  SLVT.
+  SLVT, and the partition's clock tree and the top's trunk are SLVT.
 
 Test
 ----

@@ -64,11 +64,13 @@ export TNS_END_PERCENT  = 100
 export SLEW_MARGIN      = 30
 
 # CLOCK TREE
-# LVT BUFx16f throughout, clock wires estimated on M5. At the slow corner BUFx16f
-# gave 330 ps of mean register latency where BUFx12 gave 352. The SRAMs join the
-# register tree after it is built, at the mean arrival of the registers that drive them.
+# SLVT BUFx16f throughout, clock wires estimated on M5. On one placement, the raw
+# tree reached the ungated registers at 318 to 342 ps at SS in LVT and 272 to 295 ps
+# in SLVT (with the sign-off derates), and LVT left the hierarchy's latest sink near
+# 650 ps. The SRAMs join the register tree after it is built, at the mean arrival
+# of the registers that drive them.
 export XC_SDC_FILE      = $(SDC_FILE)
-export CTS_BUF_LIST     = BUFx16f_ASAP7_75t_L
+export CTS_BUF_LIST     = BUFx16f_ASAP7_75t_SL
 export PRE_CTS_TCL      = $(XC_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(XC_ROOT)/flow/post_cts.tcl
