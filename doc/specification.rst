@@ -590,13 +590,13 @@ and the middle column's at 299 ps, and no repeated wire on M5 to M7 reaches
   every column has the same wire and the same cells at SS and at FF.
 - Each tap feeds a BUFx16f beside the clock pin of the partition above and of
   the one below.
-- A column more than 5 ps before the latest gets LVT BUFx4 stages between its
+- A column more than 5 ps before the latest gets SLVT BUFx4 stages between its
   tap and its two leaf buffers, sized from the measured delay of a stage. These
   trim what the construction leaves and are few.
 - The top's own registers and clock gates are clocked by the tree builder from
   the same pin. The earlier of the two trees, the top's registers or the
   partitions' registers (pin arrival plus the partition view's insertion arc),
-  is delayed at its root by a chain of LVT BUFx4 until the two means agree within
+  is delayed at its root by a chain of SLVT BUFx4 until the two means agree within
   half a stage (about 12 ps). The top's register tree may spread 80 ps around its
   mean, so that the hierarchy's skew stays within 100 ps. Port budgets count
   from that common mean.
@@ -605,7 +605,8 @@ and the middle column's at 299 ps, and no repeated wire on M5 to M7 reaches
   per macro and the power taken at the slow corner. The top's M7 straps cross
   the partitions' M6 straps.
 - SLVT is at most 32% of cells: synthesis maps to RVT and LVT, repair may use
-  SLVT, and the partition's clock tree and the top's trunk are SLVT.
+  SLVT, and the partition's clock tree and every clock cell of the top are SLVT,
+  so that a balance set at SS between the two levels holds at FF.
 
 Test
 ----

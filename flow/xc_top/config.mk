@@ -74,10 +74,13 @@ export SLEW_MARGIN      = 35
 
 # CLOCK TREE
 # The builder clocks the top's registers and clock gates. The partitions' clock pins
-# leave the clock net before it and get their own LVT trunk along the spine after it,
+# leave the clock net before it and get their own trunk along the spine after it,
 # and the earlier of the two trees is delayed at its root to balance their means.
+# Every clock cell is SLVT, as in the partition's tree, so that a balance set at SS
+# holds at FF: an LVT stage keeps 0.52 to 0.56 of its SS delay at FF, an SLVT
+# BUFx16f 0.56 to 0.58.
 export PRE_CTS_TCL      = $(XC_ROOT)/flow/xc_top/pre_cts.tcl
-export CTS_BUF_LIST     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST     = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export XC_SDC_FILE      = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(XC_ROOT)/flow/xc_top/post_cts.tcl

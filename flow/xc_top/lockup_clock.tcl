@@ -43,7 +43,7 @@ proc xc_entry_lockup_driver {net} {
 
 proc xc_reclock_entry_lockups {} {
   set block [ord::get_db_block]
-  set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
   set changed {}
   set moved 0
   foreach inst [$block getInsts] {

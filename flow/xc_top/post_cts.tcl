@@ -89,9 +89,9 @@ proc xc_late_arrival {pin} {
 # The middle column's two branch stages stand at the centre with no wire, so on
 # run p its pins were clocked 42 to 64 ps before the outer columns' (299 against
 # 341 to 363 ps at SS, routed). A column earlier than the latest by more than 5 ps
-# gets LVT BUFx4 stages between its last branch buffer and its two leaf buffers,
+# gets SLVT BUFx4 stages between its last branch buffer and its two leaf buffers,
 # sized from the measured delay of a stage.
-set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set columns [dict create]
 foreach inst [$block getInsts] {
   if {[string match clock_leaf_* [$inst getName]]} {
@@ -212,7 +212,7 @@ utl::info FLW 951 [format "clock means before balance: partitions %.1f ps, regis
 # The delay chain goes between the port net and the earlier tree's first buffer,
 # spread along the wire towards it. A first chain at a nominal 25 ps a stage gives
 # each stage's real delay, from which the second chain is sized.
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set early_loads {}
 foreach iterm [$port_net getITerms] {
   set name [[$iterm getInst] getName]
