@@ -342,3 +342,73 @@ RC, with wire delay taken as equal at both corners.
      - The chain is sized to half a stage (about 12 ps), and the top's register
        tree is given 80 ps of spread around its mean.
      - top clock tree log (FLW-0953); ``make check-figures``
+
+The clock cells then changed to SLVT: the partition's tree first, from a trial
+in which LVT left the hierarchy near 650 ps (run record of the SLVT clock trial).
+A second review of that change, given the requirements, the specification and
+the trial's figures, found C6 to C11. Its figures are hand estimates from the
+ASAP7 buffer tables at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C6
+     - With SLVT on the partition side only, the balance between the levels is
+       set at SS, but an SLVT BUFx16f keeps 0.56 to 0.58 of its SS delay at FF
+       and an LVT stage 0.52 to 0.56. The partition registers then land 20 to
+       23 ps later against the top's mean at FF, and hold at the shim inputs,
+       already -10.4 ps at FF on run p, reaches about -31 ps.
+     - serious
+     - Every clock cell of the top is SLVT as well (register tree, balance
+       chain, column pads, entry-lockup buffers). The partition's balance delay
+       buffers and SRAM clock buffers stay LVT, one stage each.
+     - top clock tree log at SS; sign-off and flat hold at FF
+   * - C7
+     - Without derates the partition pins reach about 280 ps and the latest
+       partition sink about 564 ps, but the top's registers may spread 40 ps
+       above a common mean of about 550 ps, which reaches 602 ps. The pins also
+       exceed the 250 ps pin budget of the specification.
+     - serious
+     - Open: the top's register tree spread is to be read on the next routed
+       top before a limit on its late side is set.
+     - ``make check-figures`` on the routed top
+   * - C8
+     - The top is balanced on the views of the partition's clock tree and
+       finished on the routed partition's views with threshold-voltage swaps
+       only. A latency gap of about 40 ps between the two views moves the
+       latest sink to about 604 ps or costs about 23 ps of hold at FF.
+     - serious
+     - Open: the gap between the two views' clock-tree arcs is to be measured
+       on the release build before the top's final stage rebalances or
+       repairs hold on the routed views.
+     - comparison of the two views' arcs; hold at FF on the final views
+   * - C9
+     - The SLVT trial seemed to add 3,544 hold buffers against 13 with LVT.
+     - moderate
+     - Not a fault: the repair prints only its last pass. Its iteration table
+       gives about 5,060 hold buffers for LVT and 3,544 for SLVT, and global
+       route read -12.77 ps (27 endpoints) against -14.46 ps (162).
+     - the trial's tree and global-route logs
+   * - C10
+     - An SLVT BUFx16f leaks 616 nW against 97 nW at SS and switches 4.9 fJ a
+       cycle against 3.2 fJ, about 2.7 mW more over some 1,170 clock buffers.
+       The partition's VSS drop was 0.99% at a clock buffer cluster on build p.
+     - serious
+     - Open: the M5 straps over the pin channel were tightened to a 2.7 um
+       pitch before this change. The next routed partition's IR decides
+       whether the leaves at the hot spot stay LVT.
+     - sign-off ``ir`` on the routed SLVT partition
+   * - C11
+     - The trial's figures carry the sign-off derates, while the
+       specification's clock limits are without derates, and no run record
+       named them.
+     - minor
+     - The run record of the SLVT clock trial states the basis of each figure;
+       the specification's figures are to be read from routed databases.
+     - run record
