@@ -92,6 +92,13 @@ export SKIP_BUFFER_REMOVAL = 1
 # The technology LEF has no antenna rules, so both repairs find nothing to do here.
 # They stay on for a kit view that has them.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Global route ends with a handful of overflowed gcells at u_port1's fabric pins
+# (23 on the release build). The pins are on M5, 0.43 um apart at the partition's
+# edge, and the gcell row that takes them lies 0.175 um inside the partition, so the
+# router counts one vertical track where two pins share a gcell (fab_in[86] and
+# fab_out[86] of u_port1; u_port0's pair falls into two gcells). Detailed routing sees the real tracks, so the
+# global route goes on with that congestion, and the router's violations judge it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISH
