@@ -384,9 +384,11 @@ ASAP7 buffer tables at SS and FF.
        only. A latency gap of about 40 ps between the two views moves the
        latest sink to about 604 ps or costs about 23 ps of hold at FF.
      - serious
-     - Open: the gap between the two views' clock-tree arcs is to be measured
-       on the release build before the top's final stage rebalances or
-       repairs hold on the routed views.
+     - Measured on the release build (commit 8dfa95a): the clock-tree arcs of
+       the tree-stage views and the routed views differ by at most 1.3 ps
+       (slow 231.1 and 301.7 ps against 230.0 and 303.0 ps; fast 146.6 and
+       200.9 ps against 145.4 and 202.1 ps), so the top's balance on the
+       tree-stage views stands on this build. No script compares them yet.
      - comparison of the two views' arcs; hold at FF on the final views
    * - C9
      - The SLVT trial seemed to add 3,544 hold buffers against 13 with LVT.
