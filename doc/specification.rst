@@ -593,8 +593,9 @@ and the middle column's at 299 ps, and no repeated wire on M5 to M7 reaches
 - A column more than 5 ps before the latest gets SLVT BUFx4 stages between its
   tap and its two leaf buffers, sized from the measured delay of a stage. These
   trim what the construction leaves and are few.
-- The top's own registers and clock gates are clocked by the tree builder from
-  the same pin. The earlier of the two trees, the top's registers or the
+- The top's own registers and clock gates are clocked by the tree builder, and
+  their tree takes its clock from the trunk's buffer in the middle of the spine,
+  so that the port drives only the buffer under the pin. The earlier of the two trees, the top's registers or the
   partitions' registers (pin arrival plus the partition view's insertion arc),
   is delayed at its root by a chain of SLVT BUFx4 until the two means agree within
   half a stage (about 12 ps). The top's register tree may spread 80 ps around its
