@@ -65,3 +65,31 @@ The clock-tree arcs of the partition's views, one corner a session:
 
 The top placed on the tree-stage views therefore sees the routed partition's
 latency within 1.3 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/xc_port.toml -j 8`` on the final database, from the
+release clone at commit 8dfa95a, took 21 min 36 s at up to 9.9 GB
+(``xc_port_s_signoff.txt``)::
+
+    SIGNOFF FAIL xc_port (not signed off): 24 passed; failed: size, slack, record;
+    open: clocks, electrical
+
+- ``size`` failed only on its pending row, which no longer covers a miss (the
+  limit is now 140,000 cells); the row is removed.
+- ``slack``: func setup at SS -9.9 ps on 7 endpoints (``tx_ready`` to
+  ``u_egress_adapt/info_after[11]``), output setup -2.0 ps at ``tx_data[106]``;
+  hold met.
+- ``clocks``: the exit lockup ``scan_lockup_6_810`` 46.5 ps off the port
+  registers' mean (45.7 ps allowed) and 83.3 ps of clock slew at TT. The latch
+  stays where it was placed, up to 40 um from the leaf buffer chosen for it.
+- ``electrical``: 17 to 20 pins over 320 ps of slew, in the adaptation loop.
+- ``record``: the recorded figures are the third build's.
+- ``ir`` passes at 0.87% (VDD) and 0.88% (VSS), against 0.99% on build p, after
+  the M5 straps over the pin channel went to a 2.7 um pitch.
+- DRC (56 of 276 windows), LVS, equivalence, gate-level simulation, crossings,
+  routing, coverage and mutants pass.
+
+The scan flush (``make check-scan-xc_port``) passes: 8 chains of 810 to 811
+flops, 0 wrong and 0 unknown bits.

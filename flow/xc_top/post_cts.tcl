@@ -35,8 +35,8 @@ set centre_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2
 # No buffer can stand over u_port1, so the drop from the north channel to the spine
 # is one stage of about 155 um, routed on M7 above the partition.
 set y [expr {[ord::dbu_to_microns [$pin_box yMin]] - 4.0}]
-set net [xc_clock_buffer clock_trunk_0 $centre_x $y $port_net]
-set centre_net [xc_clock_buffer clock_trunk_centre $centre_x $middle_y $net]
+set drop_net [xc_clock_buffer clock_trunk_0 $centre_x $y $port_net]
+set centre_net [xc_clock_buffer clock_trunk_centre $centre_x $middle_y $drop_net]
 
 set partitions {}
 foreach inst [$block getInsts] {
@@ -67,12 +67,14 @@ set_dont_touch [get_cells {clock_trunk_* clock_branch_* clock_leaf_*}]
 # REGISTER TREE ROOT
 # The tree builder hangs the top's register tree on the port net, which then ran
 # 155 um from the pin down to the spine with no buffer: 265 ps and 671 ps of slew at
-# SS on a trial of the release build. The register tree takes the trunk's buffer in
-# the middle of the spine instead, and the port drives that trunk's first buffer only.
+# SS on a trial of the release build. The register tree takes the output of the
+# buffer under the pin instead, so that the port drives that buffer only. Taken from
+# the trunk's spine buffer, the drop over u_port1 carried one clock net, and global
+# route put it on layers blocked by the partition (193 gcells, trial s2).
 foreach iterm [$port_net getITerms] {
   if {[[$iterm getInst] getName] ne "clock_trunk_0"} {
     $iterm disconnect
-    $iterm connect $centre_net
+    $iterm connect $drop_net
   }
 }
 source $::env(XC_ROOT)/flow/xc_top/lockup_clock.tcl
@@ -221,17 +223,17 @@ lassign [xc_means] partition_mean register_mean
 utl::info FLW 951 [format "clock means before balance: partitions %.1f ps, registers %.1f ps" \
   [expr {1e12 * $partition_mean}] [expr {1e12 * $register_mean}]]
 
-# The delay chain goes between the spine's trunk buffer and the earlier tree's
+# The delay chain goes between the buffer under the pin and the earlier tree's
 # first buffer, spread along the wire towards it. A first chain at a nominal 25 ps a stage gives
 # each stage's real delay, from which the second chain is sized.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set early_loads {}
-foreach iterm [$centre_net getITerms] {
+foreach iterm [$drop_net getITerms] {
   if {[$iterm getIoType] ne "INPUT"} {
     continue
   }
   set name [[$iterm getInst] getName]
-  if {($partition_mean < $register_mean) == [string match clock_branch_* $name]} {
+  if {($partition_mean < $register_mean) == ($name eq "clock_trunk_centre")} {
     lappend early_loads $iterm
   }
 }
@@ -243,9 +245,9 @@ set start_x [expr {round($centre_x * $dbu)}]
 set start_y [expr {round(($middle_y + 10.0) * $dbu)}]
 
 proc xc_balance_chain {count} {
-  upvar block block centre_net centre_net delay_master delay_master early_loads early_loads
+  upvar block block drop_net drop_net delay_master delay_master early_loads early_loads
   upvar start_x start_x start_y start_y end_x end_x end_y end_y
-  set net $centre_net
+  set net $drop_net
   for {set k 1} {$k <= $count} {incr k} {
     set buffer [odb::dbInst_create $block $delay_master clock_balance_$k]
     set fraction [expr {double($k) / ($count + 1)}]
@@ -264,10 +266,10 @@ proc xc_balance_chain {count} {
 }
 
 proc xc_remove_chain {count} {
-  upvar block block centre_net centre_net early_loads early_loads
+  upvar block block drop_net drop_net early_loads early_loads
   foreach iterm $early_loads {
     $iterm disconnect
-    $iterm connect $centre_net
+    $iterm connect $drop_net
   }
   for {set k 1} {$k <= $count} {incr k} {
     odb::dbInst_destroy [$block findInst clock_balance_$k]

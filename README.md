@@ -18,31 +18,37 @@ is `doc/design_review.rst`.
 
 The design is **not signed off**.
 
-- The partition's worst path, from the output FIFO's issue permission into the
-  adaptation loop, is answered in the RTL (commit 020ee42, the one change after
-  freeze): the loop registers its next slot information one edge ahead. Placement
-  repair now ends at -4.7 ps against -57.9 ps, and global route at -3.99 ps
-  against -50.65 ps (`runs/xc_port_lookahead.rst`, `runs/xc_port_p_route.rst`).
-  Build p of that RTL routed clean, and its routed ECO ended at +0.52 ps in the
-  flow's view. Sign-off's `slack` passes on it (a run of some checks only,
-  `signoff run --only slack,clocks,electrical,ir,size`); slew and size miss. It has
-  no whole sign-off run yet, and the top has not been built on it.
-- The partition with a whole sign-off run is still the third build of the frozen RTL
-  (`runs/xc_port_rebuild.rst`, `runs/xc_port_signoff.txt`). It misses setup
-  (-47.45 ps), slew on 2 pins, IR on VSS (1.005% against 1%) and size.
-- The top (run p, `runs/xc_top_route_p.rst`) was built from synthesis to GDS on
-  that partition's routed views, with fixes for four of run o's misses: the grid
-  halo beside the partitions (IR), the stitching order (an unlisted crossing and
-  shift hold), a clock buffer for the entry lockups (clock-pin slew) and the
-  hierarchy balance (output setup). It routed clean in seven passes.
-  Sign-off's checks of those items were run on it alone (`--only
-  slack,clocks,electrical,ir,macros,crossings,structure`): IR (1.68% at worst),
-  crossings, clocks and macros now pass, output setup misses by -22.8 ps
-  (run o -46.5 ps), hold by -10.4 ps at FF and -1.9 ps at SS, and slew on 11 pins.
-  The whole sign-off run of run p did not complete; the last whole run of the top is
-  run o's (`runs/xc_top_signoff.txt`).
+- `make signoff` was run from a clean clone of commit 8dfa95a
+  (`runs/release_8dfa95a.rst`). Its top stopped at global route with 23
+  overflowed gcells at `u_port1`'s fabric pins, a count of the router's grid
+  rather than of the wiring (the same database routes globally without overflow
+  when the router skips its pin access). The run ended after 3 h 24 min with the
+  partition routed and its views written; `make signoff` has not yet run to its
+  end. The top's global route now goes on with that congestion, and the detailed
+  router's violations are to judge it.
+- The partition of that run (build s, `runs/xc_port_s.rst`) routed clean, and
+  its whole sign-off run passes 24 checks, IR among them (0.88% against 1%,
+  after denser M5 straps over the pin channel), DRC, LVS, equivalence, gate-level
+  simulation, coverage and mutants. It misses setup by -9.9 ps on 7 endpoints,
+  one exit lockup latch is 46.5 ps off the port registers' mean (45.7 ps
+  allowed) with 83 ps of clock slew, and 17 to 20 pins exceed 320 ps of slew
+  (`runs/xc_port_s_signoff.txt`). The cell count is within the new limit of
+  140,000.
+- The clock across the hierarchy stood near 650 ps against 600 ps. Trials on the
+  release build's placements (`runs/clock_slvt_trial.rst`) took the partition's
+  tree 46 ps earlier in SLVT and the partition pins from 355 to 258-267 ps with
+  SLVT clock cells at the top and the register tree off the port net. Those
+  changes are in the flow and have no routed build yet. Their review is rows C6
+  to C11 of `doc/design_review.rst`.
+- The last routed top is still run p, on the third partition build
+  (`runs/xc_top_route_p.rst`): output setup -22.8 ps, hold -10.4 ps at FF, slew
+  on 11 pins.
+- The fault-deletion ECO's bench, vectors and mutant run are in place
+  (`runs/mutants_eco_top.rst`), and its layout stage is written
+  (`runs/xc_port_eco_trial.rst`); neither revision has a sign-off run of its
+  layout yet, and `v1.0` is not tagged.
 
-![xc_top routed](runs/xc_top_route_p.png)
+![xc_port routed, build s](runs/xc_port_s_route.png)
 
 The RTL is frozen at commit f03140e, `ROUNDS` = 4: 68,164 synthesized cells per
 partition, 40,059 in the top besides the partitions, 449,043 in all. The routed
@@ -60,22 +66,22 @@ same top). The specification lists it under RTL freeze.
 | mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95% | partition sign-off run, third build of f03140e | met |
 | gate-level simulation | every run from three random starts and all ones | partition and top: all 20 pass | sign-off runs, third partition build and top run o | met |
 | RTL against final netlist | every register | both levels: every register matches (`rtl` passes; at the top since one named register per array element, commit f570853) | sign-off runs, third partition build and top run o | met |
-| setup at SS, routed, extracted | WNS 0 | xc_port build p (RTL of 020ee42): met at SS, TT and FF in both modes (sign-off `slack` passes every item); the routed ECO took the flow's figure from -9.04 ps to +0.52 ps with 12 swaps. Third build of the frozen RTL: -47.45 ps on 111 endpoints | `signoff run signoff/xc_port.toml -D build=build/xc_port_p --only slack,clocks,electrical,ir,size` on build p (`runs/xc_port_p_route.rst`); full run on the third build | met on build p (partial run) |
-| hold, routed | WNS 0 | xc_port met at SS, TT and FF on build p and on the third build | same runs | met in the partition |
+| setup at SS, routed, extracted | WNS 0 | xc_port build s (release run of 8dfa95a): func setup -9.9 ps on 7 of 14,001 endpoints and output setup -2.0 ps on 1; build p (RTL of 020ee42) met at SS, TT and FF in a run of some checks | whole `signoff run signoff/xc_port.toml` on build s (`runs/xc_port_s_signoff.txt`); `--only` run on build p (`runs/xc_port_p_route.rst`) | open |
+| hold, routed | WNS 0 | xc_port met at SS, TT and FF on build s, build p and the third build | same runs | met in the partition |
 | setup at SS, top | WNS 0 | run p: inside the top met in both modes; output setup -22.8 ps on 107 of 853 outputs (`u_port0/tx_data[21]` to `tx0_data[21]`); run o -46.5 ps on 285 | `signoff run signoff/xc_top.toml --only slack,clocks,electrical,ir,macros,crossings,structure` on run p (`runs/xc_top_route_p.rst`) | open |
 | hold at FF, top | WNS 0 | run p: -10.4 ps at FF on 170 endpoints (shim inputs such as `tx3_ready` into partition pins) and -1.9 ps at SS on 2, in both modes; run o's shift hold miss of -222.6 ps is gone | same run | open |
 | insertion delay in the partition | 320 ps (350 at most) | 302.4 ps mean at SS (sign-off); 339.9 ps to the latest sink (`make check-figures`) | partition sign-off run and routed database, third build | met at sign-off; the latest sink is within 350 ps |
 | skew in the partition | 80 ps | 79.9 ps (sign-off); 96.7 ps from the earliest sink (243.2 ps) to the latest (`make check-figures`) | same | met at sign-off; the own check counts from the clock gates and SRAMs and misses |
 | top clock: pin to partition clock pins | 280 ps | 282 to 341 ps at SS on run h; not measured on run o (the flow's final report reads 358 ps at `u_port3`) | `flow/xc_top/report_clock.tcl` on run h's `6_final` | open (review row S8) |
 | insertion and skew across the hierarchy | 600 ps, 100 ps | 638.0 ps, 312.2 ps at SS, routed (top registers from 325.9 ps); partitions 592 to 638 ps | `make check-figures` on both routed databases (third partition build, top run o) | open; not measured on run p |
-| partition size | locked 38,000 x 1.5 | build p: 61,819 without buffers and ties (69,078 synthesized); third build 61,097 (68,164) | `--only` run on build p; full run on the third build | open: plan corrected in the specification |
+| partition size | locked 140,000 cells | 69,066 synthesized cells (sign-off figure) | whole sign-off run on build s | met; the pending row is removed |
 | top size | locked 36,000 x 1.5 | 39,861 synthesized | top sign-off run, run o (`size` passes) | met |
 | partition outline | 1:2, 54% routed | 220 x 110 um, 54.0% routed (12,712 of 23,538 um2) | `make check-figures`, third build | met |
 | SLVT share | at most 32% of cells | 11.4% in the partition after the ECO, 10.4% with the top | `make check-figures`, third build and run o | met |
-| scan chains | 8 per partition, 16 in the top, every chain shifts | partition build p: all 8 chains of 810 to 811 flops shift a pattern through; top run p: all 16 chains of 3,073 to 3,076 flops, through the partitions (third build), shift a pattern through; 0 wrong and 0 unknown bits at both levels | `scripts/scan_flush.py` on `6_final` of build p; `make check-scan-xc_top` on run p | met |
+| scan chains | 8 per partition, 16 in the top, every chain shifts | partition build s (and build p): all 8 chains of 810 to 811 flops shift a pattern through; top run p: all 16 chains of 3,073 to 3,076 flops, through the partitions (third build), shift a pattern through; 0 wrong and 0 unknown bits at both levels | `make check-scan-xc_port` on `6_final` of build s; `make check-scan-xc_top` on run p | met |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit 1acaa6b | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
-| static IR drop | 1% partition, 2% top | top run p: within 2%, worst 1.68% (11.8 mV), against 4.53% on run o; partition: VSS 1.005% (7.03 mV) on the third build; build p: VSS 0.99% (6.92 mV), VDD 0.91% | top and partition `--only` runs on run p and build p; full run on the third build | met on run p and build p (partial runs) |
-| DRC, LVS | clean | partition: DRC pass on 56 of 276 windows, routing pass (0 router violations), LVS pass; top: DRC pass on 456 of 2,277 windows, routing pass (0 router violations), LVS pass | sign-off runs, third partition build and top run o | met on the windows drawn |
+| static IR drop | 1% partition, 2% top | partition build s: 0.87% VDD, 0.88% VSS (6.13 mV); top run p: 1.68% at worst | whole sign-off run on build s; `--only` run on top run p | met in the partition with 12% margin; top met on run p |
+| DRC, LVS | clean | partition build s: DRC pass on 56 of 276 windows, routing pass (0 router violations), LVS pass; top run o: DRC pass on 456 of 2,277 windows, routing and LVS pass | whole sign-off runs of build s and top run o | met on the windows drawn |
 | flat timing across the hierarchy | met | top run p with the third partition build: func setup at SS -47.5 ps (inside the partition of the frozen RTL), +4.0 ps at worst across the boundary (`u_port3` read pointer to `tx3_data[67]`, where sign-off's Liberty view of the partition reads -22.8 ps); func hold -1.9 ps at SS and -47.1 ps at FF (`tx0_ready` into `u_port0`'s output FIFO, where the Liberty view reads -10.4 ps); shift setup met and shift hold +2.8 ps at SS; the shift session at FF had not ended when this was recorded. Run o: shift hold -214.8 ps | `make check-flat-timing` on run p and the third partition build | open |
 | power | | partition 108.0 mW at TT on the workload, 82.2 mW of it internal power | partition sign-off run, third build | estimate |
 
