@@ -213,6 +213,7 @@ proc xc_place_port_latches {} {
         set arrival [xc_pin_arrival $iterm]
         if {$arrival ne "" && ($best eq "" || abs($arrival - $target) < $best_error)} {
           set best $output_net
+          set best_load [$iterm getInst]
           set best_error [expr {abs($arrival - $target)}]
         }
         break
@@ -224,6 +225,12 @@ proc xc_place_port_latches {} {
     }
     $clock_pin disconnect
     $clock_pin connect $best
+    # The latch moves beside the register whose arrival chose the leaf. Left in
+    # place, up to 40 um from it, scan_lockup_6_810 of build s was clocked 46.5 ps
+    # after the mean, with 83 ps of slew at TT.
+    lassign [$best_load getLocation] load_x load_y
+    $inst setLocation $load_x $load_y
+    $inst setPlacementStatus PLACED
     utl::info FLW 936 [format "port latch %s on %s, about %.1f ps from the mean" [$inst getName] \
       [$best getName] [expr {1e12 * $best_error}]]
   }

@@ -93,3 +93,13 @@ release clone at commit 8dfa95a, took 21 min 36 s at up to 9.9 GB
 
 The scan flush (``make check-scan-xc_port``) passes: 8 chains of 810 to 811
 flops, 0 wrong and 0 unknown bits.
+
+Exit lockups after the run
+--------------------------
+
+On build s's tree-stage database, the latches' own clock pins read -10.2 to +30.2
+ps from the register mean at SS (derated, placement parasitics), since each latch
+stayed where it was placed while its leaf was chosen from a register up to 40 um
+away. The tree step now moves the latch beside that register. Placed again on
+the same database and legalized, the eight latches read -4.0 to +1.7 ps from
+the mean.
