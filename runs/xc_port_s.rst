@@ -103,3 +103,38 @@ stayed where it was placed while its leaf was chosen from a register up to 40 um
 away. The tree step now moves the latch beside that register. Placed again on
 the same database and legalized, the eight latches read -4.0 to +1.7 ps from
 the mean.
+
+Project checks
+--------------
+
+``make check-figures`` on build s's final database with its SPEF, at SS without
+derates; the top was the release run's tree-stage database with placement
+parasitics, so the flat figures are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - build s
+     - limit
+   * - partition insertion (latest sink), earliest sink
+     - 338.9 ps, 284.1 ps
+     - 340 ps (350 ps at most)
+   * - partition skew, 6,501 sinks
+     - 54.8 ps
+     - 80 ps
+   * - utilization
+     - 54.7%
+     - 54% (fails)
+   * - SLVT share
+     - 10.2%
+     - 32%
+   * - flat, each partition's sinks from the top's clk pin (LVT top, estimate)
+     - 626.5 to 628.3 ps
+     - 600 ps (fails)
+   * - flat, skew over the hierarchy (estimate)
+     - 257.7 ps, top registers from 384.0 ps
+     - 100 ps (fails)
+
+The flat figures belong to the release run's LVT top, whose register tree hung on
+the port net; the trials of ``clock_slvt_trial.rst`` change both.

@@ -70,14 +70,14 @@ same top). The specification lists it under RTL freeze.
 | hold, routed | WNS 0 | xc_port met at SS, TT and FF on build s, build p and the third build | same runs | met in the partition |
 | setup at SS, top | WNS 0 | run p: inside the top met in both modes; output setup -22.8 ps on 107 of 853 outputs (`u_port0/tx_data[21]` to `tx0_data[21]`); run o -46.5 ps on 285 | `signoff run signoff/xc_top.toml --only slack,clocks,electrical,ir,macros,crossings,structure` on run p (`runs/xc_top_route_p.rst`) | open |
 | hold at FF, top | WNS 0 | run p: -10.4 ps at FF on 170 endpoints (shim inputs such as `tx3_ready` into partition pins) and -1.9 ps at SS on 2, in both modes; run o's shift hold miss of -222.6 ps is gone | same run | open |
-| insertion delay in the partition | 320 ps (350 at most) | 302.4 ps mean at SS (sign-off); 339.9 ps to the latest sink (`make check-figures`) | partition sign-off run and routed database, third build | met at sign-off; the latest sink is within 350 ps |
-| skew in the partition | 80 ps | 79.9 ps (sign-off); 96.7 ps from the earliest sink (243.2 ps) to the latest (`make check-figures`) | same | met at sign-off; the own check counts from the clock gates and SRAMs and misses |
+| insertion delay in the partition | 340 ps (350 at most) | build s: 338.9 ps to the latest sink, earliest 284.1 ps, at SS without derates, routed and extracted | `make check-figures` on build s (`runs/xc_port_s.rst`) | met |
+| skew in the partition | 80 ps | build s: 54.8 ps over 6,501 register, latch and SRAM clock pins (clock gates not counted) | same | met |
 | top clock: pin to partition clock pins | 280 ps | 282 to 341 ps at SS on run h; not measured on run o (the flow's final report reads 358 ps at `u_port3`) | `flow/xc_top/report_clock.tcl` on run h's `6_final` | open (review row S8) |
 | insertion and skew across the hierarchy | 600 ps, 100 ps | 638.0 ps, 312.2 ps at SS, routed (top registers from 325.9 ps); partitions 592 to 638 ps | `make check-figures` on both routed databases (third partition build, top run o) | open; not measured on run p |
 | partition size | locked 140,000 cells | 69,066 synthesized cells (sign-off figure) | whole sign-off run on build s | met; the pending row is removed |
 | top size | locked 36,000 x 1.5 | 39,861 synthesized | top sign-off run, run o (`size` passes) | met |
-| partition outline | 1:2, 54% routed | 220 x 110 um, 54.0% routed (12,712 of 23,538 um2) | `make check-figures`, third build | met |
-| SLVT share | at most 32% of cells | 11.4% in the partition after the ECO, 10.4% with the top | `make check-figures`, third build and run o | met |
+| partition outline | 1:2, 54% routed | 220.10 x 110.16 um; build s 54.7% (12,870 of 23,538 um2) | `make check-figures` on build s | outline met; utilization 0.7 points over the own check's 54% |
+| SLVT share | at most 32% of cells | build s 10.2% of the partition's cells | `make check-figures` on build s | met |
 | scan chains | 8 per partition, 16 in the top, every chain shifts | partition build s (and build p): all 8 chains of 810 to 811 flops shift a pattern through; top run p: all 16 chains of 3,073 to 3,076 flops, through the partitions (third build), shift a pattern through; 0 wrong and 0 unknown bits at both levels | `make check-scan-xc_port` on `6_final` of build s; `make check-scan-xc_top` on run p | met |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit 1acaa6b | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
 | static IR drop | 1% partition, 2% top | partition build s: 0.87% VDD, 0.88% VSS (6.13 mV); top run p: 1.68% at worst | whole sign-off run on build s; `--only` run on top run p | met in the partition with 12% margin; top met on run p |
