@@ -92,13 +92,12 @@ export SKIP_BUFFER_REMOVAL = 1
 # The technology LEF has no antenna rules, so both repairs find nothing to do here.
 # They stay on for a kit view that has them.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# Global route ends with a handful of overflowed gcells at u_port1's fabric pins
-# (23 on the release build). The pins are on M5, 0.43 um apart at the partition's
-# edge, and the gcell row that takes them lies 0.175 um inside the partition, so the
-# router counts one vertical track where two pins share a gcell (fab_in[86] and
-# fab_out[86] of u_port1; u_port0's pair falls into two gcells). Detailed routing sees the real tracks, so the
-# global route goes on with that congestion, and the router's violations judge it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Clock nets from M5 up. From M4, global route overflowed at u_port1's fabric pins
+# (23 gcells; two M5 pins share a gcell that lies partly inside the partition) and,
+# with the register tree off the port net, on the drop over u_port1, which it put
+# on M5 through the partition (193 gcells). From M5, the same tree-stage database
+# routed globally with no overflow.
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISH
