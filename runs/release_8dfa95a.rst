@@ -43,10 +43,9 @@ vertical track for both (``fab_in[86]`` and ``fab_out[86]`` of ``u_port1``; the
 same pair of ``u_port0`` falls into two gcells). A plain global route of the same
 database without the router's pin access read no overflow, and changing the
 layer adjustment (0.25 or 0.15) or the grid origin left 44 gcells in the same
-place. The top's global route now goes on with that congestion
-(``-allow_congestion``, commit c0d179d), and the detailed router's violation
-count judges it. The run of the top on the trial (``xc_top_trial_s2.rst``) is
-the first with that setting.
+place. Clock nets then went from M4 up. Routed from M5 up, the clock nets left
+the fabric pins' row to the signal nets, and a later tree-stage database of the
+top routed globally with no overflow (``xc_top_trial_s.rst``, commit b9b07f1).
 
 The partition's sign-off run was then made by hand from the same clone
 (``xc_port_s_signoff.txt``). ``make signoff`` has not yet run to its end within
