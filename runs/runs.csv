@@ -51,3 +51,8 @@ xc_port_p_final,xc_port,220.1x110.2,6 final after threshold-voltage ECO,met,0.0,
 xc_top_p_final,xc_top,680.4x320.5,6 final after threshold-voltage ECO,-22.8,-1439.0,-10.4,0,0,,,,sign-off --only on run p: output setup at SS and hold at FF; IR 1.68%; crossings clocks macros pass; third partition build
 xc_port_r_grt,xc_port,220.1x110.2,5_1 global route,-15.2,,,0,,,,,flow of 6c76ccb (clock plan with balance buffers and SRAM taps); tree stage -22.1 ps TNS -92 ps with 7941 hold buffers; detailed route ended when the machine was replaced
 xc_top_r_grt,xc_top,680.4x320.5,5_1 global route (overflow),,,,23,,,,,clk on the north edge (34b95fd) on build p's views; placement +59.5 ps; partition pins 353 to 355 ps with derates; balance chain at the spine's north edge took u_port1's pin access (fix db2f98e not yet routed)
+xc_port_s_grt,xc_port,220.1x110.2,5_1 global route,-14.5,-79.4,19.1,0,,10060.8,54.7,,release run of 8dfa95a; 10 threads; tree stage about 5060 hold buffers and 123 delay buffers; 461 hold buffers at global route
+xc_port_s_final,xc_port,220.1x110.2,6 final after threshold-voltage ECO,-12.5,-68.4,6.4,0,0,10060.8,54.7,87709,detailed route 1 h 50 min on 10 threads at 32.2 GB; extracted -52.6 ps before 117 swaps; whole sign-off run: slack -9.9 ps at SS; IR 0.88%; 24 checks pass
+xc_top_release_grt,xc_top,680.4x320.5,5_1 global route (failed),,,,23,,,,,release run of 8dfa95a on build s's tree-stage views; overflow at u_port1's fabric pins; the run stopped here
+xc_top_s_grt,xc_top,680.4x320.5,5_1 global route,-60.4,-326.1,10.0,23,,,,,trial on the release placement: SLVT clock cells; register tree on the port net (265 ps of unbuffered wire); allow_congestion
+xc_top_s3_grt,xc_top,680.4x320.5,5_1 global route (stopped),,,,193,,,,,trial: register tree on the buffer under the pin; drop over u_port1 routed on M5 through the partition
