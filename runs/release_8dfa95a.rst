@@ -44,8 +44,9 @@ same pair of ``u_port0`` falls into two gcells). A plain global route of the sam
 database without the router's pin access read no overflow, and changing the
 layer adjustment (0.25 or 0.15) or the grid origin left 44 gcells in the same
 place. Clock nets then went from M4 up. Routed from M5 up, the clock nets left
-the fabric pins' row to the signal nets, and a later tree-stage database of the
-top routed globally with no overflow (``xc_top_trial_s.rst``, commit b9b07f1).
+the fabric pins' row to the signal nets, and a plain global route of a later
+tree-stage database of the top read no overflow (``xc_top_trial_s.rst``, commit
+b9b07f1); the flow applies the setting from its floorplan stage.
 
 The partition's sign-off run was then made by hand from the same clone
 (``xc_port_s_signoff.txt``). ``make signoff`` has not yet run to its end within

@@ -64,5 +64,8 @@ pin access and clock nets restricted to M5 to M7 in place of M4 to M7, read::
 
 so neither the fabric pins' 23 gcells nor the drop's 193 remained. The top's
 clock nets are now routed from M5 up (commit b9b07f1), and the flow's global
-route no longer goes on with congestion. A trial of the whole tree step and
-global route with that setting (s4) was started on the same placement.
+route no longer goes on with congestion. The flow's floorplan stage stores the
+routing layers in the database, so trial s4, started from the release run's
+placement, still routed clock nets from M4 and overflowed as s3 did (193 gcells).
+The setting takes effect from the floorplan stage of the next build, which has
+not been run.

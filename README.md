@@ -24,8 +24,10 @@ The design is **not signed off**.
   rather than of the wiring (the same database routes globally without overflow
   when the router skips its pin access). The run ended after 3 h 24 min with the
   partition routed and its views written; `make signoff` has not yet run to its
-  end. With the top's clock nets routed from M5 up, a later tree-stage database
-  of that top routes globally with no overflow (`runs/xc_top_trial_s.rst`).
+  end. With the top's clock nets restricted to M5 and up, a global route of a
+  later tree-stage database of that top read no overflow
+  (`runs/xc_top_trial_s.rst`); no build has yet run the flow with that setting
+  from its floorplan.
 - The partition of that run (build s, `runs/xc_port_s.rst`) routed clean, and
   its whole sign-off run passes 24 checks, IR among them (0.88% against 1%,
   after denser M5 straps over the pin channel), DRC, LVS, equivalence, gate-level
