@@ -46,7 +46,8 @@ layer adjustment (0.25 or 0.15) or the grid origin left 44 gcells in the same
 place. Clock nets then went from M4 up. Routed from M5 up, the clock nets left
 the fabric pins' row to the signal nets, and a plain global route of a later
 tree-stage database of the top read no overflow (``xc_top_trial_s.rst``, commit
-b9b07f1); the flow applies the setting from its floorplan stage.
+b9b07f1), and so did the flow's own global route of trial s4 once its
+global-route step set the clock layers again.
 
 The partition's sign-off run was then made by hand from the same clone
 (``xc_port_s_signoff.txt``). ``make signoff`` has not yet run to its end within

@@ -56,4 +56,4 @@ xc_port_s_final,xc_port,220.1x110.2,6 final after threshold-voltage ECO,-12.5,-6
 xc_top_release_grt,xc_top,680.4x320.5,5_1 global route (failed),,,,23,,,,,release run of 8dfa95a on build s's tree-stage views; overflow at u_port1's fabric pins; the run stopped here
 xc_top_s_grt,xc_top,680.4x320.5,5_1 global route,-60.4,-326.1,10.0,23,,,,,trial on the release placement: SLVT clock cells; register tree on the port net (265 ps of unbuffered wire); allow_congestion
 xc_top_s3_grt,xc_top,680.4x320.5,5_1 global route (stopped),,,,193,,,,,trial: register tree on the buffer under the pin; drop over u_port1 routed on M5 through the partition
-xc_top_s4_grt,xc_top,680.4x320.5,5_1 global route (failed),,,,193,,,,,trial: clock layers from M5 in the config but kept at M4 from the release floorplan; not a test of the setting
+xc_top_s4_grt,xc_top,680.4x320.5,5_1 global route,,,,0,,,,,trial: clock nets from M5 set again at global route (pre_global_route.tcl); first try kept M4 from the release floorplan and overflowed 193; repair not read

@@ -67,5 +67,12 @@ clock nets are now routed from M5 up (commit b9b07f1), and the flow's global
 route no longer goes on with congestion. The flow's floorplan stage stores the
 routing layers in the database, so trial s4, started from the release run's
 placement, still routed clock nets from M4 and overflowed as s3 did (193 gcells).
-The setting takes effect from the floorplan stage of the next build, which has
-not been run.
+The top's global-route step now sets the clock layers again
+(``flow/xc_top/pre_global_route.tcl``). Trial s4's global route run again with it
+read::
+
+    M5   1882946   67456   3.58%   0 / 0 / 0
+    M7   1197180     280   0.02%   0 / 0 / 0
+    Total ...                       0 / 0 / 0
+
+Its repair after global route had not ended when this was recorded.

@@ -98,6 +98,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # on M5 through the partition (193 gcells). From M5, the same tree-stage database
 # routed globally with no overflow.
 export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(XC_ROOT)/flow/xc_top/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISH

@@ -24,10 +24,9 @@ The design is **not signed off**.
   rather than of the wiring (the same database routes globally without overflow
   when the router skips its pin access). The run ended after 3 h 24 min with the
   partition routed and its views written; `make signoff` has not yet run to its
-  end. With the top's clock nets restricted to M5 and up, a global route of a
-  later tree-stage database of that top read no overflow
-  (`runs/xc_top_trial_s.rst`); no build has yet run the flow with that setting
-  from its floorplan.
+  end. With the top's clock nets restricted to M5 and up, the flow's global
+  route of a later tree-stage database of that top (trial s4) read no overflow
+  (`runs/xc_top_trial_s.rst`); its repair and detailed route were not run.
 - The partition of that run (build s, `runs/xc_port_s.rst`) routed clean, and
   its whole sign-off run passes 24 checks, IR among them (0.88% against 1%,
   after denser M5 straps over the pin channel), DRC, LVS, equivalence, gate-level
