@@ -46,8 +46,8 @@ The design is **not signed off**.
   on 11 pins.
 - The fault-deletion ECO's bench, vectors and mutant run are in place
   (`runs/mutants_eco_top.rst`), and its layout stage is written
-  (`runs/xc_port_eco_trial.rst`). On build s, `make eco-fault-xc_port` of the
-  branch merged last added 82 cells, removed 43 and moved none, rerouted 326
+  (`runs/xc_port_eco_trial.rst`). On build s, `make eco-fault-xc_port` of
+  commit 6705ec6 added 82 cells, removed 43 and moved none, rerouted 326
   nets from the DEF with 0 router violations, and left every other net's wires
   as they were. Neither revision has a sign-off run of its layout yet, and `v1.0`
   is not tagged.
