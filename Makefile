@@ -101,7 +101,7 @@ CI_EARLY_CORES_xc_port = 2
 CI_EARLY_CORES_xc_top  = 3
 CI_SIMULATION_NICE     = nice -n 10
 
-.PHONY: ci-steps ci-function ci-model ci-vectors ci-place-xc_port \
+.PHONY: ci-steps ci-function ci-eco ci-model ci-vectors ci-place-xc_port \
 	ci-checks-xc_port-func ci-checks-xc_port-shift ci-floorplan-xc_port ci-unmatched-xc_port \
 	ci-early-xc_port ci-abstract-xc_port-slow ci-abstract-xc_port-fast ci-abstract-xc_port-typical \
 	ci-place-xc_top ci-early-xc_top
@@ -112,7 +112,7 @@ ci:
 
 # The top's flow comes first, so that make starts the abstract ahead of the
 # partition's own checks.
-ci-steps: ci-early-xc_top ci-function flow-ci lint ci-model ci-vectors
+ci-steps: ci-early-xc_top ci-function flow-ci lint ci-model ci-vectors ci-eco
 
 # RTL AND MODEL
 ci-model:
@@ -128,6 +128,19 @@ ci-function:
 	for level in xc_top xc_port; do \
 		$(CI_SIMULATION_NICE) signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 			-j $(CI_SIMULATION_CORES) --out build/ci/$$level || status=1; \
+	done; \
+	exit $$status
+
+# The ECO revision's bench in its own configurations, and its fault-set runs on the
+# base RTL.
+CI_ECO_CORES = 2
+
+ci-eco:
+	$(MAKE) --no-print-directory eco-bench-base
+	status=0; \
+	for level in xc_port xc_top; do \
+		$(CI_SIMULATION_NICE) signoff run signoff/$${level}_eco.toml --only lock,design,bench \
+			-j $(CI_ECO_CORES) --out build/ci/$${level}_eco || status=1; \
 	done; \
 	exit $$status
 
@@ -195,18 +208,29 @@ check-floorplan:
 
 # SIGN-OFF
 # Both levels and both revisions to GDS, the sign-off command on every configuration,
-# the project's own checks and the hand-off views. The top is placed, clocked and
-# routed on the views of the partition's clock tree while the partition routes, and
-# its routed ECO and final stage read the routed partition's views. The two detailed
-# routes share the machine: 10 threads for the partition (about 30 GB at 12) and 4
-# for the top (about 18 GB at 8). A failing sign-off stops nothing here, so that
-# every report is written.
+# the project's own checks and the hand-off views. The steps form one graph that a
+# second make runs side by side. The top is placed, clocked and routed on the views of
+# the partition's clock tree while the partition routes, and its routed ECO and final
+# stage read the routed partition's views. The partition's sign-off and its functional
+# ECO run while the top routes. The two detailed routes share the machine: 10 threads
+# for the partition (about 30 GB at 12) and 4 for the top (about 18 GB at 8).
+# --keep-going lets every step that can run finish, so that every report is written,
+# and any failed step fails the target.
 SIGNOFF_PORT_CORES ?= 10
 SIGNOFF_TOP_CORES  ?= 4
+SIGNOFF_ECO_CORES  ?= 2
+SIGNOFF_RUN_JOBS   ?= 4
 CTS_VIEWS = $(ROOT)/build/xc_port/abstract_cts
 
-.PHONY: abstract-cts-xc_port route-top-on-cts-views final-top-on-routed-views signoff-routes \
-	signoff-route-xc_port signoff-route-xc_top
+SIGNOFF_STEPS = signoff-port-cts signoff-port-final signoff-top-route signoff-top-final \
+	signoff-eco-port signoff-eco-top signoff-checks signoff-views \
+	$(addprefix signoff-run-,xc_port xc_top xc_port_eco xc_top_eco)
+
+.PHONY: signoff abstract-cts-xc_port route-top-on-cts-views final-top-on-routed-views $(SIGNOFF_STEPS)
+
+signoff:
+	$(MAKE) --no-print-directory --jobs=6 --keep-going signoff-run-xc_port signoff-run-xc_top \
+		signoff-run-xc_port_eco signoff-run-xc_top_eco signoff-checks signoff-views
 
 abstract-cts-xc_port:
 	for corner in slow fast typical; do \
@@ -232,28 +256,37 @@ final-top-on-routed-views:
 	cp $(call results,xc_top)/5_4_eco_vt.odb $(call results,xc_top)/5_route.odb
 	$(call orfs,xc_top,$(DONT_USE)) do-finish do-gds
 
-signoff-route-xc_port:
-	$(MAKE) NUM_CORES=$(SIGNOFF_PORT_CORES) abstract-xc_port
+signoff-port-cts:
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_PORT_CORES) cts-xc_port
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_PORT_CORES) abstract-cts-xc_port
 
-signoff-route-xc_top:
-	$(MAKE) NUM_CORES=$(SIGNOFF_TOP_CORES) route-top-on-cts-views
+signoff-port-final: signoff-port-cts
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_PORT_CORES) abstract-xc_port
 
-signoff-routes: signoff-route-xc_port signoff-route-xc_top
+signoff-top-route: signoff-port-cts
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_TOP_CORES) route-top-on-cts-views
 
-signoff:
-	$(MAKE) NUM_CORES=$(SIGNOFF_PORT_CORES) cts-xc_port
-	$(MAKE) NUM_CORES=$(SIGNOFF_PORT_CORES) abstract-cts-xc_port
-	$(MAKE) --jobs=2 signoff-routes
-	$(MAKE) NUM_CORES=$(SIGNOFF_PORT_CORES) final-top-on-routed-views
-	status=0; \
-	signoff run signoff/xc_port.toml -j 6 || status=1; \
-	signoff run signoff/xc_top.toml -j 6 || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) views || status=1; \
-	exit $$status
+signoff-top-final: signoff-port-final signoff-top-route
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_PORT_CORES) final-top-on-routed-views
 
-$(foreach level,$(LEVELS),clean-$(level)): clean-%:
-	rm -rf $(ROOT)/build/$*
+signoff-eco-port: signoff-port-final
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_ECO_CORES) eco-fault-xc_port
+
+signoff-eco-top: signoff-eco-port signoff-top-final
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_ECO_CORES) eco-fault-xc_top
+
+signoff-run-xc_port: signoff-port-final
+signoff-run-xc_top: signoff-top-final
+signoff-run-xc_port_eco: signoff-eco-port
+signoff-run-xc_top_eco: signoff-eco-top
+$(addprefix signoff-run-,xc_port xc_top xc_port_eco xc_top_eco): signoff-run-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_JOBS)
+
+signoff-checks: signoff-top-final
+	$(MAKE) --no-print-directory checks
+
+signoff-views: signoff-top-final signoff-eco-top
+	$(MAKE) --no-print-directory views
 
 clean: $(foreach level,$(LEVELS),clean-$(level))
 
@@ -271,10 +304,11 @@ eco-source:
 		patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 
-# The fault-set run on the base RTL with the ECO's bench. Its vectors are the base
+# The fault-set runs on the base RTL with the ECO's bench. Their vectors are the base
 # revision's, in which a client in fault drops a round at overflow and no fault ordered
 # set is deleted.
 ECO_BASE_BENCH = $(ROOT)/build/eco/base_bench
+ECO_BASE_RUNS  = fault_sets fault_plane2
 
 .PHONY: eco-bench-base eco-bench
 eco-bench-base: eco-source
@@ -283,9 +317,11 @@ eco-bench-base: eco-source
 		--x-initial unique --x-assign unique --Mdir $(ECO_BASE_BENCH) --top-module xc_top_tb -o bench \
 		$$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
 		$(ROOT)/tb/macros/*.sv $(ECO_SOURCE)/tb/xc_top_tb.sv > $(ECO_BASE_BENCH).build.log 2>&1
-	cd $(ROOT) && $(ECO_BASE_BENCH)/bench +test=fault_sets +period_ns=0.914 > $(ECO_BASE_BENCH)/fault_sets.log; \
-		grep -E "^(test=|FIGURE|ERROR|BENCH)" $(ECO_BASE_BENCH)/fault_sets.log; \
-		grep -qx "BENCH PASS" $(ECO_BASE_BENCH)/fault_sets.log && ! grep -q "BENCH FAIL" $(ECO_BASE_BENCH)/fault_sets.log
+	cd $(ROOT) && status=0 && for run in $(ECO_BASE_RUNS); do \
+		$(ECO_BASE_BENCH)/bench +test=$$run +period_ns=0.914 > $(ECO_BASE_BENCH)/$$run.log; \
+		grep -E "^(test=|FIGURE|ERROR|BENCH)" $(ECO_BASE_BENCH)/$$run.log; \
+		grep -qx "BENCH PASS" $(ECO_BASE_BENCH)/$$run.log && ! grep -q "BENCH FAIL" $(ECO_BASE_BENCH)/$$run.log || status=1; \
+	done; exit $$status
 
 # The bench of both ECO configurations, on the patched copies.
 eco-bench: eco-source

@@ -502,9 +502,9 @@ partition (standard cells, buffers, taps and macros over the core; fill and
 decap left out). The plan's 19,000 synthesized cells (about 2,700 um2) and
 2,809 um2 of macros, with the 8 to 24% that scan, the tree and repair add, gave
 150 x 75 um. At the corrected size (section on sizes) the partition is placed
-in a trial outline of 220 x 110 um, which reaches 53% after the clock tree and
-global routing; the outline is set from the first routed partition at RTL
-freeze.
+in an outline of 220.104 x 110.16 um, which reaches 53% after the clock tree
+and global routing. That outline is frozen since RTL freeze (section on RTL
+freeze).
 
 - The twelve macros stand in one row across the middle in three plane groups of
   four, R0 and MY only. In each group the two ingress banks face each other
@@ -526,9 +526,8 @@ between partitions and to the die edges are at most 12 um. Each column cut of
 the spine carries up to 1,188 plane wires, plus the ``cfg`` bus (79 wires),
 round, swap, reset and scan wires, on M4 (48 nm pitch) and M6 (64 nm pitch). At
 about 70% use of those tracks after straps that needs about 85 um. With the
-planned outline that gave a die of about 470 x 250 um; with the trial outline
-of 220 x 110 um it is 680 x 320 um, and the first global route of the top
-corrects it. The register
+planned outline that gave a die of about 470 x 250 um. With the partition
+outline of 220 x 110 um it is 680.4 x 320.5 um, frozen since RTL freeze. The register
 port and ``reg_clk`` are on the west edge at the spine, with the register port
 and the assigner at the spine's west end. ``clk`` is on the north edge above the
 middle column (section on clock and power). The top uses M1 to M7.
@@ -559,7 +558,9 @@ the spread of arrivals over the sinks of one scope.
    * - port register from its clock's mean arrival
      - 30 ps
 
-Partition. The tree is built of LVT BUFx16f with its wires estimated on M5.
+Partition. The tree is built of SLVT BUFx16f with its wires estimated on M5.
+With LVT buffers the partition's registers sat about 46 ps later at SS, and
+the hierarchy's latest sink near 650 ps.
 The tree builder balances by wire length, which on build p left the gated
 ``u_config`` registers 50 to 70 ps before the register mean and the north-east
 leaves 40 ps after it. After the tree is built:
@@ -582,20 +583,21 @@ and the middle column's at 299 ps, and no repeated wire on M5 to M7 reaches
 565 um in 250 ps. From the middle every column is 225 um of trunk away.
 
 - The partitions' clock pins leave the tree builder's net and get a trunk of
-  their own: an LVT BUFx16f under the pin in the north channel, one stage of
+  their own: an SLVT BUFx16f under the pin in the north channel, one stage of
   about 155 um on M7 over ``u_port1`` to a BUFx16f in the middle of the spine,
-  then two BUFx16f stages to each column tap. The outer columns' stages stand
+  then two BUFx16f stages to each column tap, all SLVT. The outer columns' stages stand
   halfway and at the tap. The middle column's run 112 um east and back, so that
   every column has the same wire and the same cells at SS and at FF.
 - Each tap feeds a BUFx16f beside the clock pin of the partition above and of
   the one below.
-- A column more than 5 ps before the latest gets LVT BUFx4 stages between its
+- A column more than 5 ps before the latest gets SLVT BUFx4 stages between its
   tap and its two leaf buffers, sized from the measured delay of a stage. These
   trim what the construction leaves and are few.
-- The top's own registers and clock gates are clocked by the tree builder from
-  the same pin. The earlier of the two trees, the top's registers or the
+- The top's own registers and clock gates are clocked by the tree builder, and
+  their tree takes its clock from the trunk's buffer in the middle of the spine,
+  so that the port drives only the buffer under the pin. The earlier of the two trees, the top's registers or the
   partitions' registers (pin arrival plus the partition view's insertion arc),
-  is delayed at its root by a chain of LVT BUFx4 until the two means agree within
+  is delayed at its root by a chain of SLVT BUFx4 until the two means agree within
   half a stage (about 12 ps). The top's register tree may spread 80 ps around its
   mean, so that the hierarchy's skew stays within 100 ps. Port budgets count
   from that common mean.
@@ -604,7 +606,8 @@ and the middle column's at 299 ps, and no repeated wire on M5 to M7 reaches
   per macro and the power taken at the slow corner. The top's M7 straps cross
   the partitions' M6 straps.
 - SLVT is at most 32% of cells: synthesis maps to RVT and LVT, repair may use
-  SLVT.
+  SLVT, and the partition's clock tree and every clock cell of the top are SLVT,
+  so that a balance set at SS between the two levels holds at FF.
 
 Test
 ----
@@ -633,10 +636,10 @@ corrected to about 70,000 cells per partition and 40,000 in the top, about
 while 4 leaves the shim 7 cycles of round-marker jitter at every phase and 3
 leaves none.
 
-The partition is placed in a trial outline of 220 x 110 um (1:2, 50.5% after
-placement), and the top in a die of 680 x 320 um with the planned channels and
-spine. The planned 150 x 75 um outline holds the present logic at 104% before
-scan. The outline is set from the first routed partition at RTL freeze.
+The partition is placed in an outline of 220 x 110 um (1:2, 50.5% after
+placement), and the top in a die of 680.4 x 320.5 um with the planned channels
+and spine. The planned 150 x 75 um outline holds the present logic at 104%
+before scan. Both outlines are frozen since RTL freeze.
 
 RTL freeze
 ----------
@@ -742,7 +745,7 @@ the ECO revision. A restart at LIMIT, which takes a stalled line, is the same
 in both.
 
 Verification. The vectors of each revision come from the reference model with
-that revision's classifier. Two runs of the testbench give different vectors in
+that revision's classifier. Three runs of the testbench give different vectors in
 the two revisions, so each has a second set with the suffix ``_eco``:
 
 - ``fault``: clients in fault at a line 3% slow. The base revision overflows
@@ -751,14 +754,17 @@ the two revisions, so each has a second set with the suffix ``_eco``:
   they turn slow, a pause of ``tx_ready`` lifts every client of the port by the
   pause (21 and 28 cycles), so that a client with no deletable block reaches
   DROP by the drift within the run.
+- ``fault_plane2``: every egress line runs 3% slow, and each egress port has
+  one client on plane 2. The base revision overflows and the ECO revision
+  deletes.
 
-Each plane has its own classifier, so the run places clients in fault and
-blocks one field away from a fault ordered set on every plane. Connections
-without a client, made before the clients, steer the assigner's lowest free
-middle slot (m, with plane m / 14). Only egress 2 and 3 carry them, and only
-egress 2 on plane 2. The classifiers of the other ports, and plane 2 of egress
-3, see no fault ordered set in any run, because a middle slot of 28 or more
-needs about 70 steering connections for each port.
+Each plane of each port has its own classifier. Connections without a client,
+made before the clients, steer the assigner's lowest free middle slot (m, with
+plane m / 14), so that fault ordered sets and blocks one field away from them
+reach every plane. ``fault_sets`` covers planes 0 and 1 of egress 3 and planes
+0 and 2 of egress 2, and ``fault_plane2`` covers plane 2 of every egress port.
+Planes 0 and 1 of egress 0, 1, 4 and 5, and plane 1 of egress 2, see no fault
+ordered set in any run.
 
 .. list-table:: Clients of the run ``fault_sets``
    :header-rows: 1
@@ -789,3 +795,27 @@ needs about 70 steering connections for each port.
 In both revisions the clean clients beside them (2.1 and 0.4) count no overflow
 or underflow, and every client's tagged blocks arrive once, unchanged and in
 order.
+
+A one-slot client lands on plane 2 only when middle slots 0 to 27 are each busy
+at its ingress port or at its egress port, while a port side holds at most 20
+connections. Before each client of ``fault_plane2``, steering connections make
+the egress port busy on 0 to 4, 14 to 19 and 20 to 27, and the client's ingress
+port busy on 5 to 13. The connections on 14 to 27 come from ingress ports that
+are themselves busy on 0 to 13 or 5 to 13 towards another egress port. They are
+disconnected once the client is placed, and the next port reuses the ingress
+ports' holdings. The run makes 175 connects and 122 disconnects, which take
+about 20,000 cycles before the commit.
+
+.. list-table:: Clients of the run ``fault_plane2``
+   :header-rows: 1
+
+   * - egress port.client: slot (m)
+     - stream
+     - base revision
+     - ECO revision
+   * - 0.1: 19 (29), 1.3: 19 (28), 2.5: 19 (28), 3.7: 19 (29), 4.9: 19 (30),
+       5.11: 19 (28)
+     - a local or remote fault ordered set in every fourth round, and in the
+       others the blocks one field away that ``fault_sets`` sends
+     - overflows, no deletion
+     - deletes, no overflow or error block

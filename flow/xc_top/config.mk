@@ -45,8 +45,8 @@ export ADDER_MAP_FILE          :=
 export SYNTH_ARGS              = -noabc
 
 # FLOORPLAN
-# Two rows of three trial partitions (220 x 110 um) around an 85 um spine, with
-# channels of 12 um; core 1.08 um in
+# Two rows of three partitions (220 x 110 um) around an 85 um spine, with
+# channels of 12 um; outline frozen at RTL freeze, core 1.08 um in
 export DIE_AREA         = 0 0 680.4 320.49
 export CORE_AREA        = 1.08 1.08 679.32 319.41
 export FOOTPRINT_TCL    = $(XC_ROOT)/flow/xc_top/pins.tcl
@@ -74,10 +74,13 @@ export SLEW_MARGIN      = 35
 
 # CLOCK TREE
 # The builder clocks the top's registers and clock gates. The partitions' clock pins
-# leave the clock net before it and get their own LVT trunk along the spine after it,
+# leave the clock net before it and get their own trunk along the spine after it,
 # and the earlier of the two trees is delayed at its root to balance their means.
+# Every clock cell is SLVT, as in the partition's tree, so that a balance set at SS
+# holds at FF: an LVT stage keeps 0.52 to 0.56 of its SS delay at FF, an SLVT
+# BUFx16f 0.56 to 0.58.
 export PRE_CTS_TCL      = $(XC_ROOT)/flow/xc_top/pre_cts.tcl
-export CTS_BUF_LIST     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST     = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export XC_SDC_FILE      = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(XC_ROOT)/flow/xc_top/post_cts.tcl
@@ -89,6 +92,13 @@ export SKIP_BUFFER_REMOVAL = 1
 # The technology LEF has no antenna rules, so both repairs find nothing to do here.
 # They stay on for a kit view that has them.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Clock nets from M5 up. From M4, global route overflowed at u_port1's fabric pins
+# (23 gcells; two M5 pins share a gcell that lies partly inside the partition) and,
+# with the register tree off the port net, on the drop over u_port1, which it put
+# on M5 through the partition (193 gcells). From M5, the same tree-stage database
+# routed globally with no overflow.
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(XC_ROOT)/flow/xc_top/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISH

@@ -7,11 +7,12 @@ estimate_parasitics -placement
 # of the spine, then to each column in two stages: 225 um west and east to the outer
 # columns, and 112 um east and back for the middle column, so that every column
 # has the same wire and the same cells at every corner. Each column tap feeds a
-# buffer beside the clock pin of the partition above and below it. LVT BUFx16f.
+# buffer beside the clock pin of the partition above and below it. SLVT BUFx16f,
+# which reach the pins about 49 ps earlier than LVT at SS.
 source $::env(XC_ROOT)/flow/xc_top/plan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set ::xc_trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set ::xc_trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set port_net [[$block findBTerm clk] getNet]
 
 proc xc_clock_buffer {name x y input} {
@@ -34,8 +35,8 @@ set centre_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2
 # No buffer can stand over u_port1, so the drop from the north channel to the spine
 # is one stage of about 155 um, routed on M7 above the partition.
 set y [expr {[ord::dbu_to_microns [$pin_box yMin]] - 4.0}]
-set net [xc_clock_buffer clock_trunk_0 $centre_x $y $port_net]
-set centre_net [xc_clock_buffer clock_trunk_centre $centre_x $middle_y $net]
+set drop_net [xc_clock_buffer clock_trunk_0 $centre_x $y $port_net]
+set centre_net [xc_clock_buffer clock_trunk_centre $centre_x $middle_y $drop_net]
 
 set partitions {}
 foreach inst [$block getInsts] {
@@ -62,6 +63,20 @@ foreach tap_x [lsort -real [dict keys $partitions]] {
   incr column
 }
 set_dont_touch [get_cells {clock_trunk_* clock_branch_* clock_leaf_*}]
+
+# REGISTER TREE ROOT
+# The tree builder hangs the top's register tree on the port net, which then ran
+# 155 um from the pin down to the spine with no buffer: 265 ps and 671 ps of slew at
+# SS on a trial of the release build. The register tree takes the output of the
+# buffer under the pin instead, so that the port drives that buffer only. Taken from
+# the trunk's spine buffer, the drop over u_port1 carried one clock net, and global
+# route put it on layers blocked by the partition (193 gcells, trial s2).
+foreach iterm [$port_net getITerms] {
+  if {[[$iterm getInst] getName] ne "clock_trunk_0"} {
+    $iterm disconnect
+    $iterm connect $drop_net
+  }
+}
 source $::env(XC_ROOT)/flow/xc_top/lockup_clock.tcl
 xc_reclock_entry_lockups
 set_dont_touch [get_cells clock_lockup_*]
@@ -88,9 +103,9 @@ proc xc_late_arrival {pin} {
 # The middle column's two branch stages stand at the centre with no wire, so on
 # run p its pins were clocked 42 to 64 ps before the outer columns' (299 against
 # 341 to 363 ps at SS, routed). A column earlier than the latest by more than 5 ps
-# gets LVT BUFx4 stages between its last branch buffer and its two leaf buffers,
+# gets SLVT BUFx4 stages between its last branch buffer and its two leaf buffers,
 # sized from the measured delay of a stage.
-set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set columns [dict create]
 foreach inst [$block getInsts] {
   if {[string match clock_leaf_* [$inst getName]]} {
@@ -208,14 +223,17 @@ lassign [xc_means] partition_mean register_mean
 utl::info FLW 951 [format "clock means before balance: partitions %.1f ps, registers %.1f ps" \
   [expr {1e12 * $partition_mean}] [expr {1e12 * $register_mean}]]
 
-# The delay chain goes between the port net and the earlier tree's first buffer,
-# spread along the wire towards it. A first chain at a nominal 25 ps a stage gives
+# The delay chain goes between the buffer under the pin and the earlier tree's
+# first buffer, spread along the wire towards it. A first chain at a nominal 25 ps a stage gives
 # each stage's real delay, from which the second chain is sized.
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set early_loads {}
-foreach iterm [$port_net getITerms] {
+foreach iterm [$drop_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} {
+    continue
+  }
   set name [[$iterm getInst] getName]
-  if {($partition_mean < $register_mean) == ($name eq "clock_trunk_0")} {
+  if {($partition_mean < $register_mean) == ($name eq "clock_trunk_centre")} {
     lappend early_loads $iterm
   }
 }
@@ -227,9 +245,9 @@ set start_x [expr {round($centre_x * $dbu)}]
 set start_y [expr {round(($middle_y + 10.0) * $dbu)}]
 
 proc xc_balance_chain {count} {
-  upvar block block port_net port_net delay_master delay_master early_loads early_loads
+  upvar block block drop_net drop_net delay_master delay_master early_loads early_loads
   upvar start_x start_x start_y start_y end_x end_x end_y end_y
-  set net $port_net
+  set net $drop_net
   for {set k 1} {$k <= $count} {incr k} {
     set buffer [odb::dbInst_create $block $delay_master clock_balance_$k]
     set fraction [expr {double($k) / ($count + 1)}]
@@ -248,10 +266,10 @@ proc xc_balance_chain {count} {
 }
 
 proc xc_remove_chain {count} {
-  upvar block block port_net port_net early_loads early_loads
+  upvar block block drop_net drop_net early_loads early_loads
   foreach iterm $early_loads {
     $iterm disconnect
-    $iterm connect $port_net
+    $iterm connect $drop_net
   }
   for {set k 1} {$k <= $count} {incr k} {
     odb::dbInst_destroy [$block findInst clock_balance_$k]
