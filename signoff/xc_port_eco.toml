@@ -62,7 +62,7 @@ except = [
   "u_egress_write/place17737",
   "u_egress_write/place19930",
 ]
-reason = "the classifier's deletable logic is replaced in the egress write unit: the listed gates and repair buffers computed the old class (idle only) and are removed, and new cells compute the new one (idle or fault ordered set); every other cell keeps its place. The names are those of the patch on the release build's routed partition (flow/eco_patch.py writes them as remove lines)"
+reason = "the classifier's deletable logic is replaced in the egress write unit: the listed gates and repair buffers computed the old class (idle only) and are removed, and new cells compute the new one (idle or fault ordered set); every other cell keeps its place. The names are those of the patch on build s, the routed partition of the release run (flow/eco_patch.py writes them as remove lines)"
 
 [[goal]]
 figure = "cells_added"

@@ -1,10 +1,11 @@
-xc_port: fault-deletion ECO on the release build's routed partition
-===================================================================
+xc_port: fault-deletion ECO on build s
+======================================
 
-``make eco-fault-xc_port NUM_CORES=2`` ran as one command on a copy of the release
-build's routed partition (RTL of commit 8dfa95a, the base revision). The stage took
-49 minutes, 29 of them in the detailed route. The SRAM has a typical view only, so
-every timing figure through it is an estimate.
+``make eco-fault-xc_port NUM_CORES=2`` of commit 6705ec6 ran as one command on a
+copy of build s, the routed partition of the release run (RTL of commit 8dfa95a,
+the base revision). The stage took 49 minutes, 29 of them in the detailed route.
+The SRAM has a typical view only, so every timing figure through it is an
+estimate.
 
 Patch and edits
 ---------------

@@ -49,8 +49,11 @@ The design is **not signed off**.
   (`runs/xc_port_eco_trial.rst`). On build s, `make eco-fault-xc_port` of
   commit 6705ec6 added 82 cells, removed 43 and moved none, rerouted 326
   nets from the DEF with 0 router violations, and left every other net's wires
-  as they were. Neither revision has a sign-off run of its layout yet, and `v1.0`
-  is not tagged.
+  as they were. Its sign-off (`--only frozen,equiv,routing,drc`) passes equiv
+  and frozen, and fails routing and drc on 80 corner-spacing and end-of-line
+  violations against the held nets, which the router does not apply to special
+  wires. The flow's final report reads -234.65 ps of setup at SS through the
+  unsized new cells (`runs/xc_port_s_eco.rst`). `v1.0` is not tagged.
 
 ![xc_port routed, build s](runs/xc_port_s_route.png)
 
