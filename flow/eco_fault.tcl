@@ -149,6 +149,48 @@ foreach inst $added {
   dict unset start_places [$inst getName]
 }
 
+# TIMING
+# The new cone comes from synthesis without the routed loads, and the classifier's
+# outputs feed the adaptation loop: routed without this step, build s's ECO read
+# -234.65 ps of setup at SS against -12.48 ps on the base. Every other cell and
+# every net that reaches no new cell is kept as it is while repair_timing sizes the
+# new cells and buffers their nets, so repairs stay inside the patch.
+set new_nets {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set new_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set kept_insts {}
+set kept_nets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_places [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept_insts $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_last_gasp
+foreach inst $kept_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getName]] && [lsearch -exact $added $inst] < 0} {
+    lappend added $inst
+  }
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
