@@ -72,9 +72,9 @@ for net in block.getNets():
 print("[INFO FLW-0990] ECO: held nets %d, special shapes %d, changed nets %d" % (len(held), boxes, len(changed)))
 
 # DETAILED ROUTE
-# Every try but the last stops after eight passes, ahead of the first stubborn-tiles
-# pass: on the partition that pass took the router from 8.8 to 22 GB, and the shorts
-# left against held nets did not clear in the passes after it.
+# Every try but the last stops after eight passes. On the partition the router's
+# first stubborn-tiles pass took it from 8.8 to 19 or 22 GB, and shorts left
+# against held nets did not clear in the passes after it.
 design.evalTclString("source %s" % os.environ["FASTROUTE_TCL"])
 design.evalTclString("read_guides %s" % os.path.join(results, "eco_fault.guide"))
 drc_report = os.path.join(reports, "5_eco_fault_drc.rpt")
