@@ -146,6 +146,56 @@ them for the loads of the routed design::
     ...
     943.22 ^ u_egress_write/eco_cell26/Y (BUFx2_ASAP7_75t_L)
 
+Sizing the new cells
+--------------------
+
+``flow/eco_fault.tcl`` now runs ``repair_timing -setup`` on placement parasitics
+after the new cells are placed, with every other cell and every net that reaches
+no new cell set dont-touch. On build s it resized 71 new cells (55 of them to a
+faster threshold voltage) and added 4 buffers::
+
+    Iter | Removed | Resized | Inserted | ... |    WNS   |   StTNS    | Viol
+       0*|       0 |       0 |        0 | ... | -215.073 |   -32486.9 |  174
+    final|       0 |      71 |        4 | ... |  -90.070 |   -26485.0 |  105
+
+The whole stage ran again from commit 3b55891, in 61 minutes::
+
+    [INFO FLW-0985] ECO: cells added 86, removed 43, moved 0; pins moved 4
+    [INFO FLW-0986] ECO: nets rerouted 320
+
+Its first try left 12 violations after eight passes (peak 19.3 GB, in a
+stubborn-tiles pass), 7 held nets were routed again, and the second try ended with
+0 in 16 min 33 s (peak 12.4 GB). 327 nets were spliced and the 85,110 others kept
+their wires exactly. The flow's final report after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO without sizing
+     - ECO with sizing
+   * - setup WNS, SS
+     - -12.48 ps
+     - -234.65 ps
+     - -101.39 ps
+   * - setup TNS, SS
+     - -68.40 ps
+     - -12,303.87 ps
+     - -1,636.09 ps
+   * - setup endpoints failing
+     - 11
+     - 123
+     - 52
+   * - hold WNS, FF
+     - +6.43 ps
+     - +5.27 ps
+     - +5.20 ps
+
+The worst path is the same cone, from ``u_egress_write/block_in[72]`` to
+``u_egress_adapt/operand[144]``, now in SLVT cells. The existing cells that
+drive the cone were kept out of the repair.
+
 Figures
 -------
 
@@ -153,7 +203,7 @@ Figures
    :header-rows: 1
 
    * - figure
-     - value
+     - value (first run, without sizing)
    * - cells added, removed, moved
      - 82, 43, 0 (goals: at most 150 added, 400 moved)
    * - nets routed again
@@ -175,7 +225,8 @@ What failed and what was not run
 - The routing and drc checks fail, as above. The route stage needs the held nets'
   corner and end-of-line rules in the router's view, which special wires do not
   give.
-- Setup fails by 234.65 ps at SS. The new cells need sizing on the routed loads
-  before the route.
-- Sign-off's ``goals`` and ``slack`` checks were not run.
+- Setup fails by 234.65 ps at SS without sizing and by 101.39 ps with it, in the
+  flow's final report. Sizing the new cells alone does not close the loop path.
+- Sign-off's ``goals`` check was not run, nor routing and drc on the second run,
+  whose route has the same held nets.
 - The top's ECO configuration and ``make eco-fault-xc_top`` were not run.

@@ -53,7 +53,8 @@ The design is **not signed off**.
   and frozen, and fails routing and drc on 80 corner-spacing and end-of-line
   violations against the held nets, which the router does not apply to special
   wires. The flow's final report reads -234.65 ps of setup at SS through the
-  unsized new cells (`runs/xc_port_s_eco.rst`). `v1.0` is not tagged.
+  new cells, and -101.39 ps with them sized in the stage
+  (`runs/xc_port_s_eco.rst`). `v1.0` is not tagged.
 
 ![xc_port routed, build s](runs/xc_port_s_route.png)
 
