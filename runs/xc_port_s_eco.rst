@@ -194,7 +194,17 @@ their wires exactly. The flow's final report after it:
 
 The worst path is the same cone, from ``u_egress_write/block_in[72]`` to
 ``u_egress_adapt/operand[144]``, now in SLVT cells. The existing cells that
-drive the cone were kept out of the repair.
+drive the cone were kept out of the repair. Sign-off on this run
+(``--only frozen,slack`` and ``--only equiv``)::
+
+    PASS  frozen       7 of 7 items passed, 109 s
+    OPEN  slack        34 of 36 items passed, 322 s
+            fail setup/func/SS: -0.10139 ns (at least 0), u_egress_write/block_in[72]$_DFF_P_/QN
+              to u_egress_adapt/operand[144]$_DFF_P_/D; 47 of 14001 endpoints miss, by 1.601 ns in all
+            fail output_setup/func/SS: -0.001463 ns (at least 0), u_egress_adapt/u_output_fifo/
+              read_pointer[1]$_SDFF_PN0_/QN to tx_data[106]; 1 of 373 endpoints miss
+    figures: period_ns=0.914 setup_slack_ns=-0.10139 hold_slack_ns=0.005198
+    PASS  equiv        6 of 6 items passed, 33 s
 
 Figures
 -------
@@ -225,8 +235,9 @@ What failed and what was not run
 - The routing and drc checks fail, as above. The route stage needs the held nets'
   corner and end-of-line rules in the router's view, which special wires do not
   give.
-- Setup fails by 234.65 ps at SS without sizing and by 101.39 ps with it, in the
-  flow's final report. Sizing the new cells alone does not close the loop path.
+- Setup fails by 234.65 ps at SS without sizing (flow's final report) and by
+  101.39 ps with it (flow's report and sign-off alike). Sizing the new cells alone
+  does not close the loop path.
 - Sign-off's ``goals`` check was not run, nor routing and drc on the second run,
   whose route has the same held nets.
 - The top's ECO configuration and ``make eco-fault-xc_top`` were not run.
