@@ -53,7 +53,7 @@ and routed the changed nets on two threads.
    * - 1
      - 316
      - 8
-     - 12 shorts, 10 of them against held signal nets
+     - 12 shorts, 11 of them against 10 held signal nets
      - 9.1 GB
      - 13 min 44 s
    * - 2 (those 10 nets unrouted too)
@@ -63,11 +63,11 @@ and routed the changed nets on two threads.
      - 9.2 GB
      - 15 min 19 s
 
-The first run had no pass limit and was stopped by hand. Its 7 shorts (6 on M2, 1 on
-M3) are of the kind that build p left, between a new cell's net and a held net over
-it. The stage now
-stops every try but the last after eight passes, and lists the held signal nets that
-a violation names for the next try. The second try ended clean::
+The first run had no pass limit and was stopped by hand. Its 7 shorts (6 on M2, 1
+on M3) are of the kind that build p left, between a new cell's net and a held net
+over it. The stage now stops every try but the last after eight passes, and lists
+the held signal nets that a violation names for the next try. The second try ended
+clean::
 
     [INFO DRT-0199]   Number of violations = 0.
     [INFO FLW-0993] ECO: detailed route violations 0
