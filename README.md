@@ -205,7 +205,8 @@ top's mutant draw catches 26 of 30 (86.7%) and 18 of 20 in control logic
 
 The ECO's layout is made on the base revision's routed partition by `make
 eco-fault-xc_port`. The patched RTL is synthesized, `flow/eco_patch.py` compares
-its cones with the routed netlist and writes the patch, and `flow/eco_fault.tcl`
+its cones with the routed netlist and writes the patch (it needs python-sat, which
+`pip install python-sat` gives), and `flow/eco_fault.tcl`
 makes the edits and places the new cells with every other cell locked. The changed
 nets are routed in detail in a session read from the DEF, in which every other net
 is a special net (`flow/eco_fault_route.py`), and their wires are copied into the
