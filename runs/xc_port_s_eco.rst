@@ -238,6 +238,7 @@ What failed and what was not run
 - Setup fails by 234.65 ps at SS without sizing (flow's final report) and by
   101.39 ps with it (flow's report and sign-off alike). Sizing the new cells alone
   does not close the loop path.
-- Sign-off's ``goals`` check was not run, nor routing and drc on the second run,
-  whose route has the same held nets.
+- The routing check on the second run finds 80 violations of the same kinds
+  again (corner spacing 16 on M2, 45 on M3, 5 on M4; end-of-line 14 on M4 and
+  M5). Its drc check and sign-off's ``goals`` check were not run.
 - The top's ECO configuration and ``make eco-fault-xc_top`` were not run.
