@@ -5,9 +5,13 @@ PYTHON      ?= python3
 VARIANT     ?= base
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command line.
-# DFFHQx4 has no scan twin. SLVT is kept out of synthesis and left to repair.
-DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
-DONT_USE_SYNTH = $(DONT_USE) *_ASAP7_75t_SL
+# DFFHQx4 has no scan twin. SLVT is kept out of synthesis and left to repair. The
+# platform bars every *xp* cell, and with it the HB delay cells: they are freed for
+# hold repair, since HB4xp67 gives 2.6 times the delay of BUFx2 for 1.4 times its
+# area at FF, and scan shift paths took most of 8,678 BUFx2 hold buffers on build s.
+DONT_USE       = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+	AOI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* OAI31xp67_ASAP7* DFFHQx4_ASAP7*
+DONT_USE_SYNTH = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
 # ORFS makes some files as a side product of a stage, without a rule of their own
 # (2_1_floorplan.sdc), so its make runs one job at a time, also under make -j.

@@ -15,6 +15,14 @@ if {![info exists ::env(XC_FLOW)]} {
   set_false_path -setup -from [get_ports {scan_en scan_mode}]
 }
 
+# DESIGN RULES
+# Repair splits nets of more than 40 loads. The estimates count no router vias, which
+# carry half of the routed resistance. The worst slew of build s, 340 ps at SS against
+# 320 ps, was on a 59-load net that placement estimated at 62 ps, routed with 375 vias.
+if {[info exists ::env(XC_FLOW)]} {
+  set_max_fanout 40 [current_design]
+}
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
