@@ -213,24 +213,31 @@ check-floorplan:
 # SIGN-OFF
 # Both levels and both revisions to GDS, the sign-off command on every configuration,
 # the project's own checks and the hand-off views. The steps form one graph that a
-# second make runs side by side. The top is placed, clocked and routed on the views of
-# the partition's clock tree while the partition routes, and its routed ECO and final
-# stage read the routed partition's views. The partition's sign-off and its functional
-# ECO run while the top routes. The two detailed routes share the machine: 10 threads
-# for the partition (about 30 GB at 12) and 4 for the top (about 18 GB at 8).
+# second make runs side by side. The top is placed, clocked and globally routed on the
+# views of the partition's clock tree while the partition routes, and its routed ECO
+# and final stage read the routed partition's views. The two detailed routes run one
+# after the other, each with most of the machine: together they took 47 GB of 48 on
+# the release run of 829ff3a (partition 30 GB at 10 threads, top 16.5 GB at 4), which
+# left the functional ECO's route to the kernel's memory killer. The partition's final
+# stage and its sign-off run beside the top's detailed route, and the functional ECO
+# waits for that route to end.
 # --keep-going lets every step that can run finish, so that every report is written,
 # and any failed step fails the target.
 SIGNOFF_PORT_CORES ?= 10
 SIGNOFF_TOP_CORES  ?= 4
+SIGNOFF_ROUTE_CORES ?= 10
+SIGNOFF_FINAL_CORES ?= 4
 SIGNOFF_ECO_CORES  ?= 2
 SIGNOFF_RUN_JOBS   ?= 4
 CTS_VIEWS = $(ROOT)/build/xc_port/abstract_cts
 
-SIGNOFF_STEPS = signoff-port-cts signoff-port-final signoff-top-route signoff-top-final \
+SIGNOFF_STEPS = signoff-port-cts signoff-port-route signoff-port-final signoff-top-grt \
+	signoff-top-route signoff-top-final \
 	signoff-eco-port signoff-eco-top signoff-checks signoff-views \
 	$(addprefix signoff-run-,xc_port xc_top xc_port_eco xc_top_eco)
 
-.PHONY: signoff abstract-cts-xc_port route-top-on-cts-views final-top-on-routed-views $(SIGNOFF_STEPS)
+.PHONY: signoff abstract-cts-xc_port grt-top-on-cts-views route-top-on-cts-views final-top-on-routed-views \
+	$(SIGNOFF_STEPS)
 
 signoff:
 	$(MAKE) --no-print-directory --jobs=6 --keep-going signoff-run-xc_port signoff-run-xc_top \
@@ -244,12 +251,15 @@ abstract-cts-xc_port:
 	done
 
 # Called directly, so that make's dependency on the routed partition stays out.
-route-top-on-cts-views:
+grt-top-on-cts-views:
 	$(call orfs,xc_top,$(DONT_USE_SYNTH)) XC_ABSTRACT_DIR=$(CTS_VIEWS) synth
 	$(call orfs,xc_top,$(DONT_USE)) XC_ABSTRACT_DIR=$(CTS_VIEWS) floorplan place place_repair_timing
 	cp -p $(call results,xc_top)/3_6_place_repair_timing.odb $(call results,xc_top)/3_place.odb
 	$(call orfs,xc_top,$(DONT_USE)) XC_ABSTRACT_DIR=$(CTS_VIEWS) RUN_SCRIPT=$(ROOT)/flow/report_place.tcl run
-	$(call orfs,xc_top,$(DONT_USE)) XC_ABSTRACT_DIR=$(CTS_VIEWS) cts route
+	$(call orfs,xc_top,$(DONT_USE)) XC_ABSTRACT_DIR=$(CTS_VIEWS) cts grt
+
+route-top-on-cts-views:
+	$(call orfs,xc_top,$(DONT_USE)) XC_ABSTRACT_DIR=$(CTS_VIEWS) route
 
 # The routed partition's views are newer than the top's synthesis, so make's own
 # targets would build the top again from synthesis: the do- targets run the stages
@@ -264,16 +274,22 @@ signoff-port-cts:
 	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_PORT_CORES) cts-xc_port
 	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_PORT_CORES) abstract-cts-xc_port
 
-signoff-port-final: signoff-port-cts
-	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_PORT_CORES) abstract-xc_port
+signoff-port-route: signoff-port-cts
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_ROUTE_CORES) route-xc_port
 
-signoff-top-route: signoff-port-cts
-	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_TOP_CORES) route-top-on-cts-views
+signoff-port-final: signoff-port-route
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_FINAL_CORES) abstract-xc_port
+
+signoff-top-grt: signoff-port-cts
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_TOP_CORES) grt-top-on-cts-views
+
+signoff-top-route: signoff-top-grt signoff-port-route
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_ROUTE_CORES) route-top-on-cts-views
 
 signoff-top-final: signoff-port-final signoff-top-route
 	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_PORT_CORES) final-top-on-routed-views
 
-signoff-eco-port: signoff-port-final
+signoff-eco-port: signoff-port-final signoff-top-route
 	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_ECO_CORES) eco-fault-xc_port
 
 signoff-eco-top: signoff-eco-port signoff-top-final
