@@ -19,8 +19,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/5_route_eco_vt.spef
 write_spef $spef
+source $::env(XC_ROOT)/flow/spef.tcl
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  xc_read_spef -corner $corner $spef
 }
 
 proc xc_report {} {
@@ -47,7 +48,10 @@ set_dont_touch [get_cells -quiet {clkbuf_* clkload* clock_* delaybuf_* sram_cloc
 # guides of the swapped cells' nets; the routed wires stay as they are.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp
+# The margin covers the port budgets, which count from a register's clock arrival
+# that sign-off measures on its own: on build t this session read +0.15 ps after
+# its swaps, and sign-off -2.1 ps at the tx_ready input.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -skip_last_gasp
 
 # SLEW
 # Extraction puts pins over the 320 ps slew limit that the estimates before routing

@@ -5,7 +5,9 @@
 rename ::read_spef ::xc_read_spef_all
 proc ::read_spef {args} {
   foreach corner $::env(CORNERS) {
+    sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} [lindex $args end]] 1]
     ::xc_read_spef_all -corner $corner {*}$args
+    sta::set_path_divider /
   }
 }
 

@@ -34,7 +34,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set spef $::env(RESULTS_DIR)/$stage.spef
 if {[file exists $spef]} {
-  read_spef $spef
+  source $::env(XC_ROOT)/flow/spef.tcl
+  xc_read_spef $spef
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {

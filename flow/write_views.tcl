@@ -18,6 +18,7 @@ if {[info exists ::env(XC_PARTITION_VIEWS)]} {
   read_liberty $::env(XC_PARTITION_VIEWS)/xc_port_$corner.lib
 }
 read_db $database
+source $::env(XC_ROOT)/flow/spef.tcl
 
 switch $view {
   physical {
@@ -57,7 +58,7 @@ switch $view {
     # The scan controls stay free, as in the flow, so the view keeps the scan arcs.
     set ::clock_tree_built 1
     read_sdc $filtered
-    read_spef $output/${design}_$corner.spef
+    xc_read_spef $output/${design}_$corner.spef
 
     # The chip adds its own latency up to the clock pin.
     set_clock_latency -source 0 [all_clocks]
@@ -70,7 +71,7 @@ switch $view {
     unset -nocomplain ::env(XC_FLOW) ::env(XC_ABSTRACT)
     set ::clock_tree_built 1
     read_sdc $::env(XC_ROOT)/constraints/$design.$mode.sdc
-    read_spef $output/${design}_$corner.spef
+    xc_read_spef $output/${design}_$corner.spef
     write_sdc -no_timestamp $output/${design}_$mode.sdc
   }
 

@@ -62,7 +62,8 @@ if {$::env(XC_LEVEL) eq "xc_top"} {
 # CLOCK TREE
 if {[info exists ::env(XC_SDC)]} {
   if {[info exists ::env(XC_SPEF)]} {
-    read_spef $::env(XC_SPEF)
+    source [file join [file dirname [info script]] .. flow spef.tcl]
+    xc_read_spef $::env(XC_SPEF)
   } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5

@@ -13,9 +13,10 @@ if {[llength $partitions] != 6} {
   puts "FLAT ERROR [llength $partitions] partition instances"
   exit 1
 }
-read_spef $::env(XC_TOP_SPEF)
+source [file join [file dirname [info script]] .. flow spef.tcl]
+xc_read_spef $::env(XC_TOP_SPEF)
 foreach instance $partitions {
-  read_spef -path $instance $::env(XC_PORT_SPEF)
+  xc_read_spef -path $instance $::env(XC_PORT_SPEF)
 }
 
 # CONSTRAINTS
@@ -25,7 +26,7 @@ if {$::env(XC_TREE_BUILT)} {
 }
 read_sdc $::env(XC_SDC)
 # The SDC's set_load on the top's outputs is timed only once their nets are read again.
-read_spef $::env(XC_TOP_SPEF)
+xc_read_spef $::env(XC_TOP_SPEF)
 # The partition's own rule: the SRAM has a typical view only, so it carries twice the
 # cell derate, as in the partition's SDC.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]

@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage [expr {[info exists ::env(XC_STAGE)] ? $::env(XC_STAGE) : "4_1_cts"}]
 read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(XC_ROOT)/flow/spef.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Functional mode as sign-off reads it, with the tree built.
@@ -15,7 +16,7 @@ if {[string match 6_* $stage] || [string match 5_2* $stage]} {
   set spef $::env(WORK_HOME)/$::env(FLOW_VARIANT).$stage.spef
   write_spef $spef
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    xc_read_spef -corner $corner $spef
   }
 } else {
   estimate_parasitics -placement
