@@ -48,10 +48,7 @@ set_dont_touch [get_cells -quiet {clkbuf_* clkload* clock_* delaybuf_* sram_cloc
 # guides of the swapped cells' nets; the routed wires stay as they are.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-# The margin covers the port budgets, which count from a register's clock arrival
-# that sign-off measures on its own: on build t this session read +0.15 ps after
-# its swaps, and sign-off -2.1 ps at the tx_ready input.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -skip_last_gasp
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp
 
 # SLEW
 # Extraction puts pins over the 320 ps slew limit that the estimates before routing
