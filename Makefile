@@ -19,6 +19,7 @@ orfs = $(MAKE) --no-print-directory --jobs=1 -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(2)"
 
 results = $(ROOT)/build/$(1)/results/asap7/$(1)/$(VARIANT)
+reports = $(ROOT)/build/$(1)/reports/asap7/$(1)/$(VARIANT)
 
 LEVELS = xc_port xc_top
 
@@ -437,6 +438,7 @@ ECO_RTL_LIST = $(ROOT)/build/eco/rtl_files.txt
 ECO_BASE    ?= $(ROOT)/build/xc_port/results/asap7/xc_port/base
 ECO_LIBERTY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_TRIES    = 1 2 3
+ECO_REPAIR_ROUNDS = 1 2 3 4
 # The flow reads its start database relative to the results folder.
 ECO_START    = $(shell realpath -m --relative-to=$(ROOT)/build/xc_port/results/asap7/xc_port/eco $(ECO_BASE))
 
@@ -468,6 +470,32 @@ eco-fault-xc_port: eco-source
 	cd $(call results,xc_port) && openroad -python -no_splash -exit $(ROOT)/flow/eco_fault_splice.py \
 		--placed 5_eco_fault_placed.odb --routed 5_eco_fault_scratch.odb --start $(ECO_BASE)/6_final.odb \
 		--nets eco_fault_nets.txt --deleted eco_fault_nets_deleted.txt --output 5_eco_fault_routed.odb
+	cp $(call results,xc_port)/eco_fault_nets.txt $(call results,xc_port)/eco_fault_check.txt
+	for round in $(ECO_REPAIR_ROUNDS); do \
+		XC_ECO_CHECK_ODB=$(call results,xc_port)/5_eco_fault_routed.odb \
+			XC_ECO_CHECK_NETS=$(call results,xc_port)/eco_fault_check.txt \
+			XC_ECO_CHECK_NAMED=$(call results,xc_port)/eco_fault_repair.txt \
+			XC_ECO_CHECK_REPORT=$(call reports,xc_port)/5_eco_fault_check_$$round.rpt \
+			XC_ECO_CHECK_DEF=$(call results,xc_port)/5_eco_fault_routed.def XC_ECO_CHECK_START=$(ECO_BASE)/6_final.odb \
+			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_check.py \
+			RUN_LOG_NAME_STEM=5_eco_fault_check_$$round run || exit 1; \
+		[ -s $(call results,xc_port)/eco_fault_repair.txt ] || break; \
+		if [ $$round = $(lastword $(ECO_REPAIR_ROUNDS)) ]; then \
+			echo "ECO: design rule markers on routed nets after $$round checks"; exit 1; \
+		fi; \
+		XC_ECO_ROUTE_DEF=$(call results,xc_port)/5_eco_fault_routed.def \
+			XC_ECO_ROUTE_NETS=$(call results,xc_port)/eco_fault_repair.txt \
+			XC_ECO_ROUTE_OUTPUT=$(call results,xc_port)/5_eco_fault_repair.odb \
+			XC_ECO_ROUTE_REPORT=$(call reports,xc_port)/5_eco_fault_repair_$$round.rpt \
+			XC_ECO_NEAR_UM=1 XC_ECO_LAST_TRY=1 XC_ECO_RETRY=$(call results,xc_port)/eco_fault_retry.txt \
+			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_route.py \
+			RUN_LOG_NAME_STEM=5_eco_fault_repair_$$round run || exit 1; \
+		mv $(call results,xc_port)/5_eco_fault_routed.odb $(call results,xc_port)/5_eco_fault_unrepaired.odb; \
+		(cd $(call results,xc_port) && openroad -python -no_splash -exit $(ROOT)/flow/eco_fault_splice.py \
+			--placed 5_eco_fault_unrepaired.odb --routed 5_eco_fault_repair.odb --start 5_eco_fault_unrepaired.odb \
+			--nets eco_fault_repair.txt --deleted /dev/null --output 5_eco_fault_routed.odb) || exit 1; \
+		cp $(call results,xc_port)/eco_fault_repair.txt $(call results,xc_port)/eco_fault_check.txt; \
+	done
 	$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_fill.tcl RUN_LOG_NAME_STEM=5_eco_fault_fill run
 	cp $(ECO_BASE)/6_final.sdc $(call results,xc_port)/5_route.sdc
 	$(call orfs,xc_port,$(DONT_USE)) do-finish do-gds

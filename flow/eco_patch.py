@@ -758,15 +758,119 @@ def main():
         plan_instances.append((instance, new.masters[name], connections))
         return output_net
 
+    # OLD FUNCTION KEPT
+    # Where a changed net's new function is its old one or a further term (the fault
+    # ordered set added to idle), the routed net and each copy of it keep their old
+    # driver and cone, and an OR of the old value and the term takes over their sinks.
+    # The old paths then gain one gate, and the term's cone runs beside them. The
+    # shallowest net of the new cone that serves as the term is taken.
+    def depths(netlist, keys):
+        memo = {}
+
+        def depth(net):
+            if net in memo:
+                return memo[net]
+            driver = netlist.driver.get(net)
+            if keys.get(net) is not None or driver is None or driver[0] in ("port", "const"):
+                memo[net] = 0
+                return 0
+            name = driver[0]
+            inputs = [netlist.pins[name][item] for item in library[netlist.masters[name]]["inputs"]
+                      if item in netlist.pins[name]]
+            memo[net] = 1 + max([depth(item) for item in inputs] or [0])
+            return memo[net]
+
+        return depth
+
+    new_depth = depths(new, new_keys)
+
+    def or_term(new_net, routed_net):
+        encoder = Encoder()
+        encoder.clauses.append([-encoder.key(("const", 0))])
+        encoder.clauses.append([encoder.key(("const", 1))])
+        memos = {}
+        target = new_side.encode(encoder, new_net, memos)
+        old_value = routed_plain.encode(encoder, routed_net, memos)
+        terms = set()
+        for instance in cone(new, new_net, lambda item: new_keys.get(item) is not None and item != new_net):
+            for item, net in new.pins[instance].items():
+                if item in library[new.masters[instance]]["outputs"] and net != new_net:
+                    terms.add(net)
+        values = {term: new_side.encode(encoder, term, memos) for term in terms}
+
+        def holds(assumptions):
+            with Solver(name="minisat22", bootstrap_with=encoder.clauses) as solver:
+                return not solver.solve(assumptions=assumptions)
+
+        single = None
+        for term in sorted(terms, key=lambda item: (new_depth(item), item)):
+            merged = encoder.gate("or", [old_value, values[term]])
+            if holds([encoder.gate("xor", [target, merged])]):
+                single = term
+                break
+
+        # The term may also be an AND of nets that are 1 wherever the new function
+        # adds to the old one. All of them together are tried first, then each is
+        # dropped in turn, deepest first, while the AND still implies the new function.
+        needed = [term for term in terms if holds([target, -old_value, -values[term]])]
+        members = sorted(needed, key=lambda item: (new_depth(item), item))
+        if not members or not holds([encoder.gate("and", [values[item] for item in members]), -target]):
+            return (single,) if single else None
+        for term in reversed(list(members)):
+            rest = [item for item in members if item != term]
+            if rest and holds([encoder.gate("and", [values[item] for item in rest]), -target]):
+                members = rest
+        and_depth = 1 + max(new_depth(item) for item in members) if len(members) > 1 else new_depth(members[0])
+        if len(members) <= 5 and (single is None or and_depth < new_depth(single)):
+            return tuple(members)
+        return (single,) if single else None
+
+    kept_points = {}
+    for kind, name, pin, new_net, routed_net in changed:
+        if kind == "net":
+            term = or_term(new_net, routed_net)
+            if term is not None:
+                kept_points[routed_net] = term
+                print("  %s = old value + %s (depth %d of %d)"
+                      % (name, " & ".join(term), max(new_depth(item) for item in term) + (len(term) > 1),
+                         new_depth(new_net)))
+    redirects = []
+    for routed_net, term in sorted(kept_points.items()):
+        root[0] = routed_net
+        inputs = [realize(item) for item in term]
+        root[0] = None
+        term_net = inputs[0]
+        if len(inputs) > 1:
+            counter[0] += 1
+            term_net = "%s/%snet%d" % (args.scope[0], args.prefix, counter[0])
+            plan_nets.append(term_net)
+            connections = dict(zip("ABCDE", inputs))
+            connections["Y"] = term_net
+            master = "AND%dx%d_ASAP7_75t_R" % (len(inputs), 2 if len(inputs) < 3 else 1)
+            plan_instances.append(("%s/%scell%d" % (args.scope[0], args.prefix, counter[0]), master, connections))
+        copies = [routed_net] + sorted(net for net, root_net in aliases.items() if root_net == routed_net)
+        for net in copies:
+            driver_name, driver_pin = routed.driver[net]
+            counter[0] += 1
+            old_net = "%s/%snet%d" % (args.scope[0], args.prefix, counter[0])
+            plan_nets.append(old_net)
+            redirects.append((driver_name, driver_pin, old_net))
+            plan_instances.append(("%s/%scell%d" % (args.scope[0], args.prefix, counter[0]), "OR2x2_ASAP7_75t_R",
+                                   {"A": old_net, "B": term_net, "Y": net}))
+
     moves = []
     drivers_cut = []
     for net, root_net in sorted(aliases.items()):
+        if root_net in kept_points:
+            continue
         for sink, sink_pin in routed.sinks[net]:
             if sink != "port":
                 moves.append((sink, sink_pin, root_net))
     for kind, name, pin, new_net, routed_net in changed:
         if kind == "pin":
             moves.append((name, pin, realize(new_net)))
+            continue
+        if routed_net in kept_points:
             continue
 
         # A changed boundary net keeps its name and sinks and gets a new driver.
@@ -832,6 +936,8 @@ def main():
                 plan.write("disconnect %s %s\n" % (name, pin))
         for net in plan_nets:
             plan.write("net %s\n" % net)
+        for name, pin, net in redirects:
+            plan.write("connect %s %s %s\n" % (name, pin, net))
         for instance, master, connections in plan_instances:
             plan.write("cell %s %s\n" % (instance, master))
             for item, value in sorted(connections.items()):
@@ -842,8 +948,8 @@ def main():
             plan.write("connect %s %s %s\n" % (name, pin, source))
         for name in sorted(removed):
             plan.write("remove %s\n" % name)
-    print("patch: %d cells added (%d nets reused), %d removed, %d pins moved"
-          % (len(plan_instances), reused, len(removed), len(moves)))
+    print("patch: %d cells added (%d nets reused), %d removed, %d pins moved, %d drivers kept behind an OR"
+          % (len(plan_instances), reused, len(removed), len(moves), len(redirects)))
 
 
 def evaluate(tree, values, mask):
