@@ -186,43 +186,6 @@ foreach net $kept_nets {
   $net setDoNotTouch 0
 }
 
-# Existing logic cells may then change threshold voltage only. A swap keeps the
-# cell's place, footprint and pins, so no wire changes. Registers, macros and the
-# clock tree's cells keep their masters, since the clock tree is frozen.
-set fixed_insts {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set clock_cell 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set clock_cell 1
-    }
-  }
-  if {![$inst isDoNotTouch] && ($clock_cell || [$master isBlock] || [$master isSequential]
-      || [regexp {^(DFF|SDF|DLL|DHL|ICG)} [$master getName]]
-      || ![$inst isPlaced])} {
-    $inst setDoNotTouch 1
-    lappend fixed_insts $inst
-  }
-}
-set masters_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
-foreach inst $fixed_insts {
-  $inst setDoNotTouch 0
-}
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_places $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    incr swapped
-  }
-}
-utl::info FLW 1006 "ECO: threshold voltage of $swapped existing cells changed"
-report_worst_slack -max
-report_worst_slack -min
 foreach inst [$block getInsts] {
   if {![dict exists $start_places [$inst getName]] && [lsearch -exact $added $inst] < 0} {
     lappend added $inst

@@ -17,52 +17,6 @@ gds = "$build/results/asap7/xc_port/eco/6_final.gds"
 [frozen]
 start = "$build/results/asap7/xc_port/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  "u_egress_write/_4317_",
-  "u_egress_write/_4318_",
-  "u_egress_write/_4319_",
-  "u_egress_write/_4320_",
-  "u_egress_write/_4321_",
-  "u_egress_write/_4322_",
-  "u_egress_write/_4323_",
-  "u_egress_write/_4324_",
-  "u_egress_write/_4325_",
-  "u_egress_write/_4326_",
-  "u_egress_write/_4327_",
-  "u_egress_write/_4328_",
-  "u_egress_write/_4329_",
-  "u_egress_write/_4330_",
-  "u_egress_write/_4331_",
-  "u_egress_write/_4332_",
-  "u_egress_write/_4333_",
-  "u_egress_write/_4334_",
-  "u_egress_write/_4346_",
-  "u_egress_write/_4347_",
-  "u_egress_write/_4348_",
-  "u_egress_write/_4349_",
-  "u_egress_write/_4352_",
-  "u_egress_write/_4353_",
-  "u_egress_write/_4354_",
-  "u_egress_write/_4355_",
-  "u_egress_write/_4356_",
-  "u_egress_write/_4357_",
-  "u_egress_write/_4358_",
-  "u_egress_write/_4359_",
-  "u_egress_write/_4360_",
-  "u_egress_write/_4362_",
-  "u_egress_write/_4363_",
-  "u_egress_write/_4364_",
-  "u_egress_write/_4365_",
-  "u_egress_write/_4514_",
-  "u_egress_write/_4517_",
-  "u_egress_write/place17268",
-  "u_egress_write/place17734",
-  "u_egress_write/place17735",
-  "u_egress_write/place17736",
-  "u_egress_write/place17737",
-  "u_egress_write/place19930",
-]
-reason = "the classifier's deletable logic is replaced in the egress write unit: the listed gates and repair buffers computed the old class (idle only) and are removed, and new cells compute the new one (idle or fault ordered set); every other cell keeps its place. The names are those of the patch on build s, the routed partition of the release run (flow/eco_patch.py writes them as remove lines)"
 
 [[goal]]
 figure = "cells_added"
