@@ -59,3 +59,5 @@ xc_top_s3_grt,xc_top,680.4x320.5,5_1 global route (stopped),,,,193,,,,,trial: re
 xc_top_s4_grt,xc_top,680.4x320.5,5_1 global route,,,,0,,,,,trial: clock nets from M5 set again at global route (pre_global_route.tcl); first try kept M4 from the release floorplan and overflowed 193; repair not read
 xc_port_s_eco,xc_port,220.1x110.2,ECO route from the DEF and finish,-234.65,-12303.87,5.27,,0 router / 80 sign-off,,,,fault-deletion ECO on build s (make eco-fault-xc_port of 6705ec6); 82 cells added 43 removed 0 moved; 326 nets routed again in 2 tries; sign-off routing 80 corner and end-of-line violations against held nets
 xc_port_s_eco_sized,xc_port,220.1x110.2,ECO route from the DEF and finish,-101.39,-1636.09,5.20,,0 router,,,,second ECO run on build s (commit 3b55891) with the new cells sized before the route: 86 cells added 43 removed 0 moved; 327 nets routed again in 2 tries
+xc_port_s_eco_3,xc_port,220.1x110.2,5 ECO splice (stopped),-25.66,-25784.4,,,,,,,commit f733bc2 on build s; OR patch with 63 cells added and 0 removed; setup figures on placement parasitics after sizing; threshold-voltage swaps left 143 nets without wires
+xc_port_s_eco_4,xc_port,220.1x110.2,5 ECO edits (ended),,,,,,,,,commit ae0a255 on build s; ended in the edit step while other routes held 42 of 47 GB

@@ -206,6 +206,127 @@ drive the cone were kept out of the repair. Sign-off on this run
     figures: period_ns=0.914 setup_slack_ns=-0.10139 hold_slack_ns=0.005198
     PASS  equiv        6 of 6 items passed, 33 s
 
+Why the cone misses
+-------------------
+
+We timed the path on the base with build s's sign-off parasitics at SS and on the
+sized ECO with the flow's SPEF (both OpenSTA, slow corner). The base reaches
+``u_egress_write/_4336_`` (OR2x4, the lane's gap class) from
+``block_in[72]`` at 688 ps and ends at ``operand[144]`` with +46.80 ps. The ECO
+reaches the same gate at 837.5 ps through two existing AND gates, six new cells
+and ``_4335_``, and ends at -101.39 ps::
+
+    608.84 v u_egress_write/_4316_/Y (AND3x1_ASAP7_75t_R)      existing, 75.8 ps slew
+    779.67 v u_egress_write/eco_cell26/Y (BUFx12f_ASAP7_75t_SL) class_deletable[1]
+    837.52 v u_egress_write/_4335_/Y (AO21x2_ASAP7_75t_L)
+    891.50 v u_egress_write/_4336_/Y (OR2x4_ASAP7_75t_SL)
+
+The patched RTL is not deeper by itself. Counted in cells from the block register,
+the synthesized ECO netlist computes ``class_deletable`` in 7, 9 and 8 cells for
+the three lanes, the routed base in 7, 8 and 5. Synthesis folds the fault term
+into the idle cone (one factor common to both, then an AO32), so the new net has
+no part that equals the old class. The patch copied that cone and removed the old
+one, and it moved the sinks of the base's two copies of ``class_deletable[1]``
+(``u_egress_write/_1306_`` and ``net17267``, which fed ``_4335_`` from a short
+cone of their own) onto the one new net. Placement was not the cause (4.6 um of
+largest displacement), nor were the sizes of the new cells, which were SLVT
+after the repair. The loads that the copied cone put on existing gates such as
+``_4316_`` added to it.
+
+The old class kept behind an OR
+-------------------------------
+
+``flow/eco_patch.py`` now looks, for each changed net, for a term with
+new = old + term, proved by SAT against the routed cone. It tries single nets of
+the new cone, shallowest first, and an AND of the nets that are 1 wherever the
+new function adds to the old one, cut down while it still implies the new
+function. Where one is found, the net and each copy keep their old driver and
+cone, the driver's output moves to a new net, and an OR of that net and the term
+drives the old net with all its sinks. On build s::
+
+    class_deletable\[0\] = old value + _1277_ & _1271_ & _1276_ (depth 4 of 7)
+    class_deletable\[1\] = old value + _1314_ & _1307_ & _1309_ & _1315_ & _1297_ (depth 5 of 9)
+    class_deletable\[2\] = old value + _1262_ (depth 5 of 8)
+    patch: 52 cells added (12 nets reused), 0 removed, 0 pins moved, 5 drivers kept behind an OR
+
+On placement parasitics, the repair in ``flow/eco_fault.tcl`` started from
+-144.0 ps instead of -215.1 ps and ended at -25.66 ps with 11 buffers and 30
+resized cells. That is the base's own figure on the same estimate (-25.66 ps at
+``u_egress_adapt/info_after[11]``, base database alone), so the new cone is no
+longer the worst path there. With no cell removed, ``signoff/xc_port_eco.toml``
+lists no ``frozen.except`` any more.
+
+We also let ``repair_timing -sequence vt_swap`` change the threshold voltage of
+existing logic cells (53 on build s, no gain on the worst path). Resizing took the
+wires off the 143 nets of those cells, the splice found them missing, and the stage
+stopped::
+
+    [INFO FLW-0999] ECO: unchanged nets compared 85250, different 143
+    [ERROR FLW-1000] ECO: unchanged nets lost or changed their wires: egress_valid\[12\] ...
+
+That step is out of the stage again.
+
+A rule check of the splice
+--------------------------
+
+``flow/eco_fault_check.py`` runs ``drt::check_drc`` on the spliced database, in
+36 um tiles that hold metal of a routed net, and keeps the markers that name one.
+A marker that the base database also has (same rule, layer and box) is counted
+apart. On the second run's database it found the routing check's violations
+exactly, which is the failing input it was tried on::
+
+    [INFO FLW-1005] ECO check: 14 tiles, 80 markers on routed nets, 59 nets named
+
+The named nets then go through a repair round: ``flow/eco_fault_route.py`` reads
+the spliced DEF, routes only those nets, and keeps every held net with metal
+within 1 um of their old wires as an ordinary net, so the router applies corner
+spacing and end-of-line rules against it. The other held nets stay special. The
+splice copies the new wires in, the check runs again on the repaired nets, and the
+stage stops with an error if markers remain after four checks.
+
+Keeping every held net within 1 um of all changed nets' guides as an ordinary net
+in the first route (27,312 nets) did not serve on the partition: pin access took
+13 min 40 s instead of 3 min, and the first pass stood at 1,015 violations and
+20.6 GB at 40% after 12 min 39 s, when we stopped it.
+
+The gcd design of the platform, with the same three-cell patch and 40 more nets
+routed again, shows the sequence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - markers of ``drt::check_drc`` on the whole database
+   * - base
+     - 5 (one corner spacing, four on ``net124``)
+   * - ECO, held nets special (previous stage)
+     - 10, the base's 5 and 5 corner spacings between a rerouted and a held net
+   * - ECO, every held net ordinary
+     - 5, the base's
+   * - ECO stage with check and repair
+     - 5, the base's: the first check named 3 nets (5 markers, 1 more as in the
+       base), and one repair round left none
+
+Runs of the new stage on build s
+--------------------------------
+
+The third run (``make eco-fault-xc_port NUM_CORES=2`` of commit f733bc2, with the
+threshold-voltage step) placed 63 new cells and routed 202 nets. Its first try
+left 5 shorts against held nets after eight passes (16 min 42 s, peak 11.6 GB),
+and the second, with those 5 nets routed again too, ended clean::
+
+    [INFO FLW-0985] ECO: cells added 63, removed 0, moved 0; pins moved 5
+    [INFO FLW-0986] ECO: nets rerouted 207
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0998] ECO: wires spliced 207 of 207 changed nets
+
+The splice's comparison then stopped it on the 143 nets that the threshold-voltage
+step had left without wires. The fourth run (commit ae0a255, without that step)
+was ended in ``flow/eco_fault.tcl`` of its first try, while the machine's other
+routes held 42 of 47 GB, and could not be started again before this record was
+written. So the stage with the check and its repair rounds has run on gcd only,
+and build s has no ECO database of it yet.
+
 Figures
 -------
 
@@ -213,32 +334,55 @@ Figures
    :header-rows: 1
 
    * - figure
-     - value (first run, without sizing)
-   * - cells added, removed, moved
-     - 82, 43, 0 (goals: at most 150 added, 400 moved)
+     - first run (no sizing)
+     - second run (sized)
+     - third run (OR patch)
+   * - cells added, removed, moved (goals: 150 added, 400 moved)
+     - 82, 43, 0
+     - 86, 43, 0
+     - 63, 0, 0
    * - nets routed again
-     - 326 (316 changed, 10 held nets in a short)
-   * - detailed route violations (router)
+     - 326 (10 held nets in a short)
+     - 327 (7 held nets)
+     - 207 (5 held nets)
+   * - router violations at the end
+     - 0
+     - 0
      - 0
    * - unchanged nets with their wires exactly as before
      - 85,107 of 85,107
+     - 85,110 of 85,110
+     - stopped: 143 without wires
+   * - setup WNS at SS
+     - -234.65 ps (flow)
+     - -101.39 ps (flow and sign-off)
+     - -25.66 ps on placement parasitics, as the base there
    * - sign-off equiv, frozen
      - pass
+     - pass
+     - not run
    * - sign-off routing
-     - fail, 80 rule violations against held nets
+     - fail, 80 violations against held nets
+     - fail, 80
+     - not run
    * - sign-off drc
-     - fail, 21 corner-to-corner markers on M2 and M3 in 56 of 276 windows
+     - fail, 21 markers on M2 and M3 in 56 of 276 windows
+     - not run
+     - not run
 
 What failed and what was not run
 --------------------------------
 
-- The routing and drc checks fail, as above. The route stage needs the held nets'
-  corner and end-of-line rules in the router's view, which special wires do not
-  give.
-- Setup fails by 234.65 ps at SS without sizing (flow's final report) and by
-  101.39 ps with it (flow's report and sign-off alike). Sizing the new cells alone
-  does not close the loop path.
-- The routing check on the second run finds 80 violations of the same kinds
-  again (corner spacing 16 on M2, 45 on M3, 5 on M4; end-of-line 14 on M4 and
-  M5). Its drc check and sign-off's ``goals`` check were not run.
+- The routing and drc checks fail on the first and second runs (80 violations of
+  corner spacing and end of line against held nets, 21 corner-to-corner markers).
+  The check and repair rounds that answer them have run on gcd, and the check alone
+  on the second run's database. No run of the whole stage with them has ended on
+  build s, so sign-off has not judged them.
+- Setup fails by 101.39 ps at SS on the second run (flow's report and sign-off).
+  The OR patch brings the new cone's estimate on placement parasitics to the
+  base's own worst path (-25.66 ps on both), which is not a routed or signed-off
+  figure. The base's own misses (-9.9 ps at ``info_after[11]``, -2.0 ps at
+  ``tx_data[106]`` in build s's sign-off) are not touched by the ECO.
+- Threshold-voltage swaps of existing cells in the stage take the wires off their
+  nets, and are left out.
 - The top's ECO configuration and ``make eco-fault-xc_top`` were not run.

@@ -46,15 +46,16 @@ The design is **not signed off**.
   on 11 pins.
 - The fault-deletion ECO's bench, vectors and mutant run are in place
   (`runs/mutants_eco_top.rst`), and its layout stage is written
-  (`runs/xc_port_eco_trial.rst`). On build s, `make eco-fault-xc_port` of
-  commit 6705ec6 added 82 cells, removed 43 and moved none, rerouted 326
-  nets from the DEF with 0 router violations, and left every other net's wires
-  as they were. Its sign-off (`--only frozen,equiv,routing,drc`) passes equiv
-  and frozen, and fails routing and drc on 80 corner-spacing and end-of-line
-  violations against the held nets, which the router does not apply to special
-  wires. The flow's final report reads -234.65 ps of setup at SS through the
-  new cells, and -101.39 ps with them sized in the stage
-  (`runs/xc_port_s_eco.rst`). `v1.0` is not tagged.
+  (`runs/xc_port_s_eco.rst`). On build s, the second run of `make
+  eco-fault-xc_port` passes equiv and frozen, and fails routing (80
+  corner-spacing and end-of-line violations against held nets, which the router
+  does not apply to special wires) and slack (-101.39 ps at SS through the new
+  cells). The stage now keeps the old class behind an OR with the fault term (63
+  cells added, none removed, -25.66 ps on placement parasitics, as the base
+  there), checks the spliced database with `drt::check_drc` and routes the nets
+  it names again with their neighbours as ordinary nets. That check and repair
+  has run on gcd; no run of the whole stage with it has ended on build s.
+  `v1.0` is not tagged.
 
 ![xc_port routed, build s](runs/xc_port_s_route.png)
 
@@ -207,9 +208,14 @@ The ECO's layout is made on the base revision's routed partition by `make
 eco-fault-xc_port`. The patched RTL is synthesized, `flow/eco_patch.py` compares
 its cones with the routed netlist and writes the patch (it needs python-sat, which
 `pip install python-sat` gives), and `flow/eco_fault.tcl`
-makes the edits and places the new cells with every other cell locked. The changed
-nets are routed in detail in a session read from the DEF, in which every other net
-is a special net (`flow/eco_fault_route.py`), and their wires are copied into the
-patched database (`flow/eco_fault_splice.py`), which stops if any other net's wire
-differs from the base. `make eco-fault-xc_top` merges the top's GDS again with the
+makes the edits and places the new cells with every other cell locked. Where a
+changed net's new function is its old one or a further term, the patch keeps the
+old cone and adds an OR with the term. The changed nets are routed in detail in a
+session read from the DEF, in which every other net is a special net
+(`flow/eco_fault_route.py`), and their wires are copied into the patched database
+(`flow/eco_fault_splice.py`), which stops if any other net's wire differs from the
+base. `flow/eco_fault_check.py` then runs `drt::check_drc` around the routed nets,
+since the router applies no corner spacing or end-of-line rule against special
+wires. The nets it names are routed again with every held net near them as an
+ordinary net, up to three times, and the stage stops if markers remain. `make eco-fault-xc_top` merges the top's GDS again with the
 ECO partition.
