@@ -71,12 +71,13 @@ for name in changed:
 
 # HELD NETS
 # Every other routed net keeps its wire and gets no guide, so the router leaves it
-# alone. The router applies corner spacing and end-of-line rules to ordinary nets
-# only, not to special wires, so a repair round (XC_ECO_NEAR_UM) keeps the nets
-# with metal that near the old wires of the nets it routes again as ordinary nets.
-# Every other held net becomes special, with its shapes as special wires: as
-# ordinary nets, all of them took the router's pin access from 3 to 14 minutes and
-# its memory from 9 to 21 GB on the partition.
+# alone. The router applies corner spacing and end-of-line rules against ordinary
+# nets only, not against special wires, so a repair round (XC_ECO_NEAR_UM) keeps
+# held nets with metal near the old wires of the nets it routes as ordinary nets.
+# Every other held net becomes special, with its shapes as special wires. Kept
+# ordinary near the guides of all changed nets (27,312 nets), held nets took the
+# router's pin access on the partition from 3 to 14 minutes and its first pass
+# past 20 GB.
 guide_file = os.path.join(results, "eco_fault_route.guide")
 with open(os.path.join(results, "eco_fault.guide")) as guides, open(guide_file, "w") as kept:
     name = None

@@ -763,7 +763,8 @@ def main():
     # ordered set added to idle), the routed net and each copy of it keep their old
     # driver and cone, and an OR of the old value and the term takes over their sinks.
     # The old paths then gain one gate, and the term's cone runs beside them. The
-    # shallowest net of the new cone that serves as the term is taken.
+    # term is the shallowest net of the new cone that serves, or an AND of nets
+    # (below) where that is shallower.
     def depths(netlist, keys):
         memo = {}
 
