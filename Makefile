@@ -433,7 +433,11 @@ check-self-tests:
 # flow/eco_fault_splice.py copies their wires into the patched database. A detailed
 # route that stops on DRT-1231, or leaves violations against held nets, lists those
 # nets, and the edits run again with them unrouted too, three tries at most. The
-# finish stage and the abstracts then run on the result.
+# router applies no corner spacing or end-of-line rule against the held nets' special
+# wires, so flow/eco_fault_check.py checks the spliced database, and the nets it
+# names are routed again with their neighbours as ordinary nets, three rounds at
+# most; markers left after the last check stop the stage. The finish stage and the
+# abstracts then run on the result.
 ECO_RTL_LIST = $(ROOT)/build/eco/rtl_files.txt
 ECO_BASE    ?= $(ROOT)/build/xc_port/results/asap7/xc_port/base
 ECO_LIBERTY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
