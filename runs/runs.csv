@@ -61,3 +61,4 @@ xc_port_s_eco,xc_port,220.1x110.2,ECO route from the DEF and finish,-234.65,-123
 xc_port_s_eco_sized,xc_port,220.1x110.2,ECO route from the DEF and finish,-101.39,-1636.09,5.20,,0 router,,,,second ECO run on build s (commit 3b55891) with the new cells sized before the route: 86 cells added 43 removed 0 moved; 327 nets routed again in 2 tries
 xc_port_s_eco_3,xc_port,220.1x110.2,5 ECO splice (stopped),-25.66,-25784.4,,,,,,,commit f733bc2 on build s; OR patch with 63 cells added and 0 removed; setup figures on placement parasitics after sizing; threshold-voltage swaps left 143 nets without wires
 xc_port_s_eco_4,xc_port,220.1x110.2,5 ECO edits (ended),,,,,,,,,commit ae0a255 on build s; ended in the edit step while other routes held 42 of 47 GB
+xc_port_s_eco_5,xc_port,220.1x110.2,5 ECO route (ended),,,,,,,,,commit 48b355d on build s; 63 cells added 0 removed 202 nets rerouted; ended by the OOM killer in the first try's eighth pass at 11 router violations

@@ -323,9 +323,12 @@ and the second, with those 5 nets routed again too, ended clean::
 The splice's comparison then stopped it on the 143 nets that the threshold-voltage
 step had left without wires. The fourth run (commit ae0a255, without that step)
 was ended in ``flow/eco_fault.tcl`` of its first try, while the machine's other
-routes held 42 of 47 GB, and could not be started again before this record was
-written. So the stage with the check and its repair rounds has run on gcd only,
-and build s has no ECO database of it yet.
+routes held 42 of 47 GB. The fifth (commit 48b355d) started once 30 GB were free,
+made the same edits (63 cells added, 0 removed, 202 nets rerouted, 85,255 nets
+held), and its first route stood at 11 violations in the eighth pass, at 8.1 GB,
+when the kernel's OOM killer ended it (its score was set to go first) as the
+other sessions grew again. So the stage with the check and its repair rounds has
+run on gcd only, and build s has no ECO database of it yet.
 
 Figures
 -------
