@@ -327,8 +327,27 @@ routes held 42 of 47 GB. The fifth (commit 48b355d) started once 30 GB were free
 made the same edits (63 cells added, 0 removed, 202 nets rerouted, 85,255 nets
 held), and its first route stood at 11 violations in the eighth pass, at 8.1 GB,
 when the kernel's OOM killer ended it (its score was set to go first) as the
-other sessions grew again. So the stage with the check and its repair rounds has
-run on gcd only, and build s has no ECO database of it yet.
+other sessions grew again.
+
+To try the check and a repair round on the partition all the same, the third
+run's 207 routed nets were spliced into the fifth run's placed database (the same
+edits, with the 143 nets' wires in place), by hand with the stage's scripts. The
+splice kept every other net's wire, and the check named 59 nets, now with shorts
+against the 143 nets that the third run's route had not seen::
+
+    [INFO FLW-0999] ECO: unchanged nets compared 85250, different 0
+    [INFO FLW-1005] ECO check: 14 tiles, 121 markers on routed nets, 59 nets named; 5 markers as in the start database
+
+The repair round on 57 of them (two of the third run's retry nets had no guide in
+the fifth run's file) kept 13,781 held nets as ordinary nets. Pin access took
+14 min 53 s, and the first pass stood at 832 violations and 19.6 GB at 30% after
+6 min 36 s, when it was stopped for lack of time and memory. The router reads the
+ordinary held nets' own markers as violations that it cannot repair:
+``drt::check_drc`` reads 69 markers in a 20 um square of the second run's
+database, most of them between nets that the ECO did not touch, while sign-off
+passes the base. So the repair round works on gcd and not yet on the partition.
+Its ordinary nets must be cut down, to the neighbourhood of each marker say, and
+tried again.
 
 Figures
 -------
@@ -378,9 +397,10 @@ What failed and what was not run
 
 - The routing and drc checks fail on the first and second runs (80 violations of
   corner spacing and end of line against held nets, 21 corner-to-corner markers).
-  The check and repair rounds that answer them have run on gcd, and the check alone
-  on the second run's database. No run of the whole stage with them has ended on
-  build s, so sign-off has not judged them.
+  The check finds the same 80 on the second run's database. Its repair round
+  works on gcd, and on the partition it did not end a first pass (832 violations
+  and 19.6 GB at 30%) with 13,781 held nets kept ordinary. No run of the whole
+  stage has ended on build s, so sign-off has not judged it.
 - Setup fails by 101.39 ps at SS on the second run (flow's report and sign-off).
   The OR patch brings the new cone's estimate on placement parasitics to the
   base's own worst path (-25.66 ps on both), which is not a routed or signed-off

@@ -53,8 +53,10 @@ The design is **not signed off**.
   cells). The stage now keeps the old class behind an OR with the fault term (63
   cells added, none removed, -25.66 ps on placement parasitics, as the base
   there), checks the spliced database with `drt::check_drc` and routes the nets
-  it names again with their neighbours as ordinary nets. That check and repair
-  has run on gcd; no run of the whole stage with it has ended on build s.
+  it names again with their neighbours as ordinary nets. The check finds
+  sign-off's 80 violations on the second run's database. The repair clears
+  gcd, and on the partition it has not yet ended a first pass, so no run of the
+  whole stage has ended on build s.
   `v1.0` is not tagged.
 
 ![xc_port routed, build s](runs/xc_port_s_route.png)
