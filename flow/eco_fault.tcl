@@ -185,6 +185,7 @@ foreach inst $kept_insts {
 foreach net $kept_nets {
   $net setDoNotTouch 0
 }
+
 foreach inst [$block getInsts] {
   if {![dict exists $start_places [$inst getName]] && [lsearch -exact $added $inst] < 0} {
     lappend added $inst
