@@ -9,9 +9,6 @@
 # this session, removed the routed wires of 5,349 nets on the partition.)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
-set ::clock_tree_built 1
-read_sdc $::env(XC_SDC_FILE)
-set_propagated_clock [all_clocks]
 
 # EXTRACTED PARASITICS
 # One rule set serves every corner, read once for each.
@@ -23,6 +20,12 @@ source $::env(XC_ROOT)/flow/spef.tcl
 foreach corner $::env(CORNERS) {
   xc_read_spef -corner $corner $spef
 }
+
+# The port budgets count from the register at the mean clock arrival, which the SDC
+# finds when it is read: the parasitics must be in by then.
+set ::clock_tree_built 1
+read_sdc $::env(XC_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 proc xc_report {} {
   report_worst_slack -max
