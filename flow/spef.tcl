@@ -1,8 +1,8 @@
 # SPEF HIERARCHY DIVIDER
-# OpenRCX writes '|' as the divider of its SPEF. Read with OpenSTA's default '/', the
-# nets inside modules keep no parasitics: on build t 854 drivers were left without
-# them and 127 in part, 384 with the file's own divider (nets without wires). Every
-# read therefore takes the divider from the file's header.
+# The flow's SPEF files use '/' as the divider, sign-off's '|'. Read with OpenSTA's
+# default '/', a file with '|' leaves the nets inside modules without parasitics
+# (854 drivers unannotated on build t, against 384 with the right divider), so every
+# read takes the divider from the file's header.
 proc xc_read_spef {args} {
   set file [lindex $args end]
   if {[catch {exec grep -m1 {^\*DIVIDER} $file} header]} {
