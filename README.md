@@ -18,48 +18,50 @@ is `doc/design_review.rst`.
 
 The design is **not signed off**.
 
-- `make signoff` was run from a clean clone of commit 8dfa95a
-  (`runs/release_8dfa95a.rst`). Its top stopped at global route with 23
-  overflowed gcells at `u_port1`'s fabric pins, a count of the router's grid
-  rather than of the wiring (the same database routes globally without overflow
-  when the router skips its pin access). The run ended after 3 h 24 min with the
-  partition routed and its views written; `make signoff` has not yet run to its
-  end. With the top's clock nets restricted to M5 and up, the flow's global
-  route of a later tree-stage database of that top (trial s4) read no overflow
-  (`runs/xc_top_trial_s.rst`); its repair and detailed route were not run.
-- The partition of that run (build s, `runs/xc_port_s.rst`) routed clean, and
-  its whole sign-off run passes 24 checks, IR among them (0.88% against 1%,
-  after denser M5 straps over the pin channel), DRC, LVS, equivalence, gate-level
-  simulation, coverage and mutants. It misses setup by -9.9 ps on 7 endpoints,
-  one exit lockup latch is 46.5 ps off the port registers' mean (45.7 ps
-  allowed) with 83 ps of clock slew, and 17 to 20 pins exceed 320 ps of slew
-  (`runs/xc_port_s_signoff.txt`). The cell count is within the new limit of
-  140,000.
-- The clock across the hierarchy stood near 650 ps against 600 ps. Trials on the
-  release build's placements (`runs/clock_slvt_trial.rst`) took the partition's
-  tree 46 ps earlier in SLVT and the partition pins from 355 to 258-267 ps with
-  SLVT clock cells at the top and the register tree off the port net. Those
-  changes are in the flow and have no routed build yet. Their review is rows C6
-  to C11 of `doc/design_review.rst`.
-- The last routed top is still run p, on the third partition build
-  (`runs/xc_top_route_p.rst`): output setup -22.8 ps, hold -10.4 ps at FF, slew
-  on 11 pins.
-- The fault-deletion ECO's bench, vectors and mutant run are in place
-  (`runs/mutants_eco_top.rst`), and its layout stage is written
-  (`runs/xc_port_s_eco.rst`). On build s, the second run of `make
-  eco-fault-xc_port` passes equiv and frozen, and fails routing (80
-  corner-spacing and end-of-line violations against held nets, which the router
-  does not apply to special wires) and slack (-101.39 ps at SS through the new
-  cells). The stage now keeps the old class behind an OR with the fault term (63
-  cells added, none removed, -25.66 ps on placement parasitics, as the base
-  there), checks the spliced database with `drt::check_drc` and routes the nets
-  it names again with their neighbours as ordinary nets. The check finds
-  sign-off's 80 violations on the second run's database. The repair clears
-  gcd, and on the partition it has not yet ended a first pass, so no run of the
-  whole stage has ended on build s.
-  `v1.0` is not tagged.
+- `make signoff` was run from a clean clone of commit 829ff3a, starting at
+  01:15 UTC (`runs/release_829ff3a.rst`). Both levels were routed and
+  finished: the partition (build t) had its GDS at 3 h 17 min and its views at
+  3 h 20 min, the top (run t) its GDS at 4 h 29 min,
+  and both sign-off runs were made. The functional ECO's route was ended by the
+  kernel's memory killer while the two detailed routes and the partition's
+  sign-off shared the machine, so the ECO revisions and the views were not made.
+  The graph now runs the two detailed routes one after the other
+  (commit 9d4b261); it has not yet run.
+- Build t passes every sign-off check but one: setup at SS misses by -2.1 ps on
+  one endpoint, from the `tx_ready` input into `u_egress_adapt/info_after[22]`,
+  a path whose cells are all SLVT already (`runs/xc_port_t_signoff.txt`). The
+  exit lockup latch, the clock slew and the signal slew of build s all pass now
+  (electrical and clocks failed only on their stale pending rows). Build t2,
+  the same database after a second routed threshold-voltage ECO, passes 27
+  checks and fails only that setup figure (`runs/xc_port_t2_signoff.txt`).
+  Utilization is 54.4%, insertion 287.3 ps and skew 44.7 ps (`make checks` in
+  the release run).
+- The top of that run (run t, on the partition's clock-tree views and finished on
+  its routed views) passes clocks, hold at every corner, IR, LVS, equivalence,
+  structure, crossings, power and the bench. Setup at SS misses by -9.4 ps on 4
+  endpoints, the same `tx_ready` inputs seen from the top (`tx2_ready` into
+  `u_port2`, where the partition's view asks 153.9 ps of setup), and two clock
+  pins on the trunk exceed the 320 ps slew limit (`clock_trunk_centre/A`
+  347.6 ps, `clock_balance_1/A` 345.6 ps), at the end of the unbuffered trunk
+  from the west clock pin to the die's centre.
+- Fixes made after the release run, judged at the tree stage and global route
+  or on the routed databases, and not yet on a full build: HB delay cells for
+  hold repair and a 40-load fanout limit (`runs/xc_port_r1_trial.rst`), the
+  routed threshold-voltage ECO reading its constraints after the parasitics, and
+  every SPEF read with its own hierarchy divider.
+- The fault-deletion ECO now keeps the old cone and ORs the fault term into it,
+  which takes its setup estimate from -144 ps to the base's own -25.66 ps on
+  placement parasitics, and its route is checked with `drt::check_drc` around
+  the rerouted nets, which finds sign-off's 80 spacing violations. The repair
+  rounds did not finish on the partition (`runs/xc_port_s_eco.rst`). No revision
+  has a layout sign-off, views come only from `make signoff`, and `v1.0` is not
+  tagged.
 
-![xc_port routed, build s](runs/xc_port_s_route.png)
+![xc_port routed, build t](runs/xc_port_t_route.png)
+
+![xc_port clock tree, build t](runs/xc_port_t_clock.png)
+
+![xc_top clock tree, run t](runs/xc_top_t_clock.png)
 
 The RTL is frozen at commit f03140e, `ROUNDS` = 4: 68,164 synthesized cells per
 partition, 40,059 in the top besides the partitions, 449,043 in all. The routed
