@@ -63,3 +63,6 @@ xc_port_r1_trial,xc_port,220.1x110.2,5_1 global route,-17.3,-23584.5,20.0,0,,127
 xc_port_s_eco_3,xc_port,220.1x110.2,5 ECO splice (stopped),-25.66,-25784.4,,,,,,,commit f733bc2 on build s; OR patch with 63 cells added and 0 removed; setup figures on placement parasitics after sizing; threshold-voltage swaps left 143 nets without wires
 xc_port_s_eco_4,xc_port,220.1x110.2,5 ECO edits (ended),,,,,,,,,commit ae0a255 on build s; ended in the edit step while other routes held 42 of 47 GB
 xc_port_s_eco_5,xc_port,220.1x110.2,5 ECO route (ended),,,,,,,,,commit 48b355d on build s; 63 cells added 0 removed 202 nets rerouted; ended by the OOM killer in the first try's eighth pass at 11 router violations
+xc_port_t,xc_port,220.1x110.2,6 final (release run of 829ff3a),-2.1,-2.1,7.2,0,0,12809 incl. 2809 macros,54.4,,sign-off at SS after the routed threshold-voltage ECO (23 swaps; the flow's report read +0.15 ps); every other check passes
+xc_port_t2,xc_port,220.1x110.2,6 final (build t with a second routed ECO),-2.1,-2.1,7.2,0,0,,,,25 more swaps at a 5 ps margin (working tree of 9d4b261); sign-off passes every check but slack
+xc_top_t,xc_top,680.4x320.5,6 final (release run of 829ff3a),-9.4,-30.1,3.9,0,0,,,,on the partition's tree-stage views, finished on its routed views; tx2_ready into u_port2; 2 trunk clock pins over 320 ps of slew
