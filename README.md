@@ -79,24 +79,24 @@ same top). The specification lists it under RTL freeze.
 | mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95% | partition sign-off run, third build of f03140e | met |
 | gate-level simulation | every run from three random starts and all ones | partition and top: all 20 pass | sign-off runs, third partition build and top run o | met |
 | RTL against final netlist | every register | both levels: every register matches (`rtl` passes; at the top since one named register per array element, commit f570853) | sign-off runs, third partition build and top run o | met |
-| setup at SS, routed, extracted | WNS 0 | xc_port build s (release run of 8dfa95a): func setup -9.9 ps on 7 of 14,001 endpoints and output setup -2.0 ps on 1; build p (RTL of 020ee42) met at SS, TT and FF in a run of some checks | whole `signoff run signoff/xc_port.toml` on build s (`runs/xc_port_s_signoff.txt`); `--only` run on build p (`runs/xc_port_p_route.rst`) | open |
-| hold, routed | WNS 0 | xc_port met at SS, TT and FF on build s, build p and the third build | same runs | met in the partition |
-| setup at SS, top | WNS 0 | run p: inside the top met in both modes; output setup -22.8 ps on 107 of 853 outputs (`u_port0/tx_data[21]` to `tx0_data[21]`); run o -46.5 ps on 285 | `signoff run signoff/xc_top.toml --only slack,clocks,electrical,ir,macros,crossings,structure` on run p (`runs/xc_top_route_p.rst`) | open |
-| hold at FF, top | WNS 0 | run p: -10.4 ps at FF on 170 endpoints (shim inputs such as `tx3_ready` into partition pins) and -1.9 ps at SS on 2, in both modes; run o's shift hold miss of -222.6 ps is gone | same run | open |
-| insertion delay in the partition | 340 ps (350 at most) | build s: 338.9 ps to the latest sink, earliest 284.1 ps, at SS without derates, routed and extracted | `make check-figures` on build s (`runs/xc_port_s.rst`) | met |
-| skew in the partition | 80 ps | build s: 54.8 ps over 6,501 register, latch and SRAM clock pins (clock gates not counted) | same | met |
-| top clock: pin to partition clock pins | 280 ps | 282 to 341 ps at SS on run h; not measured on run o (the flow's final report reads 358 ps at `u_port3`) | `flow/xc_top/report_clock.tcl` on run h's `6_final` | open (review row S8) |
+| setup at SS, routed, extracted | WNS 0 | xc_port build t (release run of 829ff3a): func setup -2.1 ps on 1 of 14,001 endpoints (`tx_ready` into `u_egress_adapt/info_after[22]`, every cell SLVT); +63.6 ps at TT, +87.3 ps at FF, shift mode met; build t2 the same | whole `signoff run signoff/xc_port.toml` on build t (`runs/xc_port_t_signoff.txt`) and build t2 (`runs/xc_port_t2_signoff.txt`) | open |
+| hold, routed | WNS 0 | xc_port build t: +40.0 ps at SS, +23.8 ps at TT, +7.2 ps at FF, both modes | same runs | met in the partition |
+| setup at SS, top | WNS 0 | run t (release run of 829ff3a): -9.4 ps on 4 of 22,609 endpoints (`tx2_ready` into `u_port2`, the partition's own `tx_ready` path); run p's output setup miss is gone | whole `signoff run signoff/xc_top.toml` on run t (`runs/release_829ff3a.rst`) | open |
+| hold at FF, top | WNS 0 | run t: +3.9 ps at FF, +12.1 ps at TT, +14.1 ps at SS, both modes | same run | met |
+| insertion delay in the partition | 340 ps (350 at most) | build t: 287.3 ps to the latest sink, earliest 242.6 ps, at SS without derates, routed and extracted; sign-off's mean clock arrival 257.1 ps | `make checks` in the release run of 829ff3a | met |
+| skew in the partition | 80 ps | build t: 44.7 ps over 6,501 register, latch and SRAM clock pins; sign-off's register skew 42.5 ps | same | met |
+| top clock: pin to partition clock pins | 280 ps | run t at the tree stage: 277.6 to 279.2 ps at SS with derates, balanced to one arrival (flow's report); not measured on the routed top | `flow/xc_top/post_cts.tcl` in the release run | met at the tree stage |
 | insertion and skew across the hierarchy | 600 ps, 100 ps | 638.0 ps, 312.2 ps at SS, routed (top registers from 325.9 ps); partitions 592 to 638 ps | `make check-figures` on both routed databases (third partition build, top run o) | open; not measured on run p |
-| partition size | locked 140,000 cells | 69,066 synthesized cells (sign-off figure) | whole sign-off run on build s | met; the pending row is removed |
+| partition size | locked 140,000 cells | 69,066 synthesized cells, 83,855 placed (build t) | whole sign-off run on build t | met |
 | top size | locked 36,000 x 1.5 | 39,861 synthesized | top sign-off run, run o (`size` passes) | met |
-| partition outline | 1:2, 54% routed | 220.10 x 110.16 um; build s 54.7% (12,870 of 23,538 um2) | `make check-figures` on build s | outline met; utilization 0.7 points over the own check's 54% |
-| SLVT share | at most 32% of cells | build s 10.2% of the partition's cells | `make check-figures` on build s | met |
-| scan chains | 8 per partition, 16 in the top, every chain shifts | partition build s (and build p): all 8 chains of 810 to 811 flops shift a pattern through; top run p: all 16 chains of 3,073 to 3,076 flops, through the partitions (third build), shift a pattern through; 0 wrong and 0 unknown bits at both levels | `make check-scan-xc_port` on `6_final` of build s; `make check-scan-xc_top` on run p | met |
+| partition outline | 1:2, 54% routed | 220.10 x 110.16 um; build t 54.4% (12,809 of 23,538 um2) | `make checks` and sign-off on build t | met |
+| SLVT share | at most 32% of cells | build t 8.7% of the partition's cells; top run t 4.2%, 8.4% with six partitions | `make checks` in the release run | met |
+| scan chains | 8 per partition, 16 in the top, every chain shifts | partition build t: all 8 chains of 810 to 811 flops shift a pattern through, 0 wrong and 0 unknown bits; top run p: all 16 chains of 3,073 to 3,076 flops, through the partitions (third build), shift a pattern through | `make checks` in the release run (`check-scan-xc_port`); `make check-scan-xc_top` on run p | met |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit 1acaa6b | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
-| static IR drop | 1% partition, 2% top | partition build s: 0.87% VDD, 0.88% VSS (6.13 mV); top run p: 1.68% at worst | whole sign-off run on build s; `--only` run on top run p | met in the partition with 12% margin; top met on run p |
-| DRC, LVS | clean | partition build s: DRC pass on 56 of 276 windows, routing pass (0 router violations), LVS pass; top run o: DRC pass on 456 of 2,277 windows, routing and LVS pass | whole sign-off runs of build s and top run o | met on the windows drawn |
+| static IR drop | 1% partition, 2% top | partition build t: 0.875% (6.13 mV); top run p: 1.68% at worst | whole sign-off run on build t; `--only` run on top run p | met in the partition with 12% margin; top met on run p |
+| DRC, LVS | clean | partition build t: DRC pass on 56 of 276 windows, routing pass (0 router violations), LVS pass; top run t: LVS pass, DRC not ended when recorded; top run o: DRC pass on 456 of 2,277 windows | whole sign-off runs of build t, run t and run o | met in the partition on the windows drawn |
 | flat timing across the hierarchy | met | top run p with the third partition build: func setup at SS -47.5 ps (inside the partition of the frozen RTL), +4.0 ps at worst across the boundary (`u_port3` read pointer to `tx3_data[67]`, where sign-off's Liberty view of the partition reads -22.8 ps); func hold -1.9 ps at SS and -47.1 ps at FF (`tx0_ready` into `u_port0`'s output FIFO, where the Liberty view reads -10.4 ps); shift setup met and shift hold +2.8 ps at SS; the shift session at FF had not ended when this was recorded. Run o: shift hold -214.8 ps | `make check-flat-timing` on run p and the third partition build | open |
-| power | | partition 108.0 mW at TT on the workload, 82.2 mW of it internal power | partition sign-off run, third build | estimate |
+| power | | partition 109.2 mW at TT on the workload, 83.3 mW of it internal power | whole sign-off run on build t | estimate |
 
 No open item rests on the sign-off command itself. An earlier 'tool:' row held that
 `[[inserted]]` in `equiv` names ports only, so that the partitions' `scan_in` pins,
