@@ -402,10 +402,10 @@ ASAP7 buffer tables at SS and FF.
        cycle against 3.2 fJ, about 2.7 mW more over some 1,170 clock buffers.
        The partition's VSS drop was 0.99% at a clock buffer cluster on build p.
      - serious
-     - Open: the M5 straps over the pin channel were tightened to a 2.7 um
-       pitch before this change. The next routed partition's IR decides
-       whether the leaves at the hot spot stay LVT.
-     - sign-off ``ir`` on the routed SLVT partition
+     - Closed: with SLVT clock cells throughout, build t reads 0.875% of
+       static drop (6.13 mV) and 7.98 mW of clock power at TT, so the leaves
+       stay SLVT.
+     - sign-off ``ir`` and ``power`` on build t (release run of 829ff3a)
    * - C11
      - The trial's figures carry the sign-off derates, while the
        specification's clock limits are without derates, and no run record
