@@ -175,9 +175,11 @@ stage targets build the layout; `make checks` runs the project's own checks on
 the latest database of each level; `make signoff` rebuilds both levels and both
 revisions to GDS, runs `signoff run` on all four configurations, the own checks
 and `make views`. Its steps form one make graph: the top is placed, clocked and
-routed on the views of the partition's clock tree while the partition routes, the
-partition's sign-off and functional ECO run while the top routes, and the top's
-final stage reads the routed partition's views. The final
+globally routed on the views of the partition's clock tree while the partition
+routes, the two detailed routes run one after the other with 10 threads each, the
+partition's final stage and sign-off run while the top routes, the functional ECO
+waits for the top's route, and the top's final stage reads the routed partition's
+views. The ECO's patch planner needs python-sat. The final
 stage (`make final-LEVEL`) starts with the routed ECO (`make eco-LEVEL`, run once
 per routing): threshold-voltage swaps chosen on extracted parasitics
 (`flow/eco_vt.tcl`) and made without routing (`flow/eco_vt_apply.tcl`). The ECO
