@@ -86,7 +86,7 @@ same top). The specification lists it under RTL freeze.
 | insertion delay in the partition | 340 ps (350 at most) | build t: 287.3 ps to the latest sink, earliest 242.6 ps, at SS without derates, routed and extracted; sign-off's mean clock arrival 257.1 ps | `make checks` in the release run of 829ff3a | met |
 | skew in the partition | 80 ps | build t: 44.7 ps over 6,501 register, latch and SRAM clock pins; sign-off's register skew 42.5 ps | same | met |
 | top clock: pin to partition clock pins | 280 ps | run t at the tree stage: 277.6 to 279.2 ps at SS with derates, balanced to one arrival (flow's report); not measured on the routed top | `flow/xc_top/post_cts.tcl` in the release run | met at the tree stage |
-| insertion and skew across the hierarchy | 600 ps, 100 ps | 638.0 ps, 312.2 ps at SS, routed (top registers from 325.9 ps); partitions 592 to 638 ps | `make check-figures` on both routed databases (third partition build, top run o) | open; not measured on run p |
+| insertion and skew across the hierarchy | 600 ps, 100 ps | run t with build t: 564.4 ps to the latest sink; skew 228.4 ps from the earliest sink at 336.1 ps; partition sinks 483.9 to 542.9 ps | `make checks` (`check-figures`) in the release run of 829ff3a | insertion met; skew open |
 | partition size | locked 140,000 cells | 69,066 synthesized cells, 83,855 placed (build t) | whole sign-off run on build t | met |
 | top size | locked 36,000 x 1.5 | 39,861 synthesized | top sign-off run, run o (`size` passes) | met |
 | partition outline | 1:2, 54% routed | 220.10 x 110.16 um; build t 54.4% (12,809 of 23,538 um2) | `make checks` and sign-off on build t | met |
