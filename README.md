@@ -159,6 +159,7 @@ priority.
 
 | run | whole run | flow steps in sequence | sign-off runs | memory |
 |---|---|---|---|---|
+| `.ci/run`, clean clone of 074c23e, beside the release run's top sign-off and checks | 33.6 min; every step passed but the partition's function step, whose output folder held files of an earlier, aborted run in the same folder; that step run alone into a fresh folder passed (lock, design, bench, coverage, mutants) | not measured | top 26.6 min, nearly all of it mutants; partition 13 min alone | not measured |
 | `.ci/run`, clean clone of dae68c8 with the ECO bench step, beside other runs of the session | 36.0 min, pass | not measured | not measured | 5.6 GB largest process |
 | `.ci/run`, clean clone, six cores shared with other jobs | 49.8 min, pass | 41.6 min | top 40.3 min, nearly all of it mutants, partition 9.5 min | 5.6 GB largest process, 12.9 GB all together |
 | earlier order, one step after another, without coverage (from its log) | 55 min | 29.8 min | top 18.1 min, partition 4.5 min | not measured |
