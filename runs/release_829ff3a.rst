@@ -61,7 +61,7 @@ Results
      - run t (top)
    * - sign-off verdict
      - FAIL: 25 pass, clocks and electrical fail on stale pending rows only, slack open
-     - see ``xc_top_t_signoff.txt``
+     - not written when recorded: drc and mutants still running at 06:58; every other check passes but slack and electrical (``xc_top_t_signoff.txt``)
    * - setup at SS
      - -2.1 ps on 1 of 14,001 endpoints (``tx_ready`` into ``u_egress_adapt/info_after[22]``)
      - -9.4 ps on 4 of 22,609 (``tx2_ready`` into ``u_port2``)
