@@ -42,16 +42,34 @@ if {![info exists ::env(XC_ABSTRACT)]} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# PORT MARGINS (flow only)
+# A port budget counts from one register at the mean clock arrival, and such a path
+# gets no common-path credit, so both latencies carry their whole OCV derate. Before
+# the tree the clocks are ideal: the tx_ready path of build u met by 0.2 ps after
+# placement, and that of build t missed by 2.1 ps at sign-off. Until the tree is built
+# the flow asks 25 ps more of every budget. With the top's trunk in the latencies, flat timing of run t read hold
+# on inputs from the top at -19.5 ps at FF (rx4_data[67] into u_inbound), where
+# sign-off's view of the partition read it as met, so the flow asks 30 ps more hold of
+# every input.
+set setup_margin 0
+set hold_margin 0
+if {[info exists ::env(XC_FLOW)]} {
+  set hold_margin 30
+  if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    set setup_margin 25
+  }
+}
+
 # SHIM LANES
 # The top feeds the shim pins straight across a channel of at most 12 um, so each
 # budget is the top's (365 ps, ready 410 ps) plus 20 ps for that wire.
 set shim_inputs [get_ports {rx_data[*] rx_valid rx_round}]
-set_input_delay {*}$outside -max 385 $shim_inputs
-set_input_delay {*}$outside -min 0 $shim_inputs
-set_input_delay {*}$outside -max 430 [get_ports tx_ready]
-set_input_delay {*}$outside -min 0 [get_ports tx_ready]
+set_input_delay {*}$outside -max [expr {385 + $setup_margin}] $shim_inputs
+set_input_delay {*}$outside -min [expr {-$hold_margin}] $shim_inputs
+set_input_delay {*}$outside -max [expr {430 + $setup_margin}] [get_ports tx_ready]
+set_input_delay {*}$outside -min [expr {-$hold_margin}] [get_ports tx_ready]
 set shim_outputs [get_ports {tx_data[*] tx_valid tx_round}]
-set_output_delay {*}$outside -max 385 $shim_outputs
+set_output_delay {*}$outside -max [expr {385 + $setup_margin}] $shim_outputs
 set_output_delay {*}$outside -min 0 $shim_outputs
 
 # FABRIC
@@ -61,9 +79,9 @@ set_output_delay {*}$outside -min 0 $shim_outputs
 # input register beside the partition: wire and buffer 80 ps, setup 30 ps, skew
 # 100 ps, rounded up to 300 ps. Either way the partition keeps 584 ps.
 set fabric_inputs [get_ports {fab_in[*] fab_round fab_swap}]
-set_input_delay {*}$outside -max 300 $fabric_inputs
-set_input_delay {*}$outside -min 0 $fabric_inputs
-set_output_delay {*}$outside -max 300 [get_ports {fab_out[*]}]
+set_input_delay {*}$outside -max [expr {300 + $setup_margin}] $fabric_inputs
+set_input_delay {*}$outside -min [expr {-$hold_margin}] $fabric_inputs
+set_output_delay {*}$outside -max [expr {300 + $setup_margin}] [get_ports {fab_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {fab_out[*]}]
 
 # CONFIGURATION BUS
@@ -71,16 +89,16 @@ set_output_delay {*}$outside -min 0 [get_ports {fab_out[*]}]
 # farthest partition: clock to output 60 ps, buffered wire 350 ps, skew 100 ps,
 # rounded up to 550 ps each way. The bus is registered on this side too.
 set config_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$outside -max 550 $config_inputs
-set_input_delay {*}$outside -min 0 $config_inputs
+set_input_delay {*}$outside -max [expr {550 + $setup_margin}] $config_inputs
+set_input_delay {*}$outside -min [expr {-$hold_margin}] $config_inputs
 set config_outputs [get_ports {cfg_ack cfg_rdata[*]}]
-set_output_delay {*}$outside -max 550 $config_outputs
+set_output_delay {*}$outside -max [expr {550 + $setup_margin}] $config_outputs
 set_output_delay {*}$outside -min 0 $config_outputs
 
 # RESET
 # rst_n leaves the top's reset pipeline from a stage beside the partition's clock pin.
-set_input_delay {*}$outside -max 300 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max [expr {300 + $setup_margin}] [get_ports rst_n]
+set_input_delay {*}$outside -min [expr {-$hold_margin}] [get_ports rst_n]
 
 # SCAN
 # The chains run through the top's spine like the configuration bus. Each scan_out
