@@ -583,9 +583,13 @@ and the middle column's at 299 ps, and no repeated wire on M5 to M7 reaches
 565 um in 250 ps. From the middle every column is 225 um of trunk away.
 
 - The partitions' clock pins leave the tree builder's net and get a trunk of
-  their own: an SLVT BUFx16f under the pin in the north channel, one stage of
-  about 155 um on M7 over ``u_port1`` to a BUFx16f in the middle of the spine,
-  then two BUFx16f stages to each column tap, all SLVT. The outer columns' stages stand
+  their own: an SLVT BUFx16f under the pin in the north channel, a drop in
+  three stages to a BUFx16f in the middle of the spine, then two BUFx16f stages
+  to each column tap, all SLVT. The drop runs east along the north channel, down
+  the channel between ``u_port1`` and ``u_port2`` and west along the spine, with
+  a buffer at each end of that channel. Global route never took the direct
+  155 um over ``u_port1`` on M7, and the unbuffered detour of 374 um gave 347.6 ps
+  of slew at SS (run t). The outer columns' stages stand
   halfway and at the tap. The middle column's run 112 um east and back, so that
   every column has the same wire and the same cells at SS and at FF.
 - Each tap feeds a BUFx16f beside the clock pin of the partition above and of
@@ -593,14 +597,17 @@ and the middle column's at 299 ps, and no repeated wire on M5 to M7 reaches
 - A column more than 5 ps before the latest gets SLVT BUFx4 stages between its
   tap and its two leaf buffers, sized from the measured delay of a stage. These
   trim what the construction leaves and are few.
-- The top's own registers and clock gates are clocked by the tree builder, and
-  their tree takes its clock from the trunk's buffer in the middle of the spine,
-  so that the port drives only the buffer under the pin. The earlier of the two trees, the top's registers or the
-  partitions' registers (pin arrival plus the partition view's insertion arc),
-  is delayed at its root by a chain of SLVT BUFx4 until the two means agree within
-  half a stage (about 12 ps). The top's register tree may spread 80 ps around its
-  mean, so that the hierarchy's skew stays within 100 ps. Port budgets count
-  from that common mean.
+- The top's own registers, latches and clock gates are clocked by the tree
+  builder, and their tree takes its clock from the drop's last net, so that the
+  port drives only the buffer under the pin. The entry lockup latches ahead of the
+  partitions' scan inputs are sinks of this tree too. Clocked from a partition's
+  pin instead, they stood about 150 ps before every other sink (run t).
+- The earlier of the two trees, the top's registers or the partitions'
+  registers (pin arrival plus the partition view's insertion arc), is delayed
+  at its root by a chain of SLVT BUFx4 until the two means agree within half a
+  stage (about 12 ps). The top's register tree may spread 80 ps around its mean,
+  so that the hierarchy's skew stays within 100 ps. Port budgets count from that
+  common mean.
 
 - Static IR drop: 1% in the partition and 2% in the top, per rail, with 1.5 mW
   per macro and the power taken at the slow corner. The top's M7 straps cross

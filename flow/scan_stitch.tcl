@@ -151,9 +151,9 @@ for {set c 0} {$c < $chain_count} {incr c} {
   # latch, which leaves only half a cycle for the wire that follows. The flops of the
   # less common clocks follow the first block's exit flop, and the main clock's flops
   # follow them, so that every block is entered from a flop of the main clock; they
-  # lead where there is no block. The entry lockup ahead of a block is later clocked
-  # from that block's clock pin, so a chain of another clock must never reach it
-  # (routed top of run o: a reg_clk chain into u_port0 missed shift hold by 222.6 ps).
+  # lead where there is no block. A chain of another clock must never reach a block's
+  # entry lockup (routed top of run o: a reg_clk chain into u_port0 missed shift hold
+  # by 222.6 ps).
   set clocks {}
   foreach element $slice {
     dict incr clocks [lindex $element 4]

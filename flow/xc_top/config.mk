@@ -103,8 +103,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(XC_ROOT)/flow/pre_final_report.tcl
-# Routed ECO edits: entry lockups onto the partition clock leaves (flow/xc_top/eco_edit.tcl).
-export XC_ECO_EDIT_TCL  = $(XC_ROOT)/flow/xc_top/eco_edit.tcl
 # The routed partition's layout goes into the top's GDS, and its SRAMs have none.
 # Until the partition is routed, its cell stays empty in the top's GDS.
 XC_PARTITION_GDS       := $(wildcard $(XC_ROOT)/build/xc_port/results/asap7/xc_port/base/6_final.gds)

@@ -3,12 +3,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # PARTITION CLOCK TRUNK
-# From a buffer under the clk pin on the north edge down over u_port1 to the middle
-# of the spine, then to each column in two stages: 225 um west and east to the outer
-# columns, and 112 um east and back for the middle column, so that every column
-# has the same wire and the same cells at every corner. Each column tap feeds a
-# buffer beside the clock pin of the partition above and below it. SLVT BUFx16f,
-# which reach the pins about 49 ps earlier than LVT at SS.
+# From a buffer under the clk pin on the north edge to the middle of the spine, then
+# to each column in two stages: 225 um west and east to the outer columns, and
+# 112 um east and back for the middle column, so that every column has the same
+# wire and the same cells at every corner. Each column tap feeds a buffer beside the
+# clock pin of the partition above and below it. SLVT BUFx16f, which reach the pins
+# about 49 ps earlier than LVT at SS.
 source $::env(XC_ROOT)/flow/xc_top/plan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -32,10 +32,35 @@ lassign [xc_spine] spine_bottom spine_top
 set middle_y [expr {($spine_bottom + $spine_top) / 2}]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set centre_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-# No buffer can stand over u_port1, so the drop from the north channel to the spine
-# is one stage of about 155 um, routed on M7 above the partition.
-set y [expr {[ord::dbu_to_microns [$pin_box yMin]] - 4.0}]
-set drop_net [xc_clock_buffer clock_trunk_0 $centre_x $y $port_net]
+
+# DROP TO THE SPINE
+# Global route never took the drop over u_port1 on M7. It went east along the north
+# channel, down the channel between u_port1 and u_port2 and back west along the
+# spine, 374 um with no buffer (run t: 99 ps of Elmore delay, 347.6 ps of slew at
+# the centre buffer at SS). The drop now follows that path in three stages, with a
+# buffer at each end of the channel.
+set north_row {}
+foreach {column entry} [xc_partition_plan] {
+  if {[lindex $entry 2] eq "R0"} {
+    lappend north_row [lindex $entry 0]
+  }
+}
+set north_row [lsort -real $north_row]
+set partition_width [lindex [xc_partition_size] 0]
+set channel_x ""
+foreach west [lrange $north_row 0 end-1] east [lrange $north_row 1 end] {
+  set middle [expr {($west + $partition_width + $east) / 2}]
+  if {$channel_x eq "" && $middle > $centre_x} {
+    set channel_x $middle
+  }
+}
+if {$channel_x eq ""} {
+  utl::error FLW 962 "no channel east of the clk pin"
+}
+set north_y [expr {[ord::dbu_to_microns [$pin_box yMin]] - 4.0}]
+set net [xc_clock_buffer clock_trunk_0 $centre_x $north_y $port_net]
+set net [xc_clock_buffer clock_trunk_1 $channel_x $north_y $net]
+set drop_net [xc_clock_buffer clock_trunk_2 $channel_x $middle_y $net]
 set centre_net [xc_clock_buffer clock_trunk_centre $centre_x $middle_y $drop_net]
 
 set partitions {}
@@ -66,20 +91,18 @@ set_dont_touch [get_cells {clock_trunk_* clock_branch_* clock_leaf_*}]
 
 # REGISTER TREE ROOT
 # The tree builder hangs the top's register tree on the port net, which then ran
-# 155 um from the pin down to the spine with no buffer: 265 ps and 671 ps of slew at
-# SS on a trial of the release build. The register tree takes the output of the
-# buffer under the pin instead, so that the port drives that buffer only. Taken from
-# the trunk's spine buffer, the drop over u_port1 carried one clock net, and global
-# route put it on layers blocked by the partition (193 gcells, trial s2).
+# from the pin down to the spine with no buffer (265 ps and 671 ps of slew at SS on a
+# trial of the release build). The register tree takes the drop's last net instead,
+# beside the trunk's centre buffer, so that the port drives the buffer under the pin
+# only. The entry lockup latches ahead of the partitions' scan inputs stay on this
+# tree like the other registers.
+
 foreach iterm [$port_net getITerms] {
   if {[[$iterm getInst] getName] ne "clock_trunk_0"} {
     $iterm disconnect
     $iterm connect $drop_net
   }
 }
-source $::env(XC_ROOT)/flow/xc_top/lockup_clock.tcl
-xc_reclock_entry_lockups
-set_dont_touch [get_cells clock_lockup_*]
 estimate_parasitics -placement
 
 # HIERARCHY BALANCE
@@ -223,7 +246,7 @@ lassign [xc_means] partition_mean register_mean
 utl::info FLW 951 [format "clock means before balance: partitions %.1f ps, registers %.1f ps" \
   [expr {1e12 * $partition_mean}] [expr {1e12 * $register_mean}]]
 
-# The delay chain goes between the buffer under the pin and the earlier tree's
+# The delay chain goes between the drop's last buffer and the earlier tree's
 # first buffer, spread along the wire towards it. A first chain at a nominal 25 ps a stage gives
 # each stage's real delay, from which the second chain is sized.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
