@@ -66,3 +66,5 @@ xc_port_s_eco_5,xc_port,220.1x110.2,5 ECO route (ended),,,,,,,,,commit 48b355d o
 xc_port_t,xc_port,220.1x110.2,6 final (release run of 829ff3a),-2.1,-2.1,7.2,0,0,12809 incl. 2809 macros,54.4,,sign-off at SS after the routed threshold-voltage ECO (23 swaps; the flow's report read +0.15 ps); every other check passes
 xc_port_t2,xc_port,220.1x110.2,6 final (build t with a second routed ECO),-2.1,-2.1,7.2,0,0,,,,25 more swaps at a 5 ps margin (working tree of 9d4b261); sign-off passes every check but slack
 xc_top_t,xc_top,680.4x320.5,6 final (release run of 829ff3a),-9.4,-30.1,3.9,0,0,,,,on the partition's tree-stage views, finished on its routed views; tx2_ready into u_port2; 2 trunk clock pins over 320 ps of slew
+xc_port_v1,xc_port,220.1x110.2,5_1 global route (trial on build u's floorplan),-20.5,-148.7,3.8,0,,12625 incl. 2809 macros,54,,port margins in the flow's constraints (25 ps of setup before the tree, 30 ps of hold on inputs); tx_ready path +25.1 ps against +0.8 ps in build u
+xc_top_u1,xc_top,680.4x320.5,5_1 global route (trial on run u's placement),-32.9,-217.8,10.0,0,,153150,71,,drop to the spine in three stages and entry lockups on the register tree; partition clk pins 314.5 to 317.3 ps against 360.9 to 366.2 ps in run u (global-route parasitics)
