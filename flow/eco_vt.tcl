@@ -46,6 +46,14 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_cells -quiet {clkbuf_* clkload* clock_* delaybuf_* sram_clock_*}]
 
+# Hold cells stay too. The swap sequence offered BUFx4 for an HB4xp67, a different
+# cell, which the check below stopped (build u, hold26182).
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # The global router's callback on a master swap needs its incremental mode open,
 # or it crashes (signal 11 in GlobalRouter::addDirtyNet). It refreshes only the
 # guides of the swapped cells' nets; the routed wires stay as they are.
