@@ -448,21 +448,15 @@ check-self-tests:
 # (make final-xc_port first, or ECO_BASE=FOLDER). The patched RTL is synthesized as
 # variant eco, the classifier's instances are flattened into the egress write unit,
 # so that unit is the scope that flow/eco_patch.py compares, and flow/eco_fault.tcl
-# makes its edits on the routed database. flow/eco_fault_route.py routes the changed
-# nets in detail in a session of its own, read from the DEF, and
-# flow/eco_fault_splice.py copies their wires into the patched database. A detailed
-# route that stops on DRT-1231, or leaves violations against held nets, lists those
-# nets, and the edits run again with them unrouted too, three tries at most. The
-# router applies no corner spacing or end-of-line rule against the held nets' special
-# wires, so flow/eco_fault_check.py checks the spliced database, and the nets it
-# names are routed again with their neighbours as ordinary nets, three rounds at
-# most; markers left after the last check stop the stage. The finish stage and the
-# abstracts then run on the result.
+# makes the edits on the routed database and routes the changed nets in the same
+# session, against the base's wires. A try whose detailed route stops on DRT-1231
+# or ends with violations lists the nets concerned, and the next try takes their
+# wires away too. The stage fails when the last try does not end clean, or when a
+# try lists no new net. The finish stage and the abstracts then run on the result.
 ECO_RTL_LIST = $(ROOT)/build/eco/rtl_files.txt
 ECO_BASE    ?= $(ROOT)/build/xc_port/results/asap7/xc_port/base
 ECO_LIBERTY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO_TRIES    = 1 2 3
-ECO_REPAIR_ROUNDS = 1 2 3 4
+ECO_TRIES    = 1 2 3 4
 # The flow reads its start database relative to the results folder.
 ECO_START    = $(shell realpath -m --relative-to=$(ROOT)/build/xc_port/results/asap7/xc_port/eco $(ECO_BASE))
 
@@ -477,50 +471,18 @@ eco-fault-xc_port: eco-source
 		--routed $(ECO_BASE)/6_final.v --synth $(call results,xc_port)/1_2_yosys.v \
 		--liberty $(ECO_LIBERTY)/asap7sc7p5t_*_SS_nldm_2*.lib* $(ECO_LIBERTY)/fakeregfile_64x64.lib \
 		--plan $(call results,xc_port)/eco_fault_patch.txt
-	rm -f $(call results,xc_port)/eco_fault_retry.txt
+	rm -f $(call results,xc_port)/eco_fault_retry.txt $(call results,xc_port)/5_route.odb
 	touch $(call results,xc_port)/eco_fault_retry.txt
 	for try in $(ECO_TRIES); do \
 		listed=$$(wc -l < $(call results,xc_port)/eco_fault_retry.txt); \
 		last=$$([ $$try = $(lastword $(ECO_TRIES)) ] && echo 1 || echo 0); \
 		XC_ECO_START=$(ECO_START)/6_final.odb XC_ECO_START_SDC=$(ECO_START)/6_final.sdc \
 			XC_ECO_PATCH=$(call results,xc_port)/eco_fault_patch.txt \
-			XC_ECO_RETRY=$(call results,xc_port)/eco_fault_retry.txt \
-			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault.tcl RUN_LOG_NAME_STEM=5_eco_fault_$$try run || exit 1; \
-		XC_ECO_RETRY=$(call results,xc_port)/eco_fault_retry.txt XC_ECO_LAST_TRY=$$last \
-			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_route.py \
-			RUN_LOG_NAME_STEM=5_eco_fault_route_$$try run && break; \
+			XC_ECO_RETRY=$(call results,xc_port)/eco_fault_retry.txt XC_ECO_LAST_TRY=$$last \
+			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault.tcl RUN_LOG_NAME_STEM=5_eco_fault_$$try run && break; \
 		[ $$(wc -l < $(call results,xc_port)/eco_fault_retry.txt) -gt $$listed ] || exit 1; \
 	done
-	cd $(call results,xc_port) && openroad -python -no_splash -exit $(ROOT)/flow/eco_fault_splice.py \
-		--placed 5_eco_fault_placed.odb --routed 5_eco_fault_scratch.odb --start $(ECO_BASE)/6_final.odb \
-		--nets eco_fault_nets.txt --deleted eco_fault_nets_deleted.txt --output 5_eco_fault_routed.odb
-	cp $(call results,xc_port)/eco_fault_nets.txt $(call results,xc_port)/eco_fault_check.txt
-	for round in $(ECO_REPAIR_ROUNDS); do \
-		XC_ECO_CHECK_ODB=$(call results,xc_port)/5_eco_fault_routed.odb \
-			XC_ECO_CHECK_NETS=$(call results,xc_port)/eco_fault_check.txt \
-			XC_ECO_CHECK_NAMED=$(call results,xc_port)/eco_fault_repair.txt \
-			XC_ECO_CHECK_REPORT=$(call reports,xc_port)/5_eco_fault_check_$$round.rpt \
-			XC_ECO_CHECK_DEF=$(call results,xc_port)/5_eco_fault_routed.def XC_ECO_CHECK_START=$(ECO_BASE)/6_final.odb \
-			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_check.py \
-			RUN_LOG_NAME_STEM=5_eco_fault_check_$$round run || exit 1; \
-		[ -s $(call results,xc_port)/eco_fault_repair.txt ] || break; \
-		if [ $$round = $(lastword $(ECO_REPAIR_ROUNDS)) ]; then \
-			echo "ECO: design rule markers on routed nets after $$round checks"; exit 1; \
-		fi; \
-		XC_ECO_ROUTE_DEF=$(call results,xc_port)/5_eco_fault_routed.def \
-			XC_ECO_ROUTE_NETS=$(call results,xc_port)/eco_fault_repair.txt \
-			XC_ECO_ROUTE_OUTPUT=$(call results,xc_port)/5_eco_fault_repair.odb \
-			XC_ECO_ROUTE_REPORT=$(call reports,xc_port)/5_eco_fault_repair_$$round.rpt \
-			XC_ECO_NEAR_UM=1 XC_ECO_LAST_TRY=1 XC_ECO_RETRY=$(call results,xc_port)/eco_fault_retry.txt \
-			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_route.py \
-			RUN_LOG_NAME_STEM=5_eco_fault_repair_$$round run || exit 1; \
-		mv $(call results,xc_port)/5_eco_fault_routed.odb $(call results,xc_port)/5_eco_fault_unrepaired.odb; \
-		(cd $(call results,xc_port) && openroad -python -no_splash -exit $(ROOT)/flow/eco_fault_splice.py \
-			--placed 5_eco_fault_unrepaired.odb --routed 5_eco_fault_repair.odb --start 5_eco_fault_unrepaired.odb \
-			--nets eco_fault_repair.txt --deleted /dev/null --output 5_eco_fault_routed.odb) || exit 1; \
-		cp $(call results,xc_port)/eco_fault_repair.txt $(call results,xc_port)/eco_fault_check.txt; \
-	done
-	$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_fill.tcl RUN_LOG_NAME_STEM=5_eco_fault_fill run
+	test -f $(call results,xc_port)/5_route.odb
 	cp $(ECO_BASE)/6_final.sdc $(call results,xc_port)/5_route.sdc
 	$(call orfs,xc_port,$(DONT_USE)) do-finish do-gds
 	for corner in slow fast typical; do \

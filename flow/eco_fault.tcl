@@ -1,8 +1,3 @@
-# FUNCTIONAL ECO ON THE ROUTED PARTITION
-# Applies the patch that flow/eco_patch.py wrote (XC_ECO_PATCH) to the base
-# revision's routed database (XC_ECO_START, with XC_ECO_START_SDC), places the new
-# cells with every other cell locked and routes the changed nets globally.
-# flow/eco_fault_route.py routes them in detail from the DEF written here.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(XC_ECO_START) $::env(XC_ECO_START_SDC)
 set_thread_count $::env(NUM_CORES)
@@ -226,14 +221,19 @@ foreach inst $added {
 }
 utl::info FLW 985 "ECO: cells added [llength $added], removed $removed, moved $moved; pins moved $moved_pins"
 
-# ROUTING
-# Only the nets whose pins changed lose their wires; every other net keeps its
-# routing. Nets on which an earlier detailed route stopped with DRT-1231 (a pin
-# without access point) are listed in XC_ECO_RETRY and lose theirs too.
-if {[info exists ::env(XC_ECO_RETRY)] && [file exists $::env(XC_ECO_RETRY)]} {
+
+# GLOBAL ROUTE
+# Only the nets whose pins changed lose their wires. Nets on which an earlier try
+# stopped (XC_ECO_RETRY) lose theirs too.
+set retried {}
+if {[file exists $::env(XC_ECO_RETRY)]} {
   set source [open $::env(XC_ECO_RETRY)]
   foreach name [split [string trim [read $source]] "\n"] {
-    lappend touched [xc_find_net $block $name]
+    if {$name ne ""} {
+      set net [xc_find_net $block $name]
+      lappend touched $net
+      dict set retried [$net getName] 1
+    }
   }
   close $source
 }
@@ -249,27 +249,121 @@ foreach net [lsort -unique $touched] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 986 "ECO: nets rerouted [llength $reroute]"
 global_route -end_incremental -allow_congestion
 
-# HAND-OFF TO THE DETAILED ROUTE
-# The changed nets and their guides go to a file of their own, since the router
-# reads the design from the DEF.
-write_db $::env(RESULTS_DIR)/5_eco_fault_placed.odb
-write_def $::env(RESULTS_DIR)/5_eco_fault_placed.def
-set names [open $::env(RESULTS_DIR)/eco_fault_nets.txt w]
-set guides [open $::env(RESULTS_DIR)/eco_fault.guide w]
+# HELD NETS
+# The detailed router routes every net that has guides from scratch, and the base
+# keeps the guides of its own global route. Every net that keeps its wire loses its
+# guides, so the router takes the wire as it is and routes only the others.
+proc xc_wire_signature {wire} {
+  set items {}
+  for {set index 0} {$index < [$wire count]} {incr index} {
+    lappend items [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $items
+}
+
+set rerouted_names {}
 foreach net $reroute {
-  puts $names [$net getName]
-  if {[llength [$net getGuides]] == 0} {
+  dict set rerouted_names [$net getName] 1
+}
+set held {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $rerouted_names [$net getName]]} {
     continue
   }
-  puts $guides "[$net getName]\n("
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    puts $guides "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
-  }
-  puts $guides ")"
+  $net clearGuides
+  dict set held [$net getName] [xc_wire_signature $wire]
 }
-close $names
-close $guides
+utl::info FLW 986 "ECO: nets rerouted [llength $reroute], [dict size $retried] of them listed by earlier tries;\
+  nets held [dict size $held]"
+
+# DETAILED ROUTE
+# A pin without access point (DRT-1231) stops the router, on nets that the ECO did
+# not touch too. Those nets, and the held nets that a violation names, are listed
+# for the next try, which takes their wires away as well.
+proc xc_retry {names reason} {
+  set source [open $::env(XC_ECO_RETRY)]
+  set listed [split [string trim [read $source]] "\n"]
+  close $source
+  set new {}
+  foreach name [lsort -unique $names] {
+    if {[lsearch -exact $listed $name] < 0} {
+      lappend new $name
+    }
+  }
+  if {[llength $new] == 0 || $::env(XC_ECO_LAST_TRY)} {
+    utl::error FLW 991 "ECO: $reason, and no further try"
+  }
+  set target [open $::env(XC_ECO_RETRY) a]
+  puts $target [join $new "\n"]
+  close $target
+  utl::error FLW 992 "ECO: $reason, [llength $new] nets listed for the next try"
+}
+
+# The router cannot mend a violation on a held wire, and past its first passes it
+# rips up ever more: on gcd, four spacing violations at the held clock root stood
+# from the second pass on and grew to 53 by the 64th. Each try therefore stops
+# after eight passes and leaves such nets to the next one.
+set drc_report $::env(REPORTS_DIR)/5_eco_fault_drc.rpt
+set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 8]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+set route_log ""
+if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+  set stopped {}
+  foreach line [split "$route_log\n$message" "\n"] {
+    if {[regexp {Pin (\S+) does not have access point} $line -> pin]} {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend stopped [[$iterm getNet] getName]
+      }
+    }
+  }
+  xc_retry $stopped "detailed route stopped: $message"
+}
+
+set violations 0
+set named {}
+set source [open $drc_report]
+while {[gets $source line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  } else {
+    foreach {item name} [regexp -all -inline {net:(\S+)} $line] {
+      if {[dict exists $held $name]} {
+        lappend named $name
+      }
+    }
+  }
+}
+close $source
+utl::info FLW 993 "ECO: detailed route violations $violations"
+if {$violations > 0} {
+  xc_retry $named "$violations violations after the detailed route"
+}
+
+# The router should leave every held wire as it was; the count says if it did not.
+set changed_held 0
+foreach name [dict keys $held] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || [xc_wire_signature $wire] ne [dict get $held $name]} {
+    incr changed_held
+  }
+}
+utl::info FLW 994 "ECO: unchanged nets rerouted [expr {[dict size $retried] + $changed_held}]\
+  ([dict size $retried] listed by earlier tries, $changed_held held wires changed by the router)"
+
+# FILL
+# The technology LEF has no antenna rules and the kit no diode, so a violation
+# stops the stage rather than going to a repair.
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_fault_antennas.log]
+if {$antenna_nets > 0} {
+  utl::error FLW 988 "ECO: $antenna_nets nets break the antenna rules"
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/5_route.odb
