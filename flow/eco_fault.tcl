@@ -255,6 +255,50 @@ global_route -end_incremental -allow_congestion
 # The detailed router routes every net that has guides from scratch, and the base
 # keeps the guides of its own global route. Every net that keeps its wire loses its
 # guides, so the router takes the wire as it is and routes only the others.
+#
+# Held nets as ordinary nets cost the router as much memory as a whole route
+# (27 GB at 60% of the first pass on the partition, where the machine's other
+# routes then ended it), so only those with metal within 1 um of a rerouted net's
+# guides stay ordinary. The router applies corner spacing and end-of-line rules to
+# ordinary nets only, so these are the nets that a new wire can break them
+# against. Every other held net becomes a special net for the route, its wire
+# detached and drawn as special wires, and gets its wire back afterwards.
+proc xc_wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list $via {*}[$shape getViaXY]] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } else {
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        lappend shapes [list [$shape getTechLayer] {*}$box] $box
+      }
+    }
+  }
+  return $shapes
+}
+
+proc xc_bins {box margin} {
+  lassign $box x_min y_min x_max y_max
+  set size $::xc_micron
+  set bins {}
+  for {set x [expr {($x_min - $margin) / $size}]} {$x <= ($x_max + $margin) / $size} {incr x} {
+    for {set y [expr {($y_min - $margin) / $size}]} {$y <= ($y_max + $margin) / $size} {incr y} {
+      lappend bins "$x $y"
+    }
+  }
+  return $bins
+}
+
 proc xc_wire_signature {wire} {
   set items {}
   for {set index 0} {$index < [$wire count]} {incr index} {
@@ -263,11 +307,22 @@ proc xc_wire_signature {wire} {
   return $items
 }
 
+set ::xc_micron [$block getDbUnitsPerMicron]
+set near_bins {}
 set rerouted_names {}
 foreach net $reroute {
   dict set rerouted_names [$net getName] 1
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    foreach bin [xc_bins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $::xc_micron] {
+      dict set near_bins $bin 1
+    }
+  }
 }
+
 set held {}
+set far {}
+set rules {}
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net isSpecial] || $wire eq "NULL" || [dict exists $rerouted_names [$net getName]]} {
@@ -275,9 +330,41 @@ foreach net [$block getNets] {
   }
   $net clearGuides
   dict set held [$net getName] [xc_wire_signature $wire]
+  set shapes [xc_wire_shapes $wire]
+  set near 0
+  foreach {item box} $shapes {
+    foreach bin [xc_bins $box 0] {
+      if {[dict exists $near_bins $bin]} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      break
+    }
+  }
+
+  # A held clock net keeps the wire of its non-default rule, but the router reads
+  # that rule's double spacing against the cells' own pins, which it never
+  # mends on a held wire: on gcd, four violations at the clock root. The rule is
+  # taken off for the route and put back after it.
+  if {$near} {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set rules [$net getName] [$net getNonDefaultRule]
+      $net setNonDefaultRule NULL
+    }
+    continue
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach {item box} $shapes {
+    odb::dbSBox_create $special {*}$item NONE
+  }
+  $wire detach
+  $net setSpecial
+  dict set far [$net getName] $wire
 }
 utl::info FLW 986 "ECO: nets rerouted [llength $reroute], [dict size $retried] of them listed by earlier tries;\
-  nets held [dict size $held]"
+  nets held [dict size $held], [expr {[dict size $held] - [dict size $far]}] of them as ordinary nets"
 
 # DETAILED ROUTE
 # A pin without access point (DRT-1231) stops the router, on nets that the ECO did
@@ -345,14 +432,47 @@ if {$violations > 0} {
   xc_retry $named "$violations violations after the detailed route"
 }
 
+# HELD NETS BACK
+foreach name [dict keys $far] {
+  set net [$block findNet $name]
+  $net destroySWires
+  $net clearSpecial
+  [dict get $far $name] attach $net
+}
+foreach name [dict keys $rules] {
+  [$block findNet $name] setNonDefaultRule [dict get $rules $name]
+}
+
+# A new wire outside the near bins was routed against special wires only.
+set outside 0
+foreach net $reroute {
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach {item box} [xc_wire_shapes [$net getWire]] {
+    foreach bin [xc_bins $box [expr {$::xc_micron / 4}]] {
+      if {![dict exists $near_bins $bin]} {
+        incr outside
+        break
+      }
+    }
+  }
+}
+if {$outside > 0} {
+  utl::error FLW 995 "ECO: $outside shapes of rerouted nets lie outside the bins of ordinary held nets"
+}
+
 # The router should leave every held wire as it was; the count says if it did not.
 set changed_held 0
+set listed [open $::env(REPORTS_DIR)/5_eco_fault_held_rerouted.txt w]
 foreach name [dict keys $held] {
   set wire [[$block findNet $name] getWire]
   if {$wire eq "NULL" || [xc_wire_signature $wire] ne [dict get $held $name]} {
+    puts $listed $name
     incr changed_held
   }
 }
+close $listed
 utl::info FLW 994 "ECO: unchanged nets rerouted [expr {[dict size $retried] + $changed_held}]\
   ([dict size $retried] listed by earlier tries, $changed_held held wires changed by the router)"
 
