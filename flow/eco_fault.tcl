@@ -299,14 +299,6 @@ proc xc_bins {box margin} {
   return $bins
 }
 
-proc xc_wire_signature {wire} {
-  set items {}
-  for {set index 0} {$index < [$wire count]} {incr index} {
-    lappend items [$wire getOpcode $index] [$wire getData $index]
-  }
-  return $items
-}
-
 set ::xc_micron [$block getDbUnitsPerMicron]
 set near_bins {}
 set rerouted_names {}
@@ -329,8 +321,8 @@ foreach net [$block getNets] {
     continue
   }
   $net clearGuides
-  dict set held [$net getName] [xc_wire_signature $wire]
   set shapes [xc_wire_shapes $wire]
+  dict set held [$net getName] $shapes
   set near 0
   foreach {item box} $shapes {
     foreach bin [xc_bins $box 0] {
@@ -393,6 +385,13 @@ proc xc_retry {names reason} {
 # rips up ever more: on gcd, four spacing violations at the held clock root stood
 # from the second pass on and grew to 53 by the 64th. Each try therefore stops
 # after eight passes and leaves such nets to the next one.
+# The router writes the pins' access points back at its end, and with special held
+# nets it crashed on the base's own ones (odb::dbITerm::setAccessPoint, gcd with
+# 121 special nets). They are cleared first; the router finds them again.
+foreach iterm [$block getITerms] {
+  $iterm clearPrefAccessPoints
+}
+
 set drc_report $::env(REPORTS_DIR)/5_eco_fault_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 8]
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -462,12 +461,13 @@ if {$outside > 0} {
   utl::error FLW 995 "ECO: $outside shapes of rerouted nets lie outside the bins of ordinary held nets"
 }
 
-# The router should leave every held wire as it was; the count says if it did not.
+# The router may rip up and route again an ordinary held net. The held wires are
+# compared by their shapes, since the router writes back some that it did not move.
 set changed_held 0
 set listed [open $::env(REPORTS_DIR)/5_eco_fault_held_rerouted.txt w]
 foreach name [dict keys $held] {
   set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL" || [xc_wire_signature $wire] ne [dict get $held $name]} {
+  if {$wire eq "NULL" || [xc_wire_shapes $wire] ne [dict get $held $name]} {
     puts $listed $name
     incr changed_held
   }
