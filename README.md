@@ -217,12 +217,9 @@ its cones with the routed netlist and writes the patch (it needs python-sat, whi
 `pip install python-sat` gives), and `flow/eco_fault.tcl`
 makes the edits and places the new cells with every other cell locked. Where a
 changed net's new function is its old one or a further term, the patch keeps the
-old cone and adds an OR with the term. The changed nets are routed in detail in a
-session read from the DEF, in which every other net is a special net
-(`flow/eco_fault_route.py`), and their wires are copied into the patched database
-(`flow/eco_fault_splice.py`), which stops if any other net's wire differs from the
-base. `flow/eco_fault_check.py` then runs `drt::check_drc` around the routed nets,
-since the router applies no corner spacing or end-of-line rule against special
-wires. The nets it names are routed again with every held net near them as an
-ordinary net, up to three times, and the stage stops if markers remain. `make eco-fault-xc_top` merges the top's GDS again with the
-ECO partition.
+old cone and adds an OR with the term. The same session then routes the changed
+nets on the base's database: every other net keeps its wire and loses its guides,
+held nets far from the changed nets are special nets during the route, and a
+detailed route that stops on DRT-1231 or ends with violations lists the nets
+concerned for the next of four tries (`runs/xc_port_t_eco.rst`). `make
+eco-fault-xc_top` merges the top's GDS again with the ECO partition.
