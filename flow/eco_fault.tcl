@@ -221,7 +221,6 @@ foreach inst $added {
 }
 utl::info FLW 985 "ECO: cells added [llength $added], removed $removed, moved $moved; pins moved $moved_pins"
 
-
 # GLOBAL ROUTE
 # Only the nets whose pins changed lose their wires. Nets on which an earlier try
 # stopped (XC_ECO_RETRY) lose theirs too.
@@ -257,12 +256,12 @@ global_route -end_incremental -allow_congestion
 # guides, so the router takes the wire as it is and routes only the others.
 #
 # Held nets as ordinary nets cost the router as much memory as a whole route
-# (27 GB at 60% of the first pass on the partition, where the machine's other
-# routes then ended it), so only those with metal within 1 um of a rerouted net's
-# guides stay ordinary. The router applies corner spacing and end-of-line rules to
-# ordinary nets only, so these are the nets that a new wire can break them
-# against. Every other held net becomes a special net for the route, its wire
-# detached and drawn as special wires, and gets its wire back afterwards.
+# (26 GB at 60% of its first pass on the partition, where the kernel ended it),
+# so only those with metal within 1 um of a rerouted net's guides stay ordinary.
+# The router applies corner spacing and end-of-line rules to ordinary nets only,
+# so these are the nets that a new wire can break them against. Every other held
+# net becomes a special net for the route, its wire detached and drawn as special
+# wires, and gets its wire back afterwards.
 proc xc_wire_shapes {wire} {
   set shapes {}
   set iterator [odb::dbWirePathItr]
