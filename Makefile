@@ -449,11 +449,11 @@ check-self-tests:
 # variant eco, the classifier's instances are flattened into the egress write unit,
 # so that unit is the scope that flow/eco_patch.py compares, and flow/eco_fault.tcl
 # makes the edits on the routed database and routes the changed nets in the same
-# session, against the base's wires (held nets far from them as special nets). A
-# try whose detailed route stops on DRT-1231 or ends with violations lists the nets
-# concerned, and the next try takes their wires away too. The stage fails when the
-# last try does not end clean, or when a try lists no new net. The finish stage and
-# the abstracts then run on the result.
+# session, against the base's wires. A try whose detailed route stops on DRT-1231
+# or ends with violations lists the nets concerned, and the next try takes their
+# wires away too. The stage fails when the last try does not end clean, or when a
+# try lists no new net. The finish stage and the abstracts then run on the result.
+# The route needs about 27 GB on the partition.
 ECO_RTL_LIST = $(ROOT)/build/eco/rtl_files.txt
 ECO_BASE    ?= $(ROOT)/build/xc_port/results/asap7/xc_port/base
 ECO_LIBERTY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM

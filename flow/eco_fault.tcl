@@ -254,14 +254,6 @@ global_route -end_incremental -allow_congestion
 # The detailed router routes every net that has guides from scratch, and the base
 # keeps the guides of its own global route. Every net that keeps its wire loses its
 # guides, so the router takes the wire as it is and routes only the others.
-#
-# Held nets as ordinary nets cost the router as much memory as a whole route
-# (26 GB at 60% of its first pass on the partition, where the kernel ended it),
-# so only those with metal within 1 um of a rerouted net's guides stay ordinary.
-# The router applies corner spacing and end-of-line rules to ordinary nets only,
-# so these are the nets that a new wire can break them against. Every other held
-# net becomes a special net for the route, its wire detached and drawn as special
-# wires, and gets its wire back afterwards.
 proc xc_wire_shapes {wire} {
   set shapes {}
   set iterator [odb::dbWirePathItr]
@@ -276,43 +268,20 @@ proc xc_wire_shapes {wire} {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        lappend shapes [list $via {*}[$shape getViaXY]] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        lappend shapes [list [$via getName] {*}[$shape getViaXY]]
       } else {
-        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        lappend shapes [list [$shape getTechLayer] {*}$box] $box
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
   return $shapes
 }
 
-proc xc_bins {box margin} {
-  lassign $box x_min y_min x_max y_max
-  set size $::xc_micron
-  set bins {}
-  for {set x [expr {($x_min - $margin) / $size}]} {$x <= ($x_max + $margin) / $size} {incr x} {
-    for {set y [expr {($y_min - $margin) / $size}]} {$y <= ($y_max + $margin) / $size} {incr y} {
-      lappend bins "$x $y"
-    }
-  }
-  return $bins
-}
-
-set ::xc_micron [$block getDbUnitsPerMicron]
-set near_bins {}
 set rerouted_names {}
 foreach net $reroute {
   dict set rerouted_names [$net getName] 1
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    foreach bin [xc_bins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $::xc_micron] {
-      dict set near_bins $bin 1
-    }
-  }
 }
-
 set held {}
-set far {}
 set rules {}
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -320,42 +289,19 @@ foreach net [$block getNets] {
     continue
   }
   $net clearGuides
-  set shapes [xc_wire_shapes $wire]
-  dict set held [$net getName] $shapes
-  set near 0
-  foreach {item box} $shapes {
-    foreach bin [xc_bins $box 0] {
-      if {[dict exists $near_bins $bin]} {
-        set near 1
-        break
-      }
-    }
-    if {$near} {
-      break
-    }
-  }
+  dict set held [$net getName] [xc_wire_shapes $wire]
 
   # A held clock net keeps the wire of its non-default rule, but the router reads
-  # that rule's double spacing against the cells' own pins, which it never
-  # mends on a held wire: on gcd, four violations at the clock root. The rule is
-  # taken off for the route and put back after it.
-  if {$near} {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      dict set rules [$net getName] [$net getNonDefaultRule]
-      $net setNonDefaultRule NULL
-    }
-    continue
+  # that rule's double spacing against the cells' own pins, which it never mends
+  # on a held wire: on gcd, four violations at the clock root. The rule is taken
+  # off for the route and put back after it.
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set rules [$net getName] [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
   }
-  set special [odb::dbSWire_create $net ROUTED]
-  foreach {item box} $shapes {
-    odb::dbSBox_create $special {*}$item NONE
-  }
-  $wire detach
-  $net setSpecial
-  dict set far [$net getName] $wire
 }
 utl::info FLW 986 "ECO: nets rerouted [llength $reroute], [dict size $retried] of them listed by earlier tries;\
-  nets held [dict size $held], [expr {[dict size $held] - [dict size $far]}] of them as ordinary nets"
+  nets held [dict size $held]"
 
 # DETAILED ROUTE
 # A pin without access point (DRT-1231) stops the router, on nets that the ECO did
@@ -384,13 +330,6 @@ proc xc_retry {names reason} {
 # rips up ever more: on gcd, four spacing violations at the held clock root stood
 # from the second pass on and grew to 53 by the 64th. Each try therefore stops
 # after eight passes and leaves such nets to the next one.
-# The router writes the pins' access points back at its end, and with special held
-# nets it crashed on the base's own ones (odb::dbITerm::setAccessPoint, gcd with
-# 121 special nets). They are cleared first; the router finds them again.
-foreach iterm [$block getITerms] {
-  $iterm clearPrefAccessPoints
-}
-
 set drc_report $::env(REPORTS_DIR)/5_eco_fault_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 8]
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -430,38 +369,12 @@ if {$violations > 0} {
   xc_retry $named "$violations violations after the detailed route"
 }
 
-# HELD NETS BACK
-foreach name [dict keys $far] {
-  set net [$block findNet $name]
-  $net destroySWires
-  $net clearSpecial
-  [dict get $far $name] attach $net
-}
 foreach name [dict keys $rules] {
   [$block findNet $name] setNonDefaultRule [dict get $rules $name]
 }
 
-# A new wire outside the near bins was routed against special wires only.
-set outside 0
-foreach net $reroute {
-  if {[$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach {item box} [xc_wire_shapes [$net getWire]] {
-    foreach bin [xc_bins $box [expr {$::xc_micron / 4}]] {
-      if {![dict exists $near_bins $bin]} {
-        incr outside
-        break
-      }
-    }
-  }
-}
-if {$outside > 0} {
-  utl::error FLW 995 "ECO: $outside shapes of rerouted nets lie outside the bins of ordinary held nets"
-}
-
-# The router may rip up and route again an ordinary held net. The held wires are
-# compared by their shapes, since the router writes back some that it did not move.
+# The router may rip up and route again a held net. Held wires are compared by
+# their shapes, since the router writes back some that it did not move.
 set changed_held 0
 set listed [open $::env(REPORTS_DIR)/5_eco_fault_held_rerouted.txt w]
 foreach name [dict keys $held] {
