@@ -34,31 +34,22 @@ The route of the stage
   nets that an earlier try listed, then ``global_route -end_incremental``;
 - ``detailed_route`` with eight passes at most, then fill and ``global_connect``.
 
-Four points were needed beyond those notes.
+Two points were needed beyond those notes.
 
 - The base keeps the guides of its own global route, and the detailed router
   routes every net that has guides from scratch. On gcd it assigned tracks to all
   of the design's wires. Every held net now loses its guides, and the router
   then routes only the nets without wires and takes the others as they are.
-- Held nets as ordinary nets cost the router as much memory as a whole route.
-  On the partition its first pass grew from 4.3 GB to 13.0 GB at 10%, 22.8 GB at
-  20% and 26.3 GB at 60%, where the kernel ended it (OOM score 1000) as the
-  release run's detailed route grew beside it. Held nets with metal within 1 um
-  of a rerouted net's guides therefore stay ordinary (19,125 of 84,492 on the
-  partition), and the others are special nets for the route: their wires are
-  detached, drawn as special wires, and attached again after it. A rerouted
-  shape outside that region, where only special wires were seen, stops the
-  stage. With the near region narrowed to the guides themselves on gcd, this
-  check stopped it on 25 shapes.
 - The router reads the double spacing of a held clock net's non-default rule
   against the cells' own pins and cannot mend it on a held wire. On gcd,
   ``clknet_0_clk`` kept four M1 spacing violations from the second pass on, and
   without a pass limit the router grew them to 53 by the 64th pass. The rule is
   taken off the held nets for the route and put back after it. With it off, the
-  same route ended clean in its second pass.
-- With special held nets, the router crashed while it wrote the access points
-  back (``odb::dbITerm::setAccessPoint``, gcd with 121 special nets). The base's
-  access points are cleared before the route.
+  same route ended clean in its second pass. A try on gcd that keeps the rule,
+  with no try after it, fails::
+
+      [INFO FLW-0993] ECO: detailed route violations 4
+      [ERROR FLW-0991] ECO: 4 violations after the detailed route, and no further try
 
 A try whose route stops on DRT-1231, or ends with violations, lists the held nets
 concerned in ``eco_fault_retry.txt`` and fails. The next try starts again from the
@@ -68,17 +59,74 @@ The stage counts as rerouted unchanged nets those listed by earlier tries and th
 held nets whose shapes the router changed, and lists the latter in
 ``5_eco_fault_held_rerouted.txt``.
 
-The first try on build t2, with every held net ordinary, stopped on one untouched
-net, a 53-pin scan enable net::
+On gcd with the three-cell test patch the stage ends clean in its first try,
+no held wire changes, the clock nets get their rule back with the same shapes, and
+``drt::check_drc`` reads the base's five markers and no other::
+
+    [INFO FLW-0986] ECO: nets rerouted 5, 0 of them listed by earlier tries; nets held 428
+    [INFO FLW-0993] ECO: detailed route violations 0
+    [INFO FLW-0994] ECO: unchanged nets rerouted 0 (0 listed by earlier tries, 0 held wires changed by the router)
+
+Tries on build t2
+-----------------
+
+The first try on build t2 stopped on one untouched net, a 53-pin scan enable
+net::
 
     [ERROR DRT-1231] Pin u_egress_adapt/next_more\[194\]$_DFFE_PP_/SE does not have access point
     [ERROR FLW-0992] ECO: detailed route stopped: DRT-1231, 1 nets listed for the next try
 
-The second try routed it too, and stood at 576 violations at 30% and 905 at 60%
-of its first pass when it was ended for memory. The router did not get to write
-its report, so the kind of these violations is not known. The clock rule on gcd
-is the likely cause, since 260 held nets of the partition carry a non-default
-rule.
+The second try routed it too. Its first pass needed as much memory as a whole
+route, and the kernel ended it (OOM score 1000) as the release run's detailed
+route grew beside it. It stood at 576 violations at 30% and 905 at 60%. The
+router did not get to write its report, so their kind is not known. 260 held
+nets of the partition carry a non-default rule, which the stage now takes off
+for the route.
+
+For a third try, held nets with no metal within 1 um of a rerouted net's guides
+were made special nets for the route (66,426 of 84,493), their wires detached and
+drawn as special wires, and the ordinary ones had their rule taken off. Memory grew
+just as fast, and we ended the try ourselves as the machine ran out. It stood at
+876 violations at 30% of the first pass, so the clock rule does not explain the
+violations of the second try either. That step is out of the stage again. With special held
+nets the router had also crashed on gcd while it wrote the pins' access points
+back (``odb::dbITerm::setAccessPoint``), which clearing them beforehand avoided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - held nets (ordinary)
+     - before the first pass
+     - first pass at 10%
+     - at 20%
+     - later
+     - end
+   * - 1
+     - 84,493 (all)
+     - 4.3 GB
+     - 12.9 GB, 0 violations
+     - 22.6 GB, 0 violations
+     -
+     - DRT-1231 after 20%
+   * - 2
+     - 84,492 (all)
+     - 4.3 GB
+     - 13.0 GB, 0 violations
+     - 22.8 GB, 0 violations
+     - 26.3 GB, 905 violations
+     - OOM killer
+   * - 3
+     - 84,493 (18,067)
+     - 6.1 GB
+     - 12.7 GB, 0 violations
+     - 21.7 GB, 0 violations
+     - 23.8 GB and 876 violations at 30%
+     - ended by hand at 4 GB free
+
+The route of the partition therefore needs about 27 GB at four threads, about as
+much as the release run's detailed route of the whole partition (27.9 GB seen
+beside it).
 
 Why drt::check_drc reads markers on the base
 --------------------------------------------
@@ -119,5 +167,12 @@ On gcd, the stage's result reads the base's five markers and no other.
 What failed and what was not run
 --------------------------------
 
-- No try of the route with special held nets has run on the partition yet, so
-  the stage has not ended on build t2, and sign-off has not judged it.
+- The stage has not ended on build t2. Its route needs about 27 GB, which the
+  machine had free only while no other route ran, so sign-off has not judged
+  the routing, drc or slack of this ECO.
+- The kind of the 576 to 905 violations that the partition's first pass counted
+  is not known, since no try got to write the router's report. If they lie on
+  held wires, the retry lists their nets and the next try routes them again.
+- The count of unchanged nets rerouted was taken on gcd only (0 with the
+  three-cell patch). On build t2 the second and third tries rerouted one
+  unchanged net, the scan enable net that the first try listed.
