@@ -51,11 +51,10 @@ The design is **not signed off**.
   every SPEF read with its own hierarchy divider.
 - The fault-deletion ECO now keeps the old cone and ORs the fault term into it,
   which takes its setup estimate from -144 ps to the base's own -25.66 ps on
-  placement parasitics, and its route is checked with `drt::check_drc` around
-  the rerouted nets, which finds sign-off's 80 spacing violations. The repair
-  rounds did not finish on the partition (`runs/xc_port_s_eco.rst`). No revision
-  has a layout sign-off, views come only from `make signoff`, and `v1.0` is not
-  tagged.
+  placement parasitics. Its route now runs in the patch session on the base's
+  own wires and ends clean on gcd. On build t2 its first pass needs about 27 GB,
+  and no try has ended yet (`runs/xc_port_t_eco.rst`). No revision has a layout
+  sign-off, views come only from `make signoff`, and `v1.0` is not tagged.
 
 ![xc_port routed, build t](runs/xc_port_t_route.png)
 
