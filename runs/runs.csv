@@ -68,3 +68,5 @@ xc_port_t2,xc_port,220.1x110.2,6 final (build t with a second routed ECO),-2.1,-
 xc_top_t,xc_top,680.4x320.5,6 final (release run of 829ff3a),-9.4,-30.1,3.9,0,0,,,,on the partition's tree-stage views, finished on its routed views; tx2_ready into u_port2; 2 trunk clock pins over 320 ps of slew
 xc_port_t2_eco_1,xc_port,220.1x110.2,5 ECO route in session (stopped),-3.1,,,,,,,,commit 3c27b16 on build t2; 61 cells added 0 removed 200 nets rerouted 84493 held as ordinary nets; setup on placement parasitics after sizing; DRT-1231 at a 53-pin scan enable net at 20% of the first pass
 xc_port_t2_eco_2,xc_port,220.1x110.2,5 ECO route in session (ended),-3.1,,,,905 router at 60% of pass 1,,,,same with that net rerouted too (201 nets); 26.3 GB at 60% of the first pass when the OOM killer ended it beside the release run's detailed route
+xc_port_t2_eco_3,xc_port,220.1x110.2,5 ECO route in session (ended),-3.1,,,,876 router at 30% of pass 1,,,,held nets far from the rerouted nets' guides as special nets (66426 of 84493); 23.8 GB at 30% of the first pass; ended by hand at 4 GB free
+xc_port_t2_eco_4,xc_port,220.1x110.2,5 ECO route in session (ended),-3.1,,,,,,,,commit 670a300; every held net ordinary with its clock rule off; DRT-1231 at the same scan enable pin; OOM killer at 14.8 GB beside the top's route

@@ -124,6 +124,11 @@ back (``odb::dbITerm::setAccessPoint``), which clearing them beforehand avoided.
      - 23.8 GB and 876 violations at 30%
      - ended by hand at 4 GB free
 
+A last run of the whole stage (commit 670a300, every held net ordinary and the
+clock rules off) started at 11:05 UTC with 28 GB free. Its first try met the same
+DRT-1231 at the scan enable pin at the start of the first pass, and the kernel
+ended it at 14.8 GB as the top's route of the release run grew beside it.
+
 The route of the partition therefore needs about 27 GB at four threads, about as
 much as the release run's detailed route of the whole partition (27.9 GB seen
 beside it).
