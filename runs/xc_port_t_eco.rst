@@ -9,9 +9,9 @@ ECO's own build folder. Build t2 passed every sign-off check but setup (-2.1 ps
 on one ``tx_ready`` path). The SRAM has a typical view only, so every timing
 figure through it is an estimate.
 
-The patch and its sizing are as in ``xc_port_s_eco.rst``. On build t2 the patch
-planner found the same three changed classifier outputs and kept each old cone
-behind an OR::
+The patch and its sizing are those of the ECO record of build s. On build t2 the
+patch planner found the same three changed classifier outputs and kept each old
+cone behind an OR::
 
     points compared: 1651, changed: 15
     copies of changed nets: 2; points still changed: 3
@@ -79,7 +79,7 @@ net::
 The second try routed it too. Its first pass needed as much memory as a whole
 route, and the kernel ended it (OOM score 1000) as the release run's detailed
 route grew beside it. It stood at 576 violations at 30% and 905 at 60%. The
-router did not get to write its report, so their kind is not known. 260 held
+router did not get to write its report, so their kind is not known. 266 held
 nets of the partition carry a non-default rule, which the stage now takes off
 for the route.
 
@@ -88,9 +88,10 @@ were made special nets for the route (66,426 of 84,493), their wires detached an
 drawn as special wires, and the ordinary ones had their rule taken off. Memory grew
 just as fast, and we ended the try ourselves as the machine ran out. It stood at
 876 violations at 30% of the first pass, so the clock rule does not explain the
-violations of the second try either. That step is out of the stage again. With special held
-nets the router had also crashed on gcd while it wrote the pins' access points
-back (``odb::dbITerm::setAccessPoint``), which clearing them beforehand avoided.
+violations of the second try either. That step is out of the stage again. With
+special held nets the router had also crashed on gcd while it wrote the pins'
+access points back (``odb::dbITerm::setAccessPoint``), which clearing them
+beforehand avoided.
 
 .. list-table::
    :header-rows: 1
@@ -179,5 +180,6 @@ What failed and what was not run
   is not known, since no try got to write the router's report. If they lie on
   held wires, the retry lists their nets and the next try routes them again.
 - The count of unchanged nets rerouted was taken on gcd only (0 with the
-  three-cell patch). On build t2 the second and third tries rerouted one
-  unchanged net, the scan enable net that the first try listed.
+  three-cell patch). On build t2 the second try rerouted one unchanged net, the
+  scan enable net that the first try listed, and no try got far enough to count
+  the held wires that the router changed.
