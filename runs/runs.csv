@@ -68,3 +68,7 @@ xc_port_t2,xc_port,220.1x110.2,6 final (build t with a second routed ECO),-2.1,-
 xc_top_t,xc_top,680.4x320.5,6 final (release run of 829ff3a),-9.4,-30.1,3.9,0,0,,,,on the partition's tree-stage views, finished on its routed views; tx2_ready into u_port2; 2 trunk clock pins over 320 ps of slew
 xc_port_v1,xc_port,220.1x110.2,5_1 global route (trial on build u's floorplan),-20.5,-148.7,3.8,0,,12625 incl. 2809 macros,54,,port margins in the flow's constraints (25 ps of setup before the tree, 30 ps of hold on inputs); tx_ready path +25.1 ps against +0.8 ps in build u
 xc_top_u1,xc_top,680.4x320.5,5_1 global route (trial on run u's placement),-32.9,-217.8,10.0,0,,153150,71,,drop to the spine in three stages and entry lockups on the register tree; partition clk pins 314.5 to 317.3 ps against 360.9 to 366.2 ps in run u (global-route parasitics)
+xc_port_t2_eco_1,xc_port,220.1x110.2,5 ECO route in session (stopped),-3.1,,,,,,,,commit 3c27b16 on build t2; 61 cells added 0 removed 200 nets rerouted 84493 held as ordinary nets; setup on placement parasitics after sizing; DRT-1231 at a 53-pin scan enable net at 20% of the first pass
+xc_port_t2_eco_2,xc_port,220.1x110.2,5 ECO route in session (ended),-3.1,,,,905 router at 60% of pass 1,,,,same with that net rerouted too (201 nets); 26.3 GB at 60% of the first pass when the OOM killer ended it beside the release run's detailed route
+xc_port_t2_eco_3,xc_port,220.1x110.2,5 ECO route in session (ended),-3.1,,,,876 router at 30% of pass 1,,,,held nets far from the rerouted nets' guides as special nets (66426 of 84493); 23.8 GB at 30% of the first pass; ended by hand at 4 GB free
+xc_port_t2_eco_4,xc_port,220.1x110.2,5 ECO route in session (ended),-3.1,,,,,,,,commit 670a300; every held net ordinary with its clock rule off; DRT-1231 at the same scan enable pin; OOM killer at 14.8 GB beside the top's route
