@@ -140,6 +140,17 @@ same trunk, so they compare the two trunks and do not forecast the routed
 insertion. In trial u1 the entry lockups are the latest top sinks, up to 17 ps
 after the latest register.
 
+Entry lockups on a leaf at the mean (trial u3, reverted)
+--------------------------------------------------------
+
+Trial u3 gave each entry lockup the leaf of the clk flop within 80 um whose
+arrival was nearest the register mean, and moved the latch beside that flop. It
+found such a flop for 22 of the 32 latches (22 of 32 within 40 um too). The ten
+latches at the spine's west end have none, and they stay the latest top sinks at
+617 and 633 ps. The moved latches read 601 to 608 ps, as before, and the longer
+wire from a moved latch to its partition's scan input took setup at global route
+to -49.6 ps (``u_port4/scan_in[4]``). The step was taken out again.
+
 Not yet known
 -------------
 

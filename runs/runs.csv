@@ -72,3 +72,4 @@ xc_port_t2_eco_1,xc_port,220.1x110.2,5 ECO route in session (stopped),-3.1,,,,,,
 xc_port_t2_eco_2,xc_port,220.1x110.2,5 ECO route in session (ended),-3.1,,,,905 router at 60% of pass 1,,,,same with that net rerouted too (201 nets); 26.3 GB at 60% of the first pass when the OOM killer ended it beside the release run's detailed route
 xc_port_t2_eco_3,xc_port,220.1x110.2,5 ECO route in session (ended),-3.1,,,,876 router at 30% of pass 1,,,,held nets far from the rerouted nets' guides as special nets (66426 of 84493); 23.8 GB at 30% of the first pass; ended by hand at 4 GB free
 xc_port_t2_eco_4,xc_port,220.1x110.2,5 ECO route in session (ended),-3.1,,,,,,,,commit 670a300; every held net ordinary with its clock rule off; DRT-1231 at the same scan enable pin; OOM killer at 14.8 GB beside the top's route
+xc_top_u3,xc_top,680.4x320.5,5_1 global route (trial on run u's placement),-49.6,-455.0,10.0,0,,,,,u1 with each entry lockup moved to the leaf of the clk flop within 80 um nearest the register mean; 22 of 32 moved; u_port4/scan_in[4] the worst; reverted
