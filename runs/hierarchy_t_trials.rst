@@ -48,6 +48,11 @@ is 5.76 kOhm and its Elmore delay 99 ps, which gives the 347.6 ps of slew at
 global route takes the same path with the clock layers set to M5-M7, M6-M7 or
 M2-M7, so it sees no vertical capacity over the partition on any layer.
 
+With the same SPEF at SS, without derates and with the clock port driven
+ideally, the six partition ``clk`` pins read 290.0 to 303.1 ps, the west column
+(``u_port0``, ``u_port3``) 12 to 13 ps after the east one, against the
+specification's 250 ps and 10 ps.
+
 The drop now follows that path in three stages, with an SLVT BUFx16f at each end
 of the channel (``clock_trunk_1``, ``clock_trunk_2``).
 

@@ -18,38 +18,35 @@ is `doc/design_review.rst`.
 
 The design is **not signed off**.
 
-- `make signoff` was run from a clean clone of commit 829ff3a, starting at
-  01:15 UTC (`runs/release_829ff3a.rst`). Both levels were routed and
-  finished: the partition (build t) had its GDS at 3 h 17 min and its views at
-  3 h 20 min, the top (run t) its GDS at 4 h 29 min,
-  and both sign-off runs were made. The functional ECO's route was ended by the
-  kernel's memory killer while the two detailed routes and the partition's
-  sign-off shared the machine, so the ECO revisions and the views were not made.
-  The graph now runs the two detailed routes one after the other
-  (commit 9d4b261); it has not yet run.
-- Build t passes every sign-off check but one: setup at SS misses by -2.1 ps on
-  one endpoint, from the `tx_ready` input into `u_egress_adapt/info_after[22]`,
-  a path whose cells are all SLVT already (`runs/xc_port_t_signoff.txt`). The
-  exit lockup latch, the clock slew and the signal slew of build s all pass now
-  (electrical and clocks failed only on their stale pending rows). Build t2,
-  the same database after a second routed threshold-voltage ECO, passes 27
-  checks and fails only that setup figure (`runs/xc_port_t2_signoff.txt`).
-  Utilization is 54.4%, insertion 287.3 ps and skew 44.7 ps (`make checks` in
-  the release run).
-- The top of that run (run t, on the partition's clock-tree views and finished on
-  its routed views) passes clocks, hold at every corner, IR, LVS, equivalence,
-  structure, crossings, power and the bench. Setup at SS misses by -9.4 ps on 4
-  endpoints, the same `tx_ready` inputs seen from the top (`tx2_ready` into
-  `u_port2`, where the partition's view asks 153.9 ps of setup), and two clock
-  pins on the trunk exceed the 320 ps slew limit (`clock_trunk_centre/A`
-  347.6 ps, `clock_balance_1/A` 345.6 ps), at the end of the unbuffered trunk
-  from the west clock pin to the die's centre.
-- Fixes made after the release run, judged at the tree stage and global route
-  or on the routed databases, and not yet on a full build: HB delay cells for
-  hold repair and a 40-load fanout limit (`runs/xc_port_r1_trial.rst`), the
-  routed threshold-voltage ECO reading its constraints after the parasitics, and
-  every SPEF read with its own hierarchy divider.
-- The fault-deletion ECO now keeps the old cone and ORs the fault term into it,
+- `make signoff` of commit 864486b (`runs/release_864486b.rst`), started on a
+  clean clone at 07:29 UTC, routed both levels one after the other at 10
+  threads, the partition (build u) in 1 h 41 min and the top (run u) in 1 h
+  4 min, and then stopped at 4 h 18 min. The partition's routed
+  threshold-voltage ECO had swapped an HB4xp67 hold cell for a BUFx4, which its
+  own check refused. With that fixed (fd8e0f4, hold cells keep their master),
+  the final stages, views and sign-off runs were made by hand in the same clone.
+  So no release run of one commit has finished yet.
+- Build u passes 27 sign-off checks. Setup at SS misses by -8.1 ps on one
+  endpoint, the input `cfg_addr[7]` into `u_config/address[7]`
+  (`runs/xc_port_u_signoff.txt`). Build t's `tx_ready` miss is gone in this
+  build.
+- Both misses are port paths. A port budget counts from one register at the
+  mean clock arrival, so once the tree is built both latencies carry their whole
+  OCV derate. The flow now asks 25 ps more of every port budget until the tree
+  is built, and 30 ps more hold of every input (bb353ad). On build u's floorplan
+  (trial v1) that took the `tx_ready` path from +0.8 to +25.1 ps at global route
+  (`runs/hierarchy_t_trials.rst`).
+- Flat timing of build t and run t ended: setup -0.2 ps at SS (the partition's
+  `tx_ready` path), hold -19.5 ps at FF on top inputs into partition registers,
+  where sign-off's views read the top's hold as met.
+- The top's trunk slew (347.6 ps on run t) came from the drop to the spine.
+  Global route never takes it over `u_port1` on M7 and detours 374 um through the
+  channel east of the partition with no buffer. The drop now follows that path
+  in three buffered stages, and the entry lockups, the earliest sinks of run t
+  at 343 to 358 ps, stay on the register tree (4809add). At global route (trial
+  u1) the worst trunk slew is 122.7 ps. Neither change has been routed, and the
+  hierarchy's 600 ps insertion limit has little margin.
+- The fault-deletion ECO keeps the old cone and ORs the fault term into it,
   which takes its setup estimate from -144 ps to the base's own -25.66 ps on
   placement parasitics. Its route now runs in the patch session on the base's
   own wires and ends clean on gcd. On build t2 its first pass needs about 27 GB,
@@ -78,13 +75,13 @@ same top). The specification lists it under RTL freeze.
 | mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95% | partition sign-off run, third build of f03140e | met |
 | gate-level simulation | every run from three random starts and all ones | partition and top: all 20 pass | sign-off runs, third partition build and top run o | met |
 | RTL against final netlist | every register | both levels: every register matches (`rtl` passes; at the top since one named register per array element, commit f570853) | sign-off runs, third partition build and top run o | met |
-| setup at SS, routed, extracted | WNS 0 | xc_port build t (release run of 829ff3a): func setup -2.1 ps on 1 of 14,001 endpoints (`tx_ready` into `u_egress_adapt/info_after[22]`, every cell SLVT); +63.6 ps at TT, +87.3 ps at FF, shift mode met; build t2 the same | whole `signoff run signoff/xc_port.toml` on build t (`runs/xc_port_t_signoff.txt`) and build t2 (`runs/xc_port_t2_signoff.txt`) | open |
-| hold, routed | WNS 0 | xc_port build t: +40.0 ps at SS, +23.8 ps at TT, +7.2 ps at FF, both modes | same runs | met in the partition |
+| setup at SS, routed, extracted | WNS 0 | xc_port build u (release run of 864486b, finished by hand): func setup -8.1 ps on 1 of 14,001 endpoints (`cfg_addr[7]` into `u_config/address[7]`); build t (release run of 829ff3a): -2.1 ps on 1 endpoint (`tx_ready` into `u_egress_adapt/info_after[22]`) | whole `signoff run signoff/xc_port.toml` on build u (`runs/xc_port_u_signoff.txt`) and build t (`runs/xc_port_t_signoff.txt`) | open |
+| hold, routed | WNS 0 | xc_port build u: +3.6 ps at worst; build t: +40.0 ps at SS, +23.8 ps at TT, +7.2 ps at FF, both modes | same runs | met in the partition |
 | setup at SS, top | WNS 0 | run t (release run of 829ff3a): -9.4 ps on 4 of 22,609 endpoints (`tx2_ready` into `u_port2`, the partition's own `tx_ready` path); run p's output setup miss is gone | whole `signoff run signoff/xc_top.toml` on run t (`runs/release_829ff3a.rst`) | open |
 | hold at FF, top | WNS 0 | run t: +3.9 ps at FF, +12.1 ps at TT, +14.1 ps at SS, both modes | same run | met |
 | insertion delay in the partition | 340 ps (350 at most) | build t: 287.3 ps to the latest sink, earliest 242.6 ps, at SS without derates, routed and extracted; sign-off's mean clock arrival 257.1 ps | `make checks` in the release run of 829ff3a | met |
 | skew in the partition | 80 ps | build t: 44.7 ps over 6,501 register, latch and SRAM clock pins; sign-off's register skew 42.5 ps | same | met |
-| top clock: pin to partition clock pins | 280 ps | run t at the tree stage: 277.6 to 279.2 ps at SS with derates, balanced to one arrival (flow's report); not measured on the routed top | `flow/xc_top/post_cts.tcl` in the release run | met at the tree stage |
+| top clock: pin to partition clock pins | 250 ps, the six within 10 ps (specification) | run t, routed, its SPEF, SS without derates and with the clock port driven ideally: 290.0 to 303.1 ps, the west column 13 ps after the east | OpenSTA on run t's final database with the partition's view (`runs/hierarchy_t_trials.rst`); the project's checks do not measure it | open |
 | insertion and skew across the hierarchy | 600 ps, 100 ps | run t with build t: 564.4 ps to the latest sink; skew 228.4 ps from the earliest sink at 336.1 ps; partition sinks 483.9 to 542.9 ps | `make checks` (`check-figures`) in the release run of 829ff3a | insertion met; skew open |
 | partition size | locked 140,000 cells | 69,066 synthesized cells, 83,855 placed (build t) | whole sign-off run on build t | met |
 | top size | locked 36,000 x 1.5 | 39,861 synthesized | top sign-off run, run o (`size` passes) | met |
@@ -94,7 +91,7 @@ same top). The specification lists it under RTL freeze.
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit 1acaa6b | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
 | static IR drop | 1% partition, 2% top | partition build t: 0.875% (6.13 mV); top run p: 1.68% at worst | whole sign-off run on build t; `--only` run on top run p | met in the partition with 12% margin; top met on run p |
 | DRC, LVS | clean | partition build t: DRC pass on 56 of 276 windows, routing pass (0 router violations), LVS pass; top run t: LVS pass, DRC not ended when recorded; top run o: DRC pass on 456 of 2,277 windows | whole sign-off runs of build t, run t and run o | met in the partition on the windows drawn |
-| flat timing across the hierarchy | met | top run p with the third partition build: func setup at SS -47.5 ps (inside the partition of the frozen RTL), +4.0 ps at worst across the boundary (`u_port3` read pointer to `tx3_data[67]`, where sign-off's Liberty view of the partition reads -22.8 ps); func hold -1.9 ps at SS and -47.1 ps at FF (`tx0_ready` into `u_port0`'s output FIFO, where the Liberty view reads -10.4 ps); shift setup met and shift hold +2.8 ps at SS; the shift session at FF had not ended when this was recorded. Run o: shift hold -214.8 ps | `make check-flat-timing` on run p and the third partition build | open |
+| flat timing across the hierarchy | met | build t and run t, extracted: func setup at SS -0.2 ps (`tx5_ready` into `u_port5`, the partition's own path); func hold at FF -19.5 ps, TNS -766.6 ps, on top inputs into partition registers (`rx4_data[67]` into `u_port4/u_inbound/write_lanes[67]`), where sign-off's views read the top's hold at FF as met; shift hold at FF -8.3 ps on the same paths; func hold at SS +14.1 ps; shift setup and hold at SS met | `make check-flat-timing` on build t and run t (42.6 min, 9.4 GB) | open |
 | power | | partition 109.2 mW at TT on the workload, 83.3 mW of it internal power | whole sign-off run on build t | estimate |
 
 No open item rests on the sign-off command itself. An earlier 'tool:' row held that
@@ -158,6 +155,7 @@ priority.
 
 | run | whole run | flow steps in sequence | sign-off runs | memory |
 |---|---|---|---|---|
+| `.ci/run`, clean clone of 6d1da7f, beside the release run's partition route | 35.5 min, pass | not measured | top mutants 26.6 min; partition mutants 7.4 min | 5.6 GB largest process |
 | `.ci/run`, clean clone of 074c23e, beside the release run's top sign-off and checks | 33.6 min; every step passed but the partition's function step, whose output folder held files of an earlier, aborted run in the same folder; that step run alone into a fresh folder passed (lock, design, bench, coverage, mutants) | not measured | top 26.6 min, nearly all of it mutants; partition 13 min alone | not measured |
 | `.ci/run`, clean clone of dae68c8 with the ECO bench step, beside other runs of the session | 36.0 min, pass | not measured | not measured | 5.6 GB largest process |
 | `.ci/run`, clean clone, six cores shared with other jobs | 49.8 min, pass | 41.6 min | top 40.3 min, nearly all of it mutants, partition 9.5 min | 5.6 GB largest process, 12.9 GB all together |
@@ -218,7 +216,7 @@ makes the edits and places the new cells with every other cell locked. Where a
 changed net's new function is its old one or a further term, the patch keeps the
 old cone and adds an OR with the term. The same session then routes the changed
 nets on the base's database: every other net keeps its wire and loses its guides,
-held nets far from the changed nets are special nets during the route, and a
+held clock nets route without their non-default rule, and a
 detailed route that stops on DRT-1231 or ends with violations lists the nets
 concerned for the next of four tries (`runs/xc_port_t_eco.rst`). `make
 eco-fault-xc_top` merges the top's GDS again with the ECO partition.
