@@ -53,11 +53,13 @@ The design is **not signed off**.
   and no try has ended yet (`runs/xc_port_t_eco.rst`). No revision has a layout
   sign-off, views come only from `make signoff`, and `v1.0` is not tagged.
 
-![xc_port routed, build t](runs/xc_port_t_route.png)
+![xc_port routed, build u](runs/xc_port_u_route.png)
 
-![xc_port clock tree, build t](runs/xc_port_t_clock.png)
+![xc_port clock tree, build u](runs/xc_port_u_clock.png)
 
-![xc_top clock tree, run t](runs/xc_top_t_clock.png)
+![xc_top routed, run u](runs/xc_top_u_route.png)
+
+![xc_top clock tree, run u](runs/xc_top_u_clock.png)
 
 The RTL is frozen at commit f03140e, `ROUNDS` = 4: 68,164 synthesized cells per
 partition, 40,059 in the top besides the partitions, 449,043 in all. The routed
