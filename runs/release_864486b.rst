@@ -78,7 +78,43 @@ Top run u
 ---------
 
 The flow's final report, on the routed partition's views with both corners in
-one session, reads setup -24.68 ps and hold -15.85 ps, the hold miss from
+one session, read setup -24.68 ps and hold -15.85 ps, the hold miss from
 ``u_port1`` into ``u_plane0/g_column[1].input_block[0][32]``. The top's trunk and
 lockups are those of 864486b, so the slew and skew fixes of 4809add are not in
 this run.
+
+``signoff run signoff/xc_top.toml -j 8`` had not ended when this was recorded
+(``runs/xc_top_u_signoff.txt``). Of what it had printed, slack and electrical are
+open and every other check passes (structure, crossings, grid, parasitics,
+corners, bench, macros, equiv, gatesim, coverage, power)::
+
+    OPEN  electrical   7 of 13 items passed, 191 s
+            fail slew/func/SS: 2 pins over; worst clock_trunk_centre/A 0.3413 ns (at most 0.32), clock_balance_1/A 0.3395 ns
+    OPEN  slack        29 of 30 items passed, 195 s
+            fail setup/func/SS: -0.025175 ns (at least 0), tx2_ready to u_port2/tx_ready; 6 of 22609 endpoints miss
+
+The project's checks on build u and run u:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-figures``
+     - partition insertion 321.3 ps (earliest 259.8 ps), skew 61.5 ps,
+       utilization 53.9%, SLVT 9.5%; top SLVT 4.5%, 9.0% with the partitions;
+       channels 5.02 um between partitions; across the hierarchy 582.9 ps to the
+       latest sink and 258.8 ps of skew from the entry lockups at 324.1 ps (FAIL)
+   * - ``check-flat-timing``
+     - func setup at SS -6.7 ps (``tx2_ready`` into ``u_port2``); func hold -6.1
+       ps at SS and -13.0 ps at FF from ``u_port1``'s ``fab_out`` into
+       ``u_plane0`` input registers, shift the same; shift setup met (FAIL)
+   * - ``check-scan-xc_port``, ``check-scan-xc_top``
+     - PASS, every chain of both levels
+   * - ``check-reset-x``
+     - PASS, 0 unknown samples at each of three ``reg_clk`` phases
+   * - ``check-self-tests``
+     - not run
+
+The partition's insertion rose from 287.3 ps (build t) to 321.3 ps, within the
+350 ps allowed; the cause is not yet read.

@@ -30,7 +30,16 @@ The design is **not signed off**.
   endpoint, the input `cfg_addr[7]` into `u_config/address[7]`
   (`runs/xc_port_u_signoff.txt`). Build t's `tx_ready` miss is gone in this
   build.
-- Both misses are port paths. A port budget counts from one register at the
+- Top run u passes every sign-off check that had ended when recorded but two
+  (`runs/xc_top_u_signoff.txt`): setup at SS misses by -25.2 ps on
+  `tx2_ready` into `u_port2`, the partition's own `tx_ready` path, and the same
+  two trunk clock pins as in run t exceed 320 ps of slew (341.3 ps). DRC,
+  mutants, routing, IR and LVS had not ended. `make checks` on build u and
+  run u: scan flush and four-state reset pass; across the hierarchy the latest
+  sink is at 582.9 ps (600 allowed) but skew is 258.8 ps, from the entry
+  lockups; flat timing misses setup by -6.7 ps and hold by -13.0 ps at FF
+  (`u_port1`'s `fab_out` into `u_plane0`).
+- Both partition misses are port paths. A port budget counts from one register at the
   mean clock arrival, so once the tree is built both latencies carry their whole
   OCV derate. The flow now asks 25 ps more of every port budget until the tree
   is built, and 30 ps more hold of every input (bb353ad). On build u's floorplan
@@ -79,21 +88,21 @@ same top). The specification lists it under RTL freeze.
 | RTL against final netlist | every register | both levels: every register matches (`rtl` passes; at the top since one named register per array element, commit f570853) | sign-off runs, third partition build and top run o | met |
 | setup at SS, routed, extracted | WNS 0 | xc_port build u (release run of 864486b, finished by hand): func setup -8.1 ps on 1 of 14,001 endpoints (`cfg_addr[7]` into `u_config/address[7]`); build t (release run of 829ff3a): -2.1 ps on 1 endpoint (`tx_ready` into `u_egress_adapt/info_after[22]`) | whole `signoff run signoff/xc_port.toml` on build u (`runs/xc_port_u_signoff.txt`) and build t (`runs/xc_port_t_signoff.txt`) | open |
 | hold, routed | WNS 0 | xc_port build u: +3.6 ps at worst; build t: +40.0 ps at SS, +23.8 ps at TT, +7.2 ps at FF, both modes | same runs | met in the partition |
-| setup at SS, top | WNS 0 | run t (release run of 829ff3a): -9.4 ps on 4 of 22,609 endpoints (`tx2_ready` into `u_port2`, the partition's own `tx_ready` path); run p's output setup miss is gone | whole `signoff run signoff/xc_top.toml` on run t (`runs/release_829ff3a.rst`) | open |
-| hold at FF, top | WNS 0 | run t: +3.9 ps at FF, +12.1 ps at TT, +14.1 ps at SS, both modes | same run | met |
-| insertion delay in the partition | 340 ps (350 at most) | build t: 287.3 ps to the latest sink, earliest 242.6 ps, at SS without derates, routed and extracted; sign-off's mean clock arrival 257.1 ps | `make checks` in the release run of 829ff3a | met |
-| skew in the partition | 80 ps | build t: 44.7 ps over 6,501 register, latch and SRAM clock pins; sign-off's register skew 42.5 ps | same | met |
+| setup at SS, top | WNS 0 | run u (release run of 864486b, finished by hand): -25.2 ps on 6 of 22,609 endpoints (`tx2_ready` into `u_port2`, the partition's `tx_ready` as its view gives it); run t -9.4 ps on the same path | whole `signoff run signoff/xc_top.toml` on run u (`runs/xc_top_u_signoff.txt`) | open |
+| hold at FF, top | WNS 0 | run u: met at SS, TT and FF in both modes (views); run t +3.9 ps at FF | same run | met |
+| insertion delay in the partition | 340 ps (350 at most) | build u: 321.3 ps to the latest sink, earliest 259.8 ps, at SS without derates, routed and extracted; build t 287.3 ps | `make check-figures` on build u | met |
+| skew in the partition | 80 ps | build u: 61.5 ps over 6,501 register, latch and SRAM clock pins (69.5 ps in place at the top); build t 44.7 ps | same | met |
 | top clock: pin to partition clock pins | 250 ps, the six within 10 ps (specification) | run t, routed, its SPEF, SS without derates and with the clock port driven ideally: 290.0 to 303.1 ps, the west column 13 ps after the east | OpenSTA on run t's final database with the partition's view (`runs/hierarchy_t_trials.rst`); the project's checks do not measure it | open |
-| insertion and skew across the hierarchy | 600 ps, 100 ps | run t with build t: 564.4 ps to the latest sink; skew 228.4 ps from the earliest sink at 336.1 ps; partition sinks 483.9 to 542.9 ps | `make checks` (`check-figures`) in the release run of 829ff3a | insertion met; skew open |
+| insertion and skew across the hierarchy | 600 ps, 100 ps | run u with build u: 582.9 ps to the latest sink; skew 258.8 ps from the entry lockups at 324.1 ps, clocked from their partition's leaf in 864486b; partition sinks 492.6 to 574.3 ps. Run t: 564.4 ps and 228.4 ps | `make check-figures` on build u and run u | insertion met; skew open (the lockups stay on the register tree since 4809add, not yet routed) |
 | partition size | locked 140,000 cells | 69,066 synthesized cells, 83,855 placed (build t) | whole sign-off run on build t | met |
 | top size | locked 36,000 x 1.5 | 39,861 synthesized | top sign-off run, run o (`size` passes) | met |
 | partition outline | 1:2, 54% routed | 220.10 x 110.16 um; build t 54.4% (12,809 of 23,538 um2) | `make checks` and sign-off on build t | met |
-| SLVT share | at most 32% of cells | build t 8.7% of the partition's cells; top run t 4.2%, 8.4% with six partitions | `make checks` in the release run | met |
+| SLVT share | at most 32% of cells | build u 9.5% of the partition's cells; top run u 4.5%, 9.0% with six partitions | `make check-figures` on build u and run u | met |
 | scan chains | 8 per partition, 16 in the top, every chain shifts | partition build t: all 8 chains of 810 to 811 flops shift a pattern through, 0 wrong and 0 unknown bits; top run p: all 16 chains of 3,073 to 3,076 flops, through the partitions (third build), shift a pattern through | `make checks` in the release run (`check-scan-xc_port`); `make check-scan-xc_top` on run p | met |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit 1acaa6b | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
 | static IR drop | 1% partition, 2% top | partition build t: 0.875% (6.13 mV); top run p: 1.68% at worst | whole sign-off run on build t; `--only` run on top run p | met in the partition with 12% margin; top met on run p |
 | DRC, LVS | clean | partition build t: DRC pass on 56 of 276 windows, routing pass (0 router violations), LVS pass; top run t: LVS pass, DRC not ended when recorded; top run o: DRC pass on 456 of 2,277 windows | whole sign-off runs of build t, run t and run o | met in the partition on the windows drawn |
-| flat timing across the hierarchy | met | build t and run t, extracted: func setup at SS -0.2 ps (`tx5_ready` into `u_port5`, the partition's own path); func hold at FF -19.5 ps, TNS -766.6 ps, on top inputs into partition registers (`rx4_data[67]` into `u_port4/u_inbound/write_lanes[67]`), where sign-off's views read the top's hold at FF as met; shift hold at FF -8.3 ps on the same paths; func hold at SS +14.1 ps; shift setup and hold at SS met | `make check-flat-timing` on build t and run t (42.6 min, 9.4 GB) | open |
+| flat timing across the hierarchy | met | build u and run u, extracted: func setup at SS -6.7 ps (`tx2_ready` into `u_port2`); func hold -6.1 ps at SS and -13.0 ps at FF, TNS -254.5 ps, from `u_port1`'s `fab_out` into `u_plane0` input registers; shift the same, shift setup met. Build t and run t: setup -0.2 ps, hold -19.5 ps at FF on top inputs into partitions | `make check-flat-timing` on build u and run u, and on build t and run t (42.6 min, 9.4 GB) | open |
 | power | | partition 109.2 mW at TT on the workload, 83.3 mW of it internal power | whole sign-off run on build t | estimate |
 
 No open item rests on the sign-off command itself. An earlier 'tool:' row held that
