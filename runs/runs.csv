@@ -73,3 +73,5 @@ xc_port_t2_eco_2,xc_port,220.1x110.2,5 ECO route in session (ended),-3.1,,,,905 
 xc_port_t2_eco_3,xc_port,220.1x110.2,5 ECO route in session (ended),-3.1,,,,876 router at 30% of pass 1,,,,held nets far from the rerouted nets' guides as special nets (66426 of 84493); 23.8 GB at 30% of the first pass; ended by hand at 4 GB free
 xc_port_t2_eco_4,xc_port,220.1x110.2,5 ECO route in session (ended),-3.1,,,,,,,,commit 670a300; every held net ordinary with its clock rule off; DRT-1231 at the same scan enable pin; OOM killer at 14.8 GB beside the top's route
 xc_top_u3,xc_top,680.4x320.5,5_1 global route (trial on run u's placement),-49.6,-455.0,10.0,0,,,,,u1 with each entry lockup moved to the leaf of the clk flop within 80 um nearest the register mean; 22 of 32 moved; u_port4/scan_in[4] the worst; reverted
+xc_port_u,xc_port,220.1x110.2,6 final (release run of 864486b; final stage by hand with fd8e0f4),-8.1,-8.1,3.6,0,0,12686 incl. 2809 macros,53.9,80720,sign-off at SS after the routed threshold-voltage ECO (20 swaps); cfg_addr[7] into u_config/address[7]; 27 checks pass; insertion 321.3 ps
+xc_top_u,xc_top,680.4x320.5,6 final (release run of 864486b; final stage by hand),-25.2,-112.0,,0,,,,44698,on the partition's tree-stage views finished on build u's routed views; tx2_ready into u_port2; the same 2 trunk clock pins over 320 ps; sign-off not ended when recorded
