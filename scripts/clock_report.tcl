@@ -48,3 +48,14 @@ foreach pin [all_registers -clock_pins] {
 if {[llength $unclocked]} {
   puts "CLOCK UNCLOCKED [llength $unclocked] first [lindex $unclocked 0]"
 }
+
+# PARTITION CLOCK PINS
+# Only where the partition is a leaf cell with its timing view. In the flat netlist its
+# clock pin is hierarchical and carries no arrival.
+foreach cell [get_cells -quiet *] {
+  if {[get_property $cell ref_name] ne "xc_port" || [get_property $cell is_hierarchical]} {
+    continue
+  }
+  set pin [get_pins [get_full_name $cell]/clk]
+  puts [format "ENTRY %s %s" [get_full_name $cell] [get_property $pin arrival_max_rise]]
+}

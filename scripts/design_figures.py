@@ -21,6 +21,8 @@ PARTITION_INSERTION_PS = 350
 PARTITION_SKEW_PS = 80
 TOTAL_INSERTION_PS = 600
 TOTAL_SKEW_PS = 100
+ENTRY_PS = 250              # top clk pin to each partition clk pin
+ENTRY_SPREAD_PS = 10
 CHANNEL_UM = 12.0
 SLVT_PCT = 32.0
 IR_DROP_TOTAL_PCT = 3.0     # per rail, both levels together
@@ -34,6 +36,7 @@ LINES = {
     "pin": re.compile(r"^PIN (\S+) ([\d.-]+) ([\d.-]+)$"),
     "clock": re.compile(r"^CLOCK (\S+) (\S+) sinks (\d+) insertion (-?[\d.]+) earliest (-?[\d.]+) skew ([\d.]+)$"),
     "unclocked": re.compile(r"^CLOCK UNCLOCKED (\d+) first (\S+)$"),
+    "entry": re.compile(r"^ENTRY (\S+) (-?[\d.]+)$"),
     "done": re.compile(r"^FIGURES DONE$"),
 }
 # Tool lines that carry no figure. Any other line fails the check.
@@ -42,6 +45,8 @@ HARMLESS = [
     re.compile(r"^(Features included|This program is licensed|Components of this program).*$"),
     re.compile(r"^\[INFO (ODB|ORD|EST|STA)-\d+\] .*$"),
     re.compile(r"^\[WARNING STA-1212\] \S+asap7sc7p5t_\S+ line \d+, timing group from output port\.$"),
+    re.compile(r"^\[WARNING ORD-2056\] The following 1 liberty cell\(s\) do not have LEF masters and will be marked as dont-use:$"),
+    re.compile(r"^  fakeregfile_64x64$"),
     re.compile(r"^$"),
 ]
 
@@ -124,13 +129,38 @@ def partition(odb, spef):
 
 
 # TOP
-def top(odb, partition_cells):
+def top(odb, partition_cells, spef=None):
     copy = os.path.join(WORK, "xc_top.odb")
     flat_timing.copy_in(odb, copy)
-    found, faults = openroad("xc_top", copy, {})
+    stage = flat_timing.stage(odb)
+    environment = {}
+    if stage >= 4:
+        view = os.path.join(flat_timing.ABSTRACT, "xc_port_slow.lib")
+        environment = {"XC_LIBERTY": " ".join(flat_timing.liberty("slow") + [view]),
+                       "XC_SDC": os.path.join(ROOT, "constraints", "xc_top.func.sdc"), "XC_CLOCK_REPORT": CLOCK_REPORT}
+        if spef:
+            environment["XC_SPEF"] = spef
+    found, faults = openroad("xc_top", copy, environment)
     if not found["outline"] or not found["cells"] or len(found["partition"]) != 6:
         return faults + [f"xc_top: figures missing, {len(found['partition'])} partitions"]
     die_width, die_height = (float(value) for value in found["outline"][0][:2])
+
+    # Partition clock pins
+    if stage < 4:
+        faults.append(f"xc_top has no clock tree at stage {stage}")
+    elif len(found["entry"]) != 6:
+        faults.append(f"xc_top: {len(found['entry'])} partition clock pins timed, expected 6")
+    else:
+        arrivals = {name: float(value) for name, value in found["entry"]}
+        note = " (estimate: placement parasitics)" if not spef else ""
+        for name, arrival in sorted(arrivals.items()):
+            print(f"xc_top clk to {name}/clk{note}: {arrival:.1f} ps")
+            if arrival > ENTRY_PS:
+                faults.append(f"xc_top clk to {name}/clk {arrival:.1f} ps, over {ENTRY_PS} ps")
+        spread = max(arrivals.values()) - min(arrivals.values())
+        print(f"xc_top partition clock pins within {spread:.1f} ps")
+        if spread > ENTRY_SPREAD_PS:
+            faults.append(f"xc_top partition clock pins {spread:.1f} ps apart, over {ENTRY_SPREAD_PS} ps")
 
     # Channels
     boxes = {name: (float(x0), float(y0), float(x1), float(y1), orientation)
@@ -232,8 +262,8 @@ def ir_split(folder=os.path.join(ROOT, "signoff")):
 
 # SELF-TEST
 # A partition share of the IR drop raised to 1.5%, a square partition outline, one
-# partition register clocked through ten more buffers and a partition moved 20 um
-# east at the top must each fail.
+# partition register clocked through ten more buffers, a partition moved 20 um east
+# at the top and a partition clock pin behind ten more buffers must each fail.
 def edited(odb, name, commands):
     target = os.path.join(WORK, name)
     script = os.path.join(WORK, name + ".tcl")
@@ -281,6 +311,19 @@ def self_test(port_odb, top_odb):
                        "$inst setPlacementStatus PLACED\n"
                        "$inst setLocation [expr {$x + 20 * [$block getDbUnitsPerMicron]}] $y")
         cases.append(("u_port1 moved 20 um east", lambda: top(moved, None), "channel"))
+        late_entry = edited(top_odb, "6_selftest_late_entry.odb",
+                            "set clock [[$block findInst u_port1] findITerm clk]\nset net [$clock getNet]\n"
+                            "set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]\n"
+                            "lassign [[$block findInst u_port1] getLocation] x y\n"
+                            "for {set k 0} {$k < 10} {incr k} {\n"
+                            "  set buffer [odb::dbInst_create $block $master selftest_delay_$k]\n"
+                            "  $buffer setLocation $x $y\n  $buffer setPlacementStatus PLACED\n"
+                            "  [$buffer findITerm A] connect $net\n"
+                            "  set net [odb::dbNet_create $block selftest_delay_${k}_net]\n"
+                            "  [$buffer findITerm Y] connect $net\n"
+                            "}\n"
+                            "$clock disconnect\n$clock connect $net")
+        cases.append(("u_port1 clocked through ten more buffers", lambda: top(late_entry, None), "apart"))
 
     wrong = 0
     for label, run, expected in cases:
@@ -314,7 +357,7 @@ def main():
     else:
         faults.append(f"{arguments.port_odb} is missing")
     if os.path.exists(arguments.top_odb):
-        faults += top(arguments.top_odb, partition_cells)
+        faults += top(arguments.top_odb, partition_cells, arguments.top_spef)
         try:
             faults += hierarchy(arguments.top_odb, arguments.port_odb, arguments.top_spef, arguments.port_spef)
         except (FileNotFoundError, RuntimeError) as error:
