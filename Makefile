@@ -95,18 +95,25 @@ $(foreach level,$(LEVELS),image-$(level)): image-%:
 # The test command of the README. Each step is a target of its own, and a second make
 # runs them side by side. --keep-going lets every step finish, and any step that fails
 # fails the run. Thread counts are fixed so that CI takes the same shape on every
-# machine, six cores in all: two for the flow's sessions and four for sign-off's
-# simulations. Make's job slots bound the flow's sessions that run at once, each of
-# about 1 GB. The simulations run at a lower priority, so that the flow, whose steps
-# must follow one another, keeps its cores.
-CI_JOBS                = 4
+# machine, thirteen cores in all: two for the flow's sessions, six and three for the
+# two levels' simulations and two for the ECO bench. Make's job slots bound the flow's
+# sessions that run at once, each of about 1 GB. The simulations run at a lower
+# priority, so that the flow, whose steps must follow one another, keeps its cores.
+CI_JOBS                = 6
 CI_FLOW_CORES          = 2
-CI_SIMULATION_CORES    = 4
+CI_SIMULATION_CORES_xc_top  = 6
+CI_SIMULATION_CORES_xc_port = 3
 CI_EARLY_CORES_xc_port = 2
 CI_EARLY_CORES_xc_top  = 3
 CI_SIMULATION_NICE     = nice -n 10
 
-.PHONY: ci-steps ci-function ci-eco ci-model ci-vectors ci-place-xc_port \
+# CI places without the timing- and routability-driven modes of global placement,
+# which took 9.5 of the 11 minutes of each level's placement. CI's checks read the
+# constraints, the floorplan, the taps and the scan chains, none of which those modes
+# change, and the release flow keeps both modes.
+CI_PLACE_ARGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
+.PHONY: ci-steps ci-function-xc_top ci-function-xc_port ci-eco ci-model ci-vectors ci-place-xc_port \
 	ci-checks-xc_port-func ci-checks-xc_port-shift ci-floorplan-xc_port ci-unmatched-xc_port \
 	ci-early-xc_port ci-abstract-xc_port-slow ci-abstract-xc_port-fast ci-abstract-xc_port-typical \
 	ci-place-xc_top ci-early-xc_top
@@ -117,7 +124,7 @@ ci:
 
 # The top's flow comes first, so that make starts the abstract ahead of the
 # partition's own checks.
-ci-steps: ci-early-xc_top ci-function flow-ci lint ci-model ci-vectors ci-eco
+ci-steps: ci-early-xc_top ci-function-xc_top ci-function-xc_port flow-ci lint ci-model ci-vectors ci-eco
 
 # RTL AND MODEL
 ci-model:
@@ -126,15 +133,11 @@ ci-model:
 ci-vectors:
 	$(PYTHON) $(ROOT)/tests/gen_cases.py --check
 
-# Bench, coverage and mutants from the sources, one level after the other, to bound the
-# memory: the top's mutant proofs hold about 5 GB each, two at a time.
-ci-function:
-	status=0; \
-	for level in xc_top xc_port; do \
-		$(CI_SIMULATION_NICE) signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
-			-j $(CI_SIMULATION_CORES) --out build/ci/$$level || status=1; \
-	done; \
-	exit $$status
+# Bench, coverage and mutants from the sources, both levels at once. The top's mutant
+# proofs hold about 5 GB each.
+ci-function-xc_top ci-function-xc_port: ci-function-%:
+	$(CI_SIMULATION_NICE) signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants \
+		-j $(CI_SIMULATION_CORES_$*) --out build/ci/$*
 
 # The ECO revision's bench in its own configurations, and its fault-set runs on the
 # base RTL.
@@ -154,7 +157,7 @@ ci-eco:
 flow-ci: ci-checks-xc_port-shift ci-floorplan-xc_port ci-unmatched-xc_port ci-early-xc_port
 
 ci-place-xc_port: synth-xc_port
-	$(call orfs,xc_port,$(DONT_USE)) floorplan 3_3_place_gp
+	$(call orfs,xc_port,$(DONT_USE)) $(CI_PLACE_ARGS) floorplan 3_3_place_gp
 
 # The sessions that read the placed partition run side by side, each with its own log.
 # The functional session also writes the DEF that the floorplan check reads.
@@ -195,7 +198,7 @@ ci-abstract-xc_port-slow ci-abstract-xc_port-fast ci-abstract-xc_port-typical: c
 
 ci-place-xc_top: ci-abstract-xc_port-slow ci-abstract-xc_port-fast ci-abstract-xc_port-typical
 	$(call orfs,xc_top,$(DONT_USE_SYNTH)) synth
-	$(call orfs,xc_top,$(DONT_USE)) floorplan 3_3_place_gp
+	$(call orfs,xc_top,$(DONT_USE)) $(CI_PLACE_ARGS) floorplan 3_3_place_gp
 
 ci-early-xc_top: ci-place-xc_top
 	signoff run signoff/xc_top.toml --early $(call results,xc_top)/3_3_place_gp.odb \

@@ -155,14 +155,16 @@ stitching), and holds the placed partition to the floorplan and scan rules. A
 check whose miss stands in `signoff/pending` leaves the run open rather than
 failed.
 
-Each step is a make target, and `make ci` runs them side by side on six cores
-with `--keep-going`, so that every step ends and any failure fails the run. The
-thread counts are fixed in the Makefile (`CI_` settings). The flow steps follow
-one another: the partition's synthesis, floorplan and global placement, its
-abstract, then the top's synthesis, floorplan, global placement and early
-sign-off. The partition's own checks run beside the top's flow, and the sign-off
-runs of both levels, one after the other, beside the whole flow at a lower
-priority.
+Each step is a make target, and `make ci` runs them side by side on thirteen
+cores with `--keep-going`, so that every step ends and any failure fails the
+run. The thread counts are fixed in the Makefile (`CI_` settings). The flow
+steps follow one another: the partition's synthesis, floorplan and global
+placement, its abstract, then the top's synthesis, floorplan, global placement
+and early sign-off. CI's global placement leaves out the timing- and
+routability-driven modes (1.6 min in place of 9.5 min for the partition), which
+change none of what CI checks; the release flow keeps them. The partition's own
+checks run beside the top's flow, and the sign-off runs of both levels, side by
+side, beside the whole flow at a lower priority.
 
 | run | whole run | flow steps in sequence | sign-off runs | memory |
 |---|---|---|---|---|
