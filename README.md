@@ -168,18 +168,18 @@ side, beside the whole flow at a lower priority.
 
 | run | whole run | flow steps in sequence | sign-off runs | memory |
 |---|---|---|---|---|
+| `.ci/run`, clean clone of af497da, beside the release run's synthesis and placement and a partition-size route of 22 GB | 19.9 min, pass | 19.6 min | top 19.9 min (mutants 19.9 min of it), partition 10.2 min, side by side | 5.6 GB largest process |
 | `.ci/run`, clean clone of 6d1da7f, beside the release run's partition route | 35.5 min, pass | not measured | top mutants 26.6 min; partition mutants 7.4 min | 5.6 GB largest process |
 | `.ci/run`, clean clone of 074c23e, beside the release run's top sign-off and checks | 33.6 min; every step passed but the partition's function step, whose output folder held files of an earlier, aborted run in the same folder; that step run alone into a fresh folder passed (lock, design, bench, coverage, mutants) | not measured | top 26.6 min, nearly all of it mutants; partition 13 min alone | not measured |
 | `.ci/run`, clean clone of dae68c8 with the ECO bench step, beside other runs of the session | 36.0 min, pass | not measured | not measured | 5.6 GB largest process |
 | `.ci/run`, clean clone, six cores shared with other jobs | 49.8 min, pass | 41.6 min | top 40.3 min, nearly all of it mutants, partition 9.5 min | 5.6 GB largest process, 12.9 GB all together |
 | earlier order, one step after another, without coverage (from its log) | 55 min | 29.8 min | top 18.1 min, partition 4.5 min | not measured |
 
-In the first run the machine had a load average of about 15 on its 15 cores.
-The flow steps, with two threads a session where the second run had four, took
-about 1.4 times as long as there, and the sign-off runs set the length. The flow
-steps that must follow one another took 29.8 minutes in the second run, so CI
-cannot take less than that while the flow stays as it is. Most of the memory is
-two of the top's mutant proofs, about 5 GB each, which run at the same time.
+In the first run the two chains that set the length end within a minute of
+each other: the flow steps that must follow one another (19.6 min) and the top's
+sign-off run (19.9 min), nearly all of it the top's mutant proofs, about 5 GB
+each. The flow steps took 29.8 minutes in the earlier order with the timing- and
+routability-driven global placement of each level (9.5 min each).
 
 `make place-xc_port`, `make cts-xc_port`, `make grt-xc_port` and the other
 stage targets build the layout; `make checks` runs the project's own checks on
