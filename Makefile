@@ -448,20 +448,30 @@ check-self-tests:
 # (make final-xc_port first, or ECO_BASE=FOLDER). The patched RTL is synthesized as
 # variant eco, the classifier's instances are flattened into the egress write unit,
 # so that unit is the scope that flow/eco_patch.py compares, and flow/eco_fault.tcl
-# makes the edits on the routed database and routes the changed nets in the same
-# session, against the base's wires. A try whose detailed route stops on DRT-1231
-# or ends with violations lists the nets concerned, and the next try takes their
-# wires away too. The stage fails when the last try does not end clean, or when a
-# try lists no new net. The finish stage and the abstracts then run on the result.
-# The route needs about 27 GB on the partition.
+# makes the edits on the routed database and global-routes the changed nets.
+#
+# The detailed route runs in rounds, each in a scratch session read from the DEF
+# with every other net held as a special net (flow/eco_fault_route.py). The first
+# round routes the changed nets. Their wires are spliced into the patched database,
+# every other net is compared with the base, and drt::check_drc looks for new
+# markers around the nets just routed, since the router applies no corner spacing or
+# end-of-line rule against special wires. The next round routes again the rerouted
+# nets that new markers name, and the held nets that they name stay ordinary nets
+# from then on, so that the router applies every rule against them. Within a round,
+# a try that stops on DRT-1231 or ends with violations lists the nets concerned for
+# the next try. The stage fails when the last try or the last round does not end
+# clean. The finish stage and the abstracts then run on the result.
 ECO_RTL_LIST = $(ROOT)/build/eco/rtl_files.txt
 ECO_BASE    ?= $(ROOT)/build/xc_port/results/asap7/xc_port/base
 ECO_LIBERTY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO_TRIES    = 1 2 3 4
+ECO_TRIES    = 1 2 3
+ECO_ROUNDS   = 0 1 2 3 4 5
+ECO_RESULTS  = $(ROOT)/build/xc_port/results/asap7/xc_port/eco
+ECO_REPORTS  = $(ROOT)/build/xc_port/reports/asap7/xc_port/eco
 # The flow reads its start database relative to the results folder.
-ECO_START    = $(shell realpath -m --relative-to=$(ROOT)/build/xc_port/results/asap7/xc_port/eco $(ECO_BASE))
+ECO_START    = $(shell realpath -m --relative-to=$(ECO_RESULTS) $(ECO_BASE))
 
-.PHONY: eco-fault-xc_port
+.PHONY: eco-fault-xc_port eco-fault-route
 eco-fault-xc_port: VARIANT = eco
 eco-fault-xc_port: eco-source
 	@test -f $(ECO_BASE)/6_final.odb || { echo "no routed base partition: make final-xc_port"; exit 1; }
@@ -472,24 +482,61 @@ eco-fault-xc_port: eco-source
 		--routed $(ECO_BASE)/6_final.v --synth $(call results,xc_port)/1_2_yosys.v \
 		--liberty $(ECO_LIBERTY)/asap7sc7p5t_*_SS_nldm_2*.lib* $(ECO_LIBERTY)/fakeregfile_64x64.lib \
 		--plan $(call results,xc_port)/eco_fault_patch.txt
-	rm -f $(call results,xc_port)/eco_fault_retry.txt $(call results,xc_port)/5_route.odb
-	touch $(call results,xc_port)/eco_fault_retry.txt
-	for try in $(ECO_TRIES); do \
-		listed=$$(wc -l < $(call results,xc_port)/eco_fault_retry.txt); \
-		last=$$([ $$try = $(lastword $(ECO_TRIES)) ] && echo 1 || echo 0); \
-		XC_ECO_START=$(ECO_START)/6_final.odb XC_ECO_START_SDC=$(ECO_START)/6_final.sdc \
-			XC_ECO_PATCH=$(call results,xc_port)/eco_fault_patch.txt \
-			XC_ECO_RETRY=$(call results,xc_port)/eco_fault_retry.txt XC_ECO_LAST_TRY=$$last \
-			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault.tcl RUN_LOG_NAME_STEM=5_eco_fault_$$try run && break; \
-		[ $$(wc -l < $(call results,xc_port)/eco_fault_retry.txt) -gt $$listed ] || exit 1; \
-	done
-	test -f $(call results,xc_port)/5_route.odb
+	XC_ECO_START=$(ECO_START)/6_final.odb XC_ECO_START_SDC=$(ECO_START)/6_final.sdc \
+		XC_ECO_PATCH=$(call results,xc_port)/eco_fault_patch.txt \
+		$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault.tcl RUN_LOG_NAME_STEM=5_eco_fault run
+	$(MAKE) --no-print-directory eco-fault-route
 	cp $(ECO_BASE)/6_final.sdc $(call results,xc_port)/5_route.sdc
 	$(call orfs,xc_port,$(DONT_USE)) do-finish do-gds
 	for corner in slow fast typical; do \
 		XC_STAGE=6_final XC_CORNER=$$corner XC_ABSTRACT=1 XC_ABSTRACT_DIR=$(ROOT)/build/xc_port/eco_abstract \
 			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl run || exit 1; \
 	done
+
+# The rounds of the detailed route, from 5_eco_fault_placed.def to 5_route.odb.
+eco-fault-route: VARIANT = eco
+eco-fault-route:
+	cd $(ECO_RESULTS) && rm -f 5_route.odb 5_eco_fault_routed.odb eco_fault_known.txt && : > eco_fault_fixed.txt && \
+		cp 5_eco_fault_placed.def 5_eco_fault_round.def && cp 5_eco_fault_placed.odb 5_eco_fault_round.odb && \
+		cp eco_fault_nets.txt eco_fault_round.txt && cp eco_fault_nets.txt eco_fault_rerouted.txt
+	for round in $(ECO_ROUNDS); do \
+		rm -f $(ECO_RESULTS)/5_eco_fault_scratch.odb; \
+		: > $(ECO_RESULTS)/eco_fault_retry.txt; \
+		for try in $(ECO_TRIES); do \
+			listed=$$(wc -l < $(ECO_RESULTS)/eco_fault_retry.txt); \
+			last=$$([ $$try = $(lastword $(ECO_TRIES)) ] && echo 1 || echo 0); \
+			XC_ECO_ROUTE_DEF=$(ECO_RESULTS)/5_eco_fault_round.def XC_ECO_ROUTE_NETS=$(ECO_RESULTS)/eco_fault_round.txt \
+				XC_ECO_ROUTE_FIXED=$(ECO_RESULTS)/eco_fault_fixed.txt \
+				XC_ECO_RETRY=$(ECO_RESULTS)/eco_fault_retry.txt XC_ECO_LAST_TRY=$$last \
+				XC_ECO_ROUTE_OUTPUT=$(ECO_RESULTS)/5_eco_fault_scratch.odb \
+				XC_ECO_ROUTE_REPORT=$(ECO_REPORTS)/5_eco_fault_drc_$$round.rpt \
+				$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_route.py \
+				RUN_LOG_NAME_STEM=5_eco_fault_route_$${round}_$$try run && break; \
+			[ $$(wc -l < $(ECO_RESULTS)/eco_fault_retry.txt) -gt $$listed ] || exit 1; \
+		done; \
+		test -f $(ECO_RESULTS)/5_eco_fault_scratch.odb || exit 1; \
+		cd $(ECO_RESULTS) && sort -u -o eco_fault_round.txt eco_fault_round.txt eco_fault_retry.txt && \
+			sort -u -o eco_fault_rerouted.txt eco_fault_rerouted.txt eco_fault_round.txt && \
+			openroad -python -no_splash -exit $(ROOT)/flow/eco_fault_splice.py --placed 5_eco_fault_round.odb \
+			--routed 5_eco_fault_scratch.odb --nets eco_fault_round.txt --start $(ECO_BASE)/6_final.odb \
+			--rerouted eco_fault_rerouted.txt --deleted eco_fault_nets_deleted.txt --output 5_eco_fault_routed.odb \
+			> $(ROOT)/build/xc_port/logs/asap7/xc_port/eco/5_eco_fault_splice_$$round.log 2>&1 || exit 1; \
+		grep FLW $(ROOT)/build/xc_port/logs/asap7/xc_port/eco/5_eco_fault_splice_$$round.log; \
+		XC_ECO_CHECK_ODB=$(ECO_RESULTS)/5_eco_fault_routed.odb XC_ECO_CHECK_START=$(ECO_BASE)/6_final.odb \
+			XC_ECO_CHECK_NETS=$(ECO_RESULTS)/eco_fault_round.txt XC_ECO_CHECK_ALL=$(ECO_RESULTS)/eco_fault_rerouted.txt \
+			XC_ECO_CHECK_CHANGED=$(ECO_RESULTS)/eco_fault_nets.txt XC_ECO_CHECK_NAMED=$(ECO_RESULTS)/eco_fault_named.txt \
+			XC_ECO_CHECK_KNOWN=$(ECO_RESULTS)/eco_fault_known.txt XC_ECO_CHECK_DEF=$(ECO_RESULTS)/5_eco_fault_round.def \
+			XC_ECO_CHECK_REPORT=$(ECO_REPORTS)/5_eco_fault_check_$$round.rpt XC_ECO_CHECK_FIXED=$(ECO_RESULTS)/eco_fault_fixed.txt \
+			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_check.py \
+			RUN_LOG_NAME_STEM=5_eco_fault_check_$$round run || exit 1; \
+		[ -s $(ECO_RESULTS)/eco_fault_named.txt ] || break; \
+		if [ $$round = $(lastword $(ECO_ROUNDS)) ]; then \
+			echo "ECO: new rule markers after round $$round"; exit 1; \
+		fi; \
+		mv $(ECO_RESULTS)/5_eco_fault_routed.odb $(ECO_RESULTS)/5_eco_fault_round.odb; \
+		mv $(ECO_RESULTS)/eco_fault_named.txt $(ECO_RESULTS)/eco_fault_round.txt; \
+	done
+	$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_fill.tcl RUN_LOG_NAME_STEM=5_eco_fault_fill run
 
 # The top is not changed by the ECO. Its routed database is judged with the ECO
 # partition's views, and its GDS is merged again with the ECO partition's layout.

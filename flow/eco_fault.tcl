@@ -222,21 +222,8 @@ foreach inst $added {
 utl::info FLW 985 "ECO: cells added [llength $added], removed $removed, moved $moved; pins moved $moved_pins"
 
 # GLOBAL ROUTE
-# Only the nets whose pins changed lose their wires. Nets on which an earlier try
-# stopped (XC_ECO_RETRY) lose theirs too.
-set retried {}
-if {[file exists $::env(XC_ECO_RETRY)]} {
-  set source [open $::env(XC_ECO_RETRY)]
-  foreach name [split [string trim [read $source]] "\n"] {
-    if {$name ne ""} {
-      set net [xc_find_net $block $name]
-      lappend touched $net
-      dict set retried [$net getName] 1
-    }
-  }
-  close $source
-}
-
+# Only the nets whose pins changed lose their wires. Every other net keeps its wire
+# and the guides of the base's own global route.
 set reroute {}
 foreach net [lsort -unique $touched] {
   if {[$net isSpecial]} {
@@ -248,154 +235,29 @@ foreach net [lsort -unique $touched] {
     odb::dbWire_destroy $wire
   }
 }
+utl::info FLW 986 "ECO: nets rerouted [llength $reroute]"
 global_route -end_incremental -allow_congestion
 
-# HELD NETS
-# The detailed router routes every net that has guides from scratch, and the base
-# keeps the guides of its own global route. Every net that keeps its wire loses its
-# guides, so the router takes the wire as it is and routes only the others.
-proc xc_wire_shapes {wire} {
-  set shapes {}
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend shapes [list [$via getName] {*}[$shape getViaXY]]
-      } else {
-        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  return $shapes
-}
-
-set rerouted_names {}
+# HAND-OFF TO THE DETAILED ROUTE
+# The router reads the design from the DEF (flow/eco_fault_route.py). Guides go out
+# for every net, since a repair round routes held nets again on their own guides.
+write_db $::env(RESULTS_DIR)/5_eco_fault_placed.odb
+write_def $::env(RESULTS_DIR)/5_eco_fault_placed.def
+set names [open $::env(RESULTS_DIR)/eco_fault_nets.txt w]
 foreach net $reroute {
-  dict set rerouted_names [$net getName] 1
+  puts $names [$net getName]
 }
-set held {}
-set rules {}
+close $names
+set guides [open $::env(RESULTS_DIR)/eco_fault.guide w]
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $rerouted_names [$net getName]]} {
+  if {[$net isSpecial] || [llength [$net getGuides]] == 0} {
     continue
   }
-  $net clearGuides
-  dict set held [$net getName] [xc_wire_shapes $wire]
-
-  # A held clock net keeps the wire of its non-default rule, but the router reads
-  # that rule's double spacing against the cells' own pins, which it never mends
-  # on a held wire: on gcd, four violations at the clock root. The rule is taken
-  # off for the route and put back after it.
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set rules [$net getName] [$net getNonDefaultRule]
-    $net setNonDefaultRule NULL
+  puts $guides "[$net getName]\n("
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    puts $guides "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
   }
+  puts $guides ")"
 }
-utl::info FLW 986 "ECO: nets rerouted [llength $reroute], [dict size $retried] of them listed by earlier tries;\
-  nets held [dict size $held]"
-
-# DETAILED ROUTE
-# A pin without access point (DRT-1231) stops the router, on nets that the ECO did
-# not touch too. Those nets, and the held nets that a violation names, are listed
-# for the next try, which takes their wires away as well.
-proc xc_retry {names reason} {
-  set source [open $::env(XC_ECO_RETRY)]
-  set listed [split [string trim [read $source]] "\n"]
-  close $source
-  set new {}
-  foreach name [lsort -unique $names] {
-    if {[lsearch -exact $listed $name] < 0} {
-      lappend new $name
-    }
-  }
-  if {[llength $new] == 0 || $::env(XC_ECO_LAST_TRY)} {
-    utl::error FLW 991 "ECO: $reason, and no further try"
-  }
-  set target [open $::env(XC_ECO_RETRY) a]
-  puts $target [join $new "\n"]
-  close $target
-  utl::error FLW 992 "ECO: $reason, [llength $new] nets listed for the next try"
-}
-
-# The router cannot mend a violation on a held wire, and past its first passes it
-# rips up ever more: on gcd, four spacing violations at the held clock root stood
-# from the second pass on and grew to 53 by the 64th. Each try therefore stops
-# after eight passes and leaves such nets to the next one.
-set drc_report $::env(REPORTS_DIR)/5_eco_fault_drc.rpt
-set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 8]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-set route_log ""
-if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
-  set stopped {}
-  foreach line [split "$route_log\n$message" "\n"] {
-    if {[regexp {Pin (\S+) does not have access point} $line -> pin]} {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend stopped [[$iterm getNet] getName]
-      }
-    }
-  }
-  xc_retry $stopped "detailed route stopped: $message"
-}
-
-set violations 0
-set named {}
-set source [open $drc_report]
-while {[gets $source line] >= 0} {
-  if {[string match "violation type:*" $line]} {
-    incr violations
-  } else {
-    foreach {item name} [regexp -all -inline {net:(\S+)} $line] {
-      if {[dict exists $held $name]} {
-        lappend named $name
-      }
-    }
-  }
-}
-close $source
-utl::info FLW 993 "ECO: detailed route violations $violations"
-if {$violations > 0} {
-  xc_retry $named "$violations violations after the detailed route"
-}
-
-foreach name [dict keys $rules] {
-  [$block findNet $name] setNonDefaultRule [dict get $rules $name]
-}
-
-# The router may rip up and route again a held net. Held wires are compared by
-# their shapes, since the router writes back some that it did not move.
-set changed_held 0
-set listed [open $::env(REPORTS_DIR)/5_eco_fault_held_rerouted.txt w]
-foreach name [dict keys $held] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL" || [xc_wire_shapes $wire] ne [dict get $held $name]} {
-    puts $listed $name
-    incr changed_held
-  }
-}
-close $listed
-utl::info FLW 994 "ECO: unchanged nets rerouted [expr {[dict size $retried] + $changed_held}]\
-  ([dict size $retried] listed by earlier tries, $changed_held held wires changed by the router)"
-
-# FILL
-# The technology LEF has no antenna rules and the kit no diode, so a violation
-# stops the stage rather than going to a repair.
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_fault_antennas.log]
-if {$antenna_nets > 0} {
-  utl::error FLW 988 "ECO: $antenna_nets nets break the antenna rules"
-}
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/5_route.odb
+close $guides
