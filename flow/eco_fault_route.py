@@ -124,13 +124,13 @@ print("[INFO FLW-0990] ECO: nets to route %d, held nets %d with %d special shape
       % (len(routed), held, boxes, len(fixed)))
 
 # DETAILED ROUTE
-# Every try stops after eight passes (0 to 7), ahead of the router's first
-# stubborn-tiles pass, which took it from 9.9 to 17.2 GB on the partition. Violations
-# left against held nets did not clear in the passes after it.
+# Every try stops after passes 0 to 5. A stubborn-tiles pass (pass 6 or pass 8 on
+# the partition) took the router from 10 to over 17 GB there, and the clean tries
+# ended in pass 5. Violations left against held nets do not clear in later passes.
 design.evalTclString("source %s" % os.environ["FASTROUTE_TCL"])
 design.evalTclString("read_guides %s" % guide_file)
 drc_report = os.environ["XC_ECO_ROUTE_REPORT"]
-arguments = ["-output_drc", drc_report, "-verbose", "1", "-droute_end_iter", "7"]
+arguments = ["-output_drc", drc_report, "-verbose", "1", "-droute_end_iter", "5"]
 for variable, flag in (("dbProcessNode", "-db_process_node"),
                        ("VIA_IN_PIN_MIN_LAYER", "-via_in_pin_bottom_layer"),
                        ("VIA_IN_PIN_MAX_LAYER", "-via_in_pin_top_layer")):
