@@ -124,13 +124,16 @@ print("[INFO FLW-0990] ECO: nets to route %d, held nets %d with %d special shape
       % (len(routed), held, boxes, len(fixed)))
 
 # DETAILED ROUTE
-# Every try stops after passes 0 to 5. A stubborn-tiles pass (pass 6 or pass 8 on
-# the partition) took the router from 10 to over 17 GB there, and the clean tries
-# ended in pass 5. Violations left against held nets do not clear in later passes.
+# A try stops after passes 0 to 5. A stubborn-tiles pass (pass 6 or pass 8 on the
+# partition) took the router from 10 to over 17 GB there with 17 violations left,
+# and the clean tries ended in pass 5. Violations left against held nets do not
+# clear in later passes, so their nets are routed in the next try. The last try
+# goes on to pass 8, for violations between the round's own nets or against a
+# supply, which passes 6 to 8 cost little memory when few are left.
 design.evalTclString("source %s" % os.environ["FASTROUTE_TCL"])
 design.evalTclString("read_guides %s" % guide_file)
 drc_report = os.environ["XC_ECO_ROUTE_REPORT"]
-arguments = ["-output_drc", drc_report, "-verbose", "1", "-droute_end_iter", "5"]
+arguments = ["-output_drc", drc_report, "-verbose", "1", "-droute_end_iter", "8" if last_try else "5"]
 for variable, flag in (("dbProcessNode", "-db_process_node"),
                        ("VIA_IN_PIN_MIN_LAYER", "-via_in_pin_bottom_layer"),
                        ("VIA_IN_PIN_MAX_LAYER", "-via_in_pin_top_layer")):
@@ -170,7 +173,13 @@ print("[INFO FLW-0993] ECO: detailed route violations %d" % len(violations))
 if violations:
     named = [name for name in set().union(*violations) - routed
              if find_net(name).getSigType() not in ("CLOCK", "POWER", "GROUND")]
-    retry(named, "%d violations after the detailed route" % len(violations))
+    reason = "%d violations after the detailed route" % len(violations)
+    if not named and not last_try:
+        # Listed again, the round's own nets lead to the last try.
+        with open(retry_list, "a") as listed:
+            listed.write("".join(name + "\n" for name in sorted(set().union(*violations) & routed)))
+        sys.exit("[ERROR FLW-0992] ECO: %s, none against a held net; the last try takes more passes" % reason)
+    retry(named, reason)
 # The router may move an ordinary held net. Such nets join the round's list, so
 # that the splice takes their new wires.
 moved = sorted(name for name, shapes in fixed.items()
