@@ -506,7 +506,7 @@ eco-fault-route:
 			listed=$$(wc -l < $(ECO_RESULTS)/eco_fault_retry.txt); \
 			last=$$([ $$try = $(lastword $(ECO_TRIES)) ] && echo 1 || echo 0); \
 			XC_ECO_ROUTE_DEF=$(ECO_RESULTS)/5_eco_fault_round.def XC_ECO_ROUTE_NETS=$(ECO_RESULTS)/eco_fault_round.txt \
-				XC_ECO_ROUTE_FIXED=$(ECO_RESULTS)/eco_fault_fixed.txt \
+				XC_ECO_ROUTE_FIXED=$(ECO_RESULTS)/eco_fault_fixed.txt XC_ECO_GUIDE_MARGIN_UM=$$([ $$round = 0 ] && echo 0 || echo 1) \
 				XC_ECO_RETRY=$(ECO_RESULTS)/eco_fault_retry.txt XC_ECO_LAST_TRY=$$last \
 				XC_ECO_ROUTE_OUTPUT=$(ECO_RESULTS)/5_eco_fault_scratch.odb \
 				XC_ECO_ROUTE_REPORT=$(ECO_REPORTS)/5_eco_fault_drc_$$round.rpt \

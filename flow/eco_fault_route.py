@@ -57,8 +57,12 @@ for name in read_names(os.environ["XC_ECO_ROUTE_NETS"]) | read_names(retry_list)
 
 # GUIDES
 # Changed nets take the guides of the patch session's global route, held nets
-# routed again the guides of the base's own, so that none of them wanders.
+# routed again the guides of the base's own, so that none of them wanders. A repair
+# round widens them (XC_ECO_GUIDE_MARGIN_UM), so that a net can step round the
+# ordinary held nets that stand in its way.
 guide_file = os.path.join(results, "eco_fault_route.guide")
+margin = round(float(os.environ.get("XC_ECO_GUIDE_MARGIN_UM", "0")) * block.getDbUnitsPerMicron())
+die = block.getDieArea()
 guided = set()
 with open(os.path.join(results, "eco_fault.guide")) as guides, open(guide_file, "w") as kept:
     name = None
@@ -66,9 +70,14 @@ with open(os.path.join(results, "eco_fault.guide")) as guides, open(guide_file, 
         fields = line.split()
         if len(fields) == 1 and fields[0] not in "()":
             name = fields[0]
-        if name in routed:
-            kept.write(line)
-            guided.add(name)
+        if name not in routed:
+            continue
+        if len(fields) == 5 and margin:
+            x_min, y_min, x_max, y_max = (int(value) for value in fields[:4])
+            line = "%d %d %d %d %s\n" % (max(x_min - margin, die.xMin()), max(y_min - margin, die.yMin()),
+                                         min(x_max + margin, die.xMax()), min(y_max + margin, die.yMax()), fields[4])
+        kept.write(line)
+        guided.add(name)
 unguided = [name for name in routed - guided if len(find_net(name).getITerms()) + len(find_net(name).getBTerms()) > 1]
 if unguided:
     sys.exit("[ERROR FLW-1008] ECO: no guides for %d nets to route: %s" % (len(unguided), " ".join(sorted(unguided)[:10])))
@@ -156,9 +165,13 @@ if status != "0":
     retry(stopped, "detailed route stopped (DRT-1231)")
 
 # VIOLATIONS
-# A held net cannot move, so a routed net in violation with one stays so: held
-# signal nets that a violation names are routed in the next try too. Clock nets
-# stay held.
+# The router may move an ordinary held net. Such nets count as routed, and join
+# the round's list so that the splice takes their new wires. A violation between
+# held nets alone stands on wires that the router left as they were, as in the
+# base, and the rule check judges it there: on build t2 the router read 22
+# end-of-line violations between ordinary and special held nets.
+moved = sorted(name for name, shapes in fixed.items()
+               if find_net(name).getWire() is None or shape_names(find_net(name).getWire()) != shapes)
 violations = []
 with open(drc_report) as report:
     for line in report:
@@ -169,21 +182,23 @@ with open(drc_report) as report:
                 net = find_net(name[4:]) if name.startswith("net:") else None
                 if net:
                     violations[-1].add(net.getName())
-print("[INFO FLW-0993] ECO: detailed route violations %d" % len(violations))
-if violations:
-    named = [name for name in set().union(*violations) - routed
+own = [names for names in violations if names & (routed | set(moved))]
+print("[INFO FLW-0993] ECO: detailed route violations %d on routed nets, %d between held nets alone"
+      % (len(own), len(violations) - len(own)))
+
+# A held net cannot move, so a routed net in violation with one stays so: held
+# signal nets that a violation names are routed in the next try too. Clock nets
+# stay held.
+if own:
+    named = [name for name in set().union(*own) - routed - set(moved)
              if find_net(name).getSigType() not in ("CLOCK", "POWER", "GROUND")]
-    reason = "%d violations after the detailed route" % len(violations)
+    reason = "%d violations on routed nets after the detailed route" % len(own)
     if not named and not last_try:
         # Listed again, the round's own nets lead to the last try.
         with open(retry_list, "a") as listed:
-            listed.write("".join(name + "\n" for name in sorted(set().union(*violations) & routed)))
+            listed.write("".join(name + "\n" for name in sorted(set().union(*own) & routed)))
         sys.exit("[ERROR FLW-0992] ECO: %s, none against a held net; the last try takes more passes" % reason)
     retry(named, reason)
-# The router may move an ordinary held net. Such nets join the round's list, so
-# that the splice takes their new wires.
-moved = sorted(name for name, shapes in fixed.items()
-               if find_net(name).getWire() is None or shape_names(find_net(name).getWire()) != shapes)
 with open(retry_list, "a") as listed:
     listed.write("".join(name + "\n" for name in moved))
 print("[INFO FLW-0994] ECO: ordinary held nets moved by the router %d" % len(moved))
