@@ -456,11 +456,12 @@ check-self-tests:
 # every other net is compared with the base, and drt::check_drc looks for new
 # markers around the nets just routed, since the router applies no corner spacing or
 # end-of-line rule against special wires. The next round routes again the rerouted
-# nets that new markers name, and the held nets that they name stay ordinary nets
-# from then on, so that the router applies every rule against them. Within a round,
-# a try that stops on DRT-1231 or ends with violations lists the nets concerned for
-# the next try. The stage fails when the last try or the last round does not end
-# clean. The finish stage and the abstracts then run on the result.
+# nets that new markers name, on guides widened by 1 um, and the held nets that they
+# name stay ordinary nets from then on, so that the router applies every rule
+# against them. Within a round, a try that stops on DRT-1231 or ends with
+# violations lists the nets concerned for the next try. The stage fails when the
+# last try or the last round does not end clean. The finish stage and the
+# abstracts then run on the result.
 ECO_RTL_LIST = $(ROOT)/build/eco/rtl_files.txt
 ECO_BASE    ?= $(ROOT)/build/xc_port/results/asap7/xc_port/base
 ECO_LIBERTY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
