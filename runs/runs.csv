@@ -75,3 +75,6 @@ xc_port_t2_eco_4,xc_port,220.1x110.2,5 ECO route in session (ended),-3.1,,,,,,,,
 xc_top_u3,xc_top,680.4x320.5,5_1 global route (trial on run u's placement),-49.6,-455.0,10.0,0,,,,,u1 with each entry lockup moved to the leaf of the clk flop within 80 um nearest the register mean; 22 of 32 moved; u_port4/scan_in[4] the worst; reverted
 xc_port_u,xc_port,220.1x110.2,6 final (release run of 864486b; final stage by hand with fd8e0f4),-8.1,-8.1,3.6,0,0,12686 incl. 2809 macros,53.9,80720,sign-off at SS after the routed threshold-voltage ECO (20 swaps); cfg_addr[7] into u_config/address[7]; 27 checks pass; insertion 321.3 ps
 xc_top_u,xc_top,680.4x320.5,6 final (release run of 864486b; final stage by hand),-25.2,-112.0,,0,,,,44698,on the partition's tree-stage views finished on build u's routed views; tx2_ready into u_port2; the same 2 trunk clock pins over 320 ps; sign-off not ended when recorded
+xc_port_t2_eco_5,xc_port,220.1x110.2,5 ECO route in session with rip-up mode 3 (stopped),,,,,,,,,single-step router passes (drt::step_dr) on the patched database of b91fa73 with every held net ordinary; 10.7 GB at 10% and 20.9 GB at 20% of pass 0; gcd ended clean with it
+xc_port_t2_eco_6,xc_port,220.1x110.2,5 ECO route rounds (stopped in round 3),,,,,26 new check markers after round 2,,,,scratch route from the DEF with held nets special and a drt::check_drc after each round; the held nets of new markers routed again: 65 then 24 then 26 new markers; 75 unchanged nets rerouted by round 2
+xc_port_t2_eco_7,xc_port,220.1x110.2,6 final (ECO database after round 1; route not clean),-27.39,-197.42,,,32 new check markers / 30 sign-off,,,,commits b91fa73 to 0bb8146: held nets of new markers kept ordinary and moved nets on guides widened by 1 um; 64 then 32 new markers; round 2 ended at 17.5 GB in a stubborn-tiles pass; 29 unchanged nets rerouted; setup from the flow's final report; sign-off equiv and frozen pass

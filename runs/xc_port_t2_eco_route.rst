@@ -1,0 +1,270 @@
+xc_port: fault-deletion ECO on build t2, routed in rounds with a rule check
+===========================================================================
+
+The ECO stage routes the changed nets of the fault-deletion patch on build t2 of
+the partition, which passed every sign-off check but setup. The patch, its sizing
+and the OR of the old class with the fault term are those of the ECO records of
+builds s and t2. The synthesis, patch and edit steps of ``make eco-fault-xc_port
+NUM_CORES=4`` (``flow/eco_fault.tcl`` as in commit b91fa73) made the same edits
+again, in about 3 minutes after synthesis::
+
+    [INFO FLW-0985] ECO: cells added 61, removed 0, moved 0; pins moved 5
+    [INFO FLW-0986] ECO: nets rerouted 200
+
+The SRAM has a typical view only, so every timing figure through it is an
+estimate.
+
+The route
+---------
+
+The route in the patch session, on the base's own database, takes every ordinary
+net into the router's first pass and needs about as much memory as a whole route
+of the partition (27 GB). The scratch route from the DEF, with every held net a
+special net, routed build s's changed nets in 9 GB, but left 80 corner-spacing and
+end-of-line violations against held nets, since the router applies neither rule
+against special wires. The stage keeps the scratch route and checks its result
+with the router's own checker, with every net ordinary again:
+
+- ``flow/eco_fault.tcl`` makes the edits, global-routes the changed nets and
+  writes the patched database, its DEF and the guides of every net.
+- ``flow/eco_fault_route.py`` reads the DEF, holds every other net as a special
+  net and routes the round's list. A try that stops on DRT-1231, or ends with
+  violations against held nets, lists those nets for the next try (three tries a
+  round). Tries stop after pass 5, the last one after pass 8.
+- ``flow/eco_fault_splice.py`` copies the routed wires into the patched database
+  and compares every other net with the base, shape for shape.
+- ``flow/eco_fault_check.py`` runs ``drt::check_drc`` in 24 um tiles around the
+  round's nets, and keeps the markers that name a rerouted net and that the base
+  lacks at the same place in the same tile.
+- In the next round the rerouted nets of new markers are routed again, on their
+  guides widened by 1 um. The held nets of new markers stay as they are, but as
+  ordinary nets, in every later round, so that the router applies every rule
+  against them.
+
+The stage fails when the last try of a round or the last round is not clean.
+
+On gcd with the three-cell test patch the stage of commit 0bb8146 ends clean in
+round 0 (5 nets routed, 428 held nets unchanged, no new marker). With 40 more
+nets routed again it takes three rounds (5, then 1 new marker), and no held net
+is moved. Capped at two rounds the same case fails::
+
+    [INFO FLW-1005] ECO check: 2 tiles, 1 new markers on rerouted nets, 1 nets to route again, 6 held nets kept ordinary; 1 markers as in the start database
+    ECO: new rule markers after round 1
+
+Rounds on build t2
+------------------
+
+The stage's route ran from the patched database of that make run, round by round
+with the stage's own commands (commits b91fa73 to 0bb8146, the code changing
+between rounds as below), from a script that waited for 14 GB of available memory
+before each session, since the release run's routes held up to 30 GB beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round, try
+     - nets routed (held nets ordinary)
+     - router violations by pass
+     - end
+     - peak
+   * - 0, 1
+     - 200 (0)
+     - 236, 52, 48, 18, 17, 17
+     - 17 (11 shorts) against 11 held nets, listed
+     - 8.3 GB
+   * - 0, 2
+     - 211 (0)
+     - 288, 47, 31, 5, 3, 1
+     - 1 metal spacing against VSS
+     - 9.0 GB
+   * - 0, 3
+     - 211 (0)
+     - as try 2, then 1, 0
+     - clean in pass 7
+     - 9.0 GB
+   * - 1, 1
+     - 42 (51)
+     - 139, 33, 32, 24, 22, 22
+     - 14 on routed nets, 4 held nets listed
+     - 6.9 GB
+   * - 1, 2
+     - 46 (51)
+     - 181, 50, 33, 10, 8, 8
+     - 0 on routed nets, 8 between held nets alone; 14 ordinary held nets moved
+     - 6.9 GB
+   * - 2, 1
+     - 24 (68)
+     - 197, 70, 54, 23, 23
+     - stubborn-tiles pass 5 at 17.5 GB, ended at 1.9 GB available
+     - 17.5 GB
+
+Every splice kept the other nets' wires exactly (84,482 compared after round 0,
+84,464 after round 1, 0 different). The checks found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check after
+     - tiles
+     - new markers
+     - by rule
+     - next round
+   * - round 0
+     - 24
+     - 64
+     - corner spacing 49, end-of-line keep-out 12, end-of-line spacing 3 (M2 16, M3 35, M4 13)
+     - 42 nets again, 51 held nets ordinary
+   * - round 1
+     - 25
+     - 32
+     - corner spacing 22, end-of-line keep-out 7, end-of-line spacing 2, minimum width 1 (M2 8, M3 14, M4 9, M5 1)
+     - 24 nets again, 72 held nets ordinary
+
+For example, after round 0::
+
+    violation type: Corner Spacing
+    srcs: net:net26485 net:u_egress_write/eco_net3
+    bbox = (37.9980, 15.7190) - (38.0160, 15.7220) on Layer M3
+
+Each round halved the new markers, at about 15 minutes a round, so the six rounds
+of the stage would not have reached zero from 64. The second try of round 0 was
+run under commit 2a1d78b, whose try took no more passes, and round 0 went on with
+its third try under 4a98518.
+
+The database after round 1 (32 new markers) went through the stage's fill and
+finish steps (``flow/eco_fault_fill.tcl``, ``do-finish do-gds``) to be judged by
+sign-off. 29 unchanged nets were routed again in it: 11 held nets of round 0's
+first try, 4 of round 1's first try, and 14 ordinary held nets that the router
+moved in round 1. The flow's final report reads setup -27.39 ps (TNS
+-197.42 ps), from ``u_egress_write/block_in[72]`` to
+``u_egress_adapt/operand[144]`` through the new cone, where build t2's sign-off
+read -2.1 ps at ``tx_ready``.
+
+Approaches that did not serve
+-----------------------------
+
+The first run routed again, in each repair round, every net that a new marker
+named, held nets included, on their base guides. It went from 65 new markers
+after round 0 to 24 after round 1 and 26 after round 2, where two held nets first
+routed in round 2 (``u_ingress/net18557`` and ``u_ingress/_0805_``) were named in
+16 of the 26. On gcd the same rule swung one changed net between two held
+neighbours until the sixth round failed, and routing every earlier round's nets
+again, which ended gcd in four rounds, makes each round's list grow.
+
+Held nets kept ordinary with their base guides for the moved nets left 28
+violations in round 1 from pass 3 on, and the stubborn-tiles pass after them grew
+to 16.4 GB before we ended it at 3 GB available. With the guides widened by 1 um
+the same round left 22 violations after pass 5, all of them end-of-line rules
+between an ordinary held net and a special one, which are not the route's work.
+
+The router's own passes set the memory. Its stubborn-tiles passes, which it takes
+when the count of violations stops falling, grew to 17.2 and 17.6 GB on the first
+try of round 0 (17 violations left), against 8.3 to 10.4 GB for the other passes.
+The second took the machine to 61 MB available beside the release run's detailed
+route (29.5 GB), and we ended it.
+
+A router option
+---------------
+
+The router of this OpenROAD (26Q2) has no option that routes only some nets.
+Its single-step mode (``detailed_route -single_step_dr``, then ``drt::step_dr``
+and ``drt::step_end``) takes a rip-up mode for each pass, and mode 3 left every
+held wire in place. On gcd, routing 43 nets in the patch session, it ended clean
+in four passes with no held wire changed and no new marker of
+``drt::check_drc``. On build t2 (the same 200 nets, every held net ordinary
+without guides) its first pass grew as a whole route does, 10.7 GB at 10% and
+20.9 GB at 20% after 2 min 28 s, and we stopped it.
+
+Memory
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - peak
+   * - edits, sizing and global route (``flow/eco_fault.tcl``)
+     - not measured
+   * - route of round 0 (211 nets), passes 0 to 7
+     - 9.0 GB
+   * - route of round 1 (46 nets, 51 held nets ordinary)
+     - 6.9 GB
+   * - rule check after round 0 (24 tiles and the base's tiles)
+     - 10.2 GB
+   * - any stubborn-tiles pass with 17 to 28 violations left
+     - 16.4 to 17.6 GB
+   * - in-session route, rip-up mode 3, at 20% of pass 0
+     - 20.9 GB
+
+The stage stays within 12 GB as long as the router takes no stubborn-tiles pass
+with many violations left. Four threads were used throughout.
+
+Sign-off
+--------
+
+``signoff run signoff/xc_port_eco.toml --only frozen,equiv,routing,drc -j 2`` on
+the database after round 1::
+
+    PASS  equiv        6 of 6 items passed, 82 s
+    PASS  frozen       6 of 6 items passed, 162 s
+    OPEN  routing      5 of 11 items passed, 1344 s
+            fail rules/Corner_Spacing/M2: 6 ... net31108 and u_egress_write/_0661_ at 47.221 25.983 um ...
+            fail rules/Corner_Spacing/M3: 14 ... class_gap[0] and u_egress_write/_0722_ at 48.267 37.867 um ...
+            fail rules/Corner_Spacing/M4: 1 ...
+            fail rules/Corner_Spacing/M5: 1 ...
+            fail rules/Lef58EolKeepOut/M4: 6 ... net30046 and u_egress_write/_0243_ at 119.065 2.544 um ...
+            fail rules/Lef58SpacingEndOfLine/M4: 2 ...
+    OPEN  drc          3 of 6 items passed, 2048 s
+            fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (101.53, 26.05) ...
+            fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (99.28, 27.82) ...
+            fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (119.05, 2.56) ...
+            note: the deck ran on 56 of the die's 276 windows; --seed draws others
+
+Every routing violation lies between a net that a round routed and a held net
+or another routed net, and the deck's markers sit at the same places (the
+end-of-line pair of ``net30046`` and ``u_egress_write/_0243_`` at 119.07, 2.56 um
+is M4.S.2 there).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - build s, second run
+     - build t2, after round 1
+   * - cells added, removed, moved
+     - 86, 43, 0
+     - 61, 0, 0
+   * - nets routed again (unchanged nets among them)
+     - 327 (7)
+     - 229 (29)
+   * - sign-off routing violations
+     - 80
+     - 30
+   * - sign-off drc markers, 56 of 276 windows
+     - 21 (first run)
+     - 6
+   * - setup WNS at SS, flow's final report
+     - -101.39 ps
+     - -27.39 ps
+   * - largest route session
+     - 12.4 GB
+     - 9.0 GB (17.5 GB in the stopped round 2)
+
+What failed and what was not run
+--------------------------------
+
+- The route did not end clean on build t2. Round 2 was ended in a stubborn-tiles
+  pass at 17.5 GB, so the stage as committed has not run to its end there, and
+  at the rate seen (each round halving the new markers) six rounds are too few.
+  Sign-off's routing check reads 30 violations on the database after round 1,
+  where the stage's own check read 32 new markers, and the deck 6 markers in the
+  56 windows that it drew.
+- The router's stubborn-tiles passes are the one step above 12 GB. Tries stop
+  after pass 5 except the last, and a round whose count of violations stops
+  falling in pass 4 still takes one (round 1 with base guides, round 2).
+- The abstracts of the ECO partition and ``make eco-fault-xc_top`` were not run,
+  nor sign-off's slack. Setup reads -27.39 ps in the flow's final report, on the
+  new cone.
+- The whole target did not run as one command on build t2: synthesis, patch and
+  edits ran from it, the rounds from a script with its commands and a memory
+  wait, and fill and finish by hand on round 1's database.

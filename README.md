@@ -57,10 +57,14 @@ The design is **not signed off**.
   hierarchy's 600 ps insertion limit has little margin.
 - The fault-deletion ECO keeps the old cone and ORs the fault term into it,
   which takes its setup estimate from -144 ps to the base's own -25.66 ps on
-  placement parasitics. Its route now runs in the patch session on the base's
-  own wires and ends clean on gcd. On build t2 its first pass needs about 27 GB,
-  and no try has ended yet (`runs/xc_port_t_eco.rst`). No revision has a layout
-  sign-off, views come only from `make signoff`, and `v1.0` is not tagged.
+  placement parasitics. Its route runs in a scratch session with held nets as
+  special wires (9 GB on build t2), and a rule check after each round names the
+  nets for the next one. The new markers halved each round on build t2 (64, then
+  32), and a stubborn-tiles pass of the router at 17.5 GB ended the third round.
+  Sign-off reads 30 routing violations and 6 DRC markers on the database after
+  the second round, where equiv and frozen pass (`runs/xc_port_t2_eco_route.rst`).
+  No revision has a layout sign-off, views come only from `make signoff`, and
+  `v1.0` is not tagged.
 
 ![xc_port routed, build u](runs/xc_port_u_route.png)
 
@@ -225,9 +229,12 @@ its cones with the routed netlist and writes the patch (it needs python-sat, whi
 `pip install python-sat` gives), and `flow/eco_fault.tcl`
 makes the edits and places the new cells with every other cell locked. Where a
 changed net's new function is its old one or a further term, the patch keeps the
-old cone and adds an OR with the term. The same session then routes the changed
-nets on the base's database: every other net keeps its wire and loses its guides,
-held clock nets route without their non-default rule, and a
-detailed route that stops on DRT-1231 or ends with violations lists the nets
-concerned for the next of four tries (`runs/xc_port_t_eco.rst`). `make
+old cone and adds an OR with the term. The changed nets are then routed in rounds
+in a scratch session read from the DEF, every other net held as a special net
+(`flow/eco_fault_route.py`), and spliced into the patched database, where every
+other wire is compared with the base (`flow/eco_fault_splice.py`). After each
+round `flow/eco_fault_check.py` runs `drt::check_drc` around the round's nets
+against the base. Rerouted nets of new markers are routed again in the next
+round, and held nets of new markers stay ordinary nets from then on. The stage
+fails when its sixth round is not clean (`runs/xc_port_t2_eco_route.rst`). `make
 eco-fault-xc_top` merges the top's GDS again with the ECO partition.
