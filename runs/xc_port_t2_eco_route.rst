@@ -155,7 +155,10 @@ Held nets kept ordinary with their base guides for the moved nets left 28
 violations in round 1 from pass 3 on, and the stubborn-tiles pass after them grew
 to 16.4 GB before we ended it at 3 GB available. With the guides widened by 1 um
 the same round left 22 violations after pass 5, all of them end-of-line rules
-between an ordinary held net and a special one, which are not the route's work.
+between an ordinary held net and a special one. The router had moved the
+ordinary net of 14 of them. The other 8 stand on held wires as the base has them,
+and the check against the base judges those, so a try now lists nets only for
+violations that name a routed or moved net.
 
 The router's own passes set the memory. Its stubborn-tiles passes, which it takes
 when the count of violations stops falling, grew to 17.2 and 17.6 GB on the first
