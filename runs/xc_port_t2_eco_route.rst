@@ -127,9 +127,10 @@ For example, after round 0::
     bbox = (37.9980, 15.7190) - (38.0160, 15.7220) on Layer M3
 
 Each round halved the new markers, at about 15 minutes a round, so the six rounds
-of the stage would not have reached zero from 64. The second try of round 0 was
-run under commit 2a1d78b, whose try took no more passes, and round 0 went on with
-its third try under 4a98518.
+of the stage would not have reached zero from 64. Round 0's first two tries ran
+under commit 2a1d78b, where every try stopped after pass 5 and a violation that
+named no held net ended the stage. Its third try ran under 4a98518, and rounds 1
+and 2 under 0bb8146.
 
 The database after round 1 (32 new markers) went through the stage's fill and
 finish steps (``flow/eco_fault_fill.tcl``, ``do-finish do-gds``) to be judged by
