@@ -152,8 +152,8 @@ routed in round 2 (``u_ingress/net18557`` and ``u_ingress/_0805_``) were named i
 neighbours until the sixth round failed, and routing every earlier round's nets
 again, which ended gcd in four rounds, makes each round's list grow.
 
-Held nets kept ordinary with their base guides for the moved nets left 28
-violations in round 1 from pass 3 on, and the stubborn-tiles pass after them grew
+With the held nets of round 0's markers kept ordinary and the rerouted nets on
+their own guides, round 1 stood at 28 violations from pass 3 on, and the stubborn-tiles pass after them grew
 to 16.4 GB before we ended it at 3 GB available. With the guides widened by 1 um
 the same round left 22 violations after pass 5, all of them end-of-line rules
 between an ordinary held net and a special one. The router had moved the
@@ -162,10 +162,10 @@ and the check against the base judges those, so a try now lists nets only for
 violations that name a routed or moved net.
 
 The router's own passes set the memory. Its stubborn-tiles passes, which it takes
-when the count of violations stops falling, grew to 17.2 and 17.6 GB on the first
-try of round 0 (17 violations left), against 8.3 to 10.4 GB for the other passes.
-The second took the machine to 61 MB available beside the release run's detailed
-route (29.5 GB), and we ended it.
+when the count of violations stops falling, grew to 18.0 GB (10 violations left,
+first run) and 17.6 GB (17 left, commit b91fa73) on the first try of round 0,
+against 8.3 to 10.4 GB for the other passes. The second took the machine to 61 MB
+available beside the release run's detailed route (29.5 GB), and we ended it.
 
 A router option
 ---------------
