@@ -195,8 +195,8 @@ Memory
      - 6.9 GB
    * - rule check after round 0 (24 tiles and the base's tiles)
      - 10.2 GB
-   * - any stubborn-tiles pass with 17 to 28 violations left
-     - 16.4 to 17.6 GB
+   * - stubborn-tiles passes with 10 to 28 violations left
+     - 16.4 to 18.0 GB
    * - in-session route, rip-up mode 3, at 20% of pass 0
      - 20.9 GB
 
