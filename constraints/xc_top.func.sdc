@@ -97,3 +97,12 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # (the shift constraints, 10 ns) times these paths in full, and their hold check
 # stays here.
 set_false_path -setup -through [get_pins {u_port*/scan_out[*]}]
+
+# PARTITION CHAIN ENTRIES
+# Each top chain enters a partition through an entry lockup latch that opens on the
+# falling edge, so its path into the partition's scan_in has half a cycle here too.
+# A partition reads scan_in only with scan_en at 1: its own equiv proves every
+# register's next state equal to that of the scan-free netlist with scan_en held at
+# 0, and the top's equiv holds these pins at 0. Shift mode times these paths in full,
+# and their hold check stays here.
+set_false_path -setup -through [get_pins {u_port*/scan_in[*]}]
