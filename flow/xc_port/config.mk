@@ -49,6 +49,11 @@ export MAX_ROUTING_LAYER = M6
 # A denser placement keeps the adaptation loop's wires short: at 0.62 the loop
 # spread over the north band and global route read -141 ps at SS, at 0.75 -56 ps.
 export PLACE_DENSITY    = 0.75
+# Ports get BUFx4 buffers. With the HB delay cells freed for hold repair, buffer_ports
+# took HB3xp67, the smallest buffer, and repair kept most of them: at global route
+# 92 ps at SS on a top output (tx3_data[38]), and 77 ps on average over 573 of the
+# partition's port buffers.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(XC_ROOT)/flow/post_global_place.tcl
 export XC_SCAN_EXIT_LOCKUP = 1
 export XC_SCAN_CHAINS   = 8
