@@ -78,3 +78,7 @@ xc_top_u,xc_top,680.4x320.5,6 final (release run of 864486b; final stage by hand
 xc_port_t2_eco_5,xc_port,220.1x110.2,5 ECO route in session with rip-up mode 3 (stopped),,,,,,,,,single-step router passes (drt::step_dr) on the patched database of b91fa73 with every held net ordinary; 10.7 GB at 10% and 20.9 GB at 20% of pass 0; gcd ended clean with it
 xc_port_t2_eco_6,xc_port,220.1x110.2,5 ECO route rounds (stopped in round 3),,,,,26 new check markers after round 2,,,,scratch route from the DEF with held nets special and a drt::check_drc after each round; the held nets of new markers routed again: 65 then 24 then 26 new markers; 75 unchanged nets rerouted by round 2
 xc_port_t2_eco_7,xc_port,220.1x110.2,6 final (ECO database after round 1; route not clean),-27.39,-197.42,,,32 new check markers / 30 sign-off,,,,commits b91fa73 to 0bb8146: held nets of new markers kept ordinary and moved nets on guides widened by 1 um; 64 then 32 new markers; round 2 ended at 17.5 GB in a stubborn-tiles pass; 29 unchanged nets rerouted; setup from the flow's final report; sign-off equiv and frozen pass
+xc_port_w,xc_port,220.1x110.2,6 final (release run of 1ebe81b),-15.7,-93.6,11.7,0,0,12535 incl. 2809 macros,53.6,80271,sign-off at SS after the routed threshold-voltage ECO (520 swaps; -65.1 ps before it); inside u_egress_adapt (operand[415] to operand[121]); 27 checks pass; port paths pass
+xc_top_w,xc_top,680.4x320.5,6 final (release run of 1ebe81b),-46.5,-2072.0,,0,,,,,on build w's views; outputs through HB3xp67 port buffers (187 of 853) and a func-mode shift path into u_port3/scan_in[0] (-23.4 ps); trunk slew clears its pending row; sign-off not ended when recorded
+xc_top_pb1,xc_top,680.4x320.5,5_1 global route (trial on run w's synthesis and build w's tree-stage views),13.6,,-10.5,0,,,,,BUFx4 port buffers; OpenSTA at SS on global-route parasitics; run w read -47.6 ps (tx3_data[38]); partition clock pins 144.3 to 150.4 ps
+xc_port_pb1,xc_port,220.1x110.2,5_1 global route (trial on build w's synthesis),-9.8,-20.0,-9.6,0,,,,,BUFx4 port buffers; the flow's repair figures against 20 ps margins (build w -20.5 ps and -148.7 ps); hold short of margin on a configuration input

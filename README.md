@@ -18,43 +18,35 @@ is `doc/design_review.rst`.
 
 The design is **not signed off**.
 
-- `make signoff` of commit 864486b (`runs/release_864486b.rst`), started on a
-  clean clone at 07:29 UTC, routed both levels one after the other at 10
-  threads, the partition (build u) in 1 h 41 min and the top (run u) in 1 h
-  4 min, and then stopped at 4 h 18 min. The partition's routed
-  threshold-voltage ECO had swapped an HB4xp67 hold cell for a BUFx4, which its
-  own check refused. With that fixed (fd8e0f4, hold cells keep their master),
-  the final stages, views and sign-off runs were made by hand in the same clone.
-  So no release run of one commit has finished yet.
-- Build u passes 27 sign-off checks. Setup at SS misses by -8.1 ps on one
-  endpoint, the input `cfg_addr[7]` into `u_config/address[7]`
-  (`runs/xc_port_u_signoff.txt`). Build t's `tx_ready` miss is gone in this
-  build.
-- Top run u passes every sign-off check that had ended when recorded but two
-  (`runs/xc_top_u_signoff.txt`): setup at SS misses by -25.2 ps on
-  `tx2_ready` into `u_port2`, the partition's own `tx_ready` path, and the same
-  two trunk clock pins as in run t exceed 320 ps of slew (341.3 ps). DRC,
-  mutants, routing, IR and LVS had not ended. `make checks` on build u and
-  run u: scan flush and four-state reset pass; across the hierarchy the latest
-  sink is at 582.9 ps (600 allowed) but skew is 258.8 ps, from the entry
-  lockups; flat timing misses setup by -6.7 ps and hold by -13.0 ps at FF
-  (`u_port1`'s `fab_out` into `u_plane0`).
-- Both partition misses are port paths. A port budget counts from one register at the
-  mean clock arrival, so once the tree is built both latencies carry their whole
-  OCV derate. The flow now asks 25 ps more of every port budget until the tree
-  is built, and 30 ps more hold of every input (bb353ad). On build u's floorplan
-  (trial v1) that took the `tx_ready` path from +0.8 to +25.1 ps at global route
-  (`runs/hierarchy_t_trials.rst`).
-- Flat timing of build t and run t ended: setup -0.2 ps at SS (the partition's
-  `tx_ready` path), hold -19.5 ps at FF on top inputs into partition registers,
-  where sign-off's views read the top's hold as met.
-- The top's trunk slew (347.6 ps on run t) came from the drop to the spine.
-  Global route never takes it over `u_port1` on M7 and detours 374 um through the
-  channel east of the partition with no buffer. The drop now follows that path
-  in three buffered stages, and the entry lockups, the earliest sinks of run t
-  at 343 to 358 ps, stay on the register tree (4809add). At global route (trial
-  u1) the worst trunk slew is 122.7 ps. Neither change has been routed, and the
-  hierarchy's 600 ps insertion limit has little margin.
+- `make signoff` of commit 1ebe81b (`runs/release_1ebe81b.rst`) ran from a
+  clean clone at 13:34 UTC without a hand step. The partition (build w) was
+  routed by 16:33 and signed off by 17:39, the top (run w) routed by 17:45. The
+  fault-deletion ECO of that commit was ended by the kernel's memory killer at
+  17.5 GB, so the run makes no ECO revision and fails. The top's sign-off run
+  and the project's checks had not ended when this was landed.
+- Build w passes 27 sign-off checks (`runs/xc_port_w_signoff.txt`). The port
+  paths of builds t and u pass now. Setup at SS misses by -15.7 ps on 15
+  endpoints inside `u_egress_adapt`, from one operand register through a net of
+  23 loads across 30 by 30 um. The flow read -65.1 ps there after routing
+  against -20.5 ps at global route, and the routed threshold-voltage ECO (520
+  swaps) took it to -15.7 ps.
+- Run w: the buffered trunk drop of 4809add clears the trunk's slew (the
+  pending row now matches nothing and is removed). Setup misses at the top's
+  outputs by -46.5 ps (187 of 853), through HB3xp67 port buffers, and by
+  -23.4 ps in func mode on the shift path from an entry lockup into
+  `u_port3/scan_in[0]`. The partition clock pins are reached at 261.3 to
+  280.5 ps, 19.1 ps apart (250 ps and 10 ps are specified), and the partition's
+  insertion is 305.1 ps with 65.4 ps of skew (the partition and top parts of
+  `scripts/design_figures.py` of 5243eae, run on the final databases of build w
+  and run w with their SPEF).
+- Port buffers: `buffer_ports` has taken HB3xp67, a delay cell, since the HB
+  cells were freed for hold repair, and repair kept most of them. Both levels
+  now name BUFx4 (2f8a354, 575268f). At global route (trial pb1 on the release
+  run's synthesis) the top's worst setup went from -47.6 to +13.6 ps, and the
+  partition's repair from -20.5 ps and -148.7 ps of TNS to -9.8 ps and
+  -20.0 ps. The top's func constraints now cut the setup check into the
+  partitions' `scan_in` pins, as they already did out of `scan_out` (becc813).
+  None of the three changes has been routed.
 - The fault-deletion ECO keeps the old cone and ORs the fault term into it,
   which takes its setup estimate from -144 ps to the base's own -25.66 ps on
   placement parasitics. Its route runs in a scratch session with held nets as
@@ -66,13 +58,13 @@ The design is **not signed off**.
   No revision has a layout sign-off, views come only from `make signoff`, and
   `v1.0` is not tagged.
 
-![xc_port routed, build u](runs/xc_port_u_route.png)
+![xc_port routed, build w](runs/xc_port_w_route.png)
 
-![xc_port clock tree, build u](runs/xc_port_u_clock.png)
+![xc_port clock tree, build w](runs/xc_port_w_clock.png)
 
-![xc_top routed, run u](runs/xc_top_u_route.png)
+![xc_top routed, run w](runs/xc_top_w_route.png)
 
-![xc_top clock tree, run u](runs/xc_top_u_clock.png)
+![xc_top clock tree, run w](runs/xc_top_w_clock.png)
 
 The RTL is frozen at commit f03140e, `ROUNDS` = 4: 68,164 synthesized cells per
 partition, 40,059 in the top besides the partitions, 449,043 in all. The routed
@@ -90,18 +82,18 @@ same top). The specification lists it under RTL freeze.
 | mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95% | partition sign-off run, third build of f03140e | met |
 | gate-level simulation | every run from three random starts and all ones | partition and top: all 20 pass | sign-off runs, third partition build and top run o | met |
 | RTL against final netlist | every register | both levels: every register matches (`rtl` passes; at the top since one named register per array element, commit f570853) | sign-off runs, third partition build and top run o | met |
-| setup at SS, routed, extracted | WNS 0 | xc_port build u (release run of 864486b, finished by hand): func setup -8.1 ps on 1 of 14,001 endpoints (`cfg_addr[7]` into `u_config/address[7]`); build t (release run of 829ff3a): -2.1 ps on 1 endpoint (`tx_ready` into `u_egress_adapt/info_after[22]`) | whole `signoff run signoff/xc_port.toml` on build u (`runs/xc_port_u_signoff.txt`) and build t (`runs/xc_port_t_signoff.txt`) | open |
-| hold, routed | WNS 0 | xc_port build u: +3.6 ps at worst; build t: +40.0 ps at SS, +23.8 ps at TT, +7.2 ps at FF, both modes | same runs | met in the partition |
-| setup at SS, top | WNS 0 | run u (release run of 864486b, finished by hand): -25.2 ps on 6 of 22,609 endpoints (`tx2_ready` into `u_port2`, the partition's `tx_ready` as its view gives it); run t -9.4 ps on the same path | whole `signoff run signoff/xc_top.toml` on run u (`runs/xc_top_u_signoff.txt`) | open |
+| setup at SS, routed, extracted | WNS 0 | xc_port build w (release run of 1ebe81b): func setup -15.7 ps on 15 of 14,001 endpoints inside `u_egress_adapt` (`operand[415]` to `operand[121]`); build u -8.1 ps (`cfg_addr[7]`), build t -2.1 ps (`tx_ready`) | whole `signoff run signoff/xc_port.toml` on build w (`runs/xc_port_w_signoff.txt`), build u and build t | open |
+| hold, routed | WNS 0 | xc_port build w: +11.7 ps at worst (FF); build u +3.6 ps | same runs | met in the partition |
+| setup at SS, top | WNS 0 | run w (release run of 1ebe81b, on build w's views): func setup -23.4 ps on 7 endpoints (entry lockup into `u_port3/scan_in[0]`, cut since becc813), output setup -46.5 ps on 187 of 853 outputs through HB3xp67 port buffers (BUFx4 since 2f8a354); run u -25.2 ps | `signoff run signoff/xc_top.toml` on run w, not ended when recorded (`runs/xc_top_w_signoff.txt`) | open |
 | hold at FF, top | WNS 0 | run u: met at SS, TT and FF in both modes (views); run t +3.9 ps at FF | same run | met |
-| insertion delay in the partition | 340 ps (350 at most) | build u: 321.3 ps to the latest sink, earliest 259.8 ps, at SS without derates, routed and extracted; build t 287.3 ps | `make check-figures` on build u | met |
-| skew in the partition | 80 ps | build u: 61.5 ps over 6,501 register, latch and SRAM clock pins (69.5 ps in place at the top); build t 44.7 ps | same | met |
-| top clock: pin to partition clock pins | 250 ps, the six within 10 ps (specification) | run t, routed, its SPEF, SS without derates and with the clock port driven ideally: 290.0 to 303.1 ps, the west column 13 ps after the east | OpenSTA on run t's final database with the partition's view (`runs/hierarchy_t_trials.rst`); the project's checks do not measure it | open |
+| insertion delay in the partition | 340 ps (350 at most) | build w: 305.1 ps to the latest sink, earliest 239.7 ps, at SS without derates, routed and extracted; build u 321.3 ps, build t 287.3 ps | `scripts/design_figures.py` of 5243eae, partition part, on build w | met |
+| skew in the partition | 80 ps | build w: 65.4 ps over 6,501 register, latch and SRAM clock pins; build u 61.5 ps | same | met |
+| top clock: pin to partition clock pins | 250 ps, the six within 10 ps (specification) | run w, routed and extracted, SS without derates, clock port driven ideally: 261.3 to 280.5 ps, 19.1 ps apart (the middle column latest); run t 290.0 to 303.1 ps | `scripts/design_figures.py` of 5243eae, top part, on run w with build w's view (measured by `make check-figures` since 5243eae) | open |
 | insertion and skew across the hierarchy | 600 ps, 100 ps | run u with build u: 582.9 ps to the latest sink; skew 258.8 ps from the entry lockups at 324.1 ps, clocked from their partition's leaf in 864486b; partition sinks 492.6 to 574.3 ps. Run t: 564.4 ps and 228.4 ps | `make check-figures` on build u and run u | insertion met; skew open (the lockups stay on the register tree since 4809add, not yet routed) |
 | partition size | locked 140,000 cells | 69,066 synthesized cells, 83,855 placed (build t) | whole sign-off run on build t | met |
 | top size | locked 36,000 x 1.5 | 39,861 synthesized | top sign-off run, run o (`size` passes) | met |
-| partition outline | 1:2, 54% routed | 220.10 x 110.16 um; build t 54.4% (12,809 of 23,538 um2) | `make checks` and sign-off on build t | met |
-| SLVT share | at most 32% of cells | build u 9.5% of the partition's cells; top run u 4.5%, 9.0% with six partitions | `make check-figures` on build u and run u | met |
+| partition outline | 1:2, 54% routed | 220.10 x 110.16 um; build w 53.6% (12,625 of 23,538 um2), build t 54.4% | `scripts/design_figures.py` of 5243eae on build w; sign-off on build t | met |
+| SLVT share | at most 32% of cells | build w 14.1% of the partition's cells; top run w 4.7%, 13.3% with six partitions | `scripts/design_figures.py` of 5243eae on build w and run w | met |
 | scan chains | 8 per partition, 16 in the top, every chain shifts | partition build t: all 8 chains of 810 to 811 flops shift a pattern through, 0 wrong and 0 unknown bits; top run p: all 16 chains of 3,073 to 3,076 flops, through the partitions (third build), shift a pattern through | `make checks` in the release run (`check-scan-xc_port`); `make check-scan-xc_top` on run p | met |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit 1acaa6b | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
 | static IR drop | 1% partition, 2% top | partition build t: 0.875% (6.13 mV); top run p: 1.68% at worst | whole sign-off run on build t; `--only` run on top run p | met in the partition with 12% margin; top met on run p |
