@@ -74,6 +74,36 @@ The flow's final report on the routed views read setup -49.12 ps at
   ``scan_lockup_0_455`` into ``u_port3/scan_in[0]`` (7 endpoints), and at the
   outputs by -46.5 ps on 187 of 853 (``u_port4`` to ``tx4_data[105]``).
 
+The project's checks on build w and run w, as far as they had run (``make
+checks`` of the release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-scan-xc_port``, ``check-scan-xc_top``
+     - PASS, every chain of both levels
+   * - ``check-reset-x``
+     - PASS
+   * - ``check-figures``
+     - PASS: across the hierarchy 542.6 ps to the latest sink (earliest
+       461.8 ps) and 80.7 ps of skew, each partition in place 58.5 ps; the
+       check of this commit does not yet measure the partition clock pins
+   * - ``check-flat-timing``
+     - func at SS: setup -54.6 ps from the entry lockup ``scan_lockup_0_455``
+       into ``u_port3/u_config/address[1]`` (SI), -37.8 ps off the scan inputs
+       at ``tx4_data[105]``; hold +10.1 ps; FF and shift mode had not ended
+
+The check-figures script of 5243eae, run by hand on the same databases with
+their SPEF (partition and top parts), reads the partition's insertion at
+305.1 ps (earliest 239.7 ps) with 65.4 ps of skew, utilization 53.6%, SLVT
+14.1% of the partition's cells and 13.3% of the hierarchy's, and the partition
+clock pins at 261.3 to 280.5 ps, 19.1 ps apart, with the middle column latest.
+That misses the specification's 250 ps and 10 ps. At global route the same pins
+had read 163.2 to 180.1 ps (with derates), so the routed trunk is about 100 ps
+slower than its estimate; the cause has not been read.
+
 Port buffers
 ------------
 

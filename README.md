@@ -38,7 +38,11 @@ The design is **not signed off**.
   280.5 ps, 19.1 ps apart (250 ps and 10 ps are specified), and the partition's
   insertion is 305.1 ps with 65.4 ps of skew (the partition and top parts of
   `scripts/design_figures.py` of 5243eae, run on the final databases of build w
-  and run w with their SPEF).
+  and run w with their SPEF). Across the hierarchy the latest sink is at
+  542.6 ps with 80.7 ps of skew, both met, and scan flush and the four-state
+  reset pass (`make checks` in the release run). Flat timing at SS misses setup
+  on the same two classes (-54.6 ps on a scan input, -37.8 ps at `tx4_data`),
+  and its hold at SS passes (+10.1 ps).
 - Port buffers: `buffer_ports` has taken HB3xp67, a delay cell, since the HB
   cells were freed for hold repair, and repair kept most of them. Both levels
   now name BUFx4 (2f8a354, 575268f). At global route (trial pb1 on the release
@@ -89,7 +93,7 @@ same top). The specification lists it under RTL freeze.
 | insertion delay in the partition | 340 ps (350 at most) | build w: 305.1 ps to the latest sink, earliest 239.7 ps, at SS without derates, routed and extracted; build u 321.3 ps, build t 287.3 ps | `scripts/design_figures.py` of 5243eae, partition part, on build w | met |
 | skew in the partition | 80 ps | build w: 65.4 ps over 6,501 register, latch and SRAM clock pins; build u 61.5 ps | same | met |
 | top clock: pin to partition clock pins | 250 ps, the six within 10 ps (specification) | run w, routed and extracted, SS without derates, clock port driven ideally: 261.3 to 280.5 ps, 19.1 ps apart (the middle column latest); run t 290.0 to 303.1 ps | `scripts/design_figures.py` of 5243eae, top part, on run w with build w's view (measured by `make check-figures` since 5243eae) | open |
-| insertion and skew across the hierarchy | 600 ps, 100 ps | run u with build u: 582.9 ps to the latest sink; skew 258.8 ps from the entry lockups at 324.1 ps, clocked from their partition's leaf in 864486b; partition sinks 492.6 to 574.3 ps. Run t: 564.4 ps and 228.4 ps | `make check-figures` on build u and run u | insertion met; skew open (the lockups stay on the register tree since 4809add, not yet routed) |
+| insertion and skew across the hierarchy | 600 ps, 100 ps | run w with build w: 542.6 ps to the latest sink (earliest 461.8 ps), 80.7 ps of skew; each partition in place 58.5 ps; run u 582.9 ps and 258.8 ps | `make check-figures` of 1ebe81b in the release run (`runs/release_1ebe81b.rst`) | met |
 | partition size | locked 140,000 cells | 69,066 synthesized cells, 83,855 placed (build t) | whole sign-off run on build t | met |
 | top size | locked 36,000 x 1.5 | 39,861 synthesized | top sign-off run, run o (`size` passes) | met |
 | partition outline | 1:2, 54% routed | 220.10 x 110.16 um; build w 53.6% (12,625 of 23,538 um2), build t 54.4% | `scripts/design_figures.py` of 5243eae on build w; sign-off on build t | met |
@@ -98,7 +102,7 @@ same top). The specification lists it under RTL freeze.
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit 1acaa6b | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
 | static IR drop | 1% partition, 2% top | partition build t: 0.875% (6.13 mV); top run p: 1.68% at worst | whole sign-off run on build t; `--only` run on top run p | met in the partition with 12% margin; top met on run p |
 | DRC, LVS | clean | partition build t: DRC pass on 56 of 276 windows, routing pass (0 router violations), LVS pass; top run t: LVS pass, DRC not ended when recorded; top run o: DRC pass on 456 of 2,277 windows | whole sign-off runs of build t, run t and run o | met in the partition on the windows drawn |
-| flat timing across the hierarchy | met | build u and run u, extracted: func setup at SS -6.7 ps (`tx2_ready` into `u_port2`); func hold -6.1 ps at SS and -13.0 ps at FF, TNS -254.5 ps, from `u_port1`'s `fab_out` into `u_plane0` input registers; shift the same, shift setup met. Build t and run t: setup -0.2 ps, hold -19.5 ps at FF on top inputs into partitions | `make check-flat-timing` on build u and run u, and on build t and run t (42.6 min, 9.4 GB) | open |
+| flat timing across the hierarchy | met | build w and run w, extracted, func at SS: setup -54.6 ps on entry-lockup paths into partition scan inputs (cut in func mode since becc813), -37.8 ps off them at `tx4_data[105]` (HB3xp67 port buffers, BUFx4 since 2f8a354); hold +10.1 ps. Build u and run u: hold -13.0 ps at FF | `make check-flat-timing` in the release run of 1ebe81b, fast corner and shift mode not ended when recorded | open |
 | power | | partition 109.2 mW at TT on the workload, 83.3 mW of it internal power | whole sign-off run on build t | estimate |
 
 No open item rests on the sign-off command itself. An earlier 'tool:' row held that
@@ -164,6 +168,7 @@ side, beside the whole flow at a lower priority.
 
 | run | whole run | flow steps in sequence | sign-off runs | memory |
 |---|---|---|---|---|
+| `.ci/run`, clean clone of 575268f, beside the release run's top sign-off and checks | 20.5 min, pass | not measured | top mutants 19.6 min | not measured |
 | `.ci/run`, clean clone of af497da, beside the release run's synthesis and placement and a partition-size route of 22 GB | 19.9 min, pass | 19.6 min | top 19.9 min (mutants 19.9 min of it), partition 10.2 min, side by side | 5.6 GB largest process |
 | `.ci/run`, clean clone of 6d1da7f, beside the release run's partition route | 35.5 min, pass | not measured | top mutants 26.6 min; partition mutants 7.4 min | 5.6 GB largest process |
 | `.ci/run`, clean clone of 074c23e, beside the release run's top sign-off and checks | 33.6 min; every step passed but the partition's function step, whose output folder held files of an earlier, aborted run in the same folder; that step run alone into a fresh folder passed (lock, design, bench, coverage, mutants) | not measured | top 26.6 min, nearly all of it mutants; partition 13 min alone | not measured |
