@@ -89,7 +89,7 @@ same top). The specification lists it under RTL freeze.
 | setup at SS, routed, extracted | WNS 0 | xc_port build w (release run of 1ebe81b): func setup -15.7 ps on 15 of 14,001 endpoints inside `u_egress_adapt` (`operand[415]` to `operand[121]`); build u -8.1 ps (`cfg_addr[7]`), build t -2.1 ps (`tx_ready`) | whole `signoff run signoff/xc_port.toml` on build w (`runs/xc_port_w_signoff.txt`), build u and build t | open |
 | hold, routed | WNS 0 | xc_port build w: +11.7 ps at worst (FF); build u +3.6 ps | same runs | met in the partition |
 | setup at SS, top | WNS 0 | run w (release run of 1ebe81b, on build w's views): func setup -23.4 ps on 7 endpoints (entry lockup into `u_port3/scan_in[0]`, cut since becc813), output setup -46.5 ps on 187 of 853 outputs through HB3xp67 port buffers (BUFx4 since 2f8a354); run u -25.2 ps | `signoff run signoff/xc_top.toml` on run w, not ended when recorded (`runs/xc_top_w_signoff.txt`) | open |
-| hold at FF, top | WNS 0 | run u: met at SS, TT and FF in both modes (views); run t +3.9 ps at FF | same run | met |
+| hold at FF, top | WNS 0 | run w: met at SS, TT and FF in both modes (the slack check's only misses are the two setup items); run u met | `signoff run signoff/xc_top.toml` on run w (`runs/xc_top_w_signoff.txt`) | met |
 | insertion delay in the partition | 340 ps (350 at most) | build w: 305.1 ps to the latest sink, earliest 239.7 ps, at SS without derates, routed and extracted; build u 321.3 ps, build t 287.3 ps | `scripts/design_figures.py` of 5243eae, partition part, on build w | met |
 | skew in the partition | 80 ps | build w: 65.4 ps over 6,501 register, latch and SRAM clock pins; build u 61.5 ps | same | met |
 | top clock: pin to partition clock pins | 250 ps, the six within 10 ps (specification) | run w, routed and extracted, SS without derates, clock port driven ideally: 261.3 to 280.5 ps, 19.1 ps apart (the middle column latest); run t 290.0 to 303.1 ps | `scripts/design_figures.py` of 5243eae, top part, on run w with build w's view (measured by `make check-figures` since 5243eae) | open |
