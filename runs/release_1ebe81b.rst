@@ -102,7 +102,12 @@ their SPEF (partition and top parts), reads the partition's insertion at
 clock pins at 261.3 to 280.5 ps, 19.1 ps apart, with the middle column latest.
 That misses the specification's 250 ps and 10 ps. At global route the same pins
 had read 163.2 to 180.1 ps (with derates), so the routed trunk is about 100 ps
-slower than its estimate; the cause has not been read.
+slower than its estimate. Routed and extracted, at SS without derates, the path
+to ``u_port1/clk`` takes 271 ps, 175 ps in its seven BUFx16f stages and 97 ps in
+wires. The longest wire delay, 24.7 ps with 85 ps of slew, is from
+``clock_trunk_centre`` to ``clock_branch_1_1``, which carries the middle column's
+equalizing run, and the middle column arrives latest. Why global route
+estimated the wires so much lower has not been read.
 
 Port buffers
 ------------
