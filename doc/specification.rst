@@ -592,6 +592,12 @@ and the middle column's at 299 ps, and no repeated wire on M5 to M7 reaches
   of slew at SS (run t). The outer columns' stages stand
   halfway and at the tap. The middle column's run 112 um east and back, so that
   every column has the same wire and the same cells at SS and at FF.
+- Three trunk runs share the 110 um of spine east of the centre: the drop's last
+  run, the centre's run towards the east column and the middle column's run
+  back to its tap. Routed side by side they coupled, and the middle column's
+  pins came up to 37 ps after the west column's. The drop's last run and the
+  centre buffer therefore stand 20 um north of the spine's middle and the middle
+  column's run 20 um south of it. The trunk's nets have double spacing.
 - Each tap feeds a BUFx16f beside the clock pin of the partition above and of
   the one below.
 - A column more than 5 ps before the latest gets SLVT BUFx4 stages between its

@@ -58,10 +58,22 @@ if {$channel_x eq ""} {
   utl::error FLW 962 "no channel east of the clk pin"
 }
 set north_y [expr {[ord::dbu_to_microns [$pin_box yMin]] - 4.0}]
+
+# SEPARATE RUNS ALONG THE SPINE
+# Three runs of about 110 um lie between the centre and the east column's first
+# branch buffer: the drop's last run, the centre net towards the east column and the
+# middle column's run back to its tap. At one height they were routed on neighbouring
+# M6 tracks, and their coupling put the middle column's pins 25 to 42 ps and the east
+# column's 12 to 26 ps after the west column's (pb1's clock nets routed alone). The
+# drop's last run and the centre buffer stand 20 um north of the spine's middle, and
+# the middle column's run 20 um south of it, so that each run has a gcell row of its
+# own.
+set drop_y [expr {$middle_y + 20.0}]
+set return_y [expr {$middle_y - 20.0}]
 set net [xc_clock_buffer clock_trunk_0 $centre_x $north_y $port_net]
 set net [xc_clock_buffer clock_trunk_1 $channel_x $north_y $net]
-set drop_net [xc_clock_buffer clock_trunk_2 $channel_x $middle_y $net]
-set centre_net [xc_clock_buffer clock_trunk_centre $centre_x $middle_y $drop_net]
+set drop_net [xc_clock_buffer clock_trunk_2 $channel_x $drop_y $net]
+set centre_net [xc_clock_buffer clock_trunk_centre $centre_x $drop_y $drop_net]
 
 set partitions {}
 foreach inst [$block getInsts] {
@@ -74,11 +86,13 @@ set column 0
 foreach tap_x [lsort -real [dict keys $partitions]] {
   if {abs($tap_x - $centre_x) > 50.0} {
     set first_x [expr {($centre_x + $tap_x) / 2}]
+    set branch_y $middle_y
   } else {
     set first_x [expr {$tap_x + 112.0}]
+    set branch_y $return_y
   }
-  set net [xc_clock_buffer clock_branch_${column}_1 $first_x $middle_y $centre_net]
-  set net [xc_clock_buffer clock_branch_${column}_2 $tap_x $middle_y $net]
+  set net [xc_clock_buffer clock_branch_${column}_1 $first_x $branch_y $centre_net]
+  set net [xc_clock_buffer clock_branch_${column}_2 $tap_x $branch_y $net]
   foreach entry [dict get $partitions $tap_x] {
     lassign $entry inst pin_x pin_y
     set offset [expr {$pin_y > $middle_y ? -2.0 : 2.0}]
@@ -88,6 +102,20 @@ foreach tap_x [lsort -real [dict keys $partitions]] {
   incr column
 }
 set_dont_touch [get_cells {clock_trunk_* clock_branch_* clock_leaf_*}]
+
+# TRUNK WIRES
+# The trunk's nets keep their neighbours a track away (double spacing, as the tree
+# builder gives its own root nets). Double width was left out: the platform's
+# extraction rules hold one width a layer and gave a double-width M6 run the
+# resistance of a single one, and on M2 to M5 the router left 136 RECTONLY
+# violations at vias and pin stubs after two passes (pb1's clock nets routed alone).
+create_ndr -name clock_trunk -spacing *2 -width *1
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach net [$block getNets] {
+  if {[regexp {^clock_(trunk|branch)_} [$net getName]]} {
+    $net setNonDefaultRule $trunk_rule
+  }
+}
 
 # REGISTER TREE ROOT
 # The tree builder hangs the top's register tree on the port net, which then ran
