@@ -80,5 +80,6 @@ xc_port_t2_eco_6,xc_port,220.1x110.2,5 ECO route rounds (stopped in round 3),,,,
 xc_port_t2_eco_7,xc_port,220.1x110.2,6 final (ECO database after round 1; route not clean),-27.39,-197.42,,,32 new check markers / 30 sign-off,,,,commits b91fa73 to 0bb8146: held nets of new markers kept ordinary and moved nets on guides widened by 1 um; 64 then 32 new markers; round 2 ended at 17.5 GB in a stubborn-tiles pass; 29 unchanged nets rerouted; setup from the flow's final report; sign-off equiv and frozen pass
 xc_port_w,xc_port,220.1x110.2,6 final (release run of 1ebe81b),-15.7,-93.6,11.7,0,0,12535 incl. 2809 macros,53.6,80271,sign-off at SS after the routed threshold-voltage ECO (520 swaps; -65.1 ps before it); inside u_egress_adapt (operand[415] to operand[121]); 27 checks pass; port paths pass
 xc_top_w,xc_top,680.4x320.5,6 final (release run of 1ebe81b),-46.5,-2072.0,,0,,,,,on build w's views; outputs through HB3xp67 port buffers (187 of 853) and a func-mode shift path into u_port3/scan_in[0] (-23.4 ps); trunk slew clears its pending row; sign-off not ended when recorded
-xc_top_pb1,xc_top,680.4x320.5,5_1 global route (trial on run w's synthesis and build w's tree-stage views),13.6,,-10.5,0,,,,,BUFx4 port buffers; OpenSTA at SS on global-route parasitics; run w read -47.6 ps (tx3_data[38]); partition clock pins 144.3 to 150.4 ps
+xc_top_pb1,xc_top,680.4x320.5,5_1 global route (trial on run w's synthesis and build w's tree-stage views),13.6,,-10.5,0,,,,,BUFx4 port buffers; OpenSTA at SS on global-route parasitics; run w read -47.6 ps (tx3_data[38]); partition clock pins 144.3 to 150.4 ps; that session gave the trunk no wire, and the setup and hold figures here come from it (pins 303.9 to 306.1 ps from the database's routes; 242.9 to 279.8 ps with the trunk routed alone)
+xc_top_v_ce1,xc_top,680.4x320.5,5_1 global route (trial on pb1's placement and the release's tree-stage views),-38.8,-214.0,9.9,0,,,,45181,trunk runs apart on the spine and at double spacing; the flow's own figures at global route (pb1 -80.4 ps and -601.5 ps; hold +10.0 ps); partition clock pins 235.1 to 242.4 ps with the trunk routed alone
 xc_port_pb1,xc_port,220.1x110.2,5_1 global route (trial on build w's synthesis),-9.8,-20.0,-9.6,0,,,,,BUFx4 port buffers; the flow's repair figures against 20 ps margins (build w -20.5 ps and -148.7 ps); hold short of margin on a configuration input
