@@ -107,7 +107,9 @@ to ``u_port1/clk`` takes 271 ps, 175 ps in its seven BUFx16f stages and 97 ps in
 wires. The longest wire delay, 24.7 ps with 85 ps of slew, is from
 ``clock_trunk_centre`` to ``clock_branch_1_1``, which carries the middle column's
 equalizing run, and the middle column arrives latest. Why global route
-estimated the wires so much lower has not been read.
+estimated the wires so much lower has not been read. (Later read: the session
+that took the global-route figures gave the trunk no wire at all; see the record
+"xc_top: partition clock pins, routed against estimated".)
 
 Port buffers
 ------------

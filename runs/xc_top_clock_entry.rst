@@ -54,9 +54,16 @@ Cause
 **The global-route figures left out the trunk's wires.** The 144.3 to 150.4 ps of
 pb1 and the 163.2 to 180.1 ps of run w came from a session that read the
 global-route database, then ``read_guides`` on the flow's ``route.guide``, then
-``estimate_parasitics -global_routing``. In that session every trunk net had no
-wire at all: each wire delay read 0.0 ps and each buffer drove its next input
-only (17.1 ps for ``clock_trunk_0``, 18.6 ps of slew). Estimated from the routes
+``estimate_parasitics -global_routing``. Its path report on pb1 shows most trunk
+buffers driving their next input only (columns: fanout, load in fF, slew, delay,
+arrival, with derates)::
+
+     2    2.2    8.9   16.9  975.2 ^ clock_trunk_2/Y (BUFx16f_ASAP7_75t_SL)
+     3    5.2   10.6   15.9  991.0 ^ clock_trunk_centre/Y (BUFx16f_ASAP7_75t_SL)
+     1    1.7    8.2   15.1 1006.1 ^ clock_branch_0_1/Y (BUFx16f_ASAP7_75t_SL)
+
+Repeated here without derates, that session gave every trunk net no wire: each
+wire delay read 0.0 ps, and the pins 128.1 to 133.9 ps. Estimated from the routes
 stored in the database, as the flow's own global-route step and ORFS's
 ``open.tcl`` do, the pins read 303.9 to 306.1 ps. The flow's own estimates lie
 above the routed trunk, not 100 ps below it, and nothing in the flow had held
@@ -143,10 +150,10 @@ ohm/um and fF/um; each stage's wire is its output net):
 
 The router kept the layers of the global route, M5 for vertical runs and M6 for
 horizontal ones, with no detour: no routed net is longer than its global route,
-and none is more than 6 um shorter. Resistance per um agrees between the estimate and the extraction. The
-estimates' capacitance (0.17 to 0.18 fF/um, the platform's averaged layer values)
-is about twice the extracted capacitance of a lone wire and below that of the
-middle column's coupled run. The trunk nets had no non-default rule; only the
+and none is more than 6 um shorter. Resistance per um agrees between the estimate
+and the extraction. The estimates' capacitance (0.17 to 0.18 fF/um, the
+platform's averaged layer values) is about twice the extracted capacitance of a
+lone wire and below that of the middle column's coupled run. The trunk nets had no non-default rule; only the
 port net carries the tree builder's.
 
 Fix
@@ -161,9 +168,9 @@ at its own height. In v2 below no trunk net carried more than 0.1 fF of
 coupling. The trunk's nets also get double spacing, as the tree builder gives its
 root nets.
 
-Routed alone (pb1's tree stage, the trunk globally routed alone, two router
-passes; runs v0 and v2 below apply the placement change by script to the same
-database):
+Runs v0 and v2 take pb1's tree stage, v2 with the new placements applied by
+script, and route the trunk alone, globally and then in detail (two passes, both
+clean):
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +204,7 @@ Tried and left out:
 
 - Double width on the trunk's nets. The platform's extraction rules hold one
   width a layer, and a double-width M6 run extracted at the resistance of a
-  single one (pins 236.0 to 242.8 ps, as v2). At double width on M2 to M5 too,
+  single one (pins 236.0 to 242.8 ps with the runs apart, as v2). At double width on M2 to M5 too,
   the router left 136 RECTONLY violations at vias and pin stubs after two passes.
 - A centre buffer for each column. The east column gained 10 ps and the west
   2 ps, but the middle column's outgoing run, now a net of its own, was routed
@@ -206,7 +213,7 @@ Tried and left out:
 - The direct drop over ``u_port1``. With ``clock_trunk_1`` and ``clock_trunk_2``
   removed on pb1's tree stage, global route of the whole design took the drop
   round by the channel again (378 um on M5 and M6, none on M7), with 471.9 ps of
-  slew at the centre buffer.
+  slew at the centre buffer on the global-route estimate.
 
 Trial v_ce1
 -----------
