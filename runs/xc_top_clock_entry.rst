@@ -92,49 +92,49 @@ ohm/um and fF/um; each stage's wire is its output net):
      - R, C per um: global route
      - R, C per um: routed
    * - ``clock_trunk_0``
-     - 107 um M6
+     - 107 um M6, 10 vias
      - 17.0, 19.3, 64.1
      - 17.3, 13.7, 47.9
      - 15.8, 8.9, 31.9
      - 13.8, 0.178
      - 13.4, 0.101
    * - ``clock_trunk_1``
-     - 156 um M5
+     - 156 um M5, 10 vias
      - 28.5, 36.8, 119.0
      - 26.5, 38.6, 124.2
      - 22.0, 19.6, 63.8
      - 20.9, 0.174
      - 19.9, 0.077
    * - ``clock_trunk_2``
-     - 116 um M6, 16 um M5
+     - 116 um M6, 16 um M5, 18 vias
      - 31.6, 27.1, 90.0
      - 32.4, 19.5, 68.2
      - 26.2, 19.7, 67.2
      - 15.6, 0.176
      - 14.7, 0.147
    * - ``clock_trunk_centre``
-     - 225 um M6
+     - 225 um M6, 28 vias
      - 34.3, 25.9, 90.8
      - 33.1, 19.3, 73.6
      - 30.0, 23.0, 80.1
      - 14.1, 0.177
      - 13.6, 0.138
    * - ``clock_branch_1_1``
-     - 112 um M6
+     - 112 um M6, 12 vias
      - 29.9, 21.2, 71.3
      - 28.4, 15.8, 55.9
      - 28.1, 27.9, 92.9
      - 14.2, 0.178
      - 13.6, 0.239
    * - ``clock_branch_1_2``
-     - 81 um M5
+     - 81 um M5, 12 vias
      - 29.1, 5.7, 29.3
      - 27.1, 6.8, 31.2
      - 29.1, 3.9, 23.4
      - 23.5, 0.175
      - 21.7, 0.090
    * - ``clock_leaf_u_port1``
-     - 2 um
+     - 2 um, 4 vias
      - 24.1, 2.0, 21.2
      - 24.2, 2.8, 22.3
      - 23.0, 2.0, 20.7
@@ -150,11 +150,13 @@ ohm/um and fF/um; each stage's wire is its output net):
 
 The router kept the layers of the global route, M5 for vertical runs and M6 for
 horizontal ones, with no detour: no routed net is longer than its global route,
-and none is more than 6 um shorter. Resistance per um agrees between the estimate
-and the extraction. The estimates' capacitance (0.17 to 0.18 fF/um, the
-platform's averaged layer values) is about twice the extracted capacitance of a
-lone wire and below that of the middle column's coupled run. The trunk nets had no non-default rule; only the
-port net carries the tree builder's.
+and none is more than 6 um shorter. The stubs to the buffer pins took about 1 um
+of M2 to M4 a net at most, and M7 carried only the 4 um from the ``clk`` pin.
+Resistance per um agrees between the estimate and the extraction. The estimates'
+capacitance (0.17 to 0.18 fF/um, the platform's averaged layer values) is about
+twice the extracted capacitance of a lone wire and below that of the middle
+column's coupled run. The trunk nets had no non-default rule; only the port net
+carries the tree builder's.
 
 Fix
 ---
