@@ -320,7 +320,11 @@ What was not checked
   alone read 242.9 ps, but the two differ in placement, so that gap is only a
   guide. With 7.6 ps between the latest pin and 250 ps, the next routed top may
   still miss the limit, and double spacing, which keeps signal wires a track
-  away, was not measured on its own.
+  away, was not measured on its own. Two tries to measure the neighbours were
+  stopped without a result: the flow's detailed route of v_ce1 (two threads, 30%
+  through its first pass after 11 minutes at 12 GB) and a route of the trunk
+  with the 1,840 signal nets that global route put into its gcells (an hour,
+  14 GB).
 - The hierarchy's 600 ps and 100 ps, and the port budgets, need the routed top.
   The balance chain kept its 5 buffers, while the routed pins came 8 to 43 ps
   earlier than pb1's routed alone, the middle column most.
