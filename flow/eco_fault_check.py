@@ -1,6 +1,5 @@
 import os
 import re
-import subprocess
 import sys
 
 import odb
@@ -51,15 +50,39 @@ def check_tile(column, row, scratch):
     return found
 
 
+def read_known():
+    known = {}
+    path = os.environ["XC_ECO_CHECK_KNOWN"]
+    if not os.path.exists(path):
+        return known
+    with open(path) as start:
+        lines = start.read().splitlines()
+    index = 0
+    while index < len(lines):
+        if lines[index].startswith("tile "):
+            key = tuple(int(value) for value in lines[index].split()[1:])
+            known[key] = set()
+            index += 1
+        else:
+            known[key].add((lines[index], lines[index + 2]))
+            index += 3
+    return known
+
+
 # The start database's markers in the tiles listed, for a check of the ECO (below).
-# They are kept in a file that later rounds read again.
+# They are kept in a file that later rounds read again. This runs in a session of
+# its own ahead of the ECO's check, since both databases in memory at once took the
+# check to 10.2 GB.
 if "XC_ECO_CHECK_TILES" in os.environ:
-    with open(os.environ["XC_ECO_CHECK_TILES"]) as listed, open(os.environ["XC_ECO_CHECK_KNOWN"], "a") as known:
+    known = read_known()
+    with open(os.environ["XC_ECO_CHECK_TILES"]) as listed, open(os.environ["XC_ECO_CHECK_KNOWN"], "a") as start:
         for line in listed:
             column, row = (int(value) for value in line.split())
-            known.write("tile %d %d\n" % (column, row))
+            if (column, row) in known:
+                continue
+            start.write("tile %d %d\n" % (column, row))
             for marker in check_tile(column, row, os.environ["XC_ECO_CHECK_KNOWN"] + ".tile"):
-                known.write("\n".join(marker) + "\n")
+                start.write("\n".join(marker) + "\n")
     sys.exit(0)
 
 
@@ -91,13 +114,17 @@ for name in last_round:
             for column in range((shape.xMin() - margin) // tile, (shape.xMax() + margin) // tile + 1):
                 for row in range((shape.yMin() - margin) // tile, (shape.yMax() + margin) // tile + 1):
                     tiles.add((column, row))
+report_path = os.environ["XC_ECO_CHECK_REPORT"]
+with open(report_path + ".tiles", "w") as listed:
+    listed.write("".join("%d %d\n" % key for key in sorted(tiles)))
+if os.environ.get("XC_ECO_CHECK_LIST") == "1":
+    sys.exit(0)
 
 # CHECK
 # A marker counts if it names a net of any round and the start database has no
 # marker of the same rule at the same place in that tile. The base has markers of
 # its own that its sign-off passes, at a cell's pins say.
 rerouted = read_names(os.environ["XC_ECO_CHECK_ALL"])
-report_path = os.environ["XC_ECO_CHECK_REPORT"]
 markers = []
 for column, row in sorted(tiles):
     for marker in check_tile(column, row, report_path + ".tile"):
@@ -105,46 +132,17 @@ for column, row in sorted(tiles):
         if ours:
             markers.append(((column, row), marker))
 
-known_path = os.environ["XC_ECO_CHECK_KNOWN"]
-
-
-def read_known():
-    known = {}
-    if not os.path.exists(known_path):
-        return known
-    with open(known_path) as start:
-        lines = start.read().splitlines()
-    index = 0
-    while index < len(lines):
-        if lines[index].startswith("tile "):
-            key = tuple(int(value) for value in lines[index].split()[1:])
-            known[key] = set()
-            index += 1
-        else:
-            known[key].add((lines[index], lines[index + 2]))
-            index += 3
-    return known
-
-
 known = read_known()
 missing = sorted({key for key, _ in markers} - set(known))
 if missing:
-    with open(report_path + ".tiles", "w") as listed:
-        listed.write("".join("%d %d\n" % key for key in missing))
-    environment = dict(os.environ, XC_ECO_CHECK_ODB=os.environ["XC_ECO_CHECK_START"],
-                       XC_ECO_CHECK_TILES=report_path + ".tiles")
-    subprocess.run(["openroad", "-python", "-no_splash", "-exit", "-threads", os.environ["NUM_CORES"],
-                    os.path.abspath(__file__)], env=environment, check=True)
-    known = read_known()
+    sys.exit("[ERROR FLW-1010] ECO check: no markers of the start database in %d tiles, first %d %d"
+             % ((len(missing),) + missing[0]))
 
 # NETS FOR THE NEXT ROUND
-# In each new marker, the nets that a round has routed are routed again, and the
-# held nets stay as they are but as ordinary nets, so that the router applies every
-# rule against them in every later round (XC_ECO_CHECK_FIXED). Routing the held
-# nets of the markers again instead moved the markers on: on build t2 two held nets
+# The nets that a round has routed and that a new marker names are mended in the
+# next round, and every new marker becomes a blockage there. Routing the held nets
+# of the markers again instead moved the markers on: on build t2 two held nets
 # routed in round 2 were named in 16 of its 26 new markers.
-fixed_path = os.environ["XC_ECO_CHECK_FIXED"]
-fixed = read_names(fixed_path) if os.path.exists(fixed_path) else set()
 named = set()
 count = 0
 kept = 0
@@ -155,22 +153,13 @@ with open(report_path, "w") as report:
             continue
         count += 1
         report.write("\n".join(marker) + "\n")
-        nets = [find_net(item[4:]) for item in marker[1].split() if item.startswith("net:")]
-        for net in nets:
-            if net is None or net.getSigType() in ("POWER", "GROUND"):
-                continue
-            if net.getName() in rerouted:
-                named.add(net.getName())
-            else:
-                fixed.add(net.getName())
+        named.update(item[4:] for item in marker[1].split() if item.startswith("net:") and item[4:] in rerouted)
 
 with open(os.environ["XC_ECO_CHECK_NAMED"], "w") as listed:
     listed.write("".join(name + "\n" for name in sorted(named)))
-with open(fixed_path, "w") as listed:
-    listed.write("".join(name + "\n" for name in sorted(fixed)))
 changed = read_names(os.environ["XC_ECO_CHECK_CHANGED"])
-print("[INFO FLW-1005] ECO check: %d tiles, %d new markers on rerouted nets, %d nets to route again, %d held nets "
-      "kept ordinary; %d markers as in the start database" % (len(tiles), count, len(named), len(fixed), kept))
+print("[INFO FLW-1005] ECO check: %d tiles, %d new markers on rerouted nets, %d nets to mend; %d markers as in "
+      "the start database" % (len(tiles), count, len(named), kept))
 print("[INFO FLW-1006] ECO: unchanged nets rerouted so far %d" % len(rerouted - changed))
 if count > 0:
     design.evalTclString("write_def %s" % os.environ["XC_ECO_CHECK_DEF"])
