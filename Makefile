@@ -454,24 +454,33 @@ check-self-tests:
 # makes the edits on the routed database and global-routes the changed nets.
 #
 # The detailed route runs in rounds, each in a scratch session read from the DEF
-# with every other net held as a special net (flow/eco_fault_route.py). The first
+# with every other net held as a special net (flow/eco_fault_route.py), in the
+# router's single steps so that it never takes its stubborn-tiles passes. The first
 # round routes the changed nets. Their wires are spliced into the patched database,
 # every other net is compared with the base, and drt::check_drc looks for new
 # markers around the nets just routed, since the router applies no corner spacing or
-# end-of-line rule against special wires. The next round routes again the rerouted
-# nets that new markers name, on guides widened by 1 um, and the held nets that they
-# name stay ordinary nets from then on, so that the router applies every rule
-# against them. Within a round, a try that stops on DRT-1231 or ends with
-# violations lists the nets concerned for the next try. The stage fails when the
-# last try or the last round does not end clean. The finish stage and the
-# abstracts then run on the result.
+# end-of-line rule against special wires. The next round keeps the wires of the
+# rerouted nets that new markers name, puts a routing blockage on every marker so
+# far, and lets the router mend those nets where they meet the blockages. A try
+# that stops on DRT-1231 lists the nets concerned for the next try. The stage fails
+# when the last try or the last round does not end clean (ECO_ROUNDS). The finish
+# stage and the abstracts then run on the result.
 ECO_RTL_LIST = $(ROOT)/build/eco/rtl_files.txt
 ECO_BASE    ?= $(ROOT)/build/xc_port/results/asap7/xc_port/base
 ECO_LIBERTY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_TRIES    = 1 2 3
-ECO_ROUNDS   = 0 1 2 3 4 5
-ECO_RESULTS  = $(ROOT)/build/xc_port/results/asap7/xc_port/eco
-ECO_REPORTS  = $(ROOT)/build/xc_port/reports/asap7/xc_port/eco
+ECO_ROUNDS   = 0 1 2 3
+ECO_RESULTS  = $(call results,xc_port)
+ECO_REPORTS  = $(call reports,xc_port)
+ECO_LOGS     = $(ROOT)/build/xc_port/logs/asap7/xc_port/$(VARIANT)
+# The rule check of a round lists its tiles, checks them on the base where no
+# earlier round did, then checks them on the spliced database, each in a session of
+# its own.
+ECO_CHECK    = XC_ECO_CHECK_ODB=$(ECO_RESULTS)/5_eco_fault_routed.odb \
+	XC_ECO_CHECK_NETS=$(ECO_RESULTS)/eco_fault_round.txt XC_ECO_CHECK_ALL=$(ECO_RESULTS)/eco_fault_rerouted.txt \
+	XC_ECO_CHECK_CHANGED=$(ECO_RESULTS)/eco_fault_nets.txt XC_ECO_CHECK_NAMED=$(ECO_RESULTS)/eco_fault_named.txt \
+	XC_ECO_CHECK_KNOWN=$(ECO_RESULTS)/eco_fault_known.txt XC_ECO_CHECK_DEF=$(ECO_RESULTS)/5_eco_fault_round.def \
+	XC_ECO_CHECK_REPORT=$(ECO_REPORTS)/5_eco_fault_check_$$round.rpt
 # The flow reads its start database relative to the results folder.
 ECO_START    = $(shell realpath -m --relative-to=$(ECO_RESULTS) $(ECO_BASE))
 
@@ -500,9 +509,12 @@ eco-fault-xc_port: eco-source
 # The rounds of the detailed route, from 5_eco_fault_placed.def to 5_route.odb.
 eco-fault-route: VARIANT = eco
 eco-fault-route:
-	cd $(ECO_RESULTS) && rm -f 5_route.odb 5_eco_fault_routed.odb eco_fault_known.txt && : > eco_fault_fixed.txt && \
+	if [ $(firstword $(ECO_ROUNDS)) = 0 ]; then \
+		mkdir -p $(ECO_REPORTS) && rm -f $(ECO_REPORTS)/5_eco_fault_check_*.rpt* && \
+		cd $(ECO_RESULTS) && rm -f 5_route.odb 5_eco_fault_routed.odb eco_fault_known.txt && \
 		cp 5_eco_fault_placed.def 5_eco_fault_round.def && cp 5_eco_fault_placed.odb 5_eco_fault_round.odb && \
-		cp eco_fault_nets.txt eco_fault_round.txt && cp eco_fault_nets.txt eco_fault_rerouted.txt
+		cp eco_fault_nets.txt eco_fault_round.txt && cp eco_fault_nets.txt eco_fault_rerouted.txt; \
+	fi
 	for round in $(ECO_ROUNDS); do \
 		rm -f $(ECO_RESULTS)/5_eco_fault_scratch.odb; \
 		: > $(ECO_RESULTS)/eco_fault_retry.txt; \
@@ -510,7 +522,8 @@ eco-fault-route:
 			listed=$$(wc -l < $(ECO_RESULTS)/eco_fault_retry.txt); \
 			last=$$([ $$try = $(lastword $(ECO_TRIES)) ] && echo 1 || echo 0); \
 			XC_ECO_ROUTE_DEF=$(ECO_RESULTS)/5_eco_fault_round.def XC_ECO_ROUTE_NETS=$(ECO_RESULTS)/eco_fault_round.txt \
-				XC_ECO_ROUTE_FIXED=$(ECO_RESULTS)/eco_fault_fixed.txt XC_ECO_GUIDE_MARGIN_UM=$$([ $$round = 0 ] && echo 0 || echo 1) \
+				XC_ECO_GUIDE_MARGIN_UM=$$([ $$round = 0 ] && echo 0 || echo 1) \
+				XC_ECO_ROUTE_MARKERS="$$(ls $(ECO_REPORTS)/5_eco_fault_check_*.rpt 2>/dev/null)" \
 				XC_ECO_RETRY=$(ECO_RESULTS)/eco_fault_retry.txt XC_ECO_LAST_TRY=$$last \
 				XC_ECO_ROUTE_OUTPUT=$(ECO_RESULTS)/5_eco_fault_scratch.odb \
 				XC_ECO_ROUTE_REPORT=$(ECO_REPORTS)/5_eco_fault_drc_$$round.rpt \
@@ -524,14 +537,14 @@ eco-fault-route:
 			openroad -python -no_splash -exit $(ROOT)/flow/eco_fault_splice.py --placed 5_eco_fault_round.odb \
 			--routed 5_eco_fault_scratch.odb --nets eco_fault_round.txt --start $(ECO_BASE)/6_final.odb \
 			--rerouted eco_fault_rerouted.txt --deleted eco_fault_nets_deleted.txt --output 5_eco_fault_routed.odb \
-			> $(ROOT)/build/xc_port/logs/asap7/xc_port/eco/5_eco_fault_splice_$$round.log 2>&1 || exit 1; \
-		grep FLW $(ROOT)/build/xc_port/logs/asap7/xc_port/eco/5_eco_fault_splice_$$round.log; \
-		XC_ECO_CHECK_ODB=$(ECO_RESULTS)/5_eco_fault_routed.odb XC_ECO_CHECK_START=$(ECO_BASE)/6_final.odb \
-			XC_ECO_CHECK_NETS=$(ECO_RESULTS)/eco_fault_round.txt XC_ECO_CHECK_ALL=$(ECO_RESULTS)/eco_fault_rerouted.txt \
-			XC_ECO_CHECK_CHANGED=$(ECO_RESULTS)/eco_fault_nets.txt XC_ECO_CHECK_NAMED=$(ECO_RESULTS)/eco_fault_named.txt \
-			XC_ECO_CHECK_KNOWN=$(ECO_RESULTS)/eco_fault_known.txt XC_ECO_CHECK_DEF=$(ECO_RESULTS)/5_eco_fault_round.def \
-			XC_ECO_CHECK_REPORT=$(ECO_REPORTS)/5_eco_fault_check_$$round.rpt XC_ECO_CHECK_FIXED=$(ECO_RESULTS)/eco_fault_fixed.txt \
+			> $(ECO_LOGS)/5_eco_fault_splice_$$round.log 2>&1 || exit 1; \
+		grep FLW $(ECO_LOGS)/5_eco_fault_splice_$$round.log; \
+		$(ECO_CHECK) XC_ECO_CHECK_LIST=1 $(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_check.py \
+			RUN_LOG_NAME_STEM=5_eco_fault_tiles_$$round run || exit 1; \
+		$(ECO_CHECK) XC_ECO_CHECK_ODB=$(ECO_BASE)/6_final.odb XC_ECO_CHECK_TILES=$(ECO_REPORTS)/5_eco_fault_check_$$round.rpt.tiles \
 			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_check.py \
+			RUN_LOG_NAME_STEM=5_eco_fault_check_base_$$round run || exit 1; \
+		$(ECO_CHECK) $(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_check.py \
 			RUN_LOG_NAME_STEM=5_eco_fault_check_$$round run || exit 1; \
 		[ -s $(ECO_RESULTS)/eco_fault_named.txt ] || break; \
 		if [ $$round = $(lastword $(ECO_ROUNDS)) ]; then \

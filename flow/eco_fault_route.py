@@ -8,6 +8,7 @@ import openroad
 results = os.environ["RESULTS_DIR"]
 retry_list = os.environ["XC_ECO_RETRY"]
 last_try = os.environ.get("XC_ECO_LAST_TRY") == "1"
+markers_path = os.environ.get("XC_ECO_ROUTE_MARKERS", "")
 
 
 def read_names(path):
@@ -30,7 +31,7 @@ def retry(names, reason):
 # The design is read again from LEF and DEF. Routed from the .odb, the router
 # crashed while it wrote its result (odb::dbITerm::setAccessPoint). The first round
 # reads the patched design and routes the changed nets. A repair round reads the
-# spliced design and routes the nets that the rule check named.
+# spliced design and routes again the nets that the last rule check named.
 tech = openroad.Tech()
 tech.readLef(os.environ["TECH_LEF"])
 tech.readLef(os.environ["SC_LEF"])
@@ -40,12 +41,16 @@ design = openroad.Design(tech)
 design.readDef(os.environ["XC_ECO_ROUTE_DEF"])
 design.evalTclString("set_thread_count %s" % os.environ["NUM_CORES"])
 block = openroad.get_db_block()
+micron = block.getDbUnitsPerMicron()
 
 
 def find_net(name):
     return block.findNet(name) or block.findNet(name.replace("\\", ""))
 
 
+# NETS OF THE ROUND
+# The first round routes the changed nets, a repair round the rerouted nets that
+# the rule check named, and both the nets that an earlier try listed (DRT-1231).
 routed = set()
 for name in read_names(os.environ["XC_ECO_ROUTE_NETS"]) | read_names(retry_list):
     net = find_net(name)
@@ -59,12 +64,12 @@ for name in read_names(os.environ["XC_ECO_ROUTE_NETS"]) | read_names(retry_list)
 # Changed nets take the guides of the patch session's global route, held nets
 # routed again the guides of the base's own, so that none of them wanders. A repair
 # round widens them (XC_ECO_GUIDE_MARGIN_UM), so that a net can step round the
-# ordinary held nets that stand in its way.
+# blockages below.
 guide_file = os.path.join(results, "eco_fault_route.guide")
-margin = round(float(os.environ.get("XC_ECO_GUIDE_MARGIN_UM", "0")) * block.getDbUnitsPerMicron())
+margin = round(float(os.environ.get("XC_ECO_GUIDE_MARGIN_UM", "0")) * micron)
 die = block.getDieArea()
 guided = set()
-with open(os.path.join(results, "eco_fault.guide")) as guides, open(guide_file, "w") as kept:
+with open(os.path.join(results, "eco_fault.guide")) as guides, open(guide_file, "w") as written:
     name = None
     for line in guides:
         fields = line.split()
@@ -76,7 +81,7 @@ with open(os.path.join(results, "eco_fault.guide")) as guides, open(guide_file, 
             x_min, y_min, x_max, y_max = (int(value) for value in fields[:4])
             line = "%d %d %d %d %s\n" % (max(x_min - margin, die.xMin()), max(y_min - margin, die.yMin()),
                                          min(x_max + margin, die.xMax()), min(y_max + margin, die.yMax()), fields[4])
-        kept.write(line)
+        written.write(line)
         guided.add(name)
 unguided = [name for name in routed - guided if len(find_net(name).getITerms()) + len(find_net(name).getBTerms()) > 1]
 if unguided:
@@ -85,11 +90,10 @@ if unguided:
 # HELD NETS
 # Every other routed net becomes a special net, with its shapes as special wires.
 # As ordinary nets, all of them took the router's pin access from 3 to 14 minutes
-# and its memory from 9 to 21 GB on the partition. The router applies no corner
-# spacing or end-of-line rule against special wires, which the rule check after the
-# splice makes up for. The held nets that its markers named stay ordinary, without
-# guides and without their non-default rule, so the router takes their wires as
-# they are and keeps every rule against them.
+# and its memory from 9 to 21 GB on the partition, and 7,942 ordinary neighbours
+# of the changed nets' guides still took its first pass to 16.5 GB at 20%. With 612
+# ordinary neighbours of the markers, its first pass read 274 violations among them
+# that the base has as well, and the next pass only reached 261.
 def wire_shapes(wire):
     shapes = []
     paths = odb.dbWirePathItr()
@@ -106,21 +110,11 @@ def wire_shapes(wire):
     return shapes
 
 
-def shape_names(wire):
-    return [(item.getName(), place) for item, place in wire_shapes(wire)]
-
-
-fixed = {}
-for name in read_names(os.environ["XC_ECO_ROUTE_FIXED"]):
-    net = find_net(name)
-    if net is not None and net.getName() not in routed and net.getWire() is not None:
-        fixed[net.getName()] = shape_names(net.getWire())
-        net.setNonDefaultRule(None)
 held = 0
 boxes = 0
 for net in block.getNets():
     wire = net.getWire()
-    if net.isSpecial() or wire is None or net.getName() in routed or net.getName() in fixed:
+    if net.isSpecial() or wire is None or net.getName() in routed:
         continue
     held += 1
     swire = odb.dbSWire_create(net, "ROUTED")
@@ -129,32 +123,58 @@ for net in block.getNets():
         boxes += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
-print("[INFO FLW-0990] ECO: nets to route %d, held nets %d with %d special shapes, %d held as ordinary nets"
-      % (len(routed), held, boxes, len(fixed)))
+
+# BLOCKAGES
+# The router applies no corner spacing or end-of-line rule against special wires.
+# Each marker of the earlier rule checks, on a routing layer above M1, becomes a
+# routing blockage XC_ECO_BLOCKAGE_UM larger on each side. The router keeps its
+# spacing to a blockage, so it moves the wire end or corner of the marker away
+# from the held wire, in the round that routes its net again and in every later one.
+bloat = round(float(os.environ.get("XC_ECO_BLOCKAGE_UM", "0.01")) * micron)
+blockages = 0
+for path in markers_path.split():
+    with open(path) as report:
+        for line in report:
+            found = re.search(r"bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)", line)
+            if found is None:
+                continue
+            layer = block.getDb().getTech().findLayer(found.group(5))
+            if layer is None or layer.getRoutingLevel() < 2:
+                continue
+            x_min, y_min, x_max, y_max = (round(float(value) * micron) for value in found.groups()[:4])
+            odb.dbObstruction_create(block, layer, x_min - bloat, y_min - bloat, x_max + bloat, y_max + bloat)
+            blockages += 1
+print("[INFO FLW-0990] ECO: nets to route %d, held nets %d with %d special shapes, %d blockages at earlier markers"
+      % (len(routed), held, boxes, blockages))
 
 # DETAILED ROUTE
-# A try stops after passes 0 to 5. A stubborn-tiles pass (pass 6 or pass 8 on the
-# partition) took the router from 10 to over 17 GB there with 17 violations left,
-# and the clean tries ended in pass 5. Violations left against held nets do not
-# clear in later passes, so their nets are routed in the next try. The last try
-# goes on to pass 8, for violations between the round's own nets or against a
-# supply, which passes 6 to 8 cost little memory when few are left.
+# The router stops after XC_ECO_ROUTE_END_ITER, ahead of its stubborn-tiles passes:
+# one took it from 4 to 17.5 GB on the partition with 23 violations left (round 2,
+# pass 5, four threads). In single steps, a pass that ripped up the nets of each
+# marker (rip-up mode 0) took it from 7.4 to 17.6 GB with 236 markers. Its first
+# three passes and the first of its guides-tiles passes stayed under 9 GB.
+# Violations left are judged by the rule check, whose new markers lead to the next
+# round.
 design.evalTclString("source %s" % os.environ["FASTROUTE_TCL"])
 design.evalTclString("read_guides %s" % guide_file)
 drc_report = os.environ["XC_ECO_ROUTE_REPORT"]
-arguments = ["-output_drc", drc_report, "-verbose", "1", "-droute_end_iter", "8" if last_try else "5"]
+arguments = ["-output_drc", drc_report, "-verbose", "1", "-droute_end_iter", os.environ.get("XC_ECO_ROUTE_END_ITER", "3")]
 for variable, flag in (("dbProcessNode", "-db_process_node"),
                        ("VIA_IN_PIN_MIN_LAYER", "-via_in_pin_bottom_layer"),
                        ("VIA_IN_PIN_MAX_LAYER", "-via_in_pin_top_layer")):
     if os.environ.get(variable):
         arguments += [flag, os.environ[variable]]
-status = design.evalTclString("catch {tee -variable route_log {detailed_route %s}}" % " ".join(arguments))
+status = design.evalTclString("catch {tee -variable route_log {detailed_route %s}} route_error" % " ".join(arguments))
+route_log = design.evalTclString('expr {[info exists route_log] ? $route_log : ""}') + "\n" + \
+    design.evalTclString("set route_error")
 
 # A pin without access point (DRT-1231) stops the router. The nets of such pins are
-# listed for the next try, which routes them too.
+# listed for the next try, which routes them too. Any other stop ends the stage.
+if status != "0" and "DRT-1231" not in route_log:
+    sys.exit("[ERROR FLW-1011] ECO: detailed route stopped: %s" % route_log.strip().splitlines()[-1:])
 if status != "0":
     stopped = set()
-    for line in design.evalTclString("set route_log").splitlines():
+    for line in route_log.splitlines():
         if "DRT-1231" not in line:
             continue
         for token in re.findall(r"[^\s(),]+", line):
@@ -165,41 +185,17 @@ if status != "0":
     retry(stopped, "detailed route stopped (DRT-1231)")
 
 # VIOLATIONS
-# The router may move an ordinary held net. Such nets count as routed, and join
-# the round's list so that the splice takes their new wires. A violation between
-# held nets alone stands on wires that the router left as they were, as in the
-# base, and the rule check judges it there: on build t2 the router read 22
-# end-of-line violations between ordinary and special held nets.
-moved = sorted(name for name, shapes in fixed.items()
-               if find_net(name).getWire() is None or shape_names(find_net(name).getWire()) != shapes)
+# Violations left after the last step are judged by the rule check, whose new
+# markers lead to the next round.
 violations = []
-with open(drc_report) as report:
-    for line in report:
-        if line.startswith("violation type"):
-            violations.append(set())
-        elif line.strip().startswith("srcs:"):
-            for name in line.split():
-                net = find_net(name[4:]) if name.startswith("net:") else None
-                if net:
-                    violations[-1].add(net.getName())
-own = [names for names in violations if names & (routed | set(moved))]
-print("[INFO FLW-0993] ECO: detailed route violations %d on routed nets, %d between held nets alone"
+if os.path.exists(drc_report):
+    with open(drc_report) as report:
+        for line in report:
+            if line.startswith("violation type"):
+                violations.append(set())
+            elif line.strip().startswith("srcs:"):
+                violations[-1].update(name[4:] for name in line.split() if name.startswith("net:"))
+own = [names for names in violations if names & routed]
+print("[INFO FLW-0993] ECO: detailed route violations %d on routed nets, %d others"
       % (len(own), len(violations) - len(own)))
-
-# A held net cannot move, so a routed net in violation with one stays so: held
-# signal nets that a violation names are routed in the next try too. Clock nets
-# stay held.
-if own:
-    named = [name for name in set().union(*own) - routed - set(moved)
-             if find_net(name).getSigType() not in ("CLOCK", "POWER", "GROUND")]
-    reason = "%d violations on routed nets after the detailed route" % len(own)
-    if not named and not last_try:
-        # Listed again, the round's own nets lead to the last try.
-        with open(retry_list, "a") as listed:
-            listed.write("".join(name + "\n" for name in sorted(set().union(*own) & routed)))
-        sys.exit("[ERROR FLW-0992] ECO: %s, none against a held net; the last try takes more passes" % reason)
-    retry(named, reason)
-with open(retry_list, "a") as listed:
-    listed.write("".join(name + "\n" for name in moved))
-print("[INFO FLW-0994] ECO: ordinary held nets moved by the router %d" % len(moved))
 odb.write_db(openroad.get_db(), os.environ["XC_ECO_ROUTE_OUTPUT"])
