@@ -48,6 +48,26 @@ def find_net(name):
     return block.findNet(name) or block.findNet(name.replace("\\", ""))
 
 
+def read_markers(path):
+    markers = []
+    with open(path) as report:
+        for line in report:
+            if line.startswith("violation type:"):
+                markers.append([line.split(":", 1)[1].strip(), [], None])
+            elif line.strip().startswith("srcs:"):
+                markers[-1][1] = [name[4:] for name in line.split() if name.startswith("net:")]
+            else:
+                found = re.search(r"bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)",
+                                  line)
+                if found:
+                    markers[-1][2] = found
+    return markers
+
+
+def blind(rule):
+    return "corner" in rule.lower() or "eol" in rule.lower() or "endofline" in rule.lower()
+
+
 # NETS OF THE ROUND
 # The first round routes the changed nets, a repair round the rerouted nets that
 # the rule check named, and both the nets that an earlier try listed (DRT-1231).
@@ -59,6 +79,24 @@ for name in read_names(os.environ["XC_ECO_ROUTE_NETS"]) | read_names(retry_list)
     routed.add(net.getName())
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
+
+# A repair round also routes again the held signal nets of the last check's
+# markers that the router applies against special wires (shorts, spacing).
+stood = set()
+if markers_path:
+    for rule, names, found in read_markers(markers_path.split()[-1]):
+        if blind(rule):
+            continue
+        for name in names:
+            net = find_net(name)
+            if net is not None and net.getName() not in routed and net.getWire() is not None and \
+                    net.getSigType() not in ("CLOCK", "POWER", "GROUND"):
+                stood.add(net.getName())
+    for name in stood:
+        routed.add(name)
+        odb.dbWire_destroy(find_net(name).getWire())
+    with open(retry_list, "a") as listed:
+        listed.write("".join(name + "\n" for name in sorted(stood)))
 
 # GUIDES
 # Changed nets take the guides of the patch session's global route, held nets
@@ -88,12 +126,15 @@ if unguided:
     sys.exit("[ERROR FLW-1008] ECO: no guides for %d nets to route: %s" % (len(unguided), " ".join(sorted(unguided)[:10])))
 
 # HELD NETS
-# Every other routed net becomes a special net, with its shapes as special wires.
-# As ordinary nets, all of them took the router's pin access from 3 to 14 minutes
-# and its memory from 9 to 21 GB on the partition, and 7,942 ordinary neighbours
-# of the changed nets' guides still took its first pass to 16.5 GB at 20%. With 612
-# ordinary neighbours of the markers, its first pass read 274 violations among them
-# that the base has as well, and the next pass only reached 261.
+# Every other routed net is held as routing blockages, one for each of its wire
+# shapes and via boxes, and becomes a special net without wires. As ordinary nets,
+# all of them took the router's pin access from 3 to 14 minutes and its memory from
+# 9 to 21 GB on the partition, and 7,942 ordinary neighbours of the changed nets'
+# guides still took its first pass to 16.5 GB at 20%. As special wires, they cost
+# little, but the router applies no corner spacing or end-of-line rule against
+# them: on build t2 the rule check then read 81 new markers after the first round.
+# Against a blockage it applies both. XC_ECO_HELD_SPECIAL=1 holds them as special
+# wires again.
 def wire_shapes(wire):
     shapes = []
     paths = odb.dbWirePathItr()
@@ -110,6 +151,7 @@ def wire_shapes(wire):
     return shapes
 
 
+special = os.environ.get("XC_ECO_HELD_SPECIAL") == "1"
 held = 0
 boxes = 0
 for net in block.getNets():
@@ -117,34 +159,48 @@ for net in block.getNets():
     if net.isSpecial() or wire is None or net.getName() in routed:
         continue
     held += 1
-    swire = odb.dbSWire_create(net, "ROUTED")
+    if special:
+        swire = odb.dbSWire_create(net, "ROUTED")
     for item, place in wire_shapes(wire):
-        odb.dbSBox_create(swire, item, *place, "NONE")
+        if special:
+            odb.dbSBox_create(swire, item, *place, "NONE")
+        elif isinstance(item, odb.dbTechLayer):
+            odb.dbObstruction_create(block, item, *place)
+        else:
+            x, y = place
+            for box in item.getBoxes():
+                odb.dbObstruction_create(block, box.getTechLayer(), x + box.xMin(), y + box.yMin(),
+                                         x + box.xMax(), y + box.yMax())
         boxes += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
 
 # BLOCKAGES
-# The router applies no corner spacing or end-of-line rule against special wires.
-# Each marker of the earlier rule checks, on a routing layer above M1, becomes a
-# routing blockage XC_ECO_BLOCKAGE_UM larger on each side. The router keeps its
-# spacing to a blockage, so it moves the wire end or corner of the marker away
-# from the held wire, in the round that routes its net again and in every later one.
+# The supply nets stay special, and the router applies no corner spacing or
+# end-of-line rule against them. Each such marker of the earlier rule checks with
+# a supply net, on a routing layer above M1, becomes a routing blockage
+# XC_ECO_BLOCKAGE_UM larger on each side, so that the router moves the wire end or
+# corner of the marker away, in the round that routes its net again and in every
+# later one. With the held nets as special wires, every such marker becomes one,
+# and so does a short or a spacing marker with a clock net. A short or a spacing
+# marker with a held signal net stands on a pin's access or a wire that the router
+# could not step round, and that net is routed again (above).
 bloat = round(float(os.environ.get("XC_ECO_BLOCKAGE_UM", "0.01")) * micron)
 blockages = 0
 for path in markers_path.split():
-    with open(path) as report:
-        for line in report:
-            found = re.search(r"bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)", line)
-            if found is None:
-                continue
-            layer = block.getDb().getTech().findLayer(found.group(5))
-            if layer is None or layer.getRoutingLevel() < 2:
-                continue
-            x_min, y_min, x_max, y_max = (round(float(value) * micron) for value in found.groups()[:4])
-            odb.dbObstruction_create(block, layer, x_min - bloat, y_min - bloat, x_max + bloat, y_max + bloat)
-            blockages += 1
-print("[INFO FLW-0990] ECO: nets to route %d, held nets %d with %d special shapes, %d blockages at earlier markers"
+    for rule, names, found in read_markers(path):
+        nets = [find_net(name) for name in names]
+        supply = any(net is not None and net.getSigType() in ("POWER", "GROUND") for net in nets)
+        clock = any(net is not None and net.getSigType() == "CLOCK" for net in nets)
+        if found is None or not (blind(rule) and supply or special and (blind(rule) or clock)):
+            continue
+        layer = block.getDb().getTech().findLayer(found.group(5))
+        if layer is None or layer.getRoutingLevel() < 2:
+            continue
+        x_min, y_min, x_max, y_max = (round(float(value) * micron) for value in found.groups()[:4])
+        odb.dbObstruction_create(block, layer, x_min - bloat, y_min - bloat, x_max + bloat, y_max + bloat)
+        blockages += 1
+print("[INFO FLW-0990] ECO: nets to route %d, held nets %d with %d shapes, %d blockages at earlier markers"
       % (len(routed), held, boxes, blockages))
 
 # DETAILED ROUTE
