@@ -475,7 +475,8 @@ ECO_REPORTS  = $(call reports,xc_port)
 ECO_LOGS     = $(ROOT)/build/xc_port/logs/asap7/xc_port/$(VARIANT)
 # The rule check of a round lists its tiles, checks them on the base where no
 # earlier round did, then checks them on the spliced database, each in a session of
-# its own.
+# its own. The base's markers are kept for later runs on the same base database
+# (eco_fault_known.base).
 ECO_CHECK    = XC_ECO_CHECK_ODB=$(ECO_RESULTS)/5_eco_fault_routed.odb \
 	XC_ECO_CHECK_NETS=$(ECO_RESULTS)/eco_fault_round.txt XC_ECO_CHECK_ALL=$(ECO_RESULTS)/eco_fault_rerouted.txt \
 	XC_ECO_CHECK_CHANGED=$(ECO_RESULTS)/eco_fault_nets.txt XC_ECO_CHECK_NAMED=$(ECO_RESULTS)/eco_fault_named.txt \
@@ -511,7 +512,11 @@ eco-fault-route: VARIANT = eco
 eco-fault-route:
 	if [ $(firstword $(ECO_ROUNDS)) = 0 ]; then \
 		mkdir -p $(ECO_REPORTS) && rm -f $(ECO_REPORTS)/5_eco_fault_check_*.rpt* && \
-		cd $(ECO_RESULTS) && rm -f 5_route.odb 5_eco_fault_routed.odb eco_fault_known.txt && \
+		cd $(ECO_RESULTS) && rm -f 5_route.odb 5_eco_fault_routed.odb && \
+		stamp="$$(realpath $(ECO_BASE)/6_final.odb) $$(stat -c %s.%Y $(ECO_BASE)/6_final.odb)" && \
+		if [ "$$(cat eco_fault_known.base 2>/dev/null)" != "$$stamp" ]; then \
+			rm -f eco_fault_known.txt && echo "$$stamp" > eco_fault_known.base; \
+		fi && \
 		cp 5_eco_fault_placed.def 5_eco_fault_round.def && cp 5_eco_fault_placed.odb 5_eco_fault_round.odb && \
 		cp eco_fault_nets.txt eco_fault_round.txt && cp eco_fault_nets.txt eco_fault_rerouted.txt; \
 	fi

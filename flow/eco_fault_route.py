@@ -126,15 +126,14 @@ if unguided:
     sys.exit("[ERROR FLW-1008] ECO: no guides for %d nets to route: %s" % (len(unguided), " ".join(sorted(unguided)[:10])))
 
 # HELD NETS
-# Every other routed net is held as routing blockages, one for each of its wire
-# shapes and via boxes, and becomes a special net without wires. As ordinary nets,
-# all of them took the router's pin access from 3 to 14 minutes and its memory from
-# 9 to 21 GB on the partition, and 7,942 ordinary neighbours of the changed nets'
-# guides still took its first pass to 16.5 GB at 20%. As special wires, they cost
-# little, but the router applies no corner spacing or end-of-line rule against
-# them: on build t2 the rule check then read 81 new markers after the first round.
-# Against a blockage it applies both. XC_ECO_HELD_SPECIAL=1 holds them as special
-# wires again.
+# Every other routed net becomes a special net, with its shapes as special wires.
+# As ordinary nets, all of them took the router's pin access from 3 to 14 minutes
+# and its memory from 9 to 21 GB on the partition, and 7,942 ordinary neighbours
+# of the changed nets' guides still took its first pass to 16.5 GB at 20%. The
+# router applies no corner spacing or end-of-line rule against special wires.
+# XC_ECO_HELD_BLOCKAGES=1 holds them as routing blockages of their own wire and via
+# shapes instead, against which it applies both, but its first pass then grew to
+# 13.1 GB at 40% on the partition.
 def wire_shapes(wire):
     shapes = []
     paths = odb.dbWirePathItr()
@@ -151,7 +150,7 @@ def wire_shapes(wire):
     return shapes
 
 
-special = os.environ.get("XC_ECO_HELD_SPECIAL") == "1"
+special = os.environ.get("XC_ECO_HELD_BLOCKAGES") != "1"
 held = 0
 boxes = 0
 for net in block.getNets():
@@ -176,15 +175,15 @@ for net in block.getNets():
     net.setSpecial()
 
 # BLOCKAGES
-# The supply nets stay special, and the router applies no corner spacing or
-# end-of-line rule against them. Each such marker of the earlier rule checks with
-# a supply net, on a routing layer above M1, becomes a routing blockage
-# XC_ECO_BLOCKAGE_UM larger on each side, so that the router moves the wire end or
-# corner of the marker away, in the round that routes its net again and in every
-# later one. With the held nets as special wires, every such marker becomes one,
-# and so does a short or a spacing marker with a clock net. A short or a spacing
-# marker with a held signal net stands on a pin's access or a wire that the router
-# could not step round, and that net is routed again (above).
+# Each corner-spacing or end-of-line marker of the earlier rule checks, on a
+# routing layer above M1, becomes a routing blockage XC_ECO_BLOCKAGE_UM larger on
+# each side, and so does a short or a spacing marker with a clock net. The router
+# keeps its spacing to a blockage, so it moves the wire end or corner of the marker
+# away from the held wire, in the round that routes its net again and in every
+# later one. A short or a spacing marker with a held signal net stands on a pin's
+# access or a wire that the router could not step round, and that net is routed
+# again (above). With the held nets as blockages, only markers with a supply net,
+# which stays special, become blockages.
 bloat = round(float(os.environ.get("XC_ECO_BLOCKAGE_UM", "0.01")) * micron)
 blockages = 0
 for path in markers_path.split():
