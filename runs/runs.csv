@@ -82,3 +82,6 @@ xc_port_w,xc_port,220.1x110.2,6 final (release run of 1ebe81b),-15.7,-93.6,11.7,
 xc_top_w,xc_top,680.4x320.5,6 final (release run of 1ebe81b),-46.5,-2072.0,,0,,,,,on build w's views; outputs through HB3xp67 port buffers (187 of 853) and a func-mode shift path into u_port3/scan_in[0] (-23.4 ps); trunk slew clears its pending row; sign-off not ended when recorded
 xc_top_pb1,xc_top,680.4x320.5,5_1 global route (trial on run w's synthesis and build w's tree-stage views),13.6,,-10.5,0,,,,,BUFx4 port buffers; OpenSTA at SS on global-route parasitics; run w read -47.6 ps (tx3_data[38]); partition clock pins 144.3 to 150.4 ps
 xc_port_pb1,xc_port,220.1x110.2,5_1 global route (trial on build w's synthesis),-9.8,-20.0,-9.6,0,,,,,BUFx4 port buffers; the flow's repair figures against 20 ps margins (build w -20.5 ps and -148.7 ps); hold short of margin on a configuration input
+xc_port_t2_eco_8,xc_port,220.1x110.2,5 ECO route rounds (stopped in round 3),,,,,"81, 43, 52 new check markers after rounds 0 to 2",,,,commit 0e0cc3d on build t2 with two threads: router passes 0 to 3 with held nets special and every corner-spacing and end-of-line marker so far as a routing blockage; routes at 7.7 GB at most and checks at 5.3 GB
+xc_port_t2_eco_9,xc_port,220.1x110.2,5 ECO route (stopped in round 0),,,,,226 router at 40% of pass 0,,,,commit c69d340: held nets as routing blockages of their own shapes (3.9 million); 13.1 GB at 40% of the first pass with two threads
+xc_port_t2_eco_10,xc_port,220.1x110.2,5 ECO route rounds (stopped in round 3),,,,,"81, 36, 17 new check markers after rounds 0 to 2",,,,commit 79bcebd on the edits of c69d340 with two threads: held signal nets of short and spacing markers routed again and corner-spacing and end-of-line markers as blockages; every session under 8 GB

@@ -28,20 +28,26 @@ with the router's own checker, with every net ordinary again:
 - ``flow/eco_fault.tcl`` makes the edits, global-routes the changed nets and
   writes the patched database, its DEF and the guides of every net.
 - ``flow/eco_fault_route.py`` reads the DEF, holds every other net as a special
-  net and routes the round's list. A try that stops on DRT-1231, or ends with
-  violations against held nets, lists those nets for the next try (three tries a
-  round). Tries stop after pass 5, the last one after pass 8.
+  net and routes the round's list. Up to commit 0bb8146 a try that stopped on
+  DRT-1231, or ended with violations against held nets, listed those nets for the
+  next try (three tries a round), and tries stopped after pass 5, the last one
+  after pass 8. Since commit 0e0cc3d the router stops after pass 3, ahead of its
+  stubborn-tiles passes, and only DRT-1231 leads to another try.
 - ``flow/eco_fault_splice.py`` copies the routed wires into the patched database
   and compares every other net with the base, shape for shape.
 - ``flow/eco_fault_check.py`` runs ``drt::check_drc`` in 24 um tiles around the
   round's nets, and keeps the markers that name a rerouted net and that the base
-  lacks at the same place in the same tile.
+  lacks at the same place in the same tile. The base's markers are found in a
+  session of their own and kept for later runs on the same base.
 - In the next round the rerouted nets of new markers are routed again, on their
-  guides widened by 1 um. The held nets of new markers stay as they are, but as
-  ordinary nets, in every later round, so that the router applies every rule
-  against them.
+  guides widened by 1 um. Up to commit 0bb8146 the held nets of new markers then
+  stayed ordinary nets. Since commit 0e0cc3d every corner-spacing and end-of-line
+  marker of the earlier checks becomes a routing blockage 10 nm larger on each
+  side, and since commit c69d340 the held signal nets of short and spacing
+  markers are routed again too.
 
-The stage fails when the last try of a round or the last round is not clean.
+The stage fails when the last try of a round or the last of its four rounds
+(``ECO_ROUNDS``) is not clean.
 
 On gcd with the three-cell test patch the stage of commit 0bb8146 ends clean in
 round 0 (5 nets routed, 428 held nets unchanged, no new marker). With 40 more
@@ -272,3 +278,146 @@ What failed and what was not run
 - The whole target did not run as one command on build t2: synthesis, patch and
   edits ran from it, the rounds from a script with its commands and a memory
   wait, and fill and finish by hand on round 1's database.
+
+Bounded memory on two threads
+-----------------------------
+
+The later work held every session to 10 GB and two threads (``NUM_CORES=2``),
+beside a release run that left 2 to 18 GB available. We first read where the
+memory of the earlier rounds went. The scratch session's whole-chip data is
+small: 1.3 GB after pin access and 1.8 GB after track assignment in round 2, with
+969 guides. The router's passes set the rest. Its first passes took 4 to 7 GB on
+four threads, and the stubborn-tiles pass of round 2 went to 12.0 GB at 10% and
+17.5 GB before it was ended, with 23 violations left::
+
+    [INFO DRT-0195] Start 5th stubborn tiles iteration.
+        Completing 10% with 23 violations.
+        elapsed time = 00:01:10, memory = 12039.89 (MB).
+
+The rule check after round 0 reached 10.2 GB because it read the base for the
+missing tiles in a nested session while the spliced database stayed loaded.
+
+Trials that did not serve
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each was stopped by process id once it passed 10 GB or clearly did not converge.
+
+- Held nets near the round's guides kept as ordinary nets, so that the router
+  applies every rule against them (7,942 nets within 0.5 um of the guides of
+  round 0). Pin access took 15 min 25 s, and the first pass grew to 16.5 GB at 20%.
+- Held nets near the markers of round 1 kept as ordinary nets (612 within 0.5 um),
+  with the rerouted nets keeping their wires and the router in single steps. Pin
+  access took 10 min. The first step, which routes only unrouted nets, read 274
+  violations among the ordinary nets, which the base has too (its own check finds
+  513 markers of the router's rules in 22 tiles around round 0). A step in rip-up
+  mode 0 only brought them to 261, at 7.4 GB.
+- Single steps for round 0 (200 nets, held nets special): the first step peaked at
+  7.7 GB with 236 violations, and the next one, in rip-up mode 0, grew to 17.6 GB
+  at 10%.
+- The router's own passes 0 to 3 (``-droute_end_iter 3``) with held nets special,
+  and every marker of earlier checks as a routing blockage 10 nm larger on each
+  side. Routes stayed under 7.7 GB, but the new markers went 81, 43, 52 over rounds
+  0 to 2, and in round 2 the router read 96 violations after pass 3, 52 of them
+  against the blockages (commit 0e0cc3d).
+- Held nets as routing blockages of their own wire and via shapes (3.9 million
+  blockages), against which the router applies corner spacing and end-of-line
+  rules too. Pin access was quick, but the first pass of round 0 grew to 13.1 GB
+  at 40% with 226 violations (commit c69d340). ``XC_ECO_HELD_BLOCKAGES=1`` keeps
+  this mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session (blockage trial, commit 0e0cc3d)
+     - time
+     - peak
+   * - synthesis, patch and edits
+     - 4 min 40 s
+     - 2.4 GB
+   * - route of round 0 (200 nets), passes 0 to 3
+     - 12 min
+     - 7.7 GB
+   * - splice and tile list
+     - 24 s
+     - 0.6 GB
+   * - base check of 22 tiles, then check of the spliced database
+     - 7 min, 7 min
+     - 5.3 GB, 5.0 GB
+   * - route of round 1 (44 nets, 81 blockages)
+     - 8 min 40 s
+     - 4.7 GB
+   * - route of round 2 (30 nets, 123 blockages)
+     - 9 min 15 s
+     - 4.6 GB
+
+The stage as committed
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-fault-xc_port NUM_CORES=2`` at commit c69d340 made the same edits
+(61 cells added, 5 pins moved, 200 nets) and was ended in its first route as
+above. The route stage of commit 79bcebd then ran from those edits with ``make
+eco-fault-route NUM_CORES=2``, with the base's markers kept from the blockage
+trial, so each base check took seconds. Every session waited for 12 GB of
+available memory before it started, and the edit step waited 41 minutes for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed (held nets among them), blockages
+     - router violations, passes 0 to 3
+     - new check markers
+     - route time, peak
+   * - 0
+     - 200 (0), 0
+     - 236, 52, 48, 18 (12 shorts)
+     - 81: corner spacing 37, end-of-line 28, short 13, spacing 3
+     - 14 min, 7.7 GB
+   * - 1
+     - 55 (11), 65
+     - 146, 25, 23, 6
+     - 36: corner spacing 24, end-of-line 9, short 2, spacing 1
+     - 12 min, 5.0 GB
+   * - 2
+     - 29 (2), 98
+     - 117, 49, 47, 23
+     - 17: corner spacing 8, end-of-line 4, short 5
+     - 11 min, 5.1 GB
+
+The checks took 7 to 9 minutes at 5.0 to 5.3 GB, and the splice and tile list
+under a minute at 2.6 GB at most. Every splice kept the other nets' wires exactly
+(84,493 compared after round 0, 84,482 after round 1, 84,480 after round 2, 0
+different). The unchanged nets rerouted so far are the held signal nets routed
+again for short and spacing markers: 11 after round 1 and 13 after round 2::
+
+    [INFO FLW-1005] ECO check: 18 tiles, 17 new markers on rerouted nets, 14 nets to mend; 0 markers as in the start database
+    [INFO FLW-1006] ECO: unchanged nets rerouted so far 13
+
+Round 3 (17 nets, 110 blockages) was started and then stopped by process id
+before its router passes ended, to leave time for this record.
+
+Every session of the stage stayed under 8 GB on two threads: the router's passes
+0 to 3 at 7.7 GB for the 200 changed nets and 5.1 GB at most for a repair round,
+the checks at 5.3 GB. The blockages and the held nets routed again halved the new
+markers in each round (81, 36, 17, against 64 and 32 of the earlier stage), but the
+router still applies no corner-spacing or end-of-line rule against the special
+wires next to a new path, so each round finds such markers along the new paths
+of its nets.
+
+What still fails
+~~~~~~~~~~~~~~~~
+
+- The stage has not ended clean on build t2. After round 2 the check reads 17
+  new markers, and its last round (round 3) did not run to its end, so whether
+  the stage as committed ends clean or fails with ``ECO: new rule markers after
+  round 3`` is open. No way was found to make the router apply corner-spacing and
+  end-of-line rules against held wires without the memory of ordinary nets or of
+  blockages for every held shape.
+- No sign-off ran on a database of this work, since no round ended clean, so the
+  rows of ``xc_port_eco:routing`` and ``xc_port_eco:drc`` in ``signoff/pending``
+  still give round 1 of commit 0bb8146 (30 routing violations, 6 DRC markers).
+- ``make eco-fault-xc_port`` ran as one command up to the first route of commit
+  c69d340, which was ended at 13.1 GB; the route stage of commit 79bcebd ran on
+  its edits with ``make eco-fault-route``. Fill, finish, GDS and the abstracts
+  did not run on this work.
+- The gcd cases of the stage were not run again on this code.

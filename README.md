@@ -54,11 +54,13 @@ The design is **not signed off**.
 - The fault-deletion ECO keeps the old cone and ORs the fault term into it,
   which takes its setup estimate from -144 ps to the base's own -25.66 ps on
   placement parasitics. Its route runs in a scratch session with held nets as
-  special wires (9 GB on build t2), and a rule check after each round names the
-  nets for the next one. The new markers halved each round on build t2 (64, then
-  32), and a stubborn-tiles pass of the router at 17.5 GB ended the third round.
+  special wires, and a rule check after each round names the nets for the next
+  one. With the router stopped after its third pass, every session stays under
+  8 GB on two threads (a stubborn-tiles pass had reached 17.5 GB), but the stage
+  does not yet end clean on build t2: 81, 36 and 17 new markers after its first three rounds.
   Sign-off reads 30 routing violations and 6 DRC markers on the database after
-  the second round, where equiv and frozen pass (`runs/xc_port_t2_eco_route.rst`).
+  the second round of the earlier stage, where equiv and frozen pass
+  (`runs/xc_port_t2_eco_route.rst`).
   No revision has a layout sign-off, views come only from `make signoff`, and
   `v1.0` is not tagged.
 
@@ -231,9 +233,12 @@ changed net's new function is its old one or a further term, the patch keeps the
 old cone and adds an OR with the term. The changed nets are then routed in rounds
 in a scratch session read from the DEF, every other net held as a special net
 (`flow/eco_fault_route.py`), and spliced into the patched database, where every
-other wire is compared with the base (`flow/eco_fault_splice.py`). After each
-round `flow/eco_fault_check.py` runs `drt::check_drc` around the round's nets
-against the base. Rerouted nets of new markers are routed again in the next
-round, and held nets of new markers stay ordinary nets from then on. The stage
-fails when its sixth round is not clean (`runs/xc_port_t2_eco_route.rst`). `make
+other wire is compared with the base (`flow/eco_fault_splice.py`). The router
+stops after its third pass, ahead of the stubborn-tiles passes that took it past
+17 GB. After each round `flow/eco_fault_check.py` runs `drt::check_drc` around
+the round's nets against the base. Rerouted nets of new markers are routed again
+in the next round, with a routing blockage on every corner-spacing and
+end-of-line marker so far, and so are the held signal nets of short and spacing
+markers. The stage fails when its fourth round is not clean
+(`runs/xc_port_t2_eco_route.rst`). `make
 eco-fault-xc_top` merges the top's GDS again with the ECO partition.
