@@ -1,0 +1,113 @@
+make signoff at commit 34189a9
+==============================
+
+``make signoff`` was started on a clean clone of commit 34189a9 with an empty
+build folder at 19:47:29 UTC, under ``/usr/bin/time -v``, with the machine's used
+memory sampled every 20 s. It is the first release run with BUFx4 port buffers at
+both levels (2f8a354, 575268f), the func-mode setup cut into the partitions'
+``scan_in`` (becc813) and the fault-deletion ECO in rounds (eco-db). We call its
+partition build x and its top run x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start to end (UTC)
+   * - partition synthesis, placement, clock tree and its tree-stage views
+     - 19:47 to 20:44
+   * - partition global route (0 overflow)
+     - 20:44 to 21:08
+   * - partition detailed route (10 threads, 0 violations, 30.4 GB)
+     - 21:08 to 22:57
+   * - partition routed ECO (19 threshold-voltage swaps), final stage and views
+     - 22:57 to 23:15
+   * - partition sign-off run (``-j 4``)
+     - 23:15 to 00:01
+   * - top synthesis, placement and clock tree on the tree-stage views
+     - 20:44 to 21:11
+   * - top global route (0 overflow)
+     - 21:11 to 21:30
+   * - top detailed route (10 threads)
+     - from 22:57
+
+Build x
+-------
+
+``signoff run signoff/xc_port.toml -j 4`` (``runs/xc_port_x_signoff.txt``)
+passes 27 checks and leaves slack and record open::
+
+    OPEN  slack        35 of 36 items passed, 432 s
+            fail setup/func/SS: -0.010098 ns (at least 0), tx_ready to u_egress_adapt/info_after[22]$_DFF_P_/D; 8 of 14001 endpoints miss, by 0.02555 ns in all
+
+Every internal path passes, among them the operand paths inside
+``u_egress_adapt`` that failed build w by -15.7 ps. The eight misses all start at
+the input ``tx_ready``. Hold is +4.6 ps at worst (FF, an SRAM input), IR drop
+0.875%, sign-off's clock latency 259.4 ps with 48.9 ps of skew, mutants 96.7% and
+95%, power 109.1 mW at TT, utilization 54.2%.
+
+Global route against extraction
+-------------------------------
+
+The flow's slack at global route was -10.1 ps, -21.2 ps of TNS. We timed the
+routed database before the threshold-voltage ECO (``5_3_fillcell.odb``) two ways
+in one OpenROAD session at SS with the func constraints
+(``scripts/parasitics_compare.tcl``), once on ``estimate_parasitics
+-global_routing`` from the routes stored in the database and once on the flow's
+OpenRCX extraction (``5_route_eco_vt.spef``). The script stops with FLW-0980 on a
+database without global routes, and stopped with FLW-0981 while its path report
+parser read nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global-route estimate
+     - extracted
+   * - worst setup
+     - -10.1 ps
+     - -11.8 ps
+   * - TNS
+     - -21.2 ps
+     - -116.1 ps
+   * - total wire capacitance, 81,007 signal nets
+     - 116.8 pF
+     - 116.1 pF
+   * - total wire capacitance, 974 clock nets
+     - 3.55 pF
+     - 3.13 pF
+   * - arrival at the 6,616 ``CLK`` pins, extracted minus estimate
+     - 
+     - -27.7 to -7.5 ps, median -18.0 ps
+
+The estimate's total capacitance matches extraction, so the flow's layer values
+are not the cause. The clock arrives about 18 ps earlier once extracted, but not
+uniformly: the spread of 20 ps between leaves moves launch against capture. Of the
+300 worst routed endpoints, the 208 also among the 300 worst at global route lost
+11.6 ps on average; single nets lost up to 15 ps of delay at a cell output
+(``u_egress_adapt/_54744_``, OAI21x1, 56.7 to 72.1 ps). The ECO's 19 swaps took
+the TNS from -116.1 to -25.1 ps and left the worst path at -10.0 ps, the
+``tx_ready`` path, where no cell had a faster flavour left.
+
+The ``tx_ready`` path
+---------------------
+
+``tx_ready`` reaches its pin on the north edge at x = 111.7 um, among the
+handshake pins in the middle of the shim lanes. Its input buffer and the output
+FIFO logic that reads it were placed at x = 40 um just under the edge, and the
+logic then runs down to the adapter's ``info_after`` registers at y = 21 um,
+about 220 um of wire in all. The port's driving cell alone takes 46.0 ps into
+17.7 fF. The capture leaf also arrives at 247.6 ps, 31.5 ps before the register
+at the mean arrival (279.1 ps) that the budget counts from::
+
+     1   17.7233    0.0710    0.0460    0.7550 v tx_ready (in)
+     4    6.4828    0.0182    0.0349    0.7899 v input1208/Y (BUFx12f_ASAP7_75t_SL)
+     ...
+     1   24.0729    0.0175    0.0271    0.9195 v u_egress_adapt/place18000/Y (BUFx24_ASAP7_75t_SL)
+     5   12.5198    0.0193    0.0557    0.9752 v rebuffer25971/Y (BUFx12f_ASAP7_75t_SL)
+     ...
+                                        -0.0101   slack (VIOLATED)
+
+Build t missed on the same path by -2.1 ps and builds u and w passed it. The fix
+belongs to the floorplan: the logic that reads ``tx_ready`` placed by the pin, or
+the pin moved to that logic, and the capture leaf kept at the mean arrival. Neither
+has been tried.
