@@ -18,55 +18,48 @@ is `doc/design_review.rst`.
 
 The design is **not signed off**.
 
-- `make signoff` of commit 1ebe81b (`runs/release_1ebe81b.rst`) ran from a
-  clean clone at 13:34 UTC without a hand step. The partition (build w) was
-  routed by 16:33 and signed off by 17:39, the top (run w) routed by 17:45. The
-  fault-deletion ECO of that commit was ended by the kernel's memory killer at
-  17.5 GB, so the run makes no ECO revision and fails. The top's sign-off run
-  and the project's checks had not ended when this was landed.
-- Build w passes 27 sign-off checks (`runs/xc_port_w_signoff.txt`). The port
-  paths of builds t and u pass now. Setup at SS misses by -15.7 ps on 15
-  endpoints inside `u_egress_adapt`, from one operand register through a net of
-  23 loads across 30 by 30 um. The flow read -65.1 ps there after routing
-  against -20.5 ps at global route, and the routed threshold-voltage ECO (520
-  swaps) took it to -15.7 ps.
-- Run w: the buffered trunk drop of 4809add clears the trunk's slew (the
-  pending row now matches nothing and is removed). Setup misses at the top's
-  outputs by -46.5 ps (187 of 853), through HB3xp67 port buffers, and by
-  -23.4 ps in func mode on the shift path from an entry lockup into
-  `u_port3/scan_in[0]`. The partition clock pins are reached at 261.3 to
-  280.5 ps, 19.1 ps apart (250 ps and 10 ps are specified), and the partition's
-  insertion is 305.1 ps with 65.4 ps of skew (the partition and top parts of
-  `scripts/design_figures.py` of 5243eae, run on the final databases of build w
-  and run w with their SPEF). Across the hierarchy the latest sink is at
-  542.6 ps with 80.7 ps of skew, both met, and scan flush and the four-state
-  reset pass (`make checks` in the release run). Flat timing at SS misses setup
-  on the same two classes (-54.6 ps on a scan input, -37.8 ps at `tx4_data`),
-  and its hold at SS passes (+10.1 ps).
-- Port buffers: `buffer_ports` has taken HB3xp67, a delay cell, since the HB
-  cells were freed for hold repair, and repair kept most of them. Both levels
-  now name BUFx4 (2f8a354, 575268f). At global route (trial pb1 on the release
-  run's synthesis) the top's worst setup went from -47.6 to +13.6 ps, and the
-  partition's repair from -20.5 ps and -148.7 ps of TNS to -9.8 ps and
-  -20.0 ps. The top's func constraints now cut the setup check into the
-  partitions' `scan_in` pins, as they already did out of `scan_out` (becc813).
-  None of the three changes has been routed.
-- The fault-deletion ECO keeps the old cone and ORs the fault term into it,
-  which takes its setup estimate from -144 ps to the base's own -25.66 ps on
-  placement parasitics. Its route runs in a scratch session with held nets as
-  special wires, and a rule check after each round names the nets for the next
-  one. With the router stopped after its third pass, every session stays under
-  8 GB on two threads (a stubborn-tiles pass had reached 17.5 GB), but the stage
-  does not yet end clean on build t2: 81, 36 and 17 new markers after its first three rounds.
-  Sign-off reads 30 routing violations and 6 DRC markers on the database after
-  the second round of the earlier stage, where equiv and frozen pass
-  (`runs/xc_port_t2_eco_route.rst`).
-  No revision has a layout sign-off, views come only from `make signoff`, and
-  `v1.0` is not tagged.
+- `make signoff` of commit 34189a9 (`runs/release_34189a9.rst`) ran from a
+  clean clone from 19:47 UTC. The partition (build x) was routed by 22:57 and
+  its sign-off run ended at 00:01, the top (run x) was routed by 00:09. The
+  top's sign-off run, the project's checks and the fault-deletion ECO of that
+  commit had not ended when this was landed.
+- Build x passes 27 sign-off checks (`runs/xc_port_x_signoff.txt`). Every
+  internal path passes, among them the operand paths inside `u_egress_adapt`
+  that failed build w by -15.7 ps. Setup at SS misses by -10.1 ps on 8
+  endpoints, every one from the input `tx_ready`: its pin stands 70 um east of
+  the output FIFO logic that reads it, the path then runs about 150 um more to
+  the adapter's `info_after` registers, and the capture leaf arrives 31.5 ps
+  before the register that the budget counts from. Hold is +4.6 ps (FF).
+- Build x timed on its global-route estimate and on its extraction
+  (`scripts/parasitics_compare.tcl`): wire capacitance agrees within 1%, and
+  the register clock pins arrive 7.5 to 27.7 ps earlier once extracted. That
+  spread of 20 ps between leaves, not the layer values, is what routing costs
+  the worst paths (11.6 ps on average over the 300 worst).
+- Partition clock pins at the top: the 100 ps that global route seemed to save
+  against routing was a measuring error (the session that read those figures
+  gave the trunk no wire), and the spread came from coupling between three
+  trunk runs that shared the spine. Since a793693 the runs stand apart and the
+  trunk has double spacing. With the trunk routed alone, the six pins read
+  235.1 to 242.4 ps, 7.3 ps apart, against 242.9 to 279.8 ps before
+  (`runs/xc_top_clock_entry.rst`). Not yet routed with the whole top.
+- Port buffers are BUFx4 at both levels (2f8a354, 575268f) and the top's func
+  constraints cut the setup check into the partitions' `scan_in` (becc813); run
+  x is the first routed top with both. The figures of trial pb1 that had judged
+  the port buffers at the top came from the same trunk-less session and are
+  marked so in `runs/runs.csv`.
+- The fault-deletion ECO keeps the old cone and ORs the fault term into it. Its
+  route runs in rounds in a scratch session with held nets as special wires,
+  and a rule check after each round names the nets for the next one. Since
+  270ca7e the router stops after its third pass, and every session stays under
+  8 GB on two threads (a stubborn-tiles pass had reached 17.5 GB), but the
+  stage does not yet end clean on build t2: 81, 36 and 17 new markers after its
+  first three rounds (`runs/xc_port_t2_eco_route.rst`). The release run of
+  34189a9 carries the earlier stage. No revision has a layout sign-off, views
+  come only from `make signoff`, and `v1.0` is not tagged.
 
-![xc_port routed, build w](runs/xc_port_w_route.png)
+![xc_port routed, build x](runs/xc_port_x_route.png)
 
-![xc_port clock tree, build w](runs/xc_port_w_clock.png)
+![xc_port clock tree, build x](runs/xc_port_x_clock.png)
 
 ![xc_top routed, run w](runs/xc_top_w_route.png)
 
@@ -85,11 +78,11 @@ same top). The specification lists it under RTL freeze.
 | throughput, sustained workload | 8.57 blocks per cycle (locked goal 8.55) | 8.571 | `signoff run signoff/xc_top.toml --only design,bench`, run `workload`, commit f03140e | met at RTL |
 | testbench runs on the RTL | all pass | 10 of 10 | same run | met at RTL |
 | coverage | 90% of lines and branches | partition 100% of lines (934), 99.65% of branches (282 of 283) | partition sign-off run, third build of f03140e (`runs/xc_port_signoff.txt`) | met, nothing excluded |
-| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95% | partition sign-off run, third build of f03140e | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95% | partition sign-off runs, third build of f03140e and build x | met |
 | gate-level simulation | every run from three random starts and all ones | partition and top: all 20 pass | sign-off runs, third partition build and top run o | met |
 | RTL against final netlist | every register | both levels: every register matches (`rtl` passes; at the top since one named register per array element, commit f570853) | sign-off runs, third partition build and top run o | met |
-| setup at SS, routed, extracted | WNS 0 | xc_port build w (release run of 1ebe81b): func setup -15.7 ps on 15 of 14,001 endpoints inside `u_egress_adapt` (`operand[415]` to `operand[121]`); build u -8.1 ps (`cfg_addr[7]`), build t -2.1 ps (`tx_ready`) | whole `signoff run signoff/xc_port.toml` on build w (`runs/xc_port_w_signoff.txt`), build u and build t | open |
-| hold, routed | WNS 0 | xc_port build w: +11.7 ps at worst (FF); build u +3.6 ps | same runs | met in the partition |
+| setup at SS, routed, extracted | WNS 0 | xc_port build x (release run of 34189a9): func setup -10.1 ps on 8 of 14,001 endpoints, every one from the input `tx_ready` into `u_egress_adapt/info_after`; every internal path met; build w -15.7 ps inside `u_egress_adapt`, build t -2.1 ps (`tx_ready`) | whole `signoff run signoff/xc_port.toml` on build x (`runs/xc_port_x_signoff.txt`), build w and build t | open |
+| hold, routed | WNS 0 | xc_port build x: +4.6 ps at worst (FF, an SRAM input); build w +11.7 ps | same runs | met in the partition |
 | setup at SS, top | WNS 0 | run w (release run of 1ebe81b, on build w's views): func setup -23.4 ps on 7 endpoints (entry lockup into `u_port3/scan_in[0]`, cut since becc813), output setup -46.5 ps on 187 of 853 outputs through HB3xp67 port buffers (BUFx4 since 2f8a354); run u -25.2 ps | `signoff run signoff/xc_top.toml` on run w, not ended when recorded (`runs/xc_top_w_signoff.txt`) | open |
 | hold at FF, top | WNS 0 | run w: met at SS, TT and FF in both modes (the slack check's only misses are the two setup items); run u met | `signoff run signoff/xc_top.toml` on run w (`runs/xc_top_w_signoff.txt`) | met |
 | insertion delay in the partition | 340 ps (350 at most) | build w: 305.1 ps to the latest sink, earliest 239.7 ps, at SS without derates, routed and extracted; build u 321.3 ps, build t 287.3 ps | `scripts/design_figures.py` of 5243eae, partition part, on build w | met |
@@ -102,10 +95,10 @@ same top). The specification lists it under RTL freeze.
 | SLVT share | at most 32% of cells | build w 14.1% of the partition's cells; top run w 4.7%, 13.3% with six partitions | `scripts/design_figures.py` of 5243eae on build w and run w | met |
 | scan chains | 8 per partition, 16 in the top, every chain shifts | partition build t: all 8 chains of 810 to 811 flops shift a pattern through, 0 wrong and 0 unknown bits; top run p: all 16 chains of 3,073 to 3,076 flops, through the partitions (third build), shift a pattern through | `make checks` in the release run (`check-scan-xc_port`); `make check-scan-xc_top` on run p | met |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit 1acaa6b | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
-| static IR drop | 1% partition, 2% top | partition build w: 0.875% (6.13 mV); top run w: passes (figure not yet written when recorded); top run p: 1.68% at worst | whole sign-off runs on build w and run w; `--only` run on top run p | met in the partition with 12% margin; top met on run w |
-| DRC, LVS | clean | partition build w: DRC pass on 56 of 276 windows, routing pass (0 router violations), LVS pass; top run w: routing pass, LVS pass, DRC not ended when recorded; top run o: DRC pass on 456 of 2,277 windows | whole sign-off run of build w, and of run w as far as it had run | met in the partition on the windows drawn |
+| static IR drop | 1% partition, 2% top | partition build x: 0.875% (6.13 mV); top run w: passes; top run p: 1.68% at worst | whole sign-off runs on build x and run w; `--only` run on top run p | met in the partition with 12% margin; top met on run w |
+| DRC, LVS | clean | partition build x: DRC pass on 56 of 276 windows, routing pass (0 router violations), LVS pass; top run w: routing pass, LVS pass, DRC not ended when recorded; top run o: DRC pass on 456 of 2,277 windows | whole sign-off run of build x, and of run w as far as it had run | met in the partition on the windows drawn |
 | flat timing across the hierarchy | met | build w and run w, extracted, func at SS: setup -54.6 ps on entry-lockup paths into partition scan inputs (cut in func mode since becc813), -37.8 ps off them at `tx4_data[105]` (HB3xp67 port buffers, BUFx4 since 2f8a354); hold +10.1 ps. Build u and run u: hold -13.0 ps at FF | `make check-flat-timing` in the release run of 1ebe81b, fast corner and shift mode not ended when recorded | open |
-| power | | partition 109.2 mW at TT on the workload, 83.3 mW of it internal power | whole sign-off run on build t | estimate |
+| power | | partition 109.1 mW at TT on the workload, 83.2 mW of it internal power | whole sign-off run on build x | estimate |
 
 No open item rests on the sign-off command itself. An earlier 'tool:' row held that
 `[[inserted]]` in `equiv` names ports only, so that the partitions' `scan_in` pins,
