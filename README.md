@@ -61,9 +61,9 @@ The design is **not signed off**.
 
 ![xc_port clock tree, build x](runs/xc_port_x_clock.png)
 
-![xc_top routed, run w](runs/xc_top_w_route.png)
+![xc_top routed, run x](runs/xc_top_x_route.png)
 
-![xc_top clock tree, run w](runs/xc_top_w_clock.png)
+![xc_top clock tree, run x](runs/xc_top_x_clock.png)
 
 The RTL is frozen at commit f03140e, `ROUNDS` = 4: 68,164 synthesized cells per
 partition, 40,059 in the top besides the partitions, 449,043 in all. The routed
