@@ -383,6 +383,11 @@ available memory before it started, and the edit step waited 41 minutes for it.
      - 117, 49, 47, 23
      - 17: corner spacing 8, end-of-line 4, short 5
      - 11 min, 5.1 GB
+   * - 3
+     - 17 (3), 110
+     - 85, 45, 39, 33
+     - 11: corner spacing 7, end-of-line 4
+     - 5 min 40 s, 3.8 GB
 
 The checks took 7 to 9 minutes at 5.0 to 5.3 GB, and the splice and tile list
 under a minute at 2.6 GB at most. Every splice kept the other nets' wires exactly
@@ -394,7 +399,8 @@ again for short and spacing markers: 11 after round 1 and 13 after round 2::
     [INFO FLW-1006] ECO: unchanged nets rerouted so far 13
 
 Round 3 (17 nets, 110 blockages) was started and then stopped by process id
-before its router passes ended, to leave time for this record.
+before its router passes ended, to leave time for this record. It ran to its end
+later (below).
 
 Every session of the stage stayed under 8 GB on two threads: the router's passes
 0 to 3 at 7.7 GB for the 200 changed nets and 5.1 GB at most for a repair round,
@@ -404,13 +410,127 @@ router still applies no corner-spacing or end-of-line rule against the special
 wires next to a new path, so each round finds such markers along the new paths
 of its nets.
 
+Round 3
+~~~~~~~
+
+Round 3 ran again from the files that round 2 left (its spliced database, DEF and
+list of 14 nets), with ``make eco-fault-route ECO_ROUNDS=3 NUM_CORES=2`` under
+``nice -n 10``. The target clears the stage's files only when its rounds start at
+0, so a later round resumes on them. The route took the 14 nets and the 3 held
+signal nets of round 2's shorts (``net1251``, ``u_egress_adapt/net21161`` and
+``u_egress_write/net19875``), with 84,676 held nets and 110 blockages. All 33
+violations left after pass 3 lie between a routed net and a blockage (end-of-line
+keep-out 21, short 9, metal spacing 3). The splice kept every other net exactly
+(84,477 compared, 0 different), and the check then ended the stage::
+
+    [INFO FLW-1005] ECO check: 11 tiles, 11 new markers on rerouted nets, 7 nets to mend; 0 markers as in the start database
+    [INFO FLW-1006] ECO: unchanged nets rerouted so far 16
+    ECO: new rule markers after round 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - session of round 3
+     - time
+     - peak
+   * - route of 17 nets, passes 0 to 3
+     - 5 min 40 s
+     - 3.8 GB
+   * - splice and tile list
+     - 25 s
+     - 0.6 GB
+   * - base check of the tiles not yet known
+     - 26 s
+     - 2.9 GB
+   * - check of the spliced database
+     - 3 min 27 s
+     - 4.8 GB
+
+The peaks are resident sizes sampled every 5 s. The round took 10 minutes, with
+21 to 46 GB available beside the release run.
+
+The 11 markers stand at 8 places. Held nets are the nets that round 3 kept as
+special wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place (um), layer
+     - rule
+     - routed net, shape
+     - other net
+     - checks
+   * - 47.219 25.974, M2
+     - corner spacing
+     - ``u_egress_write/_0661_`` (changed), via on ``eco_cell1/A``
+     - ``net31108`` (held), wire end
+     - rounds 1 to 3
+   * - 114.364 19.260, M2
+     - corner spacing
+     - ``u_egress_adapt/net23180`` (unchanged, rerouted), via on ``_65748_/B``
+     - ``u_egress_adapt/net19145`` (held), via on ``_65748_/C``
+     - rounds 1 to 3
+   * - 98.591 28.746, M2
+     - corner spacing
+     - ``u_egress_adapt/net15142`` (unchanged, rerouted), via on ``_75360_/A``
+     - ``u_egress_adapt/net23284`` (held), wire end
+     - rounds 1 and 3, 36 nm lower in round 2
+   * - 98.885 24.336, M4
+     - end-of-line spacing 1, keep-out 3
+     - ``u_egress_adapt/net15142``, M4 wire end
+     - ``u_egress_adapt/net15141`` (held)
+     - round 3
+   * - 102.749 27.702, M2
+     - corner spacing
+     - ``u_egress_adapt/net21161`` (unchanged, routed again for a short), via on ``_74444_/A1``
+     - ``u_egress_adapt/_28916_`` (held), via on ``_74444_/B``
+     - round 3
+   * - 106.588 32.022, M2
+     - corner spacing
+     - ``u_egress_adapt/net21161``, via on ``_52147_/A1``
+     - ``u_egress_adapt/_07342_`` (held), via on ``_52147_/B``
+     - round 3
+   * - 190.630 27.936, M2
+     - corner spacing
+     - ``u_egress_write/_0697_`` (changed), via on ``_4422_/C``
+     - ``u_egress_write/_0714_`` (changed, held in round 3), via on ``_4422_/D``
+     - round 3
+   * - 190.602 29.255, M3
+     - corner spacing
+     - ``u_egress_write/_0654_`` (changed), via stack on ``_4475_/B``
+     - ``u_egress_write/net19926`` (held), wire end
+     - round 3
+
+Seven of the eight places are at pin access. The routed net's via from M1 sits
+on its pin, and the other net's via or wire end lies diagonally within the
+corner spacing, four times on the next pin of the same cell. The router chooses
+its access points with the other net as a special wire, against which it applies
+no corner-spacing rule, and a blockage cannot move an access via. In round 3 it
+kept the vias of ``_0661_``, ``net23180``, ``net15142`` and ``_0697_`` on their
+pins and reported shorts with the blockages there instead, and the first two
+markers have stood at the same place since round 1. Sign-off's routing check read the
+first one on round 1 of commit 0bb8146 as well. A further round of blockages
+would not clear them.
+
+We judge that these would clear if the other net of a pin-access marker were
+routed again in the same session (the 6 held signal nets above and
+``_0714_``), as the stage already does for shorts, so that the router chooses
+both accesses as ordinary nets and keeps the corner spacing between them. The
+shorts of round 2 went that way: their 3 held nets were routed again in round 3
+and no short is left, although ``net21161`` met two held neighbours at its own
+pins. This should stay limited to pin-access markers, since routing the held
+nets of every marker again moved the markers on in the first run. The M4
+end-of-line place lies on a wire end along a new path, which a blockage moves in
+the next round as in rounds 1 and 2. The code was not changed, so neither was
+tried.
+
 What still fails
 ~~~~~~~~~~~~~~~~
 
-- The stage has not ended clean on build t2. After round 2 the check reads 17
-  new markers, and its last round (round 3) did not run to its end, so whether
-  the stage as committed ends clean or fails with ``ECO: new rule markers after
-  round 3`` is open. No way was found to make the router apply corner-spacing and
+- The stage has not ended clean on build t2. Round 3, its last, left 11 new
+  markers and the stage failed with ``ECO: new rule markers after round 3``.
+  Seven of their eight places are pin-access conflicts that blockages do not
+  move. No way was found to make the router apply corner-spacing and
   end-of-line rules against held wires without the memory of ordinary nets or of
   blockages for every held shape.
 - No sign-off ran on a database of this work, since no round ended clean, so the
