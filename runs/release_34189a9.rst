@@ -111,3 +111,15 @@ Build t missed on the same path by -2.1 ps and builds u and w passed it. The fix
 belongs to the floorplan: the logic that reads ``tx_ready`` placed by the pin, or
 the pin moved to that logic, and the capture leaf kept at the mean arrival. Neither
 has been tried.
+
+Moving the input buffer of ``tx_ready`` alone to its pin on build x's global-route
+database, followed by detailed placement, took the worst ``tx_ready`` path from
+-14.0 to -2.9 ps on placement parasitics: the port's own delay fell from 41.2 to
+6.7 ps. Trial v_pin then moved every one of the partition's 721 port buffers to
+its pin after global placement, from build x's floorplan. That made placement far
+worse. After the placement repair, on placement parasitics with the 25 ps margin
+of the constraints before the tree, it read -260.9 ps and -187,615 ps of TNS
+against build x's -38.2 ps and -7,079 ps at the same stage, and the ``tx_ready``
+paths -132.4 ps against -32.7 ps. Why was not read. The trial was stopped after
+placement and the change was not kept. A narrower change (the buffers of the
+handshake ports only, or those placed far from their pins) has not been tried.
