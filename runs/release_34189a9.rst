@@ -27,8 +27,15 @@ partition build x and its top run x.
      - 20:44 to 21:11
    * - top global route (0 overflow)
      - 21:11 to 21:30
-   * - top detailed route (10 threads)
-     - from 22:57
+   * - top detailed route (10 threads, 18.0 GB)
+     - 22:57 to 00:09
+   * - top routed ECO (11 threshold-voltage swaps, 9 slew drivers made SLVT) and
+       final stage on the routed views
+     - 00:09 to about 00:20
+   * - fault-deletion ECO of the partition (the stage of 34189a9)
+     - from 00:09
+   * - top sign-off run (``-j 4``) and the project's checks
+     - from about 00:20
 
 Build x
 -------
@@ -44,6 +51,44 @@ Every internal path passes, among them the operand paths inside
 the input ``tx_ready``. Hold is +4.6 ps at worst (FF, an SRAM input), IR drop
 0.875%, sign-off's clock latency 259.4 ps with 48.9 ps of skew, mutants 96.7% and
 95%, power 109.1 mW at TT, utilization 54.2%.
+
+Run x
+-----
+
+The flow read the routed top at -0.87 ps of setup and -1.51 ps of TNS before its
+threshold-voltage ECO and +1.02 ps after it, with hold at +2.42 ps (run w: -49.1
+ps at ``tx4_data[105]``). The top's sign-off run had not ended when this was
+recorded (``runs/xc_top_x_signoff.txt``):
+
+- every slack item passes, in func and shift mode at SS, TT and FF, and the run
+  fails the item only because nothing fails under the pending row of run w's
+  setup misses any more; the row is removed. Hold is +7.2 ps at FF. The BUFx4
+  port buffers and the cut into ``scan_in`` were the two fixes of that row;
+- clocks misses on one of 10,181 clock pins at TT: 63.1 ps of slew against
+  60 ps at ``u_assigner/client_table[1][27]``. Run w did not miss it, and the
+  leaf that drives it has not been read;
+- equiv, LVS, electrical, power and coverage pass; drc, mutants, gatesim, rtl,
+  routing and IR had not ended.
+
+The project's checks on build x and run x, as far as they had run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-scan-xc_port``
+     - PASS, all 8 chains of 810 and 811 flops
+   * - ``check-figures``, partition part
+     - insertion 282.4 ps (earliest 237.8 ps), 44.6 ps of skew over 6,501
+       sinks, utilization 54.2%, SLVT 11.6%
+   * - ``check-figures``, top part
+     - partition clock pins 267.8 to 270.6 ps, 2.8 ps apart; SLVT 4.5% of the
+       top's cells and 11.0% with six partitions
+
+The six pins now lie within 2.8 ps of each other but still 18 to 21 ps over
+250 ps. This run has the trunk of 34189a9; the trunk whose spine runs stand apart
+(a793693) has been routed only alone.
 
 Global route against extraction
 -------------------------------

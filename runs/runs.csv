@@ -88,3 +88,4 @@ xc_port_t2_eco_9,xc_port,220.1x110.2,5 ECO route (stopped in round 0),,,,,226 ro
 xc_port_t2_eco_10,xc_port,220.1x110.2,5 ECO route rounds (stopped in round 3),,,,,"81, 36, 17 new check markers after rounds 0 to 2",,,,commit 79bcebd on the edits of c69d340 with two threads: held signal nets of short and spacing markers routed again and corner-spacing and end-of-line markers as blockages; every session under 8 GB
 xc_port_x,xc_port,220.1x110.2,6 final (release run of 34189a9),-10.1,-25.6,4.6,0,0,12660 incl. 2809 macros,54.2,81195,sign-off at SS after the routed threshold-voltage ECO (19 swaps; -11.8 ps and -116.1 ps of TNS before it); 8 endpoints from the input tx_ready into u_egress_adapt/info_after; every internal path passes; 27 checks pass
 xc_port_v_pin,xc_port,220.1x110.2,3_6 place repair (trial on build x's floorplan),-260.9,-187615.5,,,,,,,every one of 721 port buffers moved to its pin after global placement; build x at the same stage -38.2 ps and -7079.3 ps (OpenSTA at SS on placement parasitics with the 25 ps pre-tree margin); tx_ready paths -132.4 ps against -32.7 ps; change not kept
+xc_top_x,xc_top,680.4x320.5,6 final (release run of 34189a9),,,7.2,0,,,,44732,on build x's views; every slack item passes at SS TT and FF in both modes (the flow read -0.87 ps before its 11 swaps); clock slew 63.1 ps at TT on one of 10181 clock pins (60 ps); partition clock pins 267.8 to 270.6 ps; sign-off not ended when recorded

@@ -83,16 +83,16 @@ same top). The specification lists it under RTL freeze.
 | RTL against final netlist | every register | both levels: every register matches (`rtl` passes; at the top since one named register per array element, commit f570853) | sign-off runs, third partition build and top run o | met |
 | setup at SS, routed, extracted | WNS 0 | xc_port build x (release run of 34189a9): func setup -10.1 ps on 8 of 14,001 endpoints, every one from the input `tx_ready` into `u_egress_adapt/info_after`; every internal path met; build w -15.7 ps inside `u_egress_adapt`, build t -2.1 ps (`tx_ready`) | whole `signoff run signoff/xc_port.toml` on build x (`runs/xc_port_x_signoff.txt`), build w and build t | open |
 | hold, routed | WNS 0 | xc_port build x: +4.6 ps at worst (FF, an SRAM input); build w +11.7 ps | same runs | met in the partition |
-| setup at SS, top | WNS 0 | run w (release run of 1ebe81b, on build w's views): func setup -23.4 ps on 7 endpoints (entry lockup into `u_port3/scan_in[0]`, cut since becc813), output setup -46.5 ps on 187 of 853 outputs through HB3xp67 port buffers (BUFx4 since 2f8a354); run u -25.2 ps | `signoff run signoff/xc_top.toml` on run w, not ended when recorded (`runs/xc_top_w_signoff.txt`) | open |
-| hold at FF, top | WNS 0 | run w: met at SS, TT and FF in both modes (the slack check's only misses are the two setup items); run u met | `signoff run signoff/xc_top.toml` on run w (`runs/xc_top_w_signoff.txt`) | met |
-| insertion delay in the partition | 340 ps (350 at most) | build w: 305.1 ps to the latest sink, earliest 239.7 ps, at SS without derates, routed and extracted; build u 321.3 ps, build t 287.3 ps | `scripts/design_figures.py` of 5243eae, partition part, on build w | met |
-| skew in the partition | 80 ps | build w: 65.4 ps over 6,501 register, latch and SRAM clock pins; build u 61.5 ps | same | met |
-| top clock: pin to partition clock pins | 250 ps, the six within 10 ps (specification) | run w, routed and extracted, SS without derates, clock port driven ideally: 261.3 to 280.5 ps, 19.1 ps apart (the middle column latest); run t 290.0 to 303.1 ps | `scripts/design_figures.py` of 5243eae, top part, on run w with build w's view (measured by `make check-figures` since 5243eae) | open |
+| setup at SS, top | WNS 0 | run x (release run of 34189a9, on build x's views): every slack item of the top passes in func and shift mode at SS, TT and FF (sign-off reports that nothing fails under the former slack row); run w -46.5 ps at the outputs (HB3xp67 port buffers) | `signoff run signoff/xc_top.toml` on run x, drc not ended when recorded (`runs/xc_top_x_signoff.txt`) | met on run x |
+| hold at FF, top | WNS 0 | run x: +7.2 ps at FF, +11.5 ps at SS; run w met | same run | met |
+| insertion delay in the partition | 340 ps (350 at most) | build x: 282.4 ps to the latest sink, earliest 237.8 ps, at SS without derates, routed and extracted; build w 305.1 ps | `make check-figures` in the release run of 34189a9 | met |
+| skew in the partition | 80 ps | build x: 44.6 ps over 6,501 register, latch and SRAM clock pins; build w 65.4 ps | same | met |
+| top clock: pin to partition clock pins | 250 ps, the six within 10 ps (specification) | run x, routed and extracted, SS without derates: 267.8 to 270.6 ps, 2.8 ps apart; run w 261.3 to 280.5 ps. The trunk of a793693 (spine runs apart, double spacing) read 235.1 to 242.4 ps routed alone on trial v_ce1 and has not been routed with the whole top | `make check-figures` in the release run of 34189a9; `scripts/trunk_route.tcl` (`runs/xc_top_clock_entry.rst`) | spread met, 250 ps open |
 | insertion and skew across the hierarchy | 600 ps, 100 ps | run w with build w: 542.6 ps to the latest sink (earliest 461.8 ps), 80.7 ps of skew; each partition in place 58.5 ps; run u 582.9 ps and 258.8 ps | `make check-figures` of 1ebe81b in the release run (`runs/release_1ebe81b.rst`) | met |
 | partition size | locked 140,000 cells | 69,066 synthesized cells, 83,855 placed (build t) | whole sign-off run on build t | met |
 | top size | locked 36,000 x 1.5 | 39,861 synthesized | top sign-off run, run o (`size` passes) | met |
-| partition outline | 1:2, 54% routed | 220.10 x 110.16 um; build w 53.6% (12,625 of 23,538 um2), build t 54.4% | `scripts/design_figures.py` of 5243eae on build w; sign-off on build t | met |
-| SLVT share | at most 32% of cells | build w 14.1% of the partition's cells; top run w 4.7%, 13.3% with six partitions | `scripts/design_figures.py` of 5243eae on build w and run w | met |
+| partition outline | 1:2, 54% routed | 220.10 x 110.16 um; build x 54.2% (12,750 of 23,538 um2) | `make check-figures` in the release run of 34189a9; sign-off on build x | met |
+| SLVT share | at most 32% of cells | build x 11.6% of the partition's cells; top run x 4.5%, 11.0% with six partitions | `make check-figures` in the release run of 34189a9 | met |
 | scan chains | 8 per partition, 16 in the top, every chain shifts | partition build t: all 8 chains of 810 to 811 flops shift a pattern through, 0 wrong and 0 unknown bits; top run p: all 16 chains of 3,073 to 3,076 flops, through the partitions (third build), shift a pattern through | `make checks` in the release run (`check-scan-xc_port`); `make check-scan-xc_top` on run p | met |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit 1acaa6b | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
 | static IR drop | 1% partition, 2% top | partition build x: 0.875% (6.13 mV); top run w: passes; top run p: 1.68% at worst | whole sign-off runs on build x and run w; `--only` run on top run p | met in the partition with 12% margin; top met on run w |
@@ -163,6 +163,7 @@ side, beside the whole flow at a lower priority.
 
 | run | whole run | flow steps in sequence | sign-off runs | memory |
 |---|---|---|---|---|
+| `.ci/run`, clean clone of d9d3dbb, beside the release run's top sign-off, checks and ECO stage | 20.8 min to its log's last line; no step failed (the exit status was not kept) | not measured | top mutants 1,242 s | not measured |
 | `.ci/run`, clean clone of 575268f, beside the release run's top sign-off and checks | 20.5 min, pass | not measured | top mutants 19.6 min | not measured |
 | `.ci/run`, clean clone of af497da, beside the release run's synthesis and placement and a partition-size route of 22 GB | 19.9 min, pass | 19.6 min | top 19.9 min (mutants 19.9 min of it), partition 10.2 min, side by side | 5.6 GB largest process |
 | `.ci/run`, clean clone of 6d1da7f, beside the release run's partition route | 35.5 min, pass | not measured | top mutants 26.6 min; partition mutants 7.4 min | 5.6 GB largest process |
