@@ -65,8 +65,10 @@ recorded (``runs/xc_top_x_signoff.txt``):
   setup misses any more; the row is removed. Hold is +7.2 ps at FF. The BUFx4
   port buffers and the cut into ``scan_in`` were the two fixes of that row;
 - clocks misses on one of 10,181 clock pins at TT: 63.1 ps of slew against
-  60 ps at ``u_assigner/client_table[1][27]``. Run w did not miss it, and the
-  leaf that drives it has not been read;
+  60 ps at ``u_assigner/client_table[1][27]``. Its leaf buffer
+  ``clkbuf_leaf_707_clk_regs`` (BUFx8) drives four registers spread 129 um
+  apart along the spine, this one 85 um east of the buffer. Run w did not miss
+  it;
 - equiv, LVS, electrical, power and coverage pass; drc, mutants, gatesim, rtl,
   routing and IR had not ended.
 
