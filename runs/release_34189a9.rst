@@ -33,9 +33,9 @@ partition build x and its top run x.
        final stage on the routed views
      - 00:09 to about 00:20
    * - fault-deletion ECO of the partition (the stage of 34189a9)
-     - from 00:09
+     - 00:09 to 01:07, ended by the kernel's memory killer in round 1
    * - top sign-off run (``-j 4``) and the project's checks
-     - from about 00:20
+     - from about 00:20, not ended at 01:15
 
 Build x
 -------
@@ -69,8 +69,8 @@ recorded (``runs/xc_top_x_signoff.txt``):
   ``clkbuf_leaf_707_clk_regs`` (BUFx8) drives four registers spread 129 um
   apart along the spine, this one 85 um east of the buffer. Run w did not miss
   it;
-- equiv, LVS, electrical, power and coverage pass; drc, mutants, gatesim, rtl,
-  routing and IR had not ended.
+- equiv, LVS, electrical, power, coverage, IR, routing, gatesim and rtl pass;
+  drc and mutants had not ended at 01:15.
 
 The project's checks on build x and run x, as far as they had run:
 
@@ -84,12 +84,25 @@ The project's checks on build x and run x, as far as they had run:
    * - ``check-figures``, partition part
      - insertion 282.4 ps (earliest 237.8 ps), 44.6 ps of skew over 6,501
        sinks, utilization 54.2%, SLVT 11.6%
+   * - ``check-reset-x``
+     - PASS, 0 unknown samples at each of three ``reg_clk`` phases
    * - ``check-figures``, top part
-     - partition clock pins 267.8 to 270.6 ps, 2.8 ps apart; SLVT 4.5% of the
-       top's cells and 11.0% with six partitions
+     - FAIL on the partition clock pins alone: 267.8 to 270.6 ps, 2.8 ps apart,
+       against 250 ps; across the hierarchy 541.2 ps to the latest sink
+       (earliest 459.7 ps) and 81.5 ps of skew, each partition in place 51.4 ps;
+       SLVT 4.5% of the top's cells and 11.0% with six partitions
+   * - ``check-scan-xc_top``, ``check-flat-timing``
+     - not ended at 01:15
 
 The six pins now lie within 2.8 ps of each other but still 18 to 21 ps over
-250 ps. This run has the trunk of 34189a9; the trunk whose spine runs stand apart
+250 ps.
+
+The fault-deletion ECO of 34189a9 routed its first round on build x (201 nets, no
+router violation, 0 of 81,838 other nets changed) and its check named 52 new
+markers. Its second round, which keeps 43 held nets ordinary, was ended by the
+kernel's memory killer at 9.9 GB while the top's sign-off run and two flat-timing
+sessions filled the machine. The stage of 270ca7e, which bounds the router, has
+not run on build x. This run has the trunk of 34189a9; the trunk whose spine runs stand apart
 (a793693) has been routed only alone.
 
 Global route against extraction

@@ -21,8 +21,11 @@ The design is **not signed off**.
 - `make signoff` of commit 34189a9 (`runs/release_34189a9.rst`) ran from a
   clean clone from 19:47 UTC. The partition (build x) was routed by 22:57 and
   its sign-off run ended at 00:01, the top (run x) was routed by 00:09. The
-  top's sign-off run, the project's checks and the fault-deletion ECO of that
-  commit had not ended when this was landed.
+  fault-deletion ECO of that commit (the stage before 270ca7e) was ended by the
+  kernel's memory killer at 01:07 in its second round, beside the top's
+  sign-off run and flat timing, so the run makes no ECO revision and fails. The
+  top's sign-off run (drc, mutants) and flat timing had not ended when this was
+  landed.
 - Build x passes 27 sign-off checks (`runs/xc_port_x_signoff.txt`). Every
   internal path passes, among them the operand paths inside `u_egress_adapt`
   that failed build w by -15.7 ps. Setup at SS misses by -10.1 ps on 8
@@ -88,12 +91,12 @@ same top). The specification lists it under RTL freeze.
 | insertion delay in the partition | 340 ps (350 at most) | build x: 282.4 ps to the latest sink, earliest 237.8 ps, at SS without derates, routed and extracted; build w 305.1 ps | `make check-figures` in the release run of 34189a9 | met |
 | skew in the partition | 80 ps | build x: 44.6 ps over 6,501 register, latch and SRAM clock pins; build w 65.4 ps | same | met |
 | top clock: pin to partition clock pins | 250 ps, the six within 10 ps (specification) | run x, routed and extracted, SS without derates: 267.8 to 270.6 ps, 2.8 ps apart; run w 261.3 to 280.5 ps. The trunk of a793693 (spine runs apart, double spacing) read 235.1 to 242.4 ps routed alone on trial v_ce1 and has not been routed with the whole top | `make check-figures` in the release run of 34189a9; `scripts/trunk_route.tcl` (`runs/xc_top_clock_entry.rst`) | spread met, 250 ps open |
-| insertion and skew across the hierarchy | 600 ps, 100 ps | run w with build w: 542.6 ps to the latest sink (earliest 461.8 ps), 80.7 ps of skew; each partition in place 58.5 ps; run u 582.9 ps and 258.8 ps | `make check-figures` of 1ebe81b in the release run (`runs/release_1ebe81b.rst`) | met |
+| insertion and skew across the hierarchy | 600 ps, 100 ps | run x with build x: 541.2 ps to the latest sink (earliest 459.7 ps), 81.5 ps of skew; each partition in place 51.4 ps; run w 542.6 ps and 80.7 ps | `make check-figures` in the release run of 34189a9 (`runs/release_34189a9.rst`), which fails on the partition clock pins only | met |
 | partition size | locked 140,000 cells | 69,066 synthesized cells, 83,855 placed (build t) | whole sign-off run on build t | met |
 | top size | locked 36,000 x 1.5 | 39,861 synthesized | top sign-off run, run o (`size` passes) | met |
 | partition outline | 1:2, 54% routed | 220.10 x 110.16 um; build x 54.2% (12,750 of 23,538 um2) | `make check-figures` in the release run of 34189a9; sign-off on build x | met |
 | SLVT share | at most 32% of cells | build x 11.6% of the partition's cells; top run x 4.5%, 11.0% with six partitions | `make check-figures` in the release run of 34189a9 | met |
-| scan chains | 8 per partition, 16 in the top, every chain shifts | partition build t: all 8 chains of 810 to 811 flops shift a pattern through, 0 wrong and 0 unknown bits; top run p: all 16 chains of 3,073 to 3,076 flops, through the partitions (third build), shift a pattern through | `make checks` in the release run (`check-scan-xc_port`); `make check-scan-xc_top` on run p | met |
+| scan chains | 8 per partition, 16 in the top, every chain shifts | partition build x: all 8 chains of 810 to 811 flops shift a pattern through, 0 wrong and 0 unknown bits; top run p: all 16 chains of 3,073 to 3,076 flops, through the partitions (third build), shift a pattern through | `make checks` in the release run (`check-scan-xc_port`); `make check-scan-xc_top` on run p | met |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit 1acaa6b | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
 | static IR drop | 1% partition, 2% top | partition build x: 0.875% (6.13 mV); top run w: passes; top run p: 1.68% at worst | whole sign-off runs on build x and run w; `--only` run on top run p | met in the partition with 12% margin; top met on run w |
 | DRC, LVS | clean | partition build x: DRC pass on 56 of 276 windows, routing pass (0 router violations), LVS pass; top run w: routing pass, LVS pass, DRC not ended when recorded; top run o: DRC pass on 456 of 2,277 windows | whole sign-off run of build x, and of run w as far as it had run | met in the partition on the windows drawn |
