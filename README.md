@@ -100,7 +100,7 @@ same top). The specification lists it under RTL freeze.
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit 1acaa6b | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
 | static IR drop | 1% partition, 2% top | partition build x: 0.875% (6.13 mV); top run w: passes; top run p: 1.68% at worst | whole sign-off runs on build x and run w; `--only` run on top run p | met in the partition with 12% margin; top met on run w |
 | DRC, LVS | clean | partition build x: DRC pass on 56 of 276 windows, routing pass (0 router violations), LVS pass; top run w: routing pass, LVS pass, DRC not ended when recorded; top run o: DRC pass on 456 of 2,277 windows | whole sign-off run of build x, and of run w as far as it had run | met in the partition on the windows drawn |
-| flat timing across the hierarchy | met | build w and run w, extracted, func at SS: setup -54.6 ps on entry-lockup paths into partition scan inputs (cut in func mode since becc813), -37.8 ps off them at `tx4_data[105]` (HB3xp67 port buffers, BUFx4 since 2f8a354); hold +10.1 ps. Build u and run u: hold -13.0 ps at FF | `make check-flat-timing` in the release run of 1ebe81b, fast corner and shift mode not ended when recorded | open |
+| flat timing across the hierarchy | met | build x and run x: not ended when this was landed. Build w and run w, extracted, func at SS: setup -54.6 ps on entry-lockup paths into partition scan inputs (cut in func mode since becc813), -37.8 ps off them at `tx4_data[105]` (HB3xp67 port buffers, BUFx4 since 2f8a354); hold +10.1 ps. Build u and run u: hold -13.0 ps at FF | `make check-flat-timing` in the release run of 1ebe81b, fast corner and shift mode not ended when recorded | open |
 | power | | partition 109.1 mW at TT on the workload, 83.2 mW of it internal power | whole sign-off run on build x | estimate |
 
 No open item rests on the sign-off command itself. An earlier 'tool:' row held that
