@@ -46,17 +46,22 @@ The design is **not signed off**.
   235.1 to 242.4 ps, 7.3 ps apart, against 242.9 to 279.8 ps before
   (`runs/xc_top_clock_entry.rst`). Not yet routed with the whole top.
 - Port buffers are BUFx4 at both levels (2f8a354, 575268f) and the top's func
-  constraints cut the setup check into the partitions' `scan_in` (becc813); run
-  x is the first routed top with both. The figures of trial pb1 that had judged
-  the port buffers at the top came from the same trunk-less session and are
-  marked so in `runs/runs.csv`.
+  constraints cut the setup check into the partitions' `scan_in` (becc813). Run
+  x, the first routed top with both, passes every slack item at SS, TT and FF
+  in both modes (run w: -46.5 ps at the outputs), with hold +7.2 ps at FF
+  (`runs/xc_top_x_signoff.txt`). It misses clock slew at TT on one of 10,181
+  clock pins (63.1 ps against 60 ps), behind a BUFx8 leaf over four registers
+  129 um apart. The figures of trial pb1 that had judged the port buffers at
+  the top came from the same trunk-less session and are marked so in
+  `runs/runs.csv`.
 - The fault-deletion ECO keeps the old cone and ORs the fault term into it. Its
   route runs in rounds in a scratch session with held nets as special wires,
   and a rule check after each round names the nets for the next one. Since
   270ca7e the router stops after its third pass, and every session stays under
   8 GB on two threads (a stubborn-tiles pass had reached 17.5 GB), but the
-  stage does not yet end clean on build t2: 81, 36 and 17 new markers after its
-  first three rounds (`runs/xc_port_t2_eco_route.rst`). The release run of
+  stage does not yet end clean on build t2: 81, 36, 17 and 11 new markers
+  after its four rounds, the last 11 at pin access beside held neighbours
+  (`runs/xc_port_t2_eco_route.rst`). The release run of
   34189a9 carries the earlier stage. No revision has a layout sign-off, views
   come only from `make signoff`, and `v1.0` is not tagged.
 
