@@ -61,7 +61,7 @@ load_ff = 5.0
 
 [[goal]]
 figure = "bench_blocks_per_cycle"
-min = 8.55
+min = 8.57
 
 [[goal]]
 figure = "die_area_um2"

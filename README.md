@@ -83,7 +83,7 @@ same top). The specification lists it under RTL freeze.
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput, sustained workload | 8.57 blocks per cycle (locked goal 8.55) | 8.571 | `signoff run signoff/xc_top.toml --only design,bench`, run `workload`, commit f03140e | met at RTL |
+| throughput, sustained workload | 8.57 blocks per cycle | 8.571 | `signoff run signoff/xc_top.toml --only design,bench`, run `workload`, commit f03140e | met at RTL |
 | testbench runs on the RTL | all pass | 10 of 10 | same run | met at RTL |
 | coverage | 90% of lines and branches | partition 100% of lines (934), 99.65% of branches (282 of 283) | partition sign-off run, third build of f03140e (`runs/xc_port_signoff.txt`) | met, nothing excluded |
 | mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95% | partition sign-off runs, third build of f03140e and build x | met |
