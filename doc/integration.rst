@@ -364,8 +364,10 @@ state.
 Edge R is the first ``clk`` or ``reg_clk`` edge at which the synchronizer captures
 the pin high again. The minimum lengths cover the synchronizers, the reset pipeline
 to the partitions and the register handshake (specification, section Clocks and
-resets). A register request is acknowledged only while both domains are out of
-reset.
+resets). ``reg_ack`` does not rise while the front end sees either domain in
+reset. A register request whose ``reg_ack`` has not risen when the core enters
+reset is carried out after the core leaves reset, and one whose ``reg_ack`` has
+risen is never carried out again (interface, section Register access).
 
 Scan
 ----

@@ -142,8 +142,13 @@ Outbound link
 A transfer happens at a rising edge of ``clk`` with ``tx<k>_valid`` and
 ``tx<k>_ready`` both high. ``tx<k>_data`` and ``tx<k>_round`` hold while
 ``tx<k>_valid`` is high and ``tx<k>_ready`` low. Transfers come in calendar
-order, ``tx<k>_round`` on every tenth. ``tx<k>_ready`` may follow any pattern;
-the client streams track it within the band of the specification.
+order, ``tx<k>_round`` on every tenth. ``tx<k>_ready`` may follow any pattern.
+The client streams keep within the band of the specification at a line within
+100 ppm of 10 transfers in 14 cycles, for every ready pattern that repeats from
+one outbound round to the next and for patterns that vary within the limits
+given there (specification, section Egress adaptation, Range). Beyond them a
+client drops two rounds (error block, overflow) or sends the error block inside
+a packet (underflow), and adapts again.
 
 Each outbound block is one of: a block of the client's stream in order, an idle
 block inserted in the client's gap, the error block (slot without a client or
@@ -157,16 +162,24 @@ Register access
 The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
 stable, waits for ``reg_ack``, takes ``reg_rdata``, drops ``reg_req`` and waits
 for ``reg_ack`` to fall before the next request. Requests are handled one at a
-time, in order. A request is acknowledged only while both domains are out of
-reset; a request made in the first ``reg_clk`` cycle after ``reg_rst_n`` is
-released is handled normally.
+time, in order, and each gets exactly one ``reg_ack``, with the data of its own
+access. ``reg_ack`` does not rise while the front end sees either domain in
+reset, and once high it stays high until ``reg_req`` falls. A request whose
+``reg_ack`` has not risen when the core enters reset is carried out after the
+core leaves reset (specification, section Clocks and resets). A ``reg_ack``
+that rises before the core leaves reset therefore comes from an access made
+before the reset, whose effect the reset has cleared, and a later one from an
+access made after it. A request made in the first ``reg_clk`` cycle after
+``reg_rst_n`` is released is handled normally.
 
 Latency from ``reg_req`` sampled high to ``reg_ack`` high is one ``reg_clk``
 edge (input register) and two ``clk`` edges (synchronizer) to reach the core,
 the access time in ``clk`` cycles (2 for a top register, 8 for a partition
 register, 16 for a command, up to the swap for a commit), then two ``reg_clk``
-edges (synchronizer) and the output register back. ``reg_ack`` falls the same way after
-``reg_req`` falls.
+edges (synchronizer) and the output register back. ``reg_ack`` falls at the
+first ``reg_clk`` edge that samples ``reg_req`` low. The front end passes the
+next request to the core only once it sees the core acknowledge of the previous
+one fallen, from the third or fourth ``reg_clk`` edge after ``reg_ack`` rose.
 
 Registers
 ---------
@@ -305,8 +318,13 @@ Where requests meet
        before its first word is written again, and the egress reads a block
        from three cycles after its write until one cycle before it is written
        again (the wrapper's model returns X for such a read)
-   * - inbound transfer or register request while its domain is in reset
-     - ignored; ``tx<k>_valid`` and ``reg_ack`` stay low
+   * - inbound transfer while the core is in reset
+     - ignored; ``tx<k>_valid`` stays low
+   * - register request while the front end is in reset
+     - ignored; ``reg_ack`` stays low
+   * - register request while only the core is in reset
+     - held, and carried out after the core leaves reset; ``reg_ack`` stays low
+       until then
 
 ECO revision
 ------------

@@ -117,28 +117,53 @@ edge A+5 and first leave it at edge R+5.
      - while the core is in reset (below)
 
 ``reg_clk`` domain. The second synchronizer stage is the reset of the front
-end. ``reg_ack`` is a register with reset, low from edge A+3 of ``reg_clk``
-until a request is acknowledged after edge R+3. The core's reset state (the
-top reset register) passes to ``reg_clk`` through two stages and holds
-``reg_ack`` low while the core is in reset.
+end. ``reg_ack``, ``reg_rdata`` and the front end's request to the core are
+registers with reset, low from edge A+3 of ``reg_clk``.
+
+Register handshake across a core reset. The front end keeps the state of the
+handshake, since the core half keeps none across its reset. The core's reset
+state (the top reset register) passes to ``reg_clk`` through two stages as
+core ready. The front end takes the core acknowledge only at a ``reg_clk``
+edge at which core ready is high. At that edge it raises ``reg_ack``, loads
+``reg_rdata`` from the core's read data and drops its request to the core.
+The read data has no reset and changes only when the core ends an access, so
+``reg_rdata`` holds the data of the request's own access, even when the core
+enters reset as the acknowledge is taken. Each request therefore gets exactly
+one ``reg_ack``:
+
+- No ``reg_ack`` rises from the second ``reg_clk`` edge after ``clk`` edge A+3
+  (the third when the first stage resolves late) until the second or third
+  ``reg_clk`` edge after ``clk`` edge R+3. A ``reg_ack`` that rose earlier stays
+  high until ``reg_req`` falls.
+- A request whose ``reg_ack`` has risen is never carried out again. Its request
+  to the core fell within two ``reg_clk`` cycles (11 ``clk`` cycles) after A+3,
+  so the synchronized request is low again before R+3.
+- A request whose ``reg_ack`` has not risen by then stays open, and the core
+  takes it up at R+3 (below, Register port). This holds also when the core had
+  carried it out before the reset, whose effect the reset has cleared.
+- A ``reg_ack`` that rises before the core leaves reset (edge R+3) thus comes
+  from an access made before the reset, and a later one from an access made
+  after it. This is how the host tells whether an access took effect before a
+  core reset or after it.
 
 Minimum reset lengths, which cover the synchronizers, the reset pipeline and
 the register handshake:
 
-- ``rst_n``: 16 ``clk`` cycles low. The partition needs A+5 to clear, the
-  register handshake needs the core's reset state to reach ``reg_clk`` (two
-  ``reg_clk`` cycles, 11 ``clk`` cycles) before the request is taken up again.
-- ``reg_rst_n``: 40 ``reg_clk`` cycles low. The core half of the handshake
-  sees the request fall within 3 ``clk`` cycles, but it finishes the access in
-  progress first, and a commit can take about 170 ``clk`` cycles (155 ns). A
-  new request made before that acknowledge has fallen would take it for its
-  own.
+- ``rst_n``: 16 ``clk`` cycles low. The partition needs A+5 to clear. The
+  front end's request, dropped at most 11 ``clk`` cycles after A+3, must pass
+  the request synchronizer (3 ``clk`` cycles) before R+3, which 16 cycles leave
+  with 2 to spare.
+- ``reg_rst_n``: 40 ``reg_clk`` cycles low, longer than the longest access (a
+  commit, about 170 ``clk`` cycles or 155 ns). The core half sees the request
+  fall within 3 ``clk`` cycles and ends the access in progress without raising
+  its acknowledge, so the front end leaves reset with no access of the core
+  still running.
 
 Both resets may be asserted together, in any order, and from any state. A
-register request in progress when the core enters reset is carried out after
-the core leaves reset. A request in progress when ``reg_rst_n`` falls is
-abandoned by the front end; the core half completes its own side of the
-handshake, so a write may or may not have taken effect.
+request in progress when ``reg_rst_n`` falls is abandoned by the front end. The
+core half completes the access without an acknowledge, so a write may or may
+not have taken effect. A request that the host still holds when the front end
+leaves reset is handled as a new one.
 
 Fabric timing
 -------------
@@ -294,7 +319,8 @@ is the one written at W(F, t), where (p, t) is the middle slot that the egress
 map gives slot s.
 
 State. Each client has a head (the next unconsumed block of its stream, as a
-round F and a slot), a lag, an in-gap flag and its counters. The lag is the
+round F and a slot), a lag, an in-gap flag, a pending adjustment (none,
+deletion or insertion) and its counters. The lag is the
 decision edge minus E(F) of the head's round, so it grows by one each cycle and
 falls by 14 each time the head moves into the next round. It is the client's
 fill: how long its blocks have waited, in cycles, independent of its number of
@@ -315,15 +341,22 @@ transfer are handled in order. For each lane, with client c of the slot:
 2. The lag is at least DROP: the client drops the rest of its head round and
    the whole round after it, its head moves to the first slot of round F + 2,
    it counts an overflow, and the slot sends the error block. Dropping two
-   rounds for one slot gives even a one-slot client a round of relief.
+   rounds for one slot gives even a one-slot client a round of relief. The
+   pending adjustment becomes none.
 3. The head is not available: if the client is in gap, send an idle block and
    count an insertion; otherwise send the error block and count an underflow.
-4. The lag is above HIGH, the head is deletable and the block after it is
-   available: the head is deleted (a deletion is counted) and the block after
-   it is sent. At most one block is deleted per slot.
-5. The lag is below LOW and the client is in gap: send an idle block and count
-   an insertion.
+4. The head is deletable, the block after it is available, and the lag is
+   above HIGH or the pending adjustment is a deletion: the head is deleted (a
+   deletion is counted) and the block after it is sent. At most one block is
+   deleted per slot.
+5. The client is in gap, and the lag is below LOW or the pending adjustment is
+   an insertion: send an idle block and count an insertion.
 6. Otherwise send the head.
+
+A decision by rules 3 to 6 then sets the pending adjustment. After an insertion
+or a deletion it is none. Otherwise it becomes a deletion if the lag is above
+HIGH and an insertion if the lag is below LOW, and it is kept if the lag is in
+band. A restart also sets it to none.
 
 A sent block sets the in-gap flag to its gap class. An inserted idle leaves it
 set, and an error block leaves it as it was. Every sent client block is taken
@@ -339,7 +372,7 @@ the header flops.
      - DROP
      - LIMIT
    * - 3
-     - 24
+     - 25
      - 40
      - 47
      - 61
@@ -350,17 +383,50 @@ the header flops.
      - 75
 
 Derivation. A block of slot t is available from lag t + 9 (22 at t = 13), and
-the first word of the head round written again at lag 14 x ``ROUNDS`` + 6, so a
-read at lag DROP - 1 = 14 x ``ROUNDS`` + 4 still captures its address one edge
-before the next write of the earliest block of that round (case of a two-slot
-client whose later block sits in an earlier middle cycle). Within one outbound
-round a client's lag rises by up to 13 cycles from its first slot to its last,
-so a client whose lag reaches HIGH + 1 at its last slot is still at least
-HIGH - 12 >= LOW at its first. HIGH - LOW >= 14 also keeps a one-slot client,
-whose lag moves by a whole round at each insertion or deletion, from inserting
-and deleting in turn, and HIGH + 1 stays below DROP. LOW leaves 2 cycles over the latest
-availability for the drift during a packet, which is under 0.2 cycles for a
-9,600-byte frame at 100 ppm.
+the first word of the head round is written again at lag 14 x ``ROUNDS`` + 6,
+so a read at lag DROP - 1 = 14 x ``ROUNDS`` + 4 still captures its address one
+edge before the next write of the earliest block of that round (case of a
+two-slot client whose later block sits in an earlier middle cycle). Each read
+of a client must therefore stand between lag 22 and DROP - 1.
+
+The reads of one client do not share one lag. Those of the blocks of one
+fabric round rise from its first block to its last, by up to 13 cycles when
+the blocks sit at transfers 0 and 9, and the client's deletable blocks or gaps
+may fall at any of them. The band is therefore judged at every read, and the
+pending adjustment carries a lag above HIGH (or below LOW) seen at one read to
+the client's next deletable block (or gap), wherever it falls in the round. A
+deletion changes the lag of exactly one read per round: the read that took the
+last block of a round now takes the first block of the next round, 14 cycles
+lower, and every other read keeps its lag. An insertion raises exactly one
+read, the one that took the first block of a round, by 14. Hence:
+
+- Lags are whole cycles, and at 100 ppm a read's lag steps by one cycle every
+  10,000 cycles. A 9,600-byte frame takes 1,200 rounds (16,800 cycles) of a
+  one-slot client, fewer of a wider one, so the lag can step twice between two
+  deletable blocks or two gaps.
+- The largest lag of a client therefore stays at HIGH + 3 or below, which must
+  be below DROP. DROP - HIGH - 4 leaves 3 cycles at 3 rounds and 9 at 4.
+- The smallest lag stays at LOW - 3 or above, which must be at least the latest
+  availability (22). LOW is 25 at 3 rounds, exactly enough, and 28 at 4, with 3
+  cycles to spare.
+- After a deletion, the read that fell by 14 stands at HIGH + 1 - 14 or more,
+  and after an insertion the read that rose stands at LOW - 1 + 14 or less. With
+  HIGH - LOW >= 13 neither leaves the band, so a client never inserts and
+  deletes in turn. This also covers a one-slot client, whose only read moves
+  by a whole round at each insertion or deletion.
+
+Range. The band is therefore kept, with no overflow and no underflow, for every
+client of any width and slot positions whose stream holds a deletable block
+(at a slow line) or a gap (at a fast line) in every 9,600-byte frame, at an
+egress line within 100 ppm of the fabric rate of 10 transfers in 14 cycles,
+and for every ``tx_ready`` pattern that repeats from one outbound round to the
+next. Such a pattern decides transfer 9 at most 13 cycles after transfer 0. A
+pattern that varies keeps the band while it moves each read of a client, against
+the reads that set its lag, by at most LOW - 25 cycles earlier and DROP - HIGH -
+4 cycles later (0 and 3 at 3 rounds, 3 and 9 at 4). Beyond that range a client
+whose largest lag reaches DROP drops two rounds by rule 2 (error block and
+overflow), and a client whose head is not available outside a gap sends the
+error block by rule 3 (underflow). Either then adapts again from its new lag.
 
 Restart. A client restarts when its slots change at a swap (below) and when
 its lag reaches LIMIT, which only happens while no transfer is issued for a
@@ -439,22 +505,27 @@ edge E(Fs) + 28, when every stage has taken the new maps and all restarts are
 done. Since the register port handles one request at a time, a command or write
 can never find a swap pending.
 
-Register port. The front end in ``reg_clk`` registers ``reg_req`` and passes it
-to ``clk`` through two stages. The stages have no reset, so a request held
-across a core reset is taken up at R+3, the first edge out of reset, as if s
-were R+2. The core half captures ``reg_addr``,
-``reg_write`` and ``reg_wdata`` (held stable by the four-phase handshake while
-the request is high), performs the access, and raises its acknowledge with the
-read data held. The acknowledge passes to ``reg_clk`` through two stages and
-sets ``reg_ack``. When the host drops ``reg_req``, the falling request passes
-the same way and ``reg_ack`` falls. The access times in ``clk`` cycles, from the
-edge s at which the second request synchronizer stage first captures 1 to the
-edge that raises the core acknowledge, are fixed: 2 for a top register, 8 for a
-partition register, 16 for a connect or disconnect, and as above for a commit
-(a refused commit is acknowledged at s+126). A partition register is written at
-edge s+4, and a read returns its value after edge s+4 (the partition captures
-``cfg_req`` at s+3). The core acknowledge falls at the first edge after the
-synchronized request is seen low.
+Register port. The front end in ``reg_clk`` registers ``reg_req`` and raises
+its request to the core, which passes to ``clk`` through two stages. The
+stages have no reset, so a request that is still open across a core reset is
+taken up at R+3, the first edge out of reset, as if s were R+2. The core half
+captures ``reg_addr``, ``reg_write`` and ``reg_wdata`` (held stable by the
+four-phase handshake while the request is high), performs the access, and
+raises its acknowledge with the read data held. The acknowledge passes to
+``reg_clk`` through two stages. At the next edge the front end raises
+``reg_ack``, loads ``reg_rdata`` and drops its request. ``reg_ack`` falls at
+the first ``reg_clk`` edge that samples ``reg_req`` low. The access times in
+``clk`` cycles, from the edge s at which the second request synchronizer stage
+first captures 1 to the edge that raises the core acknowledge, are fixed: 2
+for a top register, 8 for a partition register, 16 for a connect or
+disconnect, and as above for a commit (a refused commit is acknowledged at
+s+126). A partition register is written at edge s+4, and a read returns its
+value after edge s+4 (the partition captures ``cfg_req`` at s+3). The core
+acknowledge falls at the first edge after the synchronized request is seen
+low. The front end raises its next request only once the synchronized core
+acknowledge is low, so no acknowledge is taken for a later request. An access
+whose request falls while it runs, which only a reset of the front end can
+cause, ends without raising the core acknowledge.
 
 Timing budgets and margins
 --------------------------
@@ -742,17 +813,19 @@ top and pins frozen.
      - base revision
      - ECO revision
    * - faster than the fabric
-     - an idle inserted after an ordered set whenever the lag is below LOW
+     - an idle inserted after an ordered set once a read finds the lag below
+       LOW
      - the same
    * - slower than the fabric
      - the lag climbs to DROP, where the client drops the rest of its head
        round and the next round, sends the error block and counts an
        overflow, and then climbs again
-     - an ordered set deleted whenever the lag is above HIGH, so the lag stays
-       in the band, with no error block and no overflow
+     - an ordered set deleted once a read finds the lag above HIGH, so the lag
+       stays in the band, with no error block and no overflow
 
 A client whose gaps hold idles as well as fault ordered sets adapts in both
-revisions, and the ECO revision may delete either. A client whose stream has
+revisions over the range given under Egress adaptation, and the ECO revision
+may delete either. A client whose stream has
 neither (other ordered sets only, for example) still drops rounds at DROP in
 the ECO revision. A restart at LIMIT, which takes a stalled line, is the same
 in both.
