@@ -12,7 +12,7 @@ FIFO_DEPTH = 4
 VALID = 0x100
 
 # LOW, HIGH, DROP, LIMIT in cycles of lag
-BAND = {3: (24, 40, 47, 61), 4: (28, 48, 61, 75)}
+BAND = {3: (25, 40, 47, 61), 4: (28, 48, 61, 75)}
 
 # cycles from an inbound round start to the earliest read boundary
 ALIGN_OFFSET = {3: 15, 4: 22}

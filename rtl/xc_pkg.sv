@@ -12,7 +12,7 @@ package xc_pkg;
   localparam int BLOCK = 66;
 
   // EGRESS BAND (lag in cycles, see the specification)
-  localparam int LAG_LOW = (ROUNDS == 3) ? 24 : 28;
+  localparam int LAG_LOW = (ROUNDS == 3) ? 25 : 28;
   localparam int LAG_HIGH = (ROUNDS == 3) ? 40 : 48;
   localparam int LAG_DROP = 14 * ROUNDS + 5;
   localparam int LAG_LIMIT = 14 * ROUNDS + 19;
