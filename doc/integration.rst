@@ -332,9 +332,9 @@ worst on the outputs across the boundary and -47.1 ps of hold at FF on
 (read back in ``sta``, run p's views record), so the shim keeps about 362 ps there
 instead of 410 ps.
 
-The inbound shim must also keep its round markers within 7 cycles of a 14-cycle
-grid and deliver a round's ten transfers within 14 cycles of its marker
-(specification, section Ingress interchanger). The outbound ready may follow any
+The inbound shim must also place its round markers within the jitter limit and
+deliver a round's ten transfers within 14 cycles of its marker (specification,
+section Ingress interchanger). The outbound ready may follow any
 pattern.
 
 Resets

@@ -128,10 +128,10 @@ Inbound link
 
 A transfer is a cycle with ``rx<k>_valid`` high; there is no back-pressure.
 ``rx<k>_round`` marks the transfer of slots 0 and 1. A round is ten transfers.
-The shim must deliver one round per 14 cycles on average, keep each round
-marker within the jitter limit of the specification (none at 3 rounds, 7
-cycles at 4) of a 14-cycle grid, and deliver a round's ten transfers within 14
-cycles of its marker. Transfers before the first marker after reset are
+The shim must deliver one round per 14 cycles on average, place its round
+markers within the jitter limit of the specification (section Ingress
+interchanger), and deliver a round's ten transfers within 14 cycles of its
+marker. Transfers before the first marker after reset are
 ignored. An eleventh transfer before the next marker is ignored and makes its
 round incomplete; an incomplete round is replaced by error blocks and counted as
 a slip.

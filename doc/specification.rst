@@ -214,7 +214,9 @@ start E(F) with E(F) >= S + M, and fabric round F reads that inbound round.
 Each later fabric round reads the next inbound round number. Fabric rounds
 that start after S+1 and before the chosen boundary send error blocks without
 counting a slip. A marker captured at E(F)-1 of a fabric round whose check
-fails does not align the port; the next marker does.
+fails does not align the port; the next marker does. A marker captured at
+E(F)-1 of a round in which the port is unaligned aligns it. That round still
+sends error blocks and counts a slip.
 
 .. list-table:: Read window (cycles from S to the read boundary)
    :header-rows: 1
@@ -240,10 +242,13 @@ The window follows from the write and read edges. The last transfer of a round
 must capture its address after that edge, so E(F) >= S + 15. The next write of
 the first word of that ring round is at S + 14 x ``ROUNDS`` + 1, and the last
 read of the round is at E(F) + 13, so E(F) <= S + 14 x ``ROUNDS`` - 13. M puts
-the chosen boundaries in the middle of that window. The shim must keep the
-round markers within a band J cycles wide about a grid of 14 cycles and deliver the ten
-transfers of a round within 14 cycles of its marker. At 3 rounds the marker
-must be exactly 14 cycles apart.
+the chosen boundaries in the middle of that window. The shim must keep two
+rules. Every round marker falls in the same J + 1 consecutive cycles of a
+14-cycle grid, and the ten transfers of a round arrive within 14 cycles of its
+marker. The marker of the n-th round after the aligning marker S then comes
+within J cycles of S + 14n, so its read boundary stays M - J to M + 13 + J
+cycles after it, inside the legal window. At 3 rounds the markers must be
+exactly 14 cycles apart.
 
 Reading. At each read boundary the port checks the ring round of the expected
 inbound round e, as it stands after edge E(F) - 1: it must record e and be
