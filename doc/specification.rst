@@ -296,7 +296,8 @@ Clients. The client table maps each outbound calendar slot to one of 20
 clients or to none. A client's stream is, for each fabric round F, the blocks
 of its calendar slots in ascending slot order. The block of slot s in round F
 is the one written at W(F, t), where (p, t) is the middle slot that the egress
-map gives slot s.
+map gives slot s. A client with no slot that has a middle slot has an empty
+stream and no lag, so it never restarts at LIMIT and counts nothing.
 
 State. Each client has a head (the next unconsumed block of its stream, as a
 round F and a slot), a lag, an in-gap flag and its counters. The lag is the
@@ -331,7 +332,10 @@ transfer are handled in order. For each lane, with client c of the slot:
 6. Otherwise send the head.
 
 A sent block sets the in-gap flag to its gap class. An inserted idle leaves it
-set, and an error block leaves it as it was. Every sent client block is taken
+set, and an error block leaves it as it was. This holds for the error blocks
+that rules 1 to 3 send. A client block that is itself an error block (the
+blocks of an ingress slip, for example) clears the flag, like every block that
+is not a gap block. Every sent client block is taken
 from the egress SRAM of its plane and lane at its word, with its header from
 the header flops.
 
