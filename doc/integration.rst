@@ -353,9 +353,9 @@ state.
      - ports after release
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - inbound transfers are taken from edge R+4, ``tx<k>_valid`` stays low until
-       the first transfer issued after edge R+5, the first fabric round reads at
-       edge R+16
+     - inbound transfers are taken from edge R+4, ``tx<k>_valid`` is low until
+       edge R+6, with which the first transfer, issued at R+5, enters the output
+       FIFO, the first fabric round reads at edge R+16
    * - ``reg_rst_n``
      - 40 ``reg_clk`` cycles
      - ``reg_ack`` stays low until a request is acknowledged after edge R+3 of

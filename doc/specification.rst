@@ -107,8 +107,8 @@ edge A+5 and first leave it at edge R+5.
    * - item
      - edges after A or R
    * - ``tx<k>_valid`` low
-     - from edge A+5 (the value after that edge) until the first transfer is
-       issued after R+5
+     - from edge A+5 until edge R+6, with which the first transfer, issued at
+       R+5, enters the output FIFO (the values after those edges)
    * - inbound transfers ignored
      - every transfer sampled at edges A+4 to R+3 inclusive
    * - first fabric round after reset
