@@ -488,11 +488,13 @@ Transit
 -------
 
 The requirement's transit is read as the time a block spends in each
-interchanger, at most ``ROUNDS`` rounds. End to end, from the pins of the
-inbound transfer to the pins of the outbound transfer, a block takes at most:
+interchanger, at most ``ROUNDS`` rounds. End to end, from the edge at which the
+input register captures the block's inbound transfer to the edge at which its
+outbound transfer happens, a block takes at most:
 
-- ingress: 1 (input register) + up to 28 + 13 = 41 cycles (``ROUNDS`` = 3) or
-  35 + 13 = 48 cycles (``ROUNDS`` = 4) from the round start to its read,
+- ingress: up to 28 + 13 = 41 cycles (``ROUNDS`` = 3) or 35 + 13 = 48 cycles
+  (``ROUNDS`` = 4) from the edge S at which the input register captures the
+  round's marked transfer, no later than the block's own, to its read,
 - plane path: 6 cycles,
 - egress: lag at most DROP - 1 at its read, less the 6 + t already counted, so
   at most DROP - 7 cycles,
