@@ -165,7 +165,8 @@ Latency from ``reg_req`` sampled high to ``reg_ack`` high is one ``reg_clk``
 edge (input register) and two ``clk`` edges (synchronizer) to reach the core,
 the access time in ``clk`` cycles (2 for a top register, 8 for a partition
 register, 16 for a command, up to the swap for a commit), then two ``reg_clk``
-edges (synchronizer) and the output register back. ``reg_ack`` falls the same way after
+edges (synchronizer) and the output register back. Addresses 0xE00 to 0xFFF are
+unmapped and take the 2 cycles of a top register. ``reg_ack`` falls the same way after
 ``reg_req`` falls.
 
 Registers
@@ -174,7 +175,8 @@ Registers
 Addresses are word addresses. The top's registers are at 0x000 to 0x1FF. Port
 k's partition registers are in a window of 512 words at 0x200 x (k + 1), so port
 0 is at 0x200 and port 5 at 0xC00. An unmapped address reads 0 and ignores
-writes. A write to a read-only register is acknowledged and has no effect.
+writes. A write to a read-only register is acknowledged and has no effect. Bits
+that no field names are ignored when written and read as 0.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -195,11 +197,14 @@ writes. A write to a read-only register is acknowledged and has no effect.
      - ``COMMAND``
      - WO
      - 31:30 op (1 connect, 2 disconnect, 0 and 3 refused); 26:24 ingress
-       port; 20:16 ingress slot; 10:8 egress port; 4:0 egress slot
+       port; 20:16 ingress slot; 10:8 egress port; 4:0 egress slot. A
+       disconnect looks only at its egress port and slot, and its ingress
+       fields are ignored. A read returns 0 in 2 cycles and has no effect.
    * - 0x003
      - ``COMMIT``
      - WO
-     - any write commits the shadow maps and client tables
+     - any write commits the shadow maps and client tables. A read returns 0
+       in 2 cycles and has no effect.
    * - 0x004
      - ``STATUS``
      - RO
@@ -271,7 +276,9 @@ writes. A write to a read-only register is acknowledged and has no effect.
      - 15:0 slips (saturating); 16 aligned; any write clears the count
 
 The maps are written only by the assigner; they read as registers for
-diagnosis. All registers of the core reset to 0.
+diagnosis. A disconnect writes 0 to both of its map entries, the ingress map
+entry of its middle slot and the egress map entry of its slot. All registers of
+the core reset to 0.
 
 Where requests meet
 -------------------
@@ -299,7 +306,9 @@ Where requests meet
    * - counter read in the cycle it is incremented
      - the value before the increment is returned
    * - client table written for a live client
-     - takes effect at the next commit; the clients whose slots changed restart
+     - takes effect at the next commit; every client that owns, before or after
+       the swap, a slot whose client-table or egress-map entry was written
+       restarts, even when the value written is the one it held
    * - SRAM read and write of one word in one cycle
      - never occurs: the ingress reads a round only after it is complete and
        before its first word is written again, and the egress reads a block
