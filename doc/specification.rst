@@ -479,9 +479,19 @@ At SS (0.63 V, 100 C) the core clock leaves about 914 - 30 (uncertainty) - 46
   column of the spine holds the input and output registers of its two
   partitions; the selection stage takes the other columns' buses as registered
   horizontal buses.
-- Shim lanes: 365 ps input and output delay at the top, 410 ps for ready.
-  ``tx_ready`` only pops the output FIFO and returns credits, so it never enters
-  the loop.
+- Shim lanes: 365 ps input and output delay at the top, 410 ps for ready, and
+  20 ps more at the partition pins for the wire across the channel.
+- Ready. ``tx_ready`` is a path of the adaptation loop. It sets the output
+  FIFO's ``pop``, which enters the next credit count (``credit_following``) and
+  the next issue permission (``issue_next``) in the same cycle. ``issue_next``
+  is registered as the issue permission and selects which of three candidate
+  lookups ``info_after``, the loop's next-slot register in ``u_egress_adapt``,
+  captures. From the partition pin the path has 914 - 30 - 430 = 454 ps for the
+  wire and input buffer, the pop, the 3-bit credit sum and its zero test, the
+  select into ``info_after`` and its setup, less the 5% derates on the path and
+  on both clock latencies, since a port path gets no common-path credit. The
+  pin, the credit logic and ``info_after`` must therefore stand close together,
+  with the capture leaf at the mean arrival from which the port budget counts.
 - Register port: 2.5 ns input and output delay in ``reg_clk``.
 
 Transit

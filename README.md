@@ -29,10 +29,14 @@ The design is **not signed off**.
 - Build x passes 27 sign-off checks (`runs/xc_port_x_signoff.txt`). Every
   internal path passes, among them the operand paths inside `u_egress_adapt`
   that failed build w by -15.7 ps. Setup at SS misses by -10.1 ps on 8
-  endpoints, every one from the input `tx_ready`: its pin stands 70 um east of
-  the output FIFO logic that reads it, the path then runs about 150 um more to
-  the adapter's `info_after` registers, and the capture leaf arrives 31.5 ps
-  before the register that the budget counts from. Hold is +4.6 ps (FF).
+  endpoints, every one on the ready path of the adaptation loop. `tx_ready`
+  sets the output FIFO's `pop`, which enters `credit_following` and
+  `issue_next` in the same cycle, and `issue_next` selects what
+  `u_egress_adapt/info_after`, the loop's next-slot register, captures. The
+  pin stands 70 um east of the output FIFO logic that reads it, the path then
+  runs about 150 um more to the `info_after` registers, and the capture leaf
+  arrives 31.5 ps before the register that the budget counts from. Hold is
+  +4.6 ps (FF).
 - Build x timed on its global-route estimate and on its extraction
   (`scripts/parasitics_compare.tcl`): wire capacitance agrees within 1%, and
   the register clock pins arrive 7.5 to 27.7 ps earlier once extracted. That
