@@ -4,15 +4,18 @@ bentonite-xc integration notes
 bentonite-xc is delivered as one hard macro, ``xc_top``, a die of 680.4 x 320.49 um
 that holds six placements of the hardened port partition ``xc_port`` (220.104 x
 110.16 um). The chip places ``xc_top``, feeds its supply straps from above, brings
-the six shim links to its north and south edges and the clocks, resets, register
-port and scan ports to its west edge. The partition's own views are handed over
-too, because the top's timing and layout refer to them.
+the six shim links to its north and south edges, ``clk`` to its north edge above
+the middle column, and ``reg_clk``, the resets, the register port and the scan
+ports to its west edge. The partition's own views are handed over too, because
+the top's timing and layout refer to them.
 
 These notes say how the chip uses the block. The behaviour at the ports is in the
 interface description and the specification. Every figure names the run that made
-it, as the run records name them (top run p, partition build p and so on). The
-design is not signed off, and a figure that no run has measured is left out and
-listed at the end.
+it, as the run records name them (top run x, partition build x and so on). The
+databases handed over are partition build x and top run x of the release run of
+commit 34189a9, and run x was built on build x's views. The design is not signed
+off. A figure that the run of a table did not measure or record is marked so in
+the table and listed at the end.
 
 Revisions and views
 -------------------
@@ -68,7 +71,9 @@ Placement
 The six partitions sit in two rows of three around the spine, which holds the
 planes, the assigner and the register port. The north row is placed R0 and the
 south row MX, so every partition's fabric edge faces the spine. Positions are the
-lower left corners of the partitions in the routed top of run p (``xc_top_p_final``):
+lower left corners of the partitions, read on the routed top of run p
+(``xc_top_p_final``). The floorplan script, the die and the partition outline of
+run x are those of run p, so run x holds the same positions:
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +121,11 @@ edges, and 7.585 um to the north and south die edges. The spine is 85 um high. T
 Pins
 ----
 
-The pins below were read from the routed databases of top run p and partition
-build p (``xc_port_p_final``). Signal pins are 0.024 um wide on the die edge.
+The pin scripts of both levels place every pin. Run x and build x share them
+with top run p and partition build p, except for the top's ``clk``, which run p
+had among the west edge's pins. Elsewhere the positions read on run p and build p
+(``xc_port_p_final``) hold for the databases handed over. Signal pins are
+0.024 um wide on the die edge, and the top's ``clk`` is 0.032 um wide.
 
 .. list-table:: ``xc_top``
    :header-rows: 1
@@ -126,27 +134,37 @@ build p (``xc_port_p_final``). Signal pins are 0.024 um wide on the die edge.
      - layer
      - pins
      - placement
+     - run
    * - north
      - M5
      - shim links of ports 0 to 2 (269 each)
      - each pin straight above the partition pin it feeds, on the same track,
        between x = 6.5 and 673.9 um
+     - run p
    * - south
      - M5
      - shim links of ports 3 to 5 (269 each)
      - the mirror of the north edge
+     - run p
+   * - north
+     - M7
+     - ``clk``
+     - above the middle column, midway between two pairs of supply straps
+     - run x, by its pin script; the coordinate was not read on run x
    * - west
      - M4
-     - ``clk``, ``reg_clk``, resets, register port, scan (117)
-     - at the spine: ``scan_out`` and ``scan_in`` from y = 118.1 um, then
-       ``scan_mode``, ``scan_en``, ``rst_n``, ``reg_rst_n``, ``clk`` (y = 144.252
-       um, moving to the north edge in the next build), ``reg_clk`` (144.972 um),
-       then the register port up to y = 202.4 um
+     - ``reg_clk``, resets, register port, scan (116)
+     - spread evenly over the spine's height, from the bottom ``scan_out``,
+       ``scan_in``, ``scan_mode``, ``scan_en``, ``rst_n``, ``reg_rst_n``,
+       ``reg_clk``, then the register port
+     - run x, by its pin script; coordinates not read on run x (on run p, with
+       ``clk`` among them, y = 118.1 to 202.4 um)
    * - over the die
      - M7
      - ``VDD``, ``VSS``
      - vertical straps, 0.544 um wide, pitch 10.72 um per net (63 full-height
        straps per net and 8 shorter ones in the channels)
+     - run p; sign-off ``ir`` of run x feeds each net over its 71 M7 pin shapes
 
 .. list-table:: ``xc_port``
    :header-rows: 1
@@ -155,29 +173,36 @@ build p (``xc_port_p_final``). Signal pins are 0.024 um wide on the die edge.
      - layer
      - pins
      - placement
+     - run
    * - north
      - M5
      - ``rx_data``, ``tx_data``, ``rx_valid``, ``rx_round``, ``tx_valid``,
        ``tx_round``, ``tx_ready`` (269)
      - inbound and outbound bits alternate along the edge, lane 0 to the west of
-       the handshake pins and lane 1 to the east
+       the handshake pins and lane 1 to the east; ``tx_ready`` at x = 111.7 um
+     - build p; ``tx_ready`` on build x
    * - south
      - M5
      - ``fab_out``, ``fab_in`` (396)
      - plane p under macro group p: x = 5.8 to 69.0, 78.4 to 141.6 and 151.1 to
        214.3 um
+     - build p
    * - south
      - M5
      - ``clk``
      - x = 110.076 um, the middle of the edge
+     - build p
    * - south
      - M5
      - ``cfg_*``, ``fab_round``, ``fab_swap``, ``rst_n``, scan (100)
      - in the gaps beside and between the plane groups
+     - build p
    * - over the partition
      - M6
      - ``VDD``, ``VSS``
      - horizontal straps, 20 per net, pitch 5.4 um
+     - build p; sign-off ``ir`` of build x feeds each net over its 20 M6 pin
+       shapes
 
 Supply and IR drop
 ------------------
@@ -197,12 +222,12 @@ add:
      - run
    * - ``xc_port``
      - 1%
-     - VSS 0.99% (6.92 mV), VDD 0.91%
-     - build p, sign-off ``ir`` (``xc_port_p_final``)
+     - 0.875% (6.13 mV), the split by rail not recorded
+     - build x, sign-off ``ir``
    * - ``xc_top``
      - 2%
-     - 1.68% (11.8 mV) at worst
-     - run p, sign-off ``ir`` (``xc_top_p_final``)
+     - passes, the drop itself not recorded
+     - run x, sign-off ``ir``
 
 Sign-off feeds each net over its M7 pins, with the power taken at the slow corner
 and 1.5 mW per SRAM macro. The two levels use the whole 3%, so the drop of the
@@ -210,28 +235,31 @@ chip's own grid down to the M7 straps is not part of it and belongs to the chip'
 budget. The figures assume that every M7 strap is fed, so each M8 strap should
 connect to every M7 strap of its net that it crosses.
 
-The partition takes 108.0 mW at TT on the testbench's sustained workload (third
-build of the frozen RTL, sign-off ``power``). This is an estimate, because the SRAM
+The partition takes 109.1 mW at TT on the testbench's sustained workload, 83.2 mW
+of it internal power (build x, sign-off ``power``). This is an estimate, because the SRAM
 has a typical view only.
 
 Clocks
 ------
 
-``clk`` (914 ps) and ``reg_clk`` (5 ns, asynchronous to ``clk``) enter on the west
-edge at the spine in run p. The top's ``clk`` trunk runs along the spine to the die
-centre and branches to the three columns, each feeding the clock pins of two
-partitions and the spine's registers. ``reg_clk`` only clocks the register port's
-front end.
+``clk`` (914 ps) enters on the north edge above the middle column, on M7, and
+``reg_clk`` (5 ns, asynchronous to ``clk``) on the west edge at the spine. The
+partitions' clock pins have a trunk of their own: a buffer under the ``clk`` pin,
+a drop east along the north channel, down the channel between ``u_port1`` and
+``u_port2`` and west along the spine to its centre, then two stages to each
+column's tap, which feeds the clock pins of the partition above and the one
+below. The top's own registers are clocked by a tree taken from the drop.
+``reg_clk`` only clocks the register port's front end.
 
-The clock plan of the specification (section Clock and power) moves ``clk`` to the
-north edge above the middle column, on M7, so that every column is the same length
-of trunk away. No database with that entry has been built yet, so the figures
-below are those of the west entry.
+The trunk of run x differs from the clock plan of the specification (section Clock
+and power) in two points. Its three runs along the spine east of the centre stand
+at the spine's middle, and its nets have single spacing.
 
 The block presents the following insertion, from the ``clk`` pin of ``xc_top``
-unless stated otherwise. The clock report of run p times the partitions' registers
-through the Liberty view of partition build p, while run p's layout holds the
-partition of the third build, so its hierarchy figures are estimates.
+unless stated otherwise. The figures of ``make check-figures`` are routed and
+extracted, at SS without derates, and those across the hierarchy come from one
+timing session of run x with build x in place. The FF corner was not measured on
+either database.
 
 .. list-table::
    :header-rows: 1
@@ -239,49 +267,50 @@ partition of the third build, so its hierarchy figures are estimates.
    * - item
      - budget
      - SS
-     - FF
      - run
    * - to the partition clock pins
      - 250 ps, the six within 10 ps
-     - 295.0 ps (``u_port1``) to 358.1 ps (``u_port3``)
-     - 198.7 to 254.0 ps
-     - run p, clock report
-   * - to the top's registers, mean
+     - 267.8 to 270.6 ps, 2.8 ps apart
+     - run x, ``make check-figures``
+   * - to the top's registers, mean, earliest and latest
      -
-     - 592.6 ps
-     - 365.5 ps
-     - run p, sign-off ``clocks`` and clock report
-   * - to the top's registers, earliest and latest
-     -
-     - 391.8 to 667.3 ps
-     - 274.4 to 410.7 ps
-     - run p, clock report
-   * - partition clock pin to its registers, mean
-     -
-     - 303.2 ps
-     -
-     - build p, sign-off ``clocks``
-   * - partition clock pin to its registers, Liberty clock tree path
+     - not recorded for run x
+     - run x
+   * - partition clock pin to its latest and earliest sink
      - 340 ps to the latest sink (350 at most)
-     - 204.7 to 318.8 ps
-     - 128.6 to 214.5 ps
-     - build p, ``make views``
-   * - latest sink across the hierarchy
-     - 600 ps
-     - 676.9 ps
-     - 468.5 ps
-     - run p, clock report
+     - 282.4 ps and 237.8 ps
+     - build x, ``make check-figures``
+   * - skew inside the partition
+     - 80 ps
+     - 44.6 ps over 6,501 sinks
+     - build x, ``make check-figures``
+   * - partition clock latency and skew, as sign-off reads them
+     -
+     - 259.4 ps, 48.9 ps of skew
+     - build x, sign-off ``clocks``
+   * - partition clock pin to its registers, Liberty clock tree path
+     -
+     - not read on build x
+     - build x
+   * - latest and earliest sink across the hierarchy
+     - 600 ps to the latest sink
+     - 541.2 ps and 459.7 ps
+     - run x with build x, ``make check-figures``
    * - skew across the hierarchy
      - 100 ps
-     - 285.0 ps
-     - 194.1 ps
-     - run p, clock report
+     - 81.5 ps
+     - run x with build x, ``make check-figures``
+   * - skew of each partition in place
+     - 80 ps
+     - 51.4 ps
+     - run x with build x, ``make check-figures``
 
-The partitions of the middle column see their clock about 60 ps earlier than the
-outer ones. The budgets to the partition pins and across the hierarchy are missed
-and stand as open items. Clock pin slew is 34.0 ps at TT (run p, sign-off
-``clocks``). ``reg_clk`` reaches its 87 registers 125.4 to 143.3 ps after its pin
-at SS (run p, clock report).
+The six partition pins lie within 2.8 ps of each other but 18 to 21 ps over
+250 ps, which stands as an open item. The budgets across the hierarchy are met.
+Clock pin slew at TT is within 60 ps on 10,180 of the 10,181 clock pins. The last,
+``u_assigner/client_table[1][27]``, reads 63.1 ps behind a BUFx8 leaf that drives
+four registers spread 129 um along the spine (run x, sign-off ``clocks``), also
+an open item. The insertion of ``reg_clk`` was not measured on run x.
 
 Shim links
 ----------
@@ -290,9 +319,9 @@ Each port's shim exchanges lanes with the block in one cycle: a shim register
 launches at one ``clk`` edge and the block's input register captures at the next,
 and the same holds outbound. The port budgets of the top count from the mean
 arrival of ``clk`` at the block's registers, so the shim's clock tree must be
-built to place its registers at that arrival (592.6 ps at SS on run p). Sign-off's
-``clocks`` check, which holds the block's port registers near that mean, passes on
-run p.
+built to place its registers at that arrival, which was not recorded for run x.
+Sign-off's ``clocks`` check, which holds the block's port registers near that
+mean, passes that item on run x.
 
 .. list-table::
    :header-rows: 1
@@ -315,22 +344,15 @@ run p.
      - 0 ps
 
 The setup uncertainty is 30 ps and the hold uncertainty 8 ps, with 5% derates on
-cells and nets. On run p the block does not yet meet its own side:
-
-- Output setup misses by 22.8 ps at SS on 107 of 853 outputs (``tx0_data[21]``
-  at worst), so the shim keeps about 342 ps there instead of 365 ps.
-- Hold misses by 10.4 ps at FF on 170 endpoints of the shim inputs
-  (``tx3_ready`` into ``u_port3`` at worst), so the shim's minimum delay on those
-  inputs must be at least 10.4 ps.
-
-Both figures come from sign-off's ``slack`` on run p (``xc_top_p_final``), which
-times the partitions by the Liberty views of the third build. The flat timing of
-run p with the third partition build (``make check-flat-timing``) reads +4.0 ps at
-worst on the outputs across the boundary and -47.1 ps of hold at FF on
-``tx0_ready``. With the views of partition build p, as the base views pair them,
-``tx1_ready`` and ``tx4_ready`` into the middle column miss setup by 47.9 ps at SS
-(read back in ``sta``, run p's views record), so the shim keeps about 362 ps there
-instead of 410 ps.
+cells and nets. On run x the block meets its own side. Every slack item of
+sign-off passes in func and shift mode at SS, TT and FF, with hold +7.2 ps at FF
+and +11.5 ps at SS, so the shim keeps the whole of each share. Sign-off times the
+partitions by build x's Liberty views. Build x by itself misses its ready budget
+at the partition pin (430 ps, the top's 410 ps and 20 ps for the channel) by
+10.1 ps at SS on the loop path from ``tx_ready`` (specification, section Timing
+budgets and margins), while run x, which times that path through build x's view
+with 410 ps at the top's pin, passes. The flat timing of run x with build x
+(``make check-flat-timing``) had not ended when recorded.
 
 The inbound shim must also place its round markers within the jitter limit and
 deliver a round's ten transfers within 14 cycles of its marker (specification,
@@ -382,12 +404,13 @@ To shift:
 - run ``clk`` and ``reg_clk`` together at 10 ns,
 - drive ``scan_in`` at most 2.5 ns after a rising edge and sample ``scan_out`` in
   the last 2.5 ns before the next one, as the ``shift`` constraints assume,
-- shift for the longest chain, 3,076 cycles on run p.
+- shift for the longest chain, as long as ``scan_chains.txt`` of run x gives it
+  (not read on run x).
 
-In functional mode ``scan_en`` and ``scan_mode`` must be 0. ``make
-check-scan-xc_top`` on run p shifted a pattern through all 16 chains (3,073 to
-3,076 flops, through the partitions of the third build) with no wrong or unknown
-bit. Capture cycles and test patterns are not covered by any run.
+In functional mode ``scan_en`` and ``scan_mode`` must be 0. On build x all 8
+partition chains of 810 and 811 flops shift a pattern through (``make
+check-scan-xc_port``). ``make check-scan-xc_top`` had not ended on run x when
+recorded. Capture cycles and test patterns are not covered by any run.
 
 Caveats
 -------
@@ -397,9 +420,14 @@ Caveats
   either level, is an estimate.
 - The top's figures rest on the partition's Liberty and LEF abstract, so they are
   estimates too.
-- The base views of the first ``make views`` pair top run p, whose GDS holds the
-  partition of the third build of the frozen RTL, with partition build p (RTL of
-  commit 020ee42). The top has not been built on build p.
-- Not measured on run p or build p, and left out here: the top's power and any
-  figure of the ECO revision. No run has derived the pitch of the chip's M8 straps
-  over ``xc_top``.
+- The release run of 34189a9 made no ECO revision, since its fault-deletion ECO
+  was ended by the kernel's memory killer. Its ``make views`` step, which waits
+  for the ECO revision, did not run, so no views of build x and run x are
+  recorded.
+- Not measured or not recorded on run x or build x, and marked so above: the
+  top's register clock arrivals and its mean, every clock figure at FF, the
+  partition's Liberty clock tree path, ``reg_clk`` insertion, the top's IR drop
+  and power, the top's pin coordinates that changed with the north ``clk``
+  entry, the longest top scan chain, flat timing, and any figure of the ECO
+  revision. No run has derived the pitch of the chip's M8 straps over
+  ``xc_top``.
