@@ -107,8 +107,8 @@ edge A+5 and first leave it at edge R+5.
    * - item
      - edges after A or R
    * - ``tx<k>_valid`` low
-     - from edge A+5 (the value after that edge) until the first transfer is
-       issued after R+5
+     - from edge A+5 until edge R+6, with which the first transfer, issued at
+       R+5, enters the output FIFO (the values after those edges)
    * - inbound transfers ignored
      - every transfer sampled at edges A+4 to R+3 inclusive
    * - first fabric round after reset
@@ -239,7 +239,9 @@ start E(F) with E(F) >= S + M, and fabric round F reads that inbound round.
 Each later fabric round reads the next inbound round number. Fabric rounds
 that start after S+1 and before the chosen boundary send error blocks without
 counting a slip. A marker captured at E(F)-1 of a fabric round whose check
-fails does not align the port; the next marker does.
+fails does not align the port; the next marker does. A marker captured at
+E(F)-1 of a round in which the port is unaligned aligns it. That round still
+sends error blocks and counts a slip.
 
 .. list-table:: Read window (cycles from S to the read boundary)
    :header-rows: 1
@@ -265,10 +267,13 @@ The window follows from the write and read edges. The last transfer of a round
 must capture its address after that edge, so E(F) >= S + 15. The next write of
 the first word of that ring round is at S + 14 x ``ROUNDS`` + 1, and the last
 read of the round is at E(F) + 13, so E(F) <= S + 14 x ``ROUNDS`` - 13. M puts
-the chosen boundaries in the middle of that window. The shim must keep the
-round markers within a band J cycles wide about a grid of 14 cycles and deliver the ten
-transfers of a round within 14 cycles of its marker. At 3 rounds the marker
-must be exactly 14 cycles apart.
+the chosen boundaries in the middle of that window. The shim must keep two
+rules. Every round marker falls in the same J + 1 consecutive cycles of a
+14-cycle grid, and the ten transfers of a round arrive within 14 cycles of its
+marker. The marker of the n-th round after the aligning marker S then comes
+within J cycles of S + 14n, so its read boundary stays M - J to M + 13 + J
+cycles after it, inside the legal window. At 3 rounds the markers must be
+exactly 14 cycles apart.
 
 Reading. At each read boundary the port checks the ring round of the expected
 inbound round e, as it stands after edge E(F) - 1: it must record e and be
@@ -316,7 +321,8 @@ Clients. The client table maps each outbound calendar slot to one of 20
 clients or to none. A client's stream is, for each fabric round F, the blocks
 of its calendar slots in ascending slot order. The block of slot s in round F
 is the one written at W(F, t), where (p, t) is the middle slot that the egress
-map gives slot s.
+map gives slot s. A client with no slot that has a middle slot has an empty
+stream and no lag, so it never restarts at LIMIT and counts nothing.
 
 State. Each client has a head (the next unconsumed block of its stream, as a
 round F and a slot), a lag, an in-gap flag, a pending adjustment (none,
@@ -359,7 +365,10 @@ HIGH and an insertion if the lag is below LOW, and it is kept if the lag is in
 band. A restart also sets it to none.
 
 A sent block sets the in-gap flag to its gap class. An inserted idle leaves it
-set, and an error block leaves it as it was. Every sent client block is taken
+set, and an error block leaves it as it was. This holds for the error blocks
+that rules 1 to 3 send. A client block that is itself an error block (the
+blocks of an ingress slip, for example) clears the flag, like every block that
+is not a gap block. Every sent client block is taken
 from the egress SRAM of its plane and lane at its word, with its header from
 the header flops.
 
@@ -541,20 +550,32 @@ At SS (0.63 V, 100 C) the core clock leaves about 914 - 30 (uncertainty) - 46
   column of the spine holds the input and output registers of its two
   partitions; the selection stage takes the other columns' buses as registered
   horizontal buses.
-- Shim lanes: 365 ps input and output delay at the top, 410 ps for ready.
-  ``tx_ready`` only pops the output FIFO and returns credits, so it never enters
-  the loop.
+- Shim lanes: 365 ps input and output delay at the top, 410 ps for ready, and
+  20 ps more at the partition pins for the wire across the channel.
+- Ready. ``tx_ready`` is a path of the adaptation loop. It sets the output
+  FIFO's ``pop``, which enters the next credit count (``credit_following``) and
+  the next issue permission (``issue_next``) in the same cycle. ``issue_next``
+  is registered as the issue permission and selects which of three candidate
+  lookups ``info_after``, the loop's next-slot register in ``u_egress_adapt``,
+  captures. From the partition pin the path has 914 - 30 - 430 = 454 ps for the
+  wire and input buffer, the pop, the 3-bit credit sum and its zero test, the
+  select into ``info_after`` and its setup, less the 5% derates on the path and
+  on both clock latencies, since a port path gets no common-path credit. The
+  pin, the credit logic and ``info_after`` must therefore stand close together,
+  with the capture leaf at the mean arrival from which the port budget counts.
 - Register port: 2.5 ns input and output delay in ``reg_clk``.
 
 Transit
 -------
 
 The requirement's transit is read as the time a block spends in each
-interchanger, at most ``ROUNDS`` rounds. End to end, from the pins of the
-inbound transfer to the pins of the outbound transfer, a block takes at most:
+interchanger, at most ``ROUNDS`` rounds. End to end, from the edge at which the
+input register captures the block's inbound transfer to the edge at which its
+outbound transfer happens, a block takes at most:
 
-- ingress: 1 (input register) + up to 28 + 13 = 41 cycles (``ROUNDS`` = 3) or
-  35 + 13 = 48 cycles (``ROUNDS`` = 4) from the round start to its read,
+- ingress: up to 28 + 13 = 41 cycles (``ROUNDS`` = 3) or 35 + 13 = 48 cycles
+  (``ROUNDS`` = 4) from the edge S at which the input register captures the
+  round's marked transfer, no later than the block's own, to its read,
 - plane path: 6 cycles,
 - egress: lag at most DROP - 1 at its read, less the 6 + t already counted, so
   at most DROP - 7 cycles,
