@@ -122,8 +122,8 @@ registers with reset, low from edge A+3 of ``reg_clk``.
 
 Register handshake across a core reset. The front end keeps the state of the
 handshake, since the core half keeps none across its reset. The core's reset
-state (the top reset register) passes to ``reg_clk`` through two stages as
-core ready. The front end takes the core acknowledge only at a ``reg_clk``
+state (the top reset register, loaded at edges A+2 and R+2) passes to
+``reg_clk`` through two stages as core ready. The front end takes the core acknowledge only at a ``reg_clk``
 edge at which core ready is high. At that edge it raises ``reg_ack``, loads
 ``reg_rdata`` from the core's read data and drops its request to the core.
 The read data has no reset and changes only when the core ends an access, so
@@ -131,12 +131,12 @@ The read data has no reset and changes only when the core ends an access, so
 enters reset as the acknowledge is taken. Each request therefore gets exactly
 one ``reg_ack``:
 
-- No ``reg_ack`` rises from the second ``reg_clk`` edge after ``clk`` edge A+3
+- No ``reg_ack`` rises from the second ``reg_clk`` edge after ``clk`` edge A+2
   (the third when the first stage resolves late) until the second or third
-  ``reg_clk`` edge after ``clk`` edge R+3. A ``reg_ack`` that rose earlier stays
+  ``reg_clk`` edge after ``clk`` edge R+2. A ``reg_ack`` that rose earlier stays
   high until ``reg_req`` falls.
 - A request whose ``reg_ack`` has risen is never carried out again. Its request
-  to the core fell within two ``reg_clk`` cycles (11 ``clk`` cycles) after A+3,
+  to the core fell within two ``reg_clk`` cycles (11 ``clk`` cycles) after A+2,
   so the synchronized request is low again before R+3.
 - A request whose ``reg_ack`` has not risen by then stays open, and the core
   takes it up at R+3 (below, Register port). This holds also when the core had
@@ -150,9 +150,10 @@ Minimum reset lengths, which cover the synchronizers, the reset pipeline and
 the register handshake:
 
 - ``rst_n``: 16 ``clk`` cycles low. The partition needs A+5 to clear. The
-  front end's request, dropped at most 11 ``clk`` cycles after A+3, must pass
-  the request synchronizer (3 ``clk`` cycles) before R+3, which 16 cycles leave
-  with 2 to spare.
+  front end's request, dropped at most 11 ``clk`` cycles after A+2, must have
+  passed the request synchronizer (up to 3 ``clk`` cycles) by edge R+2, whose
+  value the core reads at R+3. 16 cycles leave 2 to spare at a ``reg_clk`` of
+  5 ns.
 - ``reg_rst_n``: 40 ``reg_clk`` cycles low, longer than the longest access (a
   commit, about 170 ``clk`` cycles or 155 ns). The core half sees the request
   fall within 3 ``clk`` cycles and ends the access in progress without raising
