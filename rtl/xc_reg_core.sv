@@ -49,6 +49,7 @@ module xc_reg_core
   logic             assigner_access;
   logic             top_access;
   logic             finish;
+  logic             answering;          // finish that raises the acknowledge
   logic [31:0]      top_data;
   logic [PORTS-1:0] master_select;
   logic             master_write;
@@ -91,6 +92,7 @@ module xc_reg_core
   // a top register acknowledges at 2, a partition register at 8, and the
   // assigner decides for commands and commits.
   assign finish = busy && ((top_access && first) || (partition_access && cycle == 3'd7) || (assigner_access && command_done));
+  assign answering = reset_n && finish && request_sync && !abandoned;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -99,7 +101,6 @@ module xc_reg_core
       abandoned <= 1'b0;
       cycle <= '0;
       acknowledge <= 1'b0;
-      read_data <= '0;
       write <= 1'b0;
       address <= '0;
     end else begin
@@ -121,16 +122,25 @@ module xc_reg_core
         busy <= 1'b0;
         abandoned <= 1'b0;
         acknowledge <= request_sync && !abandoned;
-        if (write) begin
-          read_data <= '0;
-        end else if (partition_access) begin
-          read_data <= return_ack ? return_data : '0;
-        end else begin
-          read_data <= top_data;
-        end
       end
       if (acknowledge && !request_sync) begin
         acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // READ DATA
+  // No reset: the data of an acknowledge that reaches reg_clk just as the core
+  // enters reset must still be the access's own. It changes only as the
+  // acknowledge rises.
+  always_ff @(posedge clk) begin
+    if (answering) begin
+      if (write) begin
+        read_data <= '0;
+      end else if (partition_access) begin
+        read_data <= return_ack ? return_data : '0;
+      end else begin
+        read_data <= top_data;
       end
     end
   end

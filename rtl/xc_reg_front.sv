@@ -1,4 +1,4 @@
-// Register clock half of the register port: pin registers and acknowledge.
+// Register clock half of the register port: pin registers and handshake state.
 module xc_reg_front (
   input  logic        reg_clk,
   input  logic        reset_n,           // front end reset, synchronous
@@ -17,14 +17,19 @@ module xc_reg_front (
   input  logic [31:0] core_rdata         // stable while the core acknowledges
 );
 
-  logic acknowledged;
+  logic take;                            // open request's acknowledge taken at this edge
 
-  // REQUEST INPUT REGISTER
+  assign take = request && acknowledge_sync && core_ready_sync;
+
+  // REQUEST TO THE CORE
+  // The request falls as soon as its acknowledge is taken, so the core never sees it
+  // again after a reset of its own. A new request waits for the previous core
+  // acknowledge to fall, so that no earlier acknowledge is taken for it.
   always_ff @(posedge reg_clk) begin
     if (!reset_n) begin
       request <= 1'b0;
     end else begin
-      request <= reg_req;
+      request <= reg_req && !reg_ack && !take && (request || !acknowledge_sync);
     end
   end
 
@@ -40,15 +45,19 @@ module xc_reg_front (
   end
 
   // ACKNOWLEDGE OUTPUT REGISTER
-  assign acknowledged = acknowledge_sync && core_ready_sync;
-
+  // Once raised, reg_ack and its data are held until reg_req falls, whatever
+  // a core reset does meanwhile.
   always_ff @(posedge reg_clk) begin
     if (!reset_n) begin
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= acknowledged;
-      reg_rdata <= acknowledged ? core_rdata : '0;
+      reg_ack <= reg_req && (reg_ack || take);
+      if (take) begin
+        reg_rdata <= core_rdata;
+      end else if (!(reg_ack && reg_req)) begin
+        reg_rdata <= '0;
+      end
     end
   end
 
