@@ -68,10 +68,14 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # REGISTER PORT CROSSINGS
-# Request and acknowledge cross between reg_clk and clk through two-stage
-# synchronizers, and address and data are held stable while they cross. Each
-# crossing is bounded by one clk period, which keeps the skew between the held bus
-# and its request below one synchronizer stage, and has no hold check.
+# Request, acknowledge and the core's reset state cross between reg_clk and clk
+# through two-stage synchronizers. The held address, write flag and write data are
+# stable from the request until its acknowledge is taken. The read data has no reset
+# and changes only as the acknowledge rises, and the next access, which changes it
+# again, starts only after the request has fallen, so it stays stable while the
+# acknowledge crosses, also across a core reset. Each crossing is bounded by one clk
+# period, which keeps the skew between a held bus and its request or acknowledge
+# below one synchronizer stage, and has no hold check.
 set_max_delay 914 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 914 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]

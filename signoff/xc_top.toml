@@ -36,7 +36,7 @@ reason = "the request's address, direction and data are held in reg_clk from the
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.u_core.read_data"]
-reason = "read data changes only as the acknowledge rises and is stable while it is high, and the reg_clk side takes it after its synchronised acknowledge"
+reason = "read data has no reset and changes only as the acknowledge rises, then holds until the next access ends, and that access starts only after the reg_clk side has dropped the request; the reg_clk side takes it at the edge where its request is open and the synchronised acknowledge and core ready state are both high, so a core reset that clears the acknowledge in flight leaves the data taken unchanged"
 
 [[crossing]]
 scheme = "static"
