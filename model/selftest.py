@@ -145,6 +145,7 @@ class Bench:
         self.rst_n_low = []
         self.reg_rst_n_low = []
         self.tx_log = None
+        self.reg_log = None
         self.rx_forced_off = {}
 
     def run(self, clk_edges):
@@ -158,7 +159,10 @@ class Bench:
                 for begin, end in self.reg_rst_n_low:
                     if begin <= index < end:
                         pins['reg_rst_n'] = 0
+                request = model.request_reg
                 out = model.reg_edge(pins)
+                if self.reg_log is not None:
+                    self.reg_log[index] = (pins['reg_req'], out['reg_ack'], model.request_reg and not request)
                 self.host.observe(index, out)
                 continue
             edge = index
@@ -261,6 +265,7 @@ def case_commands(options):
     model = XcTopModel(rounds=options.rounds, band=options.band, strict=True)
     bench = Bench(model)
     bench.run(200)
+    bench.reg_log = {}
     results = bench.access([
         (0, 0x000, 0),
         (0, 0x001, 0),
@@ -304,16 +309,24 @@ def case_commands(options):
     check(data[23] == 0x104, 'INGRESS_MAP_ACTIVE[1] reads %x' % data[23])
     check(data[24] == 0x107, 'CLIENT_ACTIVE[5] reads %x' % data[24])
 
-    # reg_clk edges from the first edge with reg_req high to the first with reg_ack high
+    # Round trips in reg_clk edges, from the edge that raises the front end's request to the
+    # first with reg_ack high. A request waits for the previous acknowledge to fall first.
     latency = {}
+    waits = set()
     for write, address, _, _, start, end in results:
+        raised = [edge for edge in range(start, end + 1) if bench.reg_log[edge][2]]
+        check(len(raised) == 1, 'request raised at edges %s for the access from edge %d' % (raised, start))
+        waits.add(raised[0] - start)
+        check(all(bench.reg_log[edge][1] == 0 for edge in range(start, end)), 'reg_ack high before edge %d' % end)
+        check(bench.reg_log[end + 1] == (0, 0, False), 'reg_ack still high at edge %d with reg_req low' % (end + 1))
         kind = 'command' if address == COMMAND else 'partition' if address >= 0x200 else 'top'
         if write and address == COMMIT:
             continue
-        latency.setdefault(kind, set()).add(end - start)
+        latency.setdefault(kind, set()).add(end - raised[0])
     expected = {'top': {3}, 'partition': {4}, 'command': {6}}
     check(latency == expected, 'round trips %s, expected %s' % (latency, expected))
-    return 'status codes, maps and round trips (top 3, partition 4, command 6 reg_clk edges)'
+    return ('status codes, maps, round trips (top 3, partition 4, command 6 reg_clk edges), reg_ack low at'
+            ' the first edge with reg_req low, request raised %s edges after reg_req' % sorted(waits))
 
 
 def traffic_case(options, phase, ppm=0, cycles=3000, stop=None, eco=False):

@@ -72,6 +72,11 @@ class XcTopModel:
         # reg_clk front end
         self.reg_sync = [None, None]
         self.reg_front = None
+        self.write_reg = 0
+        self.addr_reg = 0
+        self.wdata_reg = 0
+        self.ack_sync = [0, 0]
+        self.core_ok_sync = [0, 0]
         self.reset_front()
         self.front_known = False
 
@@ -97,11 +102,13 @@ class XcTopModel:
         self.plane_swap_edge = None
 
         # core half of the register port
+        # The request synchronizer and read_data have no reset and keep their values.
         if not hasattr(self, 'request_sync'):
             self.request_sync = [0, 0]
+            self.core_rdata = 0
         self.core_state = 'idle'
         self.core_ack = 0
-        self.core_rdata = 0
+        self.abandoned = False
         self.ack_edge = None
         self.access_rdata = 0
         self.access_status = None
@@ -109,11 +116,6 @@ class XcTopModel:
     def reset_front(self):
         self.front_known = True
         self.request_reg = 0
-        self.write_reg = 0
-        self.addr_reg = 0
-        self.wdata_reg = 0
-        self.ack_sync = [0, 0]
-        self.core_ok_sync = [0, 0]
         self.reg_ack = 0
         self.reg_rdata = 0
 
@@ -225,9 +227,15 @@ class XcTopModel:
             if x == self.ack_edge:
                 if self.access_status is not None:
                     self.access_status()
-                self.core_ack = 1
                 self.core_rdata = self.access_rdata
-                self.core_state = 'acked'
+                if request and not self.abandoned:
+                    self.core_ack = 1
+                    self.core_state = 'acked'
+                else:
+                    self.core_state = 'idle'
+                self.abandoned = False
+            elif not request:
+                self.abandoned = True
         elif not request:
             self.core_ack = 0
             self.core_state = 'idle'
@@ -364,19 +372,29 @@ class XcTopModel:
     def reg_edge(self, inp):
         self.now_ps = clock.reg_time(self.reg_count)
         state = self.reg_front
+        request_open = self.request_reg
         if state == 1:
-            seen = self.ack_sync[1] and self.core_ok_sync[1]
-            if seen:
+            held = 1 if inp.get('reg_req') else 0
+            take = request_open and self.ack_sync[1] and self.core_ok_sync[1]
+            if take:
                 self.reg_rdata = self.core_rdata
-            self.reg_ack = 1 if seen else 0
-            self.ack_sync = [self.core_ack, self.ack_sync[0]]
-            self.core_ok_sync = [1 if self.top_reset == 1 else 0, self.core_ok_sync[0]]
-            self.request_reg = 1 if inp.get('reg_req') else 0
+            elif not (self.reg_ack and held):
+                self.reg_rdata = 0
+            self.request_reg = 1 if held and not self.reg_ack and not take \
+                and (request_open or not self.ack_sync[1]) else 0
+            self.reg_ack = 1 if held and (self.reg_ack or take) else 0
+        elif state == 0:
+            self.reset_front()
+
+        # held request, loaded while no request is open
+        if not request_open:
             self.write_reg = 1 if inp.get('reg_write') else 0
             self.addr_reg = inp.get('reg_addr', 0)
             self.wdata_reg = inp.get('reg_wdata', 0)
-        elif state == 0:
-            self.reset_front()
+
+        # synchronizers into reg_clk
+        self.ack_sync = [self.core_ack, self.ack_sync[0]]
+        self.core_ok_sync = [1 if self.top_reset == 1 else 0, self.core_ok_sync[0]]
 
         pin = inp.get('reg_rst_n', 1)
         self.reg_front = self.reg_sync[1]
