@@ -341,6 +341,8 @@ class Access:
         self.index = None
         self.start_clk = None
         self.ack_clk = None
+        self.acks = 0
+        self.rise_clk = None
 
 
 class Host:
@@ -357,6 +359,11 @@ class Host:
         self.addr = 0
         self.wdata = 0
         self.waited = 0
+        self.holding = 0
+        # reg_clk edges for which reg_req stays high after reg_ack is taken
+        self.release_delay = 0
+        # a host outside the register reset keeps its request through reg_rst_n
+        self.keeps_request = False
 
     def submit(self, access):
         self.queue.append(access)
@@ -371,7 +378,7 @@ class Host:
         self.wdata = self.rng.getrandbits(32)
 
     def decide(self, reg_rst_n, ack, rdata):
-        if not reg_rst_n:
+        if not reg_rst_n and not self.keeps_request:
             if self.current is not None:
                 self.current.abandoned = True
                 self.current.done = True
@@ -384,13 +391,19 @@ class Host:
             self.current.acked = True
             self.current.ack_clk = self.sim.n
             self.current.index = self.sim.ack_count
-            self.req = 0
-            self._scramble()
-            self.state = "low"
+            self.state = "hold"
+            self.holding = self.release_delay
         elif self.state == "low" and not ack:
             self.current.done = True
             self.current = None
             self.state = "idle"
+        if self.state == "hold":
+            if self.holding > 0:
+                self.holding -= 1
+            else:
+                self.req = 0
+                self._scramble()
+                self.state = "low"
         if self.state == "idle" and self.queue:
             self.current = self.queue.popleft()
             self.current.start_clk = self.sim.n
@@ -543,6 +556,8 @@ class Sim:
         self.previous_ack = 0
         self.reg_out = (0, None)
         self.ack_count = 0
+        self.ack_level = 0
+        self.stray_acks = 0
 
     # edges
 
@@ -601,6 +616,14 @@ class Sim:
                                    "reg_addr": host.addr, "reg_wdata": host.wdata})
         ack = int(out["reg_ack"] or 0)
         rdata = out["reg_rdata"]
+        if ack and not self.ack_level:
+            if host.current is None:
+                self.stray_acks += 1
+            else:
+                host.current.acks += 1
+                if host.current.rise_clk is None:
+                    host.current.rise_clk = self.n
+        self.ack_level = ack
         if not self.reg_check and self.reg_reset_edge is not None and self.m >= self.reg_reset_edge + 3:
             self.reg_check = True
         if self.reg_check and ack and not self.previous_ack:
@@ -679,6 +702,20 @@ class Sim:
             self.warn(f"{op.note}: model reads 0x{got & mask:08x}, specification gives 0x{value & mask:08x}")
         elif kind == "nonzero" and got & mask == 0:
             self.warn(f"{op.note}: model reads zero under mask 0x{mask:08x}")
+
+    def require(self, op, value, mask=0xFFFFFFFF):
+        """What the host must see: one reg_ack for the access, with this read data."""
+        if op.abandoned or not op.acked:
+            problem = "was never acknowledged"
+        elif op.acks != 1:
+            problem = f"got {op.acks} reg_ack pulses"
+        elif op.rdata is None or op.rdata & mask != value & mask:
+            got = "no data" if op.rdata is None else f"0x{op.rdata & mask:08x}"
+            problem = f"reads {got}, the host must see 0x{value & mask:08x} under mask 0x{mask:08x}"
+        else:
+            self.expect(op, value, mask)
+            return
+        raise RuntimeError(f"{self.name}: {op.note} {problem}")
 
     def check_status(self, code, note=""):
         op = yield from self.read(REG_STATUS, f"status after {note}")
@@ -1535,6 +1572,145 @@ def run_reset_random(sim):
     yield from sim.cycles(40)
 
 
+# REGISTER REQUESTS ACROSS A CORE RESET
+# A phase is the time from a reg_clk edge to the next clk edge, in ps. The request rises
+# at an edge of a chosen phase, which fixes where the reg_clk edges fall around the core
+# acknowledge. The phase steps by 54 ps every two edges, so each case takes the first
+# edge whose phase lies in a bin not yet covered.
+
+ID_VALUE = 0x58430001
+RESET_CONNECT = OP_CONNECT << 30 | 2 << 24 | 3 << 16 | 4 << 8 | 5
+
+
+def phase(m):
+    return (CLK_FIRST - REG_FIRST - REG_PERIOD * m) % CLK_PERIOD
+
+
+def phase_bins(count):
+    return [(CLK_PERIOD * k // count, CLK_PERIOD * (k + 1) // count) for k in range(count)]
+
+
+def at_phase(sim, bins):
+    m = sim.m + 2
+    while not any(low <= phase(m) < high for low, high in bins):
+        m += 1
+    bins.remove(next(b for b in bins if b[0] <= phase(m) < b[1]))
+    yield lambda: sim.m >= m
+    return phase(m)
+
+
+def core_acknowledge(sim):
+    yield lambda: sim.model.core_ack == 1
+    return sim.n - 1
+
+
+def check_handshake(sim):
+    if sim.stray_acks:
+        raise RuntimeError(f"{sim.name}: {sim.stray_acks} reg_ack pulses without a request")
+
+
+def read_across_reset(sim, bins, reg_length=None):
+    """A CONFIG read that the host holds meets a core reset sampled at the edge after its acknowledge."""
+    at = yield from at_phase(sim, bins)
+    both = " and the register reset" if reg_length else ""
+    config = sim.host.submit(Access(False, REG_CONFIG, 0, f"CONFIG across the core reset{both}, phase {at} ps"))
+    ident = sim.host.submit(Access(False, REG_ID, 0, f"ID after the core reset{both}, phase {at} ps"))
+    x = yield from core_acknowledge(sim)
+    leave = sim.n + 16 + 3
+    yield from sim.resets(core=(0, 16), reg=(0, reg_length) if reg_length else None)
+    yield from sim.idle()
+
+    # Either acknowledge carries CONFIG: the one raised at X before the reset, or the one
+    # of the request carried out again from R+3.
+    sim.require(config, sim.rounds | PORTS << 8)
+    sim.require(ident, ID_VALUE)
+
+    # The front end sees the core in reset from two reg_clk edges after A+3 (by X+16)
+    # to R+3, and reg_ack must not rise in between.
+    if x + 16 < config.rise_clk <= leave:
+        raise RuntimeError(f"{sim.name}: {config.note} acknowledged while the core was in reset")
+
+
+def run_reset_read(sim):
+    """CONFIG reads held across a core reset of minimum length in every phase, then ID."""
+    yield from sim.power_up(clk_length=16, reg_length=4)
+    bins = phase_bins(16)
+    while bins:
+        yield from read_across_reset(sim, bins)
+
+    # both resets, with a host that keeps its request through reg_rst_n
+    sim.host.keeps_request = True
+    bins = phase_bins(4)
+    while bins:
+        yield from read_across_reset(sim, bins, reg_length=40)
+    sim.host.keeps_request = False
+    check_handshake(sim)
+    yield from sim.cycles(40)
+
+
+def write_across_reset(sim, bins, delay, release_delay):
+    """A connect whose acknowledge is raised at X, with the core reset sampled at X + delay."""
+    at = yield from at_phase(sim, bins)
+    note = f"connect with the core reset at X+{delay}, phase {at} ps, reg_req held {release_delay} more"
+    sim.host.release_delay = release_delay
+    op = sim.host.submit(Access(True, REG_COMMAND, RESET_CONNECT, note))
+    x = yield from core_acknowledge(sim)
+    yield from sim.until(x + delay)
+    leave = sim.n + 16 + 3
+    yield from sim.resets(core=(0, 16))
+    yield lambda: op.done
+    sim.host.release_delay = 0
+    sim.require(op, 0)
+
+    # A reg_ack before R+3 is the connect made before the reset, which the reset cleared.
+    # A later one is the connect carried out again after it.
+    before = op.rise_clk <= leave
+    if not before:
+        sim.config.connect(2, 3, 4, 5)
+    middle = 0                                   # the lowest, as every slot is free after the reset
+    egress = yield from sim.read(port_base(4) + EGRESS_MAP_SHADOW + 5, f"egress map 4.5 after the {note}")
+    sim.require(egress, sim.config.egress_map(4, 5))
+    ingress = yield from sim.read(port_base(2) + INGRESS_MAP_SHADOW + middle, f"ingress map 2.0 after the {note}")
+    sim.require(ingress, sim.config.ingress_map(2, middle))
+
+    code, _ = sim.config.connect(2, 3, 4, 5)
+    if before and code != 0:
+        raise RuntimeError(f"{sim.name}: reconnect after the {note} would be refused")
+    yield from sim.write(REG_COMMAND, RESET_CONNECT, f"reconnect after the {note}")
+    status = yield from sim.read(REG_STATUS, f"status of the reconnect after the {note}")
+    sim.require(status, code | sim.config.last_middle << 8, 0x3F0F)
+
+    # free both slots for the next case
+    sim.config.disconnect(4, 5)
+    yield from sim.write(REG_COMMAND, OP_DISCONNECT << 30 | 4 << 8 | 5, "disconnect 4.5")
+    return before
+
+
+def run_reset_write(sim):
+    """Connects acknowledged just before a core reset of minimum length, each followed by a reconnect."""
+    yield from sim.power_up(clk_length=16, reg_length=4)
+
+    # The reset is sampled 7 edges after the core acknowledge, so reg_ack rises before the
+    # front end sees the core in reset. The host drops reg_req at once or one or two
+    # reg_clk cycles later.
+    for release_delay, count in ((1, 8), (0, 4), (2, 4)):
+        bins = phase_bins(count)
+        while bins:
+            before = yield from write_across_reset(sim, bins, 7, release_delay)
+            if not before:
+                raise RuntimeError(f"{sim.name}: connect acknowledged after the core left reset")
+
+    # The reset sampled at the edge after the acknowledge reaches the front end before the
+    # acknowledge does, so the connect is carried out again after the reset.
+    bins = phase_bins(4)
+    while bins:
+        before = yield from write_across_reset(sim, bins, 1, 0)
+        if before:
+            raise RuntimeError(f"{sim.name}: connect acknowledged before the core reset reached reg_clk")
+    check_handshake(sim)
+    yield from sim.cycles(40)
+
+
 # Middle slots follow from the order of the connects. Ingress 0, 2, 3 and 4 first take 0 to 13
 # on their own egress ports, egress 1 then collects 14 to 27 from three of them, and the last
 # six connects from ingress 2 to egress 1 find 28 to 33 free at both ends, on plane 2. No
@@ -1800,6 +1976,8 @@ RUNS = {
     "tables": (run_tables, 10),
     "fault_sets": (run_fault_sets, 11),
     "fault_plane2": (run_fault_plane2, 12),
+    "reset_read": (run_reset_read, 13),
+    "reset_write": (run_reset_write, 14),
 }
 
 # Runs whose outcome differs in the ECO revision, which deletes fault ordered sets. Each
