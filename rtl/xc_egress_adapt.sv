@@ -64,6 +64,17 @@ module xc_egress_adapt
     logic [2:0] low;                    // lag below LOW, by head offset
   } band_t;
 
+  // Pending adjustment of a client, carried from a lag out of band to its next
+  // deletable block or gap. At most one of the two is set.
+  typedef struct packed {
+    logic deletion;
+    logic insertion;
+  } adjust_t;
+
+  localparam adjust_t ADJUST_NONE = '{deletion: 1'b0, insertion: 1'b0};
+  localparam adjust_t ADJUST_DELETE = '{deletion: 1'b1, insertion: 1'b0};
+  localparam adjust_t ADJUST_INSERT = '{deletion: 1'b0, insertion: 1'b1};
+
   typedef struct packed {
     logic         enable;
     logic         stale;                // client identity read before a swap
@@ -72,6 +83,7 @@ module xc_egress_adapt
     age_t         age;
     age_t         age_next;             // age at the edge after the decision
     logic         in_gap;
+    adjust_t      adjust;
     band_t        band;
     block_t [3:0] window;               // head and the next three blocks
     place_t [3:0] tail;                 // blocks 4 to 7
@@ -86,6 +98,7 @@ module xc_egress_adapt
     logic         reload;
     age_t         age;
     logic         in_gap;
+    adjust_t      adjust;
     place_t [3:0] window;
     logic [3:0][SLOTS-1:0] window_hot;  // one-hot copies of the window slots
     logic [4:0]   first;
@@ -453,6 +466,7 @@ module xc_egress_adapt
   logic [CLIENTS-1:0][4:0] head;
   age_t [CLIENTS-1:0]      age;         // age at the next edge
   logic [CLIENTS-1:0]      in_gap;
+  adjust_t [CLIENTS-1:0]   adjust;      // pending adjustment
   logic [CLIENTS-1:0]      reload;
   logic [CLIENTS-1:0]      limit;
   logic [CLIENTS-1:0]      restart_any;
@@ -520,11 +534,13 @@ module xc_egress_adapt
         slot = first_slot[client];
         age_one = restart_age_of(restart[client]);
         pending[l].in_gap <= 1'b1;
+        pending[l].adjust <= ADJUST_NONE;
         reload_one = 1'b1;
       end else begin
         slot = head[client];
         age_one = age_step(age[client], round_next);
         pending[l].in_gap <= in_gap[client];
+        pending[l].adjust <= adjust[client];
         reload_one = reload[client];
       end
       pending[l].enable <= info.enable;
@@ -562,6 +578,7 @@ module xc_egress_adapt
   logic [1:0][2:0] advance;             // blocks taken from the window, by operand
   logic [1:0]      dropped;
   logic [1:0]      result_gap;
+  adjust_t [1:0]   result_adjust;
 
   typedef struct packed {
     logic [1:0] kind;
@@ -570,32 +587,44 @@ module xc_egress_adapt
     logic       underflow;
     logic [1:0] taken;
     logic       gap;
+    adjust_t    adjust;
     logic       second;                 // the block after the head is sent
   } step_t;
 
+  // Pending adjustment after a decision that neither inserts nor deletes
+  function automatic adjust_t adjust_after(input logic high, input logic low, input adjust_t adjust);
+    if (high) return ADJUST_DELETE;
+    if (low) return ADJUST_INSERT;
+    return adjust;
+  endfunction
+
   // Steps 3 to 6 for one head.
   function automatic step_t decide(input block_t head_block, input block_t next_block, input logic high,
-                                   input logic low, input logic gap);
+                                   input logic low, input logic gap, input adjust_t adjust);
     step_t result;
     result = '0;
     result.gap = gap;
+    result.adjust = adjust_after(high, low, adjust);
     if (!head_block.avail) begin
       if (gap) begin
         result.kind = 2'(KIND_IDLE);
         result.insert = 1'b1;
+        result.adjust = ADJUST_NONE;
       end else begin
         result.kind = 2'(KIND_ERROR);
         result.underflow = 1'b1;
       end
-    end else if (high && head_block.deletable && next_block.avail) begin
+    end else if ((high || adjust.deletion) && head_block.deletable && next_block.avail) begin
       result.kind = 2'(KIND_BLOCK);
       result.deletion = 1'b1;
       result.taken = 2'd2;
       result.gap = next_block.gap;
+      result.adjust = ADJUST_NONE;
       result.second = 1'b1;
-    end else if (low && gap) begin
+    end else if ((low || adjust.insertion) && gap) begin
       result.kind = 2'(KIND_IDLE);
       result.insert = 1'b1;
+      result.adjust = ADJUST_NONE;
     end else begin
       result.kind = 2'(KIND_BLOCK);
       result.taken = 2'd1;
@@ -618,6 +647,7 @@ module xc_egress_adapt
     step_t chosen;
     block_t [1:0] sent;
     block_t second_sent;
+    adjust_t adjust_sent;               // lane 0 sent its head
 
     for (int l = 0; l < 2; l++) begin
       logic [4:0] slot;
@@ -634,19 +664,28 @@ module xc_egress_adapt
 
     for (int l = 0; l < 2; l++) begin
       first_step[l] = decide(operand[l].window[0], operand[l].window[1], operand[l].band.high[0],
-                             operand[l].band.low[0], operand[l].in_gap);
+                             operand[l].band.low[0], operand[l].in_gap, operand[l].adjust);
       sent[l] = first_step[l].second ? operand[l].window[1] : operand[l].window[0];
     end
+
+    // Lane 1 of a shared client takes the adjustment that lane 0 leaves, known from
+    // registers for each outcome. A lane 0 that keeps its head has inserted, which
+    // clears it, or underflowed, and then lane 1 underflows on the same head whatever
+    // it holds. A deletion or a drop clears it.
+    adjust_sent = adjust_after(operand[0].band.high[0], operand[0].band.low[0], operand[0].adjust);
     second_step[0] = decide(operand[0].window[0], operand[0].window[1], operand[0].band.high[0],
-                            operand[0].band.low[0], operand[0].in_gap);
+                            operand[0].band.low[0], operand[0].in_gap, ADJUST_NONE);
     second_step[1] = decide(operand[0].window[1], operand[0].window[2],
                             band_high(operand[0].band, operand[0].window[1].offset),
-                            band_low(operand[0].band, operand[0].window[1].offset), operand[0].window[0].gap);
+                            band_low(operand[0].band, operand[0].window[1].offset), operand[0].window[0].gap,
+                            adjust_sent);
     second_step[2] = decide(operand[0].window[2], operand[0].window[3],
                             band_high(operand[0].band, operand[0].window[2].offset),
-                            band_low(operand[0].band, operand[0].window[2].offset), operand[0].window[1].gap);
+                            band_low(operand[0].band, operand[0].window[2].offset), operand[0].window[1].gap,
+                            ADJUST_NONE);
     // After a drop the lag at the new head is below HIGH, so nothing is deleted.
-    second_step[3] = decide(operand[0].first, operand[0].first, 1'b0, operand[0].band.low[2], operand[0].in_gap);
+    second_step[3] = decide(operand[0].first, operand[0].first, 1'b0, operand[0].band.low[2], operand[0].in_gap,
+                            ADJUST_NONE);
 
     lane_kind = '0;
     lane_plane = '0;
@@ -659,6 +698,8 @@ module xc_egress_adapt
     dropped = '0;
     result_gap[0] = operand[0].in_gap;
     result_gap[1] = operand[1].in_gap;
+    result_adjust[0] = operand[0].adjust;
+    result_adjust[1] = operand[1].adjust;
     chosen = '0;
     second_sent = '0;
 
@@ -695,10 +736,12 @@ module xc_egress_adapt
         lane_word[l] = second_sent.word;
         advance[0] = advance[0] + 3'(chosen.taken);
         result_gap[0] = chosen.gap;
+        result_adjust[0] = chosen.adjust;
       end else if (operand[l].band.drop) begin
         lane_kind[l] = 2'(KIND_ERROR);
         lane_overflow[l] = 1'b1;
         dropped[l] = 1'b1;
+        result_adjust[l] = ADJUST_NONE;
       end else begin
         lane_kind[l] = first_step[l].kind;
         lane_insert[l] = first_step[l].insert;
@@ -708,6 +751,7 @@ module xc_egress_adapt
         lane_word[l] = sent[l].word;
         advance[l] = 3'(first_step[l].taken);
         result_gap[l] = first_step[l].gap;
+        result_adjust[l] = first_step[l].adjust;
       end
     end
 
@@ -722,6 +766,8 @@ module xc_egress_adapt
       dropped = '0;
       result_gap[0] = operand[0].in_gap;
       result_gap[1] = operand[1].in_gap;
+      result_adjust[0] = operand[0].adjust;
+      result_adjust[1] = operand[1].adjust;
     end
   end
 
@@ -822,6 +868,7 @@ module xc_egress_adapt
 
       forward[l] = op;
       forward[l].in_gap = result_gap[l];
+      forward[l].adjust = result_adjust[l];
       for (int k = 0; k < 4; k++) begin
         forward[l].window[k] = rebase(blocks[3'(pick) + 3'(k)], base);
         forward[l].tail[k] = rebase_place(places[3'(pick) + 3'(k)], base);
@@ -870,6 +917,7 @@ module xc_egress_adapt
     result.age = entry.age;
     result.age_next = age_step(entry.age, round_after);
     result.in_gap = entry.in_gap;
+    result.adjust = entry.adjust;
     result.band = band_of(entry.age, threshold_next);
     for (int k = 0; k < 4; k++) begin
       result.window[k] = resolve_hot(entry.window[k], entry.window_hot[k], entry.age);
@@ -897,6 +945,7 @@ module xc_egress_adapt
           next.age = age_step(age[client_id[slot]], round_next);
           next.age_next = age_step(next.age, round_after);
           next.in_gap = 1'b1;
+          next.adjust = ADJUST_NONE;
           next.reload = 1'b1;
           next.band = band_of(next.age, threshold_next);
         end
@@ -925,6 +974,7 @@ module xc_egress_adapt
         next.age = restart_age_of(restart[next.client]);
         next.age_next = age_step(next.age, round_after);
         next.in_gap = 1'b1;
+        next.adjust = ADJUST_NONE;
         next.reload = 1'b1;
         next.band = band_of(next.age, threshold_next);
       end
@@ -943,21 +993,25 @@ module xc_egress_adapt
         head[c] <= '0;
         age[c] <= '0;
         in_gap[c] <= 1'b0;
+        adjust[c] <= ADJUST_NONE;
         reload[c] <= 1'b0;
       end else if (restart_any[c]) begin
         head[c] <= first_slot[c];
         age[c] <= restart_age_of(restart[c]);
         in_gap[c] <= 1'b1;
+        adjust[c] <= ADJUST_NONE;
         reload[c] <= 1'b1;
       end else if (lane_normal[0] && operand[0].client == 5'(c)) begin
         head[c] <= forward[0].window[0].slot;
         age[c] <= forward[0].age;
         in_gap[c] <= forward[0].in_gap;
+        adjust[c] <= forward[0].adjust;
         reload[c] <= forward[0].reload;
       end else if (lane_normal[1] && operand[1].client == 5'(c)) begin
         head[c] <= forward[1].window[0].slot;
         age[c] <= forward[1].age;
         in_gap[c] <= forward[1].in_gap;
+        adjust[c] <= forward[1].adjust;
         reload[c] <= forward[1].reload;
       end else begin
         age[c] <= age_step(age[c], round_next);
