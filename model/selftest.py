@@ -107,6 +107,39 @@ class ReadyPattern:
         return 0
 
 
+class CalendarReady:
+    """Low for 4 cycles after each transfer with j = 4; one pause in `period` cycles lasts `odd`."""
+
+    def __init__(self, bench, port, odd, period):
+        self.bench = bench
+        self.port = port
+        self.odd = odd
+        self.period = period
+        self.edge = 0
+        self.next_odd = period
+        self.low_until = 0
+        self.position = None
+
+    def next(self):
+        edge = self.edge
+        self.edge += 1
+        if edge < self.low_until:
+            return 0
+        valid, marker, _ = self.bench.last_tx[self.port]
+        if valid:
+            if marker:
+                self.position = 0
+            elif self.position is not None:
+                self.position += 1
+            if self.position == 4:
+                length = 4
+                if edge >= self.next_odd:
+                    length = self.odd
+                    self.next_odd += self.period
+                self.low_until = edge + 1 + length
+        return 1
+
+
 class OutboundMonitor:
     def __init__(self, slot_clients):
         self.slot_clients = slot_clients
@@ -430,6 +463,59 @@ def case_fault(options):
             % (overflows, eco_deleted))
 
 
+# Client 7 holds egress slots 0 and 19 on middle slots 13 and 14, so its first block of a
+# round is read 13 cycles of lag below its second. Its idles (slow line) or its gaps (fast
+# line) come at one of the two blocks alone, and only the pending adjustment reaches them.
+class RoundSource(ClientSource):
+    def __init__(self, client, pattern):
+        super().__init__(client, 0)
+        self.pattern = pattern
+
+    def next_block(self, edge):
+        kind = self.pattern[len(self.sent) % len(self.pattern)]
+        block = BLOCK_IDLE if kind == 'idle' else self.tagged(kind)
+        self.sent.append((block, edge))
+        return block
+
+
+def pending_case(options, slow, cycles=6000):
+    model = XcTopModel(rounds=options.rounds, band=options.band, strict=True)
+    bench = Bench(model)
+    if slow:
+        pattern = ['idle', 'start'] + ['data'] * 5 + ['terminate']
+    else:
+        pattern = ['terminate', 'start'] + ['data'] * 6
+    source = RoundSource(7, pattern)
+    bench.shims[0] = InboundShim(60, {0: source, 1: source})
+    bench.ready[1] = CalendarReady(bench, 1, odd=5 if slow else 3, period=100)
+    bench.monitors[1] = OutboundMonitor({0: 7, 19: 7})
+    bench.run(200)
+    fillers = [(0, 7 + k, 3, k) for k in range(13)]
+    configure(bench, fillers + [(0, 0, 1, 0), (0, 1, 1, 19)], {(1, 0): 7, (1, 19): 7},
+              [(3, k) for k in range(13)])
+    start = bench.clk
+    bench.run(cycles)
+    results = bench.access([(0, partition(1, 0x100 + 7), 0), (0, partition(1, 0x120 + 7), 0)])
+    adapt7, fault7 = [r[3] for r in results]
+    matched, worst, errors = check_stream('client 7', source, trim_start(bench.monitors[1].received[7]),
+                                          options.rounds)
+    check(not model.errors, model.errors[:3])
+    inserted, deleted = adapt7 & 0xFFFF, adapt7 >> 16
+    name = 'slow' if slow else 'fast'
+    check(fault7 == 0, '%s line: underflow or overflow counted (%x)' % (name, fault7))
+
+    # two slots a round at a line 1% off
+    drift = 2 * (bench.clk - start) / CYCLES * 0.01
+    made = deleted if slow else inserted
+    check(made >= 0.8 * drift, '%s line: %d inserted, %d deleted for a drift of %.1f blocks'
+          % (name, inserted, deleted, drift))
+    return '%s line: %d inserted, %d deleted, %d blocks, transit %d' % (name, inserted, deleted, matched, worst)
+
+
+def case_pending(options):
+    return '; '.join(pending_case(options, slow) for slow in (True, False))
+
+
 def case_classes(options):
     # fault ordered sets, with payload bits 63:36 set, which the rule does not examine
     faults = [BLOCK_LOCAL_FAULT, BLOCK_REMOTE_FAULT, BLOCK_LOCAL_FAULT | 0xFFFFFFF << 38]
@@ -536,8 +622,9 @@ def case_speed(options):
 
 
 CASES = [('commands', case_commands), ('phases', case_phases), ('stopped link', case_stopped),
-         ('ready at +-1%', case_rates), ('faulted client', case_fault), ('fault classes', case_classes),
-         ('stalled line', case_stalled), ('resets', case_resets), ('speed', case_speed)]
+         ('ready at +-1%', case_rates), ('pending adjustment', case_pending), ('faulted client', case_fault),
+         ('fault classes', case_classes), ('stalled line', case_stalled), ('resets', case_resets),
+         ('speed', case_speed)]
 
 
 def main():

@@ -20,13 +20,18 @@ ALIGN_OFFSET = {3: 15, 4: 22}
 # a block written at W is available to a decision at W + 3, so at lag t + 9
 AVAILABLE = 9
 
+# pending adjustment of a client
+NONE = 0
+DELETION = 1
+INSERTION = 2
+
 
 class ModelError(Exception):
     pass
 
 
 class Client:
-    __slots__ = ('stream', 'head_round', 'head_index', 'gap',
+    __slots__ = ('stream', 'head_round', 'head_index', 'gap', 'pending',
                  'inserted', 'deleted', 'underflows', 'overflows')
 
     def __init__(self):
@@ -34,6 +39,7 @@ class Client:
         self.head_round = 0
         self.head_index = 0
         self.gap = True
+        self.pending = NONE
         self.inserted = 0
         self.deleted = 0
         self.underflows = 0
@@ -278,6 +284,7 @@ class PortModel:
         client.head_round = first_round
         client.head_index = 0
         client.gap = True
+        client.pending = NONE
         self.heads_moved = True
 
     def update_limit_edge(self):
@@ -316,6 +323,7 @@ class PortModel:
         if lag >= self.drop:
             client.head_round = head_round + 2
             client.head_index = 0
+            client.pending = NONE
             self.heads_moved = True
             if client.overflows < 0xFF:
                 client.overflows += 1
@@ -325,17 +333,17 @@ class PortModel:
         plane, cycle = stream[index]
         if lag < cycle + AVAILABLE:
             if client.gap:
-                if client.inserted < 0xFFFF:
-                    client.inserted += 1
+                self.insert(client)
                 return BLOCK_IDLE
             if client.underflows < 0xFF:
                 client.underflows += 1
+            self.hold(client, lag)
             return BLOCK_ERROR
 
         word = (head_round % self.rounds) * CYCLES + cycle
 
-        # delete above the band
-        if lag > self.high:
+        # delete above the band, or for a deletion still pending
+        if lag > self.high or client.pending == DELETION:
             self.egress_read(x, plane, word, head_round, write_word, 'class read')
             if self.egress_class[plane][word] & DELETABLE:
                 if index + 1 < len(stream):
@@ -346,18 +354,32 @@ class PortModel:
                 if next_lag >= next_cycle + AVAILABLE:
                     if client.deleted < 0xFFFF:
                         client.deleted += 1
+                    client.pending = NONE
                     self.advance(client, next_round, next_index)
                     next_word = (next_round % self.rounds) * CYCLES + next_cycle
                     return self.send(x, client, next_plane, next_word, next_round, write_word)
 
-        # insert below the band
-        if lag < self.low and client.gap:
-            if client.inserted < 0xFFFF:
-                client.inserted += 1
+        # insert below the band, or for an insertion still pending
+        if client.gap and (lag < self.low or client.pending == INSERTION):
+            self.insert(client)
             return BLOCK_IDLE
 
+        self.hold(client, lag)
         self.advance(client, head_round, index)
         return self.send(x, client, plane, word, head_round, write_word)
+
+    def insert(self, client):
+        if client.inserted < 0xFFFF:
+            client.inserted += 1
+        client.pending = NONE
+
+    # A lag outside the band that this decision could not correct waits for the
+    # client's next deletable block or gap, wherever it falls in the round.
+    def hold(self, client, lag):
+        if lag > self.high:
+            client.pending = DELETION
+        elif lag < self.low:
+            client.pending = INSERTION
 
     def advance(self, client, fabric_round, index):
         if index + 1 < len(client.stream):
