@@ -1787,6 +1787,152 @@ def run_tables(sim):
     yield from sim.cycles(40)
 
 
+# Client 7 of egress 0 holds slot 0 on middle slot 13 and slot 19 on middle slot 14. Its
+# first block of a round is read at transfer 0 and its second at transfer 9, 13 cycles
+# later, so the second read stands 13 cycles of lag above the first.
+ADAPT_CLIENT = 7
+ADAPT_SLOTS = (2, 5)
+ADAPT_SPREAD = 13
+
+# LOW, HIGH and DROP in cycles of lag, and the lag from which a block of middle cycle 13
+# is available
+ADAPT_BAND = {3: (24, 40, 47), 4: (28, 48, 61)}
+LATEST_AVAILABLE = 22
+
+# The line starts in the phase at which the client's first read after its restart with
+# a lag of LOW is the one of slot 0, so its first block of a round takes its lowest lag.
+ADAPT_LINE_START = {3: 61, 4: 65}
+
+# The drift of 100 ppm is one cycle in 10,000, so a run holds two steps of it.
+DRIFT_PERIOD = 10_000
+
+
+class RoundStream:
+    """The two blocks of client 7 in each inbound round, set by the round number."""
+
+    def __init__(self, kind):
+        self.kind = kind
+
+    def block(self, port, slot, seq):
+        phase = seq % 4
+        terminate = TERMINATE_TYPES[seq // 4 % len(TERMINATE_TYPES)]
+        first = slot == ADAPT_SLOTS[0]
+        if self.kind == "slow":
+            # frames of seven blocks, the idle between them in the first slot
+            if first:
+                return IDLE if phase == 0 else tagged_data(port, slot, seq)
+            if phase == 0:
+                return tagged_control(TYPE_START, port, slot, seq)
+            if phase == 3:
+                return tagged_control(terminate, port, slot, seq)
+            return tagged_data(port, slot, seq)
+        # frames of eight blocks back to back, the terminate in the first slot
+        if phase == 0:
+            return tagged_control(terminate if first else TYPE_START, port, slot, seq)
+        return tagged_data(port, slot, seq)
+
+
+class CalendarLine:
+    """Outbound ready, low for 4 cycles after each transfer with j = 4 is taken.
+
+    From cycle next_odd on, one such pause in DRIFT_PERIOD cycles lasts odd cycles, and
+    once holds the lengths of the next pauses."""
+
+    def __init__(self, sim, port, start, odd):
+        self.sim = sim
+        self.port = port
+        self.start = start
+        self.odd = odd
+        self.next_odd = None
+        self.once = []
+        self.transfer = None
+        self.low_until = 0
+
+    def step(self, n):
+        if n < self.start or n < self.low_until:
+            return 0
+        valid, marker, _ = self.sim.previous_tx[self.port]
+        if valid:
+            if marker:
+                self.transfer = 0
+            elif self.transfer is not None:
+                self.transfer += 1
+            if self.transfer == 4:
+                length = 4
+                if self.once:
+                    length = self.once.pop(0)
+                elif self.next_odd is not None and n >= self.next_odd:
+                    length = self.odd
+                    self.next_odd += DRIFT_PERIOD
+                self.low_until = n + 1 + length
+        return 1
+
+    def lift(self, cycles):
+        self.once = [4 + cycles]
+
+    def lower(self, cycles):
+        self.once = [4 - min(4, cycles - 4 * k) for k in range((cycles + 3) // 4)]
+
+
+def run_adapt(sim, slow):
+    low, high, drop = ADAPT_BAND[sim.rounds]
+    yield from sim.power_up(clk_length=16, reg_length=4)
+    sim.sources[1].start(sim.n + 2, 0)
+    sim.sources[1].group(ADAPT_SLOTS, RoundStream("slow" if slow else "fast"))
+    line = CalendarLine(sim, 0, ADAPT_LINE_START[sim.rounds], odd=5 if slow else 3)
+    sim.lines[0] = line
+
+    yield from fillers(sim, 1, range(6, 19), 2, range(13))
+    yield from sim.connect(1, ADAPT_SLOTS[0], 0, 0, ADAPT_CLIENT)
+    yield from sim.connect(1, ADAPT_SLOTS[1], 0, 19, ADAPT_CLIENT)
+    expect_middle(sim, 0, [0, 19], [13, 14])
+    sim.clean.add((0, ADAPT_CLIENT))
+    yield from sim.commit()
+    adapt = port_base(0) + CLIENT_ADAPT + ADAPT_CLIENT
+    yield from sim.write(adapt, 0, "clear adapt counts of 0.7")
+
+    # The client reads its first block at lag LOW and its second at LOW + 13. At the slow
+    # line a pause lifts the second read to HIGH, and the first step of the drift takes it
+    # above, so the pending deletion takes the next idle at slot 0. At the fast line the
+    # first step takes the first read below LOW, and the pending insertion places an idle
+    # after the next terminate, at slot 19.
+    if slow:
+        line.lift(high - low - ADAPT_SPREAD)
+    first_step = sim.n + 120
+    line.next_odd = first_step
+    yield from sim.until(first_step - 40)
+    op = yield from sim.read(adapt, "adapt counts of 0.7 before the drift")
+    sim.expect(op, 0)
+    yield from sim.until(first_step + 120)
+    op = yield from sim.read(adapt, "adapt counts of 0.7 after the first step")
+    counts = 1 << 16 if slow else 1
+    sim.expect(op, counts)
+
+    # A longer pause (slow) or ready kept high through cycles of its pauses (fast) takes the
+    # reads of a client that has not adjusted to DROP - 1 at slot 19 or to the latest
+    # availability at slot 0, so the second step of the drift would drop two rounds there
+    # or leave the first block unavailable.
+    if slow:
+        line.lift(drop - high - 2)
+    else:
+        line.lower(low - 1 - LATEST_AVAILABLE)
+    yield from sim.until(first_step + DRIFT_PERIOD + 60)
+    yield from expect_fault_counts(sim, 0, ADAPT_CLIENT, overflow=0, underflow=0, note="after the second step")
+    op = yield from sim.read(adapt, "adapt counts of 0.7 at the end")
+    sim.expect(op, counts)
+    yield from sim.cycles(40)
+
+
+def run_adapt_slow(sim):
+    """Client 7 at a line 100 ppm slow, its idles at its first block of a round alone."""
+    yield from run_adapt(sim, slow=True)
+
+
+def run_adapt_fast(sim):
+    """Client 7 at a line 100 ppm fast, in gap at its second block of a round alone."""
+    yield from run_adapt(sim, slow=False)
+
+
 RUNS = {
     "workload": (run_workload, 1),
     "rates": (run_rates, 2),
@@ -1800,6 +1946,8 @@ RUNS = {
     "tables": (run_tables, 10),
     "fault_sets": (run_fault_sets, 11),
     "fault_plane2": (run_fault_plane2, 12),
+    "adapt_slow": (run_adapt_slow, 13),
+    "adapt_fast": (run_adapt_fast, 14),
 }
 
 # Runs whose outcome differs in the ECO revision, which deletes fault ordered sets. Each
