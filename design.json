@@ -68,7 +68,9 @@
       "+test=reset_transfer",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+11",
       "+test=assign",
-      "+test=tables"
+      "+test=tables",
+      "+test=adapt_slow",
+      "+test=adapt_fast"
     ],
     "timescale": "1ns/1ps"
   },
