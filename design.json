@@ -70,7 +70,9 @@
       "+test=reset_read",
       "+test=reset_write",
       "+test=assign",
-      "+test=tables"
+      "+test=tables",
+      "+test=adapt_slow",
+      "+test=adapt_fast"
     ],
     "timescale": "1ns/1ps"
   },
