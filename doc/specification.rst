@@ -360,10 +360,11 @@ transfer are handled in order. For each lane, with client c of the slot:
    an insertion: send an idle block and count an insertion.
 6. Otherwise send the head.
 
-A decision by rules 3 to 6 then sets the pending adjustment. After an insertion
-or a deletion it is none. Otherwise it becomes a deletion if the lag is above
-HIGH and an insertion if the lag is below LOW, and it is kept if the lag is in
-band. A restart also sets it to none.
+A decision by rules 3 to 6 then sets the pending adjustment. After an
+insertion, an underflow or a deletion it is none, since each of them moves the
+client's reads. Otherwise it becomes a deletion if the lag is above HIGH and an
+insertion if the lag is below LOW, and it is kept if the lag is in band. A
+restart also sets it to none.
 
 A sent block sets the in-gap flag to its gap class. An inserted idle leaves it
 set, and an error block leaves it as it was. This holds for the error blocks
@@ -408,7 +409,8 @@ the client's next deletable block (or gap), wherever it falls in the round. A
 deletion changes the lag of exactly one read per round: the read that took the
 last block of a round now takes the first block of the next round, 14 cycles
 lower, and every other read keeps its lag. An insertion raises exactly one
-read, the one that took the first block of a round, by 14. Hence:
+read, the one that took the first block of a round, by 14, and so does an
+underflow, which leaves the head in place as an insertion does. Hence:
 
 - Lags are whole cycles, and at 100 ppm a read's lag steps by one cycle every
   10,000 cycles. A 9,600-byte frame takes 1,200 rounds (16,800 cycles) of a
@@ -772,6 +774,16 @@ Changes after freeze:
   reads one register. Ports and registers behave exactly as before. Synthesis
   gives 69,078 cells per partition (914 more), and placement repair ends at
   -4.7 ps against -57.9 ps on the frozen RTL.
+- The register port's front end keeps the handshake's state across a core
+  reset (section Clocks and resets), and the core's read data has no reset. Two
+  faults led to it: an acknowledge raised just before a core reset reached
+  ``reg_ack`` with the cleared read data, and a request whose acknowledge had
+  already reached the host was carried out again at R+3. The register port
+  synthesizes to 799 cells against 787.
+- Each client of the egress adaptation keeps a pending adjustment (section
+  Egress adaptation), and LOW at 3 rounds is 25. A multi-slot client whose
+  deletable blocks or gaps fell only at its low-lag or high-lag reads left the
+  band at 100 ppm, since rules 4 and 5 judged each read on its own lag.
 
 ECO revision
 ------------

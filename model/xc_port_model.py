@@ -335,9 +335,10 @@ class PortModel:
             if client.gap:
                 self.insert(client)
                 return BLOCK_IDLE
+            # The head stays, as after an insertion, so nothing is left pending.
             if client.underflows < 0xFF:
                 client.underflows += 1
-            self.hold(client, lag)
+            client.pending = NONE
             return BLOCK_ERROR
 
         word = (head_round % self.rounds) * CYCLES + cycle

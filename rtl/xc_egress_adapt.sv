@@ -613,6 +613,7 @@ module xc_egress_adapt
       end else begin
         result.kind = 2'(KIND_ERROR);
         result.underflow = 1'b1;
+        result.adjust = ADJUST_NONE;
       end
     end else if ((high || adjust.deletion) && head_block.deletable && next_block.avail) begin
       result.kind = 2'(KIND_BLOCK);
@@ -669,9 +670,8 @@ module xc_egress_adapt
     end
 
     // Lane 1 of a shared client takes the adjustment that lane 0 leaves, known from
-    // registers for each outcome. A lane 0 that keeps its head has inserted, which
-    // clears it, or underflowed, and then lane 1 underflows on the same head whatever
-    // it holds. A deletion or a drop clears it.
+    // registers for each outcome. A lane 0 that keeps its head has inserted or
+    // underflowed, and a deletion or a drop clears it too.
     adjust_sent = adjust_after(operand[0].band.high[0], operand[0].band.low[0], operand[0].adjust);
     second_step[0] = decide(operand[0].window[0], operand[0].window[1], operand[0].band.high[0],
                             operand[0].band.low[0], operand[0].in_gap, ADJUST_NONE);
