@@ -1,7 +1,17 @@
+set block [ord::get_db_block]
+
+# HELD CELLS
+# Standard cells held FIRM through global placement (the partition's handshake
+# logic) are released for repair and detailed placement.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # CHANNEL BLOCKAGES
 # The detailed placer takes a partial blockage for a hard one, so the channel
 # blockages leave once global placement has spread the cells.
-set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
     odb::dbBlockage_destroy $blockage

@@ -54,6 +54,10 @@ export PLACE_DENSITY    = 0.75
 # 92 ps at SS on a top output (tx3_data[38]), and 77 ps on average over 573 of the
 # partition's port buffers.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
+# The output FIFO's handshake logic is held in rows 12 um wide under its pins
+# through global placement.
+export PRE_GLOBAL_PLACE_TCL = $(XC_ROOT)/flow/xc_port/pre_global_place.tcl
+export XC_HANDSHAKE_WIDTH = 12
 export POST_GLOBAL_PLACE_TCL = $(XC_ROOT)/flow/post_global_place.tcl
 export XC_SCAN_EXIT_LOCKUP = 1
 export XC_SCAN_CHAINS   = 8
