@@ -104,7 +104,9 @@ top-level testbench (``tb/xc_top_tb.sv``, listed in ``design.json``).
      - Assertion and release latencies are stated per clock; "in reset" is
        defined by them; minimum lengths cover them.
      - runs ``reset_core`` and ``reset_transfer``: each reset alone, at minimum length, in each cycle of
-       a transfer, and an access in the first cycle after release
+       a transfer, and an access in the first cycle after release; run
+       ``reset_access``: a read and a connect met by a core reset of minimum
+       length around their acknowledge
    * - R12
      - The client table had no shadow copy, so a slot moved between clients
        would not switch with the maps.
@@ -143,7 +145,10 @@ top-level testbench (``tb/xc_top_tb.sv``, listed in ``design.json``).
      - serious
      - Each block counts from its own write; the band is on the lag, the same
        for every client, with constants derived for a one-slot client.
-     - run ``rates``: one-slot clients at a slow and a fast line
+     - run ``rates``: one-slot clients at a slow and a fast line; run
+       ``adapt_span``: a two-slot client whose reads stand 13 cycles of lag
+       apart, with its idles or gaps at one of them, at lines 100 ppm slow
+       and fast
    * - S4
      - A command that waited for a swap could clear a shadow entry before
        every stage had taken the swap.
