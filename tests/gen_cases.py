@@ -1631,9 +1631,8 @@ def read_across_reset(sim, bins, reg_length=None):
         raise RuntimeError(f"{sim.name}: {config.note} acknowledged while the core was in reset")
 
 
-def run_reset_read(sim):
+def reads_across_reset(sim):
     """CONFIG reads held across a core reset of minimum length in every phase, then ID."""
-    yield from sim.power_up(clk_length=16, reg_length=4)
     bins = phase_bins(16)
     while bins:
         yield from read_across_reset(sim, bins)
@@ -1644,8 +1643,6 @@ def run_reset_read(sim):
     while bins:
         yield from read_across_reset(sim, bins, reg_length=40)
     sim.host.keeps_request = False
-    check_handshake(sim)
-    yield from sim.cycles(40)
 
 
 def write_across_reset(sim, bins, delay, release_delay):
@@ -1686,10 +1683,8 @@ def write_across_reset(sim, bins, delay, release_delay):
     return before
 
 
-def run_reset_write(sim):
+def writes_across_reset(sim):
     """Connects acknowledged just before a core reset of minimum length, each followed by a reconnect."""
-    yield from sim.power_up(clk_length=16, reg_length=4)
-
     # The reset is sampled 7 edges after the core acknowledge, so reg_ack rises before the
     # front end sees the core in reset. The host drops reg_req at once or one or two
     # reg_clk cycles later.
@@ -1707,6 +1702,13 @@ def run_reset_write(sim):
         before = yield from write_across_reset(sim, bins, 1, 0)
         if before:
             raise RuntimeError(f"{sim.name}: connect acknowledged before the core reset reached reg_clk")
+
+
+def run_reset_access(sim):
+    """CONFIG reads and connects met by a core reset of minimum length, the reads also by both resets."""
+    yield from sim.power_up(clk_length=16, reg_length=4)
+    yield from reads_across_reset(sim)
+    yield from writes_across_reset(sim)
     check_handshake(sim)
     yield from sim.cycles(40)
 
@@ -1963,12 +1965,15 @@ def run_tables(sim):
     yield from sim.cycles(40)
 
 
-# Client 7 of egress 0 holds slot 0 on middle slot 13 and slot 19 on middle slot 14. Its
-# first block of a round is read at transfer 0 and its second at transfer 9, 13 cycles
-# later, so the second read stands 13 cycles of lag above the first.
+# Client 7 of egress 0 (line 100 ppm slow) and of egress 3 (line 100 ppm fast) holds
+# slot 0 on middle slot 13 and slot 19 on middle slot 14, as fillers to egress 2 and 5
+# hold middle slots 0 to 12 of ingress 1 and 4. Its first block of a round is read at
+# transfer 0 and its second at transfer 9, 13 cycles later, so the second read stands 13
+# cycles of lag above the first.
 ADAPT_CLIENT = 7
 ADAPT_SLOTS = (2, 5)
 ADAPT_SPREAD = 13
+ADAPT_PORTS = {"slow": (1, 0, 2), "fast": (4, 3, 5)}   # ingress, egress, fillers' egress
 
 # LOW, HIGH and DROP in cycles of lag, and the lag from which a block of middle cycle 13
 # is available
@@ -2050,63 +2055,61 @@ class CalendarLine:
         self.once = [4 - min(4, cycles - 4 * k) for k in range((cycles + 3) // 4)]
 
 
-def run_adapt(sim, slow):
+def run_adapt_span(sim):
+    """Client 7 at a line 100 ppm slow, its idles at its first block of a round alone, and
+    client 7 at a line 100 ppm fast, in gap at its second block of a round alone."""
     low, high, drop = ADAPT_BAND[sim.rounds]
     yield from sim.power_up(clk_length=16, reg_length=4)
-    sim.sources[1].start(sim.n + 2, 0)
-    sim.sources[1].group(ADAPT_SLOTS, RoundStream("slow" if slow else "fast"))
-    line = CalendarLine(sim, 0, ADAPT_LINE_START[sim.rounds], odd=5 if slow else 3)
-    sim.lines[0] = line
+    lines = {}
+    for kind, (ip, ep, _) in ADAPT_PORTS.items():
+        sim.sources[ip].start(sim.n + 2, 0)
+        sim.sources[ip].group(ADAPT_SLOTS, RoundStream(kind))
+        lines[kind] = CalendarLine(sim, ep, ADAPT_LINE_START[sim.rounds], odd=5 if kind == "slow" else 3)
+        sim.lines[ep] = lines[kind]
 
-    yield from fillers(sim, 1, range(6, 19), 2, range(13))
-    yield from sim.connect(1, ADAPT_SLOTS[0], 0, 0, ADAPT_CLIENT)
-    yield from sim.connect(1, ADAPT_SLOTS[1], 0, 19, ADAPT_CLIENT)
-    expect_middle(sim, 0, [0, 19], [13, 14])
-    sim.clean.add((0, ADAPT_CLIENT))
+    for ip, ep, filler_ep in ADAPT_PORTS.values():
+        yield from fillers(sim, ip, range(6, 19), filler_ep, range(13))
+        yield from sim.connect(ip, ADAPT_SLOTS[0], ep, 0, ADAPT_CLIENT)
+        yield from sim.connect(ip, ADAPT_SLOTS[1], ep, 19, ADAPT_CLIENT)
+        expect_middle(sim, ep, [0, 19], [13, 14])
+        sim.clean.add((ep, ADAPT_CLIENT))
     yield from sim.commit()
-    adapt = port_base(0) + CLIENT_ADAPT + ADAPT_CLIENT
-    yield from sim.write(adapt, 0, "clear adapt counts of 0.7")
+    adapt = {kind: port_base(ep) + CLIENT_ADAPT + ADAPT_CLIENT for kind, (_, ep, _) in ADAPT_PORTS.items()}
+    for kind, address in adapt.items():
+        yield from sim.write(address, 0, f"clear adapt counts of the {kind} client")
 
     # The client reads its first block at lag LOW and its second at LOW + 13. At the slow
     # line a pause lifts the second read to HIGH, and the first step of the drift takes it
     # above, so the pending deletion takes the next idle at slot 0. At the fast line the
     # first step takes the first read below LOW, and the pending insertion places an idle
     # after the next terminate, at slot 19.
-    if slow:
-        line.lift(high - low - ADAPT_SPREAD)
-    first_step = sim.n + 120
-    line.next_odd = first_step
-    yield from sim.until(first_step - 40)
-    op = yield from sim.read(adapt, "adapt counts of 0.7 before the drift")
-    sim.expect(op, 0)
+    lines["slow"].lift(high - low - ADAPT_SPREAD)
+    first_step = sim.n + 160
+    for line in lines.values():
+        line.next_odd = first_step
+    counts = {"slow": 1 << 16, "fast": 1}
+    yield from sim.until(first_step - 80)
+    for kind, address in adapt.items():
+        op = yield from sim.read(address, f"adapt counts of the {kind} client before the drift")
+        sim.expect(op, 0)
     yield from sim.until(first_step + 120)
-    op = yield from sim.read(adapt, "adapt counts of 0.7 after the first step")
-    counts = 1 << 16 if slow else 1
-    sim.expect(op, counts)
+    for kind, address in adapt.items():
+        op = yield from sim.read(address, f"adapt counts of the {kind} client after the first step")
+        sim.expect(op, counts[kind])
 
     # A longer pause (slow) or ready kept high through cycles of its pauses (fast) takes the
     # reads of a client that has not adjusted to DROP - 1 at slot 19 or to the latest
     # availability at slot 0, so the second step of the drift would drop two rounds there
     # or leave the first block unavailable.
-    if slow:
-        line.lift(drop - high - 2)
-    else:
-        line.lower(low - 1 - LATEST_AVAILABLE)
+    lines["slow"].lift(drop - high - 2)
+    lines["fast"].lower(low - 1 - LATEST_AVAILABLE)
     yield from sim.until(first_step + DRIFT_PERIOD + 60)
-    yield from expect_fault_counts(sim, 0, ADAPT_CLIENT, overflow=0, underflow=0, note="after the second step")
-    op = yield from sim.read(adapt, "adapt counts of 0.7 at the end")
-    sim.expect(op, counts)
+    for _, ep, _ in ADAPT_PORTS.values():
+        yield from expect_fault_counts(sim, ep, ADAPT_CLIENT, overflow=0, underflow=0, note="after the second step")
+    for kind, address in adapt.items():
+        op = yield from sim.read(address, f"adapt counts of the {kind} client at the end")
+        sim.expect(op, counts[kind])
     yield from sim.cycles(40)
-
-
-def run_adapt_slow(sim):
-    """Client 7 at a line 100 ppm slow, its idles at its first block of a round alone."""
-    yield from run_adapt(sim, slow=True)
-
-
-def run_adapt_fast(sim):
-    """Client 7 at a line 100 ppm fast, in gap at its second block of a round alone."""
-    yield from run_adapt(sim, slow=False)
 
 
 RUNS = {
@@ -2122,10 +2125,8 @@ RUNS = {
     "tables": (run_tables, 10),
     "fault_sets": (run_fault_sets, 11),
     "fault_plane2": (run_fault_plane2, 12),
-    "reset_read": (run_reset_read, 13),
-    "reset_write": (run_reset_write, 14),
-    "adapt_slow": (run_adapt_slow, 15),
-    "adapt_fast": (run_adapt_fast, 16),
+    "reset_access": (run_reset_access, 13),
+    "adapt_span": (run_adapt_span, 14),
 }
 
 # Runs whose outcome differs in the ECO revision, which deletes fault ordered sets. Each
