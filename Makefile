@@ -139,12 +139,12 @@ ci-function-xc_top ci-function-xc_port: ci-function-%:
 	$(CI_SIMULATION_NICE) signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants \
 		-j $(CI_SIMULATION_CORES_$*) --out build/ci/$*
 
-# The ECO revision's bench in its own configurations, and its fault-set runs on the
-# base RTL.
+# The ECO revision's bench in its own configurations and on the runs they leave out,
+# and its fault-set runs on the base RTL.
 CI_ECO_CORES = 2
 
 ci-eco:
-	$(MAKE) --no-print-directory eco-bench-base
+	$(MAKE) --no-print-directory eco-bench-base eco-bench-extra
 	status=0; \
 	for level in xc_port xc_top; do \
 		$(CI_SIMULATION_NICE) signoff run signoff/$${level}_eco.toml --only lock,design,bench \
@@ -328,24 +328,43 @@ eco-source:
 		patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 
+# A bench of the ECO's testbench, built in folder $(1) from files $(2) and run from the
+# root on runs $(3). It fails when a run does not end in BENCH PASS.
+define eco_bench_runs
+rm -rf $(1)
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+	--x-initial unique --x-assign unique --Mdir $(1) --top-module xc_top_tb -o bench \
+	$(2) > $(1).build.log 2>&1
+cd $(ROOT) && status=0 && for run in $(3); do \
+	$(1)/bench +test=$$run +period_ns=0.914 > $(1)/$$run.log; \
+	grep -E "^(test=|FIGURE|ERROR|BENCH)" $(1)/$$run.log; \
+	grep -v "^- " $(1)/$$run.log | tail -n 1 | grep -qx "BENCH PASS" && \
+		! grep -q "BENCH FAIL" $(1)/$$run.log || status=1; \
+done; exit $$status
+endef
+
 # The fault-set runs on the base RTL with the ECO's bench. Their vectors are the base
 # revision's, in which a client in fault drops a round at overflow and no fault ordered
 # set is deleted.
 ECO_BASE_BENCH = $(ROOT)/build/eco/base_bench
 ECO_BASE_RUNS  = fault_sets fault_plane2
+ECO_BASE_FILES = $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	$(ROOT)/tb/macros/*.sv $(ECO_SOURCE)/tb/xc_top_tb.sv
 
-.PHONY: eco-bench-base eco-bench
+# The ECO revision on the runs that its configurations' twelve leave out. The ECO
+# changes only how fault ordered sets are classed, and these runs carry none, so the
+# ECO's model gives their base vectors (the plan's revision bit aside).
+ECO_EXTRA_BENCH = $(ROOT)/build/eco/extra_bench
+ECO_EXTRA_RUNS  = reset_access adapt_span
+ECO_EXTRA_FILES = $$($(PYTHON) -c "import json; design = json.load(open('designs/xc_top_eco.json')); \
+	print(' '.join(design['files'] + design['bench']['files']))")
+
+.PHONY: eco-bench-base eco-bench-extra eco-bench
 eco-bench-base: eco-source
-	rm -rf $(ECO_BASE_BENCH)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
-		--x-initial unique --x-assign unique --Mdir $(ECO_BASE_BENCH) --top-module xc_top_tb -o bench \
-		$$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-		$(ROOT)/tb/macros/*.sv $(ECO_SOURCE)/tb/xc_top_tb.sv > $(ECO_BASE_BENCH).build.log 2>&1
-	cd $(ROOT) && status=0 && for run in $(ECO_BASE_RUNS); do \
-		$(ECO_BASE_BENCH)/bench +test=$$run +period_ns=0.914 > $(ECO_BASE_BENCH)/$$run.log; \
-		grep -E "^(test=|FIGURE|ERROR|BENCH)" $(ECO_BASE_BENCH)/$$run.log; \
-		grep -qx "BENCH PASS" $(ECO_BASE_BENCH)/$$run.log && ! grep -q "BENCH FAIL" $(ECO_BASE_BENCH)/$$run.log || status=1; \
-	done; exit $$status
+	$(call eco_bench_runs,$(ECO_BASE_BENCH),$(ECO_BASE_FILES),$(ECO_BASE_RUNS))
+
+eco-bench-extra: eco-source
+	$(call eco_bench_runs,$(ECO_EXTRA_BENCH),$(ECO_EXTRA_FILES),$(ECO_EXTRA_RUNS))
 
 # The bench of both ECO configurations, on the patched copies.
 eco-bench: eco-source

@@ -67,12 +67,10 @@
       "+test=reset_core",
       "+test=reset_transfer",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_read",
-      "+test=reset_write",
+      "+test=reset_access",
       "+test=assign",
       "+test=tables",
-      "+test=adapt_slow",
-      "+test=adapt_fast"
+      "+test=adapt_span"
     ],
     "timescale": "1ns/1ps"
   },

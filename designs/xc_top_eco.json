@@ -67,8 +67,6 @@
       "+test=reset_core",
       "+test=reset_transfer",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_read",
-      "+test=reset_write",
       "+test=assign",
       "+test=tables",
       "+test=fault_sets_eco",

@@ -155,9 +155,10 @@ the RTL (`make lint`), the model's self-check, checks that the committed vectors
 equal freshly generated ones, runs `signoff run --only
 lock,design,bench,coverage,mutants` at both levels and `signoff run --only
 lock,design,bench` on the ECO revision's configurations, with the ECO's fault-set
-runs on the base RTL (`make eco-bench-base`), takes the partition and the
-top through global placement with the flow's own checks, runs `signoff run
---early` on both levels (each on its globally placed database, after scan
+runs on the base RTL (`make eco-bench-base`) and the runs that the ECO's
+configurations leave out on the ECO RTL (`make eco-bench-extra`), takes the
+partition and the top through global placement with the flow's own checks, runs
+`signoff run --early` on both levels (each on its globally placed database, after scan
 stitching), and holds the placed partition to the floorplan and scan rules. A
 check whose miss stands in `signoff/pending` leaves the run open rather than
 failed.
@@ -225,9 +226,11 @@ built from a patched copy of the sources (`make eco-source`, patches in `eco/`).
 `make eco-bench` runs the bench of its configurations (`signoff/xc_port_eco.toml`,
 `signoff/xc_top_eco.toml`), and `make eco-bench-base` runs the ECO's runs
 `fault_sets` and `fault_plane2` on the base RTL with the patched bench, where a
-client in fault drops rounds at overflow. CI runs both (`make ci-eco`). The ECO
-top's mutant draw catches 26 of 30 (86.7%) and 18 of 20 in control logic
-(`signoff run signoff/xc_top_eco.toml --only mutants` at commit 3877fde,
+client in fault drops rounds at overflow. The bench allows twelve runs, so
+`make eco-bench-extra` runs `reset_access` and `adapt_span` on the patched RTL
+with their base vectors, which the ECO's model gives unchanged. CI runs all
+three (`make ci-eco`). The ECO top's mutant draw catches 26 of 30 (86.7%) and 18
+of 20 in control logic (`signoff run signoff/xc_top_eco.toml --only mutants` at commit 3877fde,
 `runs/mutants_eco_top.rst`).
 
 The ECO's layout is made on the base revision's routed partition by `make
