@@ -1982,7 +1982,8 @@ LATEST_AVAILABLE = 22
 
 # The line starts in the phase at which the client's first read after its restart with
 # a lag of LOW is the one of slot 0, so its first block of a round takes its lowest lag.
-ADAPT_LINE_START = {3: 61, 4: 65}
+# In this run that is cycle LOW + 37, since a later start takes every read a cycle later.
+ADAPT_LINE_START = {rounds: band[0] + 37 for rounds, band in ADAPT_BAND.items()}
 
 # The drift of 100 ppm is one cycle in 10,000, so a run holds two steps of it.
 DRIFT_PERIOD = 10_000
