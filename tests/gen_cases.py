@@ -300,6 +300,7 @@ class Line:
     def __init__(self, ppm=0, phase=0):
         self.set(ppm, phase)
         self.stalls = []
+        self.lead_from = None
         self.mode = "line"
 
     def set(self, ppm=0, phase=0):
@@ -323,7 +324,15 @@ class Line:
         if self.level >= self.modulus:
             self.level -= self.modulus
             return 1
+        if self.lead_from is not None and n >= self.lead_from:
+            self.lead_from = None
+            return 1
         return 0
+
+    def lead(self, cycle):
+        """Ready high in the first cycle from cycle on in which the line holds it low, so that
+        the line runs one transfer ahead and every client's lag falls by one cycle."""
+        self.lead_from = cycle
 
 
 # REGISTER HOST
@@ -1086,8 +1095,9 @@ def run_fault(sim):
 
 # A pause of ready, in cycles, lifts every client of the port by as many cycles of lag.
 # These lift each client in fault to one cycle below DROP at its highest slot, so that
-# the slow line's drift of 100 ppm reaches DROP within the run.
-FAULT_SET_PAUSES = {2: 21, 3: 28}
+# the slow line's drift of 100 ppm reaches DROP within the run: client 3 of egress 2 from
+# lag 38 at 3 rounds and 39 at 4, client 6 of egress 3 from 32.
+FAULT_SET_PAUSES = {3: {2: 8, 3: 14}, 4: {2: 21, 3: 28}}
 
 
 def fillers(sim, ip, islots, ep, eslots):
@@ -1155,12 +1165,20 @@ def run_fault_sets(sim):
         sim.clean.discard((2, 3))
         sim.clean.discard((3, 6))
     yield from sim.commit()
-    yield from sim.cycles(2500)
+    yield from sim.cycles(2400)
+
+    # At 3 rounds client 3 takes its first block at lag LOW (25), 13 cycles below client 1,
+    # so no pause could lift it to DROP - 1 alone. Egress 2 runs one transfer ahead, which
+    # takes it below LOW, and its insertion puts it at 38, the highest lag of its port, as
+    # at 4 rounds.
+    if sim.rounds == 3:
+        sim.lines[2].lead(sim.n)
+    yield from sim.cycles(100)
     for ep, client in [(2, 3), (3, 6), (2, 11)]:
         yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0, note="fast line")
         yield from expect_adapt(sim, ep, client, inserted=True)
 
-    for ep, length in FAULT_SET_PAUSES.items():
+    for ep, length in FAULT_SET_PAUSES[sim.rounds].items():
         sim.lines[ep].retune(-100)
         pause = sim.n + 10
         sim.lines[ep].stalls.append((pause, pause + length))
@@ -1180,7 +1198,9 @@ def run_fault_sets(sim):
             sim.expect(op, 0, 0xFFFF0000)
         yield from expect_fault_counts(sim, 2, 11, overflow=0, underflow=0, note="slow line")
 
-    # near blocks above the band from the pause on, deleted in neither revision
+    # Near blocks above the band from the pause on, deleted in neither revision. At 3 rounds
+    # client 9 reads 10 cycles below client 3 and stays in band (lag 36), so there only
+    # client 8 (planes 0 and 1) has its near blocks judged above the band.
     for ep, client in [(2, 9), (3, 8)]:
         op = yield from sim.read(port_base(ep) + CLIENT_ADAPT + client, f"adapt counts of {ep}.{client}")
         sim.expect(op, 0, 0xFFFF0000)
