@@ -914,6 +914,15 @@ def add_clients(sim, clients, kind="frames", clean=True, **options):
             sim.fault.add((ep, client))
 
 
+# The band holds within 100 ppm of the fabric rate. At a line 3% off, far beyond that, the
+# lag of a one-slot client moves 0.42 cycles a block. At 3 rounds it then crosses the 6
+# cycles from above HIGH to DROP in 14 blocks without an idle, and the 3 from below LOW
+# to the latest availability in 7 without a gap, which the frames and gaps of its stream
+# can exceed, so such a client is not marked clean. At 4 rounds it takes 28 and 14 blocks.
+def keeps_band(sim, ppm, eslots):
+    return sim.rounds == 4 or len(eslots) > 1 or abs(ppm) < 30_000
+
+
 def clear_slips(sim, ports=range(PORTS)):
     for k in ports:
         yield from sim.write(port_base(k) + PORT_STATUS, 0, f"clear slips of port {k}")
@@ -1010,7 +1019,8 @@ def run_workload(sim):
 def run_rates(sim):
     """Egress lines off the fabric rate: insertion, deletion and the one-slot band."""
     yield from sim.power_up(clk_length=16, reg_length=4)
-    start_links(sim, phases=[3, 8, 1, 12, 6, 10], ppm=[10000, -10000, 30000, -30000, 100, -100],
+    ppm = [10000, -10000, 30000, -30000, 100, -100]
+    start_links(sim, phases=[3, 8, 1, 12, 6, 10], ppm=ppm,
                 spacings=["random", "even", "burst", "even", "random", "even"],
                 line_phases=[1, 4, 9, 13, 2, 6])
     # R13: slots 0 and 1 of ingress 5 on middle slots 13 and 14 at egress 4
@@ -1018,7 +1028,7 @@ def run_rates(sim):
     sim.client_streams([(5, [0, 1])], "frames", frame=(2, 6))
     yield from late_pair(sim, 5, [0, 1], 4, [0, 1], 17, fillers)
     sim.clean.add((4, 17))
-    yield from add_clients(sim, [
+    clients = [
         (1, [4], 0, [3], 2),                         # one slot, fast line
         (2, [8, 9, 10, 11], 0, [10, 11, 12, 13], 5),
         (3, [0, 1], 0, [6, 7], 8),                   # paired slots 2j, 2j+1
@@ -1029,7 +1039,11 @@ def run_rates(sim):
         (5, [14, 15, 16, 17, 18, 19], 3, [0, 1, 2, 3, 4, 5], 12),
         (4, [9], 3, [19], 3),
         (1, [0, 1, 2, 3, 5], 5, [5, 6, 7, 8, 9], 15),
-    ], frame=(2, 6), gap=(1, 3))
+    ]
+    yield from add_clients(sim, clients, frame=(2, 6), gap=(1, 3))
+    for _, _, ep, eslots, client in clients:
+        if not keeps_band(sim, ppm[ep], eslots):
+            sim.clean.discard((ep, client))
     # R6: a long-frame client at the fast line drains to its newest block
     yield from add_clients(sim, [(0, [0, 1, 2], 2, [5, 6, 7], 11)], frame=(30, 60), gap=(1, 1), clean=False)
     yield from sim.commit()
@@ -1776,8 +1790,9 @@ def split_clients(groups, sizes=(1, 2, 3, 4)):
 def run_assign(sim):
     """Assigner tables: plane-2 middle slots, slots in use, a disconnected slot, and the client copy after a reset."""
     yield from sim.power_up(clk_length=16, reg_length=4)
+    ppm = [30000, -30000, -80000, 30000, 30000, -80000]
     start_links(sim, phases=[4, 11, 2, 9, 6, 13], spacings=["even", "random", "even", "burst", "random", "even"],
-                ppm=[30000, -30000, -80000, 30000, 30000, -80000], line_phases=[3, 7, 11, 1, 5, 9])
+                ppm=ppm, line_phases=[3, 7, 11, 1, 5, 9])
 
     # Every calendar slot is connected, and egress 1 reads plane 2. Ingress 4 to egress 3 and
     # ingress 0 to egress 1 carry only gap-class blocks, because some of their slots later move
@@ -1792,7 +1807,7 @@ def run_assign(sim):
         for es in eslots:
             yield from sim.set_client(ep, es, client)
         # egress 2 and 5 run 8% slow, more than deletions can absorb, so their clients drop rounds
-        if ep not in (2, 5):
+        if ep not in (2, 5) and keeps_band(sim, ppm[ep], eslots):
             sim.clean.add((ep, client))
     yield from sim.commit()
     yield from sim.cycles(500)
@@ -1821,7 +1836,8 @@ def run_assign(sim):
     used = {sim.config.client[1][es] for es in range(SLOTS)}
     spare = min(set(range(CLIENT_IDS)) - used)
     yield from sim.set_client(1, 1, spare)
-    sim.clean.add((1, spare))
+    if keeps_band(sim, ppm[1], [1]):
+        sim.clean.add((1, spare))
 
     # Ingress 3 keeps middle slot 23 to egress 1 while egress 2 frees slot 0, so the connect
     # between them must pass over 23 on the ingress side alone.
@@ -1855,8 +1871,9 @@ def run_assign(sim):
     sim.clean.clear()
 
     # every line turns to the other side of the fabric rate
-    for k, ppm in enumerate([-30000, 30000, 30000, -30000, -30000, 30000]):
-        sim.lines[k].set(ppm, 2 * k + 1)
+    ppm = [-30000, 30000, 30000, -30000, -30000, 30000]
+    for k in range(PORTS):
+        sim.lines[k].set(ppm[k], 2 * k + 1)
     for ep in range(PORTS):
         ip = (ep + 1) % PORTS
         yield from sim.connect(ip, 19, ep, 0)
@@ -1868,7 +1885,8 @@ def run_assign(sim):
     for ep in range(PORTS):
         sim.client_streams([((ep + 1) % PORTS, [19])], "frames")
         yield from sim.set_client(ep, 0, 7)
-        sim.clean.add((ep, 7))
+        if keeps_band(sim, ppm[ep], [0]):
+            sim.clean.add((ep, 7))
     yield from sim.commit()
 
     # Clients spread over the calendar, each slot 1 to 18 of a port from the same ingress port.
@@ -1890,10 +1908,12 @@ def run_assign(sim):
                                gap=(1, 8))
             for es in members:
                 yield from sim.set_client(ep, es, client)
-            sim.clean.add((ep, client))
+            if keeps_band(sim, ppm[ep], members):
+                sim.clean.add((ep, client))
         sim.client_streams([((ep + 2) % PORTS, [18])], "frames")
         yield from sim.set_client(ep, 19, 9)
-        sim.clean.add((ep, 9))
+        if keeps_band(sim, ppm[ep], [19]):
+            sim.clean.add((ep, 9))
     yield from sim.commit()
     yield from sim.cycles(800)
     for ep in range(PORTS):
