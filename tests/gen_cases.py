@@ -923,6 +923,15 @@ def keeps_band(sim, ppm, eslots):
     return sim.rounds == 4 or len(eslots) > 1 or abs(ppm) < 30_000
 
 
+def unmark_beyond_band(sim, ppm):
+    """Clean clients lose the mark where keeps_band fails for their slots as they now stand."""
+    for ep, client in sorted(sim.clean):
+        eslots = [es for es in range(SLOTS)
+                  if sim.config.client[ep][es] == client and sim.config.egress_owner[ep][es] is not None]
+        if not keeps_band(sim, ppm[ep], eslots):
+            sim.clean.discard((ep, client))
+
+
 def clear_slips(sim, ports=range(PORTS)):
     for k in ports:
         yield from sim.write(port_base(k) + PORT_STATUS, 0, f"clear slips of port {k}")
@@ -1028,7 +1037,7 @@ def run_rates(sim):
     sim.client_streams([(5, [0, 1])], "frames", frame=(2, 6))
     yield from late_pair(sim, 5, [0, 1], 4, [0, 1], 17, fillers)
     sim.clean.add((4, 17))
-    clients = [
+    yield from add_clients(sim, [
         (1, [4], 0, [3], 2),                         # one slot, fast line
         (2, [8, 9, 10, 11], 0, [10, 11, 12, 13], 5),
         (3, [0, 1], 0, [6, 7], 8),                   # paired slots 2j, 2j+1
@@ -1039,13 +1048,10 @@ def run_rates(sim):
         (5, [14, 15, 16, 17, 18, 19], 3, [0, 1, 2, 3, 4, 5], 12),
         (4, [9], 3, [19], 3),
         (1, [0, 1, 2, 3, 5], 5, [5, 6, 7, 8, 9], 15),
-    ]
-    yield from add_clients(sim, clients, frame=(2, 6), gap=(1, 3))
-    for _, _, ep, eslots, client in clients:
-        if not keeps_band(sim, ppm[ep], eslots):
-            sim.clean.discard((ep, client))
+    ], frame=(2, 6), gap=(1, 3))
     # R6: a long-frame client at the fast line drains to its newest block
     yield from add_clients(sim, [(0, [0, 1, 2], 2, [5, 6, 7], 11)], frame=(30, 60), gap=(1, 1), clean=False)
+    unmark_beyond_band(sim, ppm)
     yield from sim.commit()
     yield from sim.cycles(3600)
     yield from expect_adapt(sim, 0, 2, inserted=True)
@@ -1807,8 +1813,9 @@ def run_assign(sim):
         for es in eslots:
             yield from sim.set_client(ep, es, client)
         # egress 2 and 5 run 8% slow, more than deletions can absorb, so their clients drop rounds
-        if ep not in (2, 5) and keeps_band(sim, ppm[ep], eslots):
+        if ep not in (2, 5):
             sim.clean.add((ep, client))
+    unmark_beyond_band(sim, ppm)
     yield from sim.commit()
     yield from sim.cycles(500)
 
@@ -1836,8 +1843,7 @@ def run_assign(sim):
     used = {sim.config.client[1][es] for es in range(SLOTS)}
     spare = min(set(range(CLIENT_IDS)) - used)
     yield from sim.set_client(1, 1, spare)
-    if keeps_band(sim, ppm[1], [1]):
-        sim.clean.add((1, spare))
+    sim.clean.add((1, spare))
 
     # Ingress 3 keeps middle slot 23 to egress 1 while egress 2 frees slot 0, so the connect
     # between them must pass over 23 on the ingress side alone.
@@ -1849,6 +1855,7 @@ def run_assign(sim):
     # the freed slot keeps its client and sends the error block
     yield from check_maps(sim, 4, 19)
     sim.clean.discard((4, sim.config.client[4][19]))
+    unmark_beyond_band(sim, ppm)
     yield from sim.commit()
     yield from check_maps(sim, 4, 19, active=True)
     yield from sim.cycles(300)
@@ -1885,8 +1892,8 @@ def run_assign(sim):
     for ep in range(PORTS):
         sim.client_streams([((ep + 1) % PORTS, [19])], "frames")
         yield from sim.set_client(ep, 0, 7)
-        if keeps_band(sim, ppm[ep], [0]):
-            sim.clean.add((ep, 7))
+        sim.clean.add((ep, 7))
+    unmark_beyond_band(sim, ppm)
     yield from sim.commit()
 
     # Clients spread over the calendar, each slot 1 to 18 of a port from the same ingress port.
@@ -1908,12 +1915,11 @@ def run_assign(sim):
                                gap=(1, 8))
             for es in members:
                 yield from sim.set_client(ep, es, client)
-            if keeps_band(sim, ppm[ep], members):
-                sim.clean.add((ep, client))
+            sim.clean.add((ep, client))
         sim.client_streams([((ep + 2) % PORTS, [18])], "frames")
         yield from sim.set_client(ep, 19, 9)
-        if keeps_band(sim, ppm[ep], [19]):
-            sim.clean.add((ep, 9))
+        sim.clean.add((ep, 9))
+    unmark_beyond_band(sim, ppm)
     yield from sim.commit()
     yield from sim.cycles(800)
     for ep in range(PORTS):
