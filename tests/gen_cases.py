@@ -300,6 +300,7 @@ class Line:
     def __init__(self, ppm=0, phase=0):
         self.set(ppm, phase)
         self.stalls = []
+        self.lead_from = None
         self.mode = "line"
 
     def set(self, ppm=0, phase=0):
@@ -323,7 +324,15 @@ class Line:
         if self.level >= self.modulus:
             self.level -= self.modulus
             return 1
+        if self.lead_from is not None and n >= self.lead_from:
+            self.lead_from = None
+            return 1
         return 0
+
+    def lead(self, cycle):
+        """Ready high in the first cycle from cycle on in which the line holds it low, so that
+        the line runs one transfer ahead and every client's lag falls by one cycle."""
+        self.lead_from = cycle
 
 
 # REGISTER HOST
@@ -905,6 +914,24 @@ def add_clients(sim, clients, kind="frames", clean=True, **options):
             sim.fault.add((ep, client))
 
 
+# The band holds within 100 ppm of the fabric rate. At a line 3% off, far beyond that, the
+# lag of a one-slot client moves 0.42 cycles a block. At 3 rounds it then crosses the 6
+# cycles from above HIGH to DROP in 14 blocks without an idle, and the 3 from below LOW
+# to the latest availability in 7 without a gap, which the frames and gaps of its stream
+# can exceed, so such a client is not marked clean. At 4 rounds it takes 28 and 14 blocks.
+def keeps_band(sim, ppm, eslots):
+    return sim.rounds == 4 or len(eslots) > 1 or abs(ppm) < 30_000
+
+
+def unmark_beyond_band(sim, ppm):
+    """Clean clients lose the mark where keeps_band fails for their slots as they now stand."""
+    for ep, client in sorted(sim.clean):
+        eslots = [es for es in range(SLOTS)
+                  if sim.config.client[ep][es] == client and sim.config.egress_owner[ep][es] is not None]
+        if not keeps_band(sim, ppm[ep], eslots):
+            sim.clean.discard((ep, client))
+
+
 def clear_slips(sim, ports=range(PORTS)):
     for k in ports:
         yield from sim.write(port_base(k) + PORT_STATUS, 0, f"clear slips of port {k}")
@@ -1001,7 +1028,8 @@ def run_workload(sim):
 def run_rates(sim):
     """Egress lines off the fabric rate: insertion, deletion and the one-slot band."""
     yield from sim.power_up(clk_length=16, reg_length=4)
-    start_links(sim, phases=[3, 8, 1, 12, 6, 10], ppm=[10000, -10000, 30000, -30000, 100, -100],
+    ppm = [10000, -10000, 30000, -30000, 100, -100]
+    start_links(sim, phases=[3, 8, 1, 12, 6, 10], ppm=ppm,
                 spacings=["random", "even", "burst", "even", "random", "even"],
                 line_phases=[1, 4, 9, 13, 2, 6])
     # R13: slots 0 and 1 of ingress 5 on middle slots 13 and 14 at egress 4
@@ -1023,6 +1051,7 @@ def run_rates(sim):
     ], frame=(2, 6), gap=(1, 3))
     # R6: a long-frame client at the fast line drains to its newest block
     yield from add_clients(sim, [(0, [0, 1, 2], 2, [5, 6, 7], 11)], frame=(30, 60), gap=(1, 1), clean=False)
+    unmark_beyond_band(sim, ppm)
     yield from sim.commit()
     yield from sim.cycles(3600)
     yield from expect_adapt(sim, 0, 2, inserted=True)
@@ -1086,8 +1115,9 @@ def run_fault(sim):
 
 # A pause of ready, in cycles, lifts every client of the port by as many cycles of lag.
 # These lift each client in fault to one cycle below DROP at its highest slot, so that
-# the slow line's drift of 100 ppm reaches DROP within the run.
-FAULT_SET_PAUSES = {2: 21, 3: 28}
+# the slow line's drift of 100 ppm reaches DROP within the run: client 3 of egress 2 from
+# lag 38 at 3 rounds and 39 at 4, client 6 of egress 3 from 32.
+FAULT_SET_PAUSES = {3: {2: 8, 3: 14}, 4: {2: 21, 3: 28}}
 
 
 def fillers(sim, ip, islots, ep, eslots):
@@ -1155,12 +1185,20 @@ def run_fault_sets(sim):
         sim.clean.discard((2, 3))
         sim.clean.discard((3, 6))
     yield from sim.commit()
-    yield from sim.cycles(2500)
+    yield from sim.cycles(2400)
+
+    # At 3 rounds client 3 takes its first block at lag LOW (25), 13 cycles below client 1,
+    # so no pause could lift it to DROP - 1 alone. Egress 2 runs one transfer ahead, which
+    # takes it below LOW, and its insertion puts it at 38, the highest lag of its port, as
+    # at 4 rounds.
+    if sim.rounds == 3:
+        sim.lines[2].lead(sim.n)
+    yield from sim.cycles(100)
     for ep, client in [(2, 3), (3, 6), (2, 11)]:
         yield from expect_fault_counts(sim, ep, client, overflow=0, underflow=0, note="fast line")
         yield from expect_adapt(sim, ep, client, inserted=True)
 
-    for ep, length in FAULT_SET_PAUSES.items():
+    for ep, length in FAULT_SET_PAUSES[sim.rounds].items():
         sim.lines[ep].retune(-100)
         pause = sim.n + 10
         sim.lines[ep].stalls.append((pause, pause + length))
@@ -1180,7 +1218,9 @@ def run_fault_sets(sim):
             sim.expect(op, 0, 0xFFFF0000)
         yield from expect_fault_counts(sim, 2, 11, overflow=0, underflow=0, note="slow line")
 
-    # near blocks above the band from the pause on, deleted in neither revision
+    # Near blocks above the band from the pause on, deleted in neither revision. At 3 rounds
+    # client 9 reads 10 cycles below client 3 and stays in band (lag 36), so there only
+    # client 8 (planes 0 and 1) has its near blocks judged above the band.
     for ep, client in [(2, 9), (3, 8)]:
         op = yield from sim.read(port_base(ep) + CLIENT_ADAPT + client, f"adapt counts of {ep}.{client}")
         sim.expect(op, 0, 0xFFFF0000)
@@ -1756,8 +1796,9 @@ def split_clients(groups, sizes=(1, 2, 3, 4)):
 def run_assign(sim):
     """Assigner tables: plane-2 middle slots, slots in use, a disconnected slot, and the client copy after a reset."""
     yield from sim.power_up(clk_length=16, reg_length=4)
+    ppm = [30000, -30000, -80000, 30000, 30000, -80000]
     start_links(sim, phases=[4, 11, 2, 9, 6, 13], spacings=["even", "random", "even", "burst", "random", "even"],
-                ppm=[30000, -30000, -80000, 30000, 30000, -80000], line_phases=[3, 7, 11, 1, 5, 9])
+                ppm=ppm, line_phases=[3, 7, 11, 1, 5, 9])
 
     # Every calendar slot is connected, and egress 1 reads plane 2. Ingress 4 to egress 3 and
     # ingress 0 to egress 1 carry only gap-class blocks, because some of their slots later move
@@ -1774,6 +1815,7 @@ def run_assign(sim):
         # egress 2 and 5 run 8% slow, more than deletions can absorb, so their clients drop rounds
         if ep not in (2, 5):
             sim.clean.add((ep, client))
+    unmark_beyond_band(sim, ppm)
     yield from sim.commit()
     yield from sim.cycles(500)
 
@@ -1813,6 +1855,7 @@ def run_assign(sim):
     # the freed slot keeps its client and sends the error block
     yield from check_maps(sim, 4, 19)
     sim.clean.discard((4, sim.config.client[4][19]))
+    unmark_beyond_band(sim, ppm)
     yield from sim.commit()
     yield from check_maps(sim, 4, 19, active=True)
     yield from sim.cycles(300)
@@ -1835,8 +1878,9 @@ def run_assign(sim):
     sim.clean.clear()
 
     # every line turns to the other side of the fabric rate
-    for k, ppm in enumerate([-30000, 30000, 30000, -30000, -30000, 30000]):
-        sim.lines[k].set(ppm, 2 * k + 1)
+    ppm = [-30000, 30000, 30000, -30000, -30000, 30000]
+    for k in range(PORTS):
+        sim.lines[k].set(ppm[k], 2 * k + 1)
     for ep in range(PORTS):
         ip = (ep + 1) % PORTS
         yield from sim.connect(ip, 19, ep, 0)
@@ -1849,6 +1893,7 @@ def run_assign(sim):
         sim.client_streams([((ep + 1) % PORTS, [19])], "frames")
         yield from sim.set_client(ep, 0, 7)
         sim.clean.add((ep, 7))
+    unmark_beyond_band(sim, ppm)
     yield from sim.commit()
 
     # Clients spread over the calendar, each slot 1 to 18 of a port from the same ingress port.
@@ -1874,6 +1919,7 @@ def run_assign(sim):
         sim.client_streams([((ep + 2) % PORTS, [18])], "frames")
         yield from sim.set_client(ep, 19, 9)
         sim.clean.add((ep, 9))
+    unmark_beyond_band(sim, ppm)
     yield from sim.commit()
     yield from sim.cycles(800)
     for ep in range(PORTS):
@@ -1982,7 +2028,8 @@ LATEST_AVAILABLE = 22
 
 # The line starts in the phase at which the client's first read after its restart with
 # a lag of LOW is the one of slot 0, so its first block of a round takes its lowest lag.
-ADAPT_LINE_START = {3: 61, 4: 65}
+# In this run that is cycle LOW + 37, since a later start takes every read a cycle later.
+ADAPT_LINE_START = {rounds: band[0] + 37 for rounds, band in ADAPT_BAND.items()}
 
 # The drift of 100 ppm is one cycle in 10,000, so a run holds two steps of it.
 DRIFT_PERIOD = 10_000
