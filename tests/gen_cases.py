@@ -364,6 +364,8 @@ class Host:
         self.release_delay = 0
         # a host outside the register reset keeps its request through reg_rst_n
         self.keeps_request = False
+        # reg_write, reg_addr and reg_wdata as the host drops a request under reg_rst_n
+        self.abandon_pins = None
 
     def submit(self, access):
         self.queue.append(access)
@@ -383,6 +385,9 @@ class Host:
                 self.current.abandoned = True
                 self.current.done = True
                 self.current = None
+                if self.abandon_pins is not None:
+                    self.write, self.addr, self.wdata = self.abandon_pins
+                    self.abandon_pins = None
             self.state = "idle"
             self.req = 0
             return
@@ -1704,11 +1709,59 @@ def writes_across_reset(sim):
             raise RuntimeError(f"{sim.name}: connect acknowledged before the core reset reached reg_clk")
 
 
+# A client write raised while the core is in reset and dropped by the host under
+# reg_rst_n, which puts the address of another slot on its pins as it drops it. The core
+# leaves reset so that R+3 is the first or second clk edge after the reg_clk edge that
+# samples the drop, where the synchronized request still stands, so the core carries out
+# the write it was given. The other slot must read 0.
+ABANDON_PORT = 1
+ABANDON_SLOT = 2
+ABANDON_OTHER = 9
+ABANDON_VALUE = 0x105
+
+
+def abandoned_write(sim, edge):
+    yield from sim.idle()
+    start = sim.n
+    sim.rst_n = 0
+    sim.config.reset()
+    yield from sim.cycles(4)
+
+    address = port_base(ABANDON_PORT) + CLIENT_SHADOW + ABANDON_SLOT
+    other = port_base(ABANDON_PORT) + CLIENT_SHADOW + ABANDON_OTHER
+    note = f"client write abandoned with R+3 at clk edge {edge} after the drop"
+    sim.host.submit(Access(True, address, ABANDON_VALUE, note))
+    drop = sim.m + 3
+    first_after = (REG_FIRST + REG_PERIOD * drop - CLK_FIRST) // CLK_PERIOD + 1
+    release = first_after + edge - 4
+    if release - start < 16:
+        raise RuntimeError(f"{sim.name}: core reset of {release - start} cycles before the abandoned write")
+    sim.plan.append(("epoch", start, release + 40, sim.config.table(), set(), set()))
+
+    yield lambda: sim.m >= drop
+    sim.reg_rst_n = 0
+    sim.host.abandon_pins = (1, other, ABANDON_VALUE ^ 0x01F)
+    yield lambda: sim.n >= release
+    sim.rst_n = 1
+    yield from sim.reg_cycles(40)
+    sim.reg_rst_n = 1
+    yield from sim.reg_cycles(2)
+
+    written = yield from sim.read(address, f"client of {ABANDON_PORT}.{ABANDON_SLOT} after the abandoned write")
+    if written.rdata != ABANDON_VALUE:
+        raise RuntimeError(f"{sim.name}: the core did not take the abandoned write at R+3")
+    clear = yield from sim.read(other, f"client of {ABANDON_PORT}.{ABANDON_OTHER} after the abandoned write")
+    sim.require(clear, 0)
+
+
 def run_reset_access(sim):
-    """CONFIG reads and connects met by a core reset of minimum length, the reads also by both resets."""
+    """CONFIG reads and connects met by a core reset of minimum length, the reads also by both resets,
+    and client writes abandoned under reg_rst_n as the core leaves reset."""
     yield from sim.power_up(clk_length=16, reg_length=4)
     yield from reads_across_reset(sim)
     yield from writes_across_reset(sim)
+    for edge in (1, 2):
+        yield from abandoned_write(sim, edge)
     check_handshake(sim)
     yield from sim.cycles(40)
 
