@@ -89,6 +89,8 @@ export CTS_BUF_LIST     = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75
 export XC_SDC_FILE      = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(XC_ROOT)/flow/xc_top/post_cts.tcl
+# Clock leaves whose sinks spread wider (half perimeter) are split after the tree.
+export XC_LEAF_SPREAD_UM = 60
 # Buffer removal during the repair after the tree left long scan wires at 724 ps of
 # slew; the slew repair runs first and its buffers stay.
 export SKIP_BUFFER_REMOVAL = 1

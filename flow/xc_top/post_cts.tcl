@@ -133,6 +133,102 @@ foreach iterm [$port_net getITerms] {
 }
 estimate_parasitics -placement
 
+# LEAF SPREAD
+# The tree builder's sink clustering bounds no leaf's extent. One BUFx8 leaf of run x
+# drove four registers 129 um apart, and its far register read 63.1 ps of clock slew
+# at TT against sign-off's 60 ps. Fixed cluster settings (CTS_CLUSTER_SIZE,
+# CTS_CLUSTER_DIAMETER) spread leaves further, up to 188 um. A clock buffer that
+# drives only sinks spread over more than XC_LEAF_SPREAD_UM (half perimeter) is
+# split in rounds. Its sinks are cut in two at the median along the longer side, and
+# the half away from the buffer gets a copy of it at that half's centre, on the same
+# input net.
+proc xc_sink_box {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+set spread_limit [expr {$::env(XC_LEAF_SPREAD_UM) * $dbu}]
+set splits 0
+for {set round 1} {$round <= 4} {incr round} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    # The builder's dummy loads drive nothing and stay on the buffer.
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set output [[$iterm getInst] findITerm Y]
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      } elseif {$output eq "NULL" || [$output getNet] ne "NULL"} {
+        set sinks {}
+        break
+      }
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    lassign [xc_sink_box $sinks] left bottom right top
+    if {($right - $left) + ($top - $bottom) > $spread_limit} {
+      lappend leaves [list $inst $sinks [expr {$right - $left >= $top - $bottom ? 0 : 1}]]
+    }
+  }
+  if {![llength $leaves]} {
+    break
+  }
+  foreach leaf $leaves {
+    lassign $leaf inst sinks axis
+    set ordered {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      lappend ordered [list [expr {$axis == 0 ? $x : $y}] $iterm]
+    }
+    set ordered [lsort -integer -index 0 $ordered]
+    set half [expr {[llength $ordered] / 2}]
+    lassign [$inst getLocation] buffer_x buffer_y
+    set buffer_at [expr {$axis == 0 ? $buffer_x : $buffer_y}]
+    set near [lrange $ordered 0 [expr {$half - 1}]]
+    set far [lrange $ordered $half end]
+    if {abs([lindex $near end 0] - $buffer_at) > abs([lindex $far 0 0] - $buffer_at)} {
+      lassign [list $far $near] near far
+    }
+    set moved {}
+    foreach entry $far {
+      lappend moved [lindex $entry 1]
+    }
+    lassign [xc_sink_box $moved] left bottom right top
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split_$round]
+    $copy setLocation [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set output [odb::dbNet_create $block [$inst getName]_split_${round}_net]
+    $output setSigType CLOCK
+    [$copy findITerm Y] connect $output
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr splits
+  }
+}
+utl::info FLW 958 "leaf spread: $splits clock buffers added for leaves over $::env(XC_LEAF_SPREAD_UM) um"
+estimate_parasitics -placement
+
 # HIERARCHY BALANCE
 # The partitions' registers follow their pin by the abstract's own insertion; its
 # max arc at the slow corner stands for them. The min arc is the earliest sink: the
