@@ -89,3 +89,12 @@ xc_port_t2_eco_10,xc_port,220.1x110.2,5 ECO route rounds (stopped in round 3),,,
 xc_port_x,xc_port,220.1x110.2,6 final (release run of 34189a9),-10.1,-25.6,4.6,0,0,12660 incl. 2809 macros,54.2,81195,sign-off at SS after the routed threshold-voltage ECO (19 swaps; -11.8 ps and -116.1 ps of TNS before it); 8 endpoints from the input tx_ready into u_egress_adapt/info_after; every internal path passes; 27 checks pass
 xc_port_v_pin,xc_port,220.1x110.2,3_6 place repair (trial on build x's floorplan),-260.9,-187615.5,,,,,,,every one of 721 port buffers moved to its pin after global placement; build x at the same stage -38.2 ps and -7079.3 ps (OpenSTA at SS on placement parasitics with the 25 ps pre-tree margin); tx_ready paths -132.4 ps against -32.7 ps; change not kept
 xc_top_x,xc_top,680.4x320.5,6 final (release run of 34189a9),,,7.2,0,,,,44732,on build x's views; every slack item passes at SS TT and FF in both modes (the flow read -0.87 ps before its 11 swaps); clock slew 63.1 ps at TT on one of 10181 clock pins (60 ps); partition clock pins 267.8 to 270.6 ps; sign-off not ended when recorded
+xc_port_f0_place,xc_port,220.1x110.2,3_6 place repair,-38.2,-6772.0,1.5,,,9053+2809,50.4,74683,flow of afdc17c on six threads (build x's figures); flow/report_place.tcl at SS; worst tx_ready path -7.7 ps after repair and -142.6 ps before it
+xc_port_f0_grt,xc_port,220.1x110.2,5_1 global route,-10.1,-21.2,-9.6,0,,9941+2809,54.2,81195,flow's stage report (hold with the 30 ps input margin); sign-off's func view on global-route parasitics -8.7 ps and -16.4 ps with hold +19.9 ps at FF; worst tx_ready path -8.7 ps into info_after[22]; detailed route not run
+xc_port_f1_place,xc_port,220.1x110.2,3_6 place repair,-5.0,-111.9,5.9,,,9000+2809,50.2,74213,trial f1 (6f3a75d): output FIFO handshake logic (64 cells) held under its pins through global placement; worst tx_ready path +49.2 ps after repair and -64.5 ps before it
+xc_port_f1_grt,xc_port,220.1x110.2,5_1 global route,9.5,0.0,-6.8,0,,9879+2809,53.9,80593,flow's stage report (hold with the 30 ps input margin); sign-off's func view +9.5 ps and 0 ps with hold +19.6 ps at FF; worst tx_ready path +17.0 ps; detailed route not run
+xc_port_f2_place,xc_port,220.1x110.2,3_6 place repair,-41.4,-9863.7,5.3,,,9006+2809,50.2,74321,trial f2: tx_valid tx_round tx_ready pins moved into lane 0 at x = 40.4 to 42.0 um with nothing held; worst tx_ready path +1.6 ps after repair and -73.1 ps before it; not kept
+xc_top_c0_cts,xc_top,680.4x320.5,4 clock tree,-11.7,,9.8,,,,,,trial on f1's tree-stage views (six threads); flow view at SS on placement parasitics; widest clock leaf 152.9 um (reg_clk) and 6 over 50 um; clock-pin slew at TT up to 101.0 ps with 4 pins over 60 ps
+xc_top_c1_cts,xc_top,680.4x320.5,4 clock tree,-11.5,,9.8,,,,,,c0 with CTS_CLUSTER_DIAMETER=40: 19 leaves over 50 um (a clk_regs leaf of 40 registers over 123.7 um); 51 clock pins over 60 ps at TT; not kept
+xc_top_c2_cts,xc_top,680.4x320.5,4 clock tree,-0.5,,9.8,,,,,,c0 with CTS_CLUSTER_SIZE=40 and CTS_CLUSTER_DIAMETER=50: widest leaf 187.6 um and 22 over 50 um; 124 clock pins over 60 ps at TT (up to 243.8 ps); not kept
+xc_top_c3_cts,xc_top,680.4x320.5,4 clock tree,-12.0,,9.8,,,,,,c0 with leaves over 60 um split after the tree (41ac6ea): 11 buffers; widest leaf 56.4 um; clock-pin slew at TT up to 44.0 ps with none over 60 ps; not routed
