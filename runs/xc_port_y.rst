@@ -1,0 +1,75 @@
+xc_port: build y, the RTL with both mends
+=========================================
+
+Build y is the first layout of the present RTL: the register handshake kept by
+the front end and the egress adaptation's pending adjustment (specification, RTL
+freeze). It was built in ``build/xc_port`` (variant ``base``) from commit
+5495522, with the output FIFO's handshake logic held under its pins through
+global placement (trial f1, ``runs/xc_port_f1.rst``). Synthesis, placement, the
+clock tree and global route ran on eight threads, detailed route on twelve.
+Synthesis gave 69,705 cells (69,078 before the mends, so the pending
+adjustment costs about 630).
+
+Figures
+-------
+
+OpenSTA at SS. The placement figures are sign-off's func view on placement
+parasitics (``flow/report_place.tcl``), the global-route ones the flow's own
+stage report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - build y
+     - trial f1 (RTL before the mends, six threads)
+     - build x (release run of 34189a9)
+   * - 3_6 placement repair, WNS / TNS
+     - -33.2 / -320.4 ps
+     - -5.0 / -111.9 ps
+     - -38.2 / -7,079.3 ps
+   * - 5_1 global route, WNS / TNS (flow report)
+     - -37.2 / -740.6 ps
+     - +9.5 / 0 ps
+     - not recorded
+   * - 5_1 global route, overflow
+     - 0
+     - 0
+     - 0
+
+Worst path
+----------
+
+From global route on, the worst endpoints are inside ``u_egress_adapt``: lane 0's
+drop flag (``operand[198]``) into the next operand's window (``operand[121]``
+and ``operand[316]``). Global route's report::
+
+    u_egress_adapt/operand[198]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)   47.6   358.6 v
+    ...
+    u_egress_adapt/place17608/Y (BUFx10_ASAP7_75t_SL)            41.8   670.0 v
+    u_egress_adapt/rebuffer24916/Y (BUFx6f_ASAP7_75t_SL)         20.9   698.5 v
+    ... (six more BUFx6f, each with one load, 15 ps each)
+    u_egress_adapt/rebuffer24844/Y (BUFx12f_ASAP7_75t_SL)        18.5   810.7 v
+    ...
+    u_egress_adapt/operand[121]$_DFF_P_/D                               1212.0
+                                                                        -37.22 slack (VIOLATED)
+
+Placement repair left seven single-load buffers in series on this path. On a
+copy of the global-route database, with placement parasitics, removing those
+seven took the worst slack from -27.0 to -16.9 ps and TNS from -317.7 to
+-280.9 ps. The database holds 240 buffers whose only load is another buffer,
+142 of them named ``rebuffer``. A stage that collapses such strings after each
+repair has not been written or tried.
+
+Trial f1, on the RTL before the mends, read +9.5 ps at the same stage. The
+pending adjustment adds an OR ahead of rules 4 and 5 and a state pair beside the
+in-gap flag, and this path starts at the drop flag rather than at the new state,
+so part of the difference may be ordinary spread between placements; one pair of
+runs does not tell the two apart.
+
+Not run
+-------
+
+Detailed route started at 15:50 UTC on twelve threads. Extraction, the
+threshold-voltage ECO, the final stage and the sign-off run of build y have not
+run, nor has the top on its views.

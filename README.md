@@ -18,6 +18,35 @@ is `doc/design_review.rst`.
 
 The design is **not signed off**.
 
+- The RTL has two mends after the layouts below. The register port's front end
+  keeps the handshake's state across a core reset, so a core reset can neither
+  clear the data of a taken acknowledge nor repeat an access whose `reg_ack`
+  has risen. Each client of the egress adaptation keeps a pending adjustment,
+  so a multi-slot client whose deletable blocks or gaps fall at only one of its
+  reads keeps the band at 100 ppm (specification, RTL freeze, Clocks and resets
+  and Egress adaptation). Runs `reset_access` and `adapt_span` show each case:
+  they fail on the RTL before the mends and pass on the present RTL at both
+  values of `ROUNDS` and in both revisions (`make eco-bench-extra` for the ECO).
+- No layout of the present RTL has a sign-off run yet. Partition build y
+  (commit 5495522, whose RTL is the present one) was synthesized to 69,705 cells and taken through
+  global route on eight threads, with the output FIFO's handshake logic held
+  under its pins (trial f1, `runs/xc_port_f1.rst`). At global route it reads
+  -37.2 ps and -740.6 ps of TNS in the flow's report, with 0 overflow; after
+  placement repair it read -33.2 ps and -320.4 ps in sign-off's func view
+  (placement parasitics). The worst paths run inside `u_egress_adapt`, from
+  lane 0's drop flag to the next operand's window, through a string of seven
+  single-load buffers that placement repair left (removing them on a copy of
+  the global-route database took that path from -27.0 to -16.9 ps on placement
+  parasitics; 240 buffers drive a lone buffer). Trial f1 on the RTL before the
+  mends read +9.5 ps at the same stage, so the loop's extra state or ordinary
+  placement spread costs the difference; one pair of runs cannot tell which
+  (`runs/xc_port_y.rst`). Its detailed route started at 15:50 UTC on twelve threads.
+- The top, the ECO revision and the hand-off views have not been built from the
+  present RTL. The release run (`make signoff` from a clean clone) of the
+  present commit is the next work, and `v1.0` is not tagged.
+
+The layouts below are of commit 34189a9, whose RTL lacks both mends.
+
 - `make signoff` of commit 34189a9 (`runs/release_34189a9.rst`) ran from a
   clean clone from 19:47 UTC. The partition (build x) was routed by 22:57 and
   its sign-off run ended at 00:01, the top (run x) was routed by 00:09. The
@@ -81,16 +110,18 @@ The RTL is frozen at commit f03140e, `ROUNDS` = 4: 68,164 synthesized cells per
 partition, 40,059 in the top besides the partitions, 449,043 in all. The routed
 partition of the frozen RTL holds 12,631 um2 of cells and macros in its
 23,538 um2 core (53.7%, 54% as the flow reports it); the 220 x 110 um outline
-therefore stays. One change followed freeze, for the partition's setup report:
-commit 020ee42, 69,078 synthesized cells per partition (454,527 in all with the
-same top). The specification lists it under RTL freeze.
+therefore stays. Three changes followed freeze, and the specification lists
+them under RTL freeze: commit 020ee42 for the partition's setup report (69,078
+synthesized cells per partition, 454,527 in all with the same top), and the two
+mends above (partition 69,705 synthesized cells in build y and 69,397 in the
+CI run of b601526, top 39,788 besides the partitions in that run).
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput, sustained workload | 8.57 blocks per cycle | 8.571 | `signoff run signoff/xc_top.toml --only design,bench`, run `workload`, commit f03140e | met at RTL |
-| testbench runs on the RTL | all pass | 10 of 10 | same run | met at RTL |
-| coverage | 90% of lines and branches | partition 100% of lines (934), 99.65% of branches (282 of 283) | partition sign-off run, third build of f03140e (`runs/xc_port_signoff.txt`) | met, nothing excluded |
-| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95% | partition sign-off runs, third build of f03140e and build x | met |
+| throughput, sustained workload | 8.57 blocks per cycle | 8.571 | `signoff run signoff/xc_top.toml --only lock,design,bench,goals`, run `workload`, commit b601526 (`runs/xc_top_goals_b601526.txt`); the same in CI's run of b601526 | met at RTL |
+| testbench runs on the RTL | all pass | 12 of 12 at both levels, and at `ROUNDS` = 3 on the top; ECO configurations 12 of 12, with `reset_access` and `adapt_span` on the ECO RTL by `make eco-bench-extra` | `.ci/run` on a clean clone of b601526 (20 min, exit status 0); `ROUNDS` = 3 on a copy of 3b79676 (merged in 1622ab6) | met at RTL |
+| coverage | 90% of lines and branches | partition 100% of lines, 99.65% of branches; top 100% and 99.59% | `.ci/run` of b601526 | met, nothing excluded |
+| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 90% and 90% in CI, 90% and 95% after the held-address test of c031d8c (survivors below) | `.ci/run` of b601526; `--only mutants` on the top with c031d8c's tests | met |
 | gate-level simulation | every run from three random starts and all ones | partition and top: all 20 pass | sign-off runs, third partition build and top run o | met |
 | RTL against final netlist | every register | both levels: every register matches (`rtl` passes; at the top since one named register per array element, commit f570853) | sign-off runs, third partition build and top run o | met |
 | setup at SS, routed, extracted | WNS 0 | xc_port build x (release run of 34189a9): func setup -10.1 ps on 8 of 14,001 endpoints, every one from the input `tx_ready` into `u_egress_adapt/info_after`; every internal path met; build w -15.7 ps inside `u_egress_adapt`, build t -2.1 ps (`tx_ready`) | whole `signoff run signoff/xc_port.toml` on build x (`runs/xc_port_x_signoff.txt`), build w and build t | open |
@@ -111,6 +142,23 @@ same top). The specification lists it under RTL freeze.
 | DRC, LVS | clean | partition build x: DRC pass on 56 of 276 windows, routing pass (0 router violations), LVS pass; top run w: routing pass, LVS pass, DRC not ended when recorded; top run o: DRC pass on 456 of 2,277 windows | whole sign-off run of build x, and of run w as far as it had run | met in the partition on the windows drawn |
 | flat timing across the hierarchy | met | build x and run x: not ended when this was landed. Build w and run w, extracted, func at SS: setup -54.6 ps on entry-lockup paths into partition scan inputs (cut in func mode since becc813), -37.8 ps off them at `tx4_data[105]` (HB3xp67 port buffers, BUFx4 since 2f8a354); hold +10.1 ps. Build u and run u: hold -13.0 ps at FF | `make check-flat-timing` in the release run of 1ebe81b, fast corner and shift mode not ended when recorded | open |
 | power | | partition 109.1 mW at TT on the workload, 83.2 mW of it internal power | whole sign-off run on build x | estimate |
+
+Rows from setup at SS downwards come from layouts of commit 34189a9 or
+earlier, whose RTL lacks the two mends, unless they name build y.
+
+Mutants that survive the benches, with the reason none of the runs shows them
+(from the CI run of b601526; each was read in the RTL and in the mutated
+netlist, not proved):
+
+| level | mutant | reason |
+|---|---|---|
+| top | `xc_egress_adapt.sv:211`, `dp == 0` stuck at 0 in `avail_of` | it reaches only the fourth window block of an operand built from the pending entry, read when lane 1 deletes right after lane 0, by which time that block is two rounds old |
+| top | clock gate `test_enable` stuck at 0 | shows only with `scan_en` or `scan_mode` high, which functional runs hold low |
+| top | bit 14 of `status_commits + 1` | needs 16,384 commits, about 2.8 million cycles |
+| top | `xc_assigner.sv:544`, `client_last_slot` written outside the check | the extra writes are overwritten before the order check reads them |
+| partition | `xc_egress_write.sv:101`, `header[249]` inverted | middle slot 40, which the assigner never gives, since each end holds at most 19 others |
+| partition | `xc_egress_adapt.sv:391`, gap class stuck at 1 in `resolve_hot` | reaches only the window of a restarted client, which inserts idles and deletes nothing |
+| partition | `xc_egress_adapt.sv:638`, `offset == 1` stuck at 0 in `band_high` | both values it selects between imply a lag at or above DROP, where lane 0 drops first |
 
 No open item rests on the sign-off command itself. An earlier 'tool:' row held that
 `[[inserted]]` in `equiv` names ports only, so that the partitions' `scan_in` pins,
