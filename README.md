@@ -224,6 +224,7 @@ side, beside the whole flow at a lower priority.
 
 | run | whole run | flow steps in sequence | sign-off runs | memory |
 |---|---|---|---|---|
+| `.ci/run`, clean clone of b601526 with an empty HOME, beside a partition placement on eight threads and two trial flows on six each | 20 min, exit status 0 | not measured | top mutants 1,108 s, partition mutants 622 s | not measured |
 | `.ci/run`, clean clone of d9d3dbb, beside the release run's top sign-off, checks and ECO stage | 20.8 min to its log's last line; no step failed (the exit status was not kept) | not measured | top mutants 1,242 s | not measured |
 | `.ci/run`, clean clone of 575268f, beside the release run's top sign-off and checks | 20.5 min, pass | not measured | top mutants 19.6 min | not measured |
 | `.ci/run`, clean clone of af497da, beside the release run's synthesis and placement and a partition-size route of 22 GB | 19.9 min, pass | 19.6 min | top 19.9 min (mutants 19.9 min of it), partition 10.2 min, side by side | 5.6 GB largest process |
