@@ -42,10 +42,21 @@ $(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%: synth-%
 
 # The clock tree starts from 3_place.odb, so the repaired placement takes its place,
 # with the repair's date (cp -p): a later call then leaves the clock tree standing.
+# In the partition the repaired placement first loses its strings of single-load
+# buffers and is repaired again (flow/collapse_buffers.tcl), once per repair.
+COLLAPSE_LEVELS = xc_port
+placed = $(if $(filter $(1),$(COLLAPSE_LEVELS)),3_7_place_collapse,3_6_place_repair_timing)
+
 $(foreach level,$(LEVELS),place-$(level)): place-%: floorplan-%
 	$(call orfs,$*,$(DONT_USE)) place place_repair_timing
-	cp -p $(call results,$*)/3_6_place_repair_timing.odb $(call results,$*)/3_place.odb
-	$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/report_place.tcl run
+	if [ "$(call placed,$*)" = 3_6_place_repair_timing ] || \
+		[ $(call results,$*)/3_7_place_collapse.odb -nt $(call results,$*)/3_6_place_repair_timing.odb ]; then \
+		echo "placement of $* kept"; \
+	else \
+		$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/collapse_buffers.tcl run || exit 1; \
+	fi
+	cp -p $(call results,$*)/$(call placed,$*).odb $(call results,$*)/3_place.odb
+	XC_STAGE=$(call placed,$*) $(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/report_place.tcl run
 
 $(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
 	$(call orfs,$*,$(DONT_USE)) cts
