@@ -58,8 +58,15 @@ Placement repair left seven single-load buffers in series on this path. On a
 copy of the global-route database, with placement parasitics, removing those
 seven took the worst slack from -27.0 to -16.9 ps and TNS from -317.7 to
 -280.9 ps. The database holds 240 buffers whose only load is another buffer,
-142 of them named ``rebuffer``. A stage that collapses such strings after each
-repair has not been written or tried.
+142 of them named ``rebuffer``.
+
+The strings come from placement repair: its own database (3_6) already holds 78
+buffers whose only load is a buffer. ``flow/collapse_buffers.tcl`` removes them
+and runs the repair again, and the partition's placement stage now ends with it
+(commit 8739652). On build y's repaired placement it took sign-off's func view at
+SS from -33.2 ps and -320.4 ps of TNS to +14.8 ps and 0, with hold at FF
+unchanged at +4.5 ps (placement parasitics). Build z takes that placement on
+through the clock tree and global route.
 
 Trial f1, on the RTL before the mends, read +9.5 ps at the same stage. The
 pending adjustment adds an OR ahead of rules 4 and 5 and a state pair beside the

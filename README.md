@@ -40,7 +40,12 @@ The design is **not signed off**.
   parasitics; 240 buffers drive a lone buffer). Trial f1 on the RTL before the
   mends read +9.5 ps at the same stage, so the loop's extra state or ordinary
   placement spread costs the difference; one pair of runs cannot tell which
-  (`runs/xc_port_y.rst`). Its detailed route started at 15:50 UTC on twelve threads.
+  (`runs/xc_port_y.rst`). Placement repair leaves those strings itself: since
+  8739652 the partition's placement stage removes every buffer whose only load
+  is a buffer (78 on build y) and repairs again, which took build y's placement
+  from -33.2 ps and -320.4 ps of TNS to +14.8 ps and 0 in sign-off's func view.
+  Build y's detailed route started at 15:50 UTC on twelve threads, and build z
+  takes the new placement on through the clock tree and global route.
 - The top, the ECO revision and the hand-off views have not been built from the
   present RTL. The release run (`make signoff` from a clean clone) of the
   present commit is the next work, and `v1.0` is not tagged.
