@@ -101,3 +101,4 @@ xc_top_c3_cts,xc_top,680.4x320.5,4 clock tree,-12.0,,9.8,,,,,,c0 with leaves ove
 xc_port_y_place,xc_port,220.1x110.2,3_6 place repair,-33.2,-320.4,4.5,,,,,,build y: present RTL (5495522) with the handshake logic held under its pins; eight threads; flow/report_place.tcl at SS in sign-off's func view; 69705 synthesized cells
 xc_port_y_grt,xc_port,220.1x110.2,5_1 global route,-37.22,-740.59,,0,,,,,build y; flow's stage report; worst inside u_egress_adapt from operand[198] (lane 0 drop flag) to operand[121] through seven single-load rebuffers; removing them on a copy read -27.0 to -16.9 ps on placement parasitics
 xc_port_z_place,xc_port,220.1x110.2,3_7 buffer strings removed and repaired again,14.8,0.0,4.5,,,,,,build y's repaired placement with flow/collapse_buffers.tcl (8739652): 78 buffers whose only load is a buffer removed then repair_timing; flow/report_place.tcl at SS in sign-off's func view on placement parasitics; build y -33.2 and -320.4
+xc_port_y_route,xc_port,220.1x110.2,5_2 detailed route (ended by the memory killer),,,,0,51 router after the stubborn-tiles passes,,,,build y on twelve threads: 36938 11541 10127 852 94 then 51 violations; ended at 32.1 GB in the 7th stubborn-tiles pass when a CI run started beside it; no routed database

@@ -77,6 +77,16 @@ runs does not tell the two apart.
 Not run
 -------
 
-Detailed route started at 15:50 UTC on twelve threads. Extraction, the
-threshold-voltage ECO, the final stage and the sign-off run of build y have not
-run, nor has the top on its views.
+Detailed route started at 15:50 UTC on twelve threads. Its passes left 36,938,
+11,541, 10,127, 852 and 94 violations, then 51 after each of the stubborn-tiles
+passes. The kernel's memory killer ended it at 17:12 in the seventh
+stubborn-tiles pass, at 32.1 GB, after a CI run had started beside it::
+
+    [INFO DRT-0195] Start 7th stubborn tiles iteration.
+    Command terminated by signal 9
+    Elapsed time: 1:25:55[h:]min:sec. ... Peak memory: 32111656KB.
+
+Build y therefore has no routed database. Extraction, the threshold-voltage ECO,
+the final stage and the sign-off run have not run, nor has the top on its
+views. A detailed route of the partition on twelve threads needs about 32 GB and
+must not share the machine with CI, whose mutant proofs hold about 5 GB each.

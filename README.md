@@ -44,8 +44,10 @@ The design is **not signed off**.
   8739652 the partition's placement stage removes every buffer whose only load
   is a buffer (78 on build y) and repairs again, which took build y's placement
   from -33.2 ps and -320.4 ps of TNS to +14.8 ps and 0 in sign-off's func view.
-  Build y's detailed route started at 15:50 UTC on twelve threads, and build z
-  takes the new placement on through the clock tree and global route.
+  Build y's detailed route (twelve threads) was ended by the memory killer at
+  32.1 GB in its seventh stubborn-tiles pass, with 51 violations left, when a
+  CI run started beside it, so build y has no routed database. Build z takes
+  the new placement on through the clock tree and global route.
 - The top, the ECO revision and the hand-off views have not been built from the
   present RTL. The release run (`make signoff` from a clean clone) of the
   present commit is the next work, and `v1.0` is not tagged.
