@@ -102,3 +102,4 @@ xc_port_y_place,xc_port,220.1x110.2,3_6 place repair,-33.2,-320.4,4.5,,,,,,build
 xc_port_y_grt,xc_port,220.1x110.2,5_1 global route,-37.22,-740.59,,0,,,,,build y; flow's stage report; worst inside u_egress_adapt from operand[198] (lane 0 drop flag) to operand[121] through seven single-load rebuffers; removing them on a copy read -27.0 to -16.9 ps on placement parasitics
 xc_port_z_place,xc_port,220.1x110.2,3_7 buffer strings removed and repaired again,14.8,0.0,4.5,,,,,,build y's repaired placement with flow/collapse_buffers.tcl (8739652): 78 buffers whose only load is a buffer removed then repair_timing; flow/report_place.tcl at SS in sign-off's func view on placement parasitics; build y -33.2 and -320.4
 xc_port_y_route,xc_port,220.1x110.2,5_2 detailed route (ended by the memory killer),,,,0,51 router after the stubborn-tiles passes,,,,build y on twelve threads: 36938 11541 10127 852 94 then 51 violations; ended at 32.1 GB in the 7th stubborn-tiles pass when a CI run started beside it; no routed database
+xc_port_z_grt,xc_port,220.1x110.2,5_1 global route,0.85,0.0,,0,,,,,build z (8739652): build y's placement with the buffer strings removed and repaired again; clock tree and global route on four threads; flow's stage report (worst setup +0.85 ps; hold -11.1 ps at cfg_wdata[5] with the flow's 30 ps input margin); build y -37.22 and -740.59

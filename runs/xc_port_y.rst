@@ -28,7 +28,7 @@ stage report.
      - -33.2 / -320.4 ps
      - -5.0 / -111.9 ps
      - -38.2 / -7,079.3 ps
-   * - 5_1 global route, WNS / TNS (flow report)
+   * - 5_1 global route, worst setup / TNS (flow report)
      - -37.2 / -740.6 ps
      - +9.5 / 0 ps
      - not recorded
@@ -65,8 +65,29 @@ buffers whose only load is a buffer. ``flow/collapse_buffers.tcl`` removes them
 and runs the repair again, and the partition's placement stage now ends with it
 (commit 8739652). On build y's repaired placement it took sign-off's func view at
 SS from -33.2 ps and -320.4 ps of TNS to +14.8 ps and 0, with hold at FF
-unchanged at +4.5 ps (placement parasitics). Build z takes that placement on
-through the clock tree and global route.
+unchanged at +4.5 ps (placement parasitics). Build z took that placement on
+through the clock tree and global route on four threads (variant ``z`` beside
+build y, from its synthesis and floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - build y
+     - build z (strings removed)
+   * - 3 placement, sign-off's func view, WNS / TNS
+     - -33.2 / -320.4 ps
+     - +14.8 / 0 ps
+   * - 5_1 global route, flow report, worst setup / TNS
+     - -37.2 / -740.6 ps
+     - +0.85 / 0 ps
+   * - 5_1 global route, overflow
+     - 0
+     - 0
+
+The flow's global-route report of both builds shows hold -11.1 ps at the input
+``cfg_wdata[5]``, with the 30 ps input margin that only the flow applies (build
+x's stage report showed the same kind of figure).
 
 Trial f1, on the RTL before the mends, read +9.5 ps at the same stage. The
 pending adjustment adds an OR ahead of rules 4 and 5 and a state pair beside the

@@ -28,8 +28,8 @@ The design is **not signed off**.
   they fail on the RTL before the mends and pass on the present RTL at both
   values of `ROUNDS` and in both revisions (`make eco-bench-extra` for the ECO).
 - No layout of the present RTL has a sign-off run yet. Partition build y
-  (commit 5495522, whose RTL is the present one) was synthesized to 69,705 cells and taken through
-  global route on eight threads, with the output FIFO's handshake logic held
+  (commit 5495522, whose RTL is the present one) was synthesized to 69,705
+  cells and taken through global route on eight threads, with the output FIFO's handshake logic held
   under its pins (trial f1, `runs/xc_port_f1.rst`). At global route it reads
   -37.2 ps and -740.6 ps of TNS in the flow's report, with 0 overflow; after
   placement repair it read -33.2 ps and -320.4 ps in sign-off's func view
@@ -46,8 +46,14 @@ The design is **not signed off**.
   from -33.2 ps and -320.4 ps of TNS to +14.8 ps and 0 in sign-off's func view.
   Build y's detailed route (twelve threads) was ended by the memory killer at
   32.1 GB in its seventh stubborn-tiles pass, with 51 violations left, when a
-  CI run started beside it, so build y has no routed database. Build z takes
-  the new placement on through the clock tree and global route.
+  CI run started beside it, so build y has no routed database. Build z took
+  the new placement on through the clock tree to global route: worst setup
+  +0.85 ps and 0 TNS in the flow's report (build y -37.2 ps and -740.6 ps),
+  0 overflow. It has not been routed.
+- The top's clock tree now splits every leaf whose sinks span more than 60 um
+  (41ac6ea). On a top placed on trial f1's tree-stage views it took the widest
+  leaf from 152.9 to 56.4 um and the worst clock-pin slew at TT to 44.0 ps on
+  placement parasitics (run x missed 60 ps on one pin). It has not been routed.
 - The top, the ECO revision and the hand-off views have not been built from the
   present RTL. The release run (`make signoff` from a clean clone) of the
   present commit is the next work, and `v1.0` is not tagged.
