@@ -132,9 +132,9 @@ CI run of b601526, top 39,788 besides the partitions in that run).
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
 | throughput, sustained workload | 8.57 blocks per cycle | 8.571 | `signoff run signoff/xc_top.toml --only lock,design,bench,goals`, run `workload`, commit b601526 (`runs/xc_top_goals_b601526.txt`); the same in CI's run of b601526 | met at RTL |
-| testbench runs on the RTL | all pass | 12 of 12 at both levels, and at `ROUNDS` = 3 on the top; ECO configurations 12 of 12, with `reset_access` and `adapt_span` on the ECO RTL by `make eco-bench-extra` | `.ci/run` on a clean clone of b601526 (20 min, exit status 0); `ROUNDS` = 3 on a copy of 3b79676 (merged in 1622ab6) | met at RTL |
-| coverage | 90% of lines and branches | partition 100% of lines, 99.65% of branches; top 100% and 99.59% | `.ci/run` of b601526 | met, nothing excluded |
-| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 90% and 90% in CI, 90% and 95% after the held-address test of c031d8c (survivors below) | `.ci/run` of b601526; `--only mutants` on the top with c031d8c's tests | met |
+| testbench runs on the RTL | all pass | 12 of 12 at both levels, and at `ROUNDS` = 3 on the top; ECO configurations 12 of 12, with `reset_access` and `adapt_span` on the ECO RTL by `make eco-bench-extra` | `.ci/run` on clean clones of b601526 and 9192f5c (20 min each, exit status 0); `ROUNDS` = 3 on a copy of 3b79676 (merged in 1622ab6) | met at RTL |
+| coverage | 90% of lines and branches | partition 100% of lines, 99.65% of branches; top 100% and 99.59% | `.ci/run` of 9192f5c | met, nothing excluded |
+| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 90% and 95% (90% and 90% before the held-address test of c031d8c; survivors below) | `.ci/run` of 9192f5c; of b601526 before the test | met |
 | gate-level simulation | every run from three random starts and all ones | partition and top: all 20 pass | sign-off runs, third partition build and top run o | met |
 | RTL against final netlist | every register | both levels: every register matches (`rtl` passes; at the top since one named register per array element, commit f570853) | sign-off runs, third partition build and top run o | met |
 | setup at SS, routed, extracted | WNS 0 | xc_port build x (release run of 34189a9): func setup -10.1 ps on 8 of 14,001 endpoints, every one from the input `tx_ready` into `u_egress_adapt/info_after`; every internal path met; build w -15.7 ps inside `u_egress_adapt`, build t -2.1 ps (`tx_ready`) | whole `signoff run signoff/xc_port.toml` on build x (`runs/xc_port_x_signoff.txt`), build w and build t | open |
@@ -237,6 +237,7 @@ side, beside the whole flow at a lower priority.
 
 | run | whole run | flow steps in sequence | sign-off runs | memory |
 |---|---|---|---|---|
+| `.ci/run`, clean clone of 9192f5c with an empty HOME, beside a partition clock tree and global route on four threads and, for its first minutes, a partition detailed route on twelve (which the memory killer ended) | 20 min, exit status 0 | not measured | not measured | not measured |
 | `.ci/run`, clean clone of b601526 with an empty HOME, beside a partition placement on eight threads and two trial flows on six each | 20 min, exit status 0 | not measured | top mutants 1,108 s, partition mutants 622 s | not measured |
 | `.ci/run`, clean clone of d9d3dbb, beside the release run's top sign-off, checks and ECO stage | 20.8 min to its log's last line; no step failed (the exit status was not kept) | not measured | top mutants 1,242 s | not measured |
 | `.ci/run`, clean clone of 575268f, beside the release run's top sign-off and checks | 20.5 min, pass | not measured | top mutants 19.6 min | not measured |
