@@ -173,6 +173,18 @@ netlist, not proved):
 | partition | `xc_egress_adapt.sv:391`, gap class stuck at 1 in `resolve_hot` | reaches only the window of a restarted client, which inserts idles and deletes nothing |
 | partition | `xc_egress_adapt.sv:638`, `offset == 1` stuck at 0 in `band_high` | both values it selects between imply a lag at or above DROP, where lane 0 drops first |
 
+Weaknesses of the benches found outside the mutant draw:
+
+- A drop that left the pending adjustment set would pass every run: no run
+  has a client with a deletion pending when it drops.
+- Neither the model nor the bench resolves a synchronizer's first stage late,
+  so the register handshake's window of one more `reg_clk` edge is not
+  exercised. At the minimum `rst_n` length its margin is 2 `clk` cycles at a
+  `reg_clk` of 5 ns.
+- At 3 rounds the low side of the band has no cycle to spare for a ready
+  pattern that varies from round to round (specification, Egress adaptation,
+  Range).
+
 No open item rests on the sign-off command itself. An earlier 'tool:' row held that
 `[[inserted]]` in `equiv` names ports only, so that the partitions' `scan_in` pins,
 which scan stitching rewires after synthesis, could not be excepted. Its `hold`
