@@ -68,7 +68,8 @@ $(foreach level,$(LEVELS),route-$(level)): route-%: cts-%
 	$(call orfs,$*,$(DONT_USE)) route
 
 # The last setup misses are repaired on the routed database with extracted parasitics
-# by threshold-voltage swaps, which need no routing (flow/eco_vt.tcl), and its result
+# by threshold-voltage swaps, which need no routing (flow/eco_vt.tcl): cells on the
+# paths, the capture registers, and a clock leaf slowed for a capture edge. Its result
 # takes the place of 5_route.odb: 'make eco-LEVEL final-LEVEL'. flow/eco.tcl, which
 # resizes and routes again, is not used: its detailed route reads the routed database
 # as a whole route's violations (runs/xc_top_eco.rst). The ECO runs once per routing:
@@ -78,8 +79,8 @@ $(foreach level,$(LEVELS),eco-$(level)): eco-%: route-%
 	if [ $(call results,$*)/5_4_eco_vt.odb -nt $(call results,$*)/5_3_fillcell.odb ]; then \
 		echo "threshold-voltage ECO of $* is newer than its routing: kept"; \
 	else \
-		$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt.tcl run && \
-		$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt_apply.tcl run && \
+		$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt run && \
+		$(call orfs,$*,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_vt_apply run && \
 		cp $(call results,$*)/5_4_eco_vt.odb $(call results,$*)/5_route.odb; \
 	fi
 
@@ -280,8 +281,8 @@ route-top-on-cts-views:
 # targets would build the top again from synthesis: the do- targets run the stages
 # alone.
 final-top-on-routed-views:
-	$(call orfs,xc_top,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt.tcl run
-	$(call orfs,xc_top,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt_apply.tcl run
+	$(call orfs,xc_top,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt run
+	$(call orfs,xc_top,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_vt_apply run
 	cp $(call results,xc_top)/5_4_eco_vt.odb $(call results,xc_top)/5_route.odb
 	$(call orfs,xc_top,$(DONT_USE)) do-finish do-gds
 

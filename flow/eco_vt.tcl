@@ -34,8 +34,8 @@ proc xc_report {} {
 }
 xc_report
 
-# Cells of the clock tree keep their flavour, so that insertion delay and skew
-# stay as built.
+# Cells of the clock tree keep their flavour in repair, so that insertion delay and
+# skew stay as built (a leaf may be slowed for one capture edge, below).
 set block [ord::get_db_block]
 set masters {}
 set footprints {}
@@ -95,6 +95,124 @@ foreach line [split $slew_report "\n"] {
   }
 }
 utl::info FLW 975 "threshold-voltage ECO: $slew_pins pins over the slew limit, $slew_swaps drivers made SLVT"
+# CAPTURE REGISTERS AND THEIR LEAVES
+# repair_timing swaps the cells along a path, but not the register that captures
+# it, whose setup time counts too. An endpoint that still misses setup first takes
+# the SLVT flavour of its register. If it still misses, the clock leaf buffer that
+# drives the register takes a slower flavour (LVT, then RVT), which moves the
+# capture edge of every register on that leaf a few picoseconds later. Each swap is
+# kept only if every path launched or captured by the registers it moves keeps
+# XC_ECO_SKEW_SETUP_PS of setup and XC_ECO_SKEW_HOLD_PS of hold, or no less than
+# before. This is the one place where a clock tree cell changes flavour.
+set skew_setup [expr {[info exists ::env(XC_ECO_SKEW_SETUP_PS)] ? $::env(XC_ECO_SKEW_SETUP_PS) : 5}]
+set skew_hold [expr {[info exists ::env(XC_ECO_SKEW_HOLD_PS)] ? $::env(XC_ECO_SKEW_HOLD_PS) : 10}]
+
+proc xc_worst {delay args} {
+  set worst 1e9
+  foreach end [sta::find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
+    set slack [get_property $end slack]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Worst setup and hold of the paths that the registers in insts launch or capture.
+proc xc_margins {insts} {
+  set cells [get_cells $insts]
+  set clocks [get_pins -quiet [lmap name $insts {string cat $name /CLK}]]
+  list [expr {min([xc_worst max -to $cells], [xc_worst max -from $clocks])}] \
+    [expr {min([xc_worst min -to $cells], [xc_worst min -from $clocks])}]
+}
+
+proc xc_kept {before after} {
+  lassign $before setup_before hold_before
+  lassign $after setup_after hold_after
+  expr {($setup_after >= $::skew_setup || $setup_after >= $setup_before) &&
+        ($hold_after >= $::skew_hold || $hold_after >= $hold_before)}
+}
+
+proc xc_flavour {inst flavour} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] "_ASAP7_75t_$flavour" name
+  return [[ord::get_db] findMaster $name]
+}
+
+set register_swaps 0
+set leaf_swaps 0
+foreach end [sta::find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $end endpoint]
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set to [get_full_name $pin]
+  set slack [xc_worst max -to $to]
+
+  set faster [xc_flavour $inst SL]
+  if {$slack < 0 && $faster ne "NULL" && $faster ne [$inst getMaster]} {
+    set original [$inst getMaster]
+    set before [xc_margins [list $name]]
+    $inst swapMaster $faster
+    set after [xc_worst max -to $to]
+    if {$after > $slack && [xc_kept $before [xc_margins [list $name]]]} {
+      utl::info FLW 976 "capture register $name: [$original getName] to [$faster getName], $to from $slack to $after ps"
+      set slack $after
+      incr register_swaps
+    } else {
+      $inst swapMaster $original
+    }
+  }
+  if {$slack >= 0} {
+    continue
+  }
+
+  set clock [get_pins -quiet $name/CLK]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set leaf_name [get_full_name [get_cells -of_objects $driver]]
+  set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {$leaf eq "NULL" || ![string match clkbuf_leaf_* $leaf_name]} {
+    continue
+  }
+  set sinks {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+    set sink [sta::sta_to_db_inst [get_cells -of_objects $load]]
+    if {$sink ne "NULL" && [[$sink getMaster] isSequential]} {
+      lappend sinks [get_full_name [get_cells -of_objects $load]]
+    }
+  }
+  set original [$leaf getMaster]
+  set before [xc_margins $sinks]
+  set best $original
+  set best_slack $slack
+  foreach flavour [lrange {SL L R} [lsearch {SL L R} [regsub {.*_ASAP7_75t_} [$original getName] {}]]+1 end] {
+    set slower [xc_flavour $leaf $flavour]
+    if {$slower eq "NULL"} {
+      continue
+    }
+    $leaf swapMaster $slower
+    set after [xc_worst max -to $to]
+    if {$after > $best_slack && [xc_kept $before [xc_margins $sinks]]} {
+      set best $slower
+      set best_slack $after
+      if {$after >= 0} {
+        break
+      }
+    }
+  }
+  $leaf swapMaster $best
+  if {$best ne $original} {
+    utl::info FLW 977 "clock leaf $leaf_name over [llength $sinks] registers: [$original getName] to [$best getName], $to from $slack to $best_slack ps"
+    incr leaf_swaps
+  }
+}
+utl::info FLW 978 "threshold-voltage ECO: $register_swaps capture registers made SLVT, $leaf_swaps clock leaves made slower"
+
 global_route -end_incremental -allow_congestion
 
 # Every change must be a swap between flavours of one cell: same outline, and the
