@@ -142,14 +142,20 @@ set register_swaps 0
 set leaf_swaps 0
 foreach end [sta::find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
   set pin [get_property $end endpoint]
+  set to [get_full_name $pin]
+  set slack [xc_worst max -to $to]
+
+  # An output port has no capture register: it is left as it is.
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+
   set cell [get_cells -of_objects $pin]
   set name [get_full_name $cell]
   set inst [sta::sta_to_db_inst $cell]
   if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
     continue
   }
-  set to [get_full_name $pin]
-  set slack [xc_worst max -to $to]
 
   set faster [xc_flavour $inst SL]
   if {$slack < 0 && $faster ne "NULL" && $faster ne [$inst getMaster]} {
@@ -186,6 +192,9 @@ foreach end [sta::find_timing_paths -path_delay max -slack_max 0 -group_path_cou
       lappend sinks [get_full_name [get_cells -of_objects $load]]
     }
   }
+  # The clock tree is dont_touch for repair (above), which stops swapMaster too.
+  set touch [$leaf isDoNotTouch]
+  $leaf setDoNotTouch 0
   set original [$leaf getMaster]
   set before [xc_margins $sinks]
   set best $original
@@ -206,6 +215,7 @@ foreach end [sta::find_timing_paths -path_delay max -slack_max 0 -group_path_cou
     }
   }
   $leaf swapMaster $best
+  $leaf setDoNotTouch $touch
   if {$best ne $original} {
     utl::info FLW 977 "clock leaf $leaf_name over [llength $sinks] registers: [$original getName] to [$best getName], $to from $slack to $best_slack ps"
     incr leaf_swaps

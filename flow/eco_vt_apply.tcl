@@ -28,7 +28,11 @@ while {[gets $source line] >= 0} {
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $before} {
     utl::error FLW 972 "$name is not a $before in 5_route.odb"
   }
+  # A clock leaf slowed by the ECO may carry dont_touch from the tree.
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $inst swapMaster [$db findMaster $after]
+  $inst setDoNotTouch $touch
   incr swapped
 }
 close $source
