@@ -68,6 +68,35 @@ def blind(rule):
     return "corner" in rule.lower() or "eol" in rule.lower() or "endofline" in rule.lower()
 
 
+# PIN ACCESS
+# A corner-spacing or end-of-line marker on M1 to M3 whose box lies within
+# XC_ECO_PIN_ACCESS_UM of a pin of one of its nets stands on a pin's access: the
+# router chose that access with the other net as a special wire, against which it
+# applies neither rule, and a blockage there cannot move a via on a pin. The held
+# signal net of such a marker is routed again instead, so that the router chooses
+# both accesses as ordinary nets.
+pin_reach = round(float(os.environ.get("XC_ECO_PIN_ACCESS_UM", "0.06")) * micron)
+
+
+def at_pin_access(found, names):
+    if found is None:
+        return False
+    layer = block.getDb().getTech().findLayer(found.group(5))
+    if layer is None or layer.getRoutingLevel() < 1 or layer.getRoutingLevel() > 3:
+        return False
+    x_min, y_min, x_max, y_max = (round(float(value) * micron) for value in found.groups()[:4])
+    for name in names:
+        net = find_net(name)
+        if net is None:
+            continue
+        for iterm in net.getITerms():
+            box = iterm.getBBox()
+            if box.xMin() - pin_reach <= x_max and x_min <= box.xMax() + pin_reach and \
+                    box.yMin() - pin_reach <= y_max and y_min <= box.yMax() + pin_reach:
+                return True
+    return False
+
+
 # NETS OF THE ROUND
 # The first round routes the changed nets, a repair round the rerouted nets that
 # the rule check named, and both the nets that an earlier try listed (DRT-1231).
@@ -81,17 +110,19 @@ for name in read_names(os.environ["XC_ECO_ROUTE_NETS"]) | read_names(retry_list)
         odb.dbWire_destroy(net.getWire())
 
 # A repair round also routes again the held signal nets of the last check's
-# markers that the router applies against special wires (shorts, spacing).
+# markers that the router applies against special wires (shorts, spacing), and of
+# its corner-spacing and end-of-line markers at a pin's access (above).
 stood = set()
 if markers_path:
     for rule, names, found in read_markers(markers_path.split()[-1]):
-        if blind(rule):
+        if blind(rule) and not at_pin_access(found, names):
             continue
         for name in names:
             net = find_net(name)
             if net is not None and net.getName() not in routed and net.getWire() is not None and \
                     net.getSigType() not in ("CLOCK", "POWER", "GROUND"):
                 stood.add(net.getName())
+    print("[INFO FLW-1012] ECO: held signal nets of the last check's markers routed again %d" % len(stood))
     for name in stood:
         routed.add(name)
         odb.dbWire_destroy(find_net(name).getWire())
@@ -182,8 +213,9 @@ for net in block.getNets():
 # away from the held wire, in the round that routes its net again and in every
 # later one. A short or a spacing marker with a held signal net stands on a pin's
 # access or a wire that the router could not step round, and that net is routed
-# again (above). With the held nets as blockages, only markers with a supply net,
-# which stays special, become blockages.
+# again (above), and so is the held signal net of a corner-spacing or end-of-line
+# marker at a pin's access, which becomes no blockage. With the held nets as
+# blockages, only markers with a supply net, which stays special, become blockages.
 bloat = round(float(os.environ.get("XC_ECO_BLOCKAGE_UM", "0.01")) * micron)
 blockages = 0
 for path in markers_path.split():
@@ -192,6 +224,8 @@ for path in markers_path.split():
         supply = any(net is not None and net.getSigType() in ("POWER", "GROUND") for net in nets)
         clock = any(net is not None and net.getSigType() == "CLOCK" for net in nets)
         if found is None or not (blind(rule) and supply or special and (blind(rule) or clock)):
+            continue
+        if blind(rule) and not supply and not clock and at_pin_access(found, names):
             continue
         layer = block.getDb().getTech().findLayer(found.group(5))
         if layer is None or layer.getRoutingLevel() < 2:
