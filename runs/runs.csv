@@ -103,3 +103,9 @@ xc_port_y_grt,xc_port,220.1x110.2,5_1 global route,-37.22,-740.59,,0,,,,,build y
 xc_port_z_place,xc_port,220.1x110.2,3_7 buffer strings removed and repaired again,14.8,0.0,4.5,,,,,,build y's repaired placement with flow/collapse_buffers.tcl (8739652): 78 buffers whose only load is a buffer removed then repair_timing; flow/report_place.tcl at SS in sign-off's func view on placement parasitics; build y -33.2 and -320.4
 xc_port_y_route,xc_port,220.1x110.2,5_2 detailed route (ended by the memory killer),,,,0,51 router after the stubborn-tiles passes,,,,build y on twelve threads: 36938 11541 10127 852 94 then 51 violations; ended at 32.1 GB in the 7th stubborn-tiles pass when a CI run started beside it; no routed database
 xc_port_z_grt,xc_port,220.1x110.2,5_1 global route,0.85,0.0,,0,,,,,build z (8739652): build y's placement with the buffer strings removed and repaired again; clock tree and global route on four threads; flow's stage report (worst setup +0.85 ps; hold -11.1 ps at cfg_wdata[5] with the flow's 30 ps input margin); build y -37.22 and -740.59
+xc_port_aa_grt,xc_port,220.1x110.2,5_1 global route,0.85,0.0,,0,,,,,build aa (release run of 8de8f6c); flow's stage report; placement -33.2 ps before and +14.8 ps after the buffer-string removal (sign-off's func view at SS)
+xc_port_aa_route,xc_port,220.1x110.2,5_2 detailed route,-26.0,-606.24,,,0 router after 32 passes,,,,build aa; ten threads 2 h 21 min 30.9 GB; one VDD-to-clock-root M4 spacing stood from pass 9 to 31; slack from the routed ECO's session on extraction before its swaps
+xc_port_aa_final,xc_port,220.1x110.2,6 final (sign-off),-6.078,-6.078,,,drc routing lvs pass,12787,54.3,81605,build aa; whole signoff run: 27 checks pass; slack open on operand[198] to operand[96]; record open; 141 threshold-voltage swaps
+xc_port_aa1_final,xc_port,220.1x110.2,6 final (flow's report),0.03,0.0,,,,,,,build aa1: build aa's 5_3_fillcell through the routed ECO of 5547350 (143 swaps: capture register operand[96] SLVT and clkbuf_leaf_82_clk_regs LVT besides build aa's 141)
+xc_top_aa_grt,xc_top,,5_1 global route,-6.62,-29.78,,0,,,,,run aa (release run of 8de8f6c) on build aa's tree-stage views; flow's stage report
+xc_top_aa_final,xc_top,,6 final (sign-off slack),-5.888,-15.42,7.0,,0 router,,,44596,run aa; output setup at SS on 4 of 853 outputs through LVT BUFx4 output buffers; hold +7.0 ps at FF; flow's final report -12.49 ps; sign-off run ended by the memory killer after 17 checks

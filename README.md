@@ -8,7 +8,7 @@ interchangers of one port with twelve 64x64 SRAM macros; the top (`xc_top`)
 holds three 6x6 space planes, the middle-slot assigner, the register port and
 the round timer.
 
-![xc_port routed](runs/xc_port_final.png)
+![xc_port routed, build aa1](runs/xc_port_aa1_route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review with the test covering each finding
@@ -18,106 +18,47 @@ is `doc/design_review.rst`.
 
 The design is **not signed off**.
 
-- The RTL has two mends after the layouts below. The register port's front end
-  keeps the handshake's state across a core reset, so a core reset can neither
-  clear the data of a taken acknowledge nor repeat an access whose `reg_ack`
-  has risen. Each client of the egress adaptation keeps a pending adjustment,
-  so a multi-slot client whose deletable blocks or gaps fall at only one of its
-  reads keeps the band at 100 ppm (specification, RTL freeze, Clocks and resets
-  and Egress adaptation). Runs `reset_access` and `adapt_span` show each case:
-  they fail on the RTL before the mends and pass on the present RTL at both
-  values of `ROUNDS` and in both revisions (`make eco-bench-extra` for the ECO).
-- No layout of the present RTL has a sign-off run yet. Partition build y
-  (commit 5495522, whose RTL is the present one) was synthesized to 69,705
-  cells and taken through global route on eight threads, with the output FIFO's handshake logic held
-  under its pins (trial f1, `runs/xc_port_f1.rst`). At global route it reads
-  -37.2 ps and -740.6 ps of TNS in the flow's report, with 0 overflow; after
-  placement repair it read -33.2 ps and -320.4 ps in sign-off's func view
-  (placement parasitics). The worst paths run inside `u_egress_adapt`, from
-  lane 0's drop flag to the next operand's window, through a string of seven
-  single-load buffers that placement repair left (removing them on a copy of
-  the global-route database took that path from -27.0 to -16.9 ps on placement
-  parasitics; 240 buffers drive a lone buffer). Trial f1 on the RTL before the
-  mends read +9.5 ps at the same stage, so the loop's extra state or ordinary
-  placement spread costs the difference; one pair of runs cannot tell which
-  (`runs/xc_port_y.rst`). Placement repair leaves those strings itself: since
-  8739652 the partition's placement stage removes every buffer whose only load
-  is a buffer (78 on build y) and repairs again, which took build y's placement
-  from -33.2 ps and -320.4 ps of TNS to +14.8 ps and 0 in sign-off's func view.
-  Build y's detailed route (twelve threads) was ended by the memory killer at
-  32.1 GB in its seventh stubborn-tiles pass, with 51 violations left, when a
-  CI run started beside it, so build y has no routed database. Build z took
-  the new placement on through the clock tree to global route: worst setup
-  +0.85 ps and 0 TNS in the flow's report (build y -37.2 ps and -740.6 ps),
-  0 overflow. It has not been routed.
-- The top's clock tree now splits every leaf whose sinks span more than 60 um
-  (41ac6ea). On a top placed on trial f1's tree-stage views it took the widest
-  leaf from 152.9 to 56.4 um and the worst clock-pin slew at TT to 44.0 ps on
-  placement parasitics (run x missed 60 ps on one pin). It has not been routed.
-- The top, the ECO revision and the hand-off views have not been built from the
-  present RTL. The release run (`make signoff` from a clean clone) of the
-  present commit is the next work, and `v1.0` is not tagged.
+- The RTL carries two mends after freeze. The register port's front end keeps
+  the handshake's state across a core reset, so a core reset can neither clear
+  the data of a taken acknowledge nor repeat an access whose `reg_ack` has
+  risen. Each client of the egress adaptation keeps a pending adjustment, so a
+  multi-slot client whose deletable blocks or gaps fall at only one of its reads
+  keeps the band at 100 ppm (specification, RTL freeze, Clocks and resets and
+  Egress adaptation). Runs `reset_access` and `adapt_span` show each case: they
+  fail on the RTL before the mends and pass on the present RTL at both values of
+  `ROUNDS` and in both revisions (`make eco-bench-extra` for the ECO).
+- `make signoff` of commit 8de8f6c (`runs/release_8de8f6c.rst`) is the first
+  release run of that RTL: partition build aa and top run aa, both routed with 0
+  router violations. Build aa passes 27 sign-off checks; setup misses by
+  -6.08 ps at SS on one endpoint inside `u_egress_adapt`, and `record` is open.
+  Every `tx_ready` path passes (build x missed them by -10.1 ps).
+- Since d4fc0ce the routed ECO also swaps the capture register of an endpoint
+  that still misses to SLVT, then its clock leaf to a slower flavour where the
+  leaf's other paths keep their margins. Build aa1 is build aa's routed database
+  taken again through that ECO: the flow's final report reads +0.03 ps and 0 TNS.
+  Its sign-off run is in the table below.
+- Run aa passes every slack item but one: four outputs miss setup at SS by up to
+  -5.89 ps (`tx1_data[32]`, `tx3_data[32]`, `tx0_data[32]`, `tx1_data[34]`),
+  each through an LVT output buffer whose SLVT flavour passes them in a session
+  of sign-off's view. The routed ECO's own session read the top at +21.6 ps and
+  swapped none of them; why the two differ was not found. The leaf split leaves
+  no clock slew miss. The six partition clock pins arrive at 257.0 to 264.9 ps
+  (250 ps required). The top's sign-off run was ended by the kernel's memory
+  killer, when sign-off runs, flat timing and two ECO stages filled the machine,
+  so run aa has no verdict, and drc, ir, power, routing, gatesim, rtl and mutants
+  did not end.
+- The fault-deletion ECO has no database on build aa: its patch adds 154 cells,
+  removes 43 and reroutes 408 nets (61, 0 and 200 on build t2). A trial of its
+  stage routed round 0 with 156 router violations after the third pass before
+  the memory killer ended its check. The pin-access rule of 19273a2 (below) has
+  not run in a repair round. No revision has a layout sign-off, no views were
+  written, and `v1.0` is not tagged.
 
-The layouts below are of commit 34189a9, whose RTL lacks both mends.
+![xc_port clock tree, build aa1](runs/xc_port_aa1_clock.png)
 
-- `make signoff` of commit 34189a9 (`runs/release_34189a9.rst`) ran from a
-  clean clone from 19:47 UTC. The partition (build x) was routed by 22:57 and
-  its sign-off run ended at 00:01, the top (run x) was routed by 00:09. The
-  fault-deletion ECO of that commit (the stage before 270ca7e) was ended by the
-  kernel's memory killer at 01:07 in its second round, beside the top's
-  sign-off run and flat timing, so the run makes no ECO revision and fails. The
-  top's sign-off run (drc, mutants) and flat timing had not ended when this was
-  landed.
-- Build x passes 27 sign-off checks (`runs/xc_port_x_signoff.txt`). Every
-  internal path passes, among them the operand paths inside `u_egress_adapt`
-  that failed build w by -15.7 ps. Setup at SS misses by -10.1 ps on 8
-  endpoints, every one on the ready path of the adaptation loop. `tx_ready`
-  sets the output FIFO's `pop`, which enters `credit_following` and
-  `issue_next` in the same cycle, and `issue_next` selects what
-  `u_egress_adapt/info_after`, the loop's next-slot register, captures. The
-  pin stands 70 um east of the output FIFO logic that reads it, the path then
-  runs about 150 um more to the `info_after` registers, and the capture leaf
-  arrives 31.5 ps before the register that the budget counts from. Hold is
-  +4.6 ps (FF).
-- Build x timed on its global-route estimate and on its extraction
-  (`scripts/parasitics_compare.tcl`): wire capacitance agrees within 1%, and
-  the register clock pins arrive 7.5 to 27.7 ps earlier once extracted. That
-  spread of 20 ps between leaves, not the layer values, is what routing costs
-  the worst paths (11.6 ps on average over the 300 worst).
-- Partition clock pins at the top: the 100 ps that global route seemed to save
-  against routing was a measuring error (the session that read those figures
-  gave the trunk no wire), and the spread came from coupling between three
-  trunk runs that shared the spine. Since a793693 the runs stand apart and the
-  trunk has double spacing. With the trunk routed alone, the six pins read
-  235.1 to 242.4 ps, 7.3 ps apart, against 242.9 to 279.8 ps before
-  (`runs/xc_top_clock_entry.rst`). Not yet routed with the whole top.
-- Port buffers are BUFx4 at both levels (2f8a354, 575268f) and the top's func
-  constraints cut the setup check into the partitions' `scan_in` (becc813). Run
-  x, the first routed top with both, passes every slack item at SS, TT and FF
-  in both modes (run w: -46.5 ps at the outputs), with hold +7.2 ps at FF
-  (`runs/xc_top_x_signoff.txt`). It misses clock slew at TT on one of 10,181
-  clock pins (63.1 ps against 60 ps), behind a BUFx8 leaf over four registers
-  129 um apart. The figures of trial pb1 that had judged the port buffers at
-  the top came from the same trunk-less session and are marked so in
-  `runs/runs.csv`.
-- The fault-deletion ECO keeps the old cone and ORs the fault term into it. Its
-  route runs in rounds in a scratch session with held nets as special wires,
-  and a rule check after each round names the nets for the next one. Since
-  270ca7e the router stops after its third pass, and every session stays under
-  8 GB on two threads (a stubborn-tiles pass had reached 17.5 GB), but the
-  stage does not yet end clean on build t2: 81, 36, 17 and 11 new markers
-  after its four rounds, the last 11 at pin access beside held neighbours
-  (`runs/xc_port_t2_eco_route.rst`). The release run of
-  34189a9 carries the earlier stage. No revision has a layout sign-off, views
-  come only from `make signoff`, and `v1.0` is not tagged.
+![xc_top routed, run aa](runs/xc_top_aa_route.png)
 
-![xc_port routed, build x](runs/xc_port_x_route.png)
-
-![xc_port clock tree, build x](runs/xc_port_x_clock.png)
-
-![xc_top routed, run x](runs/xc_top_x_route.png)
-
-![xc_top clock tree, run x](runs/xc_top_x_clock.png)
+![xc_top clock tree, run aa](runs/xc_top_aa_clock.png)
 
 The RTL is frozen at commit f03140e, `ROUNDS` = 4: 68,164 synthesized cells per
 partition, 40,059 in the top besides the partitions, 449,043 in all. The routed
@@ -126,8 +67,9 @@ partition of the frozen RTL holds 12,631 um2 of cells and macros in its
 therefore stays. Three changes followed freeze, and the specification lists
 them under RTL freeze: commit 020ee42 for the partition's setup report (69,078
 synthesized cells per partition, 454,527 in all with the same top), and the two
-mends above (partition 69,705 synthesized cells in build y and 69,397 in the
-CI run of b601526, top 39,788 besides the partitions in that run).
+mends above (partition 69,705 synthesized cells in build y, 69,397 in the
+CI run of b601526 and 69,385 in build aa, top 39,788 besides the partitions in
+the CI run).
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
@@ -137,27 +79,28 @@ CI run of b601526, top 39,788 besides the partitions in that run).
 | mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 90% and 95% (90% and 90% before the held-address test of c031d8c; survivors below) | `.ci/run` of 9192f5c; of b601526 before the test | met |
 | gate-level simulation | every run from three random starts and all ones | partition and top: all 20 pass | sign-off runs, third partition build and top run o | met |
 | RTL against final netlist | every register | both levels: every register matches (`rtl` passes; at the top since one named register per array element, commit f570853) | sign-off runs, third partition build and top run o | met |
-| setup at SS, routed, extracted | WNS 0 | xc_port build x (release run of 34189a9): func setup -10.1 ps on 8 of 14,001 endpoints, every one from the input `tx_ready` into `u_egress_adapt/info_after`; every internal path met; build w -15.7 ps inside `u_egress_adapt`, build t -2.1 ps (`tx_ready`) | whole `signoff run signoff/xc_port.toml` on build x (`runs/xc_port_x_signoff.txt`), build w and build t | open |
-| hold, routed | WNS 0 | xc_port build x: +4.6 ps at worst (FF, an SRAM input); build w +11.7 ps | same runs | met in the partition |
-| setup at SS, top | WNS 0 | run x (release run of 34189a9, on build x's views): every slack item of the top passes in func and shift mode at SS, TT and FF (sign-off reports that nothing fails under the former slack row); run w -46.5 ps at the outputs (HB3xp67 port buffers) | `signoff run signoff/xc_top.toml` on run x, drc not ended when recorded (`runs/xc_top_x_signoff.txt`) | met on run x |
-| hold at FF, top | WNS 0 | run x: +7.2 ps at FF, +11.5 ps at SS; run w met | same run | met |
-| insertion delay in the partition | 340 ps (350 at most) | build x: 282.4 ps to the latest sink, earliest 237.8 ps, at SS without derates, routed and extracted; build w 305.1 ps | `make check-figures` in the release run of 34189a9 | met |
-| skew in the partition | 80 ps | build x: 44.6 ps over 6,501 register, latch and SRAM clock pins; build w 65.4 ps | same | met |
-| top clock: pin to partition clock pins | 250 ps, the six within 10 ps (specification) | run x, routed and extracted, SS without derates: 267.8 to 270.6 ps, 2.8 ps apart; run w 261.3 to 280.5 ps. The trunk of a793693 (spine runs apart, double spacing) read 235.1 to 242.4 ps routed alone on trial v_ce1 and has not been routed with the whole top | `make check-figures` in the release run of 34189a9; `scripts/trunk_route.tcl` (`runs/xc_top_clock_entry.rst`) | spread met, 250 ps open |
-| insertion and skew across the hierarchy | 600 ps, 100 ps | run x with build x: 541.2 ps to the latest sink (earliest 459.7 ps), 81.5 ps of skew; each partition in place 51.4 ps; run w 542.6 ps and 80.7 ps | `make check-figures` in the release run of 34189a9 (`runs/release_34189a9.rst`), which fails on the partition clock pins only | met |
-| partition size | locked 140,000 cells | 69,066 synthesized cells, 83,855 placed (build t) | whole sign-off run on build t | met |
+| setup at SS, routed, extracted | WNS 0 | xc_port build aa (release run of 8de8f6c): func setup -6.08 ps on 1 of 14,105 endpoints, inside `u_egress_adapt` (`operand[198]` to `operand[96]`); every `tx_ready` path passes. Build aa1 (build aa through the ECO of 5547350): see the row below the table | whole `signoff run signoff/xc_port.toml` on build aa (`runs/release_8de8f6c.rst`) | open |
+| hold, routed | WNS 0 | xc_port build aa: every hold item passes (the figure was in the report folder that a later run emptied); build x +4.6 ps | same run | met in the partition |
+| setup at SS, top | WNS 0 | run aa (release run of 8de8f6c, on build aa's views): output setup at SS -5.89 ps on 4 of 853 endpoints (`tx1_data[32]`, `tx3_data[32]`, `tx0_data[32]`, `tx1_data[34]`), every other slack item passes in func and shift mode at SS, TT and FF; run x passed every slack item | `signoff run signoff/xc_top.toml` on run aa, ended by the memory killer after slack, clocks and 15 other checks (`runs/release_8de8f6c.rst`) | open |
+| hold at FF, top | WNS 0 | run aa: +7.0 ps at FF, +11.3 ps at SS (worst paths of sign-off's hold reports; every hold item passes); run x +7.2 ps | same run | met |
+| insertion delay in the partition | 340 ps (350 at most) | build aa: 303.8 ps to the latest sink, earliest 262.9 ps, at SS without derates, routed and extracted; build x 282.4 ps | `make check-figures` in the release run of 8de8f6c | met |
+| skew in the partition | 80 ps | build aa: 40.8 ps over 6,553 register, latch and SRAM clock pins; build x 44.6 ps | same | met |
+| top clock: pin to partition clock pins | 250 ps, the six within 10 ps (specification) | run aa, routed and extracted, SS without derates: 257.0 to 264.9 ps, 7.8 ps apart (trunk of a793693); run x 267.8 to 270.6 ps | `make check-figures` in the release run of 8de8f6c | spread met, 250 ps open |
+| insertion and skew across the hierarchy | 600 ps, 100 ps | run aa with build aa: not ended when this was landed. Run x with build x: 541.2 ps to the latest sink, 81.5 ps of skew | `make check-figures` in the release runs of 8de8f6c and 34189a9 | open on run aa |
+| partition size | locked 140,000 cells | build aa: 69,385 synthesized cells (sign-off's count), 81,605 placed; sign-off's `size` reads 62,354 of the 140,000 planned | whole sign-off run on build aa | met |
 | top size | locked 36,000 x 1.5 | 39,861 synthesized | top sign-off run, run o (`size` passes) | met |
-| partition outline | 1:2, 54% routed | 220.10 x 110.16 um; build x 54.2% (12,750 of 23,538 um2) | `make check-figures` in the release run of 34189a9; sign-off on build x | met |
-| SLVT share | at most 32% of cells | build x 11.6% of the partition's cells; top run x 4.5%, 11.0% with six partitions | `make check-figures` in the release run of 34189a9 | met |
-| scan chains | 8 per partition, 16 in the top, every chain shifts | partition build x: all 8 chains of 810 to 811 flops shift a pattern through, 0 wrong and 0 unknown bits; top run p: all 16 chains of 3,073 to 3,076 flops, through the partitions (third build), shift a pattern through | `make checks` in the release run (`check-scan-xc_port`); `make check-scan-xc_top` on run p | met |
-| no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus), commit 1acaa6b | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
-| static IR drop | 1% partition, 2% top | partition build x: 0.875% (6.13 mV); top run w: passes; top run p: 1.68% at worst | whole sign-off runs on build x and run w; `--only` run on top run p | met in the partition with 12% margin; top met on run w |
-| DRC, LVS | clean | partition build x: DRC pass on 56 of 276 windows, routing pass (0 router violations), LVS pass; top run w: routing pass, LVS pass, DRC not ended when recorded; top run o: DRC pass on 456 of 2,277 windows | whole sign-off run of build x, and of run w as far as it had run | met in the partition on the windows drawn |
-| flat timing across the hierarchy | met | build x and run x: not ended when this was landed. Build w and run w, extracted, func at SS: setup -54.6 ps on entry-lockup paths into partition scan inputs (cut in func mode since becc813), -37.8 ps off them at `tx4_data[105]` (HB3xp67 port buffers, BUFx4 since 2f8a354); hold +10.1 ps. Build u and run u: hold -13.0 ps at FF | `make check-flat-timing` in the release run of 1ebe81b, fast corner and shift mode not ended when recorded | open |
-| power | | partition 109.1 mW at TT on the workload, 83.2 mW of it internal power | whole sign-off run on build x | estimate |
+| partition outline | 1:2, 54% routed | 220.10 x 110.16 um; build aa 54.3% (12,787 of 23,538 um2) | `make check-figures` in the release run of 8de8f6c | met |
+| SLVT share | at most 32% of cells | build aa 12.7% of the partition's cells; top run aa 4.5%, 12.0% with six partitions | `make check-figures` in the release run of 8de8f6c | met |
+| scan chains | 8 per partition, 16 in the top, every chain shifts | partition build aa: all 8 chains of 816 to 817 flops shift a pattern through, 0 wrong and 0 unknown bits; top run aa: not ended when landed; top run p: all 16 chains shift | `make checks` in the release run of 8de8f6c (`check-scan-xc_port`); `make check-scan-xc_top` on run p | met in the partition; top open on run aa |
+| no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus) in the release run of 8de8f6c | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
+| static IR drop | 1% partition, 2% top | partition build aa: `ir` passes (figure in the emptied folder), build x 0.875%; top run aa: not run to its end; run w passes, run p 1.68% | whole sign-off runs on build aa, build x and run w | met in the partition; top open on run aa |
+| DRC, LVS | clean | partition build aa: drc, routing (0 router violations) and LVS pass; top run aa: LVS passes, routing and drc not run to their end | whole sign-off run of build aa, and of run aa as far as it ran | met in the partition on the windows drawn |
+| flat timing across the hierarchy | met | build aa and run aa: not ended when this was landed. Build w and run w, extracted, func at SS: setup -54.6 ps on entry-lockup paths into partition scan inputs (cut in func mode since becc813), -37.8 ps off them at `tx4_data[105]`; hold +10.1 ps | `make check-flat-timing` in the release runs of 8de8f6c and 1ebe81b | open |
+| power | | partition build aa 110.01 mW at TT on the workload | whole sign-off run on build aa | estimate |
 
-Rows from setup at SS downwards come from layouts of commit 34189a9 or
-earlier, whose RTL lacks the two mends, unless they name build y.
+Rows from setup at SS downwards come from the release run of 8de8f6c (build aa,
+run aa) where they name it; builds and runs x and earlier have the RTL before
+the two mends.
 
 Mutants that survive the benches, with the reason none of the runs shows them
 (from the CI run of b601526; each was read in the RTL and in the mutated
@@ -278,7 +221,11 @@ waits for the top's route, and the top's final stage reads the routed partition'
 views. The ECO's patch planner needs python-sat. The final
 stage (`make final-LEVEL`) starts with the routed ECO (`make eco-LEVEL`, run once
 per routing): threshold-voltage swaps chosen on extracted parasitics
-(`flow/eco_vt.tcl`) and made without routing (`flow/eco_vt_apply.tcl`). The ECO
+(`flow/eco_vt.tcl`) and made without routing (`flow/eco_vt_apply.tcl`). An
+endpoint that still misses then takes the SLVT flavour of its capture register,
+and then a slower flavour of its clock leaf buffer, kept only where the paths
+that the leaf's registers launch and capture keep 5 ps of setup and 10 ps of
+hold, or no less than before. The ECO
 that resizes and routes again (`flow/eco.tcl`) is not used, since its detailed
 route re-routed the whole design.
 
@@ -323,6 +270,20 @@ stops after its third pass, ahead of the stubborn-tiles passes that took it past
 the round's nets against the base. Rerouted nets of new markers are routed again
 in the next round, with a routing blockage on every corner-spacing and
 end-of-line marker so far, and so are the held signal nets of short and spacing
-markers. The stage fails when its fourth round is not clean
+markers. A corner-spacing or end-of-line marker at a pin's access (M1 to M3,
+within 60 nm of a pin of one of its nets) becomes no blockage: its held signal
+net is routed again instead, since a blockage cannot move a via on a pin. The stage fails when its fourth round is not clean
 (`runs/xc_port_t2_eco_route.rst`). `make
 eco-fault-xc_top` merges the top's GDS again with the ECO partition.
+
+Scripts outside the build and CI, each with the commit and record of its last
+use:
+
+| script | use | last run |
+|---|---|---|
+| `flow/eco.tcl` | routed ECO that resizes and routes again; its detailed route read the routed top as a whole route's violations | dc6817e, `runs/xc_top_eco.rst` |
+| `scripts/trunk_route.tcl` | the top's clock trunk routed alone on a global-route database's guides, extracted and timed | bc1222a, `runs/xc_top_clock_entry.rst` |
+| `scripts/parasitics_compare.tcl` | one routed database timed on its global-route estimate and on its extraction | 8586848, `runs/release_34189a9.rst` |
+| `flow/report_clock_tree.tcl` | the partition's clock tree figures on one database | 142533d, `runs/xc_port_cts_second.rst` |
+| `flow/xc_top/report_clock.tcl` | the top's clock figures on one database with its own extraction | run p, `runs/xc_top_p_views.rst` |
+| `flow/xc_top/save_route_image.tcl`, `flow/save_clock_image.tcl` | the routed and clock tree pictures in `runs/` (`openroad -gui`, `QT_QPA_PLATFORM=offscreen`, `XC_IMAGE`) | build aa1 at 5547350 and run aa at 8de8f6c, `runs/release_8de8f6c.rst` |
