@@ -12,8 +12,11 @@ the top's timing and layout refer to them.
 These notes say how the chip uses the block. The behaviour at the ports is in the
 interface description and the specification. Every figure names the run that made
 it, as the run records name them (top run x, partition build x and so on). The
-databases handed over are partition build x and top run x of the release run of
-commit 34189a9, and run x was built on build x's views. The design is not signed
+figures below come from partition build x and top run x of the release run of
+commit 34189a9, whose RTL lacks the two mends listed under RTL freeze in the
+specification; run x was built on build x's views. The layouts of the present RTL
+(build aa and run aa of the release run of commit 8de8f6c) have not yet been read
+for these notes, and no database has been handed over. The design is not signed
 off. A figure that the run of a table did not measure or record is marked so in
 the table and listed at the end.
 

@@ -134,14 +134,26 @@ top did not run to their end, and the top has no verdict.
 
 ``make check-figures`` on run aa: the six partition clock pins at 257.0 to
 264.9 ps, 7.8 ps apart (run x 267.8 to 270.6 ps); SLVT 4.5% of the top's 44,596
-cells and 12.0% of 534,226 with six partitions. The figures across the hierarchy,
-the top's scan flush and flat timing had not ended when this was recorded.
+cells and 12.0% of 534,226 with six partitions. The figures across the hierarchy
+from ``make check-figures`` and the top's scan flush had not ended when this was
+recorded.
+
+``make check-flat-timing`` (build aa and run aa, both netlists with their
+extracted SPEF), func at SS: setup -9.64 ps at ``tx1_data[32]`` from
+``u_port1/u_egress_adapt/u_output_fifo/read_pointer[1]``, the path that run aa's
+own sign-off reads at -5.89 ps through the partition's view. Its clock lines: 542.2
+ps to the latest of 49,412 sinks, earliest 471.1 ps, 71.1 ps of skew, 49.5 ps in
+each partition in place. Hold, the fast corner and shift mode had not ended when
+this was recorded.
 
 Fault-deletion ECO
 ------------------
 
 The release run's ECO stage (the route of 8de8f6c) added 154 cells, removed 43 and
-rerouted 408 nets on build aa, against 61, 0 and 200 on build t2. A trial of the
+rerouted 408 nets on build aa, against 61, 0 and 200 on build t2. Its round 0 left
+125 router violations after the third pass, kept all 82,111 other nets as they
+were, and its check named 333 new markers in 27 tiles and 133 nets to mend (64 new
+markers after round 0 on build t2). A trial of the
 stage of 19273a2 on build aa, in a build folder of its own, routed round 0 with
 156 router violations left after its third pass (973, 348, 277, 156) and no held
 net changed (82,111 compared), and its check session was ended by the memory

@@ -86,7 +86,7 @@ the CI run).
 | insertion delay in the partition | 340 ps (350 at most) | build aa: 303.8 ps to the latest sink, earliest 262.9 ps, at SS without derates, routed and extracted; build x 282.4 ps | `make check-figures` in the release run of 8de8f6c | met |
 | skew in the partition | 80 ps | build aa: 40.8 ps over 6,553 register, latch and SRAM clock pins; build x 44.6 ps | same | met |
 | top clock: pin to partition clock pins | 250 ps, the six within 10 ps (specification) | run aa, routed and extracted, SS without derates: 257.0 to 264.9 ps, 7.8 ps apart (trunk of a793693); run x 267.8 to 270.6 ps | `make check-figures` in the release run of 8de8f6c | spread met, 250 ps open |
-| insertion and skew across the hierarchy | 600 ps, 100 ps | run aa with build aa: not ended when this was landed. Run x with build x: 541.2 ps to the latest sink, 81.5 ps of skew | `make check-figures` in the release runs of 8de8f6c and 34189a9 | open on run aa |
+| insertion and skew across the hierarchy | 600 ps, 100 ps | run aa with build aa, flat, func at SS, routed and extracted: 542.2 ps to the latest of 49,412 sinks (earliest 471.1 ps), 71.1 ps of skew; each partition in place 49.5 ps; run x with build x 541.2 ps and 81.5 ps | `make check-flat-timing` in the release run of 8de8f6c (its clock lines); `make check-figures` of 34189a9 | met on run aa |
 | partition size | locked 140,000 cells | build aa: 69,385 synthesized cells (sign-off's count), 81,605 placed; sign-off's `size` reads 62,354 of the 140,000 planned | whole sign-off run on build aa | met |
 | top size | locked 36,000 x 1.5 | 39,861 synthesized | top sign-off run, run o (`size` passes) | met |
 | partition outline | 1:2, 54% routed | 220.10 x 110.16 um; build aa 54.3% (12,787 of 23,538 um2) | `make check-figures` in the release run of 8de8f6c | met |
@@ -95,7 +95,7 @@ the CI run).
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus) in the release run of 8de8f6c | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
 | static IR drop | 1% partition, 2% top | partition build aa: `ir` passes (figure in the emptied folder), build x 0.875%; top run aa: not run to its end; run w passes, run p 1.68% | whole sign-off runs on build aa, build x and run w | met in the partition; top open on run aa |
 | DRC, LVS | clean | partition build aa: drc, routing (0 router violations) and LVS pass; top run aa: LVS passes, routing and drc not run to their end | whole sign-off run of build aa, and of run aa as far as it ran | met in the partition on the windows drawn |
-| flat timing across the hierarchy | met | build aa and run aa: not ended when this was landed. Build w and run w, extracted, func at SS: setup -54.6 ps on entry-lockup paths into partition scan inputs (cut in func mode since becc813), -37.8 ps off them at `tx4_data[105]`; hold +10.1 ps | `make check-flat-timing` in the release runs of 8de8f6c and 1ebe81b | open |
+| flat timing across the hierarchy | met | build aa and run aa, extracted, func at SS: setup -9.64 ps at `tx1_data[32]` (from `u_port1/u_egress_adapt/u_output_fifo/read_pointer[1]`, the path that run aa's own sign-off reads at -5.89 ps); hold and the fast corner and shift mode had not ended when landed. Build w and run w: setup -54.6 ps (cut since becc813), hold +10.1 ps | `make check-flat-timing` in the release runs of 8de8f6c and 1ebe81b | open |
 | power | | partition build aa 110.01 mW at TT on the workload | whole sign-off run on build aa | estimate |
 
 Rows from setup at SS downwards come from the release run of 8de8f6c (build aa,
