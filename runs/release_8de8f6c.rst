@@ -98,8 +98,28 @@ in a build folder of its own):
     [INFO FLW-0977] clock leaf clkbuf_leaf_82_clk_regs over 15 registers: BUFx16f_ASAP7_75t_SL to BUFx16f_ASAP7_75t_L, u_egress_adapt/operand[96]$_DFF_P_/D from -2.698286 to 1.894596 ps
     [INFO FLW-0971] threshold-voltage ECO: 143 cells to swap
 
-The flow's final report of build aa1 reads +0.03 ps and 0 TNS. Its sign-off run
-is recorded below.
+The flow's final report of build aa1 reads +0.03 ps and 0 TNS. Its pictures are
+``runs/xc_port_aa1_route.png`` and ``runs/xc_port_aa1_clock.png``.
+
+``signoff run signoff/xc_port.toml -j 4 -D build=FOLDER`` on build aa1, from the
+release clone (8de8f6c's configuration and pending rows), 22:53 to 23:24
+(``runs/xc_port_aa1_signoff.txt``)::
+
+    FAIL  slack        36 of 37 items passed, 388 s
+            fail pending/*: nothing fails under the pending row xc_port:slack: remove the row
+    OPEN  record       15 of 19 items passed, 0 s
+    SIGNOFF FAIL xc_port (not signed off): 27 passed; failed: slack; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every timing item passes: setup +0.026 ps at SS (func), hold +10.16 ps at FF and
++35.7 ps at SS, clock latency 276.7 ps at SS with 48.8 ps of skew, worst clock
+slew 39.1 ps. IR drop 0.875% (6.13 mV), 0 drc and 0 router violations, power
+110.0 mW at TT, mutants 93.3% and 95%, coverage 100% and 99.65%. ``record`` fails
+on the bench figures of the twelve present runs and on setup, against the figures
+of the frozen RTL's third build. Its figures were then written into
+``runs/signoff.csv`` from that run's report, and the pending rows of slack and
+record were removed, so the next run of the partition reads them again.
+
+The top, run aa, was laid out and timed on build aa's views, not build aa1's.
 
 Top, run aa
 -----------

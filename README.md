@@ -35,8 +35,13 @@ The design is **not signed off**.
 - Since d4fc0ce the routed ECO also swaps the capture register of an endpoint
   that still misses to SLVT, then its clock leaf to a slower flavour where the
   leaf's other paths keep their margins. Build aa1 is build aa's routed database
-  taken again through that ECO: the flow's final report reads +0.03 ps and 0 TNS.
-  Its sign-off run is in the table below.
+  taken again through that ECO (capture register SLVT, leaf LVT). Its sign-off
+  run, with 8de8f6c's configuration, passes every item but two
+  (`runs/xc_port_aa1_signoff.txt`): setup +0.026 ps and hold +10.2 ps, IR drop
+  0.875%, drc, routing and LVS clean, mutants 93.3% and 95%. The two are
+  `record`, whose figures (the twelve present bench runs and this layout) were
+  then written into `runs/signoff.csv`, and the stale pending row of the slack
+  check, since removed. No partition run has the verdict SIGNOFF PASS yet.
 - Run aa passes every slack item but one: four outputs miss setup at SS by up to
   -5.89 ps (`tx1_data[32]`, `tx3_data[32]`, `tx0_data[32]`, `tx1_data[34]`),
   each through an LVT output buffer whose SLVT flavour passes them in a session
@@ -79,8 +84,8 @@ the CI run).
 | mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 90% and 95% (90% and 90% before the held-address test of c031d8c; survivors below) | `.ci/run` of 9192f5c; of b601526 before the test | met |
 | gate-level simulation | every run from three random starts and all ones | partition and top: all 20 pass | sign-off runs, third partition build and top run o | met |
 | RTL against final netlist | every register | both levels: every register matches (`rtl` passes; at the top since one named register per array element, commit f570853) | sign-off runs, third partition build and top run o | met |
-| setup at SS, routed, extracted | WNS 0 | xc_port build aa (release run of 8de8f6c): func setup -6.08 ps on 1 of 14,105 endpoints, inside `u_egress_adapt` (`operand[198]` to `operand[96]`); every `tx_ready` path passes. Build aa1 (build aa through the ECO of 5547350): see the row below the table | whole `signoff run signoff/xc_port.toml` on build aa (`runs/release_8de8f6c.rst`) | open |
-| hold, routed | WNS 0 | xc_port build aa: every hold item passes (the figure was in the report folder that a later run emptied); build x +4.6 ps | same run | met in the partition |
+| setup at SS, routed, extracted | WNS 0 | xc_port build aa1 (build aa through the routed ECO of 5547350): +0.026 ps at SS, every setup item passes; build aa (release run of 8de8f6c) -6.08 ps on 1 of 14,105 endpoints inside `u_egress_adapt`, every `tx_ready` path passing; build x -10.1 ps at `tx_ready` | whole `signoff run signoff/xc_port.toml` on build aa1 (`runs/xc_port_aa1_signoff.txt`) and on build aa (`runs/release_8de8f6c.rst`) | met on build aa1 |
+| hold, routed | WNS 0 | xc_port build aa1: +10.2 ps at FF, +35.7 ps at SS; build x +4.6 ps | same runs | met in the partition |
 | setup at SS, top | WNS 0 | run aa (release run of 8de8f6c, on build aa's views): output setup at SS -5.89 ps on 4 of 853 endpoints (`tx1_data[32]`, `tx3_data[32]`, `tx0_data[32]`, `tx1_data[34]`), every other slack item passes in func and shift mode at SS, TT and FF; run x passed every slack item | `signoff run signoff/xc_top.toml` on run aa, ended by the memory killer after slack, clocks and 15 other checks (`runs/release_8de8f6c.rst`) | open |
 | hold at FF, top | WNS 0 | run aa: +7.0 ps at FF, +11.3 ps at SS (worst paths of sign-off's hold reports; every hold item passes); run x +7.2 ps | same run | met |
 | insertion delay in the partition | 340 ps (350 at most) | build aa: 303.8 ps to the latest sink, earliest 262.9 ps, at SS without derates, routed and extracted; build x 282.4 ps | `make check-figures` in the release run of 8de8f6c | met |
@@ -93,10 +98,10 @@ the CI run).
 | SLVT share | at most 32% of cells | build aa 12.7% of the partition's cells; top run aa 4.5%, 12.0% with six partitions | `make check-figures` in the release run of 8de8f6c | met |
 | scan chains | 8 per partition, 16 in the top, every chain shifts | partition build aa: all 8 chains of 816 to 817 flops shift a pattern through, 0 wrong and 0 unknown bits; top run aa: not ended when landed; top run p: all 16 chains shift | `make checks` in the release run of 8de8f6c (`check-scan-xc_port`); `make check-scan-xc_top` on run p | met in the partition; top open on run aa |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus) in the release run of 8de8f6c | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
-| static IR drop | 1% partition, 2% top | partition build aa: `ir` passes (figure in the emptied folder), build x 0.875%; top run aa: not run to its end; run w passes, run p 1.68% | whole sign-off runs on build aa, build x and run w | met in the partition; top open on run aa |
-| DRC, LVS | clean | partition build aa: drc, routing (0 router violations) and LVS pass; top run aa: LVS passes, routing and drc not run to their end | whole sign-off run of build aa, and of run aa as far as it ran | met in the partition on the windows drawn |
+| static IR drop | 1% partition, 2% top | partition build aa1: 0.875% (6.13 mV); top run aa: not run to its end; run w passes, run p 1.68% | whole sign-off runs on build aa1 and run w | met in the partition with 12% margin; top open on run aa |
+| DRC, LVS | clean | partition build aa1: drc 0 violations, routing 0 router violations, LVS pass; top run aa: LVS passes, routing and drc not run to their end | whole sign-off run of build aa1, and of run aa as far as it ran | met in the partition on the windows drawn |
 | flat timing across the hierarchy | met | build aa and run aa, extracted, func at SS: setup -9.64 ps at `tx1_data[32]` (from `u_port1/u_egress_adapt/u_output_fifo/read_pointer[1]`, the path that run aa's own sign-off reads at -5.89 ps); hold and the fast corner and shift mode had not ended when landed. Build w and run w: setup -54.6 ps (cut since becc813), hold +10.1 ps | `make check-flat-timing` in the release runs of 8de8f6c and 1ebe81b | open |
-| power | | partition build aa 110.01 mW at TT on the workload | whole sign-off run on build aa | estimate |
+| power | | partition build aa1 110.0 mW at TT on the workload, 83.6 mW of it internal | whole sign-off run on build aa1 | estimate |
 
 Rows from setup at SS downwards come from the release run of 8de8f6c (build aa,
 run aa) where they name it; builds and runs x and earlier have the RTL before
