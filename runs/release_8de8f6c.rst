@@ -164,7 +164,11 @@ extracted SPEF), func at SS: setup -9.64 ps at ``tx1_data[32]`` from
 own sign-off reads at -5.89 ps through the partition's view. Its clock lines: 542.2
 ps to the latest of 49,412 sinks, earliest 471.1 ps, 71.1 ps of skew, 49.5 ps in
 each partition in place. Hold, the fast corner and shift mode had not ended when
-this was recorded.
+this was recorded, and the fast session's log already stopped on a syntax error
+in ``xc_port.spef``: the flat-timing self-test, which ``make checks`` ran beside
+the check, had begun to write its own copy of that file in the same folder. Since
+the commit after 08bc8f6 the self-tests of ``flat_timing.py`` and
+``design_figures.py`` work in folders of their own.
 
 Fault-deletion ECO
 ------------------

@@ -342,6 +342,11 @@ def main():
     parser.add_argument("--top-spef")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
+    # The self-test works in a folder of its own, since make runs it beside the
+    # check.
+    global WORK
+    if arguments.self_test:
+        WORK = os.path.join(WORK, "selftest")
     os.makedirs(WORK, exist_ok=True)
     if arguments.self_test:
         for path in (arguments.port_odb,):

@@ -169,6 +169,11 @@ def report(faults):
 # SELF-TEST
 # A missing partition SPEF, and the functional SDC at a 100 ps clock, must fail.
 def self_test(top_odb, port_odb, top_spef, port_spef):
+    # The self-test works in a folder of its own: make runs it beside the check,
+    # and in one folder it rewrote the netlists and SPEF that the check's sessions
+    # were reading.
+    global WORK
+    WORK = os.path.join(WORK, "selftest")
     wrong = 0
     try:
         prepare(top_odb, port_odb, top_spef, os.path.join(WORK, "no_such.spef"))
