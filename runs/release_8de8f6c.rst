@@ -38,7 +38,11 @@ buffer strings removed after placement repair (8739652) and the top's leaf split
      - from about 22:23; the sign-off run was ended by the kernel's memory killer
        at about 22:40 (below)
    * - fault-deletion ECO of the partition (the stage of 8de8f6c)
-     - from about 22:23, in its second round when this was recorded
+     - from about 22:23, in its second round when the run was ended
+   * - the run ended by us at 23:26, to free the machine for a CI run, with the
+       top's scan flush, flat timing at FF and in shift mode, the check figures
+       across the hierarchy and the ECO stage unfinished
+     - 23:26
 
 Partition, build aa
 -------------------
