@@ -7,7 +7,7 @@ memory sampled every 20 s. It is the first release run of the RTL with both mend
 of the register handshake and the egress adaptation, with the output FIFO's
 handshake logic held under its pins through global placement (6f3a75d), the
 buffer strings removed after placement repair (8739652) and the top's leaf split
-(41ac6ea). We call its partition build aa and its top run aa.
+(41ac6ea). Its partition is build aa and its top run aa.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ buffer strings removed after placement repair (8739652) and the top's leaf split
        at about 22:40 (below)
    * - fault-deletion ECO of the partition (the stage of 8de8f6c)
      - from about 22:23, in its second round when the run was ended
-   * - the run ended by us at 23:26, to free the machine for a CI run, with the
+   * - the run stopped at 23:26, to free the machine for a CI run, with the
        top's scan flush, flat timing at FF and in shift mode, the check figures
        across the hierarchy and the ECO stage unfinished
      - 23:26
