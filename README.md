@@ -197,6 +197,7 @@ side, beside the whole flow at a lower priority.
 
 | run | whole run | flow steps in sequence | sign-off runs | memory |
 |---|---|---|---|---|
+| `.ci/run`, clean clone of c95e98e with an empty HOME, alone on the machine | 16.1 min, exit status 0 | not measured | top mutants 906 s, partition mutants 440 s | not measured |
 | `.ci/run`, clean clone of 9192f5c with an empty HOME, beside a partition clock tree and global route on four threads and, for its first minutes, a partition detailed route on twelve (which the memory killer ended) | 20 min, exit status 0 | not measured | not measured | not measured |
 | `.ci/run`, clean clone of b601526 with an empty HOME, beside a partition placement on eight threads and two trial flows on six each | 20 min, exit status 0 | not measured | top mutants 1,108 s, partition mutants 622 s | not measured |
 | `.ci/run`, clean clone of d9d3dbb, beside the release run's top sign-off, checks and ECO stage | 20.8 min to its log's last line; no step failed (the exit status was not kept) | not measured | top mutants 1,242 s | not measured |
