@@ -212,11 +212,37 @@ module xc_egress_adapt
     return 1'b0;
   endfunction
 
+  // Ring of the round dp rounds before the current one, whose ring is given. A round
+  // after the current one (dp < 0) is written at its own ring, ring + |dp| mod ROUNDS,
+  // so a block looked up before its round is written already has its word; its class
+  // bits follow at the write. A round more than ROUNDS back has been written again,
+  // its lag is beyond DROP, and it keeps the ring of ROUNDS back.
+  function automatic logic [1:0] rounds_ahead(input span_t dp);
+    logic [5:0] ahead;
+    logic [1:0] result;
+    ahead = 6'(-dp);
+    result = '0;
+    if (ROUNDS == 4) begin
+      result = ahead[1:0];
+    end else begin
+      for (int v = 0; v < 64; v++) begin
+        if (ahead == 6'(v)) begin
+          result = 2'(v % ROUNDS);
+        end
+      end
+    end
+    return result;
+  endfunction
+
   function automatic logic [1:0] ring_back(input logic [1:0] ring, input span_t dp);
     logic [3:0] back;
     logic [3:0] sum;
-    back = (dp < 6'sd0) ? 4'd0 : (dp > 6'(ROUNDS)) ? 4'(ROUNDS) : 4'(dp);
-    sum = 4'(ring) + 4'(ROUNDS) - back;
+    if (dp < 6'sd0) begin
+      sum = 4'(ring) + 4'(rounds_ahead(dp));
+    end else begin
+      back = (dp > 6'(ROUNDS)) ? 4'(ROUNDS) : 4'(dp);
+      sum = 4'(ring) + 4'(ROUNDS) - back;
+    end
     if (sum >= 4'(ROUNDS)) begin
       sum = sum - 4'(ROUNDS);
     end
