@@ -542,6 +542,14 @@ while {[llength $frontier]} {
   }
 }
 set boundary_clock_pins [lsort -unique $boundary_clock_pins]
+
+# A pin's own uncertainty replaces its clock's for setup as well as hold, so these
+# pins are given the clock's setup uncertainty again. With the hold value alone,
+# every setup check at them, and every port budget that counts from one of them,
+# read 30 ps better here than in sign-off (run aa: tx1_data[32] +23.8 ps in the
+# flow against -5.9 ps in sign-off, at the reference register
+# u_plane2/g_column[0].input_block[0][56]).
+set_clock_uncertainty -setup 30 $boundary_clock_pins
 set_clock_uncertainty -hold 48 $boundary_clock_pins
 utl::info FLW 955 "boundary hold margin: 40 ps more hold uncertainty at [llength $boundary_clock_pins] clock pins ([dict size $exit_flops] chain exit cells left out)"
 
