@@ -784,6 +784,11 @@ Changes after freeze:
   Egress adaptation), and LOW at 3 rounds is 25. A multi-slot client whose
   deletable blocks or gaps fell only at its low-lag or high-lag reads left the
   band at 100 ppm, since rules 4 and 5 judged each read on its own lag.
+- A block of the adaptation window that belongs to a round after the current
+  one is looked up at the ring of its own round, (ring + rounds ahead) mod
+  ``ROUNDS``. With the current round's ring, a block held in the window through
+  a ``tx_ready`` stall kept the word of the head's round, and a deletion after
+  the stall sent the deleted idle again in place of the next round's block.
 
 ECO revision
 ------------
