@@ -2155,9 +2155,80 @@ class CalendarLine:
         self.once = [4 - min(4, cycles - 4 * k) for k in range((cycles + 3) // 4)]
 
 
+# Ingress 0 slot 0 to egress 1 slot 0 lands on middle slot 0, so the block of a round is
+# available from lag 9. At ready high in every cycle the client reads every 10 cycles,
+# 4 cycles of lag lower each time, and below lag 9 it underflows, or inserts an idle in
+# its gap.
+STALL_PORTS = (0, 1)   # ingress, egress
+STALL_CLIENT = 3
+IDLE_PERIOD = 16
+
+# Stalls as (lag at which the read of an idle head falls due, lag at which it is made).
+# Each falls due while the head round is the current fabric round and is made above
+# HIGH and below DROP, the first after a stall of DROP - 14 cycles from lag 11.
+STALL_CASES = {rounds: [(11, band[2] - 3), (9, band[2] - 3), (13, band[2] - 3), (11, band[1] + 1),
+                        (11, band[2] - 1), (10, band[2] - 2), (12, band[1] + 2)]
+               for rounds, band in ADAPT_BAND.items()}
+
+
+class SingleIdleStream:
+    """Frames of fifteen blocks, one a round, with a single idle between them."""
+
+    def block(self, port, slot, seq):
+        phase = seq % IDLE_PERIOD
+        if phase == 0:
+            return IDLE
+        if phase == 1:
+            return tagged_control(TYPE_START, port, slot, seq)
+        if phase == IDLE_PERIOD - 1:
+            return tagged_control(TERMINATE_TYPES[seq // IDLE_PERIOD % len(TERMINATE_TYPES)], port, slot, seq)
+        return tagged_data(port, slot, seq)
+
+
+class StallLine:
+    """Outbound ready, high in every cycle from start on but for one stall per case.
+
+    The line follows the model's state of the client. A stall starts at the last transfer
+    that the credits allow ahead of the client's read of an idle head at the case's first
+    lag, so the output FIFO is full when that read falls due, and ends so that the read is
+    made at the second lag. The client's reads keep the parity of their lag between
+    stalls, and one cycle of ready low changes it where the next case needs the other."""
+
+    def __init__(self, sim, port, client, start):
+        self.sim = sim
+        self.port = port
+        self.client = client
+        self.start = start
+        self.cases = []
+        self.low_until = 0
+
+    def step(self, n):
+        if n < self.start or n < self.low_until:
+            return 0
+        model = self.sim.model.ports[self.port]
+        if not self.cases or model.slot_client[0] != self.client or model.credits == 0:
+            return 1
+        due, made = self.cases[0]
+        client = model.clients[self.client]
+        ahead = (SLOTS // 2 - model.transfer) % (SLOTS // 2)
+        lag = n + ahead - model.e0 - CYCLES * client.head_round
+        if (lag - due) % 2:
+            self.low_until = n + 1
+            return 0
+        plane, cycle = client.stream[0]
+        word = (client.head_round % self.sim.rounds) * CYCLES + cycle
+        if (ahead == model.credits and lag == due and model.egress_tag[plane][word] == client.head_round
+                and model.egress_block[plane][word] == IDLE):
+            self.cases.pop(0)
+            self.low_until = n + made - due + model.credits - 1
+            return 0
+        return 1
+
+
 def run_adapt_span(sim):
     """Client 7 at a line 100 ppm slow, its idles at its first block of a round alone, and
-    client 7 at a line 100 ppm fast, in gap at its second block of a round alone."""
+    client 7 at a line 100 ppm fast, in gap at its second block of a round alone. Between
+    the drift's two steps, client 3 of egress 1 deletes idles after stalls of ready."""
     low, high, drop = ADAPT_BAND[sim.rounds]
     yield from sim.power_up(clk_length=16, reg_length=4)
     lines = {}
@@ -2203,6 +2274,10 @@ def run_adapt_span(sim):
     # or leave the first block unavailable.
     lines["slow"].lift(drop - high - 2)
     lines["fast"].lower(low - 1 - LATEST_AVAILABLE)
+
+    # Client 3 of egress 1 is connected only here, with a commit of its own, while the host
+    # is otherwise idle, so it moves none of client 7's cycles or register checks.
+    yield from stalled_idles(sim, first_step + DRIFT_PERIOD - 100)
     yield from sim.until(first_step + DRIFT_PERIOD + 60)
     for _, ep, _ in ADAPT_PORTS.values():
         yield from expect_fault_counts(sim, ep, ADAPT_CLIENT, overflow=0, underflow=0, note="after the second step")
@@ -2210,6 +2285,38 @@ def run_adapt_span(sim):
         op = yield from sim.read(address, f"adapt counts of the {kind} client at the end")
         sim.expect(op, counts[kind])
     yield from sim.cycles(40)
+
+
+def stalled_idles(sim, deadline):
+    """A one-slot client at ready high in every cycle, each stall of its line held until
+    the read of an idle head stands above HIGH, so the idle is deleted and the block of
+    the next round is sent in its place."""
+    ip, ep = STALL_PORTS
+    cases = STALL_CASES[sim.rounds]
+    sim.sources[ip].start(sim.n + 2, 0)
+    sim.sources[ip].group([0], SingleIdleStream())
+    line = StallLine(sim, ep, STALL_CLIENT, sim.n)
+    sim.lines[ep] = line
+    yield from sim.connect(ip, 0, ep, 0, STALL_CLIENT)
+    expect_middle(sim, ep, [0], [0])
+    yield from sim.commit()
+    address = port_base(ep) + CLIENT_ADAPT + STALL_CLIENT
+    op = yield from sim.read(address, "adapt counts of the stalled client before its stalls")
+    sim.expect(op, 0, 0xFFFF0000)
+
+    # stalls
+    line.cases = list(cases)
+    yield lambda: not line.cases or sim.n >= deadline
+    yield from sim.until(line.low_until + 40)
+    if line.cases:
+        sim.warn(f"stalled client: {len(line.cases)} of {len(cases)} stalls not placed by cycle {deadline}")
+    op = yield from sim.read(address, "adapt counts of the stalled client after its stalls")
+    sim.expect(op, len(cases) << 16, 0xFFFF0000)
+    sim.expect(op, 0, 0xFFFF, "nonzero")
+    op = yield from expect_fault_counts(sim, ep, STALL_CLIENT, overflow=0, note="after its stalls")
+    sim.expect(op, 0, 0xFF, "nonzero")
+    if sim.n >= deadline:
+        sim.warn(f"stalled client: its reads end at cycle {sim.n}, after {deadline}")
 
 
 RUNS = {
