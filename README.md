@@ -18,15 +18,20 @@ is `doc/design_review.rst`.
 
 The design is **not signed off**.
 
-- The RTL carries two mends after freeze. The register port's front end keeps
+- The RTL carries three mends after freeze. The register port's front end keeps
   the handshake's state across a core reset, so a core reset can neither clear
   the data of a taken acknowledge nor repeat an access whose `reg_ack` has
   risen. Each client of the egress adaptation keeps a pending adjustment, so a
   multi-slot client whose deletable blocks or gaps fall at only one of its reads
-  keeps the band at 100 ppm (specification, RTL freeze, Clocks and resets and
-  Egress adaptation). Runs `reset_access` and `adapt_span` show each case: they
-  fail on the RTL before the mends and pass on the present RTL at both values of
-  `ROUNDS` and in both revisions (`make eco-bench-extra` for the ECO).
+  keeps the band at 100 ppm. A block of the adaptation window that belongs to a
+  round after the current one is looked up at its own round's ring, so a
+  deletion after a `tx_ready` stall sends the next round's block (specification,
+  RTL freeze, Clocks and resets and Egress adaptation). Runs `reset_access` and
+  `adapt_span` show each case: they fail on the RTL before the mends and pass on
+  the present RTL at both values of `ROUNDS` and in both revisions (`make
+  eco-bench-extra` for the ECO). The stalls of `adapt_span` (client 3 of egress
+  1) gave 14 errors at 4 rounds and 26 at 3 on the RTL before the last mend, at
+  both levels.
 - `make signoff` of commit 8de8f6c (`runs/release_8de8f6c.rst`) is the first
   release run of that RTL: partition build aa and top run aa, both routed with 0
   router violations. Build aa passes 27 sign-off checks; setup misses by
