@@ -84,9 +84,9 @@ the CI run).
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
 | throughput, sustained workload | 8.57 blocks per cycle | 8.571 | `signoff run signoff/xc_top.toml --only lock,design,bench,goals`, run `workload`, commit b601526 (`runs/xc_top_goals_b601526.txt`); the same in CI's run of b601526 | met at RTL |
-| testbench runs on the RTL | all pass | 12 of 12 at both levels, and at `ROUNDS` = 3 on the top; ECO configurations 12 of 12, with `reset_access` and `adapt_span` on the ECO RTL by `make eco-bench-extra` | `.ci/run` on clean clones of b601526 and 9192f5c (20 min each, exit status 0); `ROUNDS` = 3 on a copy of 3b79676 (merged in 1622ab6) | met at RTL |
-| coverage | 90% of lines and branches | partition 100% of lines, 99.65% of branches; top 100% and 99.59% | `.ci/run` of 9192f5c | met, nothing excluded |
-| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 90% and 95% (90% and 90% before the held-address test of c031d8c; survivors below) | `.ci/run` of 9192f5c; of b601526 before the test | met |
+| testbench runs on the RTL | all pass | 12 of 12 at both levels, also at `ROUNDS` = 3; ECO configurations 12 of 12, with `reset_access` and `adapt_span` on the ECO RTL by `make eco-bench-extra` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, `make ci-eco` and `make ci-vectors` on ee044f1; `ROUNDS` = 3 on a scratch copy of 62a72a9's tests with the RTL of bcf07a0 and `ROUNDS` = 3, its vectors generated for it | met at RTL |
+| coverage | 90% of lines and branches | partition 100% of lines, 99.65% of branches; top 100% and 99.59% | the same runs on ee044f1 | met, nothing excluded |
+| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 90% and 95% (90% and 90% before the held-address test of c031d8c; survivors below) | `signoff run --only lock,design,bench,coverage,mutants` at both levels on ee044f1; `.ci/run` of b601526 before the test | met |
 | gate-level simulation | every run from three random starts and all ones | partition and top: all 20 pass | sign-off runs, third partition build and top run o | met |
 | RTL against final netlist | every register | both levels: every register matches (`rtl` passes; at the top since one named register per array element, commit f570853) | sign-off runs, third partition build and top run o | met |
 | setup at SS, routed, extracted | WNS 0 | xc_port build aa1 (build aa through the routed ECO of 5547350): +0.026 ps at SS, every setup item passes; build aa (release run of 8de8f6c) -6.08 ps on 1 of 14,105 endpoints inside `u_egress_adapt`, every `tx_ready` path passing; build x -10.1 ps at `tx_ready` | whole `signoff run signoff/xc_port.toml` on build aa1 (`runs/xc_port_aa1_signoff.txt`) and on build aa (`runs/release_8de8f6c.rst`) | met on build aa1 |
@@ -113,8 +113,9 @@ run aa) where they name it; builds and runs x and earlier have the RTL before
 the two mends.
 
 Mutants that survive the benches, with the reason none of the runs shows them
-(from the CI run of b601526; each was read in the RTL and in the mutated
-netlist, not proved):
+(from `signoff run --only lock,design,bench,coverage,mutants` at both levels on
+ee044f1, as CI runs it; each was read in the RTL and in the mutated netlist, not
+proved):
 
 | level | mutant | reason |
 |---|---|---|
@@ -123,8 +124,8 @@ netlist, not proved):
 | top | bit 14 of `status_commits + 1` | needs 16,384 commits, about 2.8 million cycles |
 | top | `xc_assigner.sv:544`, `client_last_slot` written outside the check | the extra writes are overwritten before the order check reads them |
 | partition | `xc_egress_write.sv:101`, `header[249]` inverted | middle slot 40, which the assigner never gives, since each end holds at most 19 others |
-| partition | `xc_egress_adapt.sv:391`, gap class stuck at 1 in `resolve_hot` | reaches only the window of a restarted client, which inserts idles and deletes nothing |
-| partition | `xc_egress_adapt.sv:638`, `offset == 1` stuck at 0 in `band_high` | both values it selects between imply a lag at or above DROP, where lane 0 drops first |
+| partition | `xc_egress_adapt.sv:417`, gap class stuck at 1 in `resolve_hot` | reaches only the window of a restarted client, which inserts idles and deletes nothing |
+| partition | `xc_egress_adapt.sv:664`, `offset == 1` stuck at 0 in `band_high` | both values it selects between imply a lag at or above DROP, where lane 0 drops first |
 
 Weaknesses of the benches found outside the mutant draw:
 
