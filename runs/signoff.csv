@@ -4,18 +4,18 @@ xc_port,bench_cycles,15194
 xc_port,bench_max_transit_cycles,79
 xc_port,bench_measure_end_ns,13328.9
 xc_port,bench_measure_start_ns,10769.7
-xc_port,cell_area_um2,9887.59
+xc_port,cell_area_um2,9921.5
 xc_port,core_area_um2,23538
 xc_port,die_area_um2,24246.7
 xc_port,excepted_endpoints,0
 xc_port,exceptions,4
-xc_port,hold_slack_ns,0.01016
+xc_port,hold_slack_ns,0.00481
 xc_port,period_ns,0.914
-xc_port,power_mw,110.009
-xc_port,setup_slack_ns,2.6e-05
-xc_port,synth_cells,69385
+xc_port,power_mw,109.987
+xc_port,setup_slack_ns,9.6e-05
+xc_port,synth_cells,70249
 xc_port,timed_endpoints,28956
-xc_port,wire_length_um,614978
+xc_port,wire_length_um,628493
 xc_top,bench_blocks_per_cycle,8.571
 xc_top,bench_cycles,19537
 xc_top,bench_max_transit_cycles,78
