@@ -109,3 +109,7 @@ xc_port_aa_final,xc_port,220.1x110.2,6 final (sign-off),-6.078,-6.078,,,drc rout
 xc_port_aa1_final,xc_port,220.1x110.2,6 final (flow's report),0.03,0.0,,,,,,,build aa1: build aa's 5_3_fillcell through the routed ECO of 5547350 (143 swaps: capture register operand[96] SLVT and clkbuf_leaf_82_clk_regs LVT besides build aa's 141)
 xc_top_aa_grt,xc_top,,5_1 global route,-6.62,-29.78,,0,,,,,run aa (release run of 8de8f6c) on build aa's tree-stage views; flow's stage report
 xc_top_aa_final,xc_top,,6 final (sign-off slack),-5.888,-15.42,7.0,,0 router,,,44596,run aa; output setup at SS on 4 of 853 outputs through LVT BUFx4 output buffers; hold +7.0 ps at FF; flow's final report -12.49 ps; sign-off run ended by the memory killer after 17 checks
+xc_port_ab_grt,xc_port,220.1x110.2,5_1 global route,5.12,0.0,-5.94,0,,,,,build ab (release run of ed5f33a); flow's stage report; 70249 synthesized cells with the ring of a later round
+xc_port_ab_route,xc_port,220.1x110.2,5_2 detailed route,-28.63,-337.01,,,0 router after 9 passes,,,,build ab; ten threads 1 h 23 min 31.6 GB; slack from the routed ECO's session on extraction before its swaps
+xc_port_ab_final,xc_port,220.1x110.2,6 final (sign-off),0.096,0.0,4.81,,drc routing lvs pass,12730,54.5,81822,build ab; signoff run --record: SIGNOFF PASS; 31 threshold-voltage swaps in the routed ECO
+xc_top_ab_grt,xc_top,,5_1 global route,-6.18,-18.23,10.01,0,,,,,run ab (release run of ed5f33a) on build ab's tree-stage views with the boundary setup uncertainty of 40f6509; flow's stage report; worst at u_port2/tx_ready

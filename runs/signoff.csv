@@ -17,20 +17,20 @@ xc_port,synth_cells,70249
 xc_port,timed_endpoints,28956
 xc_port,wire_length_um,628493
 xc_top,bench_blocks_per_cycle,8.571
-xc_top,bench_cycles,19537
-xc_top,bench_max_transit_cycles,78
-xc_top,bench_measure_end_ns,17143.9
-xc_top,bench_measure_start_ns,14584.7
-xc_top,cell_area_um2,7655.19
+xc_top,bench_cycles,15194
+xc_top,bench_max_transit_cycles,79
+xc_top,bench_measure_end_ns,13328.9
+xc_top,bench_measure_start_ns,10769.7
+xc_top,cell_area_um2,7364.96
 xc_top,core_area_um2,215904
 xc_top,die_area_um2,218061
-xc_top,excepted_endpoints,377
-xc_top,exceptions,16
-xc_top,hold_slack_ns,-0.222624
+xc_top,excepted_endpoints,425
+xc_top,exceptions,17
+xc_top,hold_slack_ns,0.004233
 xc_top,max_delays_ns,15.914
 xc_top,period_ns,0.914
-xc_top,power_mw,671.375
-xc_top,setup_slack_ns,-0.046486
-xc_top,synth_cells,39855
-xc_top,timed_endpoints,46970
-xc_top,wire_length_um,753375
+xc_top,power_mw,684.814
+xc_top,setup_slack_ns,0.011702
+xc_top,synth_cells,39782
+xc_top,timed_endpoints,46926
+xc_top,wire_length_um,769174

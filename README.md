@@ -8,7 +8,7 @@ interchangers of one port with twelve 64x64 SRAM macros; the top (`xc_top`)
 holds three 6x6 space planes, the middle-slot assigner, the register port and
 the round timer.
 
-![xc_port routed, build aa1](runs/xc_port_aa1_route.png)
+![xc_port routed, build ab](runs/xc_port_ab_route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review with the test covering each finding
@@ -32,43 +32,38 @@ The design is **not signed off**.
   eco-bench-extra` for the ECO). The stalls of `adapt_span` (client 3 of egress
   1) gave 14 errors at 4 rounds and 26 at 3 on the RTL before the last mend, at
   both levels.
-- `make signoff` of commit 8de8f6c (`runs/release_8de8f6c.rst`) is the first
-  release run of that RTL: partition build aa and top run aa, both routed with 0
-  router violations. Build aa passes 27 sign-off checks; setup misses by
-  -6.08 ps at SS on one endpoint inside `u_egress_adapt`, and `record` is open.
-  Every `tx_ready` path passes (build x missed them by -10.1 ps).
-- Since d4fc0ce the routed ECO also swaps the capture register of an endpoint
-  that still misses to SLVT, then its clock leaf to a slower flavour where the
-  leaf's other paths keep their margins. Build aa1 is build aa's routed database
-  taken again through that ECO (capture register SLVT, leaf LVT). Its sign-off
-  run, with 8de8f6c's configuration, passes every item but two
-  (`runs/xc_port_aa1_signoff.txt`): setup +0.026 ps and hold +10.2 ps, IR drop
-  0.875%, drc, routing and LVS clean, mutants 93.3% and 95%. The two are
-  `record`, whose figures (the twelve present bench runs and this layout) were
-  then written into `runs/signoff.csv`, and the stale pending row of the slack
-  check, since removed. No partition run has the verdict SIGNOFF PASS yet.
-- Run aa passes every slack item but one: four outputs miss setup at SS by up to
-  -5.89 ps (`tx1_data[32]`, `tx3_data[32]`, `tx0_data[32]`, `tx1_data[34]`),
-  each through an LVT output buffer whose SLVT flavour passes them in a session
-  of sign-off's view. The routed ECO's own session read the top at +21.6 ps and
-  swapped none of them; why the two differ was not found. The leaf split leaves
-  no clock slew miss. The six partition clock pins arrive at 257.0 to 264.9 ps
-  (250 ps required). The top's sign-off run was ended by the kernel's memory
-  killer, when sign-off runs, flat timing and two ECO stages filled the machine,
-  so run aa has no verdict, and drc, ir, power, routing, gatesim, rtl and mutants
-  did not end.
-- The fault-deletion ECO has no database on build aa: its patch adds 154 cells,
-  removes 43 and reroutes 408 nets (61, 0 and 200 on build t2). A trial of its
-  stage routed round 0 with 156 router violations after the third pass before
-  the memory killer ended its check. The pin-access rule of 19273a2 (below) has
-  not run in a repair round. No revision has a layout sign-off, no views were
-  written, and `v1.0` is not tagged.
+- `make signoff` of commit ed5f33a (`runs/release_ed5f33a.rst`) laid out the
+  present RTL: partition build ab and top run ab, both routed with 0 router
+  violations. **Build ab is signed off**: `signoff run signoff/xc_port.toml
+  --record` reads SIGNOFF PASS, 28 checks pass (`runs/xc_port_ab_signoff.txt`).
+  Setup +0.096 ps at SS, hold +4.81 ps at FF, IR drop 0.875%, drc, routing and
+  LVS clean, mutants 93.3% and 95%, 110.0 mW at TT. The run wrote its figures
+  to `runs/signoff.csv`.
+- The top's flow gave the registers that capture a partition output a pin
+  uncertainty of 48 ps for hold alone, which OpenSTA also applies to setup in
+  place of the clock's 30 ps. The flow therefore read every setup check and port
+  budget at those 1,213 pins 30 ps better than sign-off, which is why run aa
+  missed four outputs by up to -5.89 ps that its routed ECO read as passing.
+  Since 40f6509 those pins carry the clock's setup uncertainty as well.
+- **Run ab is signed off**: `signoff run signoff/xc_top.toml --record` on run ab
+  with build ab's views reads SIGNOFF PASS, 29 checks pass
+  (`runs/xc_top_ab_signoff.txt`). Setup +11.7 ps at SS, hold +4.23 ps at FF,
+  IR drop 1.713%, drc, routing and LVS clean, `levels` passes on build ab's
+  run, mutants 90% and 95%. The base revision is therefore signed off at both
+  levels. Open beside sign-off: the partition clock pins arrive at 255.0 to
+  266.5 ps (250 ps and a spread of 10 ps required), and the figures named
+  below under flat timing.
+- The fault-deletion ECO has no database on build ab. The release run's ECO
+  stage was still in its first round when this was landed. Its rounds on build
+  aa left 125 router violations and 333 new rule markers after round 0. The
+  ECO revision has no layout sign-off, no views were written, and `v1.0` is not
+  tagged.
 
-![xc_port clock tree, build aa1](runs/xc_port_aa1_clock.png)
+![xc_port clock tree, build ab](runs/xc_port_ab_clock.png)
 
-![xc_top routed, run aa](runs/xc_top_aa_route.png)
+![xc_top routed, run ab](runs/xc_top_ab_route.png)
 
-![xc_top clock tree, run aa](runs/xc_top_aa_clock.png)
+![xc_top clock tree, run ab](runs/xc_top_ab_clock.png)
 
 The RTL is frozen at commit f03140e, `ROUNDS` = 4: 68,164 synthesized cells per
 partition, 40,059 in the top besides the partitions, 449,043 in all. The routed
@@ -87,26 +82,26 @@ the CI run).
 | testbench runs on the RTL | all pass | 12 of 12 at both levels, also at `ROUNDS` = 3; ECO configurations 12 of 12, with `reset_access` and `adapt_span` on the ECO RTL by `make eco-bench-extra` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, `make ci-eco` and `make ci-vectors` on ee044f1; `ROUNDS` = 3 on a scratch copy of 62a72a9's tests with the RTL of bcf07a0 and `ROUNDS` = 3, its vectors generated for it | met at RTL |
 | coverage | 90% of lines and branches | partition 100% of lines, 99.65% of branches; top 100% and 99.59% | the same runs on ee044f1 | met, nothing excluded |
 | mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 90% and 95% (90% and 90% before the held-address test of c031d8c; survivors below) | `signoff run --only lock,design,bench,coverage,mutants` at both levels on ee044f1; `.ci/run` of b601526 before the test | met |
-| gate-level simulation | every run from three random starts and all ones | partition and top: all 20 pass | sign-off runs, third partition build and top run o | met |
-| RTL against final netlist | every register | both levels: every register matches (`rtl` passes; at the top since one named register per array element, commit f570853) | sign-off runs, third partition build and top run o | met |
-| setup at SS, routed, extracted | WNS 0 | xc_port build aa1 (build aa through the routed ECO of 5547350): +0.026 ps at SS, every setup item passes; build aa (release run of 8de8f6c) -6.08 ps on 1 of 14,105 endpoints inside `u_egress_adapt`, every `tx_ready` path passing; build x -10.1 ps at `tx_ready` | whole `signoff run signoff/xc_port.toml` on build aa1 (`runs/xc_port_aa1_signoff.txt`) and on build aa (`runs/release_8de8f6c.rst`) | met on build aa1 |
-| hold, routed | WNS 0 | xc_port build aa1: +10.2 ps at FF, +35.7 ps at SS; build x +4.6 ps | same runs | met in the partition |
-| setup at SS, top | WNS 0 | run aa (release run of 8de8f6c, on build aa's views): output setup at SS -5.89 ps on 4 of 853 endpoints (`tx1_data[32]`, `tx3_data[32]`, `tx0_data[32]`, `tx1_data[34]`), every other slack item passes in func and shift mode at SS, TT and FF; run x passed every slack item | `signoff run signoff/xc_top.toml` on run aa, ended by the memory killer after slack, clocks and 15 other checks (`runs/release_8de8f6c.rst`) | open |
-| hold at FF, top | WNS 0 | run aa: +7.0 ps at FF, +11.3 ps at SS (worst paths of sign-off's hold reports; every hold item passes); run x +7.2 ps | same run | met |
-| insertion delay in the partition | 340 ps (350 at most) | build aa: 303.8 ps to the latest sink, earliest 262.9 ps, at SS without derates, routed and extracted; build x 282.4 ps | `make check-figures` in the release run of 8de8f6c | met |
-| skew in the partition | 80 ps | build aa: 40.8 ps over 6,553 register, latch and SRAM clock pins; build x 44.6 ps | same | met |
-| top clock: pin to partition clock pins | 250 ps, the six within 10 ps (specification) | run aa, routed and extracted, SS without derates: 257.0 to 264.9 ps, 7.8 ps apart (trunk of a793693); run x 267.8 to 270.6 ps | `make check-figures` in the release run of 8de8f6c | spread met, 250 ps open |
-| insertion and skew across the hierarchy | 600 ps, 100 ps | run aa with build aa, flat, func at SS, routed and extracted: 542.2 ps to the latest of 49,412 sinks (earliest 471.1 ps), 71.1 ps of skew; each partition in place 49.5 ps; run x with build x 541.2 ps and 81.5 ps | `make check-flat-timing` in the release run of 8de8f6c (its clock lines); `make check-figures` of 34189a9 | met on run aa |
-| partition size | locked 140,000 cells | build aa: 69,385 synthesized cells (sign-off's count), 81,605 placed; sign-off's `size` reads 62,354 of the 140,000 planned | whole sign-off run on build aa | met |
-| top size | locked 36,000 x 1.5 | 39,861 synthesized | top sign-off run, run o (`size` passes) | met |
-| partition outline | 1:2, 54% routed | 220.10 x 110.16 um; build aa 54.3% (12,787 of 23,538 um2) | `make check-figures` in the release run of 8de8f6c | met |
-| SLVT share | at most 32% of cells | build aa 12.7% of the partition's cells; top run aa 4.5%, 12.0% with six partitions | `make check-figures` in the release run of 8de8f6c | met |
+| gate-level simulation | every run from three random starts and all ones | build ab and run ab: all 24 items pass at each level | sign-off runs of build ab and run ab | met |
+| RTL against final netlist | every register | both levels: every register matches (`rtl` passes on build ab and run ab) | sign-off runs of build ab and run ab | met |
+| setup at SS, routed, extracted | WNS 0 | xc_port build ab (release run of ed5f33a): +0.096 ps at SS (func), every setup item passes; build aa1 +0.026 ps; build aa -6.08 ps inside `u_egress_adapt` | whole `signoff run signoff/xc_port.toml --record` on build ab (`runs/xc_port_ab_signoff.txt`), SIGNOFF PASS | met |
+| hold, routed | WNS 0 | xc_port build ab: +4.81 ps at FF, +30.2 ps at SS, +22.7 ps at TT; build aa1 +10.2 ps | same run | met in the partition |
+| setup at SS, top | WNS 0 | run ab (release run of ed5f33a, on build ab's views): +11.7 ps at SS, every slack item passes in func and shift mode at SS, TT and FF; run aa -5.89 ps at `tx1_data[32]` before the boundary setup uncertainty of 40f6509 | whole `signoff run signoff/xc_top.toml --record` on run ab (`runs/xc_top_ab_signoff.txt`), SIGNOFF PASS | met |
+| hold at FF, top | WNS 0 | run ab: +4.23 ps at FF, +15.3 ps at SS; run aa +7.0 ps | same run | met |
+| insertion delay in the partition | 340 ps (350 at most) | build ab: 315.0 ps to the latest sink, earliest 257.9 ps, at SS without derates, routed and extracted; build aa 303.8 ps | `make check-figures` in the release run of ed5f33a | met |
+| skew in the partition | 80 ps | build ab: 57.1 ps over 6,553 register, latch and SRAM clock pins; build aa 40.8 ps | same | met |
+| top clock: pin to partition clock pins | 250 ps, the six within 10 ps (specification) | run ab, routed and extracted, SS without derates: 255.0 to 266.5 ps, 11.5 ps apart; run aa 257.0 to 264.9 ps, 7.8 ps apart | `make check-figures` in the release run of ed5f33a | open |
+| insertion and skew across the hierarchy | 600 ps, 100 ps | run ab with build ab, flat, SS without derates, routed and extracted: 551.4 ps to the latest of 49,412 sinks (earliest 466.1 ps), 85.2 ps of skew; each partition in place 63.5 ps; run aa with build aa 542.2 ps and 71.1 ps | `make check-figures` in the release run of ed5f33a | met |
+| partition size | locked 140,000 cells | build ab: 70,249 synthesized cells (sign-off's count), 81,822 placed; sign-off's `size` reads 62,729 of the 140,000 planned | whole sign-off run on build ab | met |
+| top size | locked 36,000 x 1.5 | run ab: 39,782 synthesized cells, 44,808 placed | top sign-off run of run ab (`size` passes) | met |
+| partition outline | 1:2, 54% routed | 220.10 x 110.16 um; build ab 54.5% (12,820 of 23,538 um2) | `make check-figures` in the release run of ed5f33a | met |
+| SLVT share | at most 32% of cells | build ab 10.6% of the partition's 81,822 cells; top run ab 4.4% of 44,808, 10.1% with six partitions | `make check-figures` in the release run of ed5f33a | met |
 | scan chains | 8 per partition, 16 in the top, every chain shifts | partition build aa: all 8 chains of 816 to 817 flops shift a pattern through, 0 wrong and 0 unknown bits; top run aa: not ended when landed; top run p: all 16 chains shift | `make checks` in the release run of 8de8f6c (`check-scan-xc_port`); `make check-scan-xc_top` on run p | met in the partition; top open on run aa |
-| no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus) in the release run of 8de8f6c | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
-| static IR drop | 1% partition, 2% top | partition build aa1: 0.875% (6.13 mV); top run aa: not run to its end; run w passes, run p 1.68% | whole sign-off runs on build aa1 and run w | met in the partition with 12% margin; top open on run aa |
-| DRC, LVS | clean | partition build aa1: drc 0 violations, routing 0 router violations, LVS pass; top run aa: LVS passes, routing and drc not run to their end | whole sign-off run of build aa1, and of run aa as far as it ran | met in the partition on the windows drawn |
+| no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus) in the release run of ed5f33a | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
+| static IR drop | 1% partition, 2% top | partition build ab: 0.875% (6.13 mV); top run ab: 1.713% (11.99 mV) | whole sign-off runs on build ab and run ab | met |
+| DRC, LVS | clean | build ab and run ab: drc 0 violations, routing 0 router violations, LVS pass | whole sign-off runs of build ab and run ab | met on the windows drawn |
 | flat timing across the hierarchy | met | build aa and run aa, extracted, func at SS: setup -9.64 ps at `tx1_data[32]` (from `u_port1/u_egress_adapt/u_output_fifo/read_pointer[1]`, the path that run aa's own sign-off reads at -5.89 ps); hold and the fast corner and shift mode had not ended when landed. Build w and run w: setup -54.6 ps (cut since becc813), hold +10.1 ps | `make check-flat-timing` in the release runs of 8de8f6c and 1ebe81b | open |
-| power | | partition build aa1 110.0 mW at TT on the workload, 83.6 mW of it internal | whole sign-off run on build aa1 | estimate |
+| power | | partition build ab 110.0 mW at TT on the workload, 83.5 mW of it internal; top run ab 684.8 mW with the six partitions | whole sign-off runs on build ab and run ab | estimate |
 
 Rows from setup at SS downwards come from the release run of 8de8f6c (build aa,
 run aa) where they name it; builds and runs x and earlier have the RTL before
