@@ -221,6 +221,9 @@ def hierarchy(top_odb, port_odb, top_spef, port_spef):
     if min(flat_timing.stage(top_odb), flat_timing.stage(port_odb)) < 4:
         return [f"no clock tree across the hierarchy at stage {flat_timing.stage(top_odb)} of the top "
                 f"and {flat_timing.stage(port_odb)} of the partition"]
+    # The flat session works in a folder of its own: make checks runs check-flat-timing
+    # beside this check, and in a shared folder each rewrote the other's copies and logs.
+    flat_timing.WORK = os.path.join(WORK, "flat")
     files, estimated = flat_timing.prepare(top_odb, port_odb, top_spef, port_spef)
     os.environ["XC_CLOCK_REPORT"] = CLOCK_REPORT
     _, _, faults = flat_timing.run_session(files, "func", "slow", "", os.path.join(ROOT, "constraints", "xc_top.func.sdc"))
