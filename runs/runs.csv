@@ -113,3 +113,4 @@ xc_port_ab_grt,xc_port,220.1x110.2,5_1 global route,5.12,0.0,-5.94,0,,,,,build a
 xc_port_ab_route,xc_port,220.1x110.2,5_2 detailed route,-28.63,-337.01,,,0 router after 9 passes,,,,build ab; ten threads 1 h 23 min 31.6 GB; slack from the routed ECO's session on extraction before its swaps
 xc_port_ab_final,xc_port,220.1x110.2,6 final (sign-off),0.096,0.0,4.81,,drc routing lvs pass,12730,54.5,81822,build ab; signoff run --record: SIGNOFF PASS; 31 threshold-voltage swaps in the routed ECO
 xc_top_ab_grt,xc_top,,5_1 global route,-6.18,-18.23,10.01,0,,,,,run ab (release run of ed5f33a) on build ab's tree-stage views with the boundary setup uncertainty of 40f6509; flow's stage report; worst at u_port2/tx_ready
+xc_top_ab_final,xc_top,680.4x320.5,6 final (sign-off),11.702,0.0,4.23,,drc routing lvs pass,7365,71.0,44808,run ab on build ab's views; signoff run --record: SIGNOFF PASS; 15 slew drivers made SLVT in the routed ECO; flow's final report +13.94 ps
