@@ -11,14 +11,13 @@ the top's timing and layout refer to them.
 
 These notes say how the chip uses the block. The behaviour at the ports is in the
 interface description and the specification. Every figure names the run that made
-it, as the run records name them (top run x, partition build x and so on). The
-figures below come from partition build x and top run x of the release run of
-commit 34189a9, whose RTL lacks the two mends listed under RTL freeze in the
-specification; run x was built on build x's views. The layouts of the present RTL
-(build aa and run aa of the release run of commit 8de8f6c) have not yet been read
-for these notes, and no database has been handed over. The design is not signed
-off. A figure that the run of a table did not measure or record is marked so in
-the table and listed at the end.
+it, as the run records name them (top run ab, partition build ab and so on). The
+base revision is partition build ab and top run ab of the release run of commit
+ed5f33a, built on build ab's views, and both read SIGNOFF PASS. The timing,
+clock, supply and scan figures below come from them. Pin and strap positions
+were read on earlier runs (p, x) that share the pin and grid scripts with run ab,
+as their rows say. A figure that the run of a table did not measure or record is
+marked so in the table and listed at the end.
 
 Revisions and views
 -------------------
@@ -226,11 +225,11 @@ add:
    * - ``xc_port``
      - 1%
      - 0.875% (6.13 mV), the split by rail not recorded
-     - build x, sign-off ``ir``
+     - build ab, sign-off ``ir``
    * - ``xc_top``
      - 2%
-     - passes, the drop itself not recorded
-     - run x, sign-off ``ir``
+     - 1.713% (11.99 mV), the split by rail not recorded
+     - run ab, sign-off ``ir``
 
 Sign-off feeds each net over its M7 pins, with the power taken at the slow corner
 and 1.5 mW per SRAM macro. The two levels use the whole 3%, so the drop of the
@@ -238,9 +237,10 @@ chip's own grid down to the M7 straps is not part of it and belongs to the chip'
 budget. The figures assume that every M7 strap is fed, so each M8 strap should
 connect to every M7 strap of its net that it crosses.
 
-The partition takes 109.1 mW at TT on the testbench's sustained workload, 83.2 mW
-of it internal power (build x, sign-off ``power``). This is an estimate, because the SRAM
-has a typical view only.
+The partition takes 110.0 mW at TT on the testbench's sustained workload, 83.5 mW
+of it internal power (build ab, sign-off ``power``), and the block 684.8 mW with
+its six partitions (run ab). These are estimates, because the SRAM has a typical
+view only.
 
 Clocks
 ------
@@ -254,15 +254,15 @@ column's tap, which feeds the clock pins of the partition above and the one
 below. The top's own registers are clocked by a tree taken from the drop.
 ``reg_clk`` only clocks the register port's front end.
 
-The trunk of run x differs from the clock plan of the specification (section Clock
+The trunk of run ab differs from the clock plan of the specification (section Clock
 and power) in two points. Its three runs along the spine east of the centre stand
 at the spine's middle, and its nets have single spacing.
 
 The block presents the following insertion, from the ``clk`` pin of ``xc_top``
 unless stated otherwise. The figures of ``make check-figures`` are routed and
 extracted, at SS without derates, and those across the hierarchy come from one
-timing session of run x with build x in place. The FF corner was not measured on
-either database.
+timing session of run ab with build ab in place. ``make check-figures`` does not
+measure the FF corner.
 
 .. list-table::
    :header-rows: 1
@@ -273,47 +273,46 @@ either database.
      - run
    * - to the partition clock pins
      - 250 ps, the six within 10 ps
-     - 267.8 to 270.6 ps, 2.8 ps apart
-     - run x, ``make check-figures``
-   * - to the top's registers, mean, earliest and latest
+     - 255.0 to 266.5 ps, 11.5 ps apart
+     - run ab, ``make check-figures``
+   * - to the top's registers, mean
      -
-     - not recorded for run x
-     - run x
+     - 512.8 ps (344.8 ps at FF), earliest and latest not recorded
+     - run ab, sign-off ``clocks``
    * - partition clock pin to its latest and earliest sink
      - 340 ps to the latest sink (350 at most)
-     - 282.4 ps and 237.8 ps
-     - build x, ``make check-figures``
+     - 315.0 ps and 257.9 ps
+     - build ab, ``make check-figures``
    * - skew inside the partition
      - 80 ps
-     - 44.6 ps over 6,501 sinks
-     - build x, ``make check-figures``
+     - 57.1 ps over 6,553 sinks
+     - build ab, ``make check-figures``
    * - partition clock latency and skew, as sign-off reads them
      -
-     - 259.4 ps, 48.9 ps of skew
-     - build x, sign-off ``clocks``
+     - 276.1 ps, 56.3 ps of skew
+     - build ab, sign-off ``clocks``
    * - partition clock pin to its registers, Liberty clock tree path
      -
-     - not read on build x
-     - build x
+     - not read on build ab
+     - build ab
    * - latest and earliest sink across the hierarchy
      - 600 ps to the latest sink
-     - 541.2 ps and 459.7 ps
-     - run x with build x, ``make check-figures``
+     - 551.4 ps and 466.1 ps
+     - run ab with build ab, ``make check-figures``
    * - skew across the hierarchy
      - 100 ps
-     - 81.5 ps
-     - run x with build x, ``make check-figures``
+     - 85.2 ps
+     - run ab with build ab, ``make check-figures``
    * - skew of each partition in place
      - 80 ps
-     - 51.4 ps
-     - run x with build x, ``make check-figures``
+     - 63.5 ps
+     - run ab with build ab, ``make check-figures``
 
-The six partition pins lie within 2.8 ps of each other but 18 to 21 ps over
-250 ps, which stands as an open item. The budgets across the hierarchy are met.
-Clock pin slew at TT is within 60 ps on 10,180 of the 10,181 clock pins. The last,
-``u_assigner/client_table[1][27]``, reads 63.1 ps behind a BUFx8 leaf that drives
-four registers spread 129 um along the spine (run x, sign-off ``clocks``), also
-an open item. The insertion of ``reg_clk`` was not measured on run x.
+The six partition pins lie 11.5 ps apart and 5.0 to 16.5 ps over 250 ps, and
+both stand as open items. The budgets across the hierarchy are met. Clock pin
+slew at TT is at most 47.8 ps, within 60 ps (run ab, sign-off ``clocks``).
+``reg_clk`` reaches its 87 sinks at 133.7 to 157.1 ps, 23.4 ps of skew (run ab,
+``make check-flat-timing``, SS without derates).
 
 Shim links
 ----------
@@ -322,9 +321,9 @@ Each port's shim exchanges lanes with the block in one cycle: a shim register
 launches at one ``clk`` edge and the block's input register captures at the next,
 and the same holds outbound. The port budgets of the top count from the mean
 arrival of ``clk`` at the block's registers, so the shim's clock tree must be
-built to place its registers at that arrival, which was not recorded for run x.
+built to place its registers at that arrival, 512.8 ps at SS on run ab.
 Sign-off's ``clocks`` check, which holds the block's port registers near that
-mean, passes that item on run x.
+mean, passes that item on run ab.
 
 .. list-table::
    :header-rows: 1
@@ -347,15 +346,16 @@ mean, passes that item on run x.
      - 0 ps
 
 The setup uncertainty is 30 ps and the hold uncertainty 8 ps, with 5% derates on
-cells and nets. On run x the block meets its own side. Every slack item of
-sign-off passes in func and shift mode at SS, TT and FF, with hold +7.2 ps at FF
-and +11.5 ps at SS, so the shim keeps the whole of each share. Sign-off times the
-partitions by build x's Liberty views. Build x by itself misses its ready budget
-at the partition pin (430 ps, the top's 410 ps and 20 ps for the channel) by
-10.1 ps at SS on the loop path from ``tx_ready`` (specification, section Timing
-budgets and margins), while run x, which times that path through build x's view
-with 410 ps at the top's pin, passes. The flat timing of run x with build x
-(``make check-flat-timing``) had not ended when recorded.
+cells and nets. On run ab the block meets its own side. Every slack item of
+sign-off passes in func and shift mode at SS, TT and FF, with setup +11.7 ps at
+SS and hold +4.23 ps at FF and +15.3 ps at SS, so the shim keeps the whole of
+each share. Sign-off times the partitions by build ab's Liberty views, and build
+ab by itself meets its ready budget at the partition pin (430 ps, the top's
+410 ps and 20 ps for the channel).Flat timing of run ab with
+build ab in place (``make check-flat-timing``, extracted) misses setup at SS by
+-13.8 ps on the paths from ``tx<k>_ready`` into the partitions, so the shim
+should not count on the last 14 ps of its ready share until that item closes.
+Hold in place is +15.3 ps at SS and +4.2 ps at FF.
 
 The inbound shim must also place its round markers within the jitter limit and
 deliver a round's ten transfers within 14 cycles of its marker (specification,
@@ -409,30 +409,30 @@ To shift:
 - run ``clk`` and ``reg_clk`` together at 10 ns,
 - drive ``scan_in`` at most 2.5 ns after a rising edge and sample ``scan_out`` in
   the last 2.5 ns before the next one, as the ``shift`` constraints assume,
-- shift for the longest chain, as long as ``scan_chains.txt`` of run x gives it
-  (not read on run x).
+- shift for the longest chain, 3,086 flops on run ab.
 
-In functional mode ``scan_en`` and ``scan_mode`` must be 0. On build x all 8
-partition chains of 810 and 811 flops shift a pattern through (``make
-check-scan-xc_port``). ``make check-scan-xc_top`` had not ended on run x when
-recorded. Capture cycles and test patterns are not covered by any run.
+In functional mode ``scan_en`` and ``scan_mode`` must be 0. On build ab all 8
+partition chains of 816 and 817 flops shift a pattern through (``make
+check-scan-xc_port``), and on run ab all 16 top chains of 3,083 to 3,086 flops do
+(``make check-scan-xc_top``). Capture cycles and test patterns are not
+covered by any run.
 
 Caveats
 -------
 
-- The design is not signed off. The open items are in the project's pending list.
+- The base revision is signed off at both levels. The open items beside
+  sign-off (the partition clock pins, and the ECO revision) are in the project's
+  pending list.
 - The SRAM macro has a typical view only, so every timing figure through it, at
   either level, is an estimate.
 - The top's figures rest on the partition's Liberty and LEF abstract, so they are
   estimates too.
-- The release run of 34189a9 made no ECO revision, since its fault-deletion ECO
-  was ended by the kernel's memory killer. Its ``make views`` step, which waits
-  for the ECO revision, did not run, so no views of build x and run x are
-  recorded.
-- Not measured or not recorded on run x or build x, and marked so above: the
-  top's register clock arrivals and its mean, every clock figure at FF, the
-  partition's Liberty clock tree path, ``reg_clk`` insertion, the top's IR drop
-  and power, the top's pin coordinates that changed with the north ``clk``
-  entry, the longest top scan chain, flat timing, and any figure of the ECO
-  revision. No run has derived the pitch of the chip's M8 straps over
-  ``xc_top``.
+- The ECO revision has no routed database yet: the fault-deletion ECO of the
+  release run of ed5f33a did not converge and was stopped.
+- The base revision's views were written from build ab and run ab by ``make
+  views-base``: 22 files in ``build/views/base`` with ``manifest.csv``, which
+  gives each file's source and hash.
+- Not measured or not recorded on run ab or build ab, and marked so above: the
+  top's earliest and latest register arrivals, the partition's Liberty clock
+  tree path, and any figure of the ECO revision. No run has derived the pitch
+  of the chip's M8 straps over ``xc_top``.

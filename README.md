@@ -16,7 +16,9 @@ is `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**. The base revision reads SIGNOFF PASS at both
+levels, but the project's own checks fail on the top's clock entry and on flat
+timing across the hierarchy, and the ECO revision has no layout.
 
 - The RTL carries three mends after freeze. The register port's front end keeps
   the handshake's state across a core reset, so a core reset can neither clear
@@ -51,13 +53,17 @@ The design is **not signed off**.
   IR drop 1.713%, drc, routing and LVS clean, `levels` passes on build ab's
   run, mutants 90% and 95%. The base revision is therefore signed off at both
   levels. Open beside sign-off: the partition clock pins arrive at 255.0 to
-  266.5 ps (250 ps and a spread of 10 ps required), and the figures named
-  below under flat timing.
-- The fault-deletion ECO has no database on build ab. The release run's ECO
-  stage was still in its first round when this was landed. Its rounds on build
-  aa left 125 router violations and 333 new rule markers after round 0. The
-  ECO revision has no layout sign-off, no views were written, and `v1.0` is not
-  tagged.
+  266.5 ps (250 ps and a spread of 10 ps required), and flat timing across the
+  hierarchy misses setup at SS by -13.8 ps on the `tx_ready` paths into the
+  partitions.
+- The fault-deletion ECO has no database on build ab. On build ab its patch adds
+  68 cells and reroutes 234 nets. The stage's check named 264 new rule markers
+  after round 0 and 391 after round 1, so the rounds were not converging and the
+  stage was stopped in round 2. The ECO revision has no layout sign-off and no
+  views, and `v1.0` is not tagged.
+- The base revision's views (GDS, LEF, netlist, SPEF and Liberty for SS, TT and
+  FF, SDC for func and shift, 22 files with a manifest of their hashes) were
+  written from build ab and run ab by `make views-base` in the release clone.
 
 ![xc_port clock tree, build ab](runs/xc_port_ab_clock.png)
 
@@ -69,12 +75,12 @@ The RTL is frozen at commit f03140e, `ROUNDS` = 4: 68,164 synthesized cells per
 partition, 40,059 in the top besides the partitions, 449,043 in all. The routed
 partition of the frozen RTL holds 12,631 um2 of cells and macros in its
 23,538 um2 core (53.7%, 54% as the flow reports it); the 220 x 110 um outline
-therefore stays. Three changes followed freeze, and the specification lists
+therefore stays. Four changes followed freeze, and the specification lists
 them under RTL freeze: commit 020ee42 for the partition's setup report (69,078
-synthesized cells per partition, 454,527 in all with the same top), and the two
-mends above (partition 69,705 synthesized cells in build y, 69,397 in the
-CI run of b601526 and 69,385 in build aa, top 39,788 besides the partitions in
-the CI run).
+synthesized cells per partition, 454,527 in all with the same top), and the three
+mends above (partition 69,385 synthesized cells in build aa with the first two
+and 70,249 in build ab with all three, top 39,782 besides the partitions in run
+ab).
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
@@ -96,16 +102,16 @@ the CI run).
 | top size | locked 36,000 x 1.5 | run ab: 39,782 synthesized cells, 44,808 placed | top sign-off run of run ab (`size` passes) | met |
 | partition outline | 1:2, 54% routed | 220.10 x 110.16 um; build ab 54.5% (12,820 of 23,538 um2) | `make check-figures` in the release run of ed5f33a | met |
 | SLVT share | at most 32% of cells | build ab 10.6% of the partition's 81,822 cells; top run ab 4.4% of 44,808, 10.1% with six partitions | `make check-figures` in the release run of ed5f33a | met |
-| scan chains | 8 per partition, 16 in the top, every chain shifts | partition build aa: all 8 chains of 816 to 817 flops shift a pattern through, 0 wrong and 0 unknown bits; top run aa: not ended when landed; top run p: all 16 chains shift | `make checks` in the release run of 8de8f6c (`check-scan-xc_port`); `make check-scan-xc_top` on run p | met in the partition; top open on run aa |
+| scan chains | 8 per partition, 16 in the top, every chain shifts | partition build ab: all 8 chains of 816 to 817 flops shift a pattern through, 0 wrong and 0 unknown bits; top run ab: all 16 chains of 3,083 to 3,086 flops, 0 wrong and 0 unknown bits | `make checks` in the release run of ed5f33a (`check-scan-xc_port`, `check-scan-xc_top`) | met |
 | no control output unknown after reset | none | 0 unknown samples of 1,703 to 1,707 clk and 275 reg_clk samples at each of three reg_clk phases | `make check-reset-x` (label `elaborated`: the RTL of both levels as Yosys elaborates it, simulated in Icarus) in the release run of ed5f33a | met on the elaborated RTL; Icarus cannot parse the RTL source itself, and the elaborated form differs from it in X at unknown array indices (`scripts/reset_x.py`, ELABORATION) |
 | static IR drop | 1% partition, 2% top | partition build ab: 0.875% (6.13 mV); top run ab: 1.713% (11.99 mV) | whole sign-off runs on build ab and run ab | met |
 | DRC, LVS | clean | build ab and run ab: drc 0 violations, routing 0 router violations, LVS pass | whole sign-off runs of build ab and run ab | met on the windows drawn |
-| flat timing across the hierarchy | met | build aa and run aa, extracted, func at SS: setup -9.64 ps at `tx1_data[32]` (from `u_port1/u_egress_adapt/u_output_fifo/read_pointer[1]`, the path that run aa's own sign-off reads at -5.89 ps); hold and the fast corner and shift mode had not ended when landed. Build w and run w: setup -54.6 ps (cut since becc813), hold +10.1 ps | `make check-flat-timing` in the release runs of 8de8f6c and 1ebe81b | open |
+| flat timing across the hierarchy | met | build ab and run ab, extracted, func at SS: setup -13.8 ps at `u_port2/u_egress_adapt/info_after[14]` from `tx2_ready` (the ready paths into the partitions, which run ab's sign-off passes through build ab's view), hold +15.3 ps; func at FF hold +4.2 ps; shift mode setup +4,188.4 ps, hold +17.3 ps at SS and +4.8 ps at FF | `make check-flat-timing` in the release run of ed5f33a (its func SS session failed on a race with `check-figures`, mended in 7561bdb) and again alone for func SS | open |
 | power | | partition build ab 110.0 mW at TT on the workload, 83.5 mW of it internal; top run ab 684.8 mW with the six partitions | whole sign-off runs on build ab and run ab | estimate |
 
-Rows from setup at SS downwards come from the release run of 8de8f6c (build aa,
-run aa) where they name it; builds and runs x and earlier have the RTL before
-the two mends.
+Rows from setup at SS downwards come from the release run of ed5f33a (build ab,
+run ab) where they name it; builds and runs aa have the RTL before the third
+mend, and x and earlier before the first two.
 
 Mutants that survive the benches, with the reason none of the runs shows them
 (from `signoff run --only lock,design,bench,coverage,mutants` at both levels on
