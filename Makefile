@@ -235,15 +235,16 @@ check-floorplan:
 # after the other, each with most of the machine: together they took 47 GB of 48 on
 # the release run of 829ff3a (partition 30 GB at 10 threads, top 16.5 GB at 4), which
 # left the functional ECO's route to the kernel's memory killer. The partition's final
-# stage and its sign-off run beside the top's detailed route, and the functional ECO
-# waits for that route to end.
+# stage and its sign-off run beside the top's detailed route. The functional ECO
+# routes the whole partition again at 10 threads, so it waits for the top's final
+# stage.
 # --keep-going lets every step that can run finish, so that every report is written,
 # and any failed step fails the target.
 SIGNOFF_PORT_CORES ?= 10
 SIGNOFF_TOP_CORES  ?= 4
 SIGNOFF_ROUTE_CORES ?= 10
 SIGNOFF_FINAL_CORES ?= 4
-SIGNOFF_ECO_CORES  ?= 2
+SIGNOFF_ECO_CORES  ?= 10
 SIGNOFF_RUN_JOBS   ?= 4
 CTS_VIEWS = $(ROOT)/build/xc_port/abstract_cts
 
@@ -305,7 +306,7 @@ signoff-top-route: signoff-top-grt signoff-port-route
 signoff-top-final: signoff-port-final signoff-top-route
 	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_PORT_CORES) final-top-on-routed-views
 
-signoff-eco-port: signoff-port-final signoff-top-route
+signoff-eco-port: signoff-port-final signoff-top-final
 	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_ECO_CORES) eco-fault-xc_port
 
 signoff-eco-top: signoff-eco-port signoff-top-final
@@ -482,37 +483,21 @@ check-self-tests:
 # (make final-xc_port first, or ECO_BASE=FOLDER). The patched RTL is synthesized as
 # variant eco, the classifier's instances are flattened into the egress write unit,
 # so that unit is the scope that flow/eco_patch.py compares, and flow/eco_fault.tcl
-# makes the edits on the routed database and global-routes the changed nets.
+# makes the edits on the routed database, places the new cells with every other
+# cell locked and sizes them.
 #
-# The detailed route runs in rounds, each in a scratch session read from the DEF
-# with every other net held as a special net (flow/eco_fault_route.py), in the
-# router's single steps so that it never takes its stubborn-tiles passes. The first
-# round routes the changed nets. Their wires are spliced into the patched database,
-# every other net is compared with the base, and drt::check_drc looks for new
-# markers around the nets just routed, since the router applies no corner spacing or
-# end-of-line rule against special wires. The next round keeps the wires of the
-# rerouted nets that new markers name, puts a routing blockage on every marker so
-# far, and lets the router mend those nets where they meet the blockages. A try
-# that stops on DRT-1231 lists the nets concerned for the next try. The stage fails
-# when the last try or the last round does not end clean (ECO_ROUNDS). The finish
-# stage and the abstracts then run on the result.
+# Every start cell keeps its place and master and the clock tree its cells, but the
+# wires are routed again as a whole (flow/eco_fault_reroute.tcl, then the flow's own
+# detailed route and fill), so that the router applies every rule between every
+# pair of nets. Routing the changed nets alone against the base's wires, held as
+# special nets, never ended clean: the router applies no corner-spacing or
+# end-of-line rule against special wires, and on build ab the new markers went from
+# 264 to 391 in two rounds. The threshold-voltage ECO then repairs the last setup
+# misses, as on the base.
 ECO_RTL_LIST = $(ROOT)/build/eco/rtl_files.txt
 ECO_BASE    ?= $(ROOT)/build/xc_port/results/asap7/xc_port/base
 ECO_LIBERTY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO_TRIES    = 1 2 3
-ECO_ROUNDS   = 0 1 2 3
 ECO_RESULTS  = $(call results,xc_port)
-ECO_REPORTS  = $(call reports,xc_port)
-ECO_LOGS     = $(ROOT)/build/xc_port/logs/asap7/xc_port/$(VARIANT)
-# The rule check of a round lists its tiles, checks them on the base where no
-# earlier round did, then checks them on the spliced database, each in a session of
-# its own. The base's markers are kept for later runs on the same base database
-# (eco_fault_known.base).
-ECO_CHECK    = XC_ECO_CHECK_ODB=$(ECO_RESULTS)/5_eco_fault_routed.odb \
-	XC_ECO_CHECK_NETS=$(ECO_RESULTS)/eco_fault_round.txt XC_ECO_CHECK_ALL=$(ECO_RESULTS)/eco_fault_rerouted.txt \
-	XC_ECO_CHECK_CHANGED=$(ECO_RESULTS)/eco_fault_nets.txt XC_ECO_CHECK_NAMED=$(ECO_RESULTS)/eco_fault_named.txt \
-	XC_ECO_CHECK_KNOWN=$(ECO_RESULTS)/eco_fault_known.txt XC_ECO_CHECK_DEF=$(ECO_RESULTS)/5_eco_fault_round.def \
-	XC_ECO_CHECK_REPORT=$(ECO_REPORTS)/5_eco_fault_check_$$round.rpt
 # The flow reads its start database relative to the results folder.
 ECO_START    = $(shell realpath -m --relative-to=$(ECO_RESULTS) $(ECO_BASE))
 
@@ -538,58 +523,15 @@ eco-fault-xc_port: eco-source
 			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl run || exit 1; \
 	done
 
-# The rounds of the detailed route, from 5_eco_fault_placed.def to 5_route.odb.
+# From 5_eco_fault_placed.odb to 5_route.odb.
 eco-fault-route: VARIANT = eco
 eco-fault-route:
-	if [ $(firstword $(ECO_ROUNDS)) = 0 ]; then \
-		mkdir -p $(ECO_REPORTS) && rm -f $(ECO_REPORTS)/5_eco_fault_check_*.rpt* && \
-		cd $(ECO_RESULTS) && rm -f 5_route.odb 5_eco_fault_routed.odb && \
-		stamp="$$(realpath $(ECO_BASE)/6_final.odb) $$(stat -c %s.%Y $(ECO_BASE)/6_final.odb)" && \
-		if [ "$$(cat eco_fault_known.base 2>/dev/null)" != "$$stamp" ]; then \
-			rm -f eco_fault_known.txt && echo "$$stamp" > eco_fault_known.base; \
-		fi && \
-		cp 5_eco_fault_placed.def 5_eco_fault_round.def && cp 5_eco_fault_placed.odb 5_eco_fault_round.odb && \
-		cp eco_fault_nets.txt eco_fault_round.txt && cp eco_fault_nets.txt eco_fault_rerouted.txt; \
-	fi
-	for round in $(ECO_ROUNDS); do \
-		rm -f $(ECO_RESULTS)/5_eco_fault_scratch.odb; \
-		: > $(ECO_RESULTS)/eco_fault_retry.txt; \
-		for try in $(ECO_TRIES); do \
-			listed=$$(wc -l < $(ECO_RESULTS)/eco_fault_retry.txt); \
-			last=$$([ $$try = $(lastword $(ECO_TRIES)) ] && echo 1 || echo 0); \
-			XC_ECO_ROUTE_DEF=$(ECO_RESULTS)/5_eco_fault_round.def XC_ECO_ROUTE_NETS=$(ECO_RESULTS)/eco_fault_round.txt \
-				XC_ECO_GUIDE_MARGIN_UM=$$([ $$round = 0 ] && echo 0 || echo 1) \
-				XC_ECO_ROUTE_MARKERS="$$(ls $(ECO_REPORTS)/5_eco_fault_check_*.rpt 2>/dev/null)" \
-				XC_ECO_RETRY=$(ECO_RESULTS)/eco_fault_retry.txt XC_ECO_LAST_TRY=$$last \
-				XC_ECO_ROUTE_OUTPUT=$(ECO_RESULTS)/5_eco_fault_scratch.odb \
-				XC_ECO_ROUTE_REPORT=$(ECO_REPORTS)/5_eco_fault_drc_$$round.rpt \
-				$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_route.py \
-				RUN_LOG_NAME_STEM=5_eco_fault_route_$${round}_$$try run && break; \
-			[ $$(wc -l < $(ECO_RESULTS)/eco_fault_retry.txt) -gt $$listed ] || exit 1; \
-		done; \
-		test -f $(ECO_RESULTS)/5_eco_fault_scratch.odb || exit 1; \
-		cd $(ECO_RESULTS) && sort -u -o eco_fault_round.txt eco_fault_round.txt eco_fault_retry.txt && \
-			sort -u -o eco_fault_rerouted.txt eco_fault_rerouted.txt eco_fault_round.txt && \
-			openroad -python -no_splash -exit $(ROOT)/flow/eco_fault_splice.py --placed 5_eco_fault_round.odb \
-			--routed 5_eco_fault_scratch.odb --nets eco_fault_round.txt --start $(ECO_BASE)/6_final.odb \
-			--rerouted eco_fault_rerouted.txt --deleted eco_fault_nets_deleted.txt --output 5_eco_fault_routed.odb \
-			> $(ECO_LOGS)/5_eco_fault_splice_$$round.log 2>&1 || exit 1; \
-		grep FLW $(ECO_LOGS)/5_eco_fault_splice_$$round.log; \
-		$(ECO_CHECK) XC_ECO_CHECK_LIST=1 $(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_check.py \
-			RUN_LOG_NAME_STEM=5_eco_fault_tiles_$$round run || exit 1; \
-		$(ECO_CHECK) XC_ECO_CHECK_ODB=$(ECO_BASE)/6_final.odb XC_ECO_CHECK_TILES=$(ECO_REPORTS)/5_eco_fault_check_$$round.rpt.tiles \
-			$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_check.py \
-			RUN_LOG_NAME_STEM=5_eco_fault_check_base_$$round run || exit 1; \
-		$(ECO_CHECK) $(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_check.py \
-			RUN_LOG_NAME_STEM=5_eco_fault_check_$$round run || exit 1; \
-		[ -s $(ECO_RESULTS)/eco_fault_named.txt ] || break; \
-		if [ $$round = $(lastword $(ECO_ROUNDS)) ]; then \
-			echo "ECO: new rule markers after round $$round"; exit 1; \
-		fi; \
-		mv $(ECO_RESULTS)/5_eco_fault_routed.odb $(ECO_RESULTS)/5_eco_fault_round.odb; \
-		mv $(ECO_RESULTS)/eco_fault_named.txt $(ECO_RESULTS)/eco_fault_round.txt; \
-	done
-	$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_fill.tcl RUN_LOG_NAME_STEM=5_eco_fault_fill run
+	XC_ECO_START_ODB=$(ECO_BASE)/6_final.odb XC_ECO_START_SDC=$(ECO_START)/6_final.sdc \
+		$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault_reroute.tcl RUN_LOG_NAME_STEM=5_1_grt run
+	$(call orfs,xc_port,$(DONT_USE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt run
+	$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_vt_apply run
+	cp $(ECO_RESULTS)/5_4_eco_vt.odb $(ECO_RESULTS)/5_route.odb
 
 # The top is not changed by the ECO. Its routed database is judged with the ECO
 # partition's views, and its GDS is merged again with the ECO partition's layout.

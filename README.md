@@ -274,20 +274,13 @@ its cones with the routed netlist and writes the patch (it needs python-sat, whi
 `pip install python-sat` gives), and `flow/eco_fault.tcl`
 makes the edits and places the new cells with every other cell locked. Where a
 changed net's new function is its old one or a further term, the patch keeps the
-old cone and adds an OR with the term. The changed nets are then routed in rounds
-in a scratch session read from the DEF, every other net held as a special net
-(`flow/eco_fault_route.py`), and spliced into the patched database, where every
-other wire is compared with the base (`flow/eco_fault_splice.py`). The router
-stops after its third pass, ahead of the stubborn-tiles passes that took it past
-17 GB. After each round `flow/eco_fault_check.py` runs `drt::check_drc` around
-the round's nets against the base. Rerouted nets of new markers are routed again
-in the next round, with a routing blockage on every corner-spacing and
-end-of-line marker so far, and so are the held signal nets of short and spacing
-markers. A corner-spacing or end-of-line marker at a pin's access (M1 to M3,
-within 60 nm of a pin of one of its nets) becomes no blockage: its held signal
-net is routed again instead, since a blockage cannot move a via on a pin. The stage fails when its fourth round is not clean
-(`runs/xc_port_t2_eco_route.rst`). `make
-eco-fault-xc_top` merges the top's GDS again with the ECO partition.
+old cone and adds an OR with the term. `flow/eco_fault_reroute.tcl` then removes
+every signal and clock wire and global-routes the partition again. Its repair may
+resize the new cells and swap the threshold voltage of any cell outside the clock
+tree, both of which leave every start cell in its place, and the flow's own
+detailed route, fill and threshold-voltage ECO follow. Every start cell keeps its
+place and master (apart from threshold voltage) and the clock tree its cells.
+`make eco-fault-xc_top` merges the top's GDS again with the ECO partition.
 
 Scripts outside the build and CI, each with the commit and record of its last
 use:
@@ -299,4 +292,5 @@ use:
 | `scripts/parasitics_compare.tcl` | one routed database timed on its global-route estimate and on its extraction | 8586848, `runs/release_34189a9.rst` |
 | `flow/report_clock_tree.tcl` | the partition's clock tree figures on one database | 142533d, `runs/xc_port_cts_second.rst` |
 | `flow/xc_top/report_clock.tcl` | the top's clock figures on one database with its own extraction | run p, `runs/xc_top_p_views.rst` |
+| `flow/eco_fault_route.py`, `flow/eco_fault_splice.py`, `flow/eco_fault_check.py`, `flow/eco_fault_fill.tcl` | the ECO's detailed route of the changed nets alone, in rounds, with every other net held as a special net and a rule check against the base after each round; it never ended clean | 17556fd (target `eco-fault-route` there), `runs/release_ed5f33a.rst` |
 | `flow/xc_top/save_route_image.tcl`, `flow/save_clock_image.tcl` | the routed and clock tree pictures in `runs/` (`openroad -gui`, `QT_QPA_PLATFORM=offscreen`, `XC_IMAGE`) | build aa1 at 5547350 and run aa at 8de8f6c, `runs/release_8de8f6c.rst` |
