@@ -7,7 +7,7 @@ patience = 6
 # (make eco-fault-xc_top).
 [files]
 synth = "build/xc_top/results/asap7/xc_top/base/1_2_yosys.v"
-odb = "build/xc_top/results/asap7/xc_top/base/6_final.odb"
+odb = "build/xc_top/results/asap7/xc_top/eco/6_final.odb"
 gds = "build/xc_top/results/asap7/xc_top/eco/6_final.gds"
 
 [frozen]
