@@ -517,6 +517,7 @@ eco-fault-xc_port: eco-source
 		$(call orfs,xc_port,$(DONT_USE)) RUN_SCRIPT=$(ROOT)/flow/eco_fault.tcl RUN_LOG_NAME_STEM=5_eco_fault run
 	$(MAKE) --no-print-directory eco-fault-route
 	cp $(ECO_BASE)/6_final.sdc $(call results,xc_port)/5_route.sdc
+	cp $(ECO_BASE)/scan_chains.txt $(call results,xc_port)/scan_chains.txt
 	$(call orfs,xc_port,$(DONT_USE)) do-finish do-gds
 	for corner in slow fast typical; do \
 		XC_STAGE=6_final XC_CORNER=$$corner XC_ABSTRACT=1 XC_ABSTRACT_DIR=$(ROOT)/build/xc_port/eco_abstract \
