@@ -540,7 +540,7 @@ eco-fault-route:
 eco-fault-xc_top: VARIANT = eco
 eco-fault-xc_top:
 	mkdir -p $(call results,xc_top) $(ROOT)/build/xc_top/logs/asap7/xc_top/$(VARIANT)
-	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef; do \
+	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef scan_chains.txt; do \
 		cp -p $(ROOT)/build/xc_top/results/asap7/xc_top/base/$$file $(call results,xc_top)/ || exit 1; \
 	done
 	$(call orfs,xc_top,$(DONT_USE)) XC_PARTITION_GDS=$(ROOT)/build/xc_port/results/asap7/xc_port/eco/6_final.gds do-gds

@@ -114,3 +114,6 @@ xc_port_ab_route,xc_port,220.1x110.2,5_2 detailed route,-28.63,-337.01,,,0 route
 xc_port_ab_final,xc_port,220.1x110.2,6 final (sign-off),0.096,0.0,4.81,,drc routing lvs pass,12730,54.5,81822,build ab; signoff run --record: SIGNOFF PASS; 31 threshold-voltage swaps in the routed ECO
 xc_top_ab_grt,xc_top,,5_1 global route,-6.18,-18.23,10.01,0,,,,,run ab (release run of ed5f33a) on build ab's tree-stage views with the boundary setup uncertainty of 40f6509; flow's stage report; worst at u_port2/tx_ready
 xc_top_ab_final,xc_top,680.4x320.5,6 final (sign-off),11.702,0.0,4.23,,drc routing lvs pass,7365,71.0,44808,run ab on build ab's views; signoff run --record: SIGNOFF PASS; 15 slew drivers made SLVT in the routed ECO; flow's final report +13.94 ps
+xc_port_eco_ab_grt,xc_port,220.1x110.2,5_1 global route,19.59,0.0,-14.30,0,,,,,fault ECO on build ab routed again as a whole (flow/eco_fault_reroute.tcl); -83.46 ps before the repair of the new cone (its reports: 25 cells resized with start cells held, then 207 by threshold voltage alone); 68 cells added
+xc_port_eco_ab_route,xc_port,220.1x110.2,5_2 detailed route,-17.28,-354.96,-3.98,,0 router after 10 passes,,,,fault ECO on build ab; ten threads 1 h 33 min 31.1 GB; slack from the routed ECO's session on extraction before its 28 swaps
+xc_port_eco_ab_final,xc_port,220.1x110.2,6 final (sign-off),0.454,0.0,3.41,,drc routing lvs pass,12738,54.5,81890,fault ECO on build ab; signoff run signoff/xc_port_eco.toml --record: SIGNOFF PASS; frozen pass; 68 cells added 0 moved 226 resized
