@@ -23,7 +23,8 @@ Revisions and views
 -------------------
 
 Two revisions ship. The ECO revision keeps the pins, registers, outline, macros,
-clock tree and top database of the base revision:
+every cell's place, the clock tree's cells and the top database of the base
+revision. Its partition is routed again as a whole:
 
 .. list-table::
    :header-rows: 1
@@ -421,18 +422,25 @@ Caveats
 -------
 
 - The base revision is signed off at both levels. The open items beside
-  sign-off (the partition clock pins, and the ECO revision) are in the project's
+  sign-off (the partition clock pins and flat timing) are in the project's
   pending list.
 - The SRAM macro has a typical view only, so every timing figure through it, at
   either level, is an estimate.
 - The top's figures rest on the partition's Liberty and LEF abstract, so they are
   estimates too.
-- The ECO revision has no routed database yet: the fault-deletion ECO of the
-  release run of ed5f33a did not converge and was stopped.
-- The base revision's views were written from build ab and run ab by ``make
-  views-base``: 22 files in ``build/views/base`` with ``manifest.csv``, which
+- The ECO revision's partition is build ab's fault ECO, routed again as a whole,
+  and reads SIGNOFF PASS (setup +0.454 ps at SS, hold +3.41 ps at FF). Its
+  figures are in the ECO's run record, and the tables above give the base's.
+- The partition's Liberty views carry no OCV derate. The setup arc from
+  ``tx_ready`` is 127.1 ps on build ab, where the flat path with the 5% derates
+  needs about 160 ps, so the top's timing through the views is about 30 ps
+  better than flat timing on those paths. Flat timing at SS misses setup by
+  -13.8 ps there in the base revision and by -17.2 ps in the ECO revision.
+- The views were written by ``make views-base`` from build ab and run ab and by
+  ``make views-eco`` from the ECO partition and the ECO top: 22 files each in
+  ``build/views/base`` and ``build/views/eco``, with ``manifest.csv``, which
   gives each file's source and hash.
 - Not measured or not recorded on run ab or build ab, and marked so above: the
   top's earliest and latest register arrivals, the partition's Liberty clock
-  tree path, and any figure of the ECO revision. No run has derived the pitch
+  tree path, and the ECO revision's clock and supply figures. No run has derived the pitch
   of the chip's M8 straps over ``xc_top``.

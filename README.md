@@ -17,8 +17,9 @@ is `doc/design_review.rst`.
 ## Status
 
 The design is **not signed off**. The base revision reads SIGNOFF PASS at both
-levels, but the project's own checks fail on the top's clock entry and on flat
-timing across the hierarchy, and the ECO revision has no layout.
+levels, and so does the ECO revision's partition, but the project's own checks
+fail on the top's clock entry and on flat timing across the hierarchy in both
+revisions.
 
 - The RTL carries three mends after freeze. The register port's front end keeps
   the handshake's state across a core reset, so a core reset can neither clear
@@ -56,11 +57,32 @@ timing across the hierarchy, and the ECO revision has no layout.
   266.5 ps (250 ps and a spread of 10 ps required), and flat timing across the
   hierarchy misses setup at SS by -13.8 ps on the `tx_ready` paths into the
   partitions.
-- The fault-deletion ECO has no database on build ab. On build ab its patch adds
-  68 cells and reroutes 234 nets. The stage's check named 264 new rule markers
-  after round 0 and 391 after round 1, so the rounds were not converging and the
-  stage was stopped in round 2. The ECO revision has no layout sign-off and no
-  views, and `v1.0` is not tagged.
+- The fault-deletion ECO is built on build ab by routing the patched partition
+  again as a whole (`runs/xc_port_eco_ab.rst`). The patch adds 68 cells and
+  moves none. Routing the changed nets alone against the base's held wires had
+  gone from 264 to 391 new rule markers in two rounds. The new cone's repair on
+  the global routes took setup from -83.5 to +19.6 ps, and the detailed route
+  ended clean in 10 passes. **The ECO partition is signed off**: `signoff run
+  signoff/xc_port_eco.toml --record` reads SIGNOFF PASS, 29 checks pass
+  (`runs/xc_port_eco_ab_signoff.txt`). Frozen passes (68 cells added, 0 moved),
+  setup +0.454 ps at SS, hold +3.41 ps at FF, IR drop 0.875%, 110.0 mW at TT.
+  Its scan chains shift (`make VARIANT=eco check-scan-xc_port`). Flat timing of
+  the ECO revision misses setup at SS by -17.2 ps on the same `tx_ready` paths
+  and hold at FF by -1.9 ps at one partition scan input.
+- The ECO top is not signed off. `signoff run signoff/xc_top_eco.toml --record`
+  on the base top with the ECO partition's views reads SIGNOFF FAIL: 28 checks
+  pass (setup +3.3 ps at SS, hold +4.23 ps at FF), `frozen` stops with
+  "frozen.start is the final layout itself" (the ECO top's database is a copy of
+  the base's, as the ECO changes the partition alone), and `levels` reads "no run
+  of its own has judged this GDS" for the partition. Both stand in the pending
+  list. The ECO top's scan chains shift (`make VARIANT=eco check-scan-xc_top`).
+  The ECO revision's views were written by `make views-eco` (22 of 22).
+- Flat timing fails because the partition's Liberty view carries no OCV derate.
+  Its setup arc from `tx_ready` is 127.1 ps, which is what the flat path gives
+  without the 5% derates (about 132 ps). With them the flat path needs about
+  160 ps (342 ps of data from the pin, 217 ps of clock from the pin, 34.6 ps of
+  setup), so the top's sign-off reads these paths about 30 ps better than flat
+  timing does.
 - The base revision's views (GDS, LEF, netlist, SPEF and Liberty for SS, TT and
   FF, SDC for func and shift, 22 files with a manifest of their hashes) were
   written from build ab and run ab by `make views-base` in the release clone.
