@@ -129,3 +129,12 @@ What failed and what was not run
   patch session came from the release run of ed5f33a, the route from ``make
   eco-fault-route``, and finish, GDS and abstracts from a script with the
   target's commands.
+- ``signoff run signoff/xc_top_eco.toml --record -j 4`` on the base top with the
+  ECO partition's views and merged GDS reads SIGNOFF FAIL, 28 checks pass (setup
+  +3.3 ps at SS, hold +4.23 ps at FF). ``frozen`` stops with ``frozen.start is
+  the final layout itself``, since the ECO top's database is a copy of the
+  base's, and ``levels`` with ``no run of its own has judged this GDS`` for
+  ``xc_port``. The first run of it was ended by the kernel's memory killer at
+  09:40 beside the partition's sign-off, flat timing and views.
+- ``make VARIANT=eco check-scan-xc_top`` passes after the ECO top got the base's
+  ``scan_chains.txt``: all 16 chains of 3,083 to 3,086 flops.
